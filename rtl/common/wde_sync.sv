@@ -1,0 +1,31 @@
+// ============================================================================
+// wde_sync.sv   Two-flop synchronizer wrapper
+// ============================================================================
+
+module wde_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+  logic [WIDTH-1:0] stable;
+
+  // Clear on the destination domain's synchronous reset; tie rst_n high where
+  // the synchronizer itself carries a reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta   <= '0;
+      stable <= '0;
+    end else begin
+      meta   <= d;
+      stable <= meta;
+    end
+  end
+
+  assign q = stable;
+
+endmodule
