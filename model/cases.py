@@ -1,0 +1,498 @@
+# ============================================================================
+# cases.py   Generator of the committed test cases
+# ============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+from . import decoder, encoder, hexfile, layout, weights
+from .layout import (expert_line, retire_message, router_line, score_message,
+                     tag_line, tile_rows)
+from .params import BEATS_PER_PAGE, LANES, Shape
+
+WORKLOAD_LATENCY = 100
+
+# Core cycles before a retire of an expert just scored. Two fetches and their
+# decode take under 2,000 cycles at NoC latency 100, so the expert is resident
+# by then and the retire never aborts it.
+RETIRE_WAIT = 6000
+
+
+class Case:
+    """Files of one case folder."""
+
+    def __init__(self, root, name, shape, note):
+        self.directory = os.path.join(root, name)
+        self.name = name
+        self.shape = shape
+        self.note = note
+        self.keys = [("case", name), ("streams", shape.streams), ("rows", shape.rows)]
+        hexfile.ensure(self.directory)
+        for stale in os.listdir(self.directory):
+            os.remove(os.path.join(self.directory, stale))
+
+    def path(self, file_name):
+        return os.path.join(self.directory, file_name)
+
+    def hex(self, file_name, values, digits):
+        hexfile.write(self.path(file_name), values, digits, self.note)
+
+    def key(self, name, value):
+        self.keys.append((name, value))
+
+    def finish(self):
+        hexfile.write_text(self.path("case.txt"), self.keys, self.note)
+
+    def size(self):
+        return sum(os.path.getsize(self.path(name)) for name in os.listdir(self.directory))
+
+
+# ----------------------------------------------------------------------------
+# Tiles
+# ----------------------------------------------------------------------------
+
+def trained(shape, seed):
+    rng = random.Random(seed)
+    sigma = 0.005 * 2.0 ** rng.uniform(0.0, 3.0)
+    return weights.make_tile(seed, shape, "trained", sigma=sigma)
+
+
+def tile_length(tile, shape):
+    return len(encoder.encode_tile(tile, shape, list(range(LANES)), False).beats)
+
+
+def sized_tile(shape, target, seed):
+    """A tile of exactly target beats, found by varying the escape share.
+
+    A tile without the spread part is about 180 beats long, and each unit of
+    spread share adds about 115 beats, which gives the starting share.
+    """
+    estimate = (target - 180) / 115
+    for attempt in range(600):
+        share = max(0.0, estimate + (attempt % 21 - 10) * 0.004)
+        tile = weights.make_tile(seed + attempt, shape, "escape", spread_share=share)
+        if tile_length(tile, shape) == target:
+            return tile
+    raise RuntimeError(f"no tile of {target} beats near seed {seed}")
+
+
+def lane_rows(tile, slot, shape):
+    lane = encoder.lane_weights(tile, slot)
+    rows = []
+    for row in range(shape.rows):
+        value = 0
+        for column in range(8):
+            value |= lane[row * 8 + column] << (16 * column)
+        rows.append(value)
+    return rows
+
+
+def lane_output(tile, slot, shape):
+    """laneK_out.hex lines of one tile: slot, last row marker and data."""
+    lines = []
+    for row, data in enumerate(lane_rows(tile, slot, shape)):
+        last = int(row == shape.rows - 1)
+        lines.append((slot << 133) | (last << 128) | data)
+    return lines
+
+
+# ----------------------------------------------------------------------------
+# Checks against the independent decoder
+# ----------------------------------------------------------------------------
+
+def check_lane(words, tiles, encoded, lane, shape):
+    results = decoder.decode_lane_sequence(words, shape)
+    if len(results) != len(tiles):
+        raise AssertionError(f"lane {lane}: {len(results)} tiles decoded, {len(tiles)} written")
+    for number, (result, tile, coded) in enumerate(zip(results, tiles, encoded)):
+        slot = coded.lanes[lane].slot
+        if result.slot != slot or result.rows != lane_rows(tile, slot, shape):
+            raise AssertionError(f"lane {lane} tile {number} decodes wrong")
+
+
+def check_memory(memory, fetches, shape):
+    """Decode each (expert, base page, pages) from memory; return tiles and errors."""
+    tiles = []
+    errors = []
+    for expert, base_page, pages in fetches:
+        fetch = decoder.fetch_expert(memory, expert, base_page, pages, shape)
+        tiles += fetch.tiles
+        errors.append(fetch.error)
+    return tiles, errors
+
+
+def write_top(case, memory, experts, sent, router, lane_files=False):
+    """Write the top bench's files; sent lists (expert, tile number) in send order."""
+    by_number = {expert.number: expert for expert in experts}
+    lines = max(memory) + 1
+    case.hex("mem.hex", [memory.get(address, 0) for address in range(lines)], 128)
+    case.hex("router.hex", router, 20)
+    case.hex("experts.hex", [expert_line(expert) for expert in experts], 22)
+    case.hex("tiles.hex", [tag_line(number, tile) for number, tile in sent], 5)
+    expect = []
+    for number, tile in sent:
+        expect += tile_rows(by_number[number].tiles[tile])
+    case.hex("expect.hex", expect, 128)
+
+    if lane_files:
+        for lane in range(LANES):
+            words = []
+            outputs = []
+            tiles = []
+            encoded = []
+            for number, tile in sent:
+                coded = by_number[number].encoded[tile]
+                words += coded.lanes[lane].words
+                outputs += lane_output(by_number[number].tiles[tile], coded.lanes[lane].slot, case.shape)
+                tiles.append(by_number[number].tiles[tile])
+                encoded.append(coded)
+            check_lane(words, tiles, encoded, lane, case.shape)
+            case.hex(f"lane{lane}_in.hex", words, 32)
+            case.hex(f"lane{lane}_out.hex", outputs, 34)
+
+    case.key("tiles", len(sent))
+    case.key("experts", len(experts))
+    case.key("beats", len(expect))
+    case.key("mem_beats", lines)
+    return expect
+
+
+def expect_from_decoder(case, memory, experts, order, sent):
+    """Run the decoder over the fetch order and compare with the source tiles."""
+    by_number = {expert.number: expert for expert in experts}
+    fetches = [(number, by_number[number].base_page, pages if pages else by_number[number].pages)
+               for number, pages in order]
+    tiles, errors = check_memory(memory, fetches, case.shape)
+    got = [(tile.expert, tile.number) for tile in tiles]
+    if got != sent:
+        raise AssertionError(f"{case.name}: decoder sends {got}, expected {sent}")
+    for tile in tiles:
+        if tile.beats != tile_rows(by_number[tile.expert].tiles[tile.number]):
+            raise AssertionError(f"{case.name}: expert {tile.expert} tile {tile.number} decodes wrong")
+    return errors
+
+
+def all_tiles(experts):
+    return [(expert.number, tile) for expert in experts for tile in range(len(expert.tiles))]
+
+
+# ----------------------------------------------------------------------------
+# Lane cases
+# ----------------------------------------------------------------------------
+
+def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None):
+    case = Case(root, name, shape, note)
+    rng = random.Random(seed)
+    slots = layout.slot_sequence(rng, len(tiles))
+    encoded = []
+    words = []
+    for number, (tile, tile_slots, last) in enumerate(zip(tiles, slots, lasts)):
+        coded = encoder.encode_tile(tile, shape, tile_slots, last)
+        if invalid is not None and number == len(tiles) - 1:
+            coded.lanes[0] = encoder.encode_lane(
+                encoder.lane_weights(tile, tile_slots[0]), shape, tile_slots[0], last, invalid)
+        encoded.append(coded)
+        words += coded.lanes[0].words
+
+    good = len(tiles) - (1 if invalid is not None else 0)
+    outputs = []
+    for tile, coded in zip(tiles[:good], encoded[:good]):
+        outputs += lane_output(tile, coded.lanes[0].slot, shape)
+    good_words = sum(len(coded.lanes[0].words) for coded in encoded[:good])
+    check_lane(words[:good_words], tiles[:good], encoded[:good], 0, shape)
+
+    if invalid is not None:
+        stream, step = invalid
+        try:
+            decoder.decode_lane_tile(words[good_words:], shape)
+        except decoder.CodeError as error:
+            if (error.step, error.stream) != (step, stream):
+                raise AssertionError(f"invalid code found at {error.step}, {error.stream}")
+        else:
+            raise AssertionError("planted invalid code decodes")
+        weight = step * shape.streams + stream
+        case.key("error_tile", good)
+        case.key("error_step", step)
+        case.key("error_stream", stream)
+        case.key("error_weight", weight)
+        case.key("good_rows", weight // 8)
+
+    case.hex("lane0_in.hex", words, 32)
+    case.hex("lane0_out.hex", outputs, 34)
+    case.key("tiles", len(tiles))
+    case.key("in_words", len(words))
+    case.key("out_words", len(outputs))
+    case.key("slots", " ".join(str(coded.lanes[0].slot) for coded in encoded))
+    case.finish()
+    return case
+
+
+def lane_stream(root, shape, note):
+    tiles = [trained(shape, 100 + index) for index in range(6)]
+    return lane_case(root, "lane_stream", shape, note, tiles,
+                     [False, False, True, False, False, True], seed=1)
+
+
+def lane_escape(root, shape, note):
+    tiles = [
+        weights.make_tile(200, shape, "escape", spread_share=0.35),
+        weights.make_tile(201, shape, "skewed"),
+        weights.make_tile(202, shape, "escape", spread_share=0.08),
+        weights.make_tile(203, shape, "escape", spread_share=0.7),
+        weights.make_tile(204, shape, "skewed"),
+    ]
+    return lane_case(root, "lane_escape", shape, note, tiles,
+                     [False, True, False, False, True], seed=2)
+
+
+def lane_error(root, shape, note):
+    tiles = [trained(shape, 300 + index) for index in range(3)]
+    return lane_case(root, "lane_error", shape, note, tiles,
+                     [False, True, True], seed=3, invalid=(3, 100))
+
+
+# ----------------------------------------------------------------------------
+# Top cases
+# ----------------------------------------------------------------------------
+
+def make_experts(shape, plan, seed):
+    """plan: (expert number, score, list of tiles) per expert."""
+    rng = random.Random(seed)
+    experts = []
+    previous = None
+    for number, score, tiles in plan:
+        slots = layout.slot_sequence(rng, len(tiles), previous)
+        previous = tuple(slots[-1])
+        experts.append(layout.build_expert(number, score, tiles, shape, slots))
+    return experts
+
+
+def score_all(experts, wait=0):
+    return [router_line(wait, score_message(expert.number, expert.score, expert.base_page,
+                                            expert.pages))
+            for expert in experts]
+
+
+def workload(root, shape, note):
+    case = Case(root, "workload", shape, note)
+    numbers = [5, 17, 42, 8, 33, 60, 21, 11]
+    counts = [3, 4, 2, 3, 3, 4, 2, 3]
+    plan = []
+    for index, (number, count) in enumerate(zip(numbers, counts)):
+        tiles = [trained(shape, 1000 + 16 * index + tile) for tile in range(count)]
+        plan.append((number, 0xF000 - 0x1300 * index, tiles))
+    experts = make_experts(shape, plan, seed=10)
+
+    # Memory order differs from fetch order, so base addresses are not monotonic
+    memory = layout.place([experts[index] for index in (3, 0, 6, 1, 7, 4, 2, 5)])
+    sent = all_tiles(experts)
+    expect_from_decoder(case, memory, experts, [(e.number, 0) for e in experts], sent)
+    write_top(case, memory, experts, sent, score_all(experts), lane_files=True)
+
+    tile_beats = sum(expert.tile_beats for expert in experts)
+    case.key("latency", WORKLOAD_LATENCY)
+    case.key("tile_beats", tile_beats)
+    case.key("bits_per_weight", f"{tile_beats * 512 / (len(sent) * shape.tile_weights):.3f}")
+    case.finish()
+    return case
+
+
+def padding(root, shape, note):
+    case = Case(root, "padding", shape, note)
+    first = trained(shape, 2000)
+    plan = [
+        (3, 0xE000, [first, sized_tile(shape, 384 - tile_length(first, shape), 2100)]),
+        (9, 0xD000, [sized_tile(shape, 191, 2200)]),
+        (14, 0xC000, [trained(shape, 2300), trained(shape, 2301)]),
+        (27, 0xB000, [sized_tile(shape, 192, 2400)]),
+        (40, 0xA000, [trained(shape, 2500)]),
+    ]
+    experts = make_experts(shape, plan, seed=20)
+    experts[2].extra_pages = 1
+    memory = layout.place(experts)
+    sent = all_tiles(experts)
+    expect_from_decoder(case, memory, experts, [(e.number, 0) for e in experts], sent)
+    write_top(case, memory, experts, sent, score_all(experts))
+
+    case.key("latency", WORKLOAD_LATENCY)
+    case.key("pad_beats", " ".join(str(expert.pad_beats) for expert in experts))
+    case.finish()
+    return case
+
+
+def errors(root, shape, note):
+    case = Case(root, "errors", shape, note)
+    counts = [1, 2, 1, 2, 1, 1]
+    plan = []
+    for index, count in enumerate(counts):
+        tiles = [trained(shape, 3000 + 16 * index + tile) for tile in range(count)]
+        plan.append((20 + index, 0x9000 - 0x0800 * index, tiles))
+    experts = make_experts(shape, plan, seed=30)
+    memory = layout.place(experts)
+    sent = all_tiles(experts)
+    expect_from_decoder(case, memory, experts, [(e.number, 0) for e in experts], sent)
+    write_top(case, memory, experts, sent, score_all(experts))
+    case.key("latency", WORKLOAD_LATENCY)
+    case.finish()
+    return case
+
+
+def queue(root, shape, note):
+    case = Case(root, "queue", shape, note)
+    plan = []
+    for index in range(12):
+        tile = trained(shape, 4000 + index)
+        plan.append((48 + index, 0x8000 - 0x0400 * index, [tile]))
+    experts = make_experts(shape, plan, seed=40)
+    memory = layout.place(experts)
+    sent = all_tiles(experts)
+    expect_from_decoder(case, memory, experts, [(e.number, 0) for e in experts], sent)
+
+    # Only the first eight are scored, so the default run never overflows
+    write_top(case, memory, experts, sent, score_all(experts[:8]))
+    case.key("latency", WORKLOAD_LATENCY)
+    case.key("scored_experts", 8)
+    case.finish()
+    return case
+
+
+def order(root, shape, note):
+    case = Case(root, "order", shape, note)
+    plan = [
+        (1, 0x7000, [trained(shape, 5000)]),
+        (2, 0x6000, [weights.make_tile(5001, shape, "escape", spread_share=0.3)]),
+        (3, 0x5000, [trained(shape, 5002), trained(shape, 5003)]),
+    ]
+    experts = make_experts(shape, plan, seed=50)
+    first, second, common = experts
+    memory = layout.place(experts)
+
+    # Expert 3 after expert 1, after expert 2, then after itself
+    router = [
+        router_line(0, score_message(first.number, 0x7000, first.base_page, first.pages)),
+        router_line(0, score_message(common.number, 0x5000, common.base_page, common.pages)),
+        router_line(RETIRE_WAIT, retire_message(common.number)),
+        router_line(0, retire_message(first.number)),
+        router_line(0, score_message(second.number, 0x6000, second.base_page, second.pages)),
+        router_line(0, score_message(common.number, 0x5000, common.base_page, common.pages)),
+        router_line(RETIRE_WAIT, retire_message(common.number)),
+        router_line(0, score_message(common.number, 0x5000, common.base_page, common.pages)),
+    ]
+    fetch_order = [first.number, common.number, second.number, common.number, common.number]
+    tile_counts = {expert.number: len(expert.tiles) for expert in experts}
+    sent = [(number, tile) for number in fetch_order for tile in range(tile_counts[number])]
+    expect_from_decoder(case, memory, experts, [(number, 0) for number in fetch_order], sent)
+
+    # The lane words of expert 3 must decode after either predecessor
+    for lane in range(LANES):
+        after_first = first.encoded[-1].lanes[lane].words + common.encoded[0].lanes[lane].words
+        after_second = second.encoded[-1].lanes[lane].words + common.encoded[0].lanes[lane].words
+        for words, previous in ((after_first, first), (after_second, second)):
+            results = decoder.decode_lane_sequence(words, shape)
+            slot = common.encoded[0].lanes[lane].slot
+            if results[-1].rows != lane_rows(common.tiles[0], slot, shape):
+                raise AssertionError(f"expert 3 after {previous.number} decodes wrong in lane {lane}")
+
+    write_top(case, memory, experts, sent, router)
+    case.key("latency", WORKLOAD_LATENCY)
+    case.key("fetch_order", " ".join(str(number) for number in fetch_order))
+    case.finish()
+    return case
+
+
+def bad_header(root, shape, note):
+    case = Case(root, "bad_header", shape, note)
+    exact = trained(shape, 6040)
+    plan = [
+        (4, 0xF000, [trained(shape, 6000)]),
+        (6, 0xE000, [trained(shape, 6010), trained(shape, 6011), trained(shape, 6012)]),
+        (7, 0xD000, [trained(shape, 6020)]),
+        (10, 0xC000, [exact, sized_tile(shape, 384 - tile_length(exact, shape), 6041)]),
+        (12, 0xB000, [trained(shape, 6050), trained(shape, 6051), trained(shape, 6052)]),
+        (13, 0xA000, [trained(shape, 6060)]),
+    ]
+    experts = make_experts(shape, plan, seed=60)
+    repeated, unflagged, truncated = experts[1], experts[3], experts[4]
+
+    # Expert 6, tile 1: lane 1 repeats lane 0's column slot
+    tile = repeated.encoded[1]
+    slot_mask = 0x3 << 104
+    tile.lanes[1].words[0] = (tile.lanes[1].words[0] & ~slot_mask) | (tile.lanes[0].slot << 104)
+    tile.beats = encoder.tile_beats([lane.words for lane in tile.lanes])
+
+    # Expert 10: no last-tile flag, and its tiles fill its pages exactly
+    for coded in unflagged.encoded:
+        for lane in coded.lanes:
+            lane.words[0] &= ~(1 << 106)
+        coded.beats = encoder.tile_beats([lane.words for lane in coded.lanes])
+
+    memory = layout.place(experts)
+
+    # Expert 12: the router's length ends inside tile 1
+    short_pages = len(truncated.encoded[0].beats) // BEATS_PER_PAGE + 1
+    if short_pages * BEATS_PER_PAGE >= sum(len(t.beats) for t in truncated.encoded[:2]):
+        raise AssertionError("truncated extent does not end inside tile 1")
+
+    sent = [(4, 0), (6, 0), (7, 0), (10, 0), (10, 1), (12, 0), (13, 0)]
+    fetch_order = [(4, 0), (6, 0), (7, 0), (10, 0), (12, short_pages), (13, 0)]
+    found = expect_from_decoder(case, memory, experts, fetch_order, sent)
+    if [bool(error) for error in found] != [False, True, False, True, True, False]:
+        raise AssertionError(f"bad_header errors: {found}")
+
+    router = []
+    for expert in experts:
+        pages = short_pages if expert is truncated else expert.pages
+        router.append(router_line(0, score_message(expert.number, expert.score,
+                                                   expert.base_page, pages)))
+    write_top(case, memory, experts, sent, router)
+    case.key("latency", WORKLOAD_LATENCY)
+    case.key("truncated_expert", truncated.number)
+    case.key("truncated_pages", short_pages)
+    case.key("aborts", "6 10 12")
+    case.key("abort_causes", "slots no_last_tile short_extent")
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Command line
+# ----------------------------------------------------------------------------
+
+GENERATORS = {
+    "lane_stream": lane_stream,
+    "workload": workload,
+    "padding": padding,
+    "errors": errors,
+    "queue": queue,
+    "order": order,
+    "bad_header": bad_header,
+    "lane_escape": lane_escape,
+    "lane_error": lane_error,
+}
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.cases",
+                                     description="Write the generated test cases.")
+    parser.add_argument("outdir", help="folder that receives one folder per case")
+    parser.add_argument("--streams", type=int, default=8, choices=(6, 7, 8))
+    parser.add_argument("--only", nargs="*", choices=sorted(GENERATORS),
+                        help="cases to write (default: all)")
+    options = parser.parse_args(arguments)
+
+    shape = Shape(options.streams)
+    command = "python3 -m model.cases tests/cases"
+    if options.streams != 8:
+        command += f" --streams {options.streams}"
+    note = f"Generated by '{command}' (model/cases.py). Do not edit."
+
+    for name in options.only or GENERATORS:
+        case = GENERATORS[name](options.outdir, shape, note)
+        print(f"{name:<12} {case.size():>9} bytes")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,69 @@
+# ============================================================================
+# params.py   Tile shape and format constants
+# ============================================================================
+
+from dataclasses import dataclass
+
+LANES = 4
+LANE_COLUMNS = 8
+TILE_COLUMNS = LANES * LANE_COLUMNS
+WORD_BITS = 128
+BEAT_BITS = LANES * WORD_BITS
+BEATS_PER_PAGE = 4096 * 8 // BEAT_BITS
+BURST_BEATS = 16
+
+MAX_CODE_LENGTH = 12
+ESCAPE_BITS = 8
+TABLE_SYMBOLS = 32
+HEADER_WORDS = 4
+
+# Refill thresholds of the lane
+STREAM_THRESHOLD_BITS = 128
+PLANE_THRESHOLD_BYTES = 48
+
+
+@dataclass(frozen=True)
+class Shape:
+    """Tile shape for one value of the lane parameter STREAMS."""
+
+    streams: int = 8
+
+    def __post_init__(self):
+        if self.streams not in (6, 7, 8):
+            raise ValueError(f"STREAMS must be 6, 7 or 8, not {self.streams}")
+
+    @property
+    def rows(self):
+        # 252 rows divide evenly among 6, 7 and 8 streams
+        return 256 if self.streams == 8 else 252
+
+    @property
+    def lane_weights(self):
+        return self.rows * LANE_COLUMNS
+
+    @property
+    def tile_weights(self):
+        return self.rows * TILE_COLUMNS
+
+    @property
+    def plane_words(self):
+        return self.lane_weights * 8 // WORD_BITS
+
+    @property
+    def steps(self):
+        return -(-self.lane_weights // self.streams)
+
+    def stream_weights(self, stream):
+        return len(range(stream, self.lane_weights, self.streams))
+
+    @property
+    def max_stream_words(self):
+        return -(-self.steps * (MAX_CODE_LENGTH + ESCAPE_BITS) // WORD_BITS)
+
+    @property
+    def min_lane_words(self):
+        return HEADER_WORDS + self.plane_words + self.streams
+
+    @property
+    def max_lane_words(self):
+        return HEADER_WORDS + self.plane_words + self.streams * self.max_stream_words
