@@ -1,0 +1,401 @@
+=======================
+Ladysmith-WDE Interface
+=======================
+
+1. Interfaces
+=============
+
+The block has the interfaces of the following table. Input and output delays are the
+block's budgets, counted from the mean clock arrival at its registers, and each input is
+taken as driven by a BUFx2 cell.
+
++------------------+---------------+------------------+----------+-------------+---------+--------+
+| Interface        | Prefix        | Edge             | Clock    | Input delay | Output  | Output |
+|                  |               |                  |          |             | delay   | load   |
++==================+===============+==================+==========+=============+=========+========+
+| AXI4 read        | ``axi_``      | west             | core_clk | 550 ps      | 500 ps  | 5 fF   |
+| master, AR and R |               |                  |          |             |         |        |
+| channels         |               |                  |          |             |         |        |
++------------------+---------------+------------------+----------+-------------+---------+--------+
+| Router link      | ``rt_``       | north, over the  | core_clk | 450 ps      | 450 ps  | 5 fF   |
+|                  |               | west strip       |          |             |         |        |
++------------------+---------------+------------------+----------+-------------+---------+--------+
+| Matrix-engine    | ``me_``       | east             | core_clk | 400 ps      | 400 ps  | 3 fF   |
+| port             |               |                  |          |             |         |        |
++------------------+---------------+------------------+----------+-------------+---------+--------+
+| AHB-Lite slave   | ``ahb_``, irq | north, over the  | fab_clk  | 1.1 ns      | 1.1 ns  | 5 fF   |
+| and interrupt    |               | west strip       |          |             |         |        |
++------------------+---------------+------------------+----------+-------------+---------+--------+
+| Scan, chains 0   | ``scan_``     | south            | core_clk | 400 ps      | 400 ps  | 5 fF   |
+| to 22            |               |                  |          |             |         |        |
++------------------+---------------+------------------+----------+-------------+---------+--------+
+| Scan, chain 23   | ``scan_``     | south            | fab_clk  | 400 ps      | 400 ps  | 5 fF   |
++------------------+---------------+------------------+----------+-------------+---------+--------+
+
+core_clk and core_rst_n enter at the centre of the south edge, and fab_clk and fab_rst_n
+on the north edge over the west strip. The resets are asynchronous and have no budget.
+The behaviour of the ports during and after a reset of either domain is given in the
+Ladysmith-WDE Specification, section 10.
+
+2. Clocks, resets and scan
+==========================
+
+The clock, reset and scan ports are listed in the following table.
+
+==========  =========  =====  =========================================================
+Port        Direction  Width  Function
+==========  =========  =====  =========================================================
+core_clk    in         1      core clock, 1.0 GHz in mode func, 100 MHz in mode shift
+fab_clk     in         1      fabric clock, 400 MHz in mode func, 100 MHz in mode shift
+core_rst_n  in         1      core reset, active low, asynchronous, at least 40 ns
+fab_rst_n   in         1      fabric reset, active low, asynchronous, at least 40 ns
+scan_en     in         1      0 in mode func, 1 in mode shift
+scan_in     in         24     scan chain inputs
+scan_out    out        24     scan chain outputs
+==========  =========  =====  =========================================================
+
+3. Router link
+==============
+
+The router link carries one 64-bit message a transfer on the ports of the following
+table.
+
+========  =========  =====  ===========================
+Port      Direction  Width  Function
+========  =========  =====  ===========================
+rt_valid  in         1      a message is offered
+rt_ready  out        1      the block takes the message
+rt_data   in         64     message
+========  =========  =====  ===========================
+
+A message is transferred in a cycle in which rt_valid and rt_ready are both high.
+rt_ready is a register output, independent of rt_valid and rt_data in the same cycle. It
+is low while the two-entry skid buffer is full and while the core is in reset. The
+prefetch queue takes at most one message every four cycles, so rt_ready falls when
+messages come faster, but it never waits on the state of the queue, and every message is
+accepted in time. The fields of a message are given in the following table.
+
+========  =================================================================
+Bits      Field
+========  =================================================================
+63 to 62  op, 01 for score and 10 for retire (00 and 11 are ignored)
+61 to 56  expert number, 0 to 63
+55 to 40  score, unsigned, larger is better
+39 to 12  base page, the extent starting at byte address base page × 4096
+11 to 0   length in 4 KB pages, 1 to 4095 (a score with 0 pages is ignored)
+========  =================================================================
+
+A retire uses only the op and the expert number. The effect of each message is given in
+the Ladysmith-WDE Specification, section 5.1, and the outcome of messages that meet on
+one expert in section 8 below.
+
+4. AXI4 read master
+===================
+
+The block reads over the AR and R channels of AXI4 with the ports of the following
+table. The other AXI4 signals are not ports of the block.
+
+===========  =========  =====  ==========================================================
+Port         Direction  Width  Value or function
+===========  =========  =====  ==========================================================
+axi_arvalid  out        1      address valid
+axi_arready  in         1      address accepted
+axi_araddr   out        40     base page × 4096 + 1024 × burst number
+axi_arlen    out        8      always 15, 16 beats
+axi_arsize   out        3      always 6, 64 bytes
+axi_arburst  out        2      always 1, INCR
+axi_arid     out        4      always 0
+axi_rvalid   in         1      beat valid
+axi_rready   out        1      high whenever the core is out of reset
+axi_rdata    in         512    beat
+axi_rresp    in         2      any value but OKAY is an error response
+axi_rlast    in         1      must be high on the 16th beat of each burst and only there
+axi_rid      in         4      any value but 0 is an error response
+===========  =========  =====  ==========================================================
+
+Each read is a 1 KB burst aligned to 1 KB, so no burst crosses a 4 KB boundary. An
+expert's bursts are issued in address order over its whole extent, four to a page, and
+the next expert's bursts follow its last one. The NoC must return the beats in order. At
+most eight bursts (128 beats) are outstanding, since a burst needs 16 free words in the
+128-word FIFO of each lane. axi_arvalid stays high until axi_arready except in a core
+reset, when axi_arvalid and axi_rready fall in the cycle in which core_rst_n is
+asserted. A beat with an error response, including one whose axi_rlast does not match
+its position in the burst, aborts its expert, and a beat that arrives with no burst
+outstanding is dropped.
+
+5. Matrix-engine port
+=====================
+
+The matrix-engine port sends tiles and abort notices on the ports of the following
+table.
+
++------------------+-----------+--------+------------------------------------------------------+
+| Port             | Direction | Width  | Function                                             |
++==================+===========+========+======================================================+
+| me_ready         | in        | 1      | the matrix engine can take a whole tile              |
++------------------+-----------+--------+------------------------------------------------------+
+| me_valid         | out       | 1      | beat valid                                           |
++------------------+-----------+--------+------------------------------------------------------+
+| me_data          | out       | 512    | one row of 32 weights, column c at bits 16c + 15 to  |
+|                  |           |        | 16c                                                  |
++------------------+-----------+--------+------------------------------------------------------+
+| me_last          | out       | 1      | last beat of a tile, row ROWS − 1                    |
++------------------+-----------+--------+------------------------------------------------------+
+| me_expert        | out       | 6      | expert of the tile, valid with me_valid              |
++------------------+-----------+--------+------------------------------------------------------+
+| me_tile          | out       | 12     | number of the tile within its expert, counted from   |
+|                  |           |        | 0, valid with me_valid                               |
++------------------+-----------+--------+------------------------------------------------------+
+| me_abort         | out       | 1      | one-cycle pulse, the named expert was cut short      |
++------------------+-----------+--------+------------------------------------------------------+
+| me_abort_expert  | out       | 6      | expert cut short, valid with me_abort                |
++------------------+-----------+--------+------------------------------------------------------+
+
+A tile is sent as ROWS (256) beats on consecutive cycles, rows 0 to ROWS − 1 in order,
+and a send never pauses. Only a full tile is sent. me_ready is registered at the port,
+and a tile's first beat appears five cycles after a cycle in which me_ready was high.
+The block starts a send as early as it can, so a matrix engine that holds me_ready high
+receives the tiles back to back, with the first beat of one tile in the cycle after the
+last beat of the previous one. me_ready matters only in that cycle, which can fall
+within the previous send, and a send never stops once it has started. Tiles are sent in
+fetch order and, within an expert, in tile order.
+
+me_abort pulses for one cycle in which me_valid is low. It follows the last beat of all
+tiles that were full when the abort reached the staging buffer, and it does not wait for
+me_ready. The tiles of the named expert sent before it are correct, and no further tile
+of that fetch follows. A send cut by a core reset ends without me_last.
+
+6. AHB-Lite slave and interrupt
+===============================
+
+The register block is an AHB-Lite slave on fab_clk with the ports of the following
+table. fab_rst_n is its reset.
+
+=============  =========  =====  ================================
+Port           Direction  Width  Function
+=============  =========  =====  ================================
+ahb_hsel       in         1      slave select
+ahb_haddr      in         8      byte address
+ahb_hwrite     in         1      write
+ahb_htrans     in         2      transfer type
+ahb_hsize      in         3      transfer size, 2 for a word
+ahb_hwdata     in         32     write data
+ahb_hready     in         1      bus ready
+ahb_hrdata     out        32     read data
+ahb_hreadyout  out        1      slave ready
+ahb_hresp      out        1      1 for ERROR
+irq            out        1      interrupt, level, fab_clk domain
+=============  =========  =====  ================================
+
+A transfer starts in a cycle with ahb_hsel, ahb_hready and ahb_htrans[1] high (NONSEQ or
+SEQ), its address phase, and its data phase follows. IDLE and BUSY cycles have no
+effect. All registers are 32 bits, and only word accesses are allowed. The responses are
+given in the following table.
+
++--------------------------------------+--------------------------+--------------------------+
+| Access                               | Response                 | Effect                   |
++======================================+==========================+==========================+
+| word access to a register of section | OKAY, no wait state      | as in section 7          |
+| 7                                    |                          |                          |
++--------------------------------------+--------------------------+--------------------------+
+| word access to any other offset      | OKAY, no wait state      | reads 0, a write is      |
+|                                      |                          | ignored                  |
++--------------------------------------+--------------------------+--------------------------+
+| ahb_hsize other than 2, or           | ERROR                    | none                     |
+| ahb_haddr[1:0] other than 0          |                          |                          |
++--------------------------------------+--------------------------+--------------------------+
+| write to CMD while STATUS.core_ready | ERROR                    | none                     |
+| is 0                                 |                          |                          |
++--------------------------------------+--------------------------+--------------------------+
+| write to CMD while the previous      | ERROR                    | none                     |
+| command is in its handshake (section |                          |                          |
+| 7)                                   |                          |                          |
++--------------------------------------+--------------------------+--------------------------+
+| transfer taken while the register    | wait states until it     | as above                 |
+| block is in reset                    | leaves reset, then as    |                          |
+|                                      | above                    |                          |
++--------------------------------------+--------------------------+--------------------------+
+
+An ERROR takes two cycles, the first with ahb_hreadyout low and ahb_hresp high and the
+second with both high. Read data is driven in the data phase from the register's value
+in that cycle, and a write takes effect at the end of its data phase, so a read that
+directly follows a write to the same register returns the written value. irq is a
+register output, high while any bit of ERR AND IRQ_EN is set, and it follows a change of
+either register one fab_clk cycle later.
+
+7. Registers
+============
+
+The registers are listed in the following table. Offsets 0x20 to 0xFC read 0 and ignore
+writes.
+
+======  ======  ======  ===========  ===================================
+Offset  Name    Access  Reset value  Function
+======  ======  ======  ===========  ===================================
+0x00    CTRL    RW      0x0000_0000  control
+0x04    STATUS  RO      0x0000_0000  core status
+0x08    ERR     RW1C    0x0000_0000  sticky errors
+0x0C    IRQ_EN  RW      0x0000_0000  interrupt enables, same bits as ERR
+0x10    CMD     WO      reads 0      commands
+0x14    TILES   RO      0x0000_0000  tiles sent to the matrix engine
+0x18    ABORTS  RO      0x0000_0000  aborts
+0x1C    DROPS   RO      0x0000_0000  dropped scores
+======  ======  ======  ===========  ===================================
+
+The fields are given in the following table. Bits that are not listed read 0 and ignore
+writes.
+
++----------+---------+---------------+-------+----------------------------------------------------+
+| Register | Bits    | Field         | Reset | Function                                           |
++==========+=========+===============+=======+====================================================+
+| CTRL     | 0       | enable        | 0     | 1 lets the prefetch queue start new fetches. After |
+|          |         |               |       | a write of 0, no fetch starts once the core sees   |
+|          |         |               |       | it, 2 or 3 core cycles later, and fetches in       |
+|          |         |               |       | progress complete.                                 |
++----------+---------+---------------+-------+----------------------------------------------------+
+| STATUS   | 0       | core_ready    | 0     | 1 when the core is out of reset, as seen through   |
+|          |         |               |       | the fabric's synchronizer                          |
++----------+---------+---------------+-------+----------------------------------------------------+
+| STATUS   | 1       | fetch_active  | 0     | 1 while an expert is in flight or an abort is in   |
+|          |         |               |       | progress, 2 or 3 fab_clk cycles late               |
++----------+---------+---------------+-------+----------------------------------------------------+
+| ERR      | 0       | score_dropped | 0     | a score was dropped or pushed out of a full queue  |
++----------+---------+---------------+-------+----------------------------------------------------+
+| ERR      | 1       | read_error    | 0     | an error response aborted a fetch                  |
++----------+---------+---------------+-------+----------------------------------------------------+
+| ERR      | 2       | bad_header    | 0     | a bad header or a truncated extent aborted a fetch |
++----------+---------+---------------+-------+----------------------------------------------------+
+| ERR      | 3       | code_error    | 0     | a lane found an invalid code or a chunk overrun    |
++----------+---------+---------------+-------+----------------------------------------------------+
+| ERR      | 4       | abort_request | 0     | a retire or CMD.abort aborted a fetch              |
++----------+---------+---------------+-------+----------------------------------------------------+
+| IRQ_EN   | 4 to 0  | same as ERR   | 0     | irq is high while ERR AND IRQ_EN is not 0          |
++----------+---------+---------------+-------+----------------------------------------------------+
+| CMD      | 0       | abort         |       | a write of 1 aborts the oldest expert in flight    |
+|          |         |               |       | that is not already being aborted or discarded. If |
+|          |         |               |       | there is none, or the write is of 0, it has no     |
+|          |         |               |       | effect.                                            |
++----------+---------+---------------+-------+----------------------------------------------------+
+| TILES    | 31 to 0 | count         | 0     | one for each me_last, wraps                        |
++----------+---------+---------------+-------+----------------------------------------------------+
+| ABORTS   | 31 to 0 | count         | 0     | one for each me_abort, wraps                       |
++----------+---------+---------------+-------+----------------------------------------------------+
+| DROPS    | 31 to 0 | count         | 0     | one for each dropped score, wraps                  |
++----------+---------+---------------+-------+----------------------------------------------------+
+
+An ERR bit is set when its event reaches the fabric and stays set until a write of 1 to
+it clears it. A write of 0 leaves a bit unchanged.
+
+A CMD write of 1 starts a four-phase handshake into the core. Until it has ended, a
+further CMD write gets ERROR. The handshake takes more than 4 and less than 11 fab_clk
+cycles, so a CMD write whose address phase falls in the data phase of the previous
+accepted one or in the 4 cycles after it gets ERROR, and one 11 or more cycles after it
+does not.
+
+Core events (a tile sent, an abort, a dropped score, each error) cross to the fabric by
+four-phase handshakes, one event at a time, and wait in a core-side count of up to 7
+events of each kind. An event reaches its register within 5 fab_clk cycles when no event
+of its kind is waiting, and events of one kind cross at most 28 ns apart. While 7 events
+of one kind wait, further events of that kind are not counted, which only a burst of
+dropped scores can cause. A reset of either domain drops the events still waiting.
+
+8. Requests that meet
+=====================
+
+The following table gives the outcome wherever two requests can meet on one expert,
+register or resource. Where the order is free, the possible outcomes are given, and a
+testbench must accept each of them. The prefetch queue carries out one operation at a
+time, in this priority: events from the read engine, then fetch selection, then the next
+message.
+
++--------------------------------+--------------------------------------------------------------+
+| Requests                       | Outcome                                                      |
++================================+==============================================================+
+| score, then retire of the same | If, once the score has taken effect, CTRL.enable is 1, the   |
+| expert in the next message     | read engine is ready for a new expert and the expert is the  |
+|                                | highest-ranked pending one, its fetch starts before the      |
+|                                | retire, and the retire aborts it. me_abort then names it     |
+|                                | with no tile before it, ERR.abort_request is set and ABORTS  |
+|                                | counts one. Otherwise the retire removes the entry and       |
+|                                | nothing is reported. Holding CTRL.enable at 0 forces the     |
+|                                | second outcome.                                              |
++--------------------------------+--------------------------------------------------------------+
+| retire, then score of the same | The retire removes the entry or clears the residency bit,    |
+| expert                         | and the score then inserts the expert as pending, so it is   |
+|                                | fetched again.                                               |
++--------------------------------+--------------------------------------------------------------+
+| two scores for one expert      | While the expert is pending, the later score, base page and  |
+|                                | length replace the earlier ones. If its fetch has started in |
+|                                | between, the later score is ignored.                         |
++--------------------------------+--------------------------------------------------------------+
+| score for an expert that is    | Ignored, and not counted as a drop.                          |
+| resident, fetching or being    |                                                              |
+| aborted                        |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| score when no entry is free    | It replaces the lowest-ranked pending entry if it ranks      |
+|                                | above it by score, then by the lower expert number. Either   |
+|                                | way one score is dropped, which sets ERR.score_dropped and   |
+|                                | counts one in DROPS. With no pending entry the new score is  |
+|                                | dropped.                                                     |
++--------------------------------+--------------------------------------------------------------+
+| retire of the expert being     | The entry is removed and the fetch aborted (Ladysmith-WDE    |
+| fetched                        | Specification, section 9).                                   |
++--------------------------------+--------------------------------------------------------------+
+| retire of an expert at the end | Order free. If the retire reaches the read engine before the |
+| of its fetch                   | expert's last beat, the fetch is aborted as for any retire   |
+|                                | of a fetching expert. Otherwise nothing is reported. Either  |
+|                                | way the expert is not resident afterwards.                   |
++--------------------------------+--------------------------------------------------------------+
+| retire of an expert during its | The entry is removed at once. The abort goes on, and         |
+| abort                          | me_abort is sent once.                                       |
++--------------------------------+--------------------------------------------------------------+
+| retire and CMD.abort for the   | One abort, one me_abort, ABORTS counts one,                  |
+| same expert                    | ERR.abort_request set.                                       |
++--------------------------------+--------------------------------------------------------------+
+| error response on a beat that  | Ignored.                                                     |
+| is being discarded             |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| trigger for an earlier expert  | That expert is aborted too, and each gets a me_abort, oldest |
+| during an abort                | first.                                                       |
++--------------------------------+--------------------------------------------------------------+
+| fetch selection during an      | The expert returns to pending at once and is fetched after   |
+| abort                          | the abort.                                                   |
++--------------------------------+--------------------------------------------------------------+
+| CMD write during the previous  | ERROR, no effect (section 7).                                |
+| command's handshake            |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| CMD write while the core is in | ERROR, no effect.                                            |
+| reset                          |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| core reset during a command's  | The command is not carried out. A CMD write after            |
+| handshake                      | STATUS.core_ready reads 1 again gets OKAY.                   |
++--------------------------------+--------------------------------------------------------------+
+| write of 1 to an ERR bit in    | The bit stays set. Other bits written with 1 are cleared.    |
+| the cycle an event sets it     |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| write to IRQ_EN or ERR in the  | irq follows the resulting register values one cycle later.   |
+| cycle an event sets ERR        |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| read of a counter in the cycle | The read returns the value in its data phase, and the count  |
+| it counts                      | shows in the next read.                                      |
++--------------------------------+--------------------------------------------------------------+
+| read of a register right after | The written value.                                           |
+| a write to it                  |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| credit return and burst issue  | Both are counted.                                            |
+| for one lane in the same cycle |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| in_credit pulse and pad drop   | Both are counted.                                            |
+| for one lane in the same cycle |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| CTRL.enable cleared while a    | A fetch selected before the core sees the change goes ahead, |
+| fetch is being selected        | and none starts after.                                       |
++--------------------------------+--------------------------------------------------------------+
+| me_ready falling during a send | No effect. The send completes.                               |
++--------------------------------+--------------------------------------------------------------+
+| abort notice and full buffers  | The full buffers are sent first, then me_abort.              |
+| waiting for me_ready           |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| buffer becoming full in the    | Cannot occur, since the abort waits for all tiles forwarded  |
+| cycle of a flush               | completely before the flush.                                 |
++--------------------------------+--------------------------------------------------------------+

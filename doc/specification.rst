@@ -1,0 +1,835 @@
+===========================
+Ladysmith-WDE Specification
+===========================
+
+1. Design
+=========
+
+Ladysmith-WDE is the expert-weight decompression front-end of one matrix engine in an
+on-device mixture-of-experts inference chip. It reads the compressed BF16 tiles of
+routed experts from LPDDR over an AXI4 read port, decodes them in four decoder lanes and
+writes the weights into a double-buffered staging buffer, which the matrix engine reads.
+A router link tells the block which experts to fetch, by score, and a 32-bit AHB-Lite
+slave holds its registers. The block sustains 4 × STREAMS weights a cycle, which is 32
+weights or 64 GB/s at 1.0 GHz with the built value of 8 streams. It is built in ASAP7,
+and the chip carries two instances, one for each matrix engine.
+
+Figures marked (est.) are plan estimates, which trial synthesis and the layout runs
+replace. Figures that rest on the typical-only SRAM models are marked the same way.
+
+1.1 Levels
+----------
+
+The design has three levels, listed in the following table. Module and instance names
+are fixed.
+
+==============  =========  ==================  ============  ======================
+Level           Module     Instances           Cells (est.)  Macros
+==============  =========  ==================  ============  ======================
+Top             wde_top    1                   12,000        none
+Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each   2 × fakeregfile_128x64
+Staging buffer  wde_stage  u_stage             20,000        16 × fakeram_256x64
+==============  =========  ==================  ============  ======================
+
+The lanes and the staging buffer are hardened partitions. SRAMs, clock gates and
+synchronizers are used only through the wrappers wde_fifo_ram, wde_bank_ram,
+wde_clock_gate and wde_sync. The lane parameter STREAMS (6, 7 or 8) sets the lane's size
+and rate. It is 8 in this design and is set by its default value, not by an override at
+the instance.
+
+1.2 Data flow
+-------------
+
+The router scores the experts that it wants. The prefetch queue in the top keeps eight
+pending experts sorted by score and passes the best one to the read engine, which reads
+the expert's extent in bursts of 1 KB. The chunk dispatcher splits each 512-bit beat
+into four 128-bit words, one for each lane, and drops padding. Each lane decodes one
+8-column group of each row of a tile and writes one 128-bit word of eight weights a row
+into the staging buffer. A full tile is sent to the matrix engine as one row of 32
+weights a cycle.
+
+2. Clocks and modes
+===================
+
+The block has two clocks, given in the following table. Both enter on ports of the same
+name in both modes.
+
+========  =========  ==========  =================  ================  ==========================
+Clock     Mode func  Mode shift  Setup uncertainty  Hold uncertainty  Logic
+========  =========  ==========  =================  ================  ==========================
+core_clk  1.000 ns   10.0 ns     30 ps              8 ps              all but the register block
+fab_clk   2.500 ns   10.0 ns     75 ps              8 ps              AHB-Lite register block
+========  =========  ==========  =================  ================  ==========================
+
+fab_clk is asynchronous to core_clk. Mode func holds scan_en at 0 and mode shift holds
+it at 1, and there is no other mode. Setup is met at SS, 0.63 V, 100 C with 5% OCV, and
+hold at SS and at FF.
+
+The registers are scan flops with synchronous resets, because the kit's scan flops have
+no asynchronous reset. The clock gates are kit ICGs whose SE pins are driven by scan_en.
+Scan uses the 24 chains of the following table, and no chain crosses a level or a clock
+domain.
+
+=========================  =============
+scan_in and scan_out bits  Chains of
+=========================  =============
+0 to 3                     u_lane0
+4 to 7                     u_lane1
+8 to 11                    u_lane2
+12 to 15                   u_lane3
+16 to 19                   u_stage
+20 to 22                   top, core_clk
+23                         top, fab_clk
+=========================  =============
+
+3. Data format
+==============
+
+3.1 Tile
+--------
+
+A tile holds ROWS rows of 32 BF16 weights and fills one staging buffer. ROWS is 256 in
+this design (section 6), so a tile holds 8,192 weights, 16 KB decoded. A weight is
+{sign, exponent[7:0], mantissa[6:0]}. The exponent is Huffman coded, and the raw byte
+{sign, mantissa[6:0]} travels in a byte plane.
+
+The lane whose column slot is s decodes columns 8s to 8s + 7 of each row. Within the
+lane, weight i = 8r + c is the weight of row r and column 8s + c, for i = 0 to 8 × ROWS
+− 1. Stream j decodes the weights with i mod STREAMS = j in increasing order, so step n
+of the tile decodes weights n × STREAMS to n × STREAMS + STREAMS − 1, one for each
+stream. At 8 streams, stream j decodes column 8s + j of each row.
+
+The quantities that follow from STREAMS are given in the following table. Wmax is the
+largest chunk of one stream in words, at 20 bits a symbol.
+
+=================================  ==========  ==========  =================
+Quantity                           6 streams   7 streams   8 streams (built)
+=================================  ==========  ==========  =================
+ROWS                               252         252         256
+Weights per lane and tile          2,016       2,016       2,048
+Steps per tile                     336         288         256
+Plane words per lane and tile, PW  126         126         128
+Wmax = ceil(20 × steps / 128)      53          45          40
+Words of a lane per tile, N        136 to 448  137 to 445  140 to 452
+Rate, weights a cycle              24          28          32
+=================================  ==========  ==========  =================
+
+3.2 Canonical code
+------------------
+
+Each lane of each tile has its own canonical Huffman code over 33 symbols with the
+canonical indices 0 to 32. The index esc_index is the escape, and each other index i
+stands for the exponent table[i]. Codes are 1 to 12 bits long. With count[L] the number
+of codes of length L, the code of index i is defined as follows.
+
+::
+
+   base[1]       = 0
+   base[L]       = count[1] + ... + count[L-1]
+   first_code[1] = 0
+   first_code[L] = (first_code[L-1] + count[L-1]) << 1
+   code(i)       = first_code[L] + (i - base[L]), L bits, for base[L] <= i < base[L] + count[L]
+
+Indices are assigned by increasing code length, and in any order within one length,
+since the table gives the value of each index. The escape always has a code, and a code
+table always holds at least two codes. The table entry of the escape and of each unused
+index (at or above the total count) is 0. An escape code is followed by the raw 8-bit
+exponent, most significant bit first, so one symbol takes at most 20 bits.
+
+A decoder takes the next 12 bits of the stream as the window w, with the first bit as
+bit 11. With limit[L] = (first_code[L] + count[L]) << (12 − L), the code length is the
+smallest L with w < limit[L], and the index is base[L] + (w >> (12 − L)) −
+first_code[L]. A window at or above limit[12] is an invalid code (section 9.3).
+
+3.3 Header
+----------
+
+Each lane's words in a tile begin with four header words, laid out as in the following
+table. Bits that are not listed are zero.
+
+====  =============================  ==========================================================
+Word  Bits                           Field
+====  =============================  ==========================================================
+H0    6L − 1 to 6L − 6, L = 1 to 12  count[L]
+H0    77 to 72                       esc_index, 0 to 32
+H0    87 to 80                       table[32]
+H0    103 to 88                      N, words of this lane in this tile, header included
+H0    105 to 104                     column slot s
+H0    106                            last-tile flag, equal in all four lanes of a tile
+H1    16j + 15 to 16j                len_j, chunk length of stream j in bits, 0 for j ≥ STREAMS
+H2    8i + 7 to 8i                   table[i], i = 0 to 15
+H3    8(i − 16) + 7 to 8(i − 16)     table[i], i = 16 to 31
+====  =============================  ==========================================================
+
+3.4 Chunk and plane words
+-------------------------
+
+Stream j's chunk is the bit string b0, b1, ... of its symbols in decode order, each code
+most significant bit first, len_j bits long with len_j ≥ 1. Chunk word m of the stream
+holds bit b(128m + k) at word bit k, and the bits beyond len_j in its last word are
+zero. The stream has W_j = ceil(len_j / 128) chunk words. Plane word m, for m = 0 to PW
+− 1, holds the raw byte of weight 16m + b at bits 8b + 7 to 8b. A lane's word count is N
+= 4 + PW + W_0 + ... + W_(STREAMS−1).
+
+3.5 Memory layout
+-----------------
+
+Beat n of a tile is 512 bits and carries word n of lane k (instance u_lanek) at bits
+128k + 127 to 128k, for n = 0 to L − 1, where L is the largest N of the four lanes. A
+lane with fewer words is padded to L with words that the dispatcher drops, and the
+encoder writes them as zero. The lane's position k and its column slot are independent,
+and the four slots of a tile must be a permutation of 0 to 3. Tiles follow each other
+without a gap.
+
+An expert is a run of tiles of which the last carries the last-tile flag. Its extent is
+padded to whole 4 KB pages of 64 beats, and the beats after its last tile are dropped
+without an error.
+
+3.6 Output words
+----------------
+
+A lane's output word for row r holds its weights 8r to 8r + 7, weight i at bits 16(i mod
+8) + 15 to 16(i mod 8). Beat r of a tile at the matrix engine holds row r, with column c
+at me_data bits 16c + 15 to 16c.
+
+4. Refill order
+===============
+
+A lane's words after its header are its streams' chunk words and its plane words, in the
+order in which the lane's refill logic asks for them. The order depends on the tile's
+data alone, never on when words arrive or on the tile before, so the encoder can compute
+it and the lane FIFO is an ordinary FIFO.
+
+4.1 Encoder rule
+----------------
+
+The consumers are P (the byte plane) and S0 to S(STREAMS − 1), in that priority. For
+each tile the encoder keeps reqP and req_j, the plane and chunk words requested so far,
+starting at zero. cj(n) is the number of bits that stream j's first n symbols of the
+tile take, escape bits included, and it stays at the stream's total after its last
+symbol. bytes(n) = min(n × STREAMS, 8 × ROWS) is the number of plane bytes that the
+first n steps take.
+
+For n = 0, 1, 2 and so on, with the counts after n steps (before step n is decoded),
+each consumer in priority order raises at most one request, as given in the following
+table.
+
+========  =========================================  =====================================
+Consumer  Condition                                  Request
+========  =========================================  =====================================
+P         reqP < PW and 16 × reqP − bytes(n) < 48    next plane word, reqP + 1
+Sj        req_j < W_j and 128 × req_j − cj(n) < 128  stream j's next chunk word, req_j + 1
+========  =========================================  =====================================
+
+The steps end when all consumers have asked for all their words, which happens by step n
+= steps per tile at the latest, because a stream takes at most 20 bits and the plane 8
+bytes in one step. The lane's sequence for the tile is H0, H1, H2 and H3, followed by
+the requests in the order raised. The next tile's sequence follows at once.
+
+For example, a tile at 8 streams begins H0 to H3, then P and S0 to S7 for step 0, P and
+S0 to S7 for step 1, and P alone at each of steps 2 to 5. From step 7 on, P asks at
+every odd step and a stream asks whenever it has taken more than 128 × (req_j − 1) bits.
+
+4.2 Refill queue
+----------------
+
+The lane computes the same sequence. It keeps a queue of request masks, one for each
+step, and pops at most one word a cycle from its head in priority order. A pop at the
+head waits until its consumer has room. Each stream buffer holds 4 words and the plane
+buffer 6 words, and with these sizes the head never waits in normal operation. The lane
+queues the next tile's header and step-0 requests as soon as the current tile's last
+request is queued, so the next tile's first words arrive while the current tile still
+decodes. A stream that reaches the end of its chunk drops the rest of that word and
+starts the next tile at bit 0 of its first chunk word.
+
+The buffer sizes follow from the request rule. A word holds a buffer slot from its pop
+until the cycle after its last bit is taken. A stream asks only while it has fewer than
+128 bits requested and not yet taken, so right after a request it has fewer than 256,
+which lie in at most two words. Pops never run ahead of requests, so at most two words
+of the current tile are in the buffer. A third slot holds a word whose last bit was
+taken in the previous cycle, and a fourth holds the next tile's first chunk word, which
+is popped early. The next tile's second word is asked for only after its step 0 has been
+decoded, when the current tile is done. The plane asks only while it has fewer than 48
+bytes requested and not taken, so right after a request it has fewer than 64, which lie
+in at most four words. With the word being released and the next tile's first plane
+word, that makes six. A stalled lane neither takes bits nor raises requests, so the
+bounds hold through stalls.
+
+4.3 Why the order is per tile
+-----------------------------
+
+Experts are fetched in score order, so any expert can follow any other, and a reset or a
+flush can come before any tile. If the counters carried the previous tile's leftover
+bits, the order of an expert's first tile would depend on the expert decoded before it.
+For example, if a stream asked for a word whenever it held 128 bits or fewer, tails of
+90 and 10 bits in streams 0 and 1 after one expert would make stream 1 ask first with
+3-bit codes, while tails of 10 and 90 bits after another expert would make stream 0 ask
+first. The stored tile matches only one of the two, and in the other case the streams
+receive each other's words and decode wrong weights without an error. The counters
+therefore start at zero for each tile, and the buffer sizes of section 4.2 hold the
+previous tile's words.
+
+5. Units and pipeline
+=====================
+
+5.1 Top
+-------
+
+**Prefetch queue.** Router messages enter a registered two-entry skid buffer, so
+rt_ready is a register output that does not depend on the message of the same cycle.
+Every message is accepted. A message scores an expert (number, score, base page and
+length in pages) or retires it, in the format of the Ladysmith-WDE Interface, section 3.
+The queue has eight entries, each pending or fetching. Residency is kept outside the
+entries as one bit for each of the 64 expert numbers. It is set when the expert's fetch
+completes, that is when the last beat of its extent is accepted with OKAY after a
+well-formed last tile, and it is cleared by a retire. An entry is freed when its fetch
+completes or is aborted, so resident experts take no entry.
+
+Messages take effect in arrival order, as given in the following table. Entries and
+scores are ranked by score and then by the lower expert number.
+
++----------------------+------------------------+----------------------------------------------+
+| Message              | Expert                 | Effect                                       |
++======================+========================+==============================================+
+| score                | pending                | score, base page and length replaced         |
++----------------------+------------------------+----------------------------------------------+
+| score                | fetching or resident   | ignored                                      |
++----------------------+------------------------+----------------------------------------------+
+| score                | unknown, an entry free | inserted as pending                          |
++----------------------+------------------------+----------------------------------------------+
+| score                | unknown, no entry free | replaces the lowest-ranked pending entry if  |
+|                      |                        | it ranks above it, and that expert is        |
+|                      |                        | dropped, otherwise the new score is dropped  |
++----------------------+------------------------+----------------------------------------------+
+| score with length 0  | any                    | ignored                                      |
++----------------------+------------------------+----------------------------------------------+
+| retire               | pending                | entry removed                                |
++----------------------+------------------------+----------------------------------------------+
+| retire               | fetching               | entry removed and the fetch aborted (section |
+|                      |                        | 9)                                           |
++----------------------+------------------------+----------------------------------------------+
+| retire               | resident               | residency bit cleared                        |
++----------------------+------------------------+----------------------------------------------+
+| retire               | unknown                | no effect                                    |
++----------------------+------------------------+----------------------------------------------+
+| op 00 or 11          | any                    | ignored                                      |
++----------------------+------------------------+----------------------------------------------+
+
+Each drop sets ERR.score_dropped and counts in DROPS. The queue carries out one
+operation at a time, in this priority: events from the read engine (completion, abort,
+return to pending), then fetch selection, then the next message. Each operation is
+followed by two cycles in which the ranking settles. Fetch selection takes place when
+CTRL.enable is 1 and the read engine is ready for a new expert (the previous expert's
+last burst issued, a free slot and no abort in progress). The highest-ranked pending
+entry then becomes fetching. Because an aborted expert's entry is removed, an expert
+that fails is fetched again only after the router scores it again.
+
+**Read engine and credits.** The read engine reads the whole extent of each fetched
+expert in AXI4 INCR bursts of 16 beats of 64 bytes, in address order and with ID 0, so
+the beats return in order. Burst b of an expert starts at byte address base_page × 4096
++ 1024 × b, and an extent of p pages takes 4p bursts. The next expert's bursts follow
+the previous expert's last burst, and up to four experts can be in flight. A burst is
+issued only if each lane has 16 free FIFO words beyond all reads in flight. Each lane
+has a credit counter that starts at 128, loses 16 for each burst issued and gains one
+for each in_credit pulse (a word popped from the lane's FIFO) and for each pad word that
+the dispatcher drops for that lane. The credits leave room for all beats in flight, so
+axi_rready is high whenever the core is out of reset, and the lanes' input ports have no
+backpressure.
+
+**Chunk dispatcher.** The dispatcher registers each accepted R beat, splits it into four
+words and sends word n of lane k to lane k through its output register. At a tile's
+first beat it reads N, the slot and the last-tile flag from each lane's H0 and checks
+that:
+
+- the four slots form a permutation of 0 to 3,
+- the four last-tile flags are equal,
+- 4 + PW + STREAMS ≤ N ≤ 4 + PW + STREAMS × Wmax in each lane (140 to 452 at 8 streams).
+
+A failed check is a bad header. The tile is L = max N beats long. Beat n goes to lane k
+if n < N_k and is dropped otherwise, which returns a credit. After the tile with the
+last-tile flag, the remaining beats of the extent are dropped, with a credit for each
+lane. An extent that ends inside a tile, or before a tile with the last-tile flag, is a
+bad header too. With a tile's first beat the dispatcher sends the tile's tag, the expert
+number and the tile's number within the expert counted from 0, to the staging buffer. A
+beat with an error response (section 9.1) is not forwarded, and beats that arrive with
+no burst outstanding are dropped.
+
+**Register block and crossings.** The AHB-Lite slave runs on fab_clk and answers from
+its registers without waiting on the core. CTRL.enable crosses to the core, and the
+core's status crosses back, through two-flop synchronizers. A command and each kind of
+core event (tile sent, abort, dropped score, each error) cross by a four-phase request
+and acknowledge handshake. Events wait in a core-side count and cross one at a time. The
+registers are specified in the Ladysmith-WDE Interface, section 7. No data bus crosses
+between the clocks.
+
+5.2 Decoder lane
+----------------
+
+Data flows north to south through the lane, in the stages of the following table.
+
++----------------------+--------------------------------------------------------------------+
+| Stage                | Function                                                           |
++======================+====================================================================+
+| Input register       | registers in_valid and in_data at the lane's north edge            |
++----------------------+--------------------------------------------------------------------+
+| FIFO                 | 128 words of 128 bits in two fakeregfile_128x64 macros (low and    |
+|                      | high 64 bits), one write and one read a cycle                      |
++----------------------+--------------------------------------------------------------------+
+| Refill queue         | request masks per step, one pop a cycle from the head (section 4)  |
++----------------------+--------------------------------------------------------------------+
+| Codebook registers   | double-buffered, so the next tile's header loads while the current |
+|                      | tile decodes, with the limits and base indices computed at load    |
++----------------------+--------------------------------------------------------------------+
+| Stream and plane     | 4 words per stream, 6 words for the plane                          |
+| buffers              |                                                                    |
++----------------------+--------------------------------------------------------------------+
+| Streams              | STREAMS streams in lockstep, one exponent each a cycle             |
++----------------------+--------------------------------------------------------------------+
+| Symbol stages        | index add, then table read                                         |
++----------------------+--------------------------------------------------------------------+
+| Plane merger         | joins each exponent with its raw byte and packs rows of eight      |
+|                      | weights                                                            |
++----------------------+--------------------------------------------------------------------+
+| Output register      | out_valid, out_data, out_slot and out_last at the south edge       |
++----------------------+--------------------------------------------------------------------+
+
+Each stream's bit-pointer update is a loop of one cycle. The stream keeps its bit window
+aligned at bit 0 of its buffer and compares the 12-bit window with the twelve limits.
+The resulting one-hot length, plus 8 after an escape, shifts the buffer and updates its
+fill level. The index add and the table read follow in two later stages, off the loop.
+The lane stalls only when a stream lacks the bits for its next symbol. Each stream
+counts its weights in the tile and holds in the last step once it has none left.
+
+The merger emits one word a cycle at 8 streams (0.75 at 6 streams, 0.875 at 7), each
+with the tile's column slot, and out_last marks the tile's last row. A lane writes the
+first word of a tile only after a buf_go pulse has granted it the buffer, and it keeps
+up to two grants. A pulse at the pin in cycle G lets the first word reach the ``out_``
+pins in cycle G + 2 at the earliest. Once a tile has started, the lane pauses only when
+it lacks data, since the staging buffer applies no backpressure. The lane sends one
+in_credit pulse for each word popped from its FIFO. A ctl_flush pulse returns the lane
+to its reset state with an empty FIFO.
+
+5.3 Staging buffer
+------------------
+
+The staging buffer holds eight banks of 256 words of 128 bits, each a wde_bank_ram of
+two fakeram_256x64 macros (low and high 64 bits). Banks 0 to 3 form buffer 0 and banks 4
+to 7 form buffer 1, so reads and writes never meet in one single-port macro.
+
+**Write path.** Lane k's word passes through the staging input register and the 4-by-8
+crossbar to bank 4b + s, where b is the lane's current buffer and s its wr_slot, then
+through the bank register to the macros, at the row that the staging buffer counts for
+the lane. The staging buffer keeps each lane's row count and buffer parity itself. A
+buffer is full when all four lanes have written their last row, and sts_tile_done pulses
+once for each full buffer.
+
+**Send.** A full buffer is sent as ROWS beats on consecutive cycles, and a send never
+pauses once it has started, so it ends at a known cycle. me_ready is registered at the
+port. A send can start from the cycle in which the buffer's last row is in the staging
+input register, and it starts in the first such cycle in which the registered me_ready
+is 1, the tile's tag is at the head of the tag queue, and the previous send has ended or
+is in its last read. Its first beat reaches me_data five cycles after the cycle in which
+me_ready was high. At the full rate the next buffer is full before the current send
+ends, so the sends follow each other with no idle cycle.
+
+**Scheduled flip and buf_go.** At the full rate each bank is busy in each cycle, with
+256 writes and 256 reads per buffer in each pair of tiles, so the flip is scheduled
+instead of handshaken. buf_go for a buffer is loaded at the edge at which the bank
+register takes read row ROWS − 4 of that buffer's send. The last row is read 4 edges
+later, and the next tile's first word needs 5 edges to reach the macros (lane input
+register, lane output register, staging input register, bank register, macro write), so
+it is written in the cycle after the last read. Each pipeline station on the write bus
+or on buf_go adds one edge and moves buf_go one row earlier. After a reset and after a
+flush, each empty buffer is granted once. Only a matrix engine that is not ready, or a
+lane that runs dry, costs rate.
+
+**Tags and abort notices.** Tags arrive on the ``ctl_tag_`` ports in tile order, one
+with each tile's first beat, and wait in a queue of eight entries. The tag at the head
+labels the next tile to be sent, and me_expert and me_tile carry it through the send.
+ctl_flush drops the partly written buffer, its row counts and the tags of tiles not yet
+full, and keeps the full buffers that wait for me_ready. Words at the ``wr_`` pins in
+the flush cycle and the next are dropped, and no grant is given in those two cycles.
+ctl_abort enters an abort notice behind the tags of the full buffers. When the notice
+reaches the head and no send is in progress, the staging buffer pulses me_abort with
+me_abort_expert, without waiting for me_ready. me_abort and me_valid are never high in
+the same cycle.
+
+6. Tile size
+============
+
+STREAMS sets the rate at 4 × STREAMS weights a cycle. Trial synthesis may set it to 6 or
+7 if the stream loop cannot close with 8, and a tile must then still divide evenly among
+the streams. With 256 rows a lane decodes 2,048 weights a tile, and streams without a
+weight hold in the last step, which costs rate as the following table shows.
+
+=======  ====  ===================  =====  ===================  ==============
+STREAMS  ROWS  Weights per lane     Steps  Weights a cycle      Of 4 × STREAMS
+=======  ====  ===================  =====  ===================  ==============
+6        256   2,048 = 6 × 341 + 2  342    8,192 / 342 = 23.95  0.998
+7        256   2,048 = 7 × 292 + 4  293    8,192 / 293 = 27.96  0.9985
+6        252   2,016 = 6 × 336      336    8,064 / 336 = 24.00  1.0
+7        252   2,016 = 7 × 288      288    8,064 / 288 = 28.00  1.0
+8        256   2,048 = 8 × 256      256    8,192 / 256 = 32.00  1.0
+=======  ====  ===================  =====  ===================  ==============
+
+The partial last step of a 256-row tile cannot be recovered by any implementation, and
+the rate limit is a minimum of 4 × STREAMS. ROWS is therefore 252 for 6 or 7 streams and
+256 for 8, since 2,016 divides by 6, 7 and 8. The plane word count, the dispatcher's
+limits on N, the staging buffer's row counts, the send length and the row at which
+buf_go is loaded all follow ROWS. A 252-row tile leaves four rows of each bank unused.
+The design is built with 8 streams and 256 rows, and the reference model supports all
+three values.
+
+7. Fixed latencies
+==================
+
+Two latencies are fixed, because the matrix engine's buffer flip and the NoC read
+credits count on them. Each is counted in core_clk edges from edge 0, named below, to
+the edge at which the macro writes the word. Each must be 6 or less and equal on all
+four lane instances. The stages are given in the following table.
+
++--------+------------------------------------------+------------------------------------------+
+| Edge   | Read side                                | Write side                               |
++========+==========================================+==========================================+
+| 0      | R beat accepted (axi_rvalid and          | word loaded into the lane's output       |
+|        | axi_rready high) and loaded into the     | register                                 |
+|        | top's R input register                   |                                          |
++--------+------------------------------------------+------------------------------------------+
+| 1      | dispatcher output register               | staging input register                   |
++--------+------------------------------------------+------------------------------------------+
+| 2      | lane input register                      | bank register                            |
++--------+------------------------------------------+------------------------------------------+
+| 3      | FIFO macro write                         | bank macro write                         |
++--------+------------------------------------------+------------------------------------------+
+
+Both latencies are 3 cycles against the limit of 6. The spare cycles are kept for
+pipeline stations that the layout may need on the corridor buses. A station is added to
+every lane's copy of a bus alike, so the latencies stay equal, and buf_go moves as
+section 5.3 states. The testbench measures both latencies on each lane instance, on the
+RTL and on the flat netlist.
+
+8. Sustained rate and read latency
+==================================
+
+The sustained rate is measured as the weights written into the staging buffer from its
+first write to its last in the sustained workload, over the cycles spanned, and it must
+equal 4 × STREAMS. Tile boundaries and buffer flips therefore cost no cycle.
+
+At a mean of about 11 bits a weight (est.), a lane's share of a tile is about 128 plane
+words, 48 chunk words, 4 partly filled last chunk words and 4 header words, so a tile
+takes about B = 184 beats (est.) for 256 cycles of decoding. The AXI port then runs at
+about 72% of its peak, and each lane pops about r = 0.72 words a cycle.
+
+The FIFO's 128 words cover a NoC read latency of T cycles, from an accepted AR to its
+first beat, while the words that a lane has reserved last until a new burst arrives.
+When a burst is issued its 16 credits are the newest, about 0.72 × 8 ≈ 6 credits are on
+their way back through the credit loop of about 8 cycles (est.), and the other 106 words
+are in the FIFO or in flight ahead of it. The lane takes 106 / 0.72 ≈ 147 cycles to use
+them, and the burst's first word reaches the FIFO T + 3 cycles after the burst is
+issued. The full rate therefore holds up to
+
+::
+
+   T = (128 - 16) / 0.72 - 8 - 3 ≈ 145 cycles (est.)
+
+The testbench's NoC model uses T = 100, which leaves about 45 cycles of margin.
+
+Above that latency the credits set the rate. A burst's credits return about T + 26
+cycles after it is issued (T, 15 more beats, 3 cycles of read latency and about 8 of
+credit loop), and between 112 and 128 words of credit circulate in each lane. A lane
+then receives between 112 / (T + 26) and 128 / (T + 26) words a cycle, and the rate in
+weights a cycle is that figure times 32 × ROWS / B. At T = 200 and B = 184 the rate is
+22.1 to 25.2 weights a cycle (est.). The long-latency run of the testbench checks that
+the measured rate is at least the lower figure for its workload's B, and that all tiles
+are correct.
+
+9. Errors and abort
+===================
+
+9.1 Triggers
+------------
+
+An expert's fetch is aborted by any of the events of the following table, each of which
+sets the ERR bit given.
+
++--------------------------------------------------------------+------------------+
+| Trigger                                                      | ERR bit          |
++==============================================================+==================+
+| error response: axi_rresp other than OKAY, axi_rid other     | read_error       |
+| than 0, or axi_rlast on any beat but the 16th of a burst or  |                  |
+| missing there                                                |                  |
++--------------------------------------------------------------+------------------+
+| bad header in one of the expert's tiles (section 5.1)        | bad_header       |
++--------------------------------------------------------------+------------------+
+| retire of the expert while it is fetching                    | abort_request    |
++--------------------------------------------------------------+------------------+
+| write of 1 to CMD.abort, which aborts the oldest expert in   | abort_request    |
+| flight                                                       |                  |
++--------------------------------------------------------------+------------------+
+
+9.2 Abort sequence
+------------------
+
+#. The read engine issues no further burst. Beats of experts fetched before the aborted
+   one are forwarded as usual. Beats of the aborted expert and of any expert fetched
+   after it are discarded with axi_rready high, and those later experts return to pending
+   with their scores.
+#. When no burst is in flight, the top waits until every tile that was forwarded
+   completely has been written into the staging buffer, which it counts by
+   sts_tile_done. If both buffers are full, this waits for the matrix engine.
+#. ctl_flush is pulsed to the four lanes and the staging buffer. The lanes drop the
+   aborted expert's words, the staging buffer drops its partly written buffer and the
+   tags of tiles not yet full, and the credit counters return to 128.
+#. After 8 more cycles, ctl_abort is pulsed with the expert number. The staging buffer
+   pulses me_abort after the full tiles ahead of the notice have been sent. The expert's
+   entry has been removed, and ABORTS counts one.
+
+Earlier experts lose no tile, and full buffers that wait for me_ready are kept. Tiles of
+the aborted expert that were forwarded completely before the trigger are still sent, so
+the matrix engine sees the expert's first tiles followed by me_abort. Error responses on
+discarded beats are ignored. A trigger for an earlier expert during the drain aborts
+that expert too, and each aborted expert gets its own me_abort, oldest first. A fetch
+selected during an abort returns to pending at once, and new fetches start only after
+the abort has ended.
+
+9.3 Code errors
+---------------
+
+An invalid code, or a stream that would read past the end of its chunk, is a code error.
+The lane pulses sts_code_error and ERR.code_error is set. A code error does not abort
+the fetch. An invalid code takes 12 bits, and the lane finishes the tile with undefined
+weights from the error on. It takes exactly the tile's N words, so the following tiles
+decode correctly.
+
+10. Resets
+==========
+
+10.1 Reset structure
+--------------------
+
+Each clock domain has its own active-low reset port, core_rst_n and fab_rst_n, which is
+asynchronous at the port. Each port is sampled by a two-flop wde_sync in its own domain
+and by a second one in the other domain. The synchronized core reset passes two pipeline
+registers to each partition's core_rst_n pin, which is a synchronous input there, and
+the top's core registers take it from the same stage. Either reset clears both ends of
+every handshake between the clocks, so no command or event is repeated or invented after
+a reset of one domain.
+
+No port accepts a transfer while the logic behind it is in reset. rt_ready, axi_arvalid
+and axi_rready are gated by the core_rst_n port itself, so they fall in the cycle in
+which it is asserted. The AHB-Lite slave holds a transfer with wait states while the
+register block is in reset. The NoC's side of the AXI port is reset with core_rst_n, as
+the Ladysmith-WDE Integration Notes, section 2, require, so no beat of a read issued
+before a core reset arrives after it.
+
+10.2 Reset of one domain
+------------------------
+
+The following table gives what a reset of one domain alone does to each port and
+register. A reset of both domains does both.
+
++------------------------+------------------------------------+------------------------------------+
+| Port or register       | core_rst_n alone                   | fab_rst_n alone                    |
++========================+====================================+====================================+
+| rt_ready               | low from the cycle of assertion    | unchanged                          |
+|                        | until the core leaves reset, 5 or  |                                    |
+|                        | 6 core cycles after release.       |                                    |
+|                        | Messages in the skid buffer are    |                                    |
+|                        | lost.                              |                                    |
++------------------------+------------------------------------+------------------------------------+
+| axi_arvalid,           | low from the cycle of assertion.   | unchanged, and a fetch in progress |
+| axi_rready             | axi_rready rises 5 or 6 core       | completes                          |
+|                        | cycles after release.              |                                    |
++------------------------+------------------------------------+------------------------------------+
+| me_valid, me_last,     | low within 6 core cycles of        | unchanged                          |
+| me_abort               | assertion. A send in progress ends |                                    |
+|                        | without me_last.                   |                                    |
++------------------------+------------------------------------+------------------------------------+
+| ahb_hreadyout,         | unchanged, but a CMD write gets    | a transfer is held with wait       |
+| ahb_hresp, ahb_hrdata  | ERROR while STATUS.core_ready is 0 | states until the register block    |
+|                        |                                    | leaves reset, at most 3 fab_clk    |
+|                        |                                    | cycles after release, and then     |
+|                        |                                    | completes                          |
++------------------------+------------------------------------+------------------------------------+
+| irq                    | unchanged                          | 0                                  |
++------------------------+------------------------------------+------------------------------------+
+| CTRL, IRQ_EN           | kept                               | 0, so no new fetch starts once the |
+|                        |                                    | core sees CTRL.enable at 0         |
++------------------------+------------------------------------+------------------------------------+
+| ERR, TILES, ABORTS,    | kept, but events not yet crossed   | 0, and events not yet crossed are  |
+| DROPS                  | are lost                           | lost                               |
++------------------------+------------------------------------+------------------------------------+
+| STATUS                 | core_ready and fetch_active read 0 | follows the core again within 3    |
+|                        | until the core leaves reset        | fab_clk cycles                     |
++------------------------+------------------------------------+------------------------------------+
+| CMD handshake          | cleared, and a pending command is  | cleared, and a pending command is  |
+|                        | not carried out                    | not carried out                    |
++------------------------+------------------------------------+------------------------------------+
+| Prefetch queue,        | empty, no expert resident          | unchanged                          |
+| residency              |                                    |                                    |
++------------------------+------------------------------------+------------------------------------+
+| Read engine, credits,  | idle, credits at 128               | unchanged                          |
+| dispatcher             |                                    |                                    |
++------------------------+------------------------------------+------------------------------------+
+| Lanes                  | reset, FIFOs empty                 | unchanged                          |
++------------------------+------------------------------------+------------------------------------+
+| Staging buffer         | both buffers empty and granted     | unchanged                          |
+|                        | once, tag queue empty              |                                    |
++------------------------+------------------------------------+------------------------------------+
+
+After a core reset the router must score its experts again, and the matrix engine must
+discard a tile that ended without me_last. A message offered in the first cycle after
+core_rst_n is released waits until rt_ready rises. An AHB-Lite transfer in the first
+cycle after fab_rst_n is released is held with wait states and then completes.
+
+10.3 Minimum reset length
+-------------------------
+
+Each reset must be asserted for at least 40 ns (16 fab_clk or 40 core_clk cycles),
+measured at its port. The length must cover the terms of the following table.
+
++----------------------------------------------------------------+----------+--------+
+| Term                                                           | Cycles   | ns     |
++================================================================+==========+========+
+| capture of the asynchronous edge by the slower clock that      | 2 fab    | 5.0    |
+| samples it, two fab_clk edges                                  |          |        |
++----------------------------------------------------------------+----------+--------+
+| two-flop synchronizer into the other domain, worst phase       | 3 fab    | 7.5    |
++----------------------------------------------------------------+----------+--------+
+| core reset pipeline, two registers and the first edge in the   | 3 core   | 3.0    |
+| partitions                                                     |          |        |
++----------------------------------------------------------------+----------+--------+
+| a handshake raised just before the reset took hold reaches a   | 8 fab    | 20.0   |
+| register in reset at both ends: request and acknowledge, each  |          |        |
+| a source register and three synchronizer edges                 |          |        |
++----------------------------------------------------------------+----------+--------+
+| sum                                                            |          | 35.5   |
++----------------------------------------------------------------+----------+--------+
+
+The terms overlap in time, so the sum is an upper bound, and 40 ns leaves 4.5 ns of
+margin. A shorter pulse has undefined results. The testbench applies each reset at this
+length, alone and together, from a random state and in each cycle of a transfer between
+the clocks.
+
+11. Floorplan and clocking
+==========================
+
+All sizes in this section are plan estimates until the layout runs replace them. The
+outline is fixed at RTL freeze.
+
+11.1 Outline
+------------
+
+The die is landscape at 2.4 to 1, with the lanes in a row between two corridors and the
+staging buffer at the east end, as the following figure shows.
+
+::
+
+                 north: rt_, ahb_, irq, fab_clk, fab_rst_n (over the west strip)
+     +--------+--------------------------------------------+------------+
+     |        | north corridor: read buses, ctl_, sts_     |            |
+     | west   +--------+--------+--------+--------+        | wde_stage  |
+     | strip  | lane 0 | lane 1 | lane 2 | lane 3 |        | 16 macros  |  me_
+     | axi_   | FIFO macros at each lane's north edge      | 8 banks    |  (east)
+     |        +--------+--------+--------+--------+        |            |
+     |        | south corridor: write buses, buf_go, clock | wr_ pins   |
+     +--------+--------------------------------------------+------------+
+                   south: core_clk and core_rst_n (centre), scan_
+
+The sizes are given in the following table. x is measured from the die's west edge.
+
++------------------+----------------+--------------------+--------------------------------------+
+| Region           | Size (est.)    | Position x (est.)  | Contents                             |
++==================+================+====================+======================================+
+| Die              | 452 × 188 um   | 0 to 452           |                                      |
++------------------+----------------+--------------------+--------------------------------------+
+| West strip       | 40 × 184 um    | 3 to 43            | AXI registers, read engine,          |
+|                  |                |                    | dispatcher, prefetch queue, register |
+|                  |                |                    | block                                |
++------------------+----------------+--------------------+--------------------------------------+
+| North and south  | 30 um high     | 43 to 309          | buses, repeaters, stations, clock    |
+| corridors        |                |                    | trunk (south)                        |
++------------------+----------------+--------------------+--------------------------------------+
+| Lane k           | 59 × 120 um    | 49 + 65k to 108 +  | two FIFO macros at the north edge    |
+|                  |                | 65k                |                                      |
++------------------+----------------+--------------------+--------------------------------------+
+| Staging buffer   | 140 × 184 um   | 309 to 449         | standard-cell strip on the west      |
+|                  |                |                    | edge, four tiers of two banks        |
++------------------+----------------+--------------------+--------------------------------------+
+| Channels between | 6 um           |                    | spacing only                         |
+| partitions       |                |                    |                                      |
++------------------+----------------+--------------------+--------------------------------------+
+
+A partition's outline is its synthesized cell area plus its macro area over the
+utilization of 56%, which fixes the outline at RTL freeze. At a mean of 0.155 um2 a cell
+(est.) the outlines follow:
+
+- The staging buffer holds 20,000 cells (3,100 um2) and 16 macros of 16.72 × 42.0 um
+  (11,235 um2), which needs 25,600 um2. At the core height of 184 um it is 140 um wide.
+- A lane holds 22,000 cells (3,410 um2) and two macros of 8.36 × 33.6 um (562 um2), which
+  needs 7,090 um2. The core height less two corridors of 30 um and 2 um of spacing on
+  each side of the lane row leaves 120 um, so a lane is 59 um wide.
+- The die is 184 um plus 2 um margins high, 188 um. The 2.4 to 1 outline makes it 452 um
+  wide, and 3 um margins, the staging buffer, the four lanes and five channels of 6 um
+  leave 40 um for the west strip.
+
+The west strip is lightly filled, at about 22% (est.) with the top's cells less the
+corridor repeaters, which leaves room for the 512-bit R path, the AXI pin field and the
+ends of the corridors. The corridor height of 30 um is derived from the wire counts in
+the Ladysmith-WDE Bus Plan, section 3.
+
+11.2 Partitions
+---------------
+
+In each lane the two FIFO macros sit in the north corners, mirrored so that their pins
+face the middle, where the input register and the FIFO's read side are placed. The
+``in_``, ``ctl_`` and ``sts_`` pins lie on the north edge between the macros, and the
+``out_``, buf_go, clock, reset and scan pins on the south edge, all on M5.
+
+The staging buffer has a standard-cell strip about 39 um wide along its west edge for
+the input registers, the crossbar, the tag queue and the control. East of it are four
+tiers of two banks, 42 um high each. Each bank is a mirrored macro pair whose pins face
+a 14 um channel, 47.4 um wide in all. The crossbar reaches the banks through the
+channels and over the macros on M5 and M6, since the macros block M1 to M4. The ``wr_``,
+buf_go, clock, reset and scan pins lie on the west edge within the south corridor's
+band, the ``ctl_`` and ``sts_`` pins within the north corridor's band, and the ``me_``
+pins on the east edge.
+
+11.3 Routing
+------------
+
+Partitions route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power. The top
+routes horizontal buses on M4 and M6 in the corridors only, since the partitions own M1
+to M6 inside their outlines and the top's M7 runs vertically. The lanes hold no
+feedthrough, so lane 0's write bus and lane 3's read bus pass the other lanes in the
+corridors. Each bus segment between registers is at most about 290 um long (est.) and is
+repeated in the corridor. The Ladysmith-WDE Bus Plan gives each long bus with its
+stations, layers and repeaters.
+
+11.4 Power grid and IR drop
+---------------------------
+
+Each partition has M1 rails and M5 and M6 straps, with its supply pins on M6. The top
+adds M7 straps across the partitions' M6 pins, because M6 and M8 are both horizontal and
+would meet only where a strap lies exactly over a pin, and an M8 and M9 mesh over the
+die. The supplies are fed at the chip's bumps, taken as one VDD and one VSS bump every
+50 um on each rail, each a 16 um square on the M9 straps. This is an integration
+assumption (Ladysmith-WDE Integration Notes, section 5).
+
+The static IR-drop limit of 3% per rail is shared as 2.5% for the top and 0.5% for each
+partition, because the drops of the levels add along the path from a bump to a cell. The
+partitions take the small share since their grids carry current only from their M6 pins
+to nearby cells. The staging buffer's macros draw 48 mW at the full rate (3.0 mW each,
+est.) in 0.0258 mm2, about 1.9 W/mm2, which is why the supply must be fed from bumps
+spread over the die. A lane's macros draw 5 mW (2.5 mW each, est.).
+
+11.5 Clocking
+-------------
+
+core_clk enters at the centre of the south edge. A balanced trunk in the south corridor
+drives each lane's clock pin at the centre of its south edge, the staging buffer's clock
+pin on its west edge within the south corridor's band, and the top's registers in the
+west strip. The top's tree is balanced against each partition's insertion delay, so that
+the port registers of all levels see the same mean clock arrival, from which all port
+budgets count. fab_clk enters at the north edge over the west strip and reaches only the
+register block.
