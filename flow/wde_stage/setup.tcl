@@ -1,0 +1,74 @@
+# ============================================================================
+# setup.tcl   Staging buffer layout settings
+# ============================================================================
+
+set design_name   wde_stage
+set macro_masters {fakeram_256x64}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The buffer spans the top's core height: a lane die (122.04 um) and the two
+# corridors of 30 um, less this outline's own margins.
+set target_utilization  0.56
+set utilization_margin  1.0
+set core_height         179.88
+set core_margin         1.08
+
+set macro_halo          1.0
+set pin_strip_width     4.0
+set pin_strip_density   50
+
+# Corridor band on the west edge that holds the write ports
+set corridor_height     30.0
+
+# Bank j is buffer j / 4 and slot j % 4. Each tier holds one slot of both
+# buffers, so the matrix-engine slice of a slot leaves its own tier. Within a
+# bank the low half is mirrored so that both halves face the bank's channel.
+set macro_width    16.72
+set macro_height   42.0
+set channel_width  14.0
+set bank_width     [expr {2 * $macro_width + $channel_width}]
+
+# The two bank columns stand 0.288 um apart, since the pin edges move by up
+# to 0.144 um onto their track places.
+set bank_gap       0.288
+
+set macro_plan {}
+for {set bank 0} {$bank < 8} {incr bank} {
+  set tier   [expr {$bank % 4}]
+  set column [expr {$bank / 4}]
+  set north  [expr {(3 - $tier) * $macro_height}]
+  set east   [expr {(1 - $column) * ($bank_width + $bank_gap)}]
+  lappend macro_plan "*g_bank\\\[$bank\\\]*u_low" \
+    [list east [expr {$east + $macro_width + $channel_width}]] [list north $north] MY
+  lappend macro_plan "*g_bank\\\[$bank\\\]*u_high" \
+    [list east $east] [list north $north] R0
+}
+
+# Port prefix, edge
+set pin_plan {
+  wr_          west
+  buf_go       west
+  ctl_         west
+  sts_         west
+  core_clk     west
+  core_rst_n   west
+  scan_        west
+  me_          east
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers  M2-M6
+set clock_layers   M4-M6
+set top_layer      M6
+set top_supply_layer M6
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_domains         {core_clk {0 1 2 3}}
+set first_stage_pattern  ""

@@ -1,0 +1,106 @@
+# ============================================================================
+# setup.tcl   Top-level layout settings
+# ============================================================================
+
+set design_name       wde_top
+set macro_masters     {}
+set partition_masters {wde_lane wde_stage}
+
+# Abstracts of the partitions: their own once written, else the outline and
+# pins that each floorplan writes
+if {[info exists ::env(PARTITION_LEFS)]} {
+  set partition_lefs $::env(PARTITION_LEFS)
+} else {
+  set partition_lefs {build/layout/wde_lane/wde_lane.lef build/layout/wde_stage/wde_stage.lef}
+}
+
+# Timing views of the partitions, once written. Until then no path into or
+# out of a partition is timed at the top.
+if {[info exists ::env(PARTITION_LIBS)]} {
+  set partition_libs $::env(PARTITION_LIBS)
+} else {
+  set partition_libs {}
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The die follows from the partitions. Block origins lie on a 0.192 um grid,
+# which holds whole M4, M5, M6 and M7 pitches, so partition pins land on the
+# top's tracks; the core lies on whole rows and sites.
+set block_grid        0.192
+set row_height        0.27
+set site_width        0.054
+set die_margin        2.16
+set corridor_height   30.0
+set west_strip_width  40.0
+set channel_width     6.0
+set lane_count        4
+
+# The top's own utilization is set by the partitions, so no target applies.
+set target_utilization  {}
+set utilization_margin  {}
+
+# Half a channel of keep-out on every side of a partition leaves the
+# channels without rows, so they carry no cells of the top.
+set macro_halo          [expr {$channel_width / 2}]
+set pin_strip_width     0
+
+lassign [lef_size [lindex $partition_lefs 0]] lane_width lane_height
+lassign [lef_size [lindex $partition_lefs 1]] stage_width stage_height
+
+proc round_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# Positions from the core's south-west corner, west to east: the west strip,
+# four lanes between the corridors, then the staging buffer over the full
+# core height.
+set core_x0 $die_margin
+set core_y0 $die_margin
+set lane_y  [round_up [expr {$core_y0 + $corridor_height}] $block_grid]
+set stage_y [round_up $core_y0 $block_grid]
+
+set macro_plan {}
+set x [round_up [expr {$core_x0 + $west_strip_width + $channel_width}] $block_grid]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend macro_plan u_lane$lane \
+    [list west [expr {$x - $core_x0}]] [list south [expr {$lane_y - $core_y0}]] R0
+  set x [round_up [expr {$x + $lane_width + $channel_width}] $block_grid]
+}
+lappend macro_plan u_stage [list west [expr {$x - $core_x0}]] [list south [expr {$stage_y - $core_y0}]] R0
+
+set core_width  [round_up [expr {$x + $stage_width - $core_x0}] $site_width]
+set core_height [round_up [expr {max($lane_y + $lane_height + $corridor_height, $stage_y + $stage_height) - $core_y0}] $row_height]
+
+# Port prefix, edge
+set pin_plan {
+  axi_         west
+  rt_          north
+  ahb_         north
+  irq          north
+  fab_         north
+  me_          east
+  core_clk     south
+  core_rst_n   south
+  scan_        south
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+set top_layer      M7
+set top_supply_layer M9
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 19 belong to the partitions; the top's own registers take
+# three chains on core_clk and one on fab_clk. A synchronizer's first stage
+# never ends a chain.
+set scan_domains         {core_clk {20 21 22} fab_clk {23}}
+set first_stage_pattern  {*_sync.meta*}
