@@ -81,10 +81,10 @@ module wde_stage_bank #(
   );
 
   // Single port and one writer
-  assert_single_port : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_single_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(write && read));
 
-  assert_one_writer : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_one_writer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0(hit));
 
 endmodule

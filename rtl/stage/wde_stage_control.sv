@@ -151,10 +151,10 @@ module wde_stage_control #(
   end
 
   // Fill order
-  assert_one_full : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_one_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(complete[0] && complete[1]));
 
-  assert_refill_after_drain : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_refill_after_drain : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tile_full |-> ((held & complete) == 2'b00));
 
 endmodule
