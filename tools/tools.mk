@@ -1,0 +1,115 @@
+# ============================================================================
+# tools.mk   Tool commands and the rules that run them
+# ============================================================================
+
+THREADS ?= 4
+
+GATESYN ?= gatesyn
+LAYPNR  ?= laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+
+# The layout scripts keep to OpenROAD's commands; laypnr runs them.
+LAYOUT_TOOL ?= $(LAYPNR)
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow-corner Liberty of one threshold flavour (LVT, RVT or SLVT)
+slow_libs = $(foreach vt,$(1),$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+              $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_EFFORT ?= medium
+
+# Late derate of the estimate on top of the SDC's, room for what layout loses
+SYNTH_MARGIN ?= 0.05
+
+SYNTH_VT_wde_lane  ?= LVT RVT
+SYNTH_VT_wde_stage ?= LVT RVT
+SYNTH_VT_wde_top   ?= LVT RVT
+
+SYNTH_MACROS_wde_lane  := fakeregfile_128x64
+SYNTH_MACROS_wde_stage := fakeram_256x64
+SYNTH_MACROS_wde_top   :=
+
+SYNTH_BLACKBOXES_wde_top := wde_lane wde_stage
+
+SYNTH_NETLISTS := $(foreach level,$(LEVELS),build/synth/$(level)/$(level).v)
+
+# The stamp changes only when an input's content or a setting changes.
+$(SYNTH_NETLISTS:.v=.inputs): build/synth/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL_$(notdir $*)) flow/sdc/$(notdir $*).sdc tools/synth.tcl tools/gate_scan_enable.py; \
+	   echo "$(SYNTH_VT_$(notdir $*)) $(SYNTH_EFFORT) $(SYNTH_MARGIN) $(SYNTH_MACROS_$(notdir $*)) $(SYNTH_BLACKBOXES_$(notdir $*))"; \
+	 } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLISTS): build/synth/%.v: build/synth/%.inputs
+	env SYNTH_TOP=$(notdir $*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN=$(SYNTH_MARGIN) \
+	    SYNTH_VT="$(SYNTH_VT_$(notdir $*))" SYNTH_MACROS="$(SYNTH_MACROS_$(notdir $*))" \
+	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(notdir $*))" SYNTH_SDC=flow/sdc/$(notdir $*).sdc \
+	    SYNTH_SOURCES="$(RTL_$(notdir $*))" \
+	    $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-046\|SEQ-011" $(@D)/synth.log >> $(@D)/summary.txt
+	python3 tools/gate_scan_enable.py $(@D)/$(notdir $*).mapped.v $@
+	@cat $(@D)/summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real build folder with its inputs one level below.
+EQ_ROOT = $(realpath build)/eq
+
+EQ_CLOCKS_wde_lane  := core_clk
+EQ_CLOCKS_wde_stage := core_clk
+EQ_CLOCKS_wde_top   := core_clk fab_clk
+EQ_RESETS_wde_lane  := core_rst_n=0
+EQ_RESETS_wde_stage := core_rst_n=0
+EQ_RESETS_wde_top   := core_rst_n=0 fab_rst_n=0
+
+# The newest of the synthesized netlist and the layout's netlists
+eq_netlist = $(or $(EQ_NETLIST_$(1)),$(firstword $(shell ls -t build/synth/$(1)/$(1).v $(wildcard build/layout/$(1)/*.v) 2>/dev/null)))
+
+EQ_RESULTS := $(foreach level,$(LEVELS),build/eq/$(level)/verdict)
+
+# The hints of the level's synthesis guide every proof of it.
+$(foreach level,$(LEVELS),$(eval build/eq/$(level)/inputs: build/synth/$(level)/$(level).v))
+
+$(EQ_RESULTS:verdict=inputs): build/eq/%/inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(call eq_netlist,$*) $(RTL_$*) tools/eq_job.py; echo "$(call eq_netlist,$*)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(EQ_RESULTS): build/eq/%/verdict: build/eq/%/inputs
+	rm -rf $(EQ_ROOT)/$*/job && mkdir -p $(EQ_ROOT)/$*/job/in
+	$(GATESYN) ref --top $* $(addprefix --lib ,$(call slow_libs,$(sort $(SYNTH_VT_$*) SLVT))) \
+	    $(foreach macro,$(SYNTH_MACROS_$*),--lib $(ASAP7_LIB)/$(macro).lib) \
+	    $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$*)) --remove-port scan_out \
+	    -o $(EQ_ROOT)/$*/job/in/ref.v --findings $(EQ_ROOT)/$*/job/in/ref.found $(RTL_$*) > $(EQ_ROOT)/$*/job/ref.log 2>&1
+	cp -r build/synth/$*/hints $(EQ_ROOT)/$*/job/in/hints
+	python3 tools/eq_job.py --top $* --netlist $(call eq_netlist,$*) --folder $(EQ_ROOT)/$*/job \
+	    $(addprefix --lib ,$(call slow_libs,$(sort $(SYNTH_VT_$*) SLVT)) $(foreach macro,$(SYNTH_MACROS_$*),$(ASAP7_LIB)/$(macro).lib)) \
+	    $(addprefix --clock ,$(EQ_CLOCKS_$*)) $(addprefix --reset ,$(EQ_RESETS_$*)) \
+	    --constant scan_en=0 --remove-port scan_out --hints in/hints --threads $(THREADS)
+	cd $(EQ_ROOT)/$*/job && $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > exit_code
+	@grep -h "Verdict" $(EQ_ROOT)/$*/job/run.log | tail -1 | sed 's/.*\[eqcheck\] //'
+	@test "$$(cat $(EQ_ROOT)/$*/job/exit_code)" = 0
+	echo "$(call eq_netlist,$*)" > $@
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+# Benches run in the simulator from each level's design description.
+SIM_DESIGNS ?= $(wildcard designs/*.json design.json)
+
+simulate:
+	python3 tools/sim.py --simulator $(POPPY) --threads $(THREADS) --out build/sim $(SIM_DESIGNS)
+
+.PHONY: simulate FORCE
+FORCE:
