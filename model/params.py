@@ -17,6 +17,9 @@ ESCAPE_BITS = 8
 TABLE_SYMBOLS = 32
 HEADER_WORDS = 4
 
+# The lane's STREAMS default, set from the first cell count
+BUILT_STREAMS = 6
+
 # Refill thresholds of the lane
 STREAM_THRESHOLD_BITS = 128
 PLANE_THRESHOLD_BYTES = 48
@@ -26,7 +29,7 @@ PLANE_THRESHOLD_BYTES = 48
 class Shape:
     """Tile shape for one value of the lane parameter STREAMS."""
 
-    streams: int = 8
+    streams: int = BUILT_STREAMS
 
     def __post_init__(self):
         if self.streams not in (6, 7, 8):

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wde_lane #(
-  parameter int STREAMS = 8
+  parameter int STREAMS = 6
 ) (
   input  logic          core_clk,
   input  logic          core_rst_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module wde_stage #(
-  parameter int ROWS = 256
+  parameter int ROWS = 252
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

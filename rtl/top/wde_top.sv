@@ -48,7 +48,7 @@ module wde_top (
 );
 
   // Must equal the lane's STREAMS
-  localparam int STREAMS = 8;
+  localparam int STREAMS = 6;
 
   // Resets
   logic [3:0]       lane_rst_n;
