@@ -88,13 +88,23 @@ CHECK_TARGETS := $(addprefix check-,$(LEVELS))
 $(CHECK_TARGETS): check-%:
 	signoff run signoff/$*.toml --only lock,design,bench --out build/check/$*
 
-# Placement comes before early sign-off and equivalence, which read its results.
+# The lane is the main partition: CI takes it through placement, proves its
+# placed netlist equal to the RTL and holds its early sign-off to that DEF.
+CI_LANE_DIR := build/layout/wde_lane
+
+check-placed-lane: $(CI_LANE_DIR)/place.odb scripts/check_placed.tcl
+	env PLACED_ODB=$(CI_LANE_DIR)/place.odb $(LAYOUT_TOOL) -no_init -exit scripts/check_placed.tcl
+
 ci:
 	$(MAKE) model-test
 	$(MAKE) $(CHECK_TARGETS)
-	$(MAKE) early
-	$(MAKE) eq-lane
-	$(MAKE) check-floorplan
+	$(MAKE) place-lane
+	$(MAKE) check-placed-lane
+	$(MAKE) eq-lane EQ_NETLIST_wde_lane=$(CI_LANE_DIR)/place.v
+	$(MAKE) early EARLY_INPUT_wde_lane=$(CI_LANE_DIR)/place.def
+	$(MAKE) check-floorplan-lane check-floorplan-selftest
+
+.PHONY: ci check-placed-lane $(CHECK_TARGETS) $(EARLY_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Help
