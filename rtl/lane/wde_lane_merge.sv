@@ -147,14 +147,15 @@ module wde_lane_merge #(
   always_ff @(posedge out_clk) begin
     out_data <= row_word;
     out_slot <= slot;
-    out_last <= table_last;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      out_last  <= 1'b0;
     end else begin
       out_valid <= row_done & ~flush;
+      out_last  <= row_done & ~flush & table_last;
     end
   end
 

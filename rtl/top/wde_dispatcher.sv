@@ -51,6 +51,7 @@ module wde_dispatcher #(
 
   // Tile state
   logic [3:0]             beat_index;
+  logic                   burst_end;
   logic                   killed;
   logic                   at_header;
   logic                   after_last;
@@ -158,10 +159,10 @@ module wde_dispatcher #(
   // Beats of a stopped expert, and beats with no burst outstanding, are
   // dropped without a credit. The abort sequence restores the credits.
   assign discarded  = killed | ~burst_valid | slot_discard[burst_slot];
-  assign bad_beat   = (r_resp != 2'b00) | (r_id != 4'd0) | (r_last != (beat_index == 4'd15));
+  assign bad_beat   = (r_resp != 2'b00) | (r_id != 4'd0) | (r_last != burst_end);
   assign live       = r_valid & ~discarded;
   assign good       = live & ~bad_beat;
-  assign extent_end = r_last & burst_last;
+  assign extent_end = burst_end & burst_last;
 
   assign header         = good & at_header & ~after_last;
   assign forward_header = header & header_ok;
@@ -189,15 +190,19 @@ module wde_dispatcher #(
   // Tile state
   // ==========================================================================
 
+  // Every burst is sixteen beats long, whatever its RLAST says. A misplaced
+  // RLAST only marks the beat as an error response, so the burst still
+  // retires on its sixteenth beat and the abort drain can finish.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_index <= '0;
-    end else if (r_valid) begin
-      beat_index <= r_last ? 4'd0 : beat_index + 4'd1;
+    end else if (r_valid && burst_valid) begin
+      beat_index <= beat_index + 4'd1;
     end
   end
 
-  assign burst_pop = r_valid & r_last & burst_valid;
+  assign burst_end = beat_index == 4'd15;
+  assign burst_pop = r_valid & burst_end & burst_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -245,7 +250,7 @@ module wde_dispatcher #(
       burst_count <= '0;
     end else if (live && extent_end) begin
       burst_count <= '0;
-    end else if (live && r_last) begin
+    end else if (live && burst_end) begin
       burst_count <= burst_count + 14'd1;
     end
   end
@@ -255,8 +260,7 @@ module wde_dispatcher #(
   // ==========================================================================
 
   // The last tile ends at its header beat plus the longest lane sequence. The
-  // burst that holds that beat is found over three cycles, while left still
-  // holds the word counts.
+  // burst that holds that beat is found over three cycles.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       span_valid <= 1'b0;
@@ -270,11 +274,10 @@ module wde_dispatcher #(
       span_slot <= burst_slot;
       span_base <= burst_count;
       span_beat <= beat_index;
+      longer_low  <= (words[1] > words[0]) ? words[1] : words[0];
+      longer_high <= (words[3] > words[2]) ? words[3] : words[2];
     end
   end
-
-  assign longer_low  = (left[1] > left[0]) ? left[1] : left[0];
-  assign longer_high = (left[3] > left[2]) ? left[3] : left[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -64,6 +64,7 @@ module wde_prefetch_queue (
   logic                       apply;
 
   // Message under decision
+  logic                       msg_capture;
   logic [1:0]                 msg_op;
   logic [5:0]                 msg_expert;
   logic [15:0]                msg_score;
@@ -71,6 +72,9 @@ module wde_prefetch_queue (
   logic [11:0]                msg_pages;
   logic [ENTRIES-1:0]         msg_match;
   logic [ENTRIES-1:0]         msg_better;
+  logic [ENTRIES-1:0]         score_above;
+  logic [ENTRIES-1:0]         score_equal;
+  logic [ENTRIES-1:0]         number_below;
   logic                       msg_resident;
 
   // Decision
@@ -90,6 +94,8 @@ module wde_prefetch_queue (
   logic [ENTRIES-1:0]         requeue_hit;
   logic [ENTRIES-1:0]         retire_hit;
   logic [5:0]                 complete_expert;
+  logic                       resident_load;
+  logic [5:0]                 resident_expert;
   logic [1:0]                 match_slot;
   logic [5:0]                 best_expert;
   logic [27:0]                best_base;
@@ -188,8 +194,23 @@ module wde_prefetch_queue (
   // Message lookup
   // ==========================================================================
 
+  // Rank of the message against each entry, by score and then by the lower
+  // expert number, in two compares side by side to keep the carry chain short
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      score_above[i]  = msg_data[55:40] > score[i];
+      score_equal[i]  = msg_data[55:40] == score[i];
+      number_below[i] = msg_data[61:56] < expert[i];
+    end
+  end
+
+  // The lookup is loaded in every idle cycle with a message waiting, and only
+  // the cycle of msg_pop is used. The enable then does not wait for the
+  // fetch selection, which is late.
+  assign msg_capture = idle & msg_valid;
+
   always_ff @(posedge clk) begin
-    if (msg_pop) begin
+    if (msg_capture) begin
       msg_op       <= msg_data[63:62];
       msg_expert   <= msg_data[61:56];
       msg_score    <= msg_data[55:40];
@@ -198,7 +219,7 @@ module wde_prefetch_queue (
       msg_resident <= resident[msg_data[61:56]];
       for (int i = 0; i < ENTRIES; i++) begin
         msg_match[i]  <= valid[i] & (expert[i] == msg_data[61:56]);
-        msg_better[i] <= {msg_data[55:40], ~msg_data[61:56]} > key[i];
+        msg_better[i] <= score_above[i] | (score_equal[i] & number_below[i]);
       end
     end
   end
@@ -309,12 +330,29 @@ module wde_prefetch_queue (
   end
 
   // Residency
+  // A completion sets its bit one cycle late, in the first settling cycle,
+  // to keep the entry lookup off the 64-way decode. No message is decided
+  // before the settling cycles end, so the delay is never seen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resident_load <= 1'b0;
+    end else begin
+      resident_load <= |complete_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|complete_hit) begin
+      resident_expert <= complete_expert;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       resident <= '0;
     end else begin
       for (int e = 0; e < 64; e++) begin
-        if (|complete_hit && complete_expert == 6'(e)) begin
+        if (resident_load && resident_expert == 6'(e)) begin
           resident[e] <= 1'b1;
         end else if (is_retire && msg_expert == 6'(e)) begin
           resident[e] <= 1'b0;

@@ -14,7 +14,8 @@ module wde_queue_order #(
   output logic [ENTRIES-1:0]               worst
 );
 
-  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+  localparam int PAIRS    = ENTRIES * (ENTRIES - 1) / 2;
+  localparam int LOW_BITS = KEY_BITS / 2;
 
   // Position of the pair (i, j), i < j, in the upper triangle
   function automatic int pair(input int i, input int j);
@@ -27,10 +28,20 @@ module wde_queue_order #(
   logic [ENTRIES-1:0]              worst_next;
 
   // Pairwise compare stage
+  // Each key is compared in two halves side by side, because one compare
+  // over the whole key is a carry chain too long for the cycle.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_row
     for (genvar j = i + 1; j < ENTRIES; j++) begin : g_column
+      logic high_above;
+      logic high_equal;
+      logic low_above;
+
+      assign high_above = key[i][KEY_BITS-1:LOW_BITS] > key[j][KEY_BITS-1:LOW_BITS];
+      assign high_equal = key[i][KEY_BITS-1:LOW_BITS] == key[j][KEY_BITS-1:LOW_BITS];
+      assign low_above  = key[i][LOW_BITS-1:0] > key[j][LOW_BITS-1:0];
+
       always_ff @(posedge clk) begin
-        above[pair(i, j)] <= key[i] > key[j];
+        above[pair(i, j)] <= high_above | (high_equal & low_above);
       end
     end
   end

@@ -115,6 +115,7 @@ module wde_top (
   logic             event_header;
   logic             event_request;
   logic             tile_done_q;
+  logic             tile_sent_q;
   logic             code_error_q;
   logic             command_abort;
   logic             command_busy;
@@ -462,6 +463,16 @@ module wde_top (
     end
   end
 
+  // TILES counts sends that end, not buffers that fill. A buffer that fills
+  // during a fabric reset is sent after it, and its me_last must be counted.
+  always_ff @(posedge core_clk) begin
+    if (!top_rst_n) begin
+      tile_sent_q <= 1'b0;
+    end else begin
+      tile_sent_q <= me_last;
+    end
+  end
+
   wde_sync #(.WIDTH(1)) u_enable_sync (
     .clk   (core_clk),
     .rst_n (top_rst_n),
@@ -490,7 +501,7 @@ module wde_top (
   wde_event_cross #(.COUNT_BITS(3)) u_tile_event (
     .core_clk     (core_clk),
     .core_clear_n (core_clear_n),
-    .event_in     (tile_done_q),
+    .event_in     (tile_sent_q),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
     .event_out    (tile_event)
