@@ -27,6 +27,7 @@ RTL_wde_top   := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rt
 # to the netlist that equivalence is to prove.
 include tools/tools.mk
 include flow/layout.mk
+include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Model and test cases
