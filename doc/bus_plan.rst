@@ -215,11 +215,15 @@ If the top's timing shows a bus short of its wire time, a station is placed in t
 corridor for every lane's copy of that bus alike, so the lanes keep equal latencies. A
 station on the read bus raises the read latency from 3 to 4 cycles. A station on the
 write bus or on buf_go raises the write latency or the grant's lead by one cycle and
-moves buf_go one row earlier, through the staging buffer's STATIONS parameter. Up to
-three stations fit within the specification's limit of 6 cycles on each side.
+moves buf_go one row earlier, which is a change to the staging buffer's grant row (ROWS
+− 4 without a station). Up to three stations fit within the specification's limit of 6
+cycles on each side.
 
 The cycle counts of each lane instance are given in the following table, from the stage
-count of the plan and as measured.
+count of the plan and as measured. The RTL figures come from the latency bench
+(tb/wde_latency_tb.sv) on the RTL, which timestamps every word at the R channel, the
+lane FIFO write, the lane output register and the bank write. It does not measure the
+grant's lead.
 
 +----------------------------+--------------------+--------------------+----------------+
 | Source                     | Read latency,      | Write latency,     | buf_go to      |
@@ -227,7 +231,7 @@ count of the plan and as measured.
 +============================+====================+====================+================+
 | plan, stage count          | 3, 3, 3, 3         | 3, 3, 3, 3         | 5 edges        |
 +----------------------------+--------------------+--------------------+----------------+
-| measured in RTL simulation | not yet measured   | not yet measured   | not yet        |
+| measured in RTL simulation | 3, 3, 3, 3         | 3, 3, 3, 3         | not yet        |
 |                            |                    |                    | measured       |
 +----------------------------+--------------------+--------------------+----------------+
 | measured in simulation of  | not yet measured   | not yet measured   | not yet        |

@@ -18,8 +18,13 @@ engine. It must not be rotated.
 The NoC's side of each instance's AXI port must be reset with that instance's
 core_rst_n, so that no beat of a read issued before a core reset arrives after it. The
 block drops axi_arvalid and axi_rready in the cycle in which core_rst_n is asserted.
-fab_rst_n belongs to the AHB-Lite segment, and the slave holds a transfer with wait
-states while it is in reset. Each reset must be asserted for at least 40 ns.
+Each reset must be asserted for at least 40 ns.
+
+fab_rst_n belongs to the AHB-Lite segment. While it is low, the bus multiplexer must
+drive ahb_hready high and the bus must start no transfer to the block, because the
+slave's address-phase registers have no reset and are cleared by an idle bus. A
+transfer that starts after fab_rst_n is released is held with wait states until the
+register block leaves reset, and then completes.
 
 After a core reset the prefetch queue is empty and no expert is resident, so the router
 must send its scores again. A tile whose send was cut by the reset ends without me_last,
@@ -75,7 +80,11 @@ south                       core_clk and core_rst_n at the centre, scan_en, scan
 The block issues only 16-beat INCR bursts of 64-byte beats with ID 0. AXI4 signals that
 are not ports of the block (lock, cache, protection, QoS, region and user fields) are
 tied at integration to the NoC's values for a normal data read. The NoC must return the
-beats of each burst in order, with axi_rlast on the 16th beat.
+beats of each burst in order, with axi_rlast on the 16th beat. At its full rate of 24
+weights a cycle (48 GB/s), an instance reads about 53% of the port's peak (est.), and it
+sustains that rate up to a read latency of about 200 core cycles from AR to the first
+beat (est.). Both figures depend on the compression and are derived in the
+Ladysmith-WDE Specification, section 8.
 
 7. Hand-off views
 =================

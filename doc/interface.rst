@@ -35,7 +35,8 @@ taken as driven by a BUFx2 cell.
 core_clk and core_rst_n enter at the centre of the south edge, and fab_clk and fab_rst_n
 on the north edge over the west strip. The resets are asynchronous and have no budget.
 The behaviour of the ports during and after a reset of either domain is given in the
-Ladysmith-WDE Specification, section 10.
+Ladysmith-WDE Specification, section 10. The ports of the two partitions are given in
+section 9.
 
 2. Clocks, resets and scan
 ==========================
@@ -114,8 +115,11 @@ axi_rid      in         4      any value but 0 is an error response
 ===========  =========  =====  ==========================================================
 
 Each read is a 1 KB burst aligned to 1 KB, so no burst crosses a 4 KB boundary. An
-expert's bursts are issued in address order over its whole extent, four to a page, and
-the next expert's bursts follow its last one. The NoC must return the beats in order. At
+expert's bursts are issued in address order from the start of its extent. Once the
+block has read the last tile's header, it issues no burst of the expert beyond the one
+that holds the tile's final beat, so an extent of p pages is read by that many bursts at
+least and by 4p at most (Ladysmith-WDE Specification, section 5.1). The next expert's
+bursts follow its last one. The NoC must return the beats in order. At
 most eight bursts (128 beats) are outstanding, since a burst needs 16 free words in the
 128-word FIFO of each lane. axi_arvalid stays high until axi_arready except in a core
 reset, when axi_arvalid and axi_rready fall in the cycle in which core_rst_n is
@@ -151,14 +155,23 @@ table.
 | me_abort_expert  | out       | 6      | expert cut short, valid with me_abort                |
 +------------------+-----------+--------+------------------------------------------------------+
 
-A tile is sent as ROWS (256) beats on consecutive cycles, rows 0 to ROWS − 1 in order,
-and a send never pauses. Only a full tile is sent. me_ready is registered at the port,
-and a tile's first beat appears five cycles after a cycle in which me_ready was high.
-The block starts a send as early as it can, so a matrix engine that holds me_ready high
-receives the tiles back to back, with the first beat of one tile in the cycle after the
-last beat of the previous one. me_ready matters only in that cycle, which can fall
-within the previous send, and a send never stops once it has started. Tiles are sent in
-fetch order and, within an expert, in tile order.
+A tile is sent as ROWS (252) beats on consecutive cycles, rows 0 to ROWS − 1 in order,
+and a send never pauses. Only a full tile is sent, and a tile counts as full from the
+cycle in which the last of its rows is at the staging buffer's ``wr_`` pins. me_ready is
+registered at the port. A tile's first beat is at me_data in cycle C + 5, where C is the
+first cycle in which all of the following hold:
+
+- me_ready is high,
+- the tile is full, and every tile before it has been sent or is being sent,
+- C is no earlier than 4 cycles before the previous tile's me_last.
+
+me_ready has no effect in the earlier cycles of a send. A matrix engine that holds
+me_ready high in the cycle 4 cycles before me_last therefore receives a full tile that
+waits in the cycle after me_last, with no idle cycle.
+
+At the full rate of 6 streams a tile is full every 336 cycles, so a matrix engine that
+holds me_ready high receives 252 beats and then 84 idle cycles for each tile. Tiles are
+sent in fetch order and, within an expert, in tile order.
 
 me_abort pulses for one cycle in which me_valid is low. It follows the last beat of all
 tiles that were full when the abort reached the staging buffer, and it does not wait for
@@ -190,7 +203,8 @@ irq            out        1      interrupt, level, fab_clk domain
 A transfer starts in a cycle with ahb_hsel, ahb_hready and ahb_htrans[1] high (NONSEQ or
 SEQ), its address phase, and its data phase follows. IDLE and BUSY cycles have no
 effect. All registers are 32 bits, and only word accesses are allowed. The responses are
-given in the following table.
+given in the following table. While fab_rst_n is low, the bus must hold ahb_hready high
+and start no transfer to the block (Ladysmith-WDE Integration Notes, section 2).
 
 +--------------------------------------+--------------------------+--------------------------+
 | Access                               | Response                 | Effect                   |
@@ -278,7 +292,8 @@ writes.
 +----------+---------+---------------+-------+----------------------------------------------------+
 | TILES    | 31 to 0 | count         | 0     | one for each me_last, wraps                        |
 +----------+---------+---------------+-------+----------------------------------------------------+
-| ABORTS   | 31 to 0 | count         | 0     | one for each me_abort, wraps                       |
+| ABORTS   | 31 to 0 | count         | 0     | one for each abort notice sent to the staging      |
+|          |         |               |       | buffer, which it passes on as me_abort, wraps      |
 +----------+---------+---------------+-------+----------------------------------------------------+
 | DROPS    | 31 to 0 | count         | 0     | one for each dropped score, wraps                  |
 +----------+---------+---------------+-------+----------------------------------------------------+
@@ -292,12 +307,32 @@ cycles, so a CMD write whose address phase falls in the data phase of the previo
 accepted one or in the 4 cycles after it gets ERROR, and one 11 or more cycles after it
 does not.
 
-Core events (a tile sent, an abort, a dropped score, each error) cross to the fabric by
-four-phase handshakes, one event at a time, and wait in a core-side count of up to 7
-events of each kind. An event reaches its register within 5 fab_clk cycles when no event
-of its kind is waiting, and events of one kind cross at most 28 ns apart. While 7 events
-of one kind wait, further events of that kind are not counted, which only a burst of
-dropped scores can cause. A reset of either domain drops the events still waiting.
+Core events cross to the fabric by four-phase handshakes, one event of a kind at a time,
+and wait in a core-side count for each kind, of the widths given in the following
+table. An event reaches its register within 5 fab_clk cycles when none of its kind is
+waiting, and events of one kind cross at most 28 ns apart.
+
++---------------------------+-------------+---------------------------------------------------+
+| Event                     | Count       | Past the count                                    |
++===========================+=============+===================================================+
+| tile sent (TILES)         | 3 bits, 7   | further events are not counted. me_last pulses at |
+|                           | events      | least 252 cycles apart, so this does not occur.   |
++---------------------------+-------------+---------------------------------------------------+
+| abort notice (ABORTS)     | 3 bits, 7   | further events are not counted. Each abort        |
+|                           | events      | sequence takes longer than a crossing, so this    |
+|                           |             | does not occur.                                   |
++---------------------------+-------------+---------------------------------------------------+
+| dropped score (DROPS,     | 8 bits, 255 | the count saturates, and further drops are not    |
+| ERR.score_dropped)        | events      | counted until it falls. At one message every four |
+|                           |             | cycles, a run of about 300 dropped scores reaches |
+|                           |             | it.                                               |
++---------------------------+-------------+---------------------------------------------------+
+| each error kind (ERR bits | 1 bit       | an event that arrives while one of its kind waits |
+| 1 to 4)                   |             | is merged with it, which leaves ERR the same.     |
++---------------------------+-------------+---------------------------------------------------+
+
+A reset of either domain drops the events still waiting, and events that the core
+raises while the fabric is in reset are discarded.
 
 8. Requests that meet
 =====================
@@ -399,3 +434,99 @@ message.
 | buffer becoming full in the    | Cannot occur, since the abort waits for all tiles forwarded  |
 | cycle of a flush               | completely before the flush.                                 |
 +--------------------------------+--------------------------------------------------------------+
+
+9. Partition ports
+==================
+
+The lanes and the staging buffer are hardened and verified at their own pins, with the
+port budgets of the Ladysmith-WDE Bus Plan, section 4. All their ports are on core_clk,
+and core_rst_n is a synchronous, active-low input at this level, taken from the top's
+reset pipeline. A pulse is high for one cycle.
+
+9.1 Decoder lane
+----------------
+
+The lane, wde_lane, has the ports of the following table.
+
+==============  =========  =====  ===========================================================
+Port            Direction  Width  Function
+==============  =========  =====  ===========================================================
+core_clk        in         1      core clock
+core_rst_n      in         1      synchronous reset, active low
+scan_en         in         1      scan enable
+scan_in         in         4      scan chain inputs
+scan_out        out        4      scan chain outputs
+in_valid        in         1      a word of the lane's sequence, one a cycle at most
+in_data         in         128    word
+in_credit       out        1      pulse, one FIFO place released, at most one a cycle
+out_valid       out        1      a row of eight weights
+out_data        out        128    row, weight i at bits 16(i mod 8) + 15 to 16(i mod 8)
+out_slot        out        2      column slot of the tile
+out_last        out        1      last row of the tile
+buf_go          in         1      pulse, permission to write one more tile
+ctl_flush       in         1      pulse, return to the reset state with an empty FIFO
+sts_code_error  out        1      pulse, a step with a code error
+==============  =========  =====  ===========================================================
+
+``in_`` has no backpressure, and the sender may have at most 128 words outstanding,
+counted from the last reset or flush less the in_credit pulses since. All outputs are
+register outputs. The lane keeps up to two buf_go grants, and a pulse in cycle G lets
+the tile's first row reach ``out_`` in cycle G + 2 at the earliest. Once a tile has
+started, its rows leave as fast as they are decoded, at most 0.75 a cycle at 6 streams.
+
+A ctl_flush pulse in cycle F has the following effect at the pins:
+
+- a word at ``in_`` or a pulse at buf_go in cycle F is dropped, and one in cycle F + 1
+  is kept,
+- out_valid, in_credit and sts_code_error are low in cycle F + 1,
+- after cycle F, no in_credit pulse is sent for a word received before cycle F + 1.
+
+9.2 Staging buffer
+------------------
+
+The staging buffer, wde_stage, has the ports of the following table. Lane k of the top
+drives bit k of wr_valid and wr_last, bits 2k + 1 to 2k of wr_slot and bits 128k + 127
+to 128k of wr_data.
+
+================  =========  =====  ===========================================================
+Port              Direction  Width  Function
+================  =========  =====  ===========================================================
+core_clk          in         1      core clock
+core_rst_n        in         1      synchronous reset, active low
+scan_en           in         1      scan enable
+scan_in           in         4      scan chain inputs
+scan_out          out        4      scan chain outputs
+wr_valid          in         4      a row from the lane
+wr_data           in         512    rows
+wr_slot           in         8      column slots
+wr_last           in         4      last row of the lane's tile
+buf_go            out        4      pulse, one buffer granted, equal on all four bits
+ctl_tag_valid     in         1      pulse, the tag of the next tile, one a tile in tile order
+ctl_tag_expert    in         6      expert of the tile
+ctl_tag_tile      in         12     number of the tile within its expert
+ctl_flush         in         1      pulse, drop the partly written buffer and its tags
+ctl_abort         in         1      pulse, queue an abort notice behind the full tiles
+ctl_abort_expert  in         6      expert of the notice
+sts_tile_done     out        1      pulse, a buffer has become full
+me_ready          in         1      as at the top (section 5)
+me_valid          out        1      as at the top
+me_last           out        1      as at the top
+me_data           out        512    as at the top
+me_expert         out        6      as at the top
+me_tile           out        12     as at the top
+me_abort          out        1      as at the top
+me_abort_expert   out        6      as at the top
+================  =========  =====  ===========================================================
+
+The staging buffer counts each lane's rows and buffer parity itself and never applies
+backpressure. A tile's tag must arrive before its buffer becomes full. After a reset
+each buffer is granted once. During a send, the buffer being sent is granted again by a
+buf_go pulse 5 cycles before that send's me_last, so that the next tile's first row is
+written in the cycle after the last row is read.
+
+A ctl_flush pulse in cycle F has the following effect at the pins:
+
+- words at ``wr_`` in cycles F and F + 1 are dropped,
+- buf_go is low in cycles F + 1 and F + 2,
+- each empty buffer is granted in cycle F + 3 or F + 4, the buffer to be filled next
+  first, and a full buffer that waits for me_ready is kept and sent.

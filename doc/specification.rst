@@ -10,8 +10,8 @@ on-device mixture-of-experts inference chip. It reads the compressed BF16 tiles 
 routed experts from LPDDR over an AXI4 read port, decodes them in four decoder lanes and
 writes the weights into a double-buffered staging buffer, which the matrix engine reads.
 A router link tells the block which experts to fetch, by score, and a 32-bit AHB-Lite
-slave holds its registers. The block sustains 4 × STREAMS weights a cycle, which is 32
-weights or 64 GB/s at 1.0 GHz with the built value of 8 streams. It is built in ASAP7,
+slave holds its registers. The block sustains 4 × STREAMS weights a cycle, which is 24
+weights or 48 GB/s at 1.0 GHz with the built value of 6 streams. It is built in ASAP7,
 and the chip carries two instances, one for each matrix engine.
 
 Figures marked (est.) are plan estimates, which trial synthesis and the layout runs
@@ -23,19 +23,33 @@ replace. Figures that rest on the typical-only SRAM models are marked the same w
 The design has three levels, listed in the following table. Module and instance names
 are fixed.
 
-==============  =========  ==================  ============  ======================
-Level           Module     Instances           Cells (est.)  Macros
-==============  =========  ==================  ============  ======================
-Top             wde_top    1                   12,000        none
-Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each   2 × fakeregfile_128x64
-Staging buffer  wde_stage  u_stage             20,000        16 × fakeram_256x64
-==============  =========  ==================  ============  ======================
+==============  =========  ==================  ==================  ======================
+Level           Module     Instances           Cells, plan (est.)  Macros
+==============  =========  ==================  ==================  ======================
+Top             wde_top    1                   12,000              none
+Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each         2 × fakeregfile_128x64
+Staging buffer  wde_stage  u_stage             20,000              16 × fakeram_256x64
+==============  =========  ==================  ==================  ======================
 
 The lanes and the staging buffer are hardened partitions. SRAMs, clock gates and
 synchronizers are used only through the wrappers wde_fifo_ram, wde_bank_ram,
-wde_clock_gate and wde_sync. The lane parameter STREAMS (6, 7 or 8) sets the lane's size
-and rate. It is 8 in this design and is set by its default value, not by an override at
-the instance.
+wde_clock_gate and wde_sync.
+
+The lane parameter STREAMS (6, 7 or 8) sets the lane's size and rate. It was chosen by
+the first synthesis of the lane at the slow corner, whose cell counts are given in the
+following table, as the value that comes nearest the plan's 22,000 cells.
+
+=======  ==========
+STREAMS  Lane cells
+=======  ==========
+6        23,446
+7        26,323
+8        28,398
+=======  ==========
+
+STREAMS is therefore 6 in this design. It is set by its default value in the lane, never
+by an override at the instance, and the defaults of the staging buffer's ROWS and of the
+top's stream count match it.
 
 1.2 Data flow
 -------------
@@ -88,8 +102,8 @@ scan_in and scan_out bits  Chains of
 3.1 Tile
 --------
 
-A tile holds ROWS rows of 32 BF16 weights and fills one staging buffer. ROWS is 256 in
-this design (section 6), so a tile holds 8,192 weights, 16 KB decoded. A weight is
+A tile holds ROWS rows of 32 BF16 weights and fills one staging buffer. ROWS is 252 in
+this design (section 6), so a tile holds 8,064 weights, 15.75 KB decoded. A weight is
 {sign, exponent[7:0], mantissa[6:0]}. The exponent is Huffman coded, and the raw byte
 {sign, mantissa[6:0]} travels in a byte plane.
 
@@ -97,22 +111,21 @@ The lane whose column slot is s decodes columns 8s to 8s + 7 of each row. Within
 lane, weight i = 8r + c is the weight of row r and column 8s + c, for i = 0 to 8 × ROWS
 − 1. Stream j decodes the weights with i mod STREAMS = j in increasing order, so step n
 of the tile decodes weights n × STREAMS to n × STREAMS + STREAMS − 1, one for each
-stream. At 8 streams, stream j decodes column 8s + j of each row.
+stream. At 6 streams, four steps decode three rows.
 
 The quantities that follow from STREAMS are given in the following table. Wmax is the
 largest chunk of one stream in words, at 20 bits a symbol.
 
-=================================  ==========  ==========  =================
-Quantity                           6 streams   7 streams   8 streams (built)
-=================================  ==========  ==========  =================
-ROWS                               252         252         256
-Weights per lane and tile          2,016       2,016       2,048
-Steps per tile                     336         288         256
-Plane words per lane and tile, PW  126         126         128
-Wmax = ceil(20 × steps / 128)      53          45          40
-Words of a lane per tile, N        136 to 448  137 to 445  140 to 452
-Rate, weights a cycle              24          28          32
-=================================  ==========  ==========  =================
+=================================  =================  ==========  ==========
+Quantity                           6 streams (built)  7 streams   8 streams
+=================================  =================  ==========  ==========
+ROWS                               252                252         256
+Weights per lane and tile          2,016              2,016       2,048
+Steps per tile                     336                288         256
+Plane words per lane and tile, PW  126                126         128
+Wmax = ceil(20 × steps / 128)      53                 45          40
+Words of a lane per tile, N        136 to 448         137 to 445  140 to 452
+=================================  =================  ==========  ==========
 
 3.2 Canonical code
 ------------------
@@ -182,7 +195,8 @@ and the four slots of a tile must be a permutation of 0 to 3. Tiles follow each 
 without a gap.
 
 An expert is a run of tiles of which the last carries the last-tile flag. Its extent is
-padded to whole 4 KB pages of 64 beats, and the beats after its last tile are dropped
+padded to whole 4 KB pages of 64 beats. The read engine stops short of most of this
+padding (section 5.1), and the beats after the last tile that it does read are dropped
 without an error.
 
 3.6 Output words
@@ -198,7 +212,7 @@ at me_data bits 16c + 15 to 16c.
 A lane's words after its header are its streams' chunk words and its plane words, in the
 order in which the lane's refill logic asks for them. The order depends on the tile's
 data alone, never on when words arrive or on the tile before, so the encoder can compute
-it and the lane FIFO is an ordinary FIFO.
+it and the dispatcher writes each lane's words into its FIFO in arrival order.
 
 4.1 Encoder rule
 ----------------
@@ -226,34 +240,87 @@ The steps end when all consumers have asked for all their words, which happens b
 bytes in one step. The lane's sequence for the tile is H0, H1, H2 and H3, followed by
 the requests in the order raised. The next tile's sequence follows at once.
 
-For example, a tile at 8 streams begins H0 to H3, then P and S0 to S7 for step 0, P and
-S0 to S7 for step 1, and P alone at each of steps 2 to 5. From step 7 on, P asks at
-every odd step and a stream asks whenever it has taken more than 128 × (req_j − 1) bits.
+For example, a tile at 6 streams begins H0 to H3, then P and S0 to S5 for step 0, P and
+S0 to S5 for step 1, and P alone at steps 2, 3, 4 and 6. From step 7 on, P asks at three
+steps in every eight, and a stream asks once it has taken more than 128 × (req_j − 1)
+bits.
 
-4.2 Refill queue
-----------------
+4.2 Refill hardware
+-------------------
 
-The lane computes the same sequence. It keeps a queue of request masks, one for each
-step, and pops at most one word a cycle from its head in priority order. A pop at the
-head waits until its consumer has room. Each stream buffer holds 4 words and the plane
-buffer 6 words, and with these sizes the head never waits in normal operation. The lane
-queues the next tile's header and step-0 requests as soon as the current tile's last
-request is queued, so the next tile's first words arrive while the current tile still
-decodes. A stream that reaches the end of its chunk drops the rest of that word and
-starts the next tile at bit 0 of its first chunk word.
+The lane produces the same sequence without holding it in one queue. Each request takes
+its place in the sequence when it is raised, the requests of one step taking the next
+places in priority order, and a word's place in the sequence is its FIFO address. Each
+word is then read by address when its consumer can take it, so the consumers are served
+independently. The parts are given in the following table.
 
-The buffer sizes follow from the request rule. A word holds a buffer slot from its pop
-until the cycle after its last bit is taken. A stream asks only while it has fewer than
-128 bits requested and not yet taken, so right after a request it has fewer than 256,
-which lie in at most two words. Pops never run ahead of requests, so at most two words
-of the current tile are in the buffer. A third slot holds a word whose last bit was
-taken in the previous cycle, and a fourth holds the next tile's first chunk word, which
-is popped early. The next tile's second word is asked for only after its step 0 has been
-decoded, when the current tile is done. The plane asks only while it has fewer than 48
-bytes requested and not taken, so right after a request it has fewer than 64, which lie
-in at most four words. With the word being released and the next tile's first plane
-word, that makes six. A stalled lane neither takes bits nor raises requests, so the
-bounds hold through stalls.
++----------------+-------------------------------------------------------------------------+
+| Part           | Function                                                                |
++================+=========================================================================+
+| Request logic  | evaluates the rule of section 4.1 before each step, from each stream's  |
+|                | word index and bit pointer and from the plane's counts, and registers   |
+|                | the step's request mask                                                 |
++----------------+-------------------------------------------------------------------------+
+| Consumer       | one queue of FIFO addresses for each consumer, 4 entries for the plane  |
+| queues         | and 2 for each stream. A step waits while a queue that it must load is  |
+|                | full.                                                                   |
++----------------+-------------------------------------------------------------------------+
+| Read port      | one FIFO read a cycle. A queue head is read once its word is in the     |
+|                | FIFO and its consumer has room, the lowest consumer in priority order   |
+|                | first. Early reads take the cycles that the queues leave free.          |
++----------------+-------------------------------------------------------------------------+
+| Early reads    | the header and the words of steps 0 to 6, read by address as soon as    |
+|                | they are in the FIFO, while the previous tile still decodes             |
++----------------+-------------------------------------------------------------------------+
+| Release point  | advances over the read places in sequence order. in_credit pulses once  |
+|                | for each place that it passes, at most once a cycle.                    |
++----------------+-------------------------------------------------------------------------+
+| Buffers        | 3 words for each stream and 6 words for the plane                       |
++----------------+-------------------------------------------------------------------------+
+
+The words of steps 0 to 6 need no decoded data to place. No stream can ask for a third
+word before step 7, because a step takes at most 20 bits, and the plane's first requests
+depend on the step count alone. At 6 streams they are 22 words: H0 to H3, P and S0 to S5
+of steps 0 and 1, and P of steps 2, 3, 4 and 6. They are read header first, then each
+stream's first word, the first two plane words, each stream's second word and the rest
+of the plane. A consumer takes its early words only after its last word of the previous
+tile has been read, and the tile's request counts start past them.
+
+Because words are read out of sequence order, a credit returns only when its word and
+every word before it in the sequence have been read. The release point jumps over a
+tile's early words once all of them have been read. A stream word leaves its buffer in
+the step that takes its last bit. A plane word stays until its second row has been
+merged, at the end of the second cycle after the step that completes that row. A stream
+that reaches the end of its chunk drops the rest of that word and starts the next tile
+at bit 0 of its first chunk word.
+
+The buffer sizes follow from the request rule, so that no queue head waits for room in
+normal operation:
+
+- A stream asks only while fewer than 128 of its requested bits are untaken, so right
+  after a request fewer than 256 are, which lie in at most two words. These are all that
+  the stream holds or awaits of the current tile. The third slot takes the next tile's
+  first word, which is read only after the stream's last word of the current tile, so no
+  request of the current tile finds the buffer full. The next tile's second word waits
+  for a slot that the current tile's last step frees. It is not needed before the next
+  tile's step 6, since steps 0 to 5 take at most 120 bits.
+- The plane asks only while fewer than 48 requested bytes are untaken, so right after a
+  request fewer than 64 are, which lie in at most four words. In the two cycles before
+  the merger releases a word, at most 12 more bytes are taken at 6 streams, so at most
+  one word that the rule counts as taken is still held. Requests of the current tile
+  therefore need at most five slots. At 6 streams the tile's last plane request comes at
+  step 326, ten steps before its end, and in its last steps the tile holds at most two
+  of its own words. The next tile's early plane words take the other slots, ahead of its
+  steps 0, 2 and 5, which need its first, second and third plane words.
+
+A stalled lane neither takes bits nor raises requests, and a late word only lowers what
+a buffer holds, so the bounds hold through stalls and gaps in the read data. The
+reference model, serving every word at once, finds the same bounds of two stream words
+and four plane words requested and untaken. These bounds show that the buffers never
+hold back a read. That the reads keep pace with the steps at the full rate is not
+derived here. It rests on the lane testbench's stream run, which checks 0.75 output
+words a cycle over six tiles fed as fast as the credits allow, and on the sustained
+workload's rate (section 8).
 
 4.3 Why the order is per tile
 -----------------------------
@@ -266,8 +333,8 @@ For example, if a stream asked for a word whenever it held 128 bits or fewer, ta
 3-bit codes, while tails of 10 and 90 bits after another expert would make stream 0 ask
 first. The stored tile matches only one of the two, and in the other case the streams
 receive each other's words and decode wrong weights without an error. The counters
-therefore start at zero for each tile, and the buffer sizes of section 4.2 hold the
-previous tile's words.
+therefore start at zero for each tile, and the buffers of section 4.2 have room for the
+words of both tiles at a boundary.
 
 5. Units and pipeline
 =====================
@@ -281,7 +348,7 @@ Every message is accepted. A message scores an expert (number, score, base page 
 length in pages) or retires it, in the format of the Ladysmith-WDE Interface, section 3.
 The queue has eight entries, each pending or fetching. Residency is kept outside the
 entries as one bit for each of the 64 expert numbers. It is set when the expert's fetch
-completes, that is when the last beat of its extent is accepted with OKAY after a
+completes, that is when the last beat of its last burst is accepted with OKAY after a
 well-formed last tile, and it is cleared by a retire. An entry is freed when its fetch
 completes or is aborted, so resident experts take no entry.
 
@@ -324,17 +391,26 @@ last burst issued, a free slot and no abort in progress). The highest-ranked pen
 entry then becomes fetching. Because an aborted expert's entry is removed, an expert
 that fails is fetched again only after the router scores it again.
 
-**Read engine and credits.** The read engine reads the whole extent of each fetched
-expert in AXI4 INCR bursts of 16 beats of 64 bytes, in address order and with ID 0, so
-the beats return in order. Burst b of an expert starts at byte address base_page × 4096
-+ 1024 × b, and an extent of p pages takes 4p bursts. The next expert's bursts follow
-the previous expert's last burst, and up to four experts can be in flight. A burst is
-issued only if each lane has 16 free FIFO words beyond all reads in flight. Each lane
-has a credit counter that starts at 128, loses 16 for each burst issued and gains one
-for each in_credit pulse (a word popped from the lane's FIFO) and for each pad word that
-the dispatcher drops for that lane. The credits leave room for all beats in flight, so
-axi_rready is high whenever the core is out of reset, and the lanes' input ports have no
-backpressure.
+**Read engine and credits.** The read engine reads each fetched expert in AXI4 INCR
+bursts of 16 beats of 64 bytes, in address order and with ID 0, so the beats return in
+order. Burst b of an expert starts at byte address base_page × 4096 + 1024 × b. The next
+expert's bursts follow the previous expert's last burst, and up to four experts can be
+in flight.
+
+An extent of p pages holds 4p bursts, and the end of its last page is padding. When the
+dispatcher sees the last tile's header, it finds from the word counts the burst m that
+holds the tile's final beat, and the read engine issues no burst of the expert beyond
+burst m. Bursts already issued are read in full, and their beats after the last tile
+are dropped with their credits. An extent is therefore read as bursts 0 to m at least
+and as all 4p bursts at most, in address order. This keeps the AXI port and the credits
+free of padding that nothing uses, which the sustained rate needs.
+
+A burst is issued only if each lane has 16 free FIFO words beyond all reads in flight.
+Each lane has a credit counter that starts at 128, loses 16 for each burst issued and
+gains one for each in_credit pulse (a word released by the lane, section 4.2) and for
+each pad word that the dispatcher drops for that lane. The credits leave room for all
+beats in flight, so axi_rready is high whenever the core is out of reset, and the lanes'
+input ports have no backpressure.
 
 **Chunk dispatcher.** The dispatcher registers each accepted R beat, splits it into four
 words and sends word n of lane k to lane k through its output register. At a tile's
@@ -343,24 +419,27 @@ that:
 
 - the four slots form a permutation of 0 to 3,
 - the four last-tile flags are equal,
-- 4 + PW + STREAMS ≤ N ≤ 4 + PW + STREAMS × Wmax in each lane (140 to 452 at 8 streams).
+- 4 + PW + STREAMS ≤ N ≤ 4 + PW + STREAMS × Wmax in each lane, which is 4 + 126 + 6 =
+  136 ≤ N ≤ 4 + 126 + 6 × 53 = 448 at 6 streams.
 
 A failed check is a bad header. The tile is L = max N beats long. Beat n goes to lane k
 if n < N_k and is dropped otherwise, which returns a credit. After the tile with the
-last-tile flag, the remaining beats of the extent are dropped, with a credit for each
-lane. An extent that ends inside a tile, or before a tile with the last-tile flag, is a
-bad header too. With a tile's first beat the dispatcher sends the tile's tag, the expert
-number and the tile's number within the expert counted from 0, to the staging buffer. A
-beat with an error response (section 9.1) is not forwarded, and beats that arrive with
-no burst outstanding are dropped.
+last-tile flag, the remaining beats of the bursts already issued are dropped, with a
+credit for each lane. An extent that ends inside a tile, or before a tile with the
+last-tile flag, is a bad header too. With a tile's first beat the dispatcher sends the
+tile's tag, the expert number and the tile's number within the expert counted from 0, to
+the staging buffer. A beat with an error response (section 9.1) is not forwarded, and
+beats that arrive with no burst outstanding are dropped.
 
 **Register block and crossings.** The AHB-Lite slave runs on fab_clk and answers from
 its registers without waiting on the core. CTRL.enable crosses to the core, and the
-core's status crosses back, through two-flop synchronizers. A command and each kind of
-core event (tile sent, abort, dropped score, each error) cross by a four-phase request
-and acknowledge handshake. Events wait in a core-side count and cross one at a time. The
-registers are specified in the Ladysmith-WDE Interface, section 7. No data bus crosses
-between the clocks.
+core's status crosses back, through two-flop synchronizers. The CMD command and each
+kind of core event (tile sent, abort, dropped score, each error kind) cross by a
+four-phase handshake of request and acknowledge. A reset of either domain only lowers a
+request or an acknowledge, neither of which is an event, so a reset can lose an event
+or a command but never create or repeat one. Events wait in a core-side count for each
+kind and cross one at a time. The counts and the registers are specified in the
+Ladysmith-WDE Interface, section 7. No data bus crosses between the clocks.
 
 5.2 Decoder lane
 ----------------
@@ -375,12 +454,13 @@ Data flows north to south through the lane, in the stages of the following table
 | FIFO                 | 128 words of 128 bits in two fakeregfile_128x64 macros (low and    |
 |                      | high 64 bits), one write and one read a cycle                      |
 +----------------------+--------------------------------------------------------------------+
-| Refill queue         | request masks per step, one pop a cycle from the head (section 4)  |
+| Refill logic         | request masks per step, a queue of FIFO addresses for each         |
+|                      | consumer, early reads and one read a cycle (section 4.2)           |
 +----------------------+--------------------------------------------------------------------+
 | Codebook registers   | double-buffered, so the next tile's header loads while the current |
 |                      | tile decodes, with the limits and base indices computed at load    |
 +----------------------+--------------------------------------------------------------------+
-| Stream and plane     | 4 words per stream, 6 words for the plane                          |
+| Stream and plane     | 3 words per stream, 6 words for the plane                          |
 | buffers              |                                                                    |
 +----------------------+--------------------------------------------------------------------+
 | Streams              | STREAMS streams in lockstep, one exponent each a cycle             |
@@ -400,21 +480,22 @@ fill level. The index add and the table read follow in two later stages, off the
 The lane stalls only when a stream lacks the bits for its next symbol. Each stream
 counts its weights in the tile and holds in the last step once it has none left.
 
-The merger emits one word a cycle at 8 streams (0.75 at 6 streams, 0.875 at 7), each
-with the tile's column slot, and out_last marks the tile's last row. A lane writes the
-first word of a tile only after a buf_go pulse has granted it the buffer, and it keeps
-up to two grants. A pulse at the pin in cycle G lets the first word reach the ``out_``
-pins in cycle G + 2 at the earliest. Once a tile has started, the lane pauses only when
-it lacks data, since the staging buffer applies no backpressure. The lane sends one
-in_credit pulse for each word popped from its FIFO. A ctl_flush pulse returns the lane
-to its reset state with an empty FIFO.
+The merger emits at most 0.75 words a cycle at 6 streams (0.875 at 7 and one at 8),
+each with the tile's column slot, and out_last marks the tile's last row. A lane writes
+the first word of a tile only after a buf_go pulse has granted it the buffer, and it
+keeps up to two grants. Once a tile has started, the lane pauses only when it lacks
+data, since the staging buffer applies no backpressure. The lane sends one in_credit
+pulse for each FIFO place that its release point passes (section 4.2). A ctl_flush
+pulse returns the lane to its reset state with an empty FIFO. The timing of buf_go and
+ctl_flush at the lane's pins is given in the Ladysmith-WDE Interface, section 9.
 
 5.3 Staging buffer
 ------------------
 
 The staging buffer holds eight banks of 256 words of 128 bits, each a wde_bank_ram of
 two fakeram_256x64 macros (low and high 64 bits). Banks 0 to 3 form buffer 0 and banks 4
-to 7 form buffer 1, so reads and writes never meet in one single-port macro.
+to 7 form buffer 1, so reads and writes never meet in one single-port macro. A tile of
+252 rows leaves rows 252 to 255 of each bank unused.
 
 **Write path.** Lane k's word passes through the staging input register and the 4-by-8
 crossbar to bank 4b + s, where b is the lane's current buffer and s its wr_slot, then
@@ -428,39 +509,48 @@ pauses once it has started, so it ends at a known cycle. me_ready is registered 
 port. A send can start from the cycle in which the buffer's last row is in the staging
 input register, and it starts in the first such cycle in which the registered me_ready
 is 1, the tile's tag is at the head of the tag queue, and the previous send has ended or
-is in its last read. Its first beat reaches me_data five cycles after the cycle in which
-me_ready was high. At the full rate the next buffer is full before the current send
-ends, so the sends follow each other with no idle cycle.
+is in its last read. The timing at the ``me_`` pins is given in the Ladysmith-WDE
+Interface, section 5.
 
-**Scheduled flip and buf_go.** At the full rate each bank is busy in each cycle, with
-256 writes and 256 reads per buffer in each pair of tiles, so the flip is scheduled
-instead of handshaken. buf_go for a buffer is loaded at the edge at which the bank
-register takes read row ROWS − 4 of that buffer's send. The last row is read 4 edges
-later, and the next tile's first word needs 5 edges to reach the macros (lane input
-register, lane output register, staging input register, bank register, macro write), so
-it is written in the cycle after the last read. Each pipeline station on the write bus
-or on buf_go adds one edge and moves buf_go one row earlier. After a reset and after a
-flush, each empty buffer is granted once. Only a matrix engine that is not ready, or a
-lane that runs dry, costs rate.
+At 6 streams the lanes fill a buffer in 336 cycles and a send takes 252, so at the full
+rate the port is idle for 84 cycles between tiles. Sends follow each other without an
+idle cycle only when both buffers are full, which happens after the matrix engine has
+held me_ready low.
+
+**Scheduled flip and buf_go.** At 8 streams each bank is busy in each cycle at the full
+rate, with 256 writes and 256 reads per buffer in each pair of tiles, so the flip is
+scheduled instead of handshaken, and 6 streams use the same schedule. buf_go for a
+buffer is loaded at the edge at which the bank register takes read row ROWS − 4 (row
+248) of that buffer's send. The last row is read 4 edges later, and the next tile's
+first word needs 5 edges to reach the macros (lane input register, lane output register,
+staging input register, bank register, macro write), so it is written in the cycle after
+the last read. Each pipeline station on the write bus or on buf_go adds one edge and
+moves buf_go one row earlier. After a reset and after a flush, each empty buffer is
+granted once.
+
+At 6 streams a send that starts as soon as its buffer is full grants that buffer again
+about 80 cycles before the lanes finish the tile that they are writing into the other
+buffer. A matrix engine that delays a send by less than that costs no rate. Only a
+longer delay, or a lane that runs dry, costs rate.
 
 **Tags and abort notices.** Tags arrive on the ``ctl_tag_`` ports in tile order, one
 with each tile's first beat, and wait in a queue of eight entries. The tag at the head
 labels the next tile to be sent, and me_expert and me_tile carry it through the send.
 ctl_flush drops the partly written buffer, its row counts and the tags of tiles not yet
-full, and keeps the full buffers that wait for me_ready. Words at the ``wr_`` pins in
-the flush cycle and the next are dropped, and no grant is given in those two cycles.
-ctl_abort enters an abort notice behind the tags of the full buffers. When the notice
-reaches the head and no send is in progress, the staging buffer pulses me_abort with
-me_abort_expert, without waiting for me_ready. me_abort and me_valid are never high in
-the same cycle.
+full, and keeps the full buffers that wait for me_ready. Its timing at the pins is given
+in the Ladysmith-WDE Interface, section 9. ctl_abort enters an abort notice behind the
+tags of the full buffers. When the notice reaches the head and no send is in progress,
+the staging buffer pulses me_abort with me_abort_expert, without waiting for me_ready.
+me_abort and me_valid are never high in the same cycle.
 
 6. Tile size
 ============
 
-STREAMS sets the rate at 4 × STREAMS weights a cycle. Trial synthesis may set it to 6 or
-7 if the stream loop cannot close with 8, and a tile must then still divide evenly among
-the streams. With 256 rows a lane decodes 2,048 weights a tile, and streams without a
-weight hold in the last step, which costs rate as the following table shows.
+STREAMS sets the rate at 4 × STREAMS weights a cycle. The plan allowed trial synthesis
+to set it to 6 or 7, and the first synthesis set it to 6 (section 1.1). A tile must then
+still divide evenly among the streams. With 256 rows a lane decodes 2,048 weights a
+tile, and streams without a weight hold in the last step, which costs rate as the
+following table shows.
 
 =======  ====  ===================  =====  ===================  ==============
 STREAMS  ROWS  Weights per lane     Steps  Weights a cycle      Of 4 × STREAMS
@@ -476,9 +566,9 @@ The partial last step of a 256-row tile cannot be recovered by any implementatio
 the rate limit is a minimum of 4 × STREAMS. ROWS is therefore 252 for 6 or 7 streams and
 256 for 8, since 2,016 divides by 6, 7 and 8. The plane word count, the dispatcher's
 limits on N, the staging buffer's row counts, the send length and the row at which
-buf_go is loaded all follow ROWS. A 252-row tile leaves four rows of each bank unused.
-The design is built with 8 streams and 256 rows, and the reference model supports all
-three values.
+buf_go is loaded all follow ROWS. The design is built with 6 streams and 252 rows. 8
+streams with 256 rows remain a legal setting of the format, and the reference model
+supports all three values.
 
 7. Fixed latencies
 ==================
@@ -505,43 +595,46 @@ four lane instances. The stages are given in the following table.
 Both latencies are 3 cycles against the limit of 6. The spare cycles are kept for
 pipeline stations that the layout may need on the corridor buses. A station is added to
 every lane's copy of a bus alike, so the latencies stay equal, and buf_go moves as
-section 5.3 states. The testbench measures both latencies on each lane instance, on the
-RTL and on the flat netlist.
+section 5.3 states. The latency bench measures both latencies on each lane instance, on
+the RTL and on the flat netlist, and its results are given in the Ladysmith-WDE Bus
+Plan, section 5.
 
 8. Sustained rate and read latency
 ==================================
 
 The sustained rate is measured as the weights written into the staging buffer from its
 first write to its last in the sustained workload, over the cycles spanned, and it must
-equal 4 × STREAMS. Tile boundaries and buffer flips therefore cost no cycle.
+be at least 4 × STREAMS, 24 weights a cycle. The lanes emit at most this rate, so tile
+boundaries and buffer flips must cost no cycle.
 
-At a mean of about 11 bits a weight (est.), a lane's share of a tile is about 128 plane
-words, 48 chunk words, 4 partly filled last chunk words and 4 header words, so a tile
-takes about B = 184 beats (est.) for 256 cycles of decoding. The AXI port then runs at
-about 72% of its peak, and each lane pops about r = 0.72 words a cycle.
+At the sustained workload's mean of 11.3 bits a weight (its 24 tiles take 4,275 beats),
+a tile takes about B = 178 beats for 336 cycles of decoding. Its longest lane then holds
+4 header words, 126 plane words and about 48 chunk words. The AXI port runs at about 53%
+of its peak, and the longest lane releases about r = 178 / 336 = 0.53 words a cycle.
+These figures depend on the data and are estimates for any other workload.
 
 The FIFO's 128 words cover a NoC read latency of T cycles, from an accepted AR to its
 first beat, while the words that a lane has reserved last until a new burst arrives.
-When a burst is issued its 16 credits are the newest, about 0.72 × 8 ≈ 6 credits are on
-their way back through the credit loop of about 8 cycles (est.), and the other 106 words
-are in the FIFO or in flight ahead of it. The lane takes 106 / 0.72 ≈ 147 cycles to use
+When a burst is issued its 16 credits are the newest, about 0.53 × 8 ≈ 4 credits are on
+their way back through the credit loop of about 8 cycles (est.), and the other 108 words
+are in the FIFO or in flight ahead of it. The lane takes 108 / 0.53 ≈ 204 cycles to use
 them, and the burst's first word reaches the FIFO T + 3 cycles after the burst is
 issued. The full rate therefore holds up to
 
 ::
 
-   T = (128 - 16) / 0.72 - 8 - 3 ≈ 145 cycles (est.)
+   T = (128 - 16) / 0.53 - 8 - 3 ≈ 200 cycles (est.)
 
-The testbench's NoC model uses T = 100, which leaves about 45 cycles of margin.
+The testbench's NoC model uses T = 100, which leaves about 100 cycles of margin.
 
 Above that latency the credits set the rate. A burst's credits return about T + 26
 cycles after it is issued (T, 15 more beats, 3 cycles of read latency and about 8 of
 credit loop), and between 112 and 128 words of credit circulate in each lane. A lane
 then receives between 112 / (T + 26) and 128 / (T + 26) words a cycle, and the rate in
-weights a cycle is that figure times 32 × ROWS / B. At T = 200 and B = 184 the rate is
-22.1 to 25.2 weights a cycle (est.). The long-latency run of the testbench checks that
-the measured rate is at least the lower figure for its workload's B, and that all tiles
-are correct.
+weights a cycle is that figure times 32 × ROWS / B, but no more than 4 × STREAMS. At T =
+200 and B = 178 the rate is 22.4 to 24 weights a cycle (est.). The long-latency run of
+the testbench checks that the measured rate is at least the lower figure for its
+workload's B, and that all tiles are correct.
 
 9. Errors and abort
 ===================
@@ -596,10 +689,11 @@ the abort has ended.
 ---------------
 
 An invalid code, or a stream that would read past the end of its chunk, is a code error.
-The lane pulses sts_code_error and ERR.code_error is set. A code error does not abort
-the fetch. An invalid code takes 12 bits, and the lane finishes the tile with undefined
-weights from the error on. It takes exactly the tile's N words, so the following tiles
-decode correctly.
+A code error does not abort the fetch. An invalid code consumes 12 bits, and the lane
+finishes the tile with undefined weights from the error on. It takes exactly the tile's
+N words, so the following tiles decode correctly. sts_code_error pulses once for each
+step in which any stream of the lane has a code error, and ERR.code_error (bit 3) is
+set.
 
 10. Resets
 ==========
@@ -611,16 +705,18 @@ Each clock domain has its own active-low reset port, core_rst_n and fab_rst_n, w
 asynchronous at the port. Each port is sampled by a two-flop wde_sync in its own domain
 and by a second one in the other domain. The synchronized core reset passes two pipeline
 registers to each partition's core_rst_n pin, which is a synchronous input there, and
-the top's core registers take it from the same stage. Either reset clears both ends of
-every handshake between the clocks, so no command or event is repeated or invented after
-a reset of one domain.
+the top's core registers take it from the same stage. Either reset holds both ends of
+every handshake between the clocks in reset. A reset only lowers a request or an
+acknowledge, so it can lose a command or an event in transfer but never create or
+repeat one. Events that the core raises while the fabric is in reset are discarded.
 
 No port accepts a transfer while the logic behind it is in reset. rt_ready, axi_arvalid
 and axi_rready are gated by the core_rst_n port itself, so they fall in the cycle in
-which it is asserted. The AHB-Lite slave holds a transfer with wait states while the
-register block is in reset. The NoC's side of the AXI port is reset with core_rst_n, as
-the Ladysmith-WDE Integration Notes, section 2, require, so no beat of a read issued
-before a core reset arrives after it.
+which it is asserted. The AHB-Lite bus must be idle, with ahb_hready high, while
+fab_rst_n is low, and a transfer that starts after fab_rst_n is released is held with
+wait states until the register block leaves reset. The NoC's side of the AXI port is
+reset with core_rst_n, as the Ladysmith-WDE Integration Notes, section 2, require, so no
+beat of a read issued before a core reset arrives after it.
 
 10.2 Reset of one domain
 ------------------------
@@ -645,19 +741,21 @@ register. A reset of both domains does both.
 | me_abort               | assertion. A send in progress ends |                                    |
 |                        | without me_last.                   |                                    |
 +------------------------+------------------------------------+------------------------------------+
-| ahb_hreadyout,         | unchanged, but a CMD write gets    | a transfer is held with wait       |
-| ahb_hresp, ahb_hrdata  | ERROR while STATUS.core_ready is 0 | states until the register block    |
-|                        |                                    | leaves reset, at most 3 fab_clk    |
-|                        |                                    | cycles after release, and then     |
-|                        |                                    | completes                          |
+| ahb_hreadyout,         | unchanged, but a CMD write gets    | the bus is idle while fab_rst_n is |
+| ahb_hresp, ahb_hrdata  | ERROR while STATUS.core_ready is 0 | low. A transfer that starts after  |
+|                        |                                    | release is held with wait states   |
+|                        |                                    | until the register block leaves    |
+|                        |                                    | reset, at most 3 fab_clk cycles    |
+|                        |                                    | after release, and then completes. |
 +------------------------+------------------------------------+------------------------------------+
 | irq                    | unchanged                          | 0                                  |
 +------------------------+------------------------------------+------------------------------------+
 | CTRL, IRQ_EN           | kept                               | 0, so no new fetch starts once the |
 |                        |                                    | core sees CTRL.enable at 0         |
 +------------------------+------------------------------------+------------------------------------+
-| ERR, TILES, ABORTS,    | kept, but events not yet crossed   | 0, and events not yet crossed are  |
-| DROPS                  | are lost                           | lost                               |
+| ERR, TILES, ABORTS,    | kept, but events not yet crossed   | 0. Events not yet crossed, and     |
+| DROPS                  | are lost                           | events raised during the reset,    |
+|                        |                                    | are lost.                          |
 +------------------------+------------------------------------+------------------------------------+
 | STATUS                 | core_ready and fetch_active read 0 | follows the core again within 3    |
 |                        | until the core leaves reset        | fab_clk cycles                     |
@@ -766,9 +864,9 @@ utilization of 56%, which fixes the outline at RTL freeze. At a mean of 0.155 um
 
 - The staging buffer holds 20,000 cells (3,100 um2) and 16 macros of 16.72 × 42.0 um
   (11,235 um2), which needs 25,600 um2. At the core height of 184 um it is 140 um wide.
-- A lane holds 22,000 cells (3,410 um2) and two macros of 8.36 × 33.6 um (562 um2), which
-  needs 7,090 um2. The core height less two corridors of 30 um and 2 um of spacing on
-  each side of the lane row leaves 120 um, so a lane is 59 um wide.
+- A lane holds 22,000 cells (3,410 um2) and two macros of 8.36 × 33.6 um (562 um2),
+  which needs 7,090 um2. The core height less two corridors of 30 um and 2 um of spacing
+  on each side of the lane row leaves 120 um, so a lane is 59 um wide.
 - The die is 184 um plus 2 um margins high, 188 um. The 2.4 to 1 outline makes it 452 um
   wide, and 3 um margins, the staging buffer, the four lanes and five channels of 6 um
   leave 40 um for the west strip.
