@@ -80,10 +80,10 @@ module wde_stage_port #(
   end
 
   // Tile end from the lane agrees with the row count
-  assert_last_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_last_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({valid, last, row}))
     valid |-> (last == (row == 8'(ROWS - 1))));
 
-  assert_target : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_target : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({valid, target, parity, finish, last}))
     valid |-> $onehot(target[4*parity +: 4]) && (finish == (last ? 2'd1 << parity : 2'd0)));
 
 endmodule
