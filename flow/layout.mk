@@ -16,8 +16,27 @@ LAYOUT_NETLIST_wde_lane  ?= build/synth/wde_lane/wde_lane.v
 LAYOUT_NETLIST_wde_stage ?= build/synth/wde_stage/wde_stage.v
 LAYOUT_NETLIST_wde_top   ?= build/synth/wde_top/wde_top.v
 
-# The top is placed on the outlines and pins of its partitions.
-PARTITION_VIEWS := build/layout/wde_lane/wde_lane.lef build/layout/wde_stage/wde_stage.lef
+# The top is placed on the abstracts of its routed partitions and timed with
+# their views, one Liberty file a corner.
+PARTITIONS      := wde_lane wde_stage
+VIEW_CORNERS    := slow fast
+PARTITION_LEFS  := $(foreach level,$(PARTITIONS),build/layout/$(level)/$(level).lef)
+PARTITION_LIBS  := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),build/layout/$(level)/$(level)_$(corner).lib))
+PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_LIBS)
+
+# GDS of the kit's cells, and the LEF files that the DEF is read with
+KIT_DIR      := $(FLOW_HOME)/platforms/asap7
+KIT_GDS      := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS     := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_TOOL  ?= klayout
+
+MACRO_LEFS_wde_lane  := $(KIT_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LEFS_wde_stage := $(KIT_DIR)/lef/fakeram_256x64.lef
+MACRO_LEFS_wde_top   := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEFS)
+MACRO_GDS_wde_top    := $(foreach level,$(PARTITIONS),build/layout/$(level)/final.gds)
+
+# The kit's macros have no layout and stay empty cells of the GDS.
+EMPTY_CELLS := fake.*
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -47,9 +66,15 @@ build/layout/$(1)/route.odb: build/layout/$(1)/clock.odb flow/$(1)/route.tcl $(L
 build/layout/$(1)/final.odb: build/layout/$(1)/route.odb flow/$(1)/eco.tcl $(LAYOUT_LIBRARY)
 	$$(call run_layout,$(1),eco)
 
-build/layout/$(1)/place.png: build/layout/$(1)/place.odb flow/picture.tcl
+build/layout/$(1)/final.gds: build/layout/$(1)/final.odb flow/stream.py $(MACRO_GDS_$(1))
+	$(STREAM_TOOL) -zz -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(KIT_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=build/layout/$(1)/final.def \
+	    -rd gds="$(KIT_GDS) $(MACRO_GDS_$(1))" -rd top=$(1) -rd empty='$(EMPTY_CELLS)' -rd out=$$@ \
+	    -r flow/stream.py > build/layout/$(1)/stream.log 2>&1 || { tail -20 build/layout/$(1)/stream.log; exit 1; }
+
+build/layout/$(1)/%.png: build/layout/$(1)/%.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LAYOUT_DIR=build/layout/$(1) \
-	    DEF=build/layout/$(1)/place.def PICTURE=$$@ \
+	    DEF=build/layout/$(1)/$$*.def PICTURE=$$@ \
 	    $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > build/layout/$(1)/picture.log 2>&1
 
 build/layout/$(1)/check_floorplan.log: build/layout/$(1)/place.odb scripts/check_floorplan.tcl
@@ -60,9 +85,17 @@ endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
-# A partition's floorplan writes its first abstract.
-build/layout/wde_lane/wde_lane.lef:   build/layout/wde_lane/floorplan.odb
-build/layout/wde_stage/wde_stage.lef: build/layout/wde_stage/floorplan.odb
+# Views of a routed partition, each corner in a session of its own
+define partition_views
+build/layout/$(1)/$(1)_%.lib: build/layout/$(1)/final.odb flow/views.tcl
+	env LAYOUT_DIR=build/layout/$(1) LEVEL=$(1) CORNER=$$* SDC=flow/sdc/$(1).sdc \
+	    $(LAYOUT_TOOL) -no_init -exit -threads $(LAYOUT_THREADS) flow/views.tcl \
+	    > build/layout/$(1)/views_$$*.log 2>&1 || { tail -30 build/layout/$(1)/views_$$*.log; exit 1; }
+
+build/layout/$(1)/$(1).lef: build/layout/$(1)/$(1)_slow.lib ;
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -76,9 +109,11 @@ place-$(call layout_short,$(1)):     build/layout/$(1)/place.odb build/layout/$(
 clock-$(call layout_short,$(1)):     build/layout/$(1)/clock.odb
 route-$(call layout_short,$(1)):     build/layout/$(1)/route.odb
 eco-$(call layout_short,$(1)):       build/layout/$(1)/final.odb
+gds-$(call layout_short,$(1)):       build/layout/$(1)/final.gds build/layout/$(1)/final.png
 check-floorplan-$(call layout_short,$(1)): build/layout/$(1)/check_floorplan.log
 .PHONY: floorplan-$(call layout_short,$(1)) place-$(call layout_short,$(1)) clock-$(call layout_short,$(1)) \
-        route-$(call layout_short,$(1)) eco-$(call layout_short,$(1)) check-floorplan-$(call layout_short,$(1))
+        route-$(call layout_short,$(1)) eco-$(call layout_short,$(1)) gds-$(call layout_short,$(1)) \
+        check-floorplan-$(call layout_short,$(1))
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
@@ -90,6 +125,8 @@ check-floorplan-selftest: build/layout/wde_lane/place.odb scripts/check_floorpla
 	    status=$$?; grep -E "^(ok|FAIL) |self-test|Damaged" build/layout/wde_lane/check_selftest.log; exit $$status
 
 place: place-lane place-stage place-top
+views: $(PARTITION_VIEWS)
+layout: gds-lane gds-stage $(PARTITION_VIEWS) place-top
 check-floorplan: check-floorplan-lane check-floorplan-stage check-floorplan-top check-floorplan-selftest
 
 # Early sign-off reads the placed DEF of each partition.
@@ -97,5 +134,6 @@ EARLY_INPUT_wde_lane  := build/layout/wde_lane/place.def
 EARLY_INPUT_wde_stage := build/layout/wde_stage/place.def
 
 build/layout/%/place.def: build/layout/%/place.odb ;
+build/layout/%/final.def: build/layout/%/final.odb ;
 
-.PHONY: place check-floorplan check-floorplan-selftest
+.PHONY: place views layout check-floorplan check-floorplan-selftest

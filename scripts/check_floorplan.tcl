@@ -366,18 +366,31 @@ proc run_checks {} {
 # ----------------------------------------------------------------------------
 read_physical_libraries [concat [macro_lefs $macro_masters] $partition_lefs]
 
-# Self-test: the placed layout is damaged in five ways, and every check must
-# fail on it. The placed layout also stands in for the floorplan, so the
-# cells that scan and placement added put it off the target.
+# Self-test: the placed layout is damaged in six ways, and every check must
+# fail on it.
 if {$self_test} {
   read_def $::env(PLACED_DEF)
-  check_utilization
-  run_checks
-  set clean $results
-  set results {}
-
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
+
+  # Logic cells are removed until the utilization lies twice the margin below
+  # the target. Flops, gates and repeaters stay, so that the chain checks
+  # see only the cut below.
+  set core [$block getCoreArea]
+  set excess [expr {[dict get [core_utilization] percent] - 100.0 * $target_utilization + 2.0 * $utilization_margin}]
+  set removable [expr {$excess / 100 * [$core dx] * [$core dy]}]
+  set removed 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || $removed >= $removable} {
+      continue
+    }
+    if {[regexp {^(SDF|ICG|TIE)} [$master getName]] || [is_repeater $inst]} {
+      continue
+    }
+    set removed [expr {$removed + double([$master getWidth]) * [$master getHeight]}]
+    odb::dbInst_destroy $inst
+  }
   set macro [lindex [lsearch -all -inline -not -exact [lmap inst [$block getInsts] \
     {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""] 0]
   $macro setPlacementStatus PLACED
@@ -408,13 +421,13 @@ if {$self_test} {
   set upper [[ord::get_db_tech] findRoutingLayer [expr {[layer_number $top_layer] + 1}]]
   odb::dbBox_create $bpin $upper [$die xMin] [$die yMin] [expr {[$die xMin] + $dbu}] [expr {[$die yMin] + $dbu}]
 
-  puts "\nDamaged layout: macro turned, $port moved, chain $first cut, a keep-out removed, a pin on [$upper getName]"
+  puts "\nDamaged layout: cells removed, macro turned, $port moved, chain $first cut, a keep-out removed, a pin on [$upper getName]"
+  check_utilization
   run_checks
 
   set missed {}
   foreach check {utilization macros pins chains layers keepouts} {
-    set damaged [expr {$check eq "utilization" ? $clean : $results}]
-    if {![dict exists $damaged $check] || 0 ni [dict get $damaged $check]} {
+    if {![dict exists $results $check] || 0 ni [dict get $results $check]} {
       lappend missed $check
     }
   }

@@ -14,9 +14,21 @@ set site_name     asap7sc7p5t
 set tap_master    TAPCELL_ASAP7_75t_R
 set tap_distance  25
 
+# Rows are filled before detailed routing, with plain fillers alone, since
+# decap cells placed among routed wires can break spacing rules. Each gap
+# takes the filler of its neighbours' threshold voltage.
+set fill_cells    {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# Synthesis maps every register to the plain flop, which the floorplan swaps
+# one for one to the scan flop of the same threshold voltage.
+set plain_flop    DFFHQNx1
+set scan_flop     SDFHx1
+
 # Layout repairs add no SLVT cells, so the share that synthesis chose stays
-# under the specification's limit.
-set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* *_ASAP7_75t_SL}
+# under the specification's limit. Clock gates stay free: with them barred
+# from sizing, the tree builder drives each gate through extra levels and
+# the tree ends about 80 ps deeper.
+set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx* *_ASAP7_75t_SL}
 
 # Corner letters in the kit's Liberty file names
 array set corner_letters {
@@ -32,11 +44,6 @@ array set corner_letters {
 proc macro_lefs {masters} {
   global platform_dir
   return [lmap master $masters {string cat $platform_dir/lef/$master.lef}]
-}
-
-proc macro_libs {masters} {
-  global platform_dir
-  return [lmap master $masters {string cat $platform_dir/lib/NLDM/$master.lib}]
 }
 
 # Outline of a block from its LEF, in um
@@ -61,18 +68,31 @@ proc read_physical_libraries {macro_lefs} {
   }
 }
 
-proc read_timing_libraries {corner macro_libs} {
-  global platform_dir corner_letters
-  set letters $corner_letters($corner)
+# Kit cells, macros and partition views at each corner. The macros have a
+# typical view only, which stands in at every corner under the SDC's wider
+# derate.
+proc read_timing_libraries {corners} {
+  global platform_dir corner_letters macro_masters partition_libs timing_corners
+  set timing_corners $corners
+  define_corners {*}$corners
   set lib_dir $platform_dir/lib/NLDM
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${letters}_nldm_2*.lib.gz]] 0]
+  foreach corner $corners {
+    set option [list -corner $corner]
+    set letters $corner_letters($corner)
+    foreach vt {RVT LVT SLVT} {
+      foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty {*}$option [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${letters}_nldm_2*.lib.gz]] 0]
+      }
+      read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
     }
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${letters}_nldm_220123.lib
-  }
-  foreach lib $macro_libs {
-    read_liberty $lib
+    foreach master $macro_masters {
+      read_liberty {*}$option $lib_dir/$master.lib
+    }
+    if {[info exists partition_libs] && [dict exists $partition_libs $corner]} {
+      foreach lib [dict get $partition_libs $corner] {
+        read_liberty {*}$option $lib
+      }
+    }
   }
 }
 
@@ -95,11 +115,32 @@ proc load_netlist {netlist top sdc} {
   set_wire_values
 }
 
+# Behind the clock tree the port budgets count from the registers' mean
+# arrival, which the constraints find only once this flag is set.
 proc load_stage {stage sdc} {
   global layout_dir
   read_db $layout_dir/$stage.odb
-  read_sdc $sdc
   set_wire_values
+  if {$stage ni {floorplan place}} {
+    set ::clock_tree_built 1
+  }
+  read_sdc $sdc
+  if {$stage ni {floorplan place}} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# Extracted parasitics of the routed wires, read at every corner. The kit has
+# one set of extraction rules. Save the stage first, since extraction drops
+# the router's patches.
+proc extract_routed_parasitics {spef} {
+  global platform_dir timing_corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 proc save_stage {stage} {

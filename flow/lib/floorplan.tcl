@@ -20,11 +20,31 @@ proc netlist_area {} {
   return [list $cells $macros]
 }
 
-# Die and core of a partition whose core height is fixed: the width follows
-# from the area at the target utilization, in whole sites, and the rows come
-# in pairs so that both edges carry the same rail.
-proc partition_outline {utilization height margin} {
-  global site_name
+# Flops of the netlist that the scan swap replaces, and the area that the
+# swap adds, in um2
+proc scan_swap_area {flop_prefix scan_prefix} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set flops 0
+  set added 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match "${flop_prefix}_ASAP7_75t_*" [$master getName]]} {
+      continue
+    }
+    set vt [lindex [split [$master getName] _] end]
+    set scan_master [[ord::get_db] findMaster "${scan_prefix}_ASAP7_75t_${vt}"]
+    set added [expr {$added + double([$scan_master getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr flops
+  }
+  return [list $flops $added]
+}
+
+# Die and core of a partition whose core height is fixed. The width follows
+# from the outline rule, in whole sites, and the rows come in pairs so that
+# both edges carry the same rail.
+proc partition_outline {utilization height margin flop_prefix scan_prefix} {
+  global site_name report_dir
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} {
@@ -35,13 +55,33 @@ proc partition_outline {utilization height margin} {
   set site_w [expr {double([$site getWidth]) / $dbu}]
   set row_h  [expr {double([$site getHeight]) / $dbu}]
 
+  # Outline rule: the core holds the synthesized cells, every flop counted at
+  # the area of the scan flop that replaces it, and the macros, at the
+  # target utilization.
+  #   core area = (cell area + flops x (scan flop - flop) + macro area) / utilization
   lassign [netlist_area] cells macros
-  set rows   [expr {2 * int($height / $row_h / 2)}]
+  lassign [scan_swap_area $flop_prefix $scan_prefix] flops added
+  set core_area [expr {($cells + $added + $macros) / $utilization}]
+
+  set rows   [expr {2 * int($height / $row_h / 2 + 1e-6)}]
   set core_h [expr {$rows * $row_h}]
-  set sites  [expr {int(ceil(($cells + $macros) / $utilization / $core_h / $site_w))}]
+  set sites  [expr {int(ceil($core_area / $core_h / $site_w))}]
   set core_w [expr {$sites * $site_w}]
-  puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-    $cells $macros $core_w $core_h]
+
+  set lines {}
+  lappend lines [format "%-28s %10.1f um2" "synthesized cell area" $cells]
+  lappend lines [format "%-28s %10.1f um2  (%d flops)" "added by the scan swap" $added $flops]
+  lappend lines [format "%-28s %10.1f um2" "macro area" $macros]
+  lappend lines [format "%-28s %10.1f um2" "sum" [expr {$cells + $added + $macros}]]
+  lappend lines [format "%-28s %10.2f" "target utilization" $utilization]
+  lappend lines [format "%-28s %10.1f um2" "core area, sum / target" $core_area]
+  lappend lines [format "%-28s %10.3f x %.3f um (%d rows, %d sites)" "core" $core_w $core_h $rows $sites]
+  lappend lines [format "%-28s %10.3f x %.3f um" "die" [expr {$core_w + 2 * $margin}] [expr {$core_h + 2 * $margin}]]
+  set text [join $lines \n]
+  puts $text
+  set file [open $report_dir/floorplan.outline.rpt w]
+  puts $file $text
+  close $file
 
   set die_w [expr {$core_w + 2 * $margin}]
   set die_h [expr {$core_h + 2 * $margin}]

@@ -57,16 +57,27 @@ proc report_utilization {stage} {
   close $file
 }
 
+# Worst paths, limits and the worst setup and hold slack at each corner
 proc report_stage_timing {stage} {
-  global report_dir
+  global report_dir timing_corners
   set file $report_dir/$stage.timing.rpt
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $file
   report_checks -path_delay max -group_path_count 40 -format end >> $file
+  report_checks -path_delay min -group_path_count 40 -format end >> $file
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
-  report_worst_slack -max -digits 1 >> $file
-  report_tns -digits 1 >> $file
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
+  foreach corner $timing_corners {
+    puts "corner $corner"
+    report_checks -path_delay min_max -corner $corner -format slack_only
+    report_checks -path_delay min_max -corner $corner -format slack_only >> $file
+  }
+  foreach side {max min} {
+    report_worst_slack -$side -digits 1 >> $file
+    report_tns -$side -digits 1 >> $file
+    report_worst_slack -$side -digits 1
+    report_tns -$side -digits 1
+  }
   report_design_area
 }

@@ -243,12 +243,26 @@ proc stitch_scan_chains {domains scan_in scan_out scan_prefix band first_stage_p
   puts "scan: [remove_unloaded_ties] tie cells removed"
 }
 
+# Largest extent of a set of pins along either axis, in database units
+proc pin_span {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
+}
+
 # Buffer tree on the scan enable: loads are split by location until each
-# group fits the fanout, a buffer drives each group from its centre, and the
-# buffers are grouped again in the same way up to the port.
-proc buffer_by_location {loads fanout master level} {
+# group fits the fanout and the span, a buffer drives each group from its
+# centre, and the buffers are grouped again in the same way up to the port.
+proc buffer_by_location {loads fanout span master level} {
   set block [ord::get_db_block]
-  if {[llength $loads] <= $fanout} {
+  if {[llength $loads] <= $fanout && [pin_span $loads] <= $span} {
     set x 0
     set y 0
     foreach load $loads {
@@ -288,27 +302,77 @@ proc buffer_by_location {loads fanout master level} {
   set half [expr {[llength $keyed] / 2}]
   set inputs {}
   foreach part [list [lrange $keyed 0 [expr {$half - 1}]] [lrange $keyed $half end]] {
-    lappend inputs {*}[buffer_by_location [lmap item $part {lindex $item 1}] $fanout $master $level]
+    lappend inputs {*}[buffer_by_location [lmap item $part {lindex $item 1}] $fanout $span $master $level]
   }
   return $inputs
 }
 
-proc build_scan_enable_tree {scan_enable fanout master_name} {
+# Enable tree of a scan enable port, its span given in um. Levels are added
+# while they shorten the wires, and a stronger root buffer drives the last
+# level, which can spread over the whole block, in place of the port's own
+# driver.
+proc build_scan_enable_tree {scan_enable fanout span master_name root_name} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
+  set root   [[ord::get_db] findMaster $root_name]
   set net    [[$block findBTerm $scan_enable] getNet]
   set loads  [$net getITerms]
+  set reach  [expr {round($span * [$block getDbUnitsPerMicron])}]
   set level  0
   set counts {}
-  while {[llength $loads] > $fanout} {
-    set loads [buffer_by_location $loads $fanout $master $level]
+  while {[llength $loads] > $fanout || ([llength $loads] > 1 && [pin_span $loads] > $reach)} {
+    set grouped [buffer_by_location $loads $fanout $reach [expr {$level ? $root : $master}] $level]
+    if {[llength $grouped] >= [llength $loads]} {
+      if {[llength $loads] > $fanout} {
+        error "scan: enable loads cannot be grouped within $span um"
+      }
+      break
+    }
+    set previous [llength $loads]
+    set loads $grouped
     lappend counts [llength $loads]
     incr level
+
+    # A level that no longer halves the count leaves the rest to the root.
+    if {[llength $loads] <= $fanout && 2 * [llength $loads] > $previous} {
+      break
+    }
   }
+  if {[llength $loads] > 1} {
+    set loads [buffer_by_location $loads $fanout [pin_span $loads] $root $level]
+    lappend counts 1
+    incr level
+  }
+
   foreach load $loads {
     if {[$load getNet] ne $net} {
       $load connect $net
     }
   }
   puts "scan: enable tree of $level levels, [join $counts { and }] buffers"
+}
+
+# Every repeater of the enable tree is kept from later repairs, which time
+# the enable as a constant and would take the repeaters out as useless.
+proc keep_scan_enable_tree {scan_enable} {
+  set nets [list [[[ord::get_db_block] findBTerm $scan_enable] getNet]]
+  set kept 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "scan: $kept enable repeaters kept from repair"
 }

@@ -2,19 +2,19 @@
 # floorplan.tcl   Lane outline, macros, pins, taps and power grid
 # ============================================================================
 
-foreach library {database floorplan pins reports} {
+foreach library {database floorplan pins reports scan} {
   source flow/lib/$library.tcl
 }
 source flow/wde_lane/setup.tcl
 
 read_physical_libraries [macro_lefs $macro_masters]
-read_timing_libraries slow [macro_libs $macro_masters]
+read_timing_libraries slow
 load_netlist $::env(NETLIST) $design_name $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-partition_outline $target_utilization $core_height $core_margin
+partition_outline $target_utilization $core_height $core_margin $plain_flop $scan_flop
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -23,6 +23,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_to_scan_flops $plain_flop $scan_flop scan_en
 
 # ----------------------------------------------------------------------------
 # FIFO macros
@@ -87,4 +92,3 @@ place_port_row [ports_by_prefix {core_rst_n scan_}] south M5 [expr {$centre + 1}
 # ----------------------------------------------------------------------------
 report_utilization floorplan
 save_stage floorplan
-write_abstract_lef -bloat_occupied_layers $layout_dir/$design_name.lef

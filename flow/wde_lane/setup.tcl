@@ -9,11 +9,14 @@ set macro_masters {fakeregfile_128x64}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The height is fixed so that the lanes fit between the top's corridors; the
-# width follows from the cell and macro area at the target utilization.
+# The height is set by the die's aspect ratio. Four lanes in a row between
+# the 30 um corridors, the 40 um west strip, the staging buffer at full
+# height and 6 um channels make a die of about 2.4 to 1 when each lane's
+# core is 468 rows (126.36 um) high. The width then follows from the outline
+# rule at the target utilization.
 set target_utilization  0.56
 set utilization_margin  1.0
-set core_height         120.0
+set core_height         126.36
 set core_margin         1.08
 
 # Keep-out around each macro, and a strip of half density along its pin
@@ -40,6 +43,27 @@ set pin_plan {
   core_rst_n   south
   scan_        south
 }
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set macro_clock_pins  {wclk rclk}
+
+# Each macro clock buffer is fed this many levels above the input of the
+# nearest register leaf. Both sides are clocked early because the macro's
+# 50 ps hold time would otherwise take buffers on every data input. The
+# write side has setup to spare, and the read data gains what the read
+# address loses.
+set macro_clock_plan  {wclk 2 rclk 1}
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set hold_margin 10
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -2,12 +2,12 @@
 # clock.tcl   Staging buffer clock tree and timing repair
 # ============================================================================
 
-foreach library {database reports} {
+foreach library {database reports clock} {
   source flow/lib/$library.tcl
 }
 source flow/wde_stage/setup.tcl
 
-read_timing_libraries slow [macro_libs $macro_masters]
+read_timing_libraries {slow fast}
 load_stage place $::env(SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,14 +15,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+set macro_clocks [detach_macro_clock_pins $macro_clock_pins]
 
 # The skew bound keeps the builder from trading skew for slack, which the
-# port budgets at the lane edges cannot absorb.
+# port budgets at the partition edges cannot absorb.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
   -sink_clustering_enable \
   -max_skew 30
+
+attach_macro_clock_pins $macro_clocks $macro_clock_plan $macro_clock_buffer
 
 # Port budgets count from the arrival at the registers, which only exists
 # once the tree is built, so the constraints are read again.
@@ -31,11 +34,11 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
-# Timing repair
+# Timing repair at both corners
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

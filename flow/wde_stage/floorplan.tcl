@@ -2,19 +2,19 @@
 # floorplan.tcl   Staging buffer outline, banks, pins, taps and grid
 # ============================================================================
 
-foreach library {database floorplan pins reports} {
+foreach library {database floorplan pins reports scan} {
   source flow/lib/$library.tcl
 }
 source flow/wde_stage/setup.tcl
 
 read_physical_libraries [macro_lefs $macro_masters]
-read_timing_libraries slow [macro_libs $macro_masters]
+read_timing_libraries slow
 load_netlist $::env(NETLIST) $design_name $::env(SDC)
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-partition_outline $target_utilization $core_height $core_margin
+partition_outline $target_utilization $core_height $core_margin $plain_flop $scan_flop
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -22,6 +22,11 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_to_scan_flops $plain_flop $scan_flop scan_en
 
 # ----------------------------------------------------------------------------
 # Bank macros
@@ -104,4 +109,3 @@ place_port_row [lsearch -all -inline -not [ports_by_prefix me_] me_data*] east {
 # ----------------------------------------------------------------------------
 report_utilization floorplan
 save_stage floorplan
-write_abstract_lef -bloat_occupied_layers $layout_dir/$design_name.lef

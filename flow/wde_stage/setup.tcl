@@ -9,11 +9,11 @@ set macro_masters {fakeram_256x64}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The buffer spans the top's core height: a lane die (122.04 um) and the two
-# corridors of 30 um, less this outline's own margins.
+# The buffer spans the top's core height: a lane die (128.52 um) and the two
+# corridors of 30 um, less this outline's own margins, in whole row pairs.
 set target_utilization  0.56
 set utilization_margin  1.0
-set core_height         179.88
+set core_height         186.30
 set core_margin         1.08
 
 set macro_halo          1.0
@@ -32,14 +32,17 @@ set channel_width  14.0
 set bank_width     [expr {2 * $macro_width + $channel_width}]
 
 # The two bank columns stand 0.288 um apart, since the pin edges move by up
-# to 0.144 um onto their track places.
+# to 0.144 um onto their track places. Tiers stand 0.48 um apart: where they
+# abutted, the router could not reach the top pin of each lower macro
+# without breaking M4 spacing to the macro above.
 set bank_gap       0.288
+set tier_gap       0.48
 
 set macro_plan {}
 for {set bank 0} {$bank < 8} {incr bank} {
   set tier   [expr {$bank % 4}]
   set column [expr {$bank / 4}]
-  set north  [expr {(3 - $tier) * $macro_height}]
+  set north  [expr {(3 - $tier) * ($macro_height + $tier_gap)}]
   set east   [expr {(1 - $column) * ($bank_width + $bank_gap)}]
   lappend macro_plan "*g_bank\\\[$bank\\\]*u_low" \
     [list east [expr {$east + $macro_width + $channel_width}]] [list north $north] MY
@@ -58,6 +61,30 @@ set pin_plan {
   scan_        west
   me_          east
 }
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+set macro_clock_pins  {clk}
+
+# Each bank clock buffer is fed two levels above the input of the nearest
+# register leaf. At the leaf, the macros' 50 ps hold time took more hold
+# buffers than repair may add (20% of the cells); two levels up halve them.
+set macro_clock_plan  {clk 2}
+set macro_clock_buffer BUFx8_ASAP7_75t_R
+
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers     {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+# The input registers of the lane write ports sit 20 ps or more from the
+# mean clock arrival, against which the port budgets count. Sign-off picks
+# the reference register at each corner alone, and read hold on these ports
+# up to 20 ps worse than the flow, which sees both corners at once.
+set hold_margin 20
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -7,7 +7,7 @@ foreach library {database reports} {
 }
 source flow/wde_top/setup.tcl
 
-read_timing_libraries slow $partition_libs
+read_timing_libraries {slow fast}
 load_stage place $::env(SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -35,7 +35,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

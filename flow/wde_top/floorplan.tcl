@@ -2,13 +2,13 @@
 # floorplan.tcl   Top outline, partitions, pins, taps and power grid
 # ============================================================================
 
-foreach library {database floorplan pins reports} {
+foreach library {database floorplan pins reports scan} {
   source flow/lib/$library.tcl
 }
 source flow/wde_top/setup.tcl
 
 read_physical_libraries $partition_lefs
-read_timing_libraries slow $partition_libs
+read_timing_libraries slow
 load_netlist $::env(NETLIST) $design_name $::env(SDC)
 
 # ----------------------------------------------------------------------------
@@ -26,6 +26,11 @@ puts [format "die %.3f x %.3f um, lanes %.3f x %.3f um, staging %.3f x %.3f um" 
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_to_scan_flops $plain_flop $scan_flop scan_en
 
 # ----------------------------------------------------------------------------
 # Partitions

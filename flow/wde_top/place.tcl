@@ -7,16 +7,10 @@ foreach library {database reports scan} {
 }
 source flow/wde_top/setup.tcl
 
-read_timing_libraries slow $partition_libs
+read_timing_libraries slow
 load_stage floorplan $::env(SDC)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# ----------------------------------------------------------------------------
-# Scan flops
-# ----------------------------------------------------------------------------
-swap_to_scan_flops DFFHQNx1 SDFHx1 scan_en
-global_connect
 
 # ----------------------------------------------------------------------------
 # First placement, then chains by location
@@ -24,23 +18,49 @@ global_connect
 set place_density 0.65
 global_placement -density $place_density
 
-# Chains follow bands of 20 rows; the enable tree drives 24 loads a buffer.
+# Chains follow bands of 20 rows.
 set chain_band     5.4
-set enable_fanout  24
-set enable_buffer  BUFx4_ASAP7_75t_R
-stitch_scan_chains $scan_domains scan_in scan_out SDFHx1 $chain_band $first_stage_pattern
-build_scan_enable_tree scan_en $enable_fanout $enable_buffer
-global_connect
+stitch_scan_chains $scan_domains scan_in scan_out $scan_flop $chain_band $first_stage_pattern
 
 # ----------------------------------------------------------------------------
 # Timing-driven placement and repair
 # ----------------------------------------------------------------------------
 global_placement -incremental -timing_driven -density $place_density
+
+# The enable tree is built on the final placement, since timing-driven
+# placement moves the flops by tens of um and buffers the enable for its
+# fanout on the way. What still hangs on the port is grouped 16 loads a
+# buffer within 30 um, under a stronger root.
+set enable_fanout  16
+set enable_span    30.0
+set enable_buffer  BUFx4_ASAP7_75t_R
+set enable_root    BUFx12_ASAP7_75t_R
+build_scan_enable_tree scan_en $enable_fanout $enable_span $enable_buffer $enable_root
+global_connect
+
 estimate_parasitics -placement
 foreach tie_pin [tie_cell_pins] {
   repair_tie_fanout -separation 2.0 $tie_pin
 }
+
+# Each switching port gets a buffer of its own, so the drive and load that
+# the port budgets assume meet one cell. The matrix-engine ports are left
+# out: they face the staging buffer's own port buffers across the 2 um
+# margin, which has no row for another cell, and a buffer placed elsewhere
+# cost those outputs 130 ps.
+set stage_nets [get_nets -of_objects [get_ports me_*]]
+set_dont_touch $stage_nets
+buffer_ports -inputs -outputs
+unset_dont_touch $stage_nets
+
+# The enable is constant in both modes, so repair passes its nets by. Its
+# case analysis is lifted for this repair of slew and wire length, and its
+# repeaters are then kept as they are.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+keep_scan_enable_tree scan_en
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -7,33 +7,41 @@ foreach library {database reports} {
 }
 source flow/wde_top/setup.tcl
 
-read_timing_libraries slow $partition_libs
+read_timing_libraries {slow fast}
 load_stage clock $::env(SDC)
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ----------------------------------------------------------------------------
-# Global route
+# Global route and repair
 # ----------------------------------------------------------------------------
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-detailed_placement
+
+# Sign-off times the extracted layout a few ps apart from the flow, so
+# setup is repaired to a margin of its own.
 global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage_timing global_route
 
 # ----------------------------------------------------------------------------
-# Detailed route
+# Fill and detailed route
 # ----------------------------------------------------------------------------
-detailed_route -output_drc $report_dir/route.drc -bottom_routing_layer M2 -top_routing_layer $top_layer
-filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+filler_placement $fill_cells
 check_placement -verbose
+detailed_route -output_drc $report_dir/route.drc \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer
+check_antennas -report_file $report_dir/antenna.rpt
 
 # ----------------------------------------------------------------------------
-# Reports
+# Save, then time the extracted wires
 # ----------------------------------------------------------------------------
-report_stage_timing route
 save_stage route
+extract_routed_parasitics $layout_dir/route.spef
+report_utilization route
+report_stage_timing route

@@ -6,20 +6,13 @@ set design_name       wde_top
 set macro_masters     {}
 set partition_masters {wde_lane wde_stage}
 
-# Abstracts of the partitions: their own once written, else the outline and
-# pins that each floorplan writes
-if {[info exists ::env(PARTITION_LEFS)]} {
-  set partition_lefs $::env(PARTITION_LEFS)
-} else {
-  set partition_lefs {build/layout/wde_lane/wde_lane.lef build/layout/wde_stage/wde_stage.lef}
-}
-
-# Timing views of the partitions, once written. Until then no path into or
-# out of a partition is timed at the top.
-if {[info exists ::env(PARTITION_LIBS)]} {
-  set partition_libs $::env(PARTITION_LIBS)
-} else {
-  set partition_libs {}
+# Abstracts of the routed partitions, and their timing views, one Liberty
+# file a corner
+set partition_lefs [lmap master $partition_masters {string cat build/layout/$master/$master.lef}]
+set partition_libs {}
+foreach corner {slow fast} {
+  dict set partition_libs $corner \
+    [lmap master $partition_masters {string cat build/layout/$master/${master}_$corner.lib}]
 }
 
 # ----------------------------------------------------------------------------
@@ -88,6 +81,11 @@ set pin_plan {
 }
 
 # ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+set hold_margin 10
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 set signal_layers  M2-M7
@@ -103,4 +101,4 @@ set top_supply_layer M9
 # three chains on core_clk and one on fab_clk. A synchronizer's first stage
 # never ends a chain.
 set scan_domains         {core_clk {20 21 22} fab_clk {23}}
-set first_stage_pattern  {*_sync.meta*}
+set first_stage_pattern  {*.meta*}
