@@ -60,7 +60,9 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # M5 and M6 straps run over the macros and meet their M4 supply bars; the
-# M6 straps are the partition's supply pins.
+# M6 straps are the partition's supply pins. Over the macros the M5 straps
+# stand five times as dense, because the core pitch
+# left 0.77% of static drop at the FIFO macro against the 0.5% share.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -72,7 +74,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 define_pdn_grid -name fifo -macro -cells $macro_masters \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid fifo -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 0.300
 add_pdn_connect -grid fifo -layers {M4 M5}
+add_pdn_connect -grid fifo -layers {M5 M6}
 pdngen
 
 # ----------------------------------------------------------------------------

@@ -32,6 +32,12 @@ report_stage_timing global_route
 # ----------------------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------------------
+# The pin strips in the bank channels are partial blockages, which the filler
+# step leaves empty, and an empty stretch cuts a row's n-well off its taps.
+# The blockages have served placement and are removed before the fill.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $fill_cells
 check_placement -verbose
 detailed_route -output_drc $report_dir/route.drc \
