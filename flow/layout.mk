@@ -19,7 +19,7 @@ LAYOUT_NETLIST_wde_top   ?= build/synth/wde_top/wde_top.v
 # The top is placed on the abstracts of its routed partitions and timed with
 # their views, one Liberty file a corner.
 PARTITIONS      := wde_lane wde_stage
-VIEW_CORNERS    := slow fast
+VIEW_CORNERS    := slow typical fast
 PARTITION_LEFS  := $(foreach level,$(PARTITIONS),build/layout/$(level)/$(level).lef)
 PARTITION_LIBS  := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),build/layout/$(level)/$(level)_$(corner).lib))
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_LIBS)
@@ -37,6 +37,12 @@ MACRO_GDS_wde_top    := $(foreach level,$(PARTITIONS),build/layout/$(level)/fina
 
 # The kit's macros have no layout and stay empty cells of the GDS.
 EMPTY_CELLS := fake.*
+
+# The top's GDS holds the partitions' own layouts as cells, and its script
+# reads each cell of the kit or a via only once.
+STREAM_SCRIPT_wde_lane  := flow/stream.py
+STREAM_SCRIPT_wde_stage := flow/stream.py
+STREAM_SCRIPT_wde_top   := flow/wde_top/stream.py
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -66,11 +72,11 @@ build/layout/$(1)/route.odb: build/layout/$(1)/clock.odb flow/$(1)/route.tcl $(L
 build/layout/$(1)/final.odb: build/layout/$(1)/route.odb flow/$(1)/eco.tcl $(LAYOUT_LIBRARY)
 	$$(call run_layout,$(1),eco)
 
-build/layout/$(1)/final.gds: build/layout/$(1)/final.odb flow/stream.py $(MACRO_GDS_$(1))
+build/layout/$(1)/final.gds: build/layout/$(1)/final.odb $(STREAM_SCRIPT_$(1)) $(MACRO_GDS_$(1))
 	$(STREAM_TOOL) -zz -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
 	    -rd lefs="$(KIT_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=build/layout/$(1)/final.def \
 	    -rd gds="$(KIT_GDS) $(MACRO_GDS_$(1))" -rd top=$(1) -rd empty='$(EMPTY_CELLS)' -rd out=$$@ \
-	    -r flow/stream.py > build/layout/$(1)/stream.log 2>&1 || { tail -20 build/layout/$(1)/stream.log; exit 1; }
+	    -r $(STREAM_SCRIPT_$(1)) > build/layout/$(1)/stream.log 2>&1 || { tail -20 build/layout/$(1)/stream.log; exit 1; }
 
 build/layout/$(1)/%.png: build/layout/$(1)/%.odb flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LAYOUT_DIR=build/layout/$(1) \

@@ -21,9 +21,9 @@ foreach corner $timing_corners {
 
 # One round at most, on the parasitics extracted after routing. A second
 # round would start from a database that extraction has stripped of the
-# router's patches. A round starts below 5 ps of setup slack or half the
-# hold margin, since sign-off reads a few ps apart from the flow.
-if {![timing_met 5 [expr {$hold_margin / 2.0}]]} {
+# router's patches. A round starts below 5 ps of setup slack or below the
+# hold margin, since sign-off read the top's hold about 3 ps under the flow.
+if {![timing_met 5 $hold_margin]} {
   eco_repair_round 10 $hold_margin $top_layer $fill_cells
 }
 

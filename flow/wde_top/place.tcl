@@ -44,14 +44,9 @@ foreach tie_pin [tie_cell_pins] {
 }
 
 # Each switching port gets a buffer of its own, so the drive and load that
-# the port budgets assume meet one cell. The matrix-engine ports are left
-# out: they face the staging buffer's own port buffers across the 2 um
-# margin, which has no row for another cell, and a buffer placed elsewhere
-# cost those outputs 130 ps.
-set stage_nets [get_nets -of_objects [get_ports me_*]]
-set_dont_touch $stage_nets
+# the port budgets assume meet one cell. The matrix-engine port buffers
+# land in the east strip, beside the staging buffer's pins.
 buffer_ports -inputs -outputs
-unset_dont_touch $stage_nets
 
 # The enable is constant in both modes, so repair passes its nets by. Its
 # case analysis is lifted for this repair of slew and wire length, and its

@@ -28,6 +28,7 @@ set site_width        0.054
 set die_margin        2.16
 set corridor_height   30.0
 set west_strip_width  40.0
+set east_strip_width  2.0
 set channel_width     6.0
 set lane_count        4
 
@@ -48,8 +49,8 @@ proc round_up {value grid} {
 }
 
 # Positions from the core's south-west corner, west to east: the west strip,
-# four lanes between the corridors, then the staging buffer over the full
-# core height.
+# four lanes between the corridors, the staging buffer over the full core
+# height, then the east strip.
 set core_x0 $die_margin
 set core_y0 $die_margin
 set lane_y  [round_up [expr {$core_y0 + $corridor_height}] $block_grid]
@@ -64,7 +65,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 }
 lappend macro_plan u_stage [list west [expr {$x - $core_x0}]] [list south [expr {$stage_y - $core_y0}]] R0
 
-set core_width  [round_up [expr {$x + $stage_width - $core_x0}] $site_width]
+# The east strip lies beyond the staging buffer's keep-out, so the
+# matrix-engine port buffers sit between its pins and the east edge.
+set core_width  [round_up [expr {$x + $stage_width + $macro_halo + $east_strip_width - $core_x0}] $site_width]
 set core_height [round_up [expr {max($lane_y + $lane_height + $corridor_height, $stage_y + $stage_height) - $core_y0}] $row_height]
 
 # Port prefix, edge
