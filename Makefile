@@ -87,7 +87,7 @@ $(EARLY_TARGETS): early-%: $$(EARLY_INPUT_$$*)
 CHECK_TARGETS := $(addprefix check-,$(LEVELS))
 
 $(CHECK_TARGETS): check-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out build/check/$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out build/check/$*
 
 # The lane is the main partition: CI takes it through placement, proves its
 # placed netlist equal to the RTL and holds its early sign-off to that DEF.
