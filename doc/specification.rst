@@ -812,8 +812,8 @@ the clocks.
 11. Floorplan and clocking
 ==========================
 
-All sizes in this section are plan estimates until the layout runs replace them. The
-outline is fixed at RTL freeze.
+The sizes below are those of the layout at RTL freeze (runs r05 to r07); the plan's
+estimates are given beside them. The outline is fixed at RTL freeze.
 
 11.1 Outline
 ------------
@@ -834,42 +834,28 @@ staging buffer at the east end, as the following figure shows.
      +--------+--------------------------------------------+------------+
                    south: core_clk and core_rst_n (centre), scan_
 
-The sizes are given in the following table. x is measured from the die's west edge.
+A partition's core area is its synthesized cell area, plus the growth of each flop to
+the scan flop that replaces it, plus its macro area, over the utilization of 56%. The
+following table gives the derivation (synthesis of r01 at six streams, layout of r05 to
+r07).
 
-+------------------+----------------+--------------------+--------------------------------------+
-| Region           | Size (est.)    | Position x (est.)  | Contents                             |
-+==================+================+====================+======================================+
-| Die              | 452 × 188 um   | 0 to 452           |                                      |
-+------------------+----------------+--------------------+--------------------------------------+
-| West strip       | 40 × 184 um    | 3 to 43            | AXI registers, read engine,          |
-|                  |                |                    | dispatcher, prefetch queue, register |
-|                  |                |                    | block                                |
-+------------------+----------------+--------------------+--------------------------------------+
-| North and south  | 30 um high     | 43 to 309          | buses, repeaters, stations, clock    |
-| corridors        |                |                    | trunk (south)                        |
-+------------------+----------------+--------------------+--------------------------------------+
-| Lane k           | 59 × 120 um    | 49 + 65k to 108 +  | two FIFO macros at the north edge    |
-|                  |                | 65k                |                                      |
-+------------------+----------------+--------------------+--------------------------------------+
-| Staging buffer   | 140 × 184 um   | 309 to 449         | standard-cell strip on the west      |
-|                  |                |                    | edge, four tiers of two banks        |
-+------------------+----------------+--------------------+--------------------------------------+
-| Channels between | 6 um           |                    | spacing only                         |
-| partitions       |                |                    |                                      |
-+------------------+----------------+--------------------+--------------------------------------+
++----------------+------------+------------+------------+-------------------+------------------+
+| Partition      | Cells      | Scan growth| Macros     | Core (W x H)      | Plan (est.)      |
+|                | (um2)      | (um2)      | (um2)      | (um)              | (um)             |
++================+============+============+============+===================+==================+
+| wde_lane       | 3,556.0    | 422.1      | 561.8      | 64.206 x 126.360  | 59 x 120         |
++----------------+------------+------------+------------+-------------------+------------------+
+| wde_stage      | 1,307.3    | 183.1      | 11,235.8   | 121.986 x 186.300 | 140 x 184        |
++----------------+------------+------------+------------+-------------------+------------------+
 
-A partition's outline is its synthesized cell area plus its macro area over the
-utilization of 56%, which fixes the outline at RTL freeze. At a mean of 0.155 um2 a cell
-(est.) the outlines follow:
-
-- The staging buffer holds 20,000 cells (3,100 um2) and 16 macros of 16.72 × 42.0 um
-  (11,235 um2), which needs 25,600 um2. At the core height of 184 um it is 140 um wide.
-- A lane holds 22,000 cells (3,410 um2) and two macros of 8.36 × 33.6 um (562 um2),
-  which needs 7,090 um2. The core height less two corridors of 30 um and 2 um of spacing
-  on each side of the lane row leaves 120 um, so a lane is 59 um wide.
-- The die is 184 um plus 2 um margins high, 188 um. The 2.4 to 1 outline makes it 452 um
-  wide, and 3 um margins, the staging buffer, the four lanes and five channels of 6 um
-  leave 40 um for the west strip.
+Each partition adds a ring of 1.08 um around its core, so a lane is 66.366 x 128.520 um
+and the staging buffer 124.146 x 188.460 um. The die is 469.044 x 193.050 um
+(90,549 um2, 2.43 to 1): a west strip of 40 um, four lanes with channels of 6 um, the
+staging buffer, and a strip of 2 um of rows east of it for the buffers of the ``me_``
+ports, which the sign-off rule of a buffer at every switching port requires. The
+corridors are 30.1 um high. The staging buffer holds far fewer cells than planned
+(8,636 against 20,000), so it is narrower than the plan, and the lanes are taller and
+narrower than planned to keep the die at 2.4 to 1.
 
 The west strip is lightly filled, at about 22% (est.) with the top's cells less the
 corridor repeaters, which leaves room for the 512-bit R path, the AXI pin field and the

@@ -56,6 +56,21 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 keep_scan_enable_tree scan_en
 
+# The repair above can leave a first-level enable repeater with its input
+# open (three of them on the run of r07, which sign-off's structure check
+# found). Such inputs are tied back to the enable port's net.
+set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_enable_buffer_* [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  if {[$input getNet] eq "NULL"} {
+    $input connect $enable_net
+    puts "scan: [$inst getName] input tied to scan_en"
+  }
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
