@@ -60,9 +60,7 @@ module wde_stage #(
 
   // Lane write ports
   for (genvar k = 0; k < 4; k++) begin : g_port
-    wde_stage_port #(
-      .ROWS (ROWS)
-    ) u_port (
+    wde_stage_port u_port (
       .clk           (core_clk),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),

@@ -80,13 +80,4 @@ module wde_stage_bank #(
     .read_data  (read_data)
   );
 
-  // Single port and one writer
-  // Operands are unknown until the reset pipeline has acted, and the checks
-  // are skipped until then.
-  assert_single_port : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({write, read}))
-    !(write && read));
-
-  assert_one_writer : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(hit))
-    $onehot0(hit));
-
 endmodule

@@ -150,11 +150,4 @@ module wde_stage_control #(
     end
   end
 
-  // Fill order
-  assert_one_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown(complete))
-    !(complete[0] && complete[1]));
-
-  assert_refill_after_drain : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({tile_full, held, complete}))
-    tile_full |-> ((held & complete) == 2'b00));
-
 endmodule

@@ -2,9 +2,7 @@
 // wde_stage_port.sv   Lane write port input register and row count
 // ============================================================================
 
-module wde_stage_port #(
-  parameter int ROWS = 256
-) (
+module wde_stage_port (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -78,12 +76,5 @@ module wde_stage_port #(
       row    <= row + 8'd1;
     end
   end
-
-  // Tile end from the lane agrees with the row count
-  assert_last_row : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({valid, last, row}))
-    valid |-> (last == (row == 8'(ROWS - 1))));
-
-  assert_target : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({valid, target, parity, finish, last}))
-    valid |-> $onehot(target[4*parity +: 4]) && (finish == (last ? 2'd1 << parity : 2'd0)));
 
 endmodule

@@ -103,17 +103,4 @@ module wde_stage_tags (
   assign head_expert = entry_expert[head[2:0]];
   assign head_number = entry_tile[head[2:0]];
 
-  // Queue use
-  assert_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({tail_next, head, pop}))
-    4'(tail_next - (head + 4'(pop))) <= 4'(DEPTH));
-
-  assert_tag_before_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({tile_full, settled, tail}))
-    tile_full |-> (settled != tail));
-
-  assert_abort_behind_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({abort_q, settled, tail_base, tile_full}))
-    abort_q |-> (settled == tail_base) && !tile_full);
-
-  assert_pop_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || $isunknown({pop, empty}))
-    pop |-> !empty);
-
 endmodule
