@@ -87,7 +87,7 @@ $(EARLY_TARGETS): early-%: $$(EARLY_INPUT_$$*)
 CHECK_TARGETS := $(addprefix check-,$(LEVELS))
 
 $(CHECK_TARGETS): check-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out build/check/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out build/check/$*
 
 # The lane is the main partition: CI takes it through placement, proves its
 # placed netlist equal to the RTL and holds its early sign-off to that DEF.
@@ -106,6 +106,25 @@ ci:
 	$(MAKE) check-floorplan-lane check-floorplan-selftest
 
 .PHONY: ci check-placed-lane $(CHECK_TARGETS) $(EARLY_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from the checkout to GDS, then one whole sign-off run at a time
+# (partitions first, since the top's levels check reads their reports), then
+# the project's own checks. Each step runs even when an earlier one fails, and
+# the target fails if any did.
+signoff:
+	@$(MAKE) --no-print-directory gds-lane gds-stage views gds-top
+	@failed=""; \
+	for level in wde_lane wde_stage wde_top; do \
+	  signoff run signoff/$$level.toml -j 8 || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
+
+.PHONY: signoff
 
 # ----------------------------------------------------------------------------
 # Help
