@@ -19,7 +19,7 @@ wde_lane      8        28,398      22,000     6,794   +12
 wde_lane      7        26,323      22,000     6,326   +15
 wde_lane      6        23,446      22,000     5,790   +20
 wde_stage     (6)      8,636       20,000     2,512   +44
-wde_top       (6)      7,982       12,000     2,570   +3 (after r04's RTL fixes)
+wde_top       (6)      7,982       12,000     2,570   +3 (8,530 after the top's RTL fixes)
 ============  =======  ==========  =========  ======  ===========================
 
 Six streams come nearest the planned 22,000 cells a lane, so the lane's default

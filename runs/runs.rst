@@ -25,10 +25,8 @@ r03   wde_lane   placement (6 streams)      +41          0         n/a        n/
 r04   wde_lane   sign-off (grid, ir fail)   +34.4        0         +7.0       0         0      8,529 die
 r05   wde_lane   sign-off PASS              +46.4        0         +7.5       0         0      8,529 die
 r06   wde_stage  sign-off PASS              +7.6         0         +16.6      0         0      23,397 die
-r07   wde_top    GDS, sign-off (see r07)    +74.7 (flow) 0         +11.4      0         0      90,549 die
+r07   wde_top    sign-off (power, ir open)  +82.0        0         +11.8      0         0      90,549 die
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
-The synthesis area of r01 is the lane's cell area at six streams. The hold figures
-of r04 to r06 and the slack of r05 and r06 are the sign-off command's; the top's of
-r07 are the layout flow's after extraction, and its sign-off figures are in its
-record.
+The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
+r04 to r07 are the sign-off command's.

@@ -12,10 +12,12 @@ in `doc/interface.rst`.
 
 ![Top level after routing (run r07)](runs/wde_top_final.png)
 
-**Status.** `wde_lane` and `wde_stage` are signed off (SIGNOFF PASS, runs r05 and
-r06). The top is routed to a merged GDS but **not signed off**: its sign-off run r07
-failed, and its open items are listed in `signoff/pending` and below. The RTL is frozen
-(see below).
+**Status: not signed off.** `wde_lane` and `wde_stage` pass their sign-off (SIGNOFF
+PASS, runs r05 and r06). The top is routed to a merged GDS and passes 27 checks, but
+its power and IR checks cannot run, because the locked top limits give macro powers
+for SRAMs that sit inside the partitions (run r07). Flat timing across the levels
+fails, and the latencies have not been measured on the flat netlist. Every open item
+stands in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -26,8 +28,9 @@ figure and the run that measured it.
 |---|---|---|---|
 | Clock, core (SS 0.63 V 100 C, 5% OCV) | 1.0 GHz | lane +46.4 ps, stage +7.6 ps setup slack | r05, r06 sign-off |
 | Hold (FF) | >= 0 | lane +7.5 ps, stage +16.6 ps | r05, r06 sign-off |
-| Top setup / hold | >= 0 | +74.3 ps / +10.0 ps (layout flow, extracted) | r07 flow |
-| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.000 weights a cycle | top bench, test=workload (RTL) |
+| Top setup / hold | >= 0 | +82.0 ps / +11.8 ps | r07 sign-off |
+| Flat timing across the levels | >= 0 | -433.7 ps setup, -472 ps hold (SS) | r07, `make flat-timing` (open) |
+| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r07 sign-off bench, test=workload |
 | Streams per lane | 6 to 8 | 6 (nearest 22,000 cells: 23,446) | r01 |
 | Read-side latency | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | latency bench, RTL |
 | Write-side latency | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | latency bench, RTL |
@@ -35,11 +38,11 @@ figure and the run that measured it.
 | Utilization of each partition | 56% at the floorplan | lane 56.44%, stage 56.56% | r05, r06 floorplan |
 | SLVT share | <= 25% of cells | 0% at every level | `make check-slvt` |
 | Static IR drop, partitions | 0.5% each | lane 0.29%, stage 0.42% | r05, r06 sign-off |
-| Static IR drop, top + partition | 3% per rail | not measured (top ir did not complete) | open |
+| Static IR drop, top + partition | 3% per rail | not measured (top's ir cannot run) | r07 (open) |
 | Routing layers | partitions M1-M6, top M1-M7 | as required | r05-r07 sign-off routing |
-| Cells (synthesis) | lane 22,000, stage 20,000, top 12,000 (plan) | 23,446 / 8,636 / 7,982 | r01 |
+| Cells (synthesis) | lane 22,000, stage 20,000, top 12,000 (plan) | 23,446 / 8,636 / 8,530; 141,340 placed with all copies | r01, r05-r07 |
 | Die | about 2.4:1 | 469.044 x 193.050 um (2.43:1) | r07 |
-| Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90% | r05, r06 sign-off |
+| Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r05-r07 sign-off |
 
 Figures that involve the fakeram and fakeregfile macros rest on their typical-only
 Liberty and on the specification's per-macro power estimates, so they are estimates.
