@@ -9,6 +9,8 @@ set plant  [expr {[info exists ::env(FLAT_PLANT)] && $::env(FLAT_PLANT) eq "1"}]
 set partitions {u_lane0 wde_lane u_lane1 wde_lane u_lane2 wde_lane u_lane3 wde_lane u_stage wde_stage}
 set levels     {wde_lane wde_stage wde_top}
 set missing    {}
+set broken     {}
+set boundary   {}
 
 puts "flat: corner $corner, mode $mode"
 
@@ -112,9 +114,21 @@ foreach {level instance} $spef_reads {
 # Constraints
 # ----------------------------------------------------------------------------
 
+# The port budgets count from the mean clock arrival at the registers
+# (at_mean_arrival in the SDC), which the SDC adds only once it is told that
+# the tree is built; without this, every port path is timed from an ideal
+# clock edge against registers that see the clock some 580 ps later.
+set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
 read_sdc flow/sdc/wde_top.sdc
 set_propagated_clock [all_clocks]
+
+# The partitions' SRAMs have typical views only, and their own constraints
+# derate them by 10%, as sign-off does.
+foreach macro {fakeregfile_128x64 fakeram_256x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
 
 if {$plant} {
   set_clock_uncertainty -setup 2000 [get_clocks core_clk]
@@ -194,6 +208,265 @@ foreach group $groups {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Clock arrival at the registers of each group
+# ----------------------------------------------------------------------------
+
+# Mean of early and late arrival at the rising-edge registers, without
+# macros and clock gates, as the port budgets count it.
+proc group_of {name partitions} {
+  set first [lindex [split $name /] 0]
+  if {[dict exists $partitions $first] && [string first / $name] > 0} {
+    return $first
+  }
+  return top
+}
+
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set cell [$pin instance]
+  if {[get_property $cell is_macro]} {
+    continue
+  }
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e20} {
+    continue
+  }
+  lappend arrivals([group_of [get_full_name $pin] $partitions]) [expr {($late + $early) / 2.0}]
+}
+
+puts ""
+puts [format "flat: %-8s %9s %9s %9s %9s %10s %10s" group registers mean min max "clock pin" "insertion"]
+foreach group $groups {
+  if {![info exists arrivals($group)]} {
+    lappend missing "no clocked register found in $group"
+    set mean_arrival($group) 0.0
+    continue
+  }
+  set values $arrivals($group)
+  set mean_arrival($group) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  if {$group eq "top"} {
+    set pin_arrival 0.0
+  } else {
+    set pin_arrival [get_property [get_pins $group/core_clk] arrival_max_rise]
+  }
+  puts [format "flat: %-8s %9d %9.1f %9.1f %9.1f %10.1f %10.1f" $group [llength $values] $mean_arrival($group) \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $pin_arrival [expr {$mean_arrival($group) - $pin_arrival}]]
+}
+puts "flat: core_clk arrival in ps from the core_clk port; insertion is the mean less the arrival at the group's clock pin"
+
+# ----------------------------------------------------------------------------
+# Launch and capture clock arrival of each group's worst path
+# ----------------------------------------------------------------------------
+
+proc launch_arrival {path side} {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    return "port"
+  }
+  set property [expr {$side eq "setup" ? "arrival_max_rise" : "arrival_min_rise"}]
+  foreach pin [get_pins -of_objects [get_cells [get_full_name [$start instance]]]] {
+    if {[get_property $pin is_register_clock]} {
+      return [format %.1f [get_property $pin $property]]
+    }
+  }
+  return "-"
+}
+
+proc worst_path {delay args} {
+  lindex [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 {*}$args] 0
+}
+
+puts ""
+puts [format "flat: %-8s %-5s %9s %9s %9s  %s" group side slack launch capture "start, end"]
+foreach group $groups {
+  foreach {side delay} {setup max hold min} {
+    if {$pin_of($group,$side) eq ""} {
+      continue
+    }
+    set path [worst_path $delay -to $pin_of($group,$side)]
+    if {$path eq ""} {
+      lappend missing "no $side path found to [get_full_name $pin_of($group,$side)]"
+      continue
+    }
+    set start [get_property $path startpoint]
+    set capture [format %.1f [expr {[$path target_clk_delay] * 1e12}]]
+    puts [format "flat: %-8s %-5s %9.1f %9s %9s  %s, %s" $group $side [get_property $path slack] \
+      [launch_arrival $path $side] $capture [get_full_name $start] [get_full_name [get_property $path endpoint]]]
+  }
+}
+puts "flat: launch is the clock arrival at the start register's clock pin, capture at the end register's, in ps"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partitions
+# ----------------------------------------------------------------------------
+
+# The budgets are read from each partition's own constraints, which are run
+# in a child interpreter that records the port delays and knows no other
+# command, so a constraint that it cannot follow stops the check.
+proc partition_budgets {sdc mode} {
+  set child [interp create]
+  $child eval {
+    set ::recorded {}
+    proc get_ports {args} {
+      set direction any
+      if {[lindex $args 0] eq "-filter"} {
+        regexp {direction == (\w+)} [lindex $args 1] -> direction
+        set args [lrange $args 2 end]
+      }
+      list PORTS $direction [join $args]
+    }
+    proc delay {kind args} {
+      set clock ""
+      set value ""
+      set bound ""
+      set ports ""
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        switch -- $word {
+          -clock          { set clock [lindex $args [incr i]] }
+          -reference_pin  { incr i }
+          -max            { set bound max ; set value [lindex $args [incr i]] }
+          -min            { set bound min ; set value [lindex $args [incr i]] }
+          default         { set ports $word }
+        }
+      }
+      if {[lindex $ports 0] ne "PORTS" || $bound eq "" || ![string is double -strict $value]} {
+        error "a port delay that the budget check cannot follow: $kind $args"
+      }
+      lappend ::recorded [list $kind [lindex $ports 1] [lindex $ports 2] $bound $value]
+    }
+    proc set_input_delay  {args} { delay input {*}$args }
+    proc set_output_delay {args} { delay output {*}$args }
+    proc at_mean_arrival {clock} { list -clock $clock }
+    rename source read_constraints
+    proc source {file} {}
+    foreach command {create_clock set_clock_uncertainty set_case_analysis set_timing_derate
+                     set_driving_cell set_load} {
+      proc $command {args} {}
+    }
+    proc get_clocks {args} { return $args }
+    proc get_lib_cells {args} { return $args }
+    proc all_inputs {} { return {} }
+    proc all_outputs {} { return {} }
+  }
+  $child eval [list set ::SIGNOFF_MODE $mode]
+  set failed [catch {$child eval [list read_constraints $sdc]} message]
+  set recorded [$child eval {set ::recorded}]
+  interp delete $child
+  if {$failed} {
+    error $message
+  }
+  return $recorded
+}
+
+set period [get_property [get_clocks core_clk] period]
+set setup_uncertainty 30.0
+set hold_uncertainty 8.0
+
+# Each budget row of each instance: the worst arrival at its input pins, or
+# the required time at its output pins, taken from the mean clock arrival of
+# the instance's registers, and held to the row's delay.
+puts ""
+puts [format "flat: %-8s %-6s %-26s %-3s %8s %9s %6s  %s" instance side ports bound budget flat pins "worst pin"]
+foreach {instance level} $partitions {
+  if {[catch {partition_budgets flow/sdc/$level.sdc $mode} rows]} {
+    lappend missing "the budgets of $level could not be read: $rows"
+    continue
+  }
+  set reference $mean_arrival($instance)
+  foreach row $rows {
+    lassign $row kind direction patterns bound budget
+    if {$direction eq "any"} {
+      set direction $kind
+    }
+    set pins {}
+    foreach pattern $patterns {
+      foreach pin [get_pins -quiet -filter "direction == $direction" $instance/$pattern] {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      lappend missing "$instance: no pin matches the budget of $patterns"
+      continue
+    }
+    set worst_value ""
+    set worst_pin ""
+    set timed 0
+    foreach pin $pins {
+      if {$kind eq "input"} {
+        if {$bound eq "max"} {
+          set value [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        } else {
+          set value [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+        }
+      } else {
+        if {$bound eq "max"} {
+          set value [expr {[get_property $pin arrival_max_rise] + [get_property $pin slack_max]}]
+        } else {
+          set value [expr {[get_property $pin arrival_min_rise] - [get_property $pin slack_min]}]
+        }
+      }
+      if {![string is double -strict $value] || abs($value) > 1e20} {
+        continue
+      }
+      incr timed
+      # The delay that this pin's flat timing amounts to
+      switch -- $kind,$bound {
+        input,max  { set effective [expr {$value - $reference}] }
+        input,min  { set effective [expr {$value - $reference}] }
+        output,max { set effective [expr {$reference + $period - $setup_uncertainty - $value}] }
+        output,min { set effective [expr {$reference + $hold_uncertainty - $value}] }
+      }
+      set worse [expr {$bound eq "max" ? $worst_value eq "" || $effective > $worst_value : $worst_value eq "" || $effective < $worst_value}]
+      if {$worse} {
+        set worst_value $effective
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    if {!$timed} {
+      # Scan enable is held by case analysis, so its pins carry no arrival.
+      puts [format "flat: %-8s %-6s %-26s %-3s %8.1f %9s %6d  %s" $instance $kind [join $patterns] $bound $budget "untimed" [llength $pins] "-"]
+      continue
+    }
+    set held [expr {$bound eq "max" ? $worst_value <= $budget : $worst_value >= $budget}]
+    puts [format "flat: %-8s %-6s %-26s %-3s %8.1f %9.1f %6d  %s%s" $instance $kind [join $patterns] $bound $budget $worst_value $timed $worst_pin \
+      [expr {$held ? "" : "  BUDGET BROKEN"}]]
+    lappend boundary [list $instance $kind [join $patterns] [expr {$bound eq "max" ? "setup" : "hold"}] $pins]
+    if {!$held} {
+      lappend broken "$instance $kind [join $patterns] $bound: flat $worst_value ps against a budget of $budget ps"
+    }
+  }
+}
+puts "flat: budgets in ps from the mean clock arrival of the instance's registers; an input's max and min are arrival"
+puts "flat: times at its pins, an output's max and min the delay and hold time that the flat path beyond the pin needs"
+
+
+# ----------------------------------------------------------------------------
+# Skew across the partition boundaries
+# ----------------------------------------------------------------------------
+
+# The worst path through each budget row's pins, with the clock arrival at
+# the register that launches it and at the one that captures it.
+puts ""
+puts [format "flat: %-8s %-6s %-26s %-5s %9s %9s %9s %7s  %s" instance side ports check slack launch capture skew "start, end"]
+foreach entry $boundary {
+  lassign $entry instance kind ports side pins
+  set path [worst_path [expr {$side eq "setup" ? "max" : "min"}] -through $pins]
+  if {$path eq ""} {
+    lappend missing "$instance: no $side path through the pins of $ports"
+    continue
+  }
+  set launch [launch_arrival $path $side]
+  set capture [expr {[$path target_clk_delay] * 1e12}]
+  set end [get_property $path endpoint]
+  set skew [expr {[string is double -strict $launch] && ![get_property $end is_port] ? [format %.1f [expr {$capture - $launch}]] : "-"}]
+  set capture [expr {[get_property $end is_port] ? "port" : [format %.1f $capture]}]
+  puts [format "flat: %-8s %-6s %-26s %-5s %9.1f %9s %9s %7s  %s, %s" $instance $kind $ports $side [get_property $path slack] \
+    $launch $capture $skew [get_full_name [get_property $path startpoint]] [get_full_name $end]]
+}
+puts "flat: skew is the capture clock arrival less the launch clock arrival, in ps"
+
 # The planted uncertainty must make every group fail setup.
 if {$plant} {
   set caught 1
@@ -209,10 +482,13 @@ if {$plant} {
 foreach reason $missing {
   puts "flat: FAIL $reason"
 }
+foreach reason $broken {
+  puts "flat: FAIL budget $reason"
+}
 if {$failed} {
   puts "flat: FAIL negative slack at $corner in mode $mode"
 }
-if {$failed || [llength $missing] > 0} {
+if {$failed || [llength $missing] > 0 || [llength $broken] > 0} {
   puts "flat: FAIL"
   exit 1
 }
