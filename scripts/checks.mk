@@ -75,7 +75,7 @@ selftest-xcheck:
 	python3 scripts/run_xcheck.py --self-test --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/xcheck
 
 selftest-latency:
-	python3 scripts/run_latency.py --self-test
+	python3 scripts/run_latency.py --self-test --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/latency/selftest
 
 selftest-flat:
 	@mkdir -p $(CHECK_DIR)/flat
