@@ -27,7 +27,9 @@ RTL_wde_top   := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rt
 # to the netlist that equivalence is to prove.
 include tools/tools.mk
 include flow/layout.mk
+include flow/handoff.mk
 include scripts/checks.mk
+include scripts/bus.mk
 
 # ----------------------------------------------------------------------------
 # Model and test cases
