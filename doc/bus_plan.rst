@@ -6,132 +6,239 @@ Ladysmith-WDE Bus Plan
 ============
 
 The top connects the west strip, the four lanes and the staging buffer through two
-corridors, 30 um high, which run from the west strip (x = 43 um) to the staging buffer's
-west edge (x = 309 um) above and below the lane row. The north corridor carries the read
-side and the control of the partitions, and the south corridor the write side, the core
-reset, scan and the clock trunk. Horizontal wires use M4 and M6, which the top uses only
-in the corridors. Vertical wires use M5 within a corridor to reach the partitions' pins,
-and M7, which runs vertically over the whole die, to cross a corridor or a partition.
+corridors above and below the lane row. Both run from the core's west edge (x = 2.16 um)
+to the staging buffer's west edge (x = 337.73 um) and are 30.1 um high, the north
+corridor from y = 160.78 to 190.89 um and the south corridor from y = 2.16 to 32.26 um.
+The west strip fills the core from x = 2.16 to 42.16 um.
 
-No bus passes through a lane or through the staging buffer. Lane 0's write bus and lane
-3's read bus pass the other lanes in the corridors, so no lane holds a feedthrough, and
-the four lanes stay identical. All lengths and repeater counts in this document are plan
-estimates (est.) that the top's placement replaces. They take a lane's ``in_`` pins at
-the centre of its north edge, its ``out_`` pins about 15 um from its west edge, the
-dispatcher at x = 33 um and a repeater about every 70 um.
+A lane's read-side pins (in_valid, in_data, in_credit, ctl_flush and sts_code_error) lie
+on its north edge, and its write-side pins, buf_go, core_clk, core_rst_n and the scan
+pins on its south edge, all on M5. All of the staging buffer's pins toward the lanes
+(``wr_``, buf_go, ``ctl_``, sts_tile_done, core_clk, core_rst_n and scan) lie on its
+west edge between y = 3.9 and 31.8 um, within the south corridor's band. The north
+corridor therefore carries the read side and the lanes' control, and the south corridor
+the write side, all of the staging buffer's control, the core reset, scan and the clock.
+
+The router takes signal wires on M2 to M7 and the clock on M4 to M7, and global routing
+holds back a quarter of the tracks of every layer. In the corridors horizontal wires run
+on M2, M4 and M6, and vertical wires on M3, M5 and M7. The partitions' abstracts block
+M1 to M6, so over a partition the top has only M7, which runs vertically. No bus passes
+through a lane or through the staging buffer, since the abstracts have no pins beyond
+the partitions' own ports. No lane holds a feedthrough, and the four lanes stay
+identical.
+
+The figures in sections 1 to 3 and 5 are measured on the top's routed database of run
+r07 by the bus report (``make bus-report``). It follows every wire from its partition
+pin through buffers and inverters to the register, port or partition pin at the far
+end, and measures the routed length along the wire from pin to pin, without the
+branches of a shared net. Where the far end is a logic gate, the report follows the gate
+on to the register behind it, and the length ends at the gate. The report fails if a bus
+pin, a net or a routed wire is missing, or if a wire ends anywhere other than the ends
+that section 2 names. ``make bus-report-self-test`` renames one pin of the read bus and
+must see the report fail.
 
 2. Long buses
 =============
 
-The long buses of the top are listed in the following table. Each bus is one
-register-to-register segment of one cycle, and no station is planned.
+The long buses of the top and their ends in the routed top are listed in the following
+table. Each bus is one register-to-register segment of one cycle.
 
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| Bus                  | From, to           | Wires | Corridor,      | Length (est.)  | Repeaters  | Stations  | Cycles |
-|                      |                    |       | layers         |                | per wire   |           |        |
-|                      |                    |       |                |                | (est.)     |           |        |
-+======================+====================+=======+================+================+============+===========+========+
-| read bus, lane k     | dispatcher output  | 129   | north, M4 and  | 60, 125, 190,  | 0, 1, 2, 3 | none      | 1      |
-| (in_valid, in_data)  | register, lane k   |       | M6, M5 to the  | 255 um for k = |            |           |        |
-|                      | input register     |       | pins           | 0 to 3         |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| credit return, lane  | lane k, credit     | 1     | north, as      | as above       | as above   | none      | 1      |
-| k (in_credit)        | input register     |       | above          |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| lane control and     | top and lane k     | 2     | north, as      | as above       | as above   | none      | 1      |
-| status (ctl_flush,   |                    |       | above          |                |            |           |        |
-| sts_code_error)      |                    |       |                |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| write bus, lane k    | lane k output      | 132   | south, M4 and  | 255, 190, 125, | 3, 2, 1, 0 | none      | 1      |
-| (out_valid,          | register, staging  |       | M6, M5 from    | 60 um for k =  |            |           |        |
-| out_data, out_slot,  | input register     |       | the pins       | 0 to 3         |            |           |        |
-| out_last)            |                    |       |                |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| buf_go, lane k       | staging buf_go     | 1     | south, as      | as above       | as above   | none      | 1      |
-|                      | register, lane k   |       | above          |                |            |           |        |
-|                      | input register     |       |                |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| staging tag and      | dispatcher and     | 27    | north, M4 and  | 285 um         | 4          | none      | 1      |
-| abort                | abort control,     |       | M6             |                |            |           |        |
-| (ctl_tag_valid,      | staging input      |       |                |                |            |           |        |
-| ctl_tag_expert,      | registers          |       |                |                |            |           |        |
-| ctl_tag_tile,        |                    |       |                |                |            |           |        |
-| ctl_flush,           |                    |       |                |                |            |           |        |
-| ctl_abort,           |                    |       |                |                |            |           |        |
-| ctl_abort_expert)    |                    |       |                |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| tile done            | staging buffer,    | 1     | north, M4 and  | 285 um         | 4          | none      | 1      |
-| (sts_tile_done)      | abort control      |       | M6             |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| core reset, each     | reset pipeline,    | 1     | south, M4 and  | up to 285 um   | up to 4    | none      | 1      |
-| partition            | the partition's    |       | M6             |                |            |           |        |
-|                      | last reset         |       |                |                |            |           |        |
-|                      | register beside    |       |                |                |            |           |        |
-|                      | its core_rst_n pin |       |                |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| scan and scan_en,    | south edge ports   | 9     | south, M5 and  | under 40 um    | 0          | none      | shift  |
-| each partition       | below the          |       | M7             |                |            |           | only   |
-|                      | partition,         |       |                |                |            |           |        |
-|                      | partition pins     |       |                |                |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
-| clock trunk          | core_clk port at x | 1     | south, M6, M5  | about 150 um   | clock      | none      | none   |
-|                      | = 226 um, lane and |       | and M7 to the  | to lane 0, 85  | buffers    |           |        |
-|                      | staging clock      |       | pins           | um to the      | about      |           |        |
-|                      | pins, west strip   |       |                | staging        | every 100  |           |        |
-|                      |                    |       |                | buffer, 200 um | um         |           |        |
-|                      |                    |       |                | to the west    |            |           |        |
-|                      |                    |       |                | strip          |            |           |        |
-+----------------------+--------------------+-------+----------------+----------------+------------+-----------+--------+
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| Bus                   | Wires | From                        | To                          | Far end placed at             |
++=======================+=======+=============================+=============================+===============================+
+| read bus, lane k      | 129   | dispatcher output registers | lane k's pins               | lanes 0 to 2: west strip and  |
+| (in_valid, in_data)   |       | (in_valid, g_output word)   |                             | north corridor, x = 36 to     |
+|                       |       |                             |                             | 161 um. Lane 3: north         |
+|                       |       |                             |                             | corridor, x = 87 to 131 um    |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| credit return, lane k | 1     | lane k                      | credit input register,      | the gate in the north         |
+| (in_credit)           |       |                             | behind one gate             | corridor, x = 50 to 75 um     |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| lane control and      | 2     | abort control's flush       | lane k (ctl_flush), code    | flush register in the west    |
+| status, lane k        |       | register, lane k            | error register behind two   | strip (29.5, 143.8). Code     |
+| (ctl_flush,           |       | (sts_code_error)            | gates                       | error gate in the north       |
+| sts_code_error)       |       |                             |                             | corridor at x = 175 um        |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| write bus, lane k     | 132   | lane k's pins               | staging buffer's ``wr_``    | staging buffer's west edge,   |
+| (out_valid, out_data, |       |                             | pins                        | y = 4.6 to 30.1 um            |
+| out_slot, out_last)   |       |                             |                             |                               |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| buf_go, lane k        | 1     | staging buffer's buf_go pin | lane k's pin                | staging buffer's west edge,   |
+|                       |       |                             |                             | y = 11.0 to 30.2 um           |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| staging tag and abort | 27    | dispatcher and abort        | staging buffer's pins       | tile numbers beside the       |
+| (ctl_tag_valid,       |       | control registers           |                             | staging buffer, x = 308 to    |
+| ctl_tag_expert,       |       |                             |                             | 316 um. The other 15 wires in |
+| ctl_tag_tile,         |       |                             |                             | the west strip, x = 29 to     |
+| ctl_flush, ctl_abort, |       |                             |                             | 41 um                         |
+| ctl_abort_expert)     |       |                             |                             |                               |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| tile done             | 1     | staging buffer              | tile-done register, behind  | the gate in the west strip    |
+| (sts_tile_done)       |       |                             | one gate                    | (39.3, 140.0)                 |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| core reset, each      | 1     | the reset pipeline's last   | the partition's pin         | south corridor, x = 98, 153,  |
+| partition             |       | register for the partition  |                             | 237 and 254 um for lanes 0 to |
+| (core_rst_n)          |       |                             |                             | 3, and 146 um for the staging |
+|                       |       |                             |                             | buffer                        |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| scan and scan_en,     | 9     | scan ports                  | the partition's pins        | ports on the south edge,      |
+| each partition        |       |                             |                             | x = 236 to 262 um             |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
+| clock, each partition | 1     | core_clk port               | the partition's clock pin   | port on the south edge,       |
+| (core_clk)            |       |                             |                             | x = 233.5 um                  |
++-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 
-The tag and abort path enters the staging buffer within the north corridor's band, where
-only lane 3's read bus is left, because the south corridor is full at the staging
-buffer's west edge with the write buses (section 3). The staging buffer queues the tags
-in tile order and the abort notices behind the full buffers, as the Ladysmith-WDE
+The routed figures of each bus on each lane are given in the following table. Lengths
+are in um from pin to pin, and the layer columns give each layer's share of the bus's
+routed length in percent. Repeaters are the buffers and inverters on a wire from
+whichever step placed them (placement and timing repair, hold repair, the clock tree),
+and the clock's are clock buffers.
+
+=======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
+Bus                      Partition  Wires    Min   Mean    Max  M2  M3  M4  M5  M6  M7  Repeaters  Stations
+=======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
+read bus                 lane 0       129    4.7   73.7  152.7  21  22  16  18  10  13  1 to 2     none
+read bus                 lane 1       129   59.9  130.4  222.2  26  10  30   8  21   4  1 to 3     none
+read bus                 lane 2       129   49.1  127.4  237.9  31   6  36   3  23   1  1 to 4     none
+read bus                 lane 3       129  164.8  200.3  241.4  35   4  36   3  22   0  3 to 4     none
+credit return            lane 0         1    7.2    7.2    7.2   4  14  34  47   0   0  1          none
+credit return            lane 1         1   60.2   60.2   60.2   0   0   0   6  94   0  0          none
+credit return            lane 2         1  168.3  168.3  168.3  35   6  38   2  19   1  1          none
+credit return            lane 3         1  236.2  236.2  236.2  30   2  33   1  31   2  2          none
+lane control and status  lane 0         2   55.9   65.8   75.7   1   6  56   4  21  13  0 to 3     none
+lane control and status  lane 1         2    3.6   74.4  145.2   1   4   1   8  66  21  0 to 6     none
+lane control and status  lane 2         2   76.6  148.9  221.1   1   2  25   4  57  11  0 to 6     none
+lane control and status  lane 3         2  148.5  220.5  292.5   0   1  10   3  78   8  1 to 6     none
+write bus                lane 0       132  278.8  295.7  314.8  25   3  41   5  26   1  2 to 3     none
+write bus                lane 1       132  199.9  217.4  236.4  33   3  36   4  23   1  2          none
+write bus                lane 2       132  121.7  138.6  157.1  25   1  38   4  28   3  1 to 2     none
+write bus                lane 3       132   42.8   60.0   78.8  32   1  37   7  22   1  0 to 1     none
+buf_go                   lane 0         1  308.1  308.1  308.1   9   5  24   1  61   0  3          none
+buf_go                   lane 1         1  229.4  229.4  229.4  38   2   1   4  54   0  2          none
+buf_go                   lane 2         1  151.3  151.3  151.3  23   1  26   5  45   0  1          none
+buf_go                   lane 3         1   72.6   72.6   72.6  80   1  17   2   0   0  0          none
+staging tag and abort    staging       27   24.0  245.1  492.3   3   3  26  10  43  15  1 to 9     none
+tile done                staging        1  415.1  415.1  415.1  58  25  13   3   0   0  4          none
+core reset               lane 0         1   19.3   19.3   19.3  82  18   0   1   0   0  1          none
+core reset               lane 1         1    4.7    4.7    4.7  30  67   0   3   0   0  1          none
+core reset               lane 2         1   13.2   13.2   13.2  75  24   0   1   0   0  1          none
+core reset               lane 3         1   48.3   48.3   48.3  93   7   0   0   0   0  2          none
+core reset               staging        1  215.6  215.6  215.6   2   0   0   0  87  10  3          none
+scan and scan_en         lane 0         9  185.1  202.4  292.4   4   2  24   3  56  10  2 to 4     none
+scan and scan_en         lane 1         9  115.4  131.9  216.7   8   1  47  19  20   4  1 to 3     none
+scan and scan_en         lane 2         9   45.2   61.9  145.4  12  19  16  24  20   9  1 to 4     none
+scan and scan_en         lane 3         9   76.2  100.0  241.0   7   5  30  15  31  12  1 to 6     none
+scan and scan_en         staging        9   80.6  111.7  303.6  14   2  36   4  41   3  1 to 8     none
+clock                    lane 0         1  205.4  205.4  205.4   0   1   8   4  74  14  4          none
+clock                    lane 1         1  262.3  262.3  262.3   0   0   1   3  84  11  4          none
+clock                    lane 2         1  139.7  139.7  139.7   0   2   1   1  76  20  4          none
+clock                    lane 3         1  219.8  219.8  219.8   0   0   2   6  64  29  5          none
+clock                    staging        1  167.0  167.0  167.0   0   2   3   1  65  28  3          none
+=======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
+
+No bus holds a station, so every bus is one cycle on every lane. The longest read wires
+are lane 3's (up to 241 um), because the dispatcher's output registers for lane 3 were
+placed above lanes 0 and 1 rather than near lane 3. The longest lane buses are lane 0's
+write bus (up to 315 um) and buf_go (308 um). M2 carries 21 to 35% of the length of the
+read and write buses, beside M4 and M6.
+
+The tag and abort wires from the west strip and the tile-done wire are the longest wires
+of the top, 409 to 492 um with 4 to 9 repeaters. Their pins on the staging buffer lie in the south
+corridor's band (y = 30.2 to 31.7 um), so the wires turn down through the west strip
+and run the length of the south corridor. The twelve tile-number wires start beside the
+staging buffer and are 24 to 32 um long. The staging buffer queues the tags in tile
+order and the abort notices behind the full buffers, as the Ladysmith-WDE
 Specification, section 5.3, states.
+
+The last reset register of each lane is placed in the south corridor within 48 um of the
+lane's pin, but the staging buffer's is placed below lane 1, 216 um from its pin, with 3
+repeaters between. The scan ports lie together on the south edge (x = 236 to 262 um),
+so a partition's scan wires are 45 to 304 um long with up to 8 repeaters, most of them
+on scan_en. The clock runs 140 to 262 um from the core_clk port to the partitions' clock
+pins through 3 to 5 clock buffers.
 
 3. Wire counts and track supply
 ===============================
 
-A corridor has two horizontal layers for the top, with the pitches and track counts of
-the following table.
+A corridor holds the horizontal tracks of the following table, counted on the top's
+track grid within the corridor's height.
 
-==============================  =====  ===============  ===============
-Layer                           Pitch  Tracks in 24 um  Tracks in 30 um
-==============================  =====  ===============  ===============
-M4                              48 nm  500              625
-M6                              64 nm  375              468
-Both                                   875              1,093
-Half, planned for signal wires         437              546
-==============================  =====  ===============  ===============
+==========================  =======================  ==============  ==============
+Layer                       Pitch                    North corridor  South corridor
+==========================  =======================  ==============  ==============
+M2                          7 tracks per 270 nm row  781             781
+M4                          48 nm                    627             627
+M6                          64 nm                    471             470
+All three                                            1,879           1,878
+==========================  =======================  ==============  ==============
 
-Half of the tracks are planned for signal wires, which leaves the rest for power,
-repeater pin access and detours. The first floorplan had 24 um corridors and counted 520
-wires in the north corridor and 580 in the south, against 437. The write sideband was
-then trimmed (the staging buffer counts rows and buffer parity itself) and the corridors
-widened to 30 um.
+The wires across the corridors are given in the following table. Each cut crosses a
+corridor at the middle of the channel between two partitions (or, west of lane 0, at
+x = 45.19 um), and counts the nets with a horizontal segment across it and the segments
+on each layer.
 
-The wires in each gap along the corridors are given in the following table. A lane's
-read group is 132 wires (read bus, credit, flush and code error), its write group 133
-(write bus and buf_go), the staging buffer's control 28 wires, and each partition's
-reset and scan 10 wires, counted as if they ran the corridor's length, which is
-conservative. The clock trunk takes about 3 tracks (est.).
+========  ========================  ====  ===  ===  ===  =========  ==========
+Corridor  Cut                       Nets   M2   M4   M6   Lowest y   Highest y
+========  ========================  ====  ===  ===  ===  =========  ==========
+north     west strip to lane 0       497  179  203  163     160.78      187.02
+north     lane 0 to lane 1           400  145  155  101     160.78      179.63
+north     lane 1 to lane 2           262  106   96   60     160.78      169.88
+north     lane 2 to lane 3           132   39   52   41     160.86      169.68
+north     lane 3 to staging buffer     0    0    0    0          -           -
+south     west strip to lane 0        24    5    6   13       2.82       31.95
+south     lane 0 to lane 1           175   40   82   53       2.22       31.63
+south     lane 1 to lane 2           314   86  117  111       2.19       31.98
+south     lane 2 to lane 3           426  151  159  116       2.32       30.86
+south     lane 3 to staging buffer   571  179  217  175       3.86       32.02
+========  ========================  ====  ===  ===  ===  =========  ==========
 
-========================  ==================  ==========================
-Gap                       North corridor      South corridor
-========================  ==================  ==========================
-west strip to lane 0      4 × 132 + 28 = 556  5 × 10 + 3 = 53
-lane 0 to lane 1          3 × 132 + 28 = 424  133 + 4 × 10 + 3 = 176
-lane 1 to lane 2          2 × 132 + 28 = 292  2 × 133 + 3 × 10 + 3 = 299
-lane 2 to lane 3          132 + 28 = 160      3 × 133 + 2 × 10 + 3 = 422
-lane 3 to staging buffer  28                  4 × 133 + 10 + 3 = 545
-========================  ==================  ==========================
+The busiest cuts are the north corridor beside the west strip, with 545 segments of 497
+nets, or 29.0% of its horizontal tracks, and the south corridor beside the staging
+buffer, with 571 segments of 571 nets, or 30.4%. The fullest layer at a cut is M6 beside
+the staging buffer, at 175 of 470 tracks (37.2%). The north corridor's wires keep close
+to the lanes' edge, within 9.1 um of it east of lane 1, 18.9 um between lanes 0 and 1
+and 26.2 um beside the west strip. No wire of the north corridor reaches the staging
+buffer, whose pins all lie in the south corridor's band.
 
-The busiest points are the north corridor beside the west strip, with 556 wires or 50.9%
-of its M4 and M6 tracks, and the south corridor beside the staging buffer, with 545
-wires or 49.9%. The north corridor is 10 wires over the half-track plan. The top's
-global route decides, and its congestion map goes into the run record. If it overflows,
-both corridors grow by 1 um, which adds 36 tracks each (18 at half), and the die by 2 um
-in height.
+The global route of the final netlist gives the usage of the following table, with the
+route stage's layers and derate, on gcells of 0.57 um. Usage is the tracks that the
+wires take over the tracks left free by blockages and the derate, and the mean is taken
+over the region's gcells. A peak of 100% is a gcell whose free tracks the wires fill
+exactly, which is common where a blockage leaves one or two tracks free.
+
+=======================  =====  =====  =======  ================  ================
+Region                   Layer  Mean   Peak     Peak at (um)      Gcells over 100%
+=======================  =====  =====  =======  ================  ================
+north corridor           M2     21.2%   133.3%  (45.9, 169.0)                    2
+north corridor           M3      8.2%   100.0%  (45.9, 161.0)                    0
+north corridor           M4     25.8%   112.5%  (48.2, 162.7)                    1
+north corridor           M5      5.9%   100.0%  (41.3, 161.0)                    0
+north corridor           M6     25.2%   116.7%  (48.2, 162.2)                    2
+north corridor           M7      4.0%   100.0%  (40.2, 161.0)                    0
+south corridor           M2     21.1%   100.0%  (312.1, 27.1)                    0
+south corridor           M3      3.2%    75.0%  (267.6, 16.8)                    0
+south corridor           M4     29.3%   100.0%  (283.0, 8.3)                     0
+south corridor           M5      2.6%   100.0%  (337.7, 3.7)                     0
+south corridor           M6     23.2%   100.0%  (265.3, 21.9)                    0
+south corridor           M7      0.6%    50.0%  (2.6, 12.3)                      0
+west strip, worst layer  M5     16.1%   166.7%  (48.2, 160.5)                    1
+channels, worst layer    M3      0.6%    50.0%  (120.0, 160.5)                   0
+over partitions          M7      0.0%    16.7%  (129.1, 32.8)                    0
+=======================  =====  =====  =======  ================  ================
+
+The only gcells over their free tracks lie at lane 0's north-west corner, where the
+read buses of all four lanes turn from the west strip into the north corridor. The
+route stage's own global route reported the same corner, eight gcells over by one or
+two tracks between x = 45.0 and 48.5 um and y = 159.6 and 169.9 um, and the detailed
+router closed it with no violation (run r07). Both corridors therefore keep their 30 um.
+
+.. figure:: ../runs/wde_top_congestion.png
+   :width: 100%
+
+   Global-route usage of the top, run r07. Each gcell shows the fuller direction over
+   the layers that the top owns there (M7 alone over a partition), from dark blue at 0%
+   through green and yellow to red at 100%, and magenta above 100%. The scale below runs
+   from 0 to 125% with a tick every 25%, and the partitions' outlines are white.
 
 4. Partition port budgets
 =========================
@@ -210,6 +317,10 @@ partition's pin.
 
 5. Stations and measured cycles
 ===============================
+
+The routed top holds no station. The bus report finds no register between the ends of
+any bus of section 2 on any lane, so every bus is one cycle, and each lane's copy of a
+bus has the same register count as the others.
 
 If the top's timing shows a bus short of its wire time, a station is placed in the
 corridor for every lane's copy of that bus alike, so the lanes keep equal latencies. A
