@@ -2,80 +2,252 @@
 Ladysmith-WDE Integration Notes
 ===============================
 
-1. Instances
-============
+1. Instances and orientation
+============================
 
 The chip carries two instances of wde_top, one for each matrix engine. Each instance has
 a separate AXI4 read port to the NoC, router link, AHB-Lite slave (32 bytes of registers
 in an 8-bit address window), interrupt and set of 24 scan chains. The two instances are
-identical. An instance may be placed as drawn or mirrored about its vertical axis (MY),
-which keeps the direction of all routing layers, so that its east edge faces its matrix
-engine. It must not be rotated.
+identical, and each is 469.044 um wide and 193.050 um high.
+
+Figures marked (est.) rest on the SRAMs' typical-only models or on the specification's
+macro power estimates (section 7). Figures marked with a run (r05 to r08) were measured
+in that run and will change with the layout.
+
+The AXI4 port must stay on the west edge, towards the NoC, and the matrix-engine port on
+the east edge, against its matrix engine. The orientations are therefore limited to
+those of the following table, named as in DEF.
+
+===========  ==========  ==========  ===============================  ===============================  =======
+Orientation  West edge   East edge   North edge                       South edge                       Allowed
+===========  ==========  ==========  ===============================  ===============================  =======
+R0 (N)       ``axi_``    ``me_``     ``rt_``, ``ahb_``, irq, fab_clk  core_clk, core_rst_n, ``scan_``  yes
+MX (FS)      ``axi_``    ``me_``     core_clk, core_rst_n, ``scan_``  ``rt_``, ``ahb_``, irq, fab_clk  yes
+MY (FN)      ``me_``     ``axi_``    ``rt_``, ``ahb_``, irq, fab_clk  core_clk, core_rst_n, ``scan_``  no
+R180 (S)     ``me_``     ``axi_``    core_clk, core_rst_n, ``scan_``  ``rt_``, ``ahb_``, irq, fab_clk  no
+===========  ==========  ==========  ===============================  ===============================  =======
+
+A rotation by 90 or 270 degrees would turn the direction of every routing layer and is
+not allowed either.
+
+MX is a flip about the horizontal axis. It keeps the direction of every routing layer,
+and the following changes for the chip's routing:
+
+- the router link, AHB-Lite slave, irq, fab_clk and fab_rst_n enter on the south edge,
+  still 3.2 to 40.9 um from the west edge,
+- core_clk and core_rst_n enter at the centre of the north edge, with the scan ports
+  beside them,
+- the pin order along the west and east edges is reversed, so the AR channel's pins lie
+  at the north end of the west edge and the ``me_`` control pins at the north end of the
+  east edge, and a matrix engine that abuts an MX instance needs its own pins in the
+  mirrored order,
+- the M9 supply pins and the assumed bump positions stay where they are, since the M9
+  straps run the full height and the bump rows are symmetric about the middle of the
+  die (section 5).
+
+In R0 an origin on a multiple of 0.192 um in both axes puts every signal pin on the
+kit's standard M4 to M7 tracks. The die height of 193.050 um is not such a multiple, so
+in MX no placement puts both the M4 and the M6 pins of the west and east edges on
+standard tracks. With the M6 pins on their tracks, the 370 M4 pins lie 24 nm (half a
+pitch) off. The chip must define M4 tracks of its own in front of those edges, or check
+that its router reaches the off-track pins, before an MX instance is used.
 
 2. Resets
 =========
 
-The NoC's side of each instance's AXI port must be reset with that instance's
-core_rst_n, so that no beat of a read issued before a core reset arrives after it. The
-block drops axi_arvalid and axi_rready in the cycle in which core_rst_n is asserted.
-Each reset must be asserted for at least 40 ns.
+Both resets are active low and asynchronous at the ports. Each is synchronized inside
+the block in its own domain and in the other, so the chip may drive it from any clock
+domain without a synchronizer, but it must be free of glitches. The registers have
+synchronous resets, so both clocks must run while either reset is asserted. The minimum
+lengths are given in the following table.
+
+==========  ========  ====================================
+Reset       Domain    Minimum length at the port
+==========  ========  ====================================
+core_rst_n  core_clk  40 ns, 40 core_clk cycles in mode func
+fab_rst_n   fab_clk   40 ns, 16 fab_clk cycles in mode func
+==========  ========  ====================================
+
+The 40 ns cover 13 fab_clk cycles and 3 core_clk cycles of synchronizers, pipeline and
+handshakes at the clocks of mode func (Ladysmith-WDE Specification, section 10.3).
+With slower clocks a reset must cover the same cycles, which is 160 ns with both clocks
+at 100 MHz as in mode shift.
+
+A reset of one domain alone has the effect at the ports given in the following table.
+A reset of both domains does both.
+
++------------------------+------------------------------------+------------------------------------+
+| Port                   | core_rst_n alone                   | fab_rst_n alone                    |
++========================+====================================+====================================+
+| rt_ready               | low from the cycle of assertion,   | unchanged                          |
+|                        | high again 5 or 6 core cycles      |                                    |
+|                        | after release                      |                                    |
++------------------------+------------------------------------+------------------------------------+
+| axi_arvalid,           | low from the cycle of assertion.   | unchanged, and a fetch in progress |
+| axi_rready             | axi_rready rises 5 or 6 core       | completes                          |
+|                        | cycles after release.              |                                    |
++------------------------+------------------------------------+------------------------------------+
+| me_valid, me_last,     | low within 6 core cycles of        | unchanged                          |
+| me_abort               | assertion. A send in progress ends |                                    |
+|                        | without me_last.                   |                                    |
++------------------------+------------------------------------+------------------------------------+
+| ahb_hreadyout,         | unchanged, but a CMD write gets    | the bus must be idle while         |
+| ahb_hresp, ahb_hrdata  | ERROR while STATUS.core_ready is 0 | fab_rst_n is low. A transfer that  |
+|                        |                                    | starts after release is held with  |
+|                        |                                    | wait states for at most 3 fab_clk  |
+|                        |                                    | cycles, and then completes.        |
++------------------------+------------------------------------+------------------------------------+
+| irq                    | unchanged                          | 0                                  |
++------------------------+------------------------------------+------------------------------------+
+
+rt_ready, axi_arvalid and axi_rready are gated by the core_rst_n port itself, so they
+fall as the reset is asserted, without waiting for a clock edge. The NoC's side of each
+instance's AXI port must be reset with that instance's core_rst_n, so that no beat of a
+read issued before a core reset arrives after it.
 
 fab_rst_n belongs to the AHB-Lite segment. While it is low, the bus multiplexer must
 drive ahb_hready high and the bus must start no transfer to the block, because the
-slave's address-phase registers have no reset and are cleared by an idle bus. A
-transfer that starts after fab_rst_n is released is held with wait states until the
-register block leaves reset, and then completes.
+slave's address-phase registers have no reset and are cleared by an idle bus. A fabric
+reset clears CTRL, so no new fetch starts until software enables the block again.
 
 After a core reset the prefetch queue is empty and no expert is resident, so the router
-must send its scores again. A tile whose send was cut by the reset ends without me_last,
-and the matrix engine must discard it. Software sees the core's reset in
-STATUS.core_ready. The full reset behaviour is given in the Ladysmith-WDE Specification,
-section 10.
+must send its scores again, and the matrix engine must discard a tile that ended without
+me_last. Software sees the core's reset in STATUS.core_ready. The reset of every
+register is given in the Ladysmith-WDE Specification, section 10.
 
 3. Clocks
 =========
 
-core_clk enters at the centre of the south edge, and fab_clk on the north edge over the
-west strip. The two clocks are asynchronous. The I/O budgets of the Ladysmith-WDE
-Interface count from the mean clock arrival at the block's registers, so the chip's
-clock tree must balance the block's clock pin, with the insertion delay given in the
-block's timing model, against the NoC, the router and the matrix engine. In mode shift
-both clocks run at 100 MHz with scan_en at 1, and chain 23 shifts on fab_clk.
+The block has the two clocks of the following table. They are asynchronous to each
+other, and each port is timed as driven by a BUFx2_ASAP7_75t_R cell.
 
-4. Matrix-engine abutment
-=========================
+========  ===============================  =========  ==========  =============  ================
+Clock     Port in R0                       Mode func  Mode shift  Uncertainty    Logic
+                                                                  (setup, hold)
+========  ===============================  =========  ==========  =============  ================
+core_clk  centre of the south edge         1.000 ns   10.0 ns     30 ps, 8 ps    all but the
+                                                                                 register block
+fab_clk   north edge, over the west strip  2.500 ns   10.0 ns     75 ps, 8 ps    register block,
+                                                                                 irq, chain 23
+========  ===============================  =========  ==========  =============  ================
 
-The matrix engine abuts the block's east edge with no channel, and its pins must face
-the ``me_`` pins of the block's abstract. Each side of the boundary takes 400 ps of the
-cycle. The matrix engine must therefore drive me_ready from a register close to the edge
-and capture me_valid, me_data, me_last, me_expert, me_tile, me_abort and me_abort_expert
-in registers close to the edge. The port's timing is given in the Ladysmith-WDE
-Interface, section 5.
+In mode shift both clocks run at 100 MHz with scan_en at 1. Chains 0 to 22 shift on
+core_clk and chain 23 on fab_clk. scan_en is constant within each mode, so the views
+carry no timing for it, and the chip must change it only while both clocks are stopped.
 
-5. Power and bumps
-==================
+The port budgets of section 4 count from the mean clock arrival at the block's port
+registers. The chip's clock tree must therefore reach the block's clock port earlier
+than its own registers of each interface by the block's insertion delay, at every
+corner, since the budgets hold no term for a mismatch. The insertion delays are given
+in the following table, as the mean arrival from the clock port, and are the same in
+both modes.
 
-The block has one supply pair, VDD and VSS, and takes it on its M9 straps. Its static
-IR-drop analysis assumes one VDD and one VSS bump every 50 um on each rail, each a 16 um
-square on the M9 straps, and the chip's bump map must give at least this density over
-the block. The specification's limit of 3% per rail is used within the block, from the
-bumps to the cells, as 2.5% for the top and 0.5% for each partition. At the full rate
-the macros draw about 68 mW for each instance (est.), 48 mW in the staging buffer and 20
-mW in the lanes, from the typical-only SRAM models.
+==================================================  =======  =======  =======  ============
+Port registers                                      SS       TT       FF       Run
+==================================================  =======  =======  =======  ============
+core_clk, the top's own (697 registers)             551 ps   388 ps   295 ps   r07
+fab_clk, the register block's (121 registers)       128 ps   89 ps    67 ps    r07
+core_clk, ``me_`` and chains 0 to 19 (partitions)   pending  pending  pending  flat timing
+==================================================  =======  =======  =======  ============
 
-6. Pins and fixed values
+The port registers of each clock lie within 14.2 ps of the mean at every corner (r07).
+The ``axi_``, ``rt_``, ``ahb_`` and irq ports and chains 20 to 23 are served by the
+top's own registers. The ``me_`` registers and chains 0 to 19 lie in the partitions,
+whose own insertion delays from their clock pins are 349, 251 and 195 ps for the staging
+buffer (r06) and 316, 221 and 167 ps for a lane (r05) at SS, TT and FF. The top's tree
+is built to give their registers the same mean arrival as its own. The arrival across
+the levels is measured only by flat timing, which has not passed yet (r07), so it is
+not confirmed.
+
+4. Pins and port budgets
 ========================
 
-The block's ports lie on the edges given in the following table.
+4.1 Pins
+--------
 
-==========================  =================================================================
-Edge                        Ports
-==========================  =================================================================
-west                        AXI4 read master
-north, over the west strip  router link, AHB-Lite slave, irq, fab_clk, fab_rst_n
-east                        matrix-engine port
-south                       core_clk and core_rst_n at the centre, scan_en, scan_in, scan_out
-==========================  =================================================================
+The signal pins are 0.5 um deep at the outline and as wide as their layer's wires. They
+lie on the edges and layers of the following table, with positions in R0 from the
+south-west corner. Neighbouring pins alternate between the two layers of a row.
+
+===============================================  =====  ======  ======  ==========================
+Ports                                            Pins   Edge    Layers  Span along the edge (um)
+===============================================  =====  ======  ======  ==========================
+``axi_``                                         580    west    M4, M6  y = 3.18 to 189.56
+``rt_``, ``ahb_``, irq, fab_clk, fab_rst_n       151    north   M5, M7  x = 3.18 to 40.91
+``me_``                                          540    east    M4, M6  y = 3.90 to 188.88
+core_clk, core_rst_n                             2      south   M5      x = 233.53 and 234.35
+scan_en, ``scan_in``, ``scan_out``               49     south   M5      x = 236.56 to 263.96
+VDD, VSS                                         19     above   M9      straps (section 5)
+===============================================  =====  ======  ======  ==========================
+
+4.2 Budgets
+-----------
+
+Each input is timed as driven by a BUFx2_ASAP7_75t_R cell, and each output with the
+load of the following table. Delays count from the mean clock arrival at the block's
+port registers (section 3), and every minimum delay is 0 ps.
+
+=============================  ========  ===========  ============  ============
+Interface                      Clock     Input delay  Output delay  Output load
+=============================  ========  ===========  ============  ============
+AXI4 read master, ``axi_``     core_clk  550 ps       500 ps        5 fF
+Router link, ``rt_``           core_clk  450 ps       450 ps        5 fF
+Matrix-engine port, ``me_``    core_clk  400 ps       400 ps        3 fF
+AHB-Lite slave and irq         fab_clk   1100 ps      1100 ps       5 fF
+Scan, chains 0 to 22           core_clk  400 ps       400 ps        5 fF
+Scan, chain 23                 fab_clk   400 ps       400 ps        5 fF
+=============================  ========  ===========  ============  ============
+
+In mode shift the same delays, drivers and loads apply, with both clocks at 10 ns. The
+block's sign-off holds every port to at least 400 ps in and out in that mode, which
+these delays meet. core_rst_n and fab_rst_n have no clocked budget. Their paths inside
+the block, to the first synchronizer stage and to the gates of rt_ready, axi_arvalid
+and axi_rready, are held to 1 ns.
+
+4.3 The chip's side
+-------------------
+
+An input delay is the chip's share of the cycle. The chip's launching register, clocked
+at the block's mean arrival, must bring the data to the pin no later than the input
+delay at SS, and must not change it before that arrival at FF. An output delay is
+likewise the chip's share after the pin. The block drives the data to the pin by the
+period less the output delay, and the chip's path from the pin to its capturing
+register may take the output delay, its setup time included. Because the minimum output
+delay is 0 ps, an output can change at the pin right at the mean arrival, so the
+capturing register must meet its hold time with its own path and clock skew. The chip
+counts its own uncertainty and derates within its share. The following table gives
+these windows in mode func, in ps.
+
+===================  ======  ==============  ===========  =================  ===========
+Interface            Period  Input valid at  Block keeps  Output, pin to     Block keeps
+                             the pin                      chip register
+===================  ======  ==============  ===========  =================  ===========
+AXI4                 1000    0 to 550        450          at most 500        500
+Router link          1000    0 to 450        550          at most 450        550
+Matrix-engine port   1000    0 to 400        600          at most 400        600
+AHB-Lite and irq     2500    0 to 1100       1400         at most 1100       1400
+===================  ======  ==============  ===========  =================  ===========
+
+The block's own share includes its 30 ps (fab_clk 75 ps) of setup uncertainty. Each
+input must be driven by a BUFx2_ASAP7_75t_R cell or a stronger one close to the pin, and
+the wire and pins on each output must load it with no more than the table's load. Every
+pin field therefore needs the chip's own buffers next to it, however far the other end
+of the interface lies.
+
+4.4 Matrix-engine abutment
+--------------------------
+
+The matrix engine abuts the block's east edge with no channel. Each ``me_`` pin lies at
+the height of the staging buffer's own pin for the same port, and the block's port
+buffers sit in a strip of 2 um of rows between the staging buffer and the edge. The
+matrix engine's pins must face the ``me_`` pins of the block's abstract. Each side of
+the boundary takes 400 ps of the cycle, so the matrix engine must drive me_ready from a
+register close to the edge and capture me_valid, me_data, me_last, me_expert, me_tile,
+me_abort and me_abort_expert in registers close to the edge. The port's timing is
+given in the Ladysmith-WDE Interface, section 5.
+
+4.5 AXI4 fixed values
+---------------------
 
 The block issues only 16-beat INCR bursts of 64-byte beats with ID 0. AXI4 signals that
 are not ports of the block (lock, cache, protection, QoS, region and user fields) are
@@ -86,30 +258,144 @@ sustains that rate up to a read latency of about 200 core cycles from AR to the 
 beat (est.). Both figures depend on the compression and are derived in the
 Ladysmith-WDE Specification, section 8.
 
-7. Hand-off views
+5. Power grid and bumps
+=======================
+
+5.1 Grid
+--------
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal, and takes it on its M9
+straps, which are its supply pins. Each partition has M1 rails and M5 and M6 straps,
+with its supply pins on M6, and the top's M7 straps cross those pins. The top's grid is
+given in the following table, with strap positions from the south-west corner. The VDD
+and VSS straps of a layer each repeat at the pitch.
+
+=====  ==========  ==========  ==========  ======================================
+Layer  Direction   Width (um)  Pitch (um)  First straps (um)
+=====  ==========  ==========  ==========  ======================================
+M1     horizontal  0.018       0.27        rails along the rows
+M2     horizontal  0.018       0.27        rails along the rows
+M5     vertical    0.120       5.4         in the top's own rows
+M6     horizontal  0.288       5.4         in the top's own rows
+M7     vertical    0.544       10.8        VSS at x = 4.160, VDD at x = 5.248
+M8     horizontal  1.600       25.0        VSS at y = 6.16, VDD at y = 18.66
+M9     vertical    1.600       50.0        VSS at x = 10.16, VDD at x = 35.16
+=====  ==========  ==========  ==========  ======================================
+
+The M9 straps run from y = 2.151 to 190.899 um, ten of VSS and nine of VDD.
+
+5.2 Bumps
+---------
+
+The static IR-drop figures assume one VDD and one VSS bump every 50 um on each rail,
+each a 16 um square centred on an M9 strap of its net. On every strap the bumps are
+centred at y = 21.525, 71.525, 121.525 and 171.525 um, which gives 36 VDD and 40 VSS
+bumps an instance. These rows are symmetric about the middle of the die, so they hold
+in R0 and in MX alike. The chip's bump map must give at least this density over each
+instance, with every bump on a strap of its own net. The analysis takes the bumps as
+ideal sources, so the drop in the bumps and the package lies outside the figures below.
+
+5.3 IR drop
+-----------
+
+The specification's limit of 3% per rail is shared as 2.5% for the top and 0.5% for
+each partition, because the drops of the levels add along the path from a bump to a
+cell. The measured static drops at the workload are given in the following table.
+
+==============  =====  =================  =================  ====
+Level           Share  VDD                VSS                Run
+==============  =====  =================  =================  ====
+wde_top         2.5%   7.07% (49.5 mV)    6.89% (48.2 mV)    r08
+wde_stage       0.5%   0.38% (2.68 mV)    0.42% (2.97 mV)    r06
+wde_lane        0.5%   0.23% (1.58 mV)    0.29% (2.04 mV)    r05
+==============  =====  =================  =================  ====
+
+The top's drop is over its share, with its worst point at the centre of the staging
+buffer, so the block does not meet the 3% limit with the assumed bumps. All these
+figures are estimates (section 7).
+
+5.4 Power
+---------
+
+The power of one instance at the workload (24 weights a cycle, core_clk at 1.0 GHz,
+fab_clk at 400 MHz, TT) is given in the following table. The top counts each partition
+with the figure of its own run.
+
+=====================  =========  ==========  ========================  ====
+Level                  Instances  Power each  Of which                  Run
+=====================  =========  ==========  ========================  ====
+wde_lane               4          21.6 mW     16.4 mW in the macros     r05
+wde_stage              1          100.9 mW    93.3 mW in the macros     r06
+wde_top, own cells     1          5.7 mW      none in macros            r08
+Instance               1          193.1 mW    187.4 mW in partitions    r08
+=====================  =========  ==========  ========================  ====
+
+The chip's two instances draw twice this at their full rate. These figures are
+estimates (section 7).
+
+6. Routing over the block
+=========================
+
+The block's wiring covers its whole outline, as the following table shows, so the chip
+may route no signal over the block on any layer from M1 to M9.
+
+======  ====================================================================
+Layers  Use over the outline
+======  ====================================================================
+M1-M6   the partitions' signals and grids inside their outlines, and the
+        top's rows, signals and grid elsewhere
+M7      the top's signals, vertical, and its supply straps every 10.8 um
+M8      supply straps, horizontal, every 25 um on each rail
+M9      supply straps, vertical, every 50 um on each rail, with the bumps
+======  ====================================================================
+
+The chip feeds the block through bumps on the block's M9 straps (section 5.2), and its
+own M8 and M9 mesh stops at the outline. Every other shape of the chip, cells and
+blockages included, stays outside the outline as well. The block keeps a margin of 2.16 um without cells inside its outline, so the
+chip's cells may be placed against it. The west, north and south pin fields need a
+channel in the chip wide enough for the wires and repeaters of section 4.3, and the
+east edge abuts the matrix engine (section 4.4).
+
+7. Estimates
+============
+
+The SRAM macros (two fakeregfile_128x64 in each lane and sixteen fakeram_256x64 in the
+staging buffer) have typical-only models. Their timing at SS and FF is the typical
+timing with a derate of 10%, so every figure that rests on a path through a macro is an
+estimate, the partitions' Liberty views included.
+
+The power and IR-drop figures of section 5 are estimates, because each macro counts
+with the power of its Liberty model plus the specification's estimate for it at full
+rate (3.0 mW for a 256x64 macro and 2.5 mW for a 128x64 macro). A 256x64 macro thus
+counts 5.8 mW and a 128x64 macro 8.2 mW (r05, r06). With the specification's estimates
+alone, the macros would draw 48 mW in the staging buffer and 5 mW in each lane, and
+the instance about 102 mW (est.). The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
+The assumed bumps (section 5.2) are an integration assumption, not a measured figure.
+
+8. Hand-off views
 =================
 
-The Makefile builds the views of the following table from a clean checkout. The top's
-views include both partitions.
+``make handoff`` builds the views of the following table from a clean checkout, in
+``build/handoff/`` with one folder for each level (wde_top, wde_lane and wde_stage).
+The top's GDS includes both partitions.
 
 +--------------+----------+--------------------------------------------------------------+
 | View         | Format   | Contents                                                     |
 +==============+==========+==============================================================+
-| Layout       | GDS      | the top with the lanes, the staging buffer and the macros    |
-|              |          | merged in                                                    |
+| Layout       | GDS      | the level with its partitions and macros merged in           |
 +--------------+----------+--------------------------------------------------------------+
-| Abstract     | LEF      | outline, pins and routing blockages of the top, and of each  |
-|              |          | partition                                                    |
+| Abstract     | LEF      | outline, pins and routing blockages                          |
 +--------------+----------+--------------------------------------------------------------+
-| Timing model | Liberty  | the top at SS 0.63 V 100 C and at FF                         |
+| Timing model | Liberty  | slow (SS 0.63 V 100 C), typical and fast corners             |
 +--------------+----------+--------------------------------------------------------------+
-| Netlist      | Verilog  | hierarchical gate-level netlist with scan inserted           |
+| Netlist      | Verilog  | gate-level netlist with scan inserted                        |
 +--------------+----------+--------------------------------------------------------------+
-| Parasitics   | SPEF     | extracted parasitics of each level                           |
+| Parasitics   | SPEF     | extracted parasitics, one file for each corner               |
 +--------------+----------+--------------------------------------------------------------+
-| Constraints  | SDC      | modes func and shift of each level                           |
+| Constraints  | SDC      | modes func and shift                                         |
 +--------------+----------+--------------------------------------------------------------+
 
-The abstracts and timing models rest on the typical-only SRAM models, so the macro
-timing in them is an estimate. The bus plan and the partition port budgets are handed
-over with the views, in the Ladysmith-WDE Bus Plan.
+The timing models rest on the typical-only SRAM models (section 7). The bus plan and the
+partition port budgets are handed over with the views, in the Ladysmith-WDE Bus Plan.
