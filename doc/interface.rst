@@ -125,7 +125,10 @@ most eight bursts (128 beats) are outstanding, since a burst needs 16 free words
 reset, when axi_arvalid and axi_rready fall in the cycle in which core_rst_n is
 asserted. A beat with an error response, including one whose axi_rlast does not match
 its position in the burst, aborts its expert, and a beat that arrives with no burst
-outstanding is dropped.
+outstanding is dropped. A tile header that fails the checks of the Ladysmith-WDE
+Specification, section 5.1, aborts its expert too. A word count that disagrees with the
+chunk lengths is found at the tile's second beat, and the expert is aborted 4 core
+cycles after that beat is accepted, with no further burst of it issued.
 
 5. Matrix-engine port
 =====================
@@ -277,7 +280,9 @@ writes.
 +----------+---------+---------------+-------+----------------------------------------------------+
 | ERR      | 1       | read_error    | 0     | an error response aborted a fetch                  |
 +----------+---------+---------------+-------+----------------------------------------------------+
-| ERR      | 2       | bad_header    | 0     | a bad header or a truncated extent aborted a fetch |
+| ERR      | 2       | bad_header    | 0     | a bad header, a word count that disagrees with the |
+|          |         |               |       | chunk lengths or a truncated extent aborted a      |
+|          |         |               |       | fetch                                              |
 +----------+---------+---------------+-------+----------------------------------------------------+
 | ERR      | 3       | code_error    | 0     | a lane found an invalid code or a chunk overrun    |
 +----------+---------+---------------+-------+----------------------------------------------------+
@@ -431,8 +436,12 @@ message.
 | abort notice and full buffers  | The full buffers are sent first, then me_abort.              |
 | waiting for me_ready           |                                                              |
 +--------------------------------+--------------------------------------------------------------+
-| buffer becoming full in the    | Cannot occur, since the abort waits for all tiles forwarded  |
-| cycle of a flush               | completely before the flush.                                 |
+| buffer becoming full in the    | Cannot occur for a tile whose chunk lengths match its data,  |
+| cycle of a flush               | since the abort waits for all tiles forwarded completely     |
+|                                | before the flush. A tile whose chunk lengths overstate its   |
+|                                | data can fill its buffer before its last beat is forwarded.  |
+|                                | If the abort cuts it, the tile is either sent with undefined |
+|                                | weights before me_abort or dropped.                          |
 +--------------------------------+--------------------------------------------------------------+
 
 9. Partition ports

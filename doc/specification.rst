@@ -20,16 +20,38 @@ replace. Figures that rest on the typical-only SRAM models are marked the same w
 1.1 Levels
 ----------
 
-The design has three levels, listed in the following table. Module and instance names
-are fixed.
+The design has three levels, listed in the following table with the plan's cell count
+and the counts measured in synthesis (run r01) and in the signed-off layouts (runs r05
+to r07). Module and instance names are fixed.
 
-==============  =========  ==================  ==================  ======================
-Level           Module     Instances           Cells, plan (est.)  Macros
-==============  =========  ==================  ==================  ======================
-Top             wde_top    1                   12,000              none
-Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each         2 × fakeregfile_128x64
-Staging buffer  wde_stage  u_stage             20,000              16 × fakeram_256x64
-==============  =========  ==================  ==================  ======================
+==============  =========  ==================  ==================  ===========  ===========  ======================
+Level           Module     Instances           Cells, plan (est.)  Cells,       Cells,       Macros
+                                                                   synthesis    placed
+==============  =========  ==================  ==================  ===========  ===========  ======================
+Top             wde_top    1                   12,000              8,530        17,697       none
+Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each         23,446 each  27,017 each  2 × fakeregfile_128x64
+Staging buffer  wde_stage  u_stage             20,000              8,636        15,575       16 × fakeram_256x64
+All levels                                     120,000             110,950      141,340      24
+==============  =========  ==================  ==================  ===========  ===========  ======================
+
+The lane was planned at 22,000 cells with eight streams. Eight streams synthesized to
+28,398 cells and six to 23,446, the nearest to the plan, so the lane has six streams (see
+below). Its placed count (r05) adds 1,819 hold buffers, mostly on the FIFO macros'
+inputs, besides the repeaters, port buffers and clock tree of its layout.
+
+The staging buffer was planned at 20,000 cells, but its data is held in the sixteen SRAM
+macros and its crossbar is a column of 4:1 selects for each bank, so it synthesizes to
+8,636 cells. About 3,760 of its placed cells (r06) are hold buffers on the ``wr_``
+inputs, whose minimum input delay is 0 ps.
+
+The top was planned at 12,000 cells with a larger register block and prefetch queue than
+were built. It synthesized to 7,982 cells in r01 and to 8,530 after the top's RTL fixes,
+and its layout (r07) was built from the latter. Its placed count is about twice that,
+because the top also holds the buffers of its switching ports (the 512-bit R and
+me_data buses among them), the repeaters of the corridor buses and its hold buffers. The
+check of the word counts against the chunk lengths (section 5.1) came after r07 and
+brings the top to 9,244 cells in synthesis. The top's layout has not been rebuilt with
+it.
 
 The lanes and the staging buffer are hardened partitions. SRAMs, clock gates and
 synchronizers are used only through the wrappers wde_fifo_ram, wde_bank_ram,
@@ -178,11 +200,12 @@ H3    8(i − 16) + 7 to 8(i − 16)     table[i], i = 16 to 31
 -------------------------
 
 Stream j's chunk is the bit string b0, b1, ... of its symbols in decode order, each code
-most significant bit first, len_j bits long with len_j ≥ 1. Chunk word m of the stream
-holds bit b(128m + k) at word bit k, and the bits beyond len_j in its last word are
-zero. The stream has W_j = ceil(len_j / 128) chunk words. Plane word m, for m = 0 to PW
-− 1, holds the raw byte of weight 16m + b at bits 8b + 7 to 8b. A lane's word count is N
-= 4 + PW + W_0 + ... + W_(STREAMS−1).
+most significant bit first, len_j bits long. Each symbol takes 1 to 20 bits, so len_j
+lies between steps and 20 × steps. Chunk word m of the stream holds bit b(128m + k) at
+word bit k, and the bits beyond len_j in its last word are zero. The stream has W_j =
+ceil(len_j / 128) chunk words. Plane word m, for m = 0 to PW − 1, holds the raw byte of
+weight 16m + b at bits 8b + 7 to 8b. A lane's word count is N = 4 + PW + W_0 + ... +
+W_(STREAMS−1).
 
 3.5 Memory layout
 -----------------
@@ -422,14 +445,24 @@ that:
 - 4 + PW + STREAMS ≤ N ≤ 4 + PW + STREAMS × Wmax in each lane, which is 4 + 126 + 6 =
   136 ≤ N ≤ 4 + 126 + 6 × 53 = 448 at 6 streams.
 
-A failed check is a bad header. The tile is L = max N beats long. Beat n goes to lane k
-if n < N_k and is dropped otherwise, which returns a credit. After the tile with the
-last-tile flag, the remaining beats of the bursts already issued are dropped, with a
-credit for each lane. An extent that ends inside a tile, or before a tile with the
-last-tile flag, is a bad header too. With a tile's first beat the dispatcher sends the
-tile's tag, the expert number and the tile's number within the expert counted from 0, to
-the staging buffer. A beat with an error response (section 9.1) is not forwarded, and
-beats that arrive with no burst outstanding are dropped.
+At the tile's second beat it reads each lane's H1 and checks that:
+
+- each stream's chunk of W_j = ceil(len_j / 128) words has ceil(steps / 128) ≤ W_j ≤
+  Wmax, which is 257 ≤ len_j ≤ 6,784 bits at 6 streams,
+- N = 4 + PW + W_0 + ... + W_(STREAMS−1) in each lane.
+
+A lane places each tile in its word sequence by N but takes the tile's words by the
+chunk lengths, so a word count that disagrees with them would make the lane end the tile
+early or wait for words that never come. A failed check of H0 or H1 is a bad header.
+
+The tile is L = max N beats long. Beat n goes to lane k if n < N_k and is dropped
+otherwise, which returns a credit. After the tile with the last-tile flag, the remaining
+beats of the bursts already issued are dropped, with a credit for each lane. An extent
+that ends inside a tile, or before a tile with the last-tile flag, is a bad header too.
+With a tile's first beat the dispatcher sends the tile's tag, the expert number and the
+tile's number within the expert counted from 0, to the staging buffer. A beat with an
+error response (section 9.1) is not forwarded, and beats that arrive with no burst
+outstanding are dropped.
 
 **Register block and crossings.** The AHB-Lite slave runs on fab_clk and answers from
 its registers without waiting on the core. CTRL.enable crosses to the core, and the
@@ -652,7 +685,14 @@ sets the ERR bit given.
 | than 0, or axi_rlast on any beat but the 16th of a burst or  |                  |
 | missing there                                                |                  |
 +--------------------------------------------------------------+------------------+
-| bad header in one of the expert's tiles (section 5.1)        | bad_header       |
+| bad header in one of the expert's tiles: a failed check of   | bad_header       |
+| H0, or an extent that ends inside a tile or before its last  |                  |
+| tile (section 5.1)                                           |                  |
++--------------------------------------------------------------+------------------+
+| word count of a lane that disagrees with its chunk lengths,  | bad_header       |
+| or a chunk length out of range, in H1 (section 5.1). The     |                  |
+| fetch is aborted 4 cycles after the tile's second beat is    |                  |
+| accepted, and no beat after the tile's fourth reaches a lane.|                  |
 +--------------------------------------------------------------+------------------+
 | retire of the expert while it is fetching                    | abort_request    |
 +--------------------------------------------------------------+------------------+
@@ -669,7 +709,9 @@ sets the ERR bit given.
    with their scores.
 #. When no burst is in flight, the top waits until every tile that was forwarded
    completely has been written into the staging buffer, which it counts by
-   sts_tile_done. If both buffers are full, this waits for the matrix engine.
+   sts_tile_done. If both buffers are full, this waits for the matrix engine. Each of
+   these tiles has passed the checks of section 5.1, so its lanes need no word beyond
+   its N and finish it from the words already forwarded.
 #. ctl_flush is pulsed to the four lanes and the staging buffer. The lanes drop the
    aborted expert's words, the staging buffer drops its partly written buffer and the
    tags of tiles not yet full, and the credit counters return to 128.
@@ -684,6 +726,13 @@ discarded beats are ignored. A trigger for an earlier expert during the drain ab
 that expert too, and each aborted expert gets its own me_abort, oldest first. A fetch
 selected during an abort returns to pending at once, and new fetches start only after
 the abort has ended.
+
+Chunk lengths that overstate a tile's data pass the checks, and the lanes then skip the
+unused words and can fill the tile's buffer before its last beat is forwarded. If the
+abort cuts such a tile, sts_tile_done comes for a tile that was not counted, so the
+count of step 2 is signed and the step ends at zero or below. Such a tile is sent before
+me_abort, with undefined weights, if its buffer is full before the flush, and dropped
+otherwise.
 
 9.3 Code errors
 ---------------

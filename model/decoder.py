@@ -235,6 +235,13 @@ def lane_word(beat, lane):
     return extract(beat, WORD_BITS * lane, WORD_BITS)
 
 
+def lengths_agree(count, lengths, shape):
+    """The dispatcher's check of H1: chunk words in range and summing to N."""
+    chunks = [-(-extract(lengths, 16 * stream, 16) // WORD_BITS) for stream in range(shape.streams)]
+    in_range = all(shape.min_stream_words <= chunk <= shape.max_stream_words for chunk in chunks)
+    return in_range and count == HEADER_WORDS + shape.plane_words + sum(chunks)
+
+
 def fetch_expert(memory, expert, base_page, pages, shape):
     """Walk one expert's extent as the dispatcher does and decode its tiles."""
     start = base_page * BEATS_PER_PAGE
@@ -260,6 +267,11 @@ def fetch_expert(memory, expert, base_page, pages, shape):
         if not all(shape.min_lane_words <= count <= shape.max_lane_words for count in counts):
             fetch.error = f"word counts {counts} out of range"
             return fetch
+        if beat + 1 < end:
+            seconds = [lane_word(read(beat + 1), lane) for lane in range(LANES)]
+            if not all(lengths_agree(count, second, shape) for count, second in zip(counts, seconds)):
+                fetch.error = f"word counts {counts} disagree with the chunk lengths"
+                return fetch
         length = max(counts)
         if beat + length > end:
             fetch.error = "extent ends inside a tile"

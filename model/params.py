@@ -60,6 +60,11 @@ class Shape:
         return len(range(stream, self.lane_weights, self.streams))
 
     @property
+    def min_stream_words(self):
+        # At least one bit a symbol
+        return -(-self.steps // WORD_BITS)
+
+    @property
     def max_stream_words(self):
         return -(-self.steps * (MAX_CODE_LENGTH + ESCAPE_BITS) // WORD_BITS)
 

@@ -92,3 +92,25 @@ def test_extent_padded_to_pages():
     assert len(expert.beats) % BEATS_PER_PAGE == 0
     assert 0 <= expert.pad_beats < BEATS_PER_PAGE
     assert all(beat == 0 for beat in expert.beats[expert.tile_beats:])
+
+
+@pytest.mark.parametrize("streams", [6, 7, 8])
+@pytest.mark.parametrize("change", ["count", "length", "short_chunk"])
+def test_word_count_against_chunk_lengths(streams, change):
+    shape = Shape(streams)
+    expert = expert_of(shape, ["trained", "trained"], seed=90 + streams)
+    memory = layout.place([expert])
+    first = expert.base_page * BEATS_PER_PAGE + len(expert.encoded[0].beats)
+    lane = 2
+    count = (memory[first] >> (128 * lane + 88)) & 0xFFFF
+    if change == "count":
+        memory[first] += 1 << (128 * lane + 88)
+    elif change == "length":
+        memory[first + 1] += 128 << (128 * lane)
+    else:
+        memory[first + 1] &= ~(0xFFFF << (128 * lane + 16))
+        memory[first + 1] |= 1 << (128 * lane + 16)
+        memory[first] -= (count - shape.min_lane_words - 1) << (128 * lane + 88)
+    fetch = decoder.fetch_expert(memory, expert.number, expert.base_page, expert.pages, shape)
+    assert "disagree with the chunk lengths" in fetch.error
+    assert [tile.beats for tile in fetch.tiles] == [layout.tile_rows(expert.tiles[0])]

@@ -37,7 +37,10 @@ module wde_abort_ctrl #(
   logic [3:0] guard_count;
   logic [1:0] notice;
 
-  // Tiles forwarded completely but not yet full in the staging buffer
+  // Tiles forwarded completely but not yet full in the staging buffer. The
+  // count is signed, because chunk lengths that overstate a tile's data let
+  // the lanes fill its buffer before its last beat is forwarded. A cut in
+  // between leaves the count below zero, and the sequence goes on.
   always_ff @(posedge clk) begin
     if (!rst_n || state == FLUSH) begin
       outstanding <= '0;
@@ -69,7 +72,7 @@ module wde_abort_ctrl #(
           end
         end
         TILES: begin
-          if (outstanding == 4'd0) begin
+          if (outstanding == 4'd0 || outstanding[3]) begin
             state <= FLUSH;
           end
         end

@@ -60,6 +60,15 @@ module wde_dispatcher #(
   logic [3:0][8:0]        left;
   logic [13:0]            burst_count;
 
+  // Word counts against chunk lengths
+  logic                   at_lengths;
+  logic                   lengths_beat;
+  logic                   count_check;
+  logic [3:0][1:0][8:0]   implied_q;
+  logic                   lengths_ok_q;
+  logic                   count_wrong;
+  logic                   count_fault;
+
   // Last burst of the extent
   logic                   span_valid;
   logic [1:0]             span_slot;
@@ -76,7 +85,10 @@ module wde_dispatcher #(
 
   // Beat decode
   logic [3:0][18:0]       fields;
+  logic [3:0][16*STREAMS-1:0] lengths;
   logic [3:0][8:0]        words;
+  logic [3:0][1:0][8:0]   implied_words;
+  logic                   lengths_ok;
   logic                   header_last;
   logic                   header_ok;
   logic                   discarded;
@@ -143,17 +155,21 @@ module wde_dispatcher #(
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      fields[k] = r_data[128*k+88 +: 19];
+      fields[k]  = r_data[128*k+88 +: 19];
+      lengths[k] = r_data[128*k +: 16*STREAMS];
     end
   end
 
   wde_header_check #(
     .STREAMS (STREAMS)
   ) u_check (
-    .fields    (fields),
-    .words     (words),
-    .last_tile (header_last),
-    .header_ok (header_ok)
+    .fields        (fields),
+    .lengths       (lengths),
+    .words         (words),
+    .last_tile     (header_last),
+    .header_ok     (header_ok),
+    .implied_words (implied_words),
+    .lengths_ok    (lengths_ok)
   );
 
   // Beats of a stopped expert, and beats with no burst outstanding, are
@@ -184,7 +200,7 @@ module wde_dispatcher #(
   assign finished       = after_last | (tile_done & last_tile);
   assign truncated      = good & extent_end & ~finished;
   assign fault_response = live & bad_beat;
-  assign fault_format   = (header & ~header_ok) | truncated;
+  assign fault_format   = (header & ~header_ok) | truncated | count_fault;
 
   // ==========================================================================
   // Tile state
@@ -241,6 +257,52 @@ module wde_dispatcher #(
   always_ff @(posedge clk) begin
     if (forward_header) begin
       last_tile <= header_last;
+    end
+  end
+
+  // ==========================================================================
+  // Word counts against chunk lengths
+  // ==========================================================================
+
+  // The lanes place each tile by its word count but take words by its chunk
+  // lengths, so the two must agree or a lane ends its tile early or waits
+  // for words that never come. The lengths are in H1, the tile's second
+  // beat. The check takes two more cycles, so that its adders stay off the
+  // fault path.
+  assign lengths_beat = middle & at_lengths;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      at_lengths <= 1'b0;
+    end else if (forward_header) begin
+      at_lengths <= 1'b1;
+    end else if (middle) begin
+      at_lengths <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lengths_beat) begin
+      implied_q    <= implied_words;
+      lengths_ok_q <= lengths_ok;
+    end
+  end
+
+  // left has already counted H1 off, so it holds N - 1 here.
+  always_comb begin
+    count_wrong = ~lengths_ok_q;
+    for (int k = 0; k < 4; k++) begin
+      count_wrong = count_wrong | (implied_q[k][0] + implied_q[k][1] != left[k] + 9'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      count_check <= 1'b0;
+      count_fault <= 1'b0;
+    end else begin
+      count_check <= lengths_beat;
+      count_fault <= count_check & count_wrong;
     end
   end
 
