@@ -9,8 +9,10 @@ LAYPNR  ?= laypnr
 POPPY   ?= poppy
 EQCHECK ?= eqcheck
 
-# The layout scripts keep to OpenROAD's commands; laypnr runs them.
+# The layout scripts keep to OpenROAD's commands; laypnr runs them, with the
+# options of its own that the hook file sets.
 LAYOUT_TOOL ?= $(LAYPNR)
+export LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
