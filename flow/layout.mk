@@ -10,7 +10,7 @@ PICTURE_TOOL   ?= openroad
 LAYOUT_THREADS := 8
 
 LAYOUT_LEVELS := wde_lane wde_stage wde_top
-LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl)
+LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
 
 LAYOUT_NETLIST_wde_lane  ?= build/synth/wde_lane/wde_lane.v
 LAYOUT_NETLIST_wde_stage ?= build/synth/wde_stage/wde_stage.v
@@ -143,3 +143,10 @@ build/layout/%/place.def: build/layout/%/place.odb ;
 build/layout/%/final.def: build/layout/%/final.odb ;
 
 .PHONY: place views layout check-floorplan check-floorplan-selftest
+
+# The top's bump feed points in its sign-off file follow the M9 straps of
+# its floorplan.
+bumps: build/layout/wde_top/floorplan.odb scripts/layout_bumps.py
+	python3 scripts/layout_bumps.py build/layout/wde_top/floorplan.def --update signoff/wde_top.toml > /dev/null
+
+.PHONY: bumps

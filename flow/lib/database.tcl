@@ -149,3 +149,19 @@ proc save_stage {stage} {
   write_def $layout_dir/$stage.def
   puts "saved $layout_dir/$stage.odb and $stage.def"
 }
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# A layout tool can add options of its own to hold repair through the hook
+# file that LAYOUT_HOOKS names.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+
+proc repair_hold {margin} {
+  global hold_repair_options
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+}

@@ -40,7 +40,7 @@ proc eco_repair_round {setup_margin hold_margin top_layer fill_cells} {
 
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
   detailed_placement
   set nets [changed_nets $before]
   foreach net $nets {

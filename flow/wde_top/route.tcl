@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 # setup is repaired to a margin of its own.
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
