@@ -70,17 +70,38 @@ def main():
     parser.add_argument("def_file", nargs="?", default="build/layout/wde_top/final.def")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
+    parser.add_argument("--update", metavar="TOML", help="replace the sources lines of this sign-off file")
     options = parser.parse_args()
 
     straps = read_straps(options.def_file, options.layer)
+    lines = {}
     for net in options.nets:
         if not straps[net]:
             sys.exit(f"layout_bumps: no {options.layer} straps of {net} in {options.def_file}")
         points = [point for strap in sorted(straps[net]) for point in feed_points(strap, options.layer)]
         text = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in points)
-        print(f"sources.{net} = [{text}]")
-        bumps = len(points) // (int(BUMP_SIZE / POINT_STEP) + 1)
-        print(f"# {net}: {len(straps[net])} straps, {bumps} bumps, {len(points)} points", file=sys.stderr)
+        lines[net] = f"sources.{net} = [{text}]"
+        print(lines[net])
+        # Straps closer than a pad's width share its pads.
+        columns = []
+        for strap in sorted(straps[net]):
+            if columns and strap[0] - columns[-1][-1][0] < BUMP_SIZE:
+                columns[-1].append(strap)
+            else:
+                columns.append([strap])
+        pads = sum(len(bump_centres(*sorted((column[0][1], column[0][3])))) for column in columns)
+        print(f"# {net}: {len(straps[net])} straps in {len(columns)} columns, {pads} pads, {len(points)} points",
+              file=sys.stderr)
+
+    if options.update:
+        with open(options.update) as handle:
+            old = handle.read().splitlines()
+        new = [lines[line.split(".")[1].split()[0]] if line.startswith("sources.") and line.split(".")[1].split()[0] in lines
+               else line for line in old]
+        if sum(line.startswith("sources.") for line in old) != len(lines):
+            sys.exit(f"layout_bumps: {options.update} has not one sources line for each of {' '.join(lines)}")
+        with open(options.update, "w") as handle:
+            handle.write("\n".join(new) + "\n")
 
 
 if __name__ == "__main__":

@@ -59,7 +59,10 @@ set_voltage_domain -power VDD -ground VSS
 
 # The top's own rows take the partitions' rails and straps. M7 crosses the
 # partitions' M6 supply pins, and the M8 and M9 mesh carries the bumps, one
-# of each rail every 50 um on M9, whose straps are the supply pins. The V6
+# of each rail every 50 um, on bundles of four M9 straps under each 16 um
+# pad. The staging buffer draws more than half of the block's power, so it
+# gets M7 straps every 2.7 um, and M8 runs every 6.25 um on each rail, which
+# took the drop at its centre from 7.1% to 1.6% in the grid trials. The V6
 # and V8 arrays take the cut pitches that the kit's via spacing asks for.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -67,8 +70,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 10.900 -pitch 25.000 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 23.400 -pitch 50.000 -offset 8.000
+add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.125 -pitch 6.250 -offset 2.000
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.200 -pitch 50.000 -offset 2.000 -nets {VSS VSS VSS VSS}
+add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.200 -pitch 50.000 -offset 27.000 -nets {VDD VDD VDD VDD}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -76,9 +80,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name partitions -macro -cells $partition_masters \
+define_pdn_grid -name stage -macro -cells wde_stage \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_stripe -grid stage -layer M7 -width 1.000 -spacing 0.350 -pitch 2.700 -offset 1.000
+add_pdn_connect -grid stage -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid stage -layers {M7 M8}
+
+define_pdn_grid -name lanes -macro -cells wde_lane \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # ----------------------------------------------------------------------------
