@@ -11,6 +11,7 @@ set levels     {wde_lane wde_stage wde_top}
 set missing    {}
 set broken     {}
 set boundary   {}
+set shortest   {}
 
 puts "flat: corner $corner, mode $mode"
 
@@ -120,7 +121,52 @@ foreach {level instance} $spef_reads {
 # clock edge against registers that see the clock some 580 ps later.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
+
+# The top's port budgets count from the mean arrival at the top's own
+# registers, since its sign-off reads the partitions as blocks. In the flat
+# netlist the partitions' registers would outnumber the top's ten to one and
+# move that mean by about 20 ps, so the helper that the constraints source
+# is made to leave them out.
+rename source flat_source
+proc source {args} {
+  uplevel 1 [list flat_source {*}$args]
+  if {![string match */signoff/sdc.tcl [lindex $args end]]} {
+    return
+  }
+  # The helper keeps its register arrivals in one of two procs, by timer.
+  if {[info commands ::clock_arrival::sinks] ne ""} {
+    rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+    proc ::clock_arrival::sinks {clock} {
+      set found [::clock_arrival::all_sinks $clock]
+      dict for {corner pins} $found {
+        dict for {pin latency} $pins {
+          if {[regexp {^u_(lane[0-3]|stage)/} [get_full_name $pin]]} {
+            dict unset found $corner $pin
+          }
+        }
+      }
+      return $found
+    }
+  } elseif {[info commands ::clock_arrival::latencies] ne ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found [::clock_arrival::all_latencies $skip]
+      dict for {clock pins} $found {
+        dict for {pin corners} $pins {
+          if {[regexp {^u_(lane[0-3]|stage)/} [get_full_name $pin]]} {
+            dict unset found $clock $pin
+          }
+        }
+      }
+      return $found
+    }
+  } else {
+    error "the clock arrival helper has neither of the procs that the flat check narrows"
+  }
+}
 read_sdc flow/sdc/wde_top.sdc
+rename source {}
+rename flat_source source
 set_propagated_clock [all_clocks]
 
 # The partitions' SRAMs have typical views only, and their own constraints
@@ -433,6 +479,9 @@ foreach {instance level} $partitions {
     puts [format "flat: %-8s %-6s %-26s %-3s %8.1f %9.1f %6d  %s%s" $instance $kind [join $patterns] $bound $budget $worst_value $timed $worst_pin \
       [expr {$held ? "" : "  BUDGET BROKEN"}]]
     lappend boundary [list $instance $kind [join $patterns] [expr {$bound eq "max" ? "setup" : "hold"}] $pins]
+    if {$kind eq "input" && $bound eq "min"} {
+      lappend shortest [list $instance [join $patterns] $worst_pin $reference]
+    }
     if {!$held} {
       lappend broken "$instance $kind [join $patterns] $bound: flat $worst_value ps against a budget of $budget ps"
     }
@@ -441,6 +490,64 @@ foreach {instance level} $partitions {
 puts "flat: budgets in ps from the mean clock arrival of the instance's registers; an input's max and min are arrival"
 puts "flat: times at its pins, an output's max and min the delay and hold time that the flat path beyond the pin needs"
 
+
+# ----------------------------------------------------------------------------
+# Shortest arrival at each input budget row
+# ----------------------------------------------------------------------------
+
+# The earliest path to the row's earliest pin, split into the launching
+# register's clock offset from the instance's mean, its clock-to-output
+# time, and the cells and wires up to the pin, from which the minimum
+# budgets are derived.
+puts ""
+puts [format "flat: %-8s %-26s %9s %9s %9s %9s %9s  %s" instance ports offset clock-q cells wires arrival "start, pin"]
+foreach entry $shortest {
+  lassign $entry instance ports pin_name reference
+  set pin [get_pins $pin_name]
+  set path [worst_path min -through $pin]
+  if {$path eq ""} {
+    lappend missing "$instance: no hold path through $pin_name"
+    continue
+  }
+  set launch [launch_arrival $path hold]
+  set points [get_property $path points]
+  set first [lindex $points 0]
+  set start_pin [get_property $first pin]
+  if {[string is double -strict $launch]} {
+    set offset [expr {$launch - $reference}]
+    set clock_q [expr {[get_property $first arrival] - $launch}]
+  } else {
+    set offset [expr {[get_property $first arrival] - $reference}]
+    set clock_q 0.0
+  }
+  set cells 0.0
+  set wires 0.0
+  set previous $first
+  set arrival ""
+  foreach point [lrange $points 1 end] {
+    set step [expr {[get_property $point arrival] - [get_property $previous arrival]}]
+    set here [get_property $point pin]
+    set there [get_property $previous pin]
+    if {![get_property $here is_port] && ![get_property $there is_port] && [get_full_name [$here instance]] eq [get_full_name [$there instance]]} {
+      set cells [expr {$cells + $step}]
+    } else {
+      set wires [expr {$wires + $step}]
+    }
+    set previous $point
+    if {[get_full_name $here] eq [get_full_name $pin]} {
+      set arrival [expr {[get_property $point arrival] - $reference}]
+      break
+    }
+  }
+  if {$arrival eq ""} {
+    # The path reaches the leaf pin behind the instance pin: take the
+    # instance pin's own arrival and leave the last wire out.
+    set arrival [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) - $reference}]
+  }
+  puts [format "flat: %-8s %-26s %9.1f %9.1f %9.1f %9.1f %9.1f  %s, %s" $instance $ports $offset $clock_q $cells $wires $arrival \
+    [get_full_name $start_pin] $pin_name]
+}
+puts "flat: in ps; offset is the launching clock's arrival, or the port's, less the instance's mean"
 
 # ----------------------------------------------------------------------------
 # Skew across the partition boundaries

@@ -32,28 +32,44 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[timing.port]]
 name = ["in_valid", "in_data"]
-input_ns = [0.0, 0.60]
+input_ns = [0.030, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["in_credit", "ctl_*", "sts_*"]
-input_ns = [0.0, 0.60]
+name = ["in_credit", "sts_*"]
 output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["out_*", "buf_go"]
-input_ns = [0.0, 0.65]
+name = "ctl_*"
+input_ns = [0.045, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
 output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["core_rst_n", "scan_*"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+name = "buf_go"
+input_ns = [0.025, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.015, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
