@@ -44,23 +44,34 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = ["ctl_*", "sts_*"]
+name = "ctl_*"
 input_ns = [0.0, 0.60]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sts_*"
 output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "me_*"
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 [[timing.port]]
-name = ["core_rst_n", "scan_*"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+name = "core_rst_n"
+input_ns = [0.065, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.70]
+output_ns = [0.0, 0.70]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
