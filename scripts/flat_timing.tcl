@@ -501,18 +501,12 @@ puts "flat: times at its pins, an output's max and min the delay and hold time t
 # budgets are derived.
 puts ""
 puts [format "flat: %-8s %-26s %9s %9s %9s %9s %9s  %s" instance ports offset clock-q cells wires arrival "start, pin"]
-foreach entry $shortest {
-  lassign $entry instance ports pin_name reference
-  set pin [get_pins $pin_name]
-  set path [worst_path min -through $pin]
-  if {$path eq ""} {
-    lappend missing "$instance: no hold path through $pin_name"
-    continue
-  }
+# The path through the pin, split up to the first cell pin inside the
+# instance: launching clock offset, clock-to-output, cells and wires.
+proc split_path {path instance reference} {
   set launch [launch_arrival $path hold]
   set points [get_property $path points]
   set first [lindex $points 0]
-  set start_pin [get_property $first pin]
   if {[string is double -strict $launch]} {
     set offset [expr {$launch - $reference}]
     set clock_q [expr {[get_property $first arrival] - $launch}]
@@ -523,31 +517,44 @@ foreach entry $shortest {
   set cells 0.0
   set wires 0.0
   set previous $first
-  set arrival ""
   foreach point [lrange $points 1 end] {
     set step [expr {[get_property $point arrival] - [get_property $previous arrival]}]
     set here [get_property $point pin]
     set there [get_property $previous pin]
-    if {![get_property $here is_port] && ![get_property $there is_port] && [get_full_name [$here instance]] eq [get_full_name [$there instance]]} {
+    if {[string match $instance/* [get_full_name $here]]} {
+      set wires [expr {$wires + $step}]
+      return [list $offset $clock_q $cells $wires [expr {[get_property $point arrival] - $reference}] \
+        [get_full_name [get_property $first pin]]]
+    }
+    if {![get_property $here is_port] && ![get_property $there is_port]
+        && [get_full_name [$here instance]] eq [get_full_name [$there instance]]} {
       set cells [expr {$cells + $step}]
     } else {
       set wires [expr {$wires + $step}]
     }
     set previous $point
-    if {[get_full_name $here] eq [get_full_name $pin]} {
-      set arrival [expr {[get_property $point arrival] - $reference}]
-      break
+  }
+  return ""
+}
+
+foreach entry $shortest {
+  lassign $entry instance ports pin_name reference
+  set best ""
+  foreach path [find_timing_paths -path_delay min -through [get_pins $pin_name] -group_path_count 50 -endpoint_path_count 1] {
+    set parts [split_path $path $instance $reference]
+    if {$parts ne "" && ($best eq "" || [lindex $parts 4] < [lindex $best 4])} {
+      set best $parts
     }
   }
-  if {$arrival eq ""} {
-    # The path reaches the leaf pin behind the instance pin: take the
-    # instance pin's own arrival and leave the last wire out.
-    set arrival [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall]) - $reference}]
+  if {$best eq ""} {
+    lappend missing "$instance: no hold path into the instance through $pin_name"
+    continue
   }
+  lassign $best offset clock_q cells wires arrival start
   puts [format "flat: %-8s %-26s %9.1f %9.1f %9.1f %9.1f %9.1f  %s, %s" $instance $ports $offset $clock_q $cells $wires $arrival \
-    [get_full_name $start_pin] $pin_name]
+    $start $pin_name]
 }
-puts "flat: in ps; offset is the launching clock's arrival, or the port's, less the instance's mean"
+puts "flat: in ps to the first cell pin inside the instance; offset is the launching clock's arrival, or the port's, less the instance's mean"
 
 # ----------------------------------------------------------------------------
 # Skew across the partition boundaries
