@@ -32,7 +32,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [[timing.port]]
 name = ["in_valid", "in_data"]
-input_ns = [0.030, 0.60]
+input_ns = [0.010, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -44,7 +44,7 @@ load_ff = 5
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.045, 0.60]
+input_ns = [0.035, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -62,14 +62,14 @@ load_ff = 5
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.015, 0.40]
+input_ns = [0.010, 0.40]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.70]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

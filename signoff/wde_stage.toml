@@ -70,8 +70,8 @@ load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.70]
-output_ns = [0.0, 0.70]
+input_ns = [0.0, 0.60]
+output_ns = [0.0, 0.60]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

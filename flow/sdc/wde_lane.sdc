@@ -59,11 +59,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Each minimum delay is the shortest arrival that the built top gives at FF,
-# less 10 ps, as the bus plan derives it.
+# less 15 ps or more for the spread between builds, as the bus plan derives it.
 
 # Read words and credits, north edge
 set_input_delay  {*}$core -max 600 [get_ports {in_valid in_data*}]
-set_input_delay  {*}$core -min  30 [get_ports {in_valid in_data*}]
+set_input_delay  {*}$core -min  10 [get_ports {in_valid in_data*}]
 set_output_delay {*}$core -max 600 [get_ports in_credit]
 set_output_delay {*}$core -min -20 [get_ports in_credit]
 
@@ -75,16 +75,16 @@ set_input_delay  {*}$core -min  25 [get_ports buf_go]
 
 # Flush and status, north edge
 set_input_delay  {*}$core -max 600 [get_ports ctl_flush]
-set_input_delay  {*}$core -min  45 [get_ports ctl_flush]
+set_input_delay  {*}$core -min  35 [get_ports ctl_flush]
 set_output_delay {*}$core -max 600 [get_ports sts_code_error]
 set_output_delay {*}$core -min   0 [get_ports sts_code_error]
 
 # Reset, taken from the top's reset pipeline register
 set_input_delay  {*}$core -max 400 [get_ports core_rst_n]
-set_input_delay  {*}$core -min  15 [get_ports core_rst_n]
+set_input_delay  {*}$core -min  10 [get_ports core_rst_n]
 
 # Scan chains
-set_input_delay  {*}$core -max 700 [get_ports scan_in*]
+set_input_delay  {*}$core -max 650 [get_ports scan_in*]
 set_input_delay  {*}$core -min -20 [get_ports scan_in*]
-set_output_delay {*}$core -max 700 [get_ports scan_out*]
-set_output_delay {*}$core -min   0 [get_ports scan_out*]
+set_output_delay {*}$core -max 650 [get_ports scan_out*]
+set_output_delay {*}$core -min -15 [get_ports scan_out*]

@@ -60,7 +60,7 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Each minimum delay is the shortest arrival that the built top gives at FF,
-# less 10 ps, as the bus plan derives it.
+# less 15 ps or more for the spread between builds, as the bus plan derives it.
 
 # Lane write ports and buffer permission, west edge
 set_input_delay  {*}$core -max 650 [get_ports wr_*]
@@ -79,7 +79,7 @@ set_output_delay {*}$core -min   0 [get_ports sts_tile_done]
 set me_in  [get_ports -filter "direction == input"  me_*]
 set me_out [get_ports -filter "direction == output" me_*]
 set_input_delay  {*}$core -max 550 $me_in
-set_input_delay  {*}$core -min -30 $me_in
+set_input_delay  {*}$core -min -40 $me_in
 set_output_delay {*}$core -max 600 $me_out
 set_output_delay {*}$core -min -30 $me_out
 
@@ -88,7 +88,7 @@ set_input_delay  {*}$core -max 400 [get_ports core_rst_n]
 set_input_delay  {*}$core -min  65 [get_ports core_rst_n]
 
 # Scan chains
-set_input_delay  {*}$core -max 700 [get_ports scan_in*]
-set_input_delay  {*}$core -min -25 [get_ports scan_in*]
-set_output_delay {*}$core -max 700 [get_ports scan_out*]
+set_input_delay  {*}$core -max 600 [get_ports scan_in*]
+set_input_delay  {*}$core -min -30 [get_ports scan_in*]
+set_output_delay {*}$core -max 600 [get_ports scan_out*]
 set_output_delay {*}$core -min -30 [get_ports scan_out*]

@@ -18,12 +18,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set macro_clocks [detach_macro_clock_pins $macro_clock_pins]
 
 # The skew bound keeps the builder from trading skew for slack, which the
-# port budgets at the partition edges cannot absorb.
+# port budgets at the partition edges cannot absorb. Sign-off holds the port
+# registers to 50 ps of the mean at SS with the derates, which add about
+# 35 ps of spread on this tree, so its own skew is held to 20 ps (30 ps left
+# five bank registers 2.5 ps over).
 clock_tree_synthesis \
   -root_buf $clock_root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
-  -max_skew 30
+  -max_skew 20
 
 attach_macro_clock_pins $macro_clocks $macro_clock_plan $macro_clock_buffer
 
