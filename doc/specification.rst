@@ -727,6 +727,10 @@ that expert too, and each aborted expert gets its own me_abort, oldest first. A 
 selected during an abort returns to pending at once, and new fetches start only after
 the abort has ended.
 
+The sequence takes a bounded time. me_abort is pulsed at most 20 core cycles after the
+last beat in flight at the trigger is accepted, or at most 12 cycles after the me_last
+of the last full tile ahead of the notice, whichever is later.
+
 Chunk lengths that overstate a tile's data pass the checks, and the lanes then skip the
 unused words and can fill the tile's buffer before its last beat is forwarded. If the
 abort cuts such a tile, sts_tile_done comes for a tile that was not counted, so the
