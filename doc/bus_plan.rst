@@ -243,77 +243,141 @@ router closed it with no violation (run r07). Both corridors therefore keep thei
 4. Partition port budgets
 =========================
 
-The partition port budgets are given in the following table. Each is an input or output
-delay on core_clk at the partition's pin, counted from the mean clock arrival, and the
-hold budget is 0 ns on all ports.
+4.1 Budgets
+-----------
 
-+--------------+--------------------------------------+----------+----------+------------------------+
-| Partition    | Ports                                | Input    | Output   | Far end                |
-|              |                                      | delay    | delay    |                        |
-+==============+======================================+==========+==========+========================+
-| wde_lane     | in_valid, in_data                    | 0.60 ns  |          | dispatcher output      |
-|              |                                      |          |          | register               |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_lane     | in_credit                            |          | 0.60 ns  | credit input register  |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_lane     | ctl_flush                            | 0.60 ns  |          | abort control          |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_lane     | sts_code_error                       |          | 0.60 ns  | event crossing         |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_lane     | out_valid, out_data, out_slot,       |          | 0.65 ns  | staging input register |
-|              | out_last                             |          |          |                        |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_lane     | buf_go                               | 0.65 ns  |          | staging buf_go         |
-|              |                                      |          |          | register               |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_lane,    | core_rst_n                           | 0.40 ns  |          | reset pipeline         |
-| wde_stage    |                                      |          |          | register               |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_lane,    | scan_in, scan_out                    | 0.40 ns  | 0.40 ns  | scan ports             |
-| wde_stage    |                                      |          |          |                        |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_stage    | wr_valid, wr_data, wr_slot, wr_last  | 0.65 ns  |          | lane output register   |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_stage    | buf_go                               |          | 0.65 ns  | lane buf_go input      |
-|              |                                      |          |          | register               |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_stage    | ctl_tag_valid, ctl_tag_expert,       | 0.60 ns  |          | dispatcher and abort   |
-|              | ctl_tag_tile, ctl_flush, ctl_abort,  |          |          | control                |
-|              | ctl_abort_expert                     |          |          |                        |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_stage    | sts_tile_done                        |          | 0.60 ns  | abort control          |
-+--------------+--------------------------------------+----------+----------+------------------------+
-| wde_stage    | me_ready and the ``me_`` outputs     | 0.40 ns  | 0.40 ns  | matrix engine, on the  |
-|              |                                      |          |          | top's own budget       |
-+--------------+--------------------------------------+----------+----------+------------------------+
+The partition port budgets are given in the following table. Each is an input or output
+delay on core_clk at the partition's pin, counted from the mean clock arrival at the
+partition's registers, in ps, and holds in both modes. The partitions' constraints
+(flow/sdc/wde_lane.sdc and flow/sdc/wde_stage.sdc) carry exactly these values.
+
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| Partition | Ports                                | Input max | Input min | Output    | Output    |
+|           |                                      |           |           | max       | min       |
++===========+======================================+===========+===========+===========+===========+
+| wde_lane  | in_valid, in_data                    | 600       | 30        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_lane  | in_credit                            |           |           | 600       | −20       |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_lane  | out_valid, out_data, out_slot,       |           |           | 650       | 0         |
+|           | out_last                             |           |           |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_lane  | buf_go                               | 650       | 25        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_lane  | ctl_flush                            | 600       | 45        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_lane  | sts_code_error                       |           |           | 600       | 0         |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_lane  | core_rst_n                           | 400       | 15        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_lane  | scan_in, scan_out                    | 650       | −20       | 650       | 0         |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | wr_valid, wr_data, wr_slot, wr_last  | 650       | 0         |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | buf_go                               |           |           | 650       | 0         |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | ctl_tag_valid, ctl_tag_expert,       | 600       | 0         |           |           |
+|           | ctl_tag_tile, ctl_flush, ctl_abort,  |           |           |           |           |
+|           | ctl_abort_expert                     |           |           |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | sts_tile_done                        |           |           | 600       | 0         |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | me_ready and the ``me_`` outputs     | 550       | −30       | 600       | −30       |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | core_rst_n                           | 400       | 65        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | scan_in, scan_out                    | 600       | −25       | 600       | −30       |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+
+4.2 Maximum delays
+------------------
 
 A budget splits the 1.0 ns cycle between the partition and the top. An input delay d
 leaves the partition 1.0 − d − 0.03 ns from its pin to its first register, and an output
 delay d leaves it the same from its last register to its pin. Between two partitions the
-top's wire has d_in + d_out − 1.0 ns. Between a register of the top and a partition it
-has the partition's delay less the register's clock-to-output time of about 0.07 ns at
-SS (est.). The following table gives the resulting wire time for the longest wire of
-each bus.
+top's wire has d_in + d_out − 1.0 ns, 0.30 ns on the write bus and buf_go, which the
+longest routed wires of run r09 (section 2) meet with the repeaters that the top's
+repair placed. The lane's input and the staging buffer's write ports have their first
+register at the pin, and the outputs leave from a register at the pin, so their internal
+share holds only a clock-to-output or setup time and a short wire.
 
-====================================  ===========================  ===================  =============
-Bus                                   Wire time                    Longest wire (est.)  Needed (est.)
-====================================  ===========================  ===================  =============
-read bus, lane 3                      0.60 − 0.07 = 0.53 ns        255 um               2.1 ps/um
-credit, flush and code error, lane 3  0.53 ns                      255 um               2.1 ps/um
-write bus, lane 0                     0.65 + 0.65 − 1.0 = 0.30 ns  255 um               1.2 ps/um
-buf_go, lane 0                        0.65 + 0.65 − 1.0 = 0.30 ns  255 um               1.2 ps/um
-staging tag and abort                 0.60 − 0.07 = 0.53 ns        285 um               1.9 ps/um
-core reset, last register to the pin  0.40 − 0.07 = 0.33 ns        under 20 um          not limiting
-====================================  ===========================  ===================  =============
+The ``me_`` and scan budgets of the staging buffer and the lanes are fed from the top's
+own ports. They are the top's port budget (400 ps, the specification's for ``me_``) plus
+what the built top adds between its port and the partition's pin: its port buffers and
+wires and the offset of its own registers' mean arrival, which the top's port budgets
+count from. The first budgets took the top's 400 ps unchanged and were broken in the
+flat timing by up to 268 ps at SS (run r08), so they were raised to the values above.
 
-A repeated M4 or M6 wire at SS is taken as about 1 ps/um (est.), so all buses close in
-one cycle without a station, with the least margin on the write buses and buf_go. The
-lane's input and the staging buffer's write ports have their first register at the pin,
-and the lane's and staging buffer's outputs leave from a register at the pin. Their
-internal share of 0.32 ns therefore holds only a clock-to-output time or a setup time
-and a short wire, and the rest of the cycle goes to the corridor. The last register of
-the core reset pipeline for each partition is placed in the south corridor beside that
-partition's pin.
+4.3 Minimum delays
+------------------
+
+Each minimum input delay is derived from the built top at FF, where paths are shortest.
+The shortest path into each input row is split into four parts: the offset of the
+launching register's clock (or of the port) from the partition's mean arrival, the
+launching register's clock-to-output time, the cells on the way (port buffers,
+repeaters and hold buffers of the top) and the wires, up to the first cell pin inside the
+partition. The budget is the smallest sum over all instances of the partition, less
+10 ps, taken over the two builds of the balanced top in run r09, since the tree builder
+places the partitions' mean arrivals only to within about 15 ps from one build to the
+next. ``make flat-timing`` prints the split for every instance. The following table
+gives it for the near and the far instance of each lane row and for the staging
+buffer, at FF in func mode, from the last build of run r09.
+
+==============  =========  ======  ========  =====  =====  =======  ======
+Row             Instance   Offset  Clock to  Cells  Wires  Arrival  Budget
+                                   output
+==============  =========  ======  ========  =====  =====  =======  ======
+in_valid,       u_lane0    −6.0    38.9      8.5    0.3    41.7     30
+in_data         u_lane3    −0.1    38.7      55.9   25.0   119.5
+buf_go          u_lane0    −1.2    41.0      109.6  38.0   187.4    25
+                u_lane3    2.6     36.3      41.7   11.4   92.0
+ctl_flush       u_lane0    −10.8   43.0      25.5   13.9   71.6     45
+                u_lane3    −7.3    42.2      77.6   39.3   151.7
+core_rst_n      u_lane1    −23.7   42.1      10.5   0.4    29.4     15
+scan_in         u_lane2    −4.2    0         16.5   3.6    15.9     −20
+wr\_             u_stage    −46.5   38.3      22.8   16.1   30.8     0
+ctl\_            u_stage    −37.4   45.3      13.8   1.2    23.0     0
+me_ready        u_stage    −25.4   0         13.2   0.7    −11.5    −30
+core_rst_n      u_stage    −45.4   35.1      76.3   16.2   82.3     65
+scan_in         u_stage    −22.9   0         17.3   8.6    2.9      −25
+==============  =========  ======  ========  =====  =====  =======  ======
+
+The write bus has the least room. Its launching register in lane 3 sees the clock
+46.5 ps before the staging buffer's mean, because the lanes' mean arrives 17 ps before
+the staging buffer's at FF and the register is early within its lane. The earlier build
+of run r09 gave 10.9 ps on this row, so its budget stays at 0 ps. The first derivation,
+from the top of run r07 before its tree was balanced against the partitions' mean
+arrival, gave 44.8 ps and a budget of 35 ps, which the balanced top broke. Minimum
+output delays follow from the flat path beyond the pin in the same way (for example
+in_credit, whose capturing register in the top sees the clock 43 ps after the lane's
+launching register).
+
+4.4 Check in the flat timing
+----------------------------
+
+``make flat-timing`` holds every pin of every instance (u_lane0 to u_lane3 and u_stage)
+to these budgets at SS and FF in both modes, with the budgets read from the partitions'
+own constraints. The worst figures of run r09 against each budget row are given in the
+following table, in ps. An input's max and min are the arrival at its pins, an output's
+the delay and hold time that the flat path beyond its pins needs.
+
+==========================  =======  ========  ===========  ========  ===========
+Row                         Bound    Budget    Flat, SS     Budget    Flat, FF
+                                     (max)                  (min)
+==========================  =======  ========  ===========  ========  ===========
+lane in_valid, in_data      input    600       558.6        30        41.4
+lane out\_                  output   650       519.1        0         29.2
+lane buf_go                 input    650       480.0        25        81.4
+lane ctl_flush              input    600       378.9        45        71.6
+lane in_credit              output   600       324.7        −20       1.7
+lane scan_in                input    700       573.0        −20       12.4
+lane scan_out               output   700       553.4        0         1.8
+stage wr\_                  input    650       470.5        0         14.8
+stage ctl\_                 input    600       503.9        0         22.5
+stage me_ready              input    550       458.5        −30       −17.0 (SS)
+stage me\_ outputs          output   600       496.3        −30       12.2
+stage scan_out              output   700       515.3        −30       28.1
+==========================  =======  ========  ===========  ========  ===========
 
 5. Stations and measured cycles
 ===============================
