@@ -62,8 +62,9 @@ set_voltage_domain -power VDD -ground VSS
 # of each rail every 50 um, on bundles of four M9 straps under each 16 um
 # pad. The staging buffer draws more than half of the block's power, so it
 # gets M7 straps every 2.7 um, and M8 runs every 6.25 um on each rail, which
-# took the drop at its centre from 7.1% to 1.6% in the grid trials. The V6
-# and V8 arrays take the cut pitches that the kit's via spacing asks for.
+# took the drop at its centre from 7.1% to 1.6% in the grid trials. M7 takes
+# only the widths of its width table, 0.544 um at most. The V6 and V8 arrays
+# take the cut pitches that the kit's via spacing asks for.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -82,7 +83,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name stage -macro -cells wde_stage \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid stage -layer M7 -width 1.000 -spacing 0.350 -pitch 2.700 -offset 1.000
+add_pdn_stripe -grid stage -layer M7 -width 0.544 -spacing 0.806 -pitch 2.700 -offset 1.000
 add_pdn_connect -grid stage -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid stage -layers {M7 M8}
 
