@@ -38,6 +38,7 @@ and M7 every 5.4 um over the whole die                                3.05%
 M8 every 12.5 um, M9 bundles, M7 1.0 um every 2.7 um over the stage   2.51%
 M8 every 6.25 um, M9 1.6 um, M7 1.0 um every 2.7 um over the stage    1.57%
 M8 every 6.25 um, M9 bundles, M7 1.0 um every 2.7 um over the stage   1.35%
+same, with M7 0.544 um every 2.7 um over the stage                    1.62%
 ====================================================================  ========
 
 The M8 pitch is the cause. M8 carries the current across from the M9 straps, which are
@@ -47,26 +48,30 @@ vias into its own M6 pins. M7 over the lanes and in the corridors stays at 10.8 
 where the top routes its vertical signals. The bump pitch (50 um on each rail) and size
 (16 um) are unchanged. Bumps every 25 um along the straps gained only 0.15%.
 
-The chosen grid (last row) went into the top's floorplan. ``make bumps`` writes the
-bump feed points of the new M9 bundles into the top's sign-off file. The top's power
-and ir then read, on the routed top of the new grid:
+The grid of the second-last row went into the top's floorplan first, and the top's
+sign-off DRC then found its 1.0 um M7 straps over M7's maximum width (M7.W.2, 78
+markers): M7 takes only the widths of its width table, 0.544 um at most. The straps
+over the staging buffer are now 0.544 um every 2.7 um (last row). ``make bumps`` writes the
+bump feed points of the new M9 bundles into the top's sign-off file. With the 1.0 um
+straps the top's ir read 1.342% on VDD and 1.195% on VSS; with the final 0.544 um
+straps the whole sign-off run of the top (run r11) reads:
 
 ::
 
-    PASS  ir      drop/VDD: 1.342 % (at most 2.5), 9.39 mV at u_stage (399.801, 96.081)
-                  drop/VSS: 1.1947 % (at most 2.5), 8.36 mV at u_stage (399.801, 95.697)
+    PASS  ir      drop/VDD: 1.6144 % (at most 2.5), 11.3 mV at u_stage (399.801, 96.081)
+                  drop/VSS: 1.3879 % (at most 2.5), 9.71 mV at u_stage (399.801, 95.697)
 
 The worst point is still the staging buffer's centre, at (399.801, 96.081) um. The
-following table gives the figures before and after, with the partitions' own drops of
-their runs, which add to the top's.
+following table gives the figures before and after, with the staging buffer's own drop
+of its run, which adds to the top's.
 
 =========================  ==================  ==================
-Figure                     r07 grid            r10 grid
+Figure                     r07 grid            final grid (r11)
 =========================  ==================  ==================
-Top, VDD                   7.07%               1.34%
-Top, VSS                   6.89%               1.19%
-Top + staging buffer       7.49%               1.76%
-Top power (all levels)     193.1 mW            192.0 mW
+Top, VDD                   7.07%               1.61%
+Top, VSS                   6.89%               1.39%
+Top + staging buffer, VDD  7.45%               1.96%
+Top power (all levels)     193.1 mW            191.8 mW
 =========================  ==================  ==================
 
 The split against the specification's 3% per rail is checked by ``make check-ir`` on
