@@ -21,37 +21,36 @@ replace. Figures that rest on the typical-only SRAM models are marked the same w
 ----------
 
 The design has three levels, listed in the following table with the plan's cell count
-and the counts measured in synthesis (run r01) and in the signed-off layouts (runs r05
-to r07). Module and instance names are fixed.
+and the counts measured in synthesis and in the signed-off layouts (run r11). Module and
+instance names are fixed.
 
 ==============  =========  ==================  ==================  ===========  ===========  ======================
 Level           Module     Instances           Cells, plan (est.)  Cells,       Cells,       Macros
                                                                    synthesis    placed
 ==============  =========  ==================  ==================  ===========  ===========  ======================
-Top             wde_top    1                   12,000              8,530        17,697       none
-Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each         23,446 each  27,017 each  2 × fakeregfile_128x64
-Staging buffer  wde_stage  u_stage             20,000              8,636        15,575       16 × fakeram_256x64
-All levels                                     120,000             110,950      141,340      24
+Top             wde_top    1                   12,000              9,244        15,842       none
+Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each         23,406 each  26,174 each  2 × fakeregfile_128x64
+Staging buffer  wde_stage  u_stage             20,000              8,636        14,717       16 × fakeram_256x64
+All levels                                     120,000             111,504      135,255      24
 ==============  =========  ==================  ==================  ===========  ===========  ======================
 
 The lane was planned at 22,000 cells with eight streams. Eight streams synthesized to
-28,398 cells and six to 23,446, the nearest to the plan, so the lane has six streams (see
-below). Its placed count (r05) adds 1,819 hold buffers, mostly on the FIFO macros'
-inputs, besides the repeaters, port buffers and clock tree of its layout.
+28,398 cells and six to 23,446 in the first synthesis (run r01), the nearest to the plan,
+so the lane has six streams (see below). Its placed count adds 1,159 hold buffers, 1,061
+repeaters, 274 port buffers and 354 clock buffers to the logic.
 
 The staging buffer was planned at 20,000 cells, but its data is held in the sixteen SRAM
 macros and its crossbar is a column of 4:1 selects for each bank, so it synthesizes to
-8,636 cells. About 3,760 of its placed cells (r06) are hold buffers on the ``wr_``
-inputs, whose minimum input delay is 0 ps.
+8,636 cells. 2,991 of its placed cells are hold buffers, most of them on the ``wr_`` port
+registers, whose minimum input delay, derived from the built top, is 0 ps (Ladysmith-WDE
+Bus Plan, section 4.3).
 
 The top was planned at 12,000 cells with a larger register block and prefetch queue than
-were built. It synthesized to 7,982 cells in r01 and to 8,530 after the top's RTL fixes,
-and its layout (r07) was built from the latter. Its placed count is about twice that,
-because the top also holds the buffers of its switching ports (the 512-bit R and
-me_data buses among them), the repeaters of the corridor buses and its hold buffers. The
-check of the word counts against the chunk lengths (section 5.1) came after r07 and
-brings the top to 9,244 cells in synthesis. The top's layout has not been rebuilt with
-it.
+were built. It synthesized to 7,982 cells in r01, to 8,530 after the top's RTL fixes, and
+to 9,244 with the check of the word counts against the chunk lengths (section 5.1). Its
+placed count is larger by the buffers of its switching ports (the 512-bit R and me_data
+buses among them), the repeaters of the corridor buses and 2,737 hold buffers, most on
+the AXI4 read data, whose minimum input delay is the specification's 0 ps.
 
 The lanes and the staging buffer are hardened partitions. SRAMs, clock gates and
 synchronizers are used only through the wrappers wde_fifo_ram, wde_bank_ram,
@@ -949,9 +948,13 @@ stations, layers and repeaters.
 Each partition has M1 rails and M5 and M6 straps, with its supply pins on M6. The top
 adds M7 straps across the partitions' M6 pins, because M6 and M8 are both horizontal and
 would meet only where a strap lies exactly over a pin, and an M8 and M9 mesh over the
-die. The supplies are fed at the chip's bumps, taken as one VDD and one VSS bump every
-50 um on each rail, each a 16 um square on the M9 straps. This is an integration
-assumption (Ladysmith-WDE Integration Notes, section 5).
+die. M7 runs every 10.8 um on each rail, and every 2.7 um over the staging buffer, which
+draws more than half of the block's power. M8 straps of 2.0 um run every 6.25 um on each
+rail, and M9 runs as bundles of four 2.0 um straps under each bump. The supplies are fed
+at the chip's bumps, taken as one VDD and one VSS bump every 50 um on each rail, each a
+16 um square over an M9 bundle. This is an integration assumption (Ladysmith-WDE
+Integration Notes, section 5). The grid was derived from trials of the drop (run r10),
+and the static drop of the top is 1.61% on VDD and 1.39% on VSS (run r11).
 
 The static IR-drop limit of 3% per rail is shared as 2.5% for the top and 0.5% for each
 partition, because the drops of the levels add along the path from a bump to a cell. The
@@ -968,5 +971,7 @@ drives each lane's clock pin at the centre of its south edge, the staging buffer
 pin on its west edge within the south corridor's band, and the top's registers in the
 west strip. The top's tree is balanced against each partition's insertion delay, so that
 the port registers of all levels see the same mean clock arrival, from which all port
-budgets count. fab_clk enters at the north edge over the west strip and reaches only the
+budgets count. The partitions' timing views therefore give their clock tree paths as the
+mean arrival at their registers, not the earliest and latest, and the means of all
+levels then lie within 11.3 ps of each other at SS and 19.4 ps at FF (run r11). fab_clk enters at the north edge over the west strip and reaches only the
 register block.
