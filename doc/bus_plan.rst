@@ -20,15 +20,17 @@ corridor therefore carries the read side and the lanes' control, and the south c
 the write side, all of the staging buffer's control, the core reset, scan and the clock.
 
 The router takes signal wires on M2 to M7 and the clock on M4 to M7, and global routing
-holds back a quarter of the tracks of every layer. In the corridors horizontal wires run
-on M2, M4 and M6, and vertical wires on M3, M5 and M7. The partitions' abstracts block
-M1 to M6, so over a partition the top has only M7, which runs vertically. No bus passes
-through a lane or through the staging buffer, since the abstracts have no pins beyond
-the partitions' own ports. No lane holds a feedthrough, and the four lanes stay
-identical.
+holds back a quarter of the tracks of every layer. The clock's only M2 and M3 are the
+short pieces, up to 4 um on a path, that reach the clock buffers' pins. In the corridors
+horizontal wires run on M2, M4 and M6, and vertical wires on M3, M5 and M7. The
+partitions' abstracts block M1 to M6, so over a partition the top has only M7, which
+runs vertically and over the staging buffer also carries a supply strap of each rail
+every 2.7 um. No bus passes through a lane or through the staging buffer, since the
+abstracts have no pins beyond the partitions' own ports. No lane holds a feedthrough,
+and the four lanes stay identical.
 
 The figures in sections 1 to 3 and 5 are measured on the top's routed database of run
-r07 by the bus report (``make bus-report``). It follows every wire from its partition
+r11 by the bus report (``make bus-report``). It follows every wire from its partition
 pin through buffers and inverters to the register, port or partition pin at the far
 end, and measures the routed length along the wire from pin to pin, without the
 branches of a shared net. Where the far end is a logic gate, the report follows the gate
@@ -46,18 +48,20 @@ table. Each bus is one register-to-register segment of one cycle.
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | Bus                   | Wires | From                        | To                          | Far end placed at             |
 +=======================+=======+=============================+=============================+===============================+
-| read bus, lane k      | 129   | dispatcher output registers | lane k's pins               | lanes 0 to 2: west strip and  |
-| (in_valid, in_data)   |       | (in_valid, g_output word)   |                             | north corridor, x = 36 to     |
-|                       |       |                             |                             | 161 um. Lane 3: north         |
-|                       |       |                             |                             | corridor, x = 87 to 131 um    |
+| read bus, lane k      | 129   | dispatcher output registers | lane k's pins               | west strip and north          |
+| (in_valid, in_data)   |       | (in_valid, g_output word)   |                             | corridor, x = 36 to 151 um,   |
+|                       |       |                             |                             | for every lane                |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | credit return, lane k | 1     | lane k                      | credit input register,      | the gate in the north         |
-| (in_credit)           |       |                             | behind one gate             | corridor, x = 50 to 75 um     |
+| (in_credit)           |       |                             | behind one gate             | corridor at x = 58.5 um for   |
+|                       |       |                             |                             | lane 0, at the west strip's   |
+|                       |       |                             |                             | east edge (x = 40 to 41 um)   |
+|                       |       |                             |                             | for lanes 1 to 3              |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | lane control and      | 2     | abort control's flush       | lane k (ctl_flush), code    | flush register in the west    |
-| status, lane k        |       | register, lane k            | error register behind two   | strip (29.5, 143.8). Code     |
+| status, lane k        |       | register, lane k            | error register behind two   | strip (32.4, 139.5). Code     |
 | (ctl_flush,           |       | (sts_code_error)            | gates                       | error gate in the north       |
-| sts_code_error)       |       |                             |                             | corridor at x = 175 um        |
+| sts_code_error)       |       |                             |                             | corridor (175.3, 164.0)       |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | write bus, lane k     | 132   | lane k's pins               | staging buffer's ``wr_``    | staging buffer's west edge,   |
 | (out_valid, out_data, |       |                             | pins                        | y = 4.6 to 30.1 um            |
@@ -66,19 +70,19 @@ table. Each bus is one register-to-register segment of one cycle.
 | buf_go, lane k        | 1     | staging buffer's buf_go pin | lane k's pin                | staging buffer's west edge,   |
 |                       |       |                             |                             | y = 11.0 to 30.2 um           |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
-| staging tag and abort | 27    | dispatcher and abort        | staging buffer's pins       | tile numbers beside the       |
-| (ctl_tag_valid,       |       | control registers           |                             | staging buffer, x = 308 to    |
-| ctl_tag_expert,       |       |                             |                             | 316 um. The other 15 wires in |
-| ctl_tag_tile,         |       |                             |                             | the west strip, x = 29 to     |
-| ctl_flush, ctl_abort, |       |                             |                             | 41 um                         |
+| staging tag and abort | 27    | dispatcher and abort        | staging buffer's pins       | tile numbers in the south     |
+| (ctl_tag_valid,       |       | control registers           |                             | corridor, x = 293 to 301 um.  |
+| ctl_tag_expert,       |       |                             |                             | The other 15 wires at the     |
+| ctl_tag_tile,         |       |                             |                             | west strip, x = 31 to 43 um   |
+| ctl_flush, ctl_abort, |       |                             |                             |                               |
 | ctl_abort_expert)     |       |                             |                             |                               |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | tile done             | 1     | staging buffer              | tile-done register, behind  | the gate in the west strip    |
-| (sts_tile_done)       |       |                             | one gate                    | (39.3, 140.0)                 |
+| (sts_tile_done)       |       |                             | one gate                    | (41.0, 120.8)                 |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
-| core reset, each      | 1     | the reset pipeline's last   | the partition's pin         | south corridor, x = 98, 153,  |
-| partition             |       | register for the partition  |                             | 237 and 254 um for lanes 0 to |
-| (core_rst_n)          |       |                             |                             | 3, and 146 um for the staging |
+| core reset, each      | 1     | the reset pipeline's last   | the partition's pin         | south corridor, x = 103, 153, |
+| partition             |       | register for the partition  |                             | 172 and 174 um for lanes 0 to |
+| (core_rst_n)          |       |                             |                             | 3, and 154 um for the staging |
 |                       |       |                             |                             | buffer                        |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | scan and scan_en,     | 9     | scan ports                  | the partition's pins        | ports on the south edge,      |
@@ -97,65 +101,67 @@ and the clock's are clock buffers.
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
 Bus                      Partition  Wires    Min   Mean    Max  M2  M3  M4  M5  M6  M7  Repeaters  Stations
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
-read bus                 lane 0       129    4.7   73.7  152.7  21  22  16  18  10  13  1 to 2     none
-read bus                 lane 1       129   59.9  130.4  222.2  26  10  30   8  21   4  1 to 3     none
-read bus                 lane 2       129   49.1  127.4  237.9  31   6  36   3  23   1  1 to 4     none
-read bus                 lane 3       129  164.8  200.3  241.4  35   4  36   3  22   0  3 to 4     none
-credit return            lane 0         1    7.2    7.2    7.2   4  14  34  47   0   0  1          none
-credit return            lane 1         1   60.2   60.2   60.2   0   0   0   6  94   0  0          none
-credit return            lane 2         1  168.3  168.3  168.3  35   6  38   2  19   1  1          none
-credit return            lane 3         1  236.2  236.2  236.2  30   2  33   1  31   2  2          none
-lane control and status  lane 0         2   55.9   65.8   75.7   1   6  56   4  21  13  0 to 3     none
-lane control and status  lane 1         2    3.6   74.4  145.2   1   4   1   8  66  21  0 to 6     none
-lane control and status  lane 2         2   76.6  148.9  221.1   1   2  25   4  57  11  0 to 6     none
-lane control and status  lane 3         2  148.5  220.5  292.5   0   1  10   3  78   8  1 to 6     none
-write bus                lane 0       132  278.8  295.7  314.8  25   3  41   5  26   1  2 to 3     none
-write bus                lane 1       132  199.9  217.4  236.4  33   3  36   4  23   1  2          none
-write bus                lane 2       132  121.7  138.6  157.1  25   1  38   4  28   3  1 to 2     none
-write bus                lane 3       132   42.8   60.0   78.8  32   1  37   7  22   1  0 to 1     none
-buf_go                   lane 0         1  308.1  308.1  308.1   9   5  24   1  61   0  3          none
-buf_go                   lane 1         1  229.4  229.4  229.4  38   2   1   4  54   0  2          none
-buf_go                   lane 2         1  151.3  151.3  151.3  23   1  26   5  45   0  1          none
-buf_go                   lane 3         1   72.6   72.6   72.6  80   1  17   2   0   0  0          none
-staging tag and abort    staging       27   24.0  245.1  492.3   3   3  26  10  43  15  1 to 9     none
-tile done                staging        1  415.1  415.1  415.1  58  25  13   3   0   0  4          none
-core reset               lane 0         1   19.3   19.3   19.3  82  18   0   1   0   0  1          none
-core reset               lane 1         1    4.7    4.7    4.7  30  67   0   3   0   0  1          none
-core reset               lane 2         1   13.2   13.2   13.2  75  24   0   1   0   0  1          none
-core reset               lane 3         1   48.3   48.3   48.3  93   7   0   0   0   0  2          none
-core reset               staging        1  215.6  215.6  215.6   2   0   0   0  87  10  3          none
-scan and scan_en         lane 0         9  185.1  202.4  292.4   4   2  24   3  56  10  2 to 4     none
-scan and scan_en         lane 1         9  115.4  131.9  216.7   8   1  47  19  20   4  1 to 3     none
-scan and scan_en         lane 2         9   45.2   61.9  145.4  12  19  16  24  20   9  1 to 4     none
-scan and scan_en         lane 3         9   76.2  100.0  241.0   7   5  30  15  31  12  1 to 6     none
-scan and scan_en         staging        9   80.6  111.7  303.6  14   2  36   4  41   3  1 to 8     none
-clock                    lane 0         1  205.4  205.4  205.4   0   1   8   4  74  14  4          none
-clock                    lane 1         1  262.3  262.3  262.3   0   0   1   3  84  11  4          none
-clock                    lane 2         1  139.7  139.7  139.7   0   2   1   1  76  20  4          none
-clock                    lane 3         1  219.8  219.8  219.8   0   0   2   6  64  29  5          none
-clock                    staging        1  167.0  167.0  167.0   0   2   3   1  65  28  3          none
+read bus                 lane 0       129    3.5   38.6  118.1  19  24  24  14  14   6  1 to 2     none
+read bus                 lane 1       129   22.2  123.1  213.2  30  11  28   8  18   4  1 to 4     none
+read bus                 lane 2       129   63.3  142.6  233.3  34   6  34   4  20   1  2 to 4     none
+read bus                 lane 3       129  170.2  216.5  300.7  32   4  35   3  25   1  3 to 5     none
+credit return            lane 0         1    3.6    3.6    3.6   0   0  12  88   0   0  0          none
+credit return            lane 1         1  100.4  100.4  100.4  18   7  50   3  22   0  0          none
+credit return            lane 2         1  193.6  193.6  193.6  38   6  26   7  20   4  1          none
+credit return            lane 3         1  248.4  248.4  248.4  43   3  45   2   7   0  2          none
+lane control and status  lane 0         2   49.6   62.4   75.3  25   4  52  18   1   0  0 to 2     none
+lane control and status  lane 1         2    3.6   74.4  145.1   0   4  17  17  49  13  0 to 3     none
+lane control and status  lane 2         2   77.9  149.4  220.8  19   2  22   9  40   7  0 to 4     none
+lane control and status  lane 3         2  149.8  221.4  293.0   1   2  40   6  47   5  1 to 5     none
+write bus                lane 0       132  280.0  295.7  313.8  21   2  42   6  29   0  2 to 3     none
+write bus                lane 1       132  199.8  217.6  236.0  26   3  38   4  27   1  2          none
+write bus                lane 2       132  122.0  138.7  158.0  31   2  33   5  27   2  1          none
+write bus                lane 3       132   42.8   60.0   80.5  24   1  37   6  30   2  0          none
+buf_go                   lane 0         1  307.7  307.7  307.7  29   6  33   1  31   0  3          none
+buf_go                   lane 1         1  229.2  229.2  229.2   1   2  53   4  40   0  2          none
+buf_go                   lane 2         1  150.8  150.8  150.8   0   0  65   5  29   0  1          none
+buf_go                   lane 3         1   72.4   72.4   72.4  96   3   1   0   0   0  0          none
+staging tag and abort    staging       27   40.1  248.2  493.0   9   3  32   8  34  13  1 to 7     none
+tile done                staging        1  392.3  392.3  392.3  40  25  24   0  12   0  4          none
+core reset               lane 0         1   23.5   23.5   23.5  86  13   0   1   0   0  2          none
+core reset               lane 1         1    5.4    5.4    5.4  35  61   0   4   0   0  1          none
+core reset               lane 2         1   58.6   58.6   58.6  89   5   6   0   0   0  1          none
+core reset               lane 3         1  130.1  130.1  130.1  91   3   6   0   0   0  3          none
+core reset               staging        1  204.4  204.4  204.4   2   2  51   8  36   1  3          none
+scan and scan_en         lane 0         9  184.3  190.4  197.5   6   2  26   4  51  10  2 to 3     none
+scan and scan_en         lane 1         9  115.1  120.5  127.2   8  10  29  11  37   6  1 to 2     none
+scan and scan_en         lane 2         9   45.2   60.8  137.9   4  21  17  27  27   5  1 to 2     none
+scan and scan_en         lane 3         9   76.5  102.4  259.3  21   8  27  18  21   5  1 to 6     none
+scan and scan_en         staging        9   80.4  113.8  322.2  29   4  31   4  32   1  1 to 8     none
+clock                    lane 0         1  232.6  232.6  232.6   0   0   5   3  81  11  6          none
+clock                    lane 1         1  233.3  233.3  233.3   0   1   5   2  80  11  6          none
+clock                    lane 2         1  270.9  270.9  270.9   0   1   0   4  86   8  6          none
+clock                    lane 3         1  301.3  301.3  301.3   0   1   0   4  88   7  6          none
+clock                    staging        1  233.8  233.8  233.8   0   0   1   2  85  11  4          none
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
 
-No bus holds a station, so every bus is one cycle on every lane. The longest read wires
-are lane 3's (up to 241 um), because the dispatcher's output registers for lane 3 were
-placed above lanes 0 and 1 rather than near lane 3. The longest lane buses are lane 0's
-write bus (up to 315 um) and buf_go (308 um). M2 carries 21 to 35% of the length of the
-read and write buses, beside M4 and M6.
+No bus holds a station, so every bus is one cycle on every lane. The longest lane buses
+are lane 0's write bus (up to 314 um), lane 0's buf_go (308 um) and lane 3's read bus (up
+to 301 um). The read wires of lanes 1 to 3 are long because the dispatcher's output
+registers for every lane are placed in the west strip and the north corridor west of
+x = 151 um, above lanes 0 and 1, rather than near their lane. M2 carries 19 to 34% of
+the length of the read and write buses, beside M4 and M6.
 
 The tag and abort wires from the west strip and the tile-done wire are the longest wires
-of the top, 409 to 492 um with 4 to 9 repeaters. Their pins on the staging buffer lie in the south
-corridor's band (y = 30.2 to 31.7 um), so the wires turn down through the west strip
-and run the length of the south corridor. The twelve tile-number wires start beside the
-staging buffer and are 24 to 32 um long. The staging buffer queues the tags in tile
-order and the abort notices behind the full buffers, as the Ladysmith-WDE
-Specification, section 5.3, states.
+of the top, 392 to 493 um with 4 to 7 repeaters. Their pins on the staging buffer lie in
+the south corridor's band (y = 30.2 to 31.7 um), so the wires turn down through the west
+strip and run the length of the south corridor. The twelve tile-number wires start in
+the south corridor below lane 3 and are 40 to 48 um long. The staging buffer
+queues the tags in tile order and the abort notices behind the full buffers, as the
+Ladysmith-WDE Specification, section 5.3, states.
 
-The last reset register of each lane is placed in the south corridor within 48 um of the
-lane's pin, but the staging buffer's is placed below lane 1, 216 um from its pin, with 3
-repeaters between. The scan ports lie together on the south edge (x = 236 to 262 um),
-so a partition's scan wires are 45 to 304 um long with up to 8 repeaters, most of them
-on scan_en. The clock runs 140 to 262 um from the core_clk port to the partitions' clock
-pins through 3 to 5 clock buffers.
+The last reset registers of lanes 0 and 1 are placed within 24 um of their pins. Those of
+lanes 2 and 3 and of the staging buffer are placed below lane 1 (x = 154 to 174 um),
+59, 130 and 204 um from their pins, with up to 3 repeaters. The scan ports lie together
+on the south edge (x = 236 to 262 um), so a partition's scan wires are 45 to 322 um long
+with up to 8 repeaters. The longest are the scan_en wires to lane 3 (259 um, 6
+repeaters) and to the staging buffer (322 um, 8 repeaters). The clock runs 233 to 301 um
+from the core_clk port to the partitions' clock pins through 4 to 6 clock buffers.
 
 3. Wire counts and track supply
 ===============================
@@ -180,62 +186,65 @@ on each layer.
 ========  ========================  ====  ===  ===  ===  =========  ==========
 Corridor  Cut                       Nets   M2   M4   M6   Lowest y   Highest y
 ========  ========================  ====  ===  ===  ===  =========  ==========
-north     west strip to lane 0       497  179  203  163     160.78      187.02
-north     lane 0 to lane 1           400  145  155  101     160.78      179.63
-north     lane 1 to lane 2           262  106   96   60     160.78      169.88
-north     lane 2 to lane 3           132   39   52   41     160.86      169.68
+north     west strip to lane 0       405  149  142  119     160.80      185.95
+north     lane 0 to lane 1           407  142  150  115     160.78      186.44
+north     lane 1 to lane 2           265  104  101   60     160.84      172.30
+north     lane 2 to lane 3           134   42   52   40     160.78      171.60
 north     lane 3 to staging buffer     0    0    0    0          -           -
-south     west strip to lane 0        24    5    6   13       2.82       31.95
-south     lane 0 to lane 1           175   40   82   53       2.22       31.63
-south     lane 1 to lane 2           314   86  117  111       2.19       31.98
-south     lane 2 to lane 3           426  151  159  116       2.32       30.86
-south     lane 3 to staging buffer   571  179  217  175       3.86       32.02
+south     west strip to lane 0        31    5   13   13       2.38       32.02
+south     lane 0 to lane 1           176   42   74   60       2.26       31.64
+south     lane 1 to lane 2           321   78  121  122       2.26       32.02
+south     lane 2 to lane 3           439  151  173  115       2.27       32.08
+south     lane 3 to staging buffer   572  155  224  193       2.19       32.08
 ========  ========================  ====  ===  ===  ===  =========  ==========
 
-The busiest cuts are the north corridor beside the west strip, with 545 segments of 497
-nets, or 29.0% of its horizontal tracks, and the south corridor beside the staging
-buffer, with 571 segments of 571 nets, or 30.4%. The fullest layer at a cut is M6 beside
-the staging buffer, at 175 of 470 tracks (37.2%). The north corridor's wires keep close
-to the lanes' edge, within 9.1 um of it east of lane 1, 18.9 um between lanes 0 and 1
-and 26.2 um beside the west strip. No wire of the north corridor reaches the staging
+The busiest cuts are the north corridor beside the west strip, with 410 segments of 405
+nets, or 21.8% of its horizontal tracks, and the south corridor beside the staging
+buffer, with 572 segments of 572 nets, or 30.5%. The fullest layer at a cut is M6 beside
+the staging buffer, at 193 of 470 tracks (41.1%). The north corridor's wires keep close
+to the lanes' edge, within 11.5 um of it east of lane 1, 25.7 um between lanes 0 and 1
+and 25.2 um beside the west strip. No wire of the north corridor reaches the staging
 buffer, whose pins all lie in the south corridor's band.
 
 The global route of the final netlist gives the usage of the following table, with the
 route stage's layers and derate, on gcells of 0.57 um. Usage is the tracks that the
 wires take over the tracks left free by blockages and the derate, and the mean is taken
 over the region's gcells. A peak of 100% is a gcell whose free tracks the wires fill
-exactly, which is common where a blockage leaves one or two tracks free.
+exactly, which is common where a blockage leaves one or two tracks free. The worst layer
+of a region is the one with the highest peak.
 
 =======================  =====  =====  =======  ================  ================
 Region                   Layer  Mean   Peak     Peak at (um)      Gcells over 100%
 =======================  =====  =====  =======  ================  ================
-north corridor           M2     21.2%   133.3%  (45.9, 169.0)                    2
-north corridor           M3      8.2%   100.0%  (45.9, 161.0)                    0
-north corridor           M4     25.8%   112.5%  (48.2, 162.7)                    1
-north corridor           M5      5.9%   100.0%  (41.3, 161.0)                    0
-north corridor           M6     25.2%   116.7%  (48.2, 162.2)                    2
-north corridor           M7      4.0%   100.0%  (40.2, 161.0)                    0
-south corridor           M2     21.1%   100.0%  (312.1, 27.1)                    0
-south corridor           M3      3.2%    75.0%  (267.6, 16.8)                    0
-south corridor           M4     29.3%   100.0%  (283.0, 8.3)                     0
-south corridor           M5      2.6%   100.0%  (337.7, 3.7)                     0
-south corridor           M6     23.2%   100.0%  (265.3, 21.9)                    0
-south corridor           M7      0.6%    50.0%  (2.6, 12.3)                      0
-west strip, worst layer  M5     16.1%   166.7%  (48.2, 160.5)                    1
-channels, worst layer    M3      0.6%    50.0%  (120.0, 160.5)                   0
-over partitions          M7      0.0%    16.7%  (129.1, 32.8)                    0
+north corridor           M2     20.6%   100.0%  (44.2, 161.0)                    0
+north corridor           M3      6.9%   100.0%  (40.8, 161.0)                    0
+north corridor           M4     24.3%   116.7%  (77.8, 166.2)                    2
+north corridor           M5      4.9%   100.0%  (43.6, 161.0)                    0
+north corridor           M6     23.2%   100.0%  (47.0, 161.0)                    0
+north corridor           M7      3.0%   100.0%  (13.4, 161.0)                    0
+south corridor           M2     21.4%   100.0%  (174.7, 25.9)                    0
+south corridor           M3      3.1%    87.5%  (2.6, 3.1)                       0
+south corridor           M4     29.3%   100.0%  (202.1, 10.0)                    0
+south corridor           M5      2.4%   100.0%  (337.7, 2.6)                     0
+south corridor           M6     23.6%   100.0%  (295.5, 27.1)                    0
+south corridor           M7      0.7%    83.3%  (337.7, 28.8)                    0
+west strip, worst layer  M5     19.6%   166.7%  (48.2, 160.5)                    1
+channels, worst layer    M3      0.2%    50.0%  (114.9, 160.5)                   0
+over partitions          M7      0.0%    25.0%  (112.6, 32.8)                    0
 =======================  =====  =====  =======  ================  ================
 
-The only gcells over their free tracks lie at lane 0's north-west corner, where the
-read buses of all four lanes turn from the west strip into the north corridor. The
-route stage's own global route reported the same corner, eight gcells over by one or
-two tracks between x = 45.0 and 48.5 um and y = 159.6 and 169.9 um, and the detailed
-router closed it with no violation (run r07). Both corridors therefore keep their 30 um.
+Three gcells are over their free tracks, all in the north corridor above lane 0. One
+lies at lane 0's north-west corner, where the read buses of all four lanes turn from
+the west strip into the north corridor, and two lie on M4 at x = 77.8 um. The route
+stage's own global route reported three gcells of the same area over by one or two
+tracks (at x = 48.2 and 56.7 um, y = 160.2 to 165.9 um), each with free physical
+tracks, and the detailed router closed the top with no violation (run r11). Both
+corridors therefore keep their 30 um.
 
 .. figure:: ../runs/wde_top_congestion.png
    :width: 100%
 
-   Global-route usage of the top, run r07. Each gcell shows the fuller direction over
+   Global-route usage of the top, run r11. Each gcell shows the fuller direction over
    the layers that the top owns there (M7 alone over a partition), from dark blue at 0%
    through green and yellow to red at 100%, and magenta above 100%. The scale below runs
    from 0 to 125% with a tick every 25%, and the partitions' outlines are white.
@@ -255,7 +264,7 @@ partition's registers, in ps, and holds in both modes. The partitions' constrain
 | Partition | Ports                                | Input max | Input min | Output    | Output    |
 |           |                                      |           |           | max       | min       |
 +===========+======================================+===========+===========+===========+===========+
-| wde_lane  | in_valid, in_data                    | 600       | 30        |           |           |
+| wde_lane  | in_valid, in_data                    | 600       | 10        |           |           |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
 | wde_lane  | in_credit                            |           |           | 600       | −20       |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
@@ -264,13 +273,13 @@ partition's registers, in ps, and holds in both modes. The partitions' constrain
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
 | wde_lane  | buf_go                               | 650       | 25        |           |           |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
-| wde_lane  | ctl_flush                            | 600       | 45        |           |           |
+| wde_lane  | ctl_flush                            | 600       | 35        |           |           |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
 | wde_lane  | sts_code_error                       |           |           | 600       | 0         |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
-| wde_lane  | core_rst_n                           | 400       | 15        |           |           |
+| wde_lane  | core_rst_n                           | 400       | 10        |           |           |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
-| wde_lane  | scan_in, scan_out                    | 650       | −20       | 650       | 0         |
+| wde_lane  | scan_in, scan_out                    | 650       | −20       | 650       | −15       |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
 | wde_stage | wr_valid, wr_data, wr_slot, wr_last  | 650       | 0         |           |           |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
@@ -282,11 +291,11 @@ partition's registers, in ps, and holds in both modes. The partitions' constrain
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
 | wde_stage | sts_tile_done                        |           |           | 600       | 0         |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
-| wde_stage | me_ready and the ``me_`` outputs     | 550       | −30       | 600       | −30       |
+| wde_stage | me_ready and the ``me_`` outputs     | 550       | −40       | 600       | −30       |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
 | wde_stage | core_rst_n                           | 400       | 65        |           |           |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
-| wde_stage | scan_in, scan_out                    | 600       | −25       | 600       | −30       |
+| wde_stage | scan_in, scan_out                    | 600       | −30       | 600       | −30       |
 +-----------+--------------------------------------+-----------+-----------+-----------+-----------+
 
 4.2 Maximum delays
@@ -296,7 +305,7 @@ A budget splits the 1.0 ns cycle between the partition and the top. An input del
 leaves the partition 1.0 − d − 0.03 ns from its pin to its first register, and an output
 delay d leaves it the same from its last register to its pin. Between two partitions the
 top's wire has d_in + d_out − 1.0 ns, 0.30 ns on the write bus and buf_go, which the
-longest routed wires of run r09 (section 2) meet with the repeaters that the top's
+longest routed wires of run r11 (section 2) meet with the repeaters that the top's
 repair placed. The lane's input and the staging buffer's write ports have their first
 register at the pin, and the outputs leave from a register at the pin, so their internal
 share holds only a clock-to-output or setup time and a short wire.
@@ -316,48 +325,51 @@ The shortest path into each input row is split into four parts: the offset of th
 launching register's clock (or of the port) from the partition's mean arrival, the
 launching register's clock-to-output time, the cells on the way (port buffers,
 repeaters and hold buffers of the top) and the wires, up to the first cell pin inside the
-partition. The budget is the smallest sum over all instances of the partition, less
-10 ps, taken over the two builds of the balanced top in run r09, since the tree builder
+partition. The budget keeps at least 15 ps below the smallest sum over all instances of
+the partition in the builds of the balanced top in run r09, since the tree builder
 places the partitions' mean arrivals only to within about 15 ps from one build to the
 next. ``make flat-timing`` prints the split for every instance. The following table
-gives it for the near and the far instance of each lane row and for the staging
-buffer, at FF in func mode, from the last build of run r09.
+gives it at FF in func mode from run r11, for lanes 0 and 3 on the rows whose length
+depends on the lane, for the lane with the smallest sum on the others, and for the
+staging buffer.
 
 ==============  =========  ======  ========  =====  =====  =======  ======
 Row             Instance   Offset  Clock to  Cells  Wires  Arrival  Budget
                                    output
 ==============  =========  ======  ========  =====  =====  =======  ======
-in_valid,       u_lane0    −6.0    38.9      8.5    0.3    41.7     30
-in_data         u_lane3    −0.1    38.7      55.9   25.0   119.5
-buf_go          u_lane0    −1.2    41.0      109.6  38.0   187.4    25
-                u_lane3    2.6     36.3      41.7   11.4   92.0
-ctl_flush       u_lane0    −10.8   43.0      25.5   13.9   71.6     45
-                u_lane3    −7.3    42.2      77.6   39.3   151.7
-core_rst_n      u_lane1    −23.7   42.1      10.5   0.4    29.4     15
-scan_in         u_lane2    −4.2    0         16.5   3.6    15.9     −20
-wr\_             u_stage    −46.5   38.3      22.8   16.1   30.8     0
-ctl\_            u_stage    −37.4   45.3      13.8   1.2    23.0     0
-me_ready        u_stage    −25.4   0         13.2   0.7    −11.5    −30
-core_rst_n      u_stage    −45.4   35.1      76.3   16.2   82.3     65
-scan_in         u_stage    −22.9   0         17.3   8.6    2.9      −25
+in_valid,       u_lane0    1.7     39.0      7.6    0.3    48.5     10
+in_data         u_lane3    −14.6   38.1      49.6   22.3   95.4
+buf_go          u_lane0    −10.0   37.9      105.0  39.4   172.2    25
+                u_lane3    −22.6   36.2      27.6   10.3   51.6
+ctl_flush       u_lane0    −15.8   41.0      27.0   13.3   65.6     35
+                u_lane3    −28.3   40.2      81.8   43.4   137.1
+core_rst_n      u_lane1    −12.0   42.7      10.5   0.5    41.7     10
+scan_in         u_lane2    −20.9   0         16.0   3.5    −1.3     −20
+wr\_             u_stage    −29.6   37.4      23.0   5.3    36.0     0
+ctl\_            u_stage    −32.0   48.7      15.7   2.8    35.2     0
+me_ready        u_stage    −29.7   0         12.2   0.3    −17.2    −40
+core_rst_n      u_stage    −31.5   49.3      39.7   26.1   83.6     65
+scan_in         u_stage    −25.4   0         20.7   6.1    1.4      −30
 ==============  =========  ======  ========  =====  =====  =======  ======
 
-The write bus has the least room. Its launching register in lane 3 sees the clock
-46.5 ps before the staging buffer's mean, because the lanes' mean arrives 17 ps before
-the staging buffer's at FF and the register is early within its lane. The earlier build
-of run r09 gave 10.9 ps on this row, so its budget stays at 0 ps. The first derivation,
-from the top of run r07 before its tree was balanced against the partitions' mean
-arrival, gave 44.8 ps and a budget of 35 ps, which the balanced top broke. Minimum
-output delays follow from the flat path beyond the pin in the same way (for example
-in_credit, whose capturing register in the top sees the clock 43 ps after the lane's
-launching register).
+In run r11 the rows closest to their budgets are lane 2's scan_in (−1.3 ps against
+−20 ps) and the staging buffer's core_rst_n (83.6 ps against 65 ps), with 18.7 and
+18.6 ps to spare. The write bus keeps 36.0 ps, although its launching register in lane
+3 sees the clock 29.6 ps before the staging buffer's mean, because the lanes' mean
+arrives 7 to 19 ps before the staging buffer's at FF and the register is early within
+its lane. An earlier build of run r09 gave 10.9 ps on this row, so its budget stays at
+0 ps. The first derivation, from the top of run r07 before its tree was balanced against
+the partitions' mean arrival, gave 44.8 ps and a budget of 35 ps, which the balanced top
+broke. Minimum output delays follow from the flat path beyond the pin in the same way
+(for example in_credit, whose capturing register in the top sees the clock 47 ps after
+lane 0's launching register in run r11).
 
 4.4 Check in the flat timing
 ----------------------------
 
 ``make flat-timing`` holds every pin of every instance (u_lane0 to u_lane3 and u_stage)
 to these budgets at SS and FF in both modes, with the budgets read from the partitions'
-own constraints. The worst figures of run r09 against each budget row are given in the
+own constraints. The worst figures of run r11 against each budget row are given in the
 following table, in ps. An input's max and min are the arrival at its pins, an output's
 the delay and hold time that the flat path beyond its pins needs.
 
@@ -365,19 +377,23 @@ the delay and hold time that the flat path beyond its pins needs.
 Row                         Bound    Budget    Flat, SS     Budget    Flat, FF
                                      (max)                  (min)
 ==========================  =======  ========  ===========  ========  ===========
-lane in_valid, in_data      input    600       558.6        30        41.4
-lane out\_                  output   650       519.1        0         29.2
-lane buf_go                 input    650       480.0        25        81.4
-lane ctl_flush              input    600       378.9        45        71.6
-lane in_credit              output   600       324.7        −20       1.7
-lane scan_in                input    700       573.0        −20       12.4
-lane scan_out               output   700       553.4        0         1.8
-stage wr\_                  input    650       470.5        0         14.8
-stage ctl\_                 input    600       503.9        0         22.5
-stage me_ready              input    550       458.5        −30       −17.0 (SS)
-stage me\_ outputs          output   600       496.3        −30       12.2
-stage scan_out              output   700       515.3        −30       28.1
+lane in_valid, in_data      input    600       508.4        10        48.3
+lane out\_                  output   650       468.4        0         43.4
+lane buf_go                 input    650       437.3        25        41.6
+lane ctl_flush              input    600       386.9        35        65.6
+lane in_credit              output   600       343.6        −20       −4.7
+lane scan_in                input    650       589.1        −20       −6.0
+lane scan_out               output   650       603.7        −15       17.3
+stage wr\_                  input    650       437.4        0         31.2
+stage ctl\_                 input    600       561.0        0         34.5
+stage me_ready              input    550       464.6        −40       −17.9
+stage me\_ outputs          output   600       479.7        −30       5.2 (SS)
+stage scan_out              output   600       512.2        −30       28.9
 ==========================  =======  ========  ===========  ========  ===========
+
+Every row holds at both corners in both modes. The least room is 14.0 ps, on lane 3's
+scan_in at FF, and the staging buffer's ctl\_ inputs come within 39.0 ps of their
+maximum at SS.
 
 5. Stations and measured cycles
 ===============================
@@ -394,11 +410,20 @@ moves buf_go one row earlier, which is a change to the staging buffer's grant ro
 − 4 without a station). Up to three stations fit within the specification's limit of 6
 cycles on each side.
 
-The cycle counts of each lane instance are given in the following table, from the stage
-count of the plan and as measured. The RTL figures come from the latency bench
-(tb/wde_latency_tb.sv) on the RTL, which timestamps every word at the R channel, the
-lane FIFO write, the lane output register and the bank write. It does not measure the
-grant's lead.
+The cycle counts of each lane instance are measured by the latency bench
+(tb/wde_latency_tb.sv) in the sustained workload, on the RTL (``make latency-rtl``) and
+on the flat netlist (``make latency-flat``), which is the top's final netlist linked with
+the final netlists of the lanes and the staging buffer. The bench probes only objects
+that a netlist keeps: the AXI4 R channel at the ports, the lanes' ``in_`` and ``out_``
+pins, the staging buffer's ``wr_`` pins, and the pins of the FIFO and bank macros. It
+matches every word by its data, counts each latency from edge 0 to the macro write as
+the Ladysmith-WDE Specification, section 7, defines it, and notes the edge at which the
+word passes the partition pins. The netlist runs without cell delays, so it checks the
+register count of every path, and the timing of those paths is left to the flat timing.
+The bench does not measure the grant's lead.
+
+The results of each lane instance are given in the following table, beside the stage
+count of the plan.
 
 +----------------------------+--------------------+--------------------+----------------+
 | Source                     | Read latency,      | Write latency,     | buf_go to      |
@@ -406,9 +431,15 @@ grant's lead.
 +============================+====================+====================+================+
 | plan, stage count          | 3, 3, 3, 3         | 3, 3, 3, 3         | 5 edges        |
 +----------------------------+--------------------+--------------------+----------------+
-| measured in RTL simulation | 3, 3, 3, 3         | 3, 3, 3, 3         | not yet        |
-|                            |                    |                    | measured       |
+| measured in RTL simulation | 3, 3, 3, 3         | 3, 3, 3, 3         | not measured   |
 +----------------------------+--------------------+--------------------+----------------+
-| measured in simulation of  | not yet measured   | not yet measured   | not yet        |
-| the flat netlist           |                    |                    | measured       |
+| measured in simulation of  | 3, 3, 3, 3         | 3, 3, 3, 3         | not measured   |
+| the flat netlist (r11)     |                    |                    |                |
 +----------------------------+--------------------+--------------------+----------------+
+
+On the flat netlist every word of the workload has the same latency on its lane, over
+4,253 to 4,258 read words and 6,048 write words a lane. A read word passes the lane's
+``in_`` pins at edge 2 and a write word the staging buffer's ``wr_`` pins at edge 1, on
+every lane, as the stage count places them. ``make selftest-latency`` delays lane 2's
+FIFO pins by one register on the RTL and must see the bench fail with a read latency of
+4 on that lane.

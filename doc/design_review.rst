@@ -5,144 +5,224 @@ Ladysmith-WDE Design Review
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it and recomputing its budgets, and it was reviewed a second time
 in the same way. Each fault found is listed in the following table with its failing
-case, its severity, the fix now in the design and the test or run that covers it. Rows 1
-to 13 come from the first review and rows S1 to S6 from the second. Bench runs are named
-by their test argument, in the top-level testbench (top bench) or in the testbench of
-the lane or the staging buffer, and the layout runs by the check that they feed.
+case, its severity, the fix in the design, its state at release and the test or run
+that covers it. Rows 1 to 13 come from the first review and rows S1 to S6 from the
+second. Rows C1 to C6 were found after RTL freeze, while the layout and sign-off were
+closed (runs r07 to r11), and rows C7 to C9 are weaknesses that remain at release. An
+open row has no fix in the design, and the reason for none is given instead.
 
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| No.  | Failing case                                 | Severity  | Fix                                  | Covered by           |
-+======+==============================================+===========+======================================+======================+
-| 1    | Refill order depended on arrival times.      | serious   | Fill levels count words requested,   | top bench runs       |
-|      | Stream 5 asks for word A at step n and       |           | and each request takes its place in  | test=gaps and        |
-|      | stream 2 for word B a step later. A late     |           | the sequence, in decode-step order   | test=workload, lane  |
-|      | beat empties the FIFO, and when A arrives a  |           | with a fixed priority within a step, | bench runs           |
-|      | fixed-priority arbiter gives it to stream 2, |           | when it is raised. Each consumer     | test=stream and      |
-|      | so every later word of the lane goes to the  |           | reads its words by that place from   | test=stall           |
-|      | wrong stream without an error.               |           | its own queue, and the encoder       |                      |
-|      |                                              |           | computes the same order.             |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 2    | Padding after an expert's last tile was      | serious   | A last-tile flag in H0. After that   | top bench runs       |
-|      | parsed as a header. A one-tile expert of 184 |           | tile the dispatcher drops the beats  | test=padding and     |
-|      | beats scored as 3 pages is read as 192       |           | already read without an error and    | test=bad_header      |
-|      | beats, beat 184 gives slots 0, 0, 0, 0, and  |           | returns their credits, and no burst  |                      |
-|      | the abort that follows loses the real tile.  |           | is issued past the one that holds    |                      |
-|      |                                              |           | the tile's final beat.               |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 3    | The router link could block for good. With   | serious   | A registered two-entry skid buffer   | top bench run        |
-|      | eight entries resident or fetching, a score  |           | drives rt_ready. Every message is    | test=queue,          |
-|      | for a ninth expert held rt_ready low, and    |           | accepted, a score that cannot be     | sign-off's setup     |
-|      | the retire that would free an entry waited   |           | placed is dropped and counted, and a | check of the ``rt_`` |
-|      | behind it. rt_ready computed from the        |           | retire is always taken.              | ports at SS          |
-|      | message also left about 70 ps against about  |           |                                      |                      |
-|      | 200 ps needed at SS.                         |           |                                      |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 4    | An error response or a bad header stopped    | serious   | An abort sequence: issue stops,      | top bench runs       |
-|      | all later reads. Lane 2 holds 70 words with  |           | bursts in flight are drained, lanes  | test=errors and      |
-|      | 48 in flight, the first burst returns        |           | and the partly written buffer are    | test=bad_header,     |
-|      | SLVERR, and the 118 words are discarded      |           | flushed, credits return to 128, and  | lane bench run       |
-|      | without credits, so the count stays at 10,   |           | me_abort names the expert.           | test=flush, stage    |
-|      | below the 16 a burst needs. The partly       |           |                                      | bench run test=abort |
-|      | written buffer is never sent or freed, and   |           |                                      |                      |
-|      | the matrix engine is not told.               |           |                                      |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 5    | A reset of one domain left the crossings and | serious   | Every crossing is a four-phase       | top bench runs       |
-|      | the AXI port out of step. A core reset alone |           | handshake that either reset can only | test=core_reset,     |
-|      | repeated the last command, a fabric reset    |           | lower, so an event or command can be | test=fab_reset and   |
-|      | alone invented one, a core reset with 128    |           | lost but never created or repeated.  | test=reset_min       |
-|      | beats in flight took a stale beat as a       |           | A command in core reset gets ERROR,  |                      |
-|      | header, and credits were lost if the top     |           | the AXI and router handshakes fall   |                      |
-|      | left reset before the lanes.                 |           | with core_rst_n, the NoC side is     |                      |
-|      |                                              |           | reset with it, all levels leave      |                      |
-|      |                                              |           | reset at the same edge, and a reset  |                      |
-|      |                                              |           | lasts at least 40 ns.                |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 6    | A handshaken buffer flip could not sustain   | serious   | The flip is scheduled. A send is     | top bench runs       |
-|      | 32 weights a cycle. With each bank busy in   |           | ROWS beats that never pause, and     | test=workload (rate  |
-|      | each cycle, offer, request, release and      |           | buf_go is loaded at read row ROWS −  | at least 4 ×         |
-|      | permission left about 12 idle cycles in 512, |           | 4, so the next tile's first write    | STREAMS) and         |
-|      | about 31.3 weights a cycle.                  |           | lands in the cycle after the last    | test=gaps, stage     |
-|      |                                              |           | read.                                | bench runs test=fill |
-|      |                                              |           |                                      | and test=ready       |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 7    | Tile boundaries left a bubble of about 12    | minor     | The next tile's header and the words | top bench run        |
-|      | steps, the pops for the next tile's header   |           | of its steps 0 to 6 are read early   | test=workload, lane  |
-|      | and first words after the current tile's     |           | by FIFO address, the plane buffer    | bench run            |
-|      | last word.                                   |           | holds 6 words, and the streams join  | test=stream          |
-|      |                                              |           | the next chunk at the current        |                      |
-|      |                                              |           | chunk's end.                         |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 8    | With 6 or 7 streams, 2,048 = 6 × 341 + 2     | minor     | Each stream counts its own weights.  | reference model      |
-|      | leaves a partial last step in which lockstep |           | With the tile of S3 every stream has | tests at 6, 7 and 8  |
-|      | streams would read past their chunks.        |           | the same count at 6, 7 and 8         | streams              |
-|      |                                              |           | streams, so no step is partial.      |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 9    | The corridors were too narrow. At first      | serious   | Corridors of 30 um (546 wires at     | the top's global     |
-|      | count the south corridor carried 580 wires   |           | half), the write sideband trimmed,   | route with no        |
-|      | beside the staging buffer and the north 520  |           | lanes of 59 × 120 um and a die of    | overflow, the CI     |
-|      | beside the west strip, against 437 in 24 um  |           | 452 × 188 um. The busiest points now | floorplan check      |
-|      | at half the M4 and M6 tracks.                |           | count 556 and 545 wires, so the      |                      |
-|      |                                              |           | global route decides.                |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 10   | The staging buffer's write pins faced lane   | serious   | The ``wr_``, buf_go, clock, reset    | the top's global     |
-|      | 3. Pins over 88 um of the west edge met the  |           | and scan pins lie on the west edge   | route, the CI        |
-|      | corridor over only 24 um, and the rest faced |           | within the south corridor's band,    | floorplan check of   |
-|      | a 6 um channel, with macros blocking M4 at   |           | behind a strip of standard cells     | pin sides            |
-|      | the edge.                                    |           | with no macro.                       |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 11   | Point-fed bumps broke the IR-drop split. 48  | serious   | Bumps every 50 um on each rail as 16 | sign-off's ir check  |
-|      | mW of SRAM in the staging buffer's 0.0258    |           | um squares on the M9 straps (an      | at each level        |
-|      | mm2 is about 1.9 W/mm2, and the kit's        |           | integration assumption), and the     |                      |
-|      | recorded case at 1.6 W/mm2 with one bump at  |           | split moved to 2.5% for the top and  |                      |
-|      | 50 um read 2.7%.                             |           | 0.5% for each partition.             |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 12   | The FIFO's cover of NoC latency was          | minor     | The cover is derived from the        | top bench runs       |
-|      | overstated at 180 cycles, since a burst      |           | credits, the credit loop and the     | test=workload and    |
-|      | needs 16 free words and the credit loop and  |           | read latency, about 200 cycles at 6  | test=long_latency    |
-|      | read latency take cycles of their own.       |           | streams (est.). The NoC model uses   |                      |
-|      |                                              |           | 100, and the rate above the cover is |                      |
-|      |                                              |           | stated.                              |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| 13   | M8 could not meet the partitions' M6 pins,   | minor     | Top-level M7 straps cross the        | sign-off's grid and  |
-|      | since both are horizontal and a via stack    |           | partitions' M6 pins.                 | ir checks at the top |
-|      | forms only where a strap lies exactly over a |           |                                      |                      |
-|      | pin.                                         |           |                                      |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| S1   | The refill order of an expert's first tile   | serious   | The refill order is defined per      | top bench run        |
-|      | depended on the expert before it. Tails of   |           | tile, with counters that start at    | test=order, lane     |
-|      | 90 and 10 bits after one expert and 10 and   |           | zero and ignore the previous tile.   | bench run test=flush |
-|      | 90 after another change which stream asks    |           | Buffers of 3 words a stream and 6    |                      |
-|      | first, and the stored tile matches only one  |           | for the plane hold the words of both |                      |
-|      | order.                                       |           | tiles at a boundary.                 |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| S2   | Aborting one expert destroyed the last tile  | serious   | Before the flush, all tiles          | top bench run        |
-|      | of the expert before it. Its tile was still  |           | forwarded completely are written,    | test=errors, stage   |
-|      | being written when the next expert's first   |           | and only the aborted expert's words  | bench runs           |
-|      | beat returned an error, and the flush        |           | and rows are dropped. Full buffers   | test=flush and       |
-|      | dropped it.                                  |           | are kept.                            | test=abort           |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| S3   | With 6 or 7 streams the rate could not be    | serious,  | A tile of 252 rows for 6 or 7        | reference model      |
-|      | met by any implementation. A 256-row tile    | at 6 or 7 | streams, since 2,016 weights divide  | tests at 6, 7 and 8  |
-|      | takes 342 steps at 6 streams, 23.95 weights  | streams   | by 6, 7 and 8. The fix is in use,    | streams, top bench   |
-|      | a cycle against 24, and 293 at 7, 27.96      | only      | because the design is built with 6   | run test=workload    |
-|      | against 28.                                  |           | streams and 252 rows.                | (rate at least 24),  |
-|      |                                              |           |                                      | stage bench run      |
-|      |                                              |           |                                      | test=fill            |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| S4   | Resident experts used up the eight entries.  | serious   | Residency is one bit per expert      | top bench run        |
-|      | With eight experts fetched and in use,       |           | outside the entries, and an entry is | test=queue           |
-|      | scores for the next eight were all dropped,  |           | freed when its fetch completes.      |                      |
-|      | and nothing was fetched once they were       |           |                                      |                      |
-|      | retired.                                     |           |                                      |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| S5   | An expert that failed was fetched again      | serious   | Every abort removes the expert's     | top bench run        |
-|      | without end, since after the abort it was    |           | entry, and the expert is fetched     | test=errors          |
-|      | still the best pending entry.                |           | again only after a new score.        |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
-| S6   | The expert number, flush and abort had no    | serious   | A ``ctl_`` port group on the staging | top bench run        |
-|      | path into the staging buffer, which fills    |           | buffer carries one tag per tile in   | test=errors, stage   |
-|      | the full height of the core, so a tile sent  |           | tile order, the flush, and abort     | bench run            |
-|      | after the next expert's fetch began would    |           | notices that queue behind the full   | test=abort, the      |
-|      | carry the wrong expert.                      |           | tiles. Its pins and budgets are in   | top's global route   |
-|      |                                              |           | the Ladysmith-WDE Bus Plan.          |                      |
-+------+----------------------------------------------+-----------+--------------------------------------+----------------------+
+Bench runs are named by their test argument, in the top-level testbench (top bench) or
+in the testbench of the lane or the staging buffer, and the layout runs by the check
+that they feed. Every bench run, sign-off check and own check that the table names
+passed in run r11, the final sign-off of every level, and the reference model's tests
+pass. The CI floorplan check runs on every landing and was not run again for r11.
+
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| No.  | Failing case                                 | Severity  | Fix                                  | State  | Covered by               |
++======+==============================================+===========+======================================+========+==========================+
+| 1    | Refill order depended on arrival times.      | serious   | Fill levels count words requested,   | fixed  | top bench runs test=gaps |
+|      | Stream 5 asks for word A at step n and       |           | and each request takes its place in  |        | and test=workload, lane  |
+|      | stream 2 for word B a step later. A late     |           | the sequence, in decode-step order   |        | bench runs test=stream   |
+|      | beat empties the FIFO, and when A arrives a  |           | with a fixed priority within a step, |        | and test=stall           |
+|      | fixed-priority arbiter gives it to stream 2, |           | when it is raised. Each consumer     |        |                          |
+|      | so every later word of the lane goes to the  |           | reads its words by that place from   |        |                          |
+|      | wrong stream without an error.               |           | its own queue, and the encoder       |        |                          |
+|      |                                              |           | computes the same order.             |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 2    | Padding after an expert's last tile was      | serious   | A last-tile flag in H0. After that   | fixed  | top bench runs           |
+|      | parsed as a header. A one-tile expert of 184 |           | tile the dispatcher drops the beats  |        | test=padding and         |
+|      | beats scored as 3 pages is read as 192       |           | already read without an error and    |        | test=bad_header          |
+|      | beats, beat 184 gives slots 0, 0, 0, 0, and  |           | returns their credits, and no burst  |        |                          |
+|      | the abort that follows loses the real tile.  |           | is issued past the one that holds    |        |                          |
+|      |                                              |           | the tile's final beat.               |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 3    | The router link could block for good. With   | serious   | A registered two-entry skid buffer   | fixed  | top bench run            |
+|      | eight entries resident or fetching, a score  |           | drives rt_ready. Every message is    |        | test=queue, sign-off's   |
+|      | for a ninth expert held rt_ready low, and    |           | accepted, a score that cannot be     |        | setup check of the       |
+|      | the retire that would free an entry waited   |           | placed is dropped and counted, and a |        | ``rt_`` ports at SS      |
+|      | behind it. rt_ready computed from the        |           | retire is always taken.              |        |                          |
+|      | message also left about 70 ps against about  |           |                                      |        |                          |
+|      | 200 ps needed at SS.                         |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 4    | An error response or a bad header stopped    | serious   | An abort sequence: issue stops,      | fixed  | top bench runs           |
+|      | all later reads. Lane 2 holds 70 words with  |           | bursts in flight are drained, lanes  |        | test=errors and          |
+|      | 48 in flight, the first burst returns        |           | and the partly written buffer are    |        | test=bad_header, lane    |
+|      | SLVERR, and the 118 words are discarded      |           | flushed, credits return to 128, and  |        | bench run test=flush,    |
+|      | without credits, so the count stays at 10,   |           | me_abort names the expert.           |        | stage bench run          |
+|      | below the 16 a burst needs. The partly       |           |                                      |        | test=abort               |
+|      | written buffer is never sent or freed, and   |           |                                      |        |                          |
+|      | the matrix engine is not told.               |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 5    | A reset of one domain left the crossings and | serious   | Every crossing is a four-phase       | fixed  | top bench runs           |
+|      | the AXI port out of step. A core reset alone |           | handshake that either reset can only |        | test=core_reset,         |
+|      | repeated the last command, a fabric reset    |           | lower, so an event or command can be |        | test=fab_reset and       |
+|      | alone invented one, a core reset with 128    |           | lost but never created or repeated.  |        | test=reset_min           |
+|      | beats in flight took a stale beat as a       |           | A command in core reset gets ERROR,  |        |                          |
+|      | header, and credits were lost if the top     |           | the AXI and router handshakes fall   |        |                          |
+|      | left reset before the lanes.                 |           | with core_rst_n, the NoC side is     |        |                          |
+|      |                                              |           | reset with it, all levels leave      |        |                          |
+|      |                                              |           | reset at the same edge, and a reset  |        |                          |
+|      |                                              |           | lasts at least 40 ns.                |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 6    | A handshaken buffer flip could not sustain   | serious   | The flip is scheduled. A send is     | fixed  | top bench runs           |
+|      | 32 weights a cycle. With each bank busy in   |           | ROWS beats that never pause, and     |        | test=workload (rate at   |
+|      | each cycle, offer, request, release and      |           | buf_go is loaded at read row ROWS −  |        | least 4 × STREAMS) and   |
+|      | permission left about 12 idle cycles in 512, |           | 4, so the next tile's first write    |        | test=gaps, stage bench   |
+|      | about 31.3 weights a cycle.                  |           | lands in the cycle after the last    |        | runs test=fill and       |
+|      |                                              |           | read.                                |        | test=ready               |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 7    | Tile boundaries left a bubble of about 12    | minor     | The next tile's header and the words | fixed  | top bench run            |
+|      | steps, the pops for the next tile's header   |           | of its steps 0 to 6 are read early   |        | test=workload, lane      |
+|      | and first words after the current tile's     |           | by FIFO address, the plane buffer    |        | bench run test=stream    |
+|      | last word.                                   |           | holds 6 words, and the streams join  |        |                          |
+|      |                                              |           | the next chunk at the current        |        |                          |
+|      |                                              |           | chunk's end.                         |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 8    | With 6 or 7 streams, 2,048 = 6 × 341 + 2     | minor     | Each stream counts its own weights.  | fixed  | reference model tests at |
+|      | leaves a partial last step in which lockstep |           | With the tile of S3 every stream has |        | 6, 7 and 8 streams       |
+|      | streams would read past their chunks.        |           | the same count at 6, 7 and 8         |        |                          |
+|      |                                              |           | streams, so no step is partial.      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 9    | The corridors were too narrow. At first      | serious   | Corridors of 30 um (546 wires at     | fixed  | the top's global and     |
+|      | count the south corridor carried 580 wires   |           | half the M4 and M6 tracks), the      |        | detailed route of run    |
+|      | beside the staging buffer and the north 520  |           | write sideband trimmed, lanes of     |        | r11 (no overflow of the  |
+|      | beside the west strip, against 437 in 24 um  |           | 66.4 × 128.5 um and a die of 469.0 × |        | physical tracks, no      |
+|      | at half the M4 and M6 tracks.                |           | 193.1 um. The routed top holds 410   |        | violation), the CI       |
+|      |                                              |           | and 572 wires at the busiest cuts.   |        | floorplan check          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 10   | The staging buffer's write pins faced lane   | serious   | The ``wr_``, buf_go, clock, reset    | fixed  | the top's global route,  |
+|      | 3. Pins over 88 um of the west edge met the  |           | and scan pins lie on the west edge   |        | the CI floorplan check   |
+|      | corridor over only 24 um, and the rest faced |           | within the south corridor's band,    |        | of pin sides             |
+|      | a 6 um channel, with macros blocking M4 at   |           | behind a strip of standard cells     |        |                          |
+|      | the edge.                                    |           | with no macro.                       |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 11   | Point-fed bumps broke the IR-drop split. 48  | serious   | Bumps every 50 um on each rail as 16 | fixed  | sign-off's ir check at   |
+|      | mW of SRAM in the staging buffer's 0.0258    |           | um squares on the M9 straps (an      |        | each level, ``make       |
+|      | mm2 is about 1.9 W/mm2, and the kit's        |           | integration assumption), and the     |        | check-ir`` (r11)         |
+|      | recorded case at 1.6 W/mm2 with one bump at  |           | split moved to 2.5% for the top and  |        |                          |
+|      | 50 um read 2.7%.                             |           | 0.5% for each partition.             |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 12   | The FIFO's cover of NoC latency was          | minor     | The cover is derived from the        | fixed  | top bench runs           |
+|      | overstated at 180 cycles, since a burst      |           | credits, the credit loop and the     |        | test=workload and        |
+|      | needs 16 free words and the credit loop and  |           | read latency, about 200 cycles at 6  |        | test=long_latency        |
+|      | read latency take cycles of their own.       |           | streams (est.). The NoC model uses   |        |                          |
+|      |                                              |           | 100, and the rate above the cover is |        |                          |
+|      |                                              |           | stated.                              |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| 13   | M8 could not meet the partitions' M6 pins,   | minor     | Top-level M7 straps cross the        | fixed  | sign-off's grid and ir   |
+|      | since both are horizontal and a via stack    |           | partitions' M6 pins.                 |        | checks at the top (r10,  |
+|      | forms only where a strap lies exactly over a |           |                                      |        | r11)                     |
+|      | pin.                                         |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| S1   | The refill order of an expert's first tile   | serious   | The refill order is defined per      | fixed  | top bench run            |
+|      | depended on the expert before it. Tails of   |           | tile, with counters that start at    |        | test=order, lane bench   |
+|      | 90 and 10 bits after one expert and 10 and   |           | zero and ignore the previous tile.   |        | run test=flush           |
+|      | 90 after another change which stream asks    |           | Buffers of 3 words a stream and 6    |        |                          |
+|      | first, and the stored tile matches only one  |           | for the plane hold the words of both |        |                          |
+|      | order.                                       |           | tiles at a boundary.                 |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| S2   | Aborting one expert destroyed the last tile  | serious   | Before the flush, all tiles          | fixed  | top bench run            |
+|      | of the expert before it. Its tile was still  |           | forwarded completely are written,    |        | test=errors, stage bench |
+|      | being written when the next expert's first   |           | and only the aborted expert's words  |        | runs test=flush and      |
+|      | beat returned an error, and the flush        |           | and rows are dropped. Full buffers   |        | test=abort               |
+|      | dropped it.                                  |           | are kept.                            |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| S3   | With 6 or 7 streams the rate could not be    | serious,  | A tile of 252 rows for 6 or 7        | fixed  | reference model tests at |
+|      | met by any implementation. A 256-row tile    | at 6 or 7 | streams, since 2,016 weights divide  |        | 6, 7 and 8 streams, top  |
+|      | takes 342 steps at 6 streams, 23.95 weights  | streams   | by 6, 7 and 8. The fix is in use,    |        | bench run test=workload  |
+|      | a cycle against 24, and 293 at 7, 27.96      | only      | because the design is built with 6   |        | (rate at least 24),      |
+|      | against 28.                                  |           | streams and 252 rows.                |        | stage bench run          |
+|      |                                              |           |                                      |        | test=fill                |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| S4   | Resident experts used up the eight entries.  | serious   | Residency is one bit per expert      | fixed  | top bench run test=queue |
+|      | With eight experts fetched and in use,       |           | outside the entries, and an entry is |        |                          |
+|      | scores for the next eight were all dropped,  |           | freed when its fetch completes.      |        |                          |
+|      | and nothing was fetched once they were       |           |                                      |        |                          |
+|      | retired.                                     |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| S5   | An expert that failed was fetched again      | serious   | Every abort removes the expert's     | fixed  | top bench run            |
+|      | without end, since after the abort it was    |           | entry, and the expert is fetched     |        | test=errors              |
+|      | still the best pending entry.                |           | again only after a new score.        |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| S6   | The expert number, flush and abort had no    | serious   | A ``ctl_`` port group on the staging | fixed  | top bench run            |
+|      | path into the staging buffer, which fills    |           | buffer carries one tag per tile in   |        | test=errors, stage bench |
+|      | the full height of the core, so a tile sent  |           | tile order, the flush, and abort     |        | run test=abort, the      |
+|      | after the next expert's fetch began would    |           | notices that queue behind the full   |        | top's global route       |
+|      | carry the wrong expert.                      |           | tiles. Its pins and budgets are in   |        |                          |
+|      |                                              |           | the Ladysmith-WDE Bus Plan.          |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C1   | Flat timing failed in every group by 360 to  | serious   | The check marks the tree built       | fixed  | ``make flat-timing`` at  |
+|      | 470 ps while each level passed alone (top    |           | before it reads the constraints and  |        | SS and FF in both modes  |
+|      | −433.7 ps setup at SS, on lane 0's           |           | derates the SRAMs by 10%, as the     |        | (r08, r11), ``make       |
+|      | scan_out[3]). The check read the top's       |           | layout flow and sign-off do. It      |        | selftest-flat``          |
+|      | constraints without marking the clock tree   |           | reports each group's clock arrival   |        |                          |
+|      | built, so the port budgets counted from an   |           | and every partition pin against its  |        |                          |
+|      | ideal edge at 0 ps while the registers saw   |           | budget.                              |        |                          |
+|      | the clock at about 580 ps.                   |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C2   | The partitions were clocked 30 to 65 ps      | serious   | The view script sets both clock tree | fixed  | the clock arrival table  |
+|      | before the top's registers at SS. Their      |           | paths of each partition's timing     |        | of ``make flat-timing``  |
+|      | timing views carried the clock tree path of  |           | view to its registers' mean arrival  |        | (r09, and r11: within    |
+|      | their latest register, which the top's tree  |           | at the view's corner.                |        | 9.0 ps of the top's at   |
+|      | builder balanced against its own registers,  |           |                                      |        | SS and 11.8 ps at FF),   |
+|      | while every port budget counts from the      |           |                                      |        | sign-off's port skew     |
+|      | registers' mean arrival.                     |           |                                      |        | check at each level      |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C3   | The router's hold repair padded ends that    | minor     | The layout tool's hook file limits   | fixed  | cell breakdown of runs   |
+|      | already met the margin. The top of run r07   |           | the hold repair to the ends that     |        | r09 and r11 (2,737 hold  |
+|      | held 5,342 hold buffers, most of them chains |           | miss the margin.                     |        | buffers in the top in    |
+|      | of six or seven on the ``me_`` outputs,      |           |                                      |        | r11)                     |
+|      | whose hold slack was 16 ps before the        |           |                                      |        |                          |
+|      | repair.                                      |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C4   | A header word count that was legal but wrong | serious   | The dispatcher checks at H1 that     | fixed  | top bench run            |
+|      | hung the abort. With a lane's N in range but |           | every chunk length lies in its range |        | test=bad_header: six     |
+|      | unequal to the sum of 4, PW and its chunk    |           | and that each lane's N equals the    |        | wrong headers (N two or  |
+|      | lengths, the abort sequence waited for a     |           | sum of 4, PW and its chunk lengths.  |        | one too small or one too |
+|      | tile that never completed, until a core      |           | A mismatch is a bad header, and the  |        | large, chunk lengths     |
+|      | reset.                                       |           | abort's count of forwarded tiles is  |        | below or above their     |
+|      |                                              |           | signed.                              |        | range), each ending in a |
+|      |                                              |           |                                      |        | bounded me_abort and     |
+|      |                                              |           |                                      |        | followed by a good       |
+|      |                                              |           |                                      |        | expert                   |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C5   | The staging buffer's state assertions were   | minor     | Twelve assertions in a bind module   | fixed  | staging and top benches  |
+|      | taken out of its RTL (run r07), because a    |           | of the benches                       |        | on the RTL, sign-off's   |
+|      | partition started from random state in the   |           | (tb/wde_stage_checks.sv), armed only |        | faults check with 12     |
+|      | top's gate simulation fired them before its  |           | after their reset has been low at    |        | planted faults, 12       |
+|      | reset arrived. The one-port rule of each     |           | two edges in a row.                  |        | caught (r11)             |
+|      | bank was then seen only through corrupted    |           |                                      |        |                          |
+|      | data.                                        |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C6   | The top's static IR drop was 7.07% on VDD    | serious   | M8 straps of 2.0 um every 6.25 um on | fixed  | sign-off's ir check at   |
+|      | against its 2.5% share, at the staging       |           | each rail, M9 as bundles of four 2.0 |        | the top (r11: 1.61% on   |
+|      | buffer's centre. Its 1.6 um M8 straps ran    |           | um straps under each bump, and M7    |        | VDD and 1.39% on VSS),   |
+|      | only every 25 um on each rail and carried up |           | every 2.7 um over the staging        |        | ``make check-ir`` (r11:  |
+|      | to 9.5 mA beside each bump.                  |           | buffer.                              |        | 1.96% with the staging   |
+|      |                                              |           |                                      |        | buffer)                  |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C7   | The staging buffer holds about 3,000 hold    | minor     | None. The minimum budget is already  | open   | cell breakdown of runs   |
+|      | buffers on its ``wr_`` port registers. The   |           | 0 ps, and no budget removes the      |        | r09 and r11 (2,991 hold  |
+|      | lane register that launches the shortest     |           | derates' share. The buffers stand as |        | buffers in the staging   |
+|      | path sees the clock 28 to 47 ps before the   |           | a known cost in area and power.      |        | buffer in r11)           |
+|      | staging buffer's mean at FF, and the 5%      |           |                                      |        |                          |
+|      | derates add about 19 ps at FF to every such  |           |                                      |        |                          |
+|      | check, because the budget's reference and    |           |                                      |        |                          |
+|      | the capturing register share no clock path   |           |                                      |        |                          |
+|      | in the timer.                                |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C8   | Chunk lengths that overstate a tile's data   | minor     | None. The abort's signed count still | open   | no test                  |
+|      | pass the header checks. The lanes skip the   |           | ends the sequence, and the behaviour |        |                          |
+|      | unused words and can fill the tile's buffer  |           | is stated in the Ladysmith-WDE       |        |                          |
+|      | before its last beat is forwarded, so an     |           | Specification, section 9.2.          |        |                          |
+|      | abort that cuts such a tile sends it before  |           |                                      |        |                          |
+|      | me_abort with undefined weights, or drops    |           |                                      |        |                          |
+|      | it.                                          |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C9   | The core-side count of dropped scores        | minor     | None. The limit is stated in the     | open   | no test of the           |
+|      | waiting to cross to the fabric has 8 bits. A |           | Ladysmith-WDE Interface, section 7.  |        | saturation. Top bench    |
+|      | run of about 300 dropped scores at one       |           |                                      |        | run test=queue counts 4  |
+|      | message every four cycles saturates it, and  |           |                                      |        | drops                    |
+|      | further drops are not counted until it       |           |                                      |        |                          |
+|      | falls.                                       |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+

@@ -11,8 +11,8 @@ in an 8-bit address window), interrupt and set of 24 scan chains. The two instan
 identical, and each is 469.044 um wide and 193.050 um high.
 
 Figures marked (est.) rest on the SRAMs' typical-only models or on the specification's
-macro power estimates (section 7). Figures marked with a run (r05 to r08) were measured
-in that run and will change with the layout.
+macro power estimates (section 7). Figures marked with a run were measured in that run.
+Run r11 is the final sign-off of every level.
 
 The AXI4 port must stay on the west edge, towards the NoC, and the matrix-engine port on
 the east edge, against its matrix engine. The orientations are therefore limited to
@@ -139,25 +139,32 @@ The port budgets of section 4 count from the mean clock arrival at the block's p
 registers. The chip's clock tree must therefore reach the block's clock port earlier
 than its own registers of each interface by the block's insertion delay, at every
 corner, since the budgets hold no term for a mismatch. The insertion delays are given
-in the following table, as the mean arrival from the clock port, and are the same in
-both modes.
+in the following table, as the mean arrival from the clock port in run r11, and are the
+same in both modes. The top's own figures come from its sign-off, and the partitions'
+from the flat timing, which runs at SS and FF only.
 
-==================================================  =======  =======  =======  ============
-Port registers                                      SS       TT       FF       Run
-==================================================  =======  =======  =======  ============
-core_clk, the top's own (697 registers)             551 ps   388 ps   295 ps   r07
-fab_clk, the register block's (121 registers)       128 ps   89 ps    67 ps    r07
-core_clk, ``me_`` and chains 0 to 19 (partitions)   pending  pending  pending  flat timing
-==================================================  =======  =======  =======  ============
+=======================================================  ==========  ======  ==========
+Registers                                                SS          TT      FF
+=======================================================  ==========  ======  ==========
+core_clk, the top's port registers (697)                 536 ps      377 ps  286 ps
+fab_clk, the register block's port registers (121)       197 ps      137 ps  103 ps
+core_clk, the lanes (chains 0 to 15)                     527-537 ps  n/a     278-291 ps
+core_clk, the staging buffer (``me_``, chains 16 to 19)  538 ps      n/a     298 ps
+=======================================================  ==========  ======  ==========
 
-The port registers of each clock lie within 14.2 ps of the mean at every corner (r07).
-The ``axi_``, ``rt_``, ``ahb_`` and irq ports and chains 20 to 23 are served by the
-top's own registers. The ``me_`` registers and chains 0 to 19 lie in the partitions,
-whose own insertion delays from their clock pins are 349, 251 and 195 ps for the staging
-buffer (r06) and 316, 221 and 167 ps for a lane (r05) at SS, TT and FF. The top's tree
-is built to give their registers the same mean arrival as its own. The arrival across
-the levels is measured only by flat timing, which has not passed yet (r07), so it is
-not confirmed.
+The top's tree is built to give the partitions' registers the same mean arrival as its
+own. In the flat timing the partitions' means lie within 9.0 ps of the top's at SS and
+within 11.8 ps at FF. The top's port registers of core_clk lie within 25.0 ps of their
+mean at SS, 21.0 ps at TT and 18.7 ps at FF, and those of fab_clk within 4.6 ps. The
+staging buffer's own port registers lie within 49.1 ps of its mean at SS, against the
+50 ps that sign-off allows, and a lane's within 13.7 ps. The ``axi_``, ``rt_``,
+``ahb_`` and irq ports and chains 20 to 23 are served by the top's own registers.
+
+The partitions' insertion delays from their clock pins are 251, 174 and 132 ps for a
+lane and 337, 241 and 186 ps for the staging buffer at SS, TT and FF in their own
+sign-off, where the pin is driven as a port. Behind the top's tree they are 212 to
+214 ps in a lane and 313 ps in the staging buffer at SS, and 115 to 116 ps and 175 ps
+at FF.
 
 4. Pins and port budgets
 ========================
@@ -177,7 +184,7 @@ Ports                                            Pins   Edge    Layers  Span alo
 ``me_``                                          540    east    M4, M6  y = 3.90 to 188.88
 core_clk, core_rst_n                             2      south   M5      x = 233.53 and 234.35
 scan_en, ``scan_in``, ``scan_out``               49     south   M5      x = 236.56 to 263.96
-VDD, VSS                                         19     above   M9      straps (section 5)
+VDD, VSS                                         76     above   M9      straps (section 5)
 ===============================================  =====  ======  ======  ==========================
 
 4.2 Budgets
@@ -267,33 +274,41 @@ Ladysmith-WDE Specification, section 8.
 The block has one supply pair, VDD and VSS, at 0.7 V nominal, and takes it on its M9
 straps, which are its supply pins. Each partition has M1 rails and M5 and M6 straps,
 with its supply pins on M6, and the top's M7 straps cross those pins. The top's grid is
-given in the following table, with strap positions from the south-west corner. The VDD
-and VSS straps of a layer each repeat at the pitch.
+given in the following table, with the centre lines of the first straps from the
+south-west corner. The VDD and VSS straps of a layer each repeat at the pitch.
 
-=====  ==========  ==========  ==========  ======================================
-Layer  Direction   Width (um)  Pitch (um)  First straps (um)
-=====  ==========  ==========  ==========  ======================================
-M1     horizontal  0.018       0.27        rails along the rows
-M2     horizontal  0.018       0.27        rails along the rows
-M5     vertical    0.120       5.4         in the top's own rows
-M6     horizontal  0.288       5.4         in the top's own rows
-M7     vertical    0.544       10.8        VSS at x = 4.160, VDD at x = 5.248
-M8     horizontal  1.600       25.0        VSS at y = 6.16, VDD at y = 18.66
-M9     vertical    1.600       50.0        VSS at x = 10.16, VDD at x = 35.16
-=====  ==========  ==========  ==========  ======================================
+=============================  ==========  ==========  ==========  =====================================
+Layer                          Direction   Width (um)  Pitch (um)  First straps (um)
+=============================  ==========  ==========  ==========  =====================================
+M1, M2                         horizontal  0.018       0.27        rails along the rows
+M5                             vertical    0.120       5.4         in the top's own rows
+M6                             horizontal  0.288       5.4         in the top's own rows
+M7, except over wde_stage      vertical    0.544       10.8        VSS at x = 4.160, VDD at x = 5.248
+M7, over wde_stage             vertical    0.544       2.7         VSS at x = 338.728, VDD at x = 340.078
+M8                             horizontal  2.000       6.25        VSS at y = 4.160, VDD at y = 7.285
+M9, bundles of four straps     vertical    2.000       50.0        VSS at x = 4.16, 7.36, 10.56, 13.76,
+at 3.2 um                                                          VDD at x = 29.16, 32.36, 35.56, 38.76
+=============================  ==========  ==========  ==========  =====================================
 
-The M9 straps run from y = 2.151 to 190.899 um, ten of VSS and nine of VDD.
+M8 carries the current from the M9 bundles across the die, and its pitch sets most of
+the top's drop (run r10). The M7 straps are 0.544 um wide, the widest that M7's width
+table allows. Over the staging buffer they repeat every 2.7 um, because that partition
+draws about half the block's current through the M6-M7 vias at its own M6 pins. The M8
+straps run from x = 3.16 to 466.528 um, 30 of each net. The M9 straps run from y = 2.151
+to 190.899 um, 40 of VSS in ten bundles and 36 of VDD in nine.
 
 5.2 Bumps
 ---------
 
 The static IR-drop figures assume one VDD and one VSS bump every 50 um on each rail,
-each a 16 um square centred on an M9 strap of its net. On every strap the bumps are
-centred at y = 21.525, 71.525, 121.525 and 171.525 um, which gives 36 VDD and 40 VSS
-bumps an instance. These rows are symmetric about the middle of the die, so they hold
-in R0 and in MX alike. The chip's bump map must give at least this density over each
-instance, with every bump on a strap of its own net. The analysis takes the bumps as
-ideal sources, so the drop in the bumps and the package lies outside the figures below.
+each a 16 um square centred on an M9 bundle of its net, which it covers. The bumps are
+centred at x = 8.96 + 50k um (VSS, k = 0 to 9) and x = 33.96 + 50k um (VDD, k = 0 to 8),
+and at y = 21.525, 71.525, 121.525 and 171.525 um, which gives 36 VDD and 40 VSS bumps
+an instance. The analysis feeds each bump at points 4 um apart along each strap under
+it. The bump rows are symmetric about the middle of the die, so they hold in R0 and in
+MX alike. The chip's bump map must give at least this density over each instance, with
+every bump on a bundle of its own net. The analysis takes the bumps as ideal sources, so
+the drop in the bumps and the package lies outside the figures below.
 
 5.3 IR drop
 -----------
@@ -302,17 +317,19 @@ The specification's limit of 3% per rail is shared as 2.5% for the top and 0.5% 
 each partition, because the drops of the levels add along the path from a bump to a
 cell. The measured static drops at the workload are given in the following table.
 
-==============  =====  =================  =================  ====
-Level           Share  VDD                VSS                Run
-==============  =====  =================  =================  ====
-wde_top         2.5%   7.07% (49.5 mV)    6.89% (48.2 mV)    r08
-wde_stage       0.5%   0.38% (2.68 mV)    0.42% (2.97 mV)    r06
-wde_lane        0.5%   0.23% (1.58 mV)    0.29% (2.04 mV)    r05
-==============  =====  =================  =================  ====
+===========================  =====  =================  =================  ====
+Level                        Share  VDD                VSS                Run
+===========================  =====  =================  =================  ====
+wde_top                      2.5%   1.61% (11.3 mV)    1.39% (9.71 mV)    r11
+wde_stage                    0.5%   0.35% (2.45 mV)    0.37% (2.61 mV)    r11
+wde_lane                     0.5%   0.23% (1.58 mV)    0.30% (2.13 mV)    r11
+Top and staging buffer       3%     1.96%              1.76%              r11
+===========================  =====  =================  =================  ====
 
-The top's drop is over its share, with its worst point at the centre of the staging
-buffer, so the block does not meet the 3% limit with the assumed bumps. All these
-figures are estimates (section 7).
+The top's worst point on both rails is the centre of the staging buffer, at
+(399.801, 96.081) um, where the analysis draws that partition's current. The last row
+adds the top's drop to the larger partition drop of each rail (``make check-ir``), which
+leaves 1.04% of the limit on VDD. All these figures are estimates (section 7).
 
 5.4 Power
 ---------
@@ -324,10 +341,10 @@ with the figure of its own run.
 =====================  =========  ==========  ========================  ====
 Level                  Instances  Power each  Of which                  Run
 =====================  =========  ==========  ========================  ====
-wde_lane               4          21.6 mW     16.4 mW in the macros     r05
-wde_stage              1          100.9 mW    93.3 mW in the macros     r06
-wde_top, own cells     1          5.7 mW      none in macros            r08
-Instance               1          193.1 mW    187.4 mW in partitions    r08
+wde_lane               4          21.4 mW     16.4 mW in the macros     r11
+wde_stage              1          100.7 mW    93.3 mW in the macros     r11
+wde_top, own cells     1          5.6 mW      none in macros            r11
+Instance               1          191.8 mW    186.3 mW in partitions    r11
 =====================  =========  ==========  ========================  ====
 
 The chip's two instances draw twice this at their full rate. These figures are
@@ -344,17 +361,21 @@ Layers  Use over the outline
 ======  ====================================================================
 M1-M6   the partitions' signals and grids inside their outlines, and the
         top's rows, signals and grid elsewhere
-M7      the top's signals, vertical, and its supply straps every 10.8 um
-M8      supply straps, horizontal, every 25 um on each rail
-M9      supply straps, vertical, every 50 um on each rail, with the bumps
+M7      the top's signals, vertical, and its supply straps every 10.8 um,
+        every 2.7 um over the staging buffer
+M8      supply straps, horizontal, 2.0 um wide every 6.25 um on each rail,
+        so one strap every 3.125 um
+M9      supply straps, vertical, bundles of four 2.0 um straps every 50 um
+        on each rail, so one bundle every 25 um, with the bumps
 ======  ====================================================================
 
-The chip feeds the block through bumps on the block's M9 straps (section 5.2), and its
+The chip feeds the block through bumps on the block's M9 bundles (section 5.2), and its
 own M8 and M9 mesh stops at the outline. Every other shape of the chip, cells and
-blockages included, stays outside the outline as well. The block keeps a margin of 2.16 um without cells inside its outline, so the
-chip's cells may be placed against it. The west, north and south pin fields need a
-channel in the chip wide enough for the wires and repeaters of section 4.3, and the
-east edge abuts the matrix engine (section 4.4).
+blockages included, stays outside the outline as well. The block keeps a margin of
+2.16 um without cells inside its outline, so the chip's cells may be placed against it.
+The west, north and south pin fields need a channel in the chip wide enough for the
+wires and repeaters of section 4.3, and the east edge abuts the matrix engine (section
+4.4).
 
 7. Estimates
 ============
@@ -367,9 +388,9 @@ estimate, the partitions' Liberty views included.
 The power and IR-drop figures of section 5 are estimates, because each macro counts
 with the power of its Liberty model plus the specification's estimate for it at full
 rate (3.0 mW for a 256x64 macro and 2.5 mW for a 128x64 macro). A 256x64 macro thus
-counts 5.8 mW and a 128x64 macro 8.2 mW (r05, r06). With the specification's estimates
+counts 5.8 mW and a 128x64 macro 8.2 mW (r11). With the specification's estimates
 alone, the macros would draw 48 mW in the staging buffer and 5 mW in each lane, and
-the instance about 102 mW (est.). The activity comes from a simulation without cell
+the instance about 101 mW (est.). The activity comes from a simulation without cell
 delays, so glitch power is left out.
 
 The assumed bumps (section 5.2) are an integration assumption, not a measured figure.

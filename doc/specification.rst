@@ -927,9 +927,9 @@ the input registers, the crossbar, the tag queue and the control. East of it are
 tiers of two banks, 42 um high each. Each bank is a mirrored macro pair whose pins face
 a 14 um channel, 47.4 um wide in all. The crossbar reaches the banks through the
 channels and over the macros on M5 and M6, since the macros block M1 to M4. The ``wr_``,
-buf_go, clock, reset and scan pins lie on the west edge within the south corridor's
-band, the ``ctl_`` and ``sts_`` pins within the north corridor's band, and the ``me_``
-pins on the east edge.
+buf_go, clock, reset, scan, ``ctl_`` and ``sts_`` pins lie on the west edge within the
+south corridor's band (the ``ctl_`` and ``sts_`` pins at y = 30.2 to 31.7 um of the top),
+and the ``me_`` pins on the east edge.
 
 11.3 Routing
 ------------
@@ -938,8 +938,9 @@ Partitions route on M1 to M6 and the top on M1 to M7, with M8 and M9 for power. 
 routes horizontal buses on M4 and M6 in the corridors only, since the partitions own M1
 to M6 inside their outlines and the top's M7 runs vertically. The lanes hold no
 feedthrough, so lane 0's write bus and lane 3's read bus pass the other lanes in the
-corridors. Each bus segment between registers is at most about 290 um long (est.) and is
-repeated in the corridor. The Ladysmith-WDE Bus Plan gives each long bus with its
+corridors, on M2 as well as M4 and M6 where the router found room. Each bus segment
+between registers is repeated in the corridor; the longest are lane 0's write bus at
+314 um and the staging buffer's tag and abort wires at up to 493 um (run r11). The Ladysmith-WDE Bus Plan gives each long bus with its
 stations, layers and repeaters.
 
 11.4 Power grid and IR drop

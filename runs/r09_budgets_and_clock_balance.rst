@@ -63,7 +63,7 @@ were broken by up to 268 ps; they now include the top's share. The scan budgets 
 first set too wide (700 ps), which left the staging buffer's scan inputs 12.1 ps short
 of setup, and were then set from the measured share (600 ps in the staging buffer,
 650 ps in the lanes). In the last build every row holds in the flat timing with at
-least 15.8 ps to spare.
+least 15.8 ps to spare (14.0 ps in the sign-off's own extraction, run r11).
 
 Five of the staging buffer's port registers (bank enables behind their bank's clock
 gate) saw the clock 52.5 ps after the mean at SS in one build, against sign-off's 50 ps.

@@ -60,8 +60,8 @@ its 6 checks fail on its planted fault.
 - Flat timing at SS and FF, in func and shift mode: PASS. The worst groups are the
   lanes at SS (+32.9 ps setup) and at FF (+6.8 ps hold); the top's own group reads
   +74.3 ps and +9.3 ps, agreeing in sign with its own sign-off (+72.7 and +9.2 ps).
-  Every partition pin holds its budget, with at least 15.8 ps to spare on the minimum
-  delays (bus plan, section 4.4).
+  Every partition pin holds its budget, with at least 14.0 ps to spare on the minimum
+  delays (lane 3's scan_in at FF) (bus plan, section 4.4).
 - Fixed latencies on the flat netlist (``make latency-flat``): 3 cycles read side and 3
   cycles write side on each of u_lane0 to u_lane3, over every word of the workload;
   the same on the RTL.

@@ -26,7 +26,7 @@ r04   wde_lane   sign-off (grid, ir fail)   +34.4        0         +7.0       0 
 r05   wde_lane   sign-off PASS              +46.4        0         +7.5       0         0      8,529 die
 r06   wde_stage  sign-off PASS              +7.6         0         +16.6      0         0      23,397 die
 r07   wde_top    sign-off (power, ir open)  +82.0        0         +11.8      0         0      90,549 die
-r08   all        flat timing (diagnosis)    +82.3 (top)  0         +1.8 (top) n/a       n/a    r05-r07 layouts
+r08   all        flat timing (diagnosis)    +82.3        0         +1.8       n/a       n/a    r05-r07 layouts
 r09   wde_stage  sign-off (clocks fail)     +3.1         0         +3.9       0         0      23,397 die
 r10   wde_top    power and ir (grid)        n/a          n/a       n/a        0         0      90,549 die
 r11   wde_lane   sign-off PASS              +34.5        0         +6.7       0         0      8,529 die
@@ -37,7 +37,8 @@ r11   all        flat timing PASS           +32.9        0         +6.8       n/
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
 r04 to r07, r09 and r11 are the sign-off command's; those of r08 and of the flat row
-of r11 are ``make flat-timing``'s worst group at SS (setup) and FF (hold). The r09 row
+of r11 are ``make flat-timing``'s, for the top's group in r08 and for the worst group in
+r11, at SS (setup) and FF (hold). The r09 row
 is the staging buffer's whole run before its tree's skew bound was cut; its other
 builds are described in its record. Router DRC of r11 counts the router's markers of
 the final routes, and the sign-off DRC passed at every level.
