@@ -90,6 +90,11 @@ means.
 Not checked
 -----------
 
+The flat timing reports endpoints without a check: two in each lane, the write clock
+pins of the two FIFO macros, which are clock inputs of the macro model, and 28 at the
+top, the unread AHB-Lite inputs that the top's sign-off lists (ahb_htrans[0] and
+ahb_hwdata[31:5]).
+
 The SRAM macros are timed by their typical-only models with a 10% derate, and their
 power is the specification's estimate on top of their Liberty's, so those figures are
 estimates. The own checks read the reports of these runs and the layouts of the build
