@@ -33,6 +33,7 @@ r11   wde_lane   sign-off PASS              +34.5        0         +6.7       0 
 r11   wde_stage  sign-off PASS              +15.2        0         +17.1      0         0      23,397 die
 r11   wde_top    sign-off PASS              +72.7        0         +9.2       0         0      90,549 die
 r11   all        flat timing PASS           +32.9        0         +6.8       n/a       n/a    all levels
+r12   all        release 1.0, clean clone   +15.2        0         +6.7       0         0      all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -41,4 +42,5 @@ of r11 are ``make flat-timing``'s, for the top's group in r08 and for the worst 
 r11, at SS (setup) and FF (hold). The r09 row
 is the staging buffer's whole run before its tree's skew bound was cut; its other
 builds are described in its record. Router DRC of r11 counts the router's markers of
-the final routes, and the sign-off DRC passed at every level.
+the final routes, and the sign-off DRC passed at every level. The r12 row gives the worst level's slack and
+hold of the release runs (the staging buffer's setup, the lane's hold).

@@ -62,7 +62,25 @@ records in `runs/` give the sign-off excerpts of each run.
 
 ## Release 1.0
 
-To be filled by the release run.
+Release 1.0 is commit 908cb0d (run r12). A fresh clone of it, with an empty build
+folder, ran `make signoff`, which rebuilt every level to GDS, signed off each level and
+ran the own checks, and then `signoff run signoff/NAME.toml --release` for each level.
+Its layouts were identical to those of run r11.
+
+| Level | `make signoff` | `--release` |
+|---|---|---|
+| `wde_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_stage` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_top` | SIGNOFF PASS | SIGNOFF PASS |
+| own checks | 9 passed, 0 failed | |
+
+Signed off are all three levels and the own checks. `signoff/pending` is empty. Open at
+release are the weaknesses of the design review's rows C7 to C9: about 3,000 hold
+buffers on the staging buffer's `wr_` port registers (the derived minimum budget there
+is 0 ps, and the 5% derates add about 19 ps at FF to each such check), chunk lengths
+that overstate a tile's data and pass the header checks, and the count of dropped
+scores, which saturates at 255. Power and IR-drop figures are estimates, as stated
+above. The hand-off views (`make handoff`) were built and checked in the same clone.
 
 ## RTL freeze
 
