@@ -30,6 +30,7 @@ include flow/layout.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/bus.mk
+include scripts/breakdown.mk
 
 # ----------------------------------------------------------------------------
 # Model and test cases

@@ -4,8 +4,11 @@
 # ============================================================================
 
 import argparse
+import csv
 import re
+import statistics
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 LEVELS = ("wde_lane", "wde_stage", "wde_top")
@@ -56,11 +59,128 @@ def breakdown(def_file, macros):
     return counts
 
 
+# ----------------------------------------------------------------------------
+# Hold buffers by the class of endpoint that they serve
+# ----------------------------------------------------------------------------
+
+PARTITION = re.compile(r"^(u_lane[0-3]|u_stage)/")
+
+
+def bus(name):
+    """Port or pin name without its bit index, and without an instance."""
+    return re.sub(r"\[\d+\]$", "", name.split("/")[-1])
+
+
+def hold_class(level, row):
+    """Class of endpoint that a hold buffer serves, from its worst path."""
+    start, end = row["start"], row["end"]
+    start_kind, end_kind = row["start_kind"], row["end_kind"]
+    shift = "scan shift (SI)" if end.endswith("/SI") else "register to register"
+    if level == "wde_top":
+        start_part = start_kind == "macro" and PARTITION.match(start)
+        end_part = end_kind == "macro" and PARTITION.match(end)
+        if start_kind == "port":
+            return f"top port in: {bus(start)}"
+        if end_kind == "port":
+            return f"top port out: {bus(end)}"
+        if start_part and end_part:
+            return f"between partitions: {bus(start)}"
+        if start_part:
+            return f"partition to top: {bus(start)}"
+        if end_part:
+            return f"top to partition: {bus(end)}"
+        return shift
+    if start_kind == "port":
+        return f"port in: {bus(start)}"
+    if end_kind == "port":
+        return f"port out: {bus(end)}"
+    if end_kind == "macro":
+        return "SRAM macro pins"
+    return shift
+
+
+def read_hold_rows(path):
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        if row["slack"] == "untimed":
+            raise ValueError(f"{path}: {row['buffer']} has no timed hold path")
+        row["slack"] = float(row["slack"])
+        row["hold_delay"] = float(row["hold_delay"])
+    return rows
+
+
+def level_of(flat_name):
+    match = PARTITION.match(flat_name)
+    if not match:
+        return "wde_top", flat_name
+    return ("wde_stage" if match.group(1) == "u_stage" else "wde_lane"), flat_name[match.end():]
+
+
+def spread(values):
+    if not values:
+        return "-"
+    return f"{min(values):7.1f} {statistics.median(values):7.1f}"
+
+
+def hold_report(level_files, flat_file):
+    """Print hold buffers, endpoints and hold slack before repair by class."""
+    classes = {}
+    status = 0
+    for level, path in level_files.items():
+        for row in read_hold_rows(path):
+            classes[(level, row["buffer"])] = (hold_class(level, row), row)
+    flat = defaultdict(list)
+    unmatched = 0
+    if flat_file:
+        for row in read_hold_rows(flat_file):
+            key = level_of(row["buffer"])
+            if key not in classes:
+                unmatched += 1
+                continue
+            flat[key].append(row)
+    print(f"{'level':<10} {'class':<34} {'buffers':>8} {'ends':>6}   {'before repair':>15}   {'after':>7}   "
+          f"{'flat before':>15}   {'flat after':>10}")
+    print(f"{'':<10} {'':<34} {'':>8} {'':>6}   {'min':>7} {'median':>7}   {'min':>7}   {'min':>7} {'median':>7}   {'min':>10}")
+    for level in LEVELS:
+        rows_by_class = defaultdict(list)
+        for (row_level, _), (name, row) in classes.items():
+            if row_level == level:
+                rows_by_class[name].append(row)
+        for name, rows in sorted(rows_by_class.items(), key=lambda item: -len(item[1])):
+            ends = {}
+            for row in rows:
+                ends[row["end"]] = row["slack"] - row["hold_delay"]
+            flat_rows = [flat_row for row in rows for flat_row in flat.get((level, row["buffer"]), [])]
+            flat_ends = {}
+            for row in flat_rows:
+                flat_ends[row["end"]] = row["slack"] - row["hold_delay"]
+            after = min(row["slack"] for row in rows)
+            flat_after = f"{min(row['slack'] for row in flat_rows):10.1f}" if flat_rows else f"{'-':>10}"
+            print(f"{level:<10} {name:<34} {len(rows):>8,} {len(ends):>6}   {spread(list(ends.values()))}   {after:7.1f}   "
+                  f"{spread(list(flat_ends.values())):>15}   {flat_after}")
+    print("slack in ps at FF; before repair is the worst path's slack less the delay of the hold buffers on it;")
+    print("flat columns time each buffer's worst path in the flat netlist, over all copies of a level")
+    if unmatched:
+        print(f"FAIL {unmatched} hold buffers of the flat netlist have no row in the level files")
+        status = 1
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--stage", default="final")
+    parser.add_argument("--hold", action="append", default=[], metavar="LEVEL=CSV",
+                        help="hold paths of a level (scripts/hold_level.tcl); gives the hold report instead")
+    parser.add_argument("--flat-hold", metavar="CSV", help="hold paths of the flat netlist (scripts/flat_timing.tcl)")
     args = parser.parse_args()
+    if args.hold:
+        try:
+            return hold_report(dict(entry.split("=", 1) for entry in args.hold), args.flat_hold)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"FAIL {error}")
+            return 1
     chosen = dict(entry.split("=", 1) for entry in args.defs)
     macros = {"fakeram_256x64", "fakeregfile_128x64", "wde_lane", "wde_stage"}
     columns = ["logic", "repeaters", "port buffers", "hold buffers", "clock buffers", "placed cells", "macros"]

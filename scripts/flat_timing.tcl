@@ -581,6 +581,21 @@ foreach entry $boundary {
 }
 puts "flat: skew is the capture clock arrival less the launch clock arrival, in ps"
 
+# On request, the worst flat hold path through each hold buffer of every
+# level, for the breakdown of hold buffers by class.
+if {[info exists ::env(FLAT_HOLD_CSV)]} {
+  source scripts/hold_paths.tcl
+  set buffers {}
+  foreach cell [get_cells -quiet -hierarchical *hold*] {
+    if {[hold_buffer_name [get_full_name $cell]]} {
+      lappend buffers $cell
+    }
+  }
+  if {[write_hold_paths $::env(FLAT_HOLD_CSV) $buffers] > 0} {
+    lappend missing "hold buffers without a timed path in $::env(FLAT_HOLD_CSV)"
+  }
+}
+
 # The planted uncertainty must make every group fail setup.
 if {$plant} {
   set caught 1
