@@ -16,7 +16,7 @@ LEVELS = ("wde_lane", "wde_stage", "wde_top")
 # Instance names that the layout steps give the cells they insert
 KINDS = (
     ("hold buffers",        re.compile(r"hold\d+$")),
-    ("clock buffers",       re.compile(r"(clkbuf_|clkload|clock_macro_buffer|cts_)")),
+    ("clock buffers",       re.compile(r"(clkbuf_|clkload|clock_macro_buffer|cts_|partition_clock_|clock_root_delay_)")),
     ("port buffers",        re.compile(r"(input|output)\d+$")),
     ("repeaters",           re.compile(r"(rebuffer|split|wire|load_slew|max_cap|max_length|buffer)\d+$")),
 )

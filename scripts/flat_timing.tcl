@@ -500,7 +500,7 @@ puts "flat: times at its pins, an output's max and min the delay and hold time t
 # time, and the cells and wires up to the pin, from which the minimum
 # budgets are derived.
 puts ""
-puts [format "flat: %-8s %-26s %9s %9s %9s %9s %9s  %s" instance ports offset clock-q cells wires arrival "start, pin"]
+puts [format "flat: %-8s %-26s %9s %9s %9s %9s %9s %9s  %s" instance ports offset clock-q cells wires arrival crpr "start, pin"]
 # The path through the pin, split up to the first cell pin inside the
 # instance: launching clock offset, clock-to-output, cells and wires.
 proc split_path {path instance reference} {
@@ -524,7 +524,7 @@ proc split_path {path instance reference} {
     if {[string match $instance/* [get_full_name $here]]} {
       set wires [expr {$wires + $step}]
       return [list $offset $clock_q $cells $wires [expr {[get_property $point arrival] - $reference}] \
-        [get_full_name [get_property $first pin]]]
+        [get_full_name [get_property $first pin]] [expr {[$path crpr] * 1e12}]]
     }
     if {![get_property $here is_port] && ![get_property $there is_port]
         && [get_full_name [$here instance]] eq [get_full_name [$there instance]]} {
@@ -550,11 +550,12 @@ foreach entry $shortest {
     lappend missing "$instance: no hold path into the instance through $pin_name"
     continue
   }
-  lassign $best offset clock_q cells wires arrival start
-  puts [format "flat: %-8s %-26s %9.1f %9.1f %9.1f %9.1f %9.1f  %s, %s" $instance $ports $offset $clock_q $cells $wires $arrival \
-    $start $pin_name]
+  lassign $best offset clock_q cells wires arrival start crpr
+  puts [format "flat: %-8s %-26s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f  %s, %s" $instance $ports $offset $clock_q $cells $wires $arrival \
+    $crpr $start $pin_name]
 }
-puts "flat: in ps to the first cell pin inside the instance; offset is the launching clock's arrival, or the port's, less the instance's mean"
+puts "flat: in ps to the first cell pin inside the instance; offset is the launching clock's arrival, or the port's, less the instance's mean;"
+puts "flat: crpr is the credit for the clock path that the launching and capturing registers share, on the same path"
 
 # ----------------------------------------------------------------------------
 # Skew across the partition boundaries

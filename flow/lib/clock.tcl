@@ -156,3 +156,313 @@ proc attach_macro_clock_pins {detached plan master_name} {
     incr index
   }
 }
+
+# ----------------------------------------------------------------------------
+# A partition's clock pin on a branch of its own
+# ----------------------------------------------------------------------------
+
+# A partition whose own tree is the longest sets the latency of the whole
+# top: the tree builder balances every other sink against the partition's
+# clock pin plus its insertion delay, and reaches that pin only through the
+# levels of its H-tree. Its pin is taken off the net before the tree is
+# built, so that the tree balances the other sinks alone, and is then fed
+# from the root of the tree through a branch of its own, whose delay is
+# set so that the partition's registers see the clock with the top's.
+proc detach_partition_clock_pin {inst_name pin_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "clock: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    error "clock: $inst_name/$pin_name is on no net"
+  }
+  $iterm disconnect
+  puts "clock: $inst_name/$pin_name taken off [$net getName] for the tree build"
+  return [list $iterm $net]
+}
+
+# Mean of the late arrival at the clock pins of the top's own registers, in
+# the timer's unit, with both corners loaded the slow one's
+proc top_register_late_mean {clock_name} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock_name -edge_triggered -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "clock: no register on $clock_name"
+  }
+  return [expr {$sum / $count}]
+}
+
+# First value of the clock tree path that a timing view gives its clock pin
+proc view_insertion {lib_file} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "max_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {values\s*\(\s*"([-0-9.]+)} $text -> value]} {
+    error "clock: no max_clock_tree_path in $lib_file"
+  }
+  return $value
+}
+
+# Root net of a clock's tree: the output of the first buffer behind its port
+proc clock_root_net {port_name} {
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  error "clock: no buffer behind port $port_name"
+}
+
+proc new_clock_buffer {master_name name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# Late arrival at a pin, in the timer's unit, once the wires are estimated
+proc pin_late_arrival {pin_name} {
+  estimate_parasitics -placement
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Put a buffer in front of a load pin, fed from the pin's present net
+proc buffer_in_front {load master name x y} {
+  set net [$load getNet]
+  set buffer [new_clock_buffer $master $name $x $y $net]
+  $load disconnect
+  $load connect [[$buffer findITerm Y] getNet]
+  return $buffer
+}
+
+# Each partition's clock pin is fed from the root through a buffer beside
+# the root, delay buffers, and a buffer beside the pin, so that the
+# partition's registers see the clock with the top's: the pin's late
+# arrival at the slow corner is aimed at the top registers' late mean less
+# the view's insertion delay (the registers' mean, scaled by the late
+# derate). Where a partition's tree is so long that even a pin fed straight
+# from the root would come late, the top's own tree is first delayed at its
+# root by the shortfall.
+proc attach_partition_clock_branches {branches port_name clock_name derate buffer_master delay_master {offsets {}}} {
+  set root [clock_root_net $port_name]
+  set root_driver ""
+  foreach candidate [$root getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set root_driver [$candidate getInst]
+    }
+  }
+  lassign [$root_driver getLocation] root_x root_y
+
+  # Each pin straight from the root through the buffer beside it
+  set pins {}
+  set index 0
+  foreach {detached view} $branches {
+    lassign $detached iterm old_net
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+    }
+    set name partition_clock_${index}
+    set last [new_clock_buffer $buffer_master ${name}_last $pin_x $pin_y $root]
+    $iterm connect [[$last findITerm Y] getNet]
+    set inst_name [[$iterm getInst] getName]
+    set offset [expr {[dict exists $offsets $inst_name] ? [dict get $offsets $inst_name] : 0.0}]
+    lappend pins [dict create iterm $iterm name $name last $last x $pin_x y $pin_y offset $offset \
+      pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" insertion [view_insertion $view]]
+    incr index
+  }
+
+  # Delay of the top's own tree where a pin cannot come early enough
+  set top [top_register_late_mean $clock_name]
+  set shortfall 0.0
+  foreach pin $pins {
+    set target [expr {($top / $derate - [dict get $pin insertion]) * $derate + [dict get $pin offset]}]
+    set arrival [pin_late_arrival [dict get $pin pin]]
+    set shortfall [expr {max($shortfall, $arrival - $target)}]
+    puts [format "clock: %s straight from the root %.1f, target %.1f" [dict get $pin pin] $arrival $target]
+  }
+  set delays 0
+  if {$shortfall > 0} {
+    # The top's own loads of the root move behind a chain of delay buffers.
+    set first [new_clock_buffer $delay_master clock_root_delay_0 $root_x $root_y $root]
+    set chain_out [[$first findITerm Y] getNet]
+    set kept [concat [list [$first getName]] [lmap pin $pins {[dict get $pin last] getName}]]
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getInst] getName] in $kept} {
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $chain_out
+    }
+    set delays 1
+    set goal [expr {$top + $shortfall}]
+    while {[top_register_late_mean_estimated $clock_name] < $goal && $delays < 12} {
+      # A further delay buffer between the root and the chain's first
+      buffer_in_front [$first findITerm A] $delay_master clock_root_delay_$delays $root_x $root_y
+      incr delays
+    }
+    set top [top_register_late_mean_estimated $clock_name]
+  }
+  puts [format "clock: top registers' late mean %.1f, %d delay buffers at the root" $top $delays]
+
+  # Then each pin's branch: the buffer beside the root, and delay buffers
+  foreach pin $pins {
+    set pin_name [dict get $pin pin]
+    set target [expr {($top / $derate - [dict get $pin insertion]) * $derate + [dict get $pin offset]}]
+    set last [dict get $pin last]
+    set last_input [$last findITerm A]
+    set arrival [pin_late_arrival $pin_name]
+    set count 1
+    while {$arrival < $target && $count < 16} {
+      set fraction [expr {$count == 1 ? 0.05 : 0.9}]
+      set x [expr {$root_x + ([dict get $pin x] - $root_x) * $fraction}]
+      set y [expr {$root_y + ([dict get $pin y] - $root_y) * $fraction}]
+      set master [expr {$count == 1 ? $buffer_master : $delay_master}]
+      set buffer [buffer_in_front $last_input $master [dict get $pin name]_$count $x $y]
+      set previous $arrival
+      set arrival [pin_late_arrival $pin_name]
+      if {$arrival > $target && $arrival - $target > $target - $previous} {
+        # One buffer too many: it comes out again.
+        set output_net [[$buffer findITerm Y] getNet]
+        $last_input disconnect
+        $last_input connect [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output_net
+        set arrival [pin_late_arrival $pin_name]
+        break
+      }
+      incr count
+    }
+    puts [format "clock: %s through %d buffers, late arrival %.1f against %.1f, view insertion %.1f" \
+      $pin_name [expr {$count + 1}] $arrival $target [dict get $pin insertion]]
+  }
+}
+
+proc top_register_late_mean_estimated {clock_name} {
+  estimate_parasitics -placement
+  return [top_register_late_mean $clock_name]
+}
+
+# ----------------------------------------------------------------------------
+# The branches timed again on the routed top
+# ----------------------------------------------------------------------------
+
+# Wires estimated on the placement put the top's own tree up to 60 ps from
+# where the router leaves it, so on the routed and extracted top each
+# branch is timed again: delay buffers are added beside the pin's buffer,
+# or the branch's delay buffers taken out, until the pin's late arrival
+# comes within half a buffer of its target. Returns the number of changes;
+# the caller routes the changed nets.
+proc branch_target {iterm view clock_name derate offset} {
+  set top [top_register_late_mean $clock_name]
+  return [expr {($top / $derate - [view_insertion $view]) * $derate + $offset}]
+}
+
+proc retune_partition_clock_branches {branches clock_name derate delay_master {offsets {}}} {
+  set block [ord::get_db_block]
+  set changes 0
+  set index 0
+  foreach {inst_name view} $branches {
+    set last [$block findInst partition_clock_${index}_last]
+    if {$last eq "NULL"} {
+      error "clock: no branch buffer partition_clock_${index}_last for $inst_name"
+    }
+    set pin_name "$inst_name/core_clk"
+    set iterm [[$block findInst $inst_name] findITerm core_clk]
+    set offset [expr {[dict exists $offsets $inst_name] ? [dict get $offsets $inst_name] : 0.0}]
+    set target [branch_target $iterm $view $clock_name $derate $offset]
+    set last_input [$last findITerm A]
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set start $arrival
+    lassign [$last getLocation] x y
+    set added 0
+    while {1} {
+      if {$arrival < $target} {
+        # One more delay buffer beside the pin's buffer
+        set buffer [buffer_in_front $last_input $delay_master partition_clock_${index}_retune_$added $x $y]
+        set previous $arrival
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        if {$arrival - $target > $target - $previous} {
+          set output_net [[$buffer findITerm Y] getNet]
+          $last_input disconnect
+          $last_input connect [[$buffer findITerm A] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output_net
+          set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+          break
+        }
+        incr added
+        incr changes
+        if {$added >= 8} {
+          break
+        }
+      } else {
+        # The delay buffer in front of the pin's buffer comes out, if any.
+        set net [$last_input getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver [$candidate getInst]
+          }
+        }
+        if {$driver eq "" || ![regexp "^partition_clock_${index}_(\[1-9\]|1\[0-9\]|retune_\\d+)\$" [$driver getName]]} {
+          break
+        }
+        set previous $arrival
+        set input_net [[$driver findITerm A] getNet]
+        $last_input disconnect
+        $last_input connect $input_net
+        set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+        if {$target - $arrival > $previous - $target} {
+          # Taking it out overshoots further than leaving it in: it stays.
+          $last_input disconnect
+          $last_input connect $net
+          set arrival $previous
+          break
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr changes
+      }
+    }
+    puts [format "clock: %s on the routed top, late arrival %.1f to %.1f against %.1f, %d changes" \
+      $pin_name $start $arrival $target $changes]
+    incr index
+  }
+  return $changes
+}
+
+# Whether any branch's late arrival lies further than the tolerance from
+# its target
+proc branches_off_target {branches clock_name derate tolerance {offsets {}}} {
+  set block [ord::get_db_block]
+  set off 0
+  foreach {inst_name view} $branches {
+    set iterm [[$block findInst $inst_name] findITerm core_clk]
+    set offset [expr {[dict exists $offsets $inst_name] ? [dict get $offsets $inst_name] : 0.0}]
+    set target [branch_target $iterm $view $clock_name $derate $offset]
+    set arrival [get_property [get_pins $inst_name/core_clk] arrival_max_rise]
+    puts [format "clock: %s/core_clk late arrival %.1f against %.1f" $inst_name $arrival $target]
+    if {abs($arrival - $target) > $tolerance} {
+      set off 1
+    }
+  }
+  return $off
+}

@@ -161,7 +161,30 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }
 
+# Delay cells give a hold path about two and a half times the delay of the
+# smallest buffer at FF for 1.4 times its area. Their weak drive suits no
+# other repair, so they are free for hold repair alone.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The port buffers are kept as they are meanwhile: hold repair would
+# otherwise size some of them down to delay cells, which then drive the
+# port's wire with a slow edge and cost setup at the slow corner.
 proc repair_hold {margin} {
-  global hold_repair_options
+  global hold_repair_options hold_cells
+  set cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  set port_buffers {}
+  foreach cell [concat [get_cells -quiet input*] [get_cells -quiet output*]] {
+    if {[regexp {^(input|output)\d+$} [get_full_name $cell]]} {
+      lappend port_buffers $cell
+    }
+  }
+  if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+  }
+  unset_dont_use $cells
   repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+  set_dont_use $cells
+  if {[llength $port_buffers]} {
+    unset_dont_touch $port_buffers
+  }
 }

@@ -32,13 +32,17 @@ proc changed_nets {before} {
 
 # One repair round on the routed database. The wires of each net whose pins
 # changed are taken off, so that the router lays them again from the
-# incremental global routes. All other nets keep their wires.
-proc eco_repair_round {setup_margin hold_margin top_layer fill_cells} {
+# incremental global routes. All other nets keep their wires. A level may
+# give edits of its own, which run ahead of the repair.
+proc eco_repair_round {setup_margin hold_margin top_layer fill_cells {edits ""}} {
   global report_dir
   remove_fillers
   set before [placement_snapshot]
 
   global_route -start_incremental
+  if {$edits ne ""} {
+    uplevel #0 $edits
+  }
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
   detailed_placement

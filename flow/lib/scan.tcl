@@ -376,3 +376,347 @@ proc keep_scan_enable_tree {scan_enable} {
   }
   puts "scan: $kept enable repeaters kept from repair"
 }
+
+# ----------------------------------------------------------------------------
+# Chains ordered along the clock tree
+# ----------------------------------------------------------------------------
+
+# The chains are first stitched by location, before the clock tree exists,
+# so consecutive flops often hang on different leaves of the tree, behind
+# different clock gates. Each such step from one flop's output to the next
+# flop's shift input is a hold path across the skew of two branches, and
+# most of them took a hold buffer. Once the tree is built, each chain keeps
+# its flops and its length but is ordered again: the flops of one leaf net
+# follow each other, and the leaves are visited nearest first, with a step
+# to a leaf that sees the clock later priced as extra distance.
+
+# Shift inputs of scan flops that a net reaches through buffers and
+# inverters, which repair may have put on a chain
+proc chain_loads {net scan_prefix} {
+  set shift_inputs {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "${scan_prefix}_ASAP7_75t_*" $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend shift_inputs $iterm
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $shift_inputs
+}
+
+# Whether a net reaches the scan output port through buffers and inverters
+proc reaches_port {net port_name} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} {
+        return 1
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL" && [reaches_port $output $port_name]} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+  return 0
+}
+
+# Flops of one chain in their present order, with the net that feeds the
+# first, and the load of the last flop's output that leads to the scan
+# output (the port itself, or the buffer in front of it)
+proc chain_in_order {bit scan_in scan_out scan_prefix} {
+  set block [ord::get_db_block]
+  set head [[$block findBTerm "${scan_in}\[$bit\]"] getNet]
+  set shift_inputs [chain_loads $head $scan_prefix]
+  if {[llength $shift_inputs] != 1} {
+    error "scan: chain $bit starts on [llength $shift_inputs] shift inputs"
+  }
+  # The port buffer, and any repeater, stay in front of the first flop.
+  set feed [[lindex $shift_inputs 0] getNet]
+  set members {}
+  set port_name "${scan_out}\[$bit\]"
+  while {[llength $shift_inputs] == 1} {
+    set inst [[lindex $shift_inputs 0] getInst]
+    lappend members $inst
+    if {[llength $members] > 100000} {
+      error "scan: chain $bit does not end"
+    }
+    set net [[$inst findITerm QN] getNet]
+    set shift_inputs [chain_loads $net $scan_prefix]
+  }
+  if {[llength $shift_inputs] > 1} {
+    error "scan: chain $bit branches after [llength $members] flops"
+  }
+  # The end load is taken from the port backwards: through the buffers and
+  # inverters in front of the port, as long as each one's input net carries
+  # it alone. A cell whose input net has other loads stays where it is, so
+  # no functional load moves with the chain's end.
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || ![reaches_port $net $port_name]} {
+    error "scan: chain $bit has no end at $port_name"
+  }
+  set end $bterm
+  set end_net [$bterm getNet]
+  while {1} {
+    set loads [expr {[llength [$end_net getBTerms]]}]
+    set driver ""
+    foreach iterm [$end_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set end [$driver findITerm A]
+    set end_net [$end getNet]
+  }
+  return [list $feed $members $end]
+}
+
+# Nearest-first order of points from a start point; each item is
+# {x y payload}, and the price of a step may add a penalty.
+proc nearest_first {items x y penalty_proc} {
+  set ordered {}
+  set last ""
+  while {[llength $items]} {
+    set best 0
+    set best_cost ""
+    set index 0
+    foreach item $items {
+      lassign $item item_x item_y
+      set cost [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$penalty_proc ne ""} {
+        set cost [expr {$cost + [$penalty_proc $last $item]}]
+      }
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set last [lindex $items $best]
+    lappend ordered $last
+    lassign $last x y
+    set items [lreplace $items $best $best]
+  }
+  return $ordered
+}
+
+# Extra distance, in database units, for a step to a leaf whose clock comes
+# later than the last one's: a later capture clock eats the hold margin.
+proc leaf_step_penalty {last item} {
+  global leaf_penalty_per_ps
+  if {$last eq ""} {
+    return 0
+  }
+  set later [expr {[lindex $item 3] - [lindex $last 3]}]
+  return [expr {$later > 0 ? $later * $leaf_penalty_per_ps : 0}]
+}
+
+# Destroy buffers and inverters left without loads, and their output nets
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {!([string match BUF* $master] || [string match INV* $master]) || [$inst isFixed]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set net [$output getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      if {[[$inst findITerm A] getNet] eq "NULL" || $net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      $output disconnect
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+  return $removed
+}
+
+proc restitch_scan_chains_by_leaf {domains scan_in scan_out scan_prefix first_stage_pattern penalty_per_ps} {
+  global leaf_penalty_per_ps
+  set leaf_penalty_per_ps [expr {$penalty_per_ps * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set hops_before 0
+  set hops_after 0
+  dict for {source bits} $domains {
+    foreach bit $bits {
+      lassign [chain_in_order $bit $scan_in $scan_out $scan_prefix] feed members end
+
+      # Clock leaf and arrival of each flop
+      set leaves {}
+      set previous ""
+      foreach inst $members {
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr hops_before
+        }
+        set previous $leaf
+        dict lappend leaves [$leaf getName] $inst
+      }
+      set groups {}
+      dict for {leaf insts} $leaves {
+        set sum_x 0
+        set sum_y 0
+        set arrival 0.0
+        foreach inst $insts {
+          lassign [$inst getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+          set arrival [expr {$arrival + [get_property $pin arrival_max_rise]}]
+        }
+        set count [llength $insts]
+        lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $insts [expr {$arrival / $count}]]
+      }
+
+      # Leaves from the one of the present first flop onwards, then the
+      # flops of each leaf nearest first
+      lassign [[lindex $members 0] getLocation] start_x start_y
+      set ordered {}
+      foreach group [nearest_first $groups $start_x $start_y leaf_step_penalty] {
+        set items {}
+        foreach inst [lindex $group 2] {
+          lassign [$inst getLocation] x y
+          lappend items [list $x $y $inst]
+        }
+        foreach item [nearest_first $items $start_x $start_y ""] {
+          lappend ordered [lindex $item 2]
+          lassign $item start_x start_y
+        }
+      }
+      if {[llength $ordered] != [llength $members]} {
+        error "scan: chain $bit lost flops in ordering"
+      }
+
+      # A synchronizer's first stage never ends a chain.
+      if {$first_stage_pattern ne ""} {
+        set last [expr {[llength $ordered] - 1}]
+        set keep $last
+        while {$keep > 0 && [string match $first_stage_pattern [string map {\\ {}} [[lindex $ordered $keep] getName]]]} {
+          incr keep -1
+        }
+        if {$keep != $last} {
+          set moved [lindex $ordered $keep]
+          set ordered [linsert [lreplace $ordered $keep $keep] end $moved]
+        }
+      }
+
+      # Stitch again: each shift input to the output net of the flop before
+      set net $feed
+      set previous ""
+      foreach inst $ordered {
+        set shift_in [$inst findITerm SI]
+        $shift_in disconnect
+        $shift_in connect $net
+        set leaf [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && $leaf ne $previous} {
+          incr hops_after
+        }
+        set previous $leaf
+        set net [[$inst findITerm QN] getNet]
+      }
+      $end disconnect
+      $end connect $net
+      puts [format "scan: chain %2d ordered along the tree, %5d flops on %4d leaves" $bit [llength $ordered] [dict size $leaves]]
+    }
+  }
+  puts "scan: steps between clock leaves, $hops_before before and $hops_after after; [remove_unloaded_buffers] unloaded buffers removed"
+}
+
+# ----------------------------------------------------------------------------
+# Enable repeaters on long nets
+# ----------------------------------------------------------------------------
+
+# Repeaters of the enable tree whose output net spans more than the given
+# length (half the perimeter of its pins' box, in um) and whose cell is
+# weaker than the given one. Repair sized the enable tree on the placement;
+# a net that the router then lays round obstacles can break the slew limit
+# at its far pins.
+proc long_enable_repeaters {scan_enable span master_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set strong [[ord::get_db] findMaster $master_name]
+  set found {}
+  set nets [list [[$block findBTerm $scan_enable] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL"} {
+        continue
+      }
+      lappend nets $out_net
+      set xs {}
+      set ys {}
+      foreach pin [$out_net getITerms] {
+        lassign [[$pin getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+      if {$length > $span && [[$inst getMaster] getWidth] < [$strong getWidth] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend found $inst
+        puts [format "scan: enable repeater %s (%s) drives %.1f um" [$inst getName] [[$inst getMaster] getName] $length]
+      }
+    }
+  }
+  return $found
+}
+
+# The repeaters take the stronger cell; they are kept from repair, so their
+# master is swapped in the database.
+proc strengthen_enable_repeaters {insts master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  foreach inst $insts {
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch 1
+  }
+  puts "scan: [llength $insts] enable repeaters now $master_name"
+}

@@ -2,7 +2,7 @@
 # clock.tcl   Lane clock tree and timing repair
 # ============================================================================
 
-foreach library {database reports clock} {
+foreach library {database reports clock scan} {
   source flow/lib/$library.tcl
 }
 source flow/wde_lane/setup.tcl
@@ -37,6 +37,11 @@ set_propagated_clock [all_clocks]
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# Chains ordered along the tree, each keeping its flops
+restitch_scan_chains_by_leaf $scan_domains scan_in scan_out $scan_flop $first_stage_pattern $chain_leaf_penalty
+estimate_parasitics -placement
+
 repair_timing -setup
 repair_hold $hold_margin
 detailed_placement

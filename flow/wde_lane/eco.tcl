@@ -21,9 +21,10 @@ foreach corner $timing_corners {
 
 # One round at most, on the parasitics extracted after routing. A second
 # round would start from a database that extraction has stripped of the
-# router's patches. A round starts below 5 ps of setup slack or half the
-# hold margin, since sign-off reads a few ps apart from the flow.
-if {![timing_met 5 [expr {$hold_margin / 2.0}]]} {
+# router's patches. A round starts below 5 ps of setup slack, or 2 ps of
+# hold slack under the margin: sign-off reads hold up to about 3 ps below
+# the flow, and the release asks 5 ps of it.
+if {![timing_met 5 [expr {$hold_margin - 2.0}]]} {
   eco_repair_round 10 $hold_margin $top_layer $fill_cells
 }
 

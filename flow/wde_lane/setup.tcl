@@ -78,3 +78,8 @@ set top_supply_layer M6
 # ----------------------------------------------------------------------------
 set scan_domains         {core_clk {0 1 2 3}}
 set first_stage_pattern  ""
+
+# Once the tree is built, the chains are ordered leaf by leaf; a step to a
+# leaf that sees the clock later is priced as this much more distance, in
+# um a ps.
+set chain_leaf_penalty   2.0

@@ -2,7 +2,7 @@
 # eco.tcl   Staging buffer timing repair on the routed database
 # ============================================================================
 
-foreach library {database reports eco} {
+foreach library {database reports eco scan} {
   source flow/lib/$library.tcl
 }
 source flow/wde_stage/setup.tcl
@@ -23,8 +23,14 @@ foreach corner $timing_corners {
 # round would start from a database that extraction has stripped of the
 # router's patches. A round starts below 5 ps of setup slack or half the
 # hold margin, since sign-off reads a few ps apart from the flow.
-if {![timing_met 5 [expr {$hold_margin / 2.0}]]} {
-  eco_repair_round 10 $hold_margin $top_layer $fill_cells
+#
+# The round also strengthens the enable repeaters that drive long nets:
+# one such net of 118 um left 7 enable pins at 330 ps of slew at SS in
+# sign-off, against the limit of 320 ps.
+set long_repeaters [long_enable_repeaters scan_en $enable_long_span $enable_strong_buffer]
+if {[llength $long_repeaters] || ![timing_met 5 [expr {$hold_margin / 2.0}]]} {
+  eco_repair_round 10 $hold_margin $top_layer $fill_cells \
+    [list strengthen_enable_repeaters $long_repeaters $enable_strong_buffer]
 }
 
 # ----------------------------------------------------------------------------

@@ -98,4 +98,14 @@ set top_supply_layer M6
 # Scan
 # ----------------------------------------------------------------------------
 set scan_domains         {core_clk {0 1 2 3}}
+
+# Enable repeaters whose net spans more than this (um) take the stronger
+# cell on the routed database
+set enable_long_span     80.0
+set enable_strong_buffer BUFx6f_ASAP7_75t_R
 set first_stage_pattern  ""
+
+# Once the tree is built, the chains are ordered leaf by leaf; a step to a
+# leaf that sees the clock later is priced as this much more distance, in
+# um a ps.
+set chain_leaf_penalty   2.0

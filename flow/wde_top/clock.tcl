@@ -2,7 +2,7 @@
 # clock.tcl   Top clock tree and timing repair
 # ============================================================================
 
-foreach library {database reports} {
+foreach library {database reports clock scan} {
   source flow/lib/$library.tcl
 }
 source flow/wde_top/setup.tcl
@@ -16,24 +16,44 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The partitions' clock pins are built apart (flow/lib/clock.tcl): the tree
+# balances the top's own registers alone, and each partition is then fed
+# through a branch of its own, timed against its view.
+set branches {}
+foreach {inst_name pin_name} $partition_clock_branches {
+  set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+  lappend branches [detach_partition_clock_pin $inst_name $pin_name] \
+    [lsearch -inline -glob [dict get $partition_libs slow] */${master}_slow.lib]
+}
+
 # The skew bound keeps the builder from trading skew for slack, which the
-# port budgets at the lane edges cannot absorb.
+# port budgets at the lane edges cannot absorb. Up to 50 ps it let the
+# builder pad the top's registers less: their late mean at SS on estimated
+# wires came 29 ps earlier than at 30 ps.
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -max_skew 30
+  -max_skew $clock_max_skew
 
 # Port budgets count from the arrival at the registers, which only exists
 # once the tree is built, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+attach_partition_clock_branches $branches core_clk core_clk 1.05 $clock_branch_buffer $clock_branch_delay \
+  $clock_branch_offsets
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
+
+# Chains ordered along the tree, each keeping its flops
+restitch_scan_chains_by_leaf $scan_domains scan_in scan_out $scan_flop $first_stage_pattern $chain_leaf_penalty
+estimate_parasitics -placement
+
 repair_timing -setup
 repair_hold $hold_margin
 detailed_placement

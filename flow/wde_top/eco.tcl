@@ -2,7 +2,7 @@
 # eco.tcl   Top timing repair on the routed database
 # ============================================================================
 
-foreach library {database reports eco} {
+foreach library {database reports clock eco} {
   source flow/lib/$library.tcl
 }
 source flow/wde_top/setup.tcl
@@ -23,8 +23,19 @@ foreach corner $timing_corners {
 # round would start from a database that extraction has stripped of the
 # router's patches. A round starts below 5 ps of setup slack or below the
 # hold margin, since sign-off read the top's hold about 3 ps under the flow.
-if {![timing_met 5 $hold_margin]} {
-  eco_repair_round 10 $hold_margin $top_layer $fill_cells
+#
+# The same round times the partitions' clock branches again on the
+# extracted wires (flow/lib/clock.tcl), and runs also when a branch lies
+# further than its tolerance from its target.
+set branches {}
+foreach {inst_name pin_name} $partition_clock_branches {
+  set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+  lappend branches $inst_name [lsearch -inline -glob [dict get $partition_libs slow] */${master}_slow.lib]
+}
+set off_target [branches_off_target $branches core_clk 1.05 $clock_branch_tolerance $clock_branch_offsets]
+if {$off_target || ![timing_met 5 $hold_margin]} {
+  eco_repair_round 10 $hold_margin $top_layer $fill_cells \
+    [list retune_partition_clock_branches $branches core_clk 1.05 $clock_branch_retune $clock_branch_offsets]
 }
 
 # ----------------------------------------------------------------------------

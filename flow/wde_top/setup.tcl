@@ -84,6 +84,49 @@ set pin_plan {
 }
 
 # ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# Instance and clock pin of each partition fed through a branch of its own,
+# with the cells of that branch: one beside the root and one beside the
+# pin, and delay buffers between them
+# Every partition: the builder balances the top's own registers alone, and
+# each partition's registers are then put beside them through the
+# partition's branch. Left on the built tree, the lanes came 13 to 26 ps
+# after the top's registers at SS with the skew bound of 50 ps below.
+set partition_clock_branches {
+  u_lane0 core_clk
+  u_lane1 core_clk
+  u_lane2 core_clk
+  u_lane3 core_clk
+  u_stage core_clk
+}
+
+# Skew bound of the top's tree (ps)
+set clock_max_skew 50
+set clock_branch_buffer BUFx8_ASAP7_75t_R
+set clock_branch_delay  BUFx4_ASAP7_75t_R
+
+# On the routed top each branch is timed again when its late arrival at SS
+# lies further than this from its target (ps), with smaller delay buffers
+set clock_branch_tolerance 10
+set clock_branch_retune    BUFx2_ASAP7_75t_R
+
+# Each lane's target is set this much earlier (ps, late arrival at SS). The
+# timing of the branches on the routed top counts the changed nets without
+# wires, and the target takes the pin's late arrival against the registers'
+# mean: with no offset every lane came 13 to 25 ps after the top's
+# registers in the flat timing at SS (run r14, build D). With 20 ps for each
+# lane, lane 2 came 19 ps before them at FF, and its scan outputs missed
+# their minimum budget by 0.1 ps in sign-off's extraction (build E), so lane
+# 2 has 5 ps. Offsets fitted to each lane's error of build E moved the
+# branches by whole buffers and left lane 0 54 ps early (build F). The
+# staging buffer has none: its branch is at its shortest, and an earlier
+# target put a delay buffer at the root of the top's tree, which made the
+# whole tree 68 ps later.
+set clock_branch_offsets {u_lane0 -20 u_lane1 -20 u_lane2 -5 u_lane3 -20}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 set hold_margin 10
@@ -105,3 +148,8 @@ set top_supply_layer M9
 # never ends a chain.
 set scan_domains         {core_clk {20 21 22} fab_clk {23}}
 set first_stage_pattern  {*.meta*}
+
+# Once the tree is built, the chains are ordered leaf by leaf; a step to a
+# leaf that sees the clock later is priced as this much more distance, in
+# um a ps.
+set chain_leaf_penalty   2.0
