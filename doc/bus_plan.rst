@@ -39,6 +39,11 @@ pin, a net or a routed wire is missing, or if a wire ends anywhere other than th
 that section 2 names. ``make bus-report-self-test`` renames one pin of the read bus and
 must see the report fail.
 
+The top of release 1.1 (run r14) was placed and routed again with the same floorplan,
+pins and repeater settings, a new clock tree and fewer hold buffers. The bus report was
+not run on it, so sections 1 to 3 and 5 give the figures of run r11; section 4 gives
+those of run r14.
+
 2. Long buses
 =============
 
@@ -328,72 +333,81 @@ repeaters and hold buffers of the top) and the wires, up to the first cell pin i
 partition. The budget keeps at least 15 ps below the smallest sum over all instances of
 the partition in the builds of the balanced top in run r09, since the tree builder
 places the partitions' mean arrivals only to within about 15 ps from one build to the
-next. ``make flat-timing`` prints the split for every instance. The following table
-gives it at FF in func mode from run r11, for lanes 0 and 3 on the rows whose length
-depends on the lane, for the lane with the smallest sum on the others, and for the
-staging buffer.
+next. ``make flat-timing`` prints the split for every instance, with the credit that the
+flat timing gives for the clock path that the launching and the capturing registers
+share (crpr). The following table gives it at FF in func mode from run r14 (release
+1.1), for lanes 0 and 3 on the rows whose length depends on the lane, for the lane with
+the smallest sum on the others, and for the staging buffer.
 
-==============  =========  ======  ========  =====  =====  =======  ======
-Row             Instance   Offset  Clock to  Cells  Wires  Arrival  Budget
+==============  =========  ======  ========  =====  =====  =======  ======  ======
+Row             Instance   Offset  Clock to  Cells  Wires  Arrival  CRPR    Budget
                                    output
-==============  =========  ======  ========  =====  =====  =======  ======
-in_valid,       u_lane0    1.7     39.0      7.6    0.3    48.5     10
-in_data         u_lane3    −14.6   38.1      49.6   22.3   95.4
-buf_go          u_lane0    −10.0   37.9      105.0  39.4   172.2    25
-                u_lane3    −22.6   36.2      27.6   10.3   51.6
-ctl_flush       u_lane0    −15.8   41.0      27.0   13.3   65.6     35
-                u_lane3    −28.3   40.2      81.8   43.4   137.1
-core_rst_n      u_lane1    −12.0   42.7      10.5   0.5    41.7     10
-scan_in         u_lane2    −20.9   0         16.0   3.5    −1.3     −20
-wr\_             u_stage    −29.6   37.4      23.0   5.3    36.0     0
-ctl\_            u_stage    −32.0   48.7      15.7   2.8    35.2     0
-me_ready        u_stage    −29.7   0         12.2   0.3    −17.2    −40
-core_rst_n      u_stage    −31.5   49.3      39.7   26.1   83.6     65
-scan_in         u_stage    −25.4   0         20.7   6.1    1.4      −30
-==============  =========  ======  ========  =====  =====  =======  ======
+==============  =========  ======  ========  =====  =====  =======  ======  ======
+in_valid,       u_lane0    −18.4   36.8      7.1    0.3    25.8     −3.7    10
+in_data         u_lane3    6.4     37.4      51.5   21.4   116.7    −3.7
+buf_go          u_lane0    −26.0   41.3      111.5  39.1   165.9    −3.7    25
+                u_lane3    −5.3    37.1      29.4   9.6    70.8     −3.7
+ctl_flush       u_lane0    −19.9   34.9      38.1   10.3   63.4     −3.7    35
+                u_lane3    0.7     33.6      97.5   41.6   173.4    −3.7
+core_rst_n      u_lane2    −21.3   45.2      9.5    0.4    33.7     −3.7    10
+scan_in         u_lane2    −4.1    0         16.2   3.5    15.7     0       −20
+wr\_            u_stage    −37.0   38.4      19.5   4.2    25.1     −3.7    0
+ctl\_           u_stage    −35.8   49.6      14.9   3.9    32.6     −3.7    0
+me_ready        u_stage    −18.5   0         12.8   0.6    −5.2     0       −40
+core_rst_n      u_stage    −35.8   34.2      64.1   31.9   94.4     −3.7    65
+scan_in         u_stage    −17.6   0         22.5   13.1   18.0     0       −30
+==============  =========  ======  ========  =====  =====  =======  ======  ======
 
-In run r11 the rows closest to their budgets are lane 2's scan_in (−1.3 ps against
-−20 ps) and the staging buffer's core_rst_n (83.6 ps against 65 ps), with 18.7 and
-18.6 ps to spare. The write bus keeps 36.0 ps, although its launching register in lane
-3 sees the clock 29.6 ps before the staging buffer's mean, because the lanes' mean
-arrives 7 to 19 ps before the staging buffer's at FF and the register is early within
-its lane. An earlier build of run r09 gave 10.9 ps on this row, so its budget stays at
-0 ps. The first derivation, from the top of run r07 before its tree was balanced against
-the partitions' mean arrival, gave 44.8 ps and a budget of 35 ps, which the balanced top
-broke. Minimum output delays follow from the flat path beyond the pin in the same way
-(for example in_credit, whose capturing register in the top sees the clock 47 ps after
-lane 0's launching register in run r11).
+In run r14 the input rows closest to their budgets are lane 0's in_valid and in_data
+(25.8 ps against 10 ps) and lane 2's core_rst_n (33.7 ps against 10 ps), with 15.8 and
+23.7 ps to spare; the least room over all rows, outputs included, is 12.5 ps, at lane
+3's scan outputs. These figures use sign-off's netlists and extraction of each level.
+The launching registers now sit 18 to 37 ps before the
+staging buffer's mean at FF, because the top's clock plan of release 1.1 feeds the
+staging buffer through a branch of its own that is at its shortest, and its registers
+see the clock about 10 ps after the top's at FF (run r14, build G). The credit for the shared clock path is
+3.7 ps on every row, since the launching and capturing registers share only the root
+buffer of the top's tree. Release 1.1 changes no budget: its clock plan was built once,
+and build C of run r14, whose lanes hung on the built tree 13 to 26 ps after the top's
+registers, gave lane 0's in_data row only 19.4 ps, 9.4 ps above its budget. In the
+earlier builds of run r09 the write bus gave 10.9 ps, so its budget stays at 0 ps. The
+first derivation, from the top of run r07 before its tree was balanced against the
+partitions' mean arrival, gave 44.8 ps and a budget of 35 ps, which the balanced top
+broke. Minimum output delays follow from the flat path beyond the pin in the same way.
 
 4.4 Check in the flat timing
 ----------------------------
 
 ``make flat-timing`` holds every pin of every instance (u_lane0 to u_lane3 and u_stage)
 to these budgets at SS and FF in both modes, with the budgets read from the partitions'
-own constraints. The worst figures of run r11 against each budget row are given in the
-following table, in ps. An input's max and min are the arrival at its pins, an output's
-the delay and hold time that the flat path beyond its pins needs.
+own constraints. The worst figures of run r14 against each budget row are given in the
+following table, in ps, over both modes and all instances. An input's max and min are
+the arrival at its pins, an output's the delay and hold time that the flat path beyond
+its pins needs.
 
 ==========================  =======  ========  ===========  ========  ===========
 Row                         Bound    Budget    Flat, SS     Budget    Flat, FF
                                      (max)                  (min)
 ==========================  =======  ========  ===========  ========  ===========
-lane in_valid, in_data      input    600       508.4        10        48.3
-lane out\_                  output   650       468.4        0         43.4
-lane buf_go                 input    650       437.3        25        41.6
-lane ctl_flush              input    600       386.9        35        65.6
-lane in_credit              output   600       343.6        −20       −4.7
-lane scan_in                input    650       589.1        −20       −6.0
-lane scan_out               output   650       603.7        −15       17.3
-stage wr\_                  input    650       437.4        0         31.2
-stage ctl\_                 input    600       561.0        0         34.5
-stage me_ready              input    550       464.6        −40       −17.9
-stage me\_ outputs          output   600       479.7        −30       5.2 (SS)
-stage scan_out              output   600       512.2        −30       28.9
+lane in_valid, in_data      input    600       523.2        10        25.4
+lane out\_                  output   650       481.0        0         26.4
+lane buf_go                 input    650       454.2        25        61.7
+lane ctl_flush              input    600       395.3        35        63.4
+lane in_credit              output   600       329.7        −20       17.8
+lane scan_in                input    650       524.0        −20       −3.4 (SS)
+lane scan_out               output   650       620.1        −15       −2.5
+stage wr\_                  input    650       436.2        0         21.1
+stage ctl\_                 input    600       518.6        0         32.1
+stage me_ready              input    550       451.9        −40       −17.0 (SS)
+stage me\_ outputs          output   600       499.2        −30       3.5
+stage scan_out              output   600       526.5        −30       14.9
 ==========================  =======  ========  ===========  ========  ===========
 
-Every row holds at both corners in both modes. The least room is 14.0 ps, on lane 3's
-scan_in at FF, and the staging buffer's ctl\_ inputs come within 39.0 ps of their
-maximum at SS.
+Every row holds at both corners in both modes. The least room is 12.5 ps, on lane 3's
+scan outputs at FF (14.0 ps on lane 3's scan_in in run r11), and the least room to a
+maximum is 29.9 ps, on the lanes' scan outputs at SS. The figures use sign-off's
+netlists and extraction of each level; with the layout's own extraction the same build
+left 5.9 ps on lane 2's scan_in at SS.
 
 5. Stations and measured cycles
 ===============================

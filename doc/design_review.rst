@@ -8,7 +8,8 @@ in the same way. Each fault found is listed in the following table with its fail
 case, its severity, the fix in the design, its state at release and the test or run
 that covers it. Rows 1 to 13 come from the first review and rows S1 to S6 from the
 second. Rows C1 to C6 were found after RTL freeze, while the layout and sign-off were
-closed (runs r07 to r11), and rows C7 to C9 are weaknesses that remain at release. An
+closed (runs r07 to r11), and rows C7 to C9 are weaknesses that remain at release (row C7
+reduced in release 1.1, runs r13 and r14). An
 open row has no fix in the design, and the reason for none is given instead.
 
 Bench runs are named by their test argument, in the top-level testbench (top bench) or
@@ -201,15 +202,18 @@ pass. The CI floorplan check runs on every landing and was not run again for r11
 |      | to 9.5 mA beside each bump.                  |           | buffer.                              |        | 1.96% with the staging   |
 |      |                                              |           |                                      |        | buffer)                  |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C7   | The staging buffer holds about 3,000 hold    | minor     | None. The minimum budget is already  | open   | cell breakdown of runs   |
-|      | buffers on its ``wr_`` port registers. The   |           | 0 ps, and no budget removes the      |        | r09 and r11 (2,991 hold  |
-|      | lane register that launches the shortest     |           | derates' share. The buffers stand as |        | buffers in the staging   |
-|      | path sees the clock 28 to 47 ps before the   |           | a known cost in area and power.      |        | buffer in r11)           |
-|      | staging buffer's mean at FF, and the 5%      |           |                                      |        |                          |
-|      | derates add about 19 ps at FF to every such  |           |                                      |        |                          |
-|      | check, because the budget's reference and    |           |                                      |        |                          |
-|      | the capturing register share no clock path   |           |                                      |        |                          |
-|      | in the timer.                                |           |                                      |        |                          |
+| C7   | The staging buffer's hold buffers on its     | minor     | In part. Release 1.1 gives hold      | open   | ``make hold-breakdown``  |
+|      | ``wr_`` port registers are budget and derate |           | repair delay cells, which cut the    |        | (runs r13 and r14)       |
+|      | pessimism: the same ends hold by 18.5 ps and |           | staging buffer's hold buffers from   |        |                          |
+|      | more before repair in the flat timing (run   |           | 2,991 to 1,675 (693 on ``wr_``) and  |        |                          |
+|      | r14). The lane register that launches the    |           | a lane's from 1,159 to 179 (133 on   |        |                          |
+|      | shortest path sees the clock before the      |           | ``in_data``). The minimum budgets    |        |                          |
+|      | staging buffer's mean, and the 5% derates    |           | stay: the final clock plan was built |        |                          |
+|      | add about 19 ps at FF to every such check,   |           | once, and build C of run r14 left a  |        |                          |
+|      | because the budget's reference and the       |           | lane's shortest arrival only 9.4 ps  |        |                          |
+|      | capturing register share no clock path in    |           | above its budget.                    |        |                          |
+|      | the timer. The lanes' ``in_data`` registers  |           |                                      |        |                          |
+|      | are the same case.                           |           |                                      |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | C8   | Chunk lengths that overstate a tile's data   | minor     | None. The abort's signed count still | open   | no test                  |
 |      | pass the header checks. The lanes skip the   |           | ends the sequence, and the behaviour |        |                          |

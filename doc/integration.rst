@@ -12,7 +12,8 @@ identical, and each is 469.044 um wide and 193.050 um high.
 
 Figures marked (est.) rest on the SRAMs' typical-only models or on the specification's
 macro power estimates (section 7). Figures marked with a run were measured in that run.
-Run r11 is the final sign-off of every level.
+Run r14 is the final sign-off of every level (release 1.1); run r11 was that of
+release 1.0.
 
 The AXI4 port must stay on the west edge, towards the NoC, and the matrix-engine port on
 the east edge, against its matrix engine. The orientations are therefore limited to
@@ -139,32 +140,36 @@ The port budgets of section 4 count from the mean clock arrival at the block's p
 registers. The chip's clock tree must therefore reach the block's clock port earlier
 than its own registers of each interface by the block's insertion delay, at every
 corner, since the budgets hold no term for a mismatch. The insertion delays are given
-in the following table, as the mean arrival from the clock port in run r11, and are the
-same in both modes. The top's own figures come from its sign-off, and the partitions'
-from the flat timing, which runs at SS and FF only.
+in the following table, as the mean arrival from the clock port over all registers of
+each group in run r14, the same in both modes. The top's own figures at SS, TT and FF
+are read from its final database with its own extraction, and the partitions' from the
+flat timing, which runs at SS and FF only.
 
 =======================================================  ==========  ======  ==========
 Registers                                                SS          TT      FF
 =======================================================  ==========  ======  ==========
-core_clk, the top's port registers (697)                 536 ps      377 ps  286 ps
-fab_clk, the register block's port registers (121)       197 ps      137 ps  103 ps
-core_clk, the lanes (chains 0 to 15)                     527-537 ps  n/a     278-291 ps
-core_clk, the staging buffer (``me_``, chains 16 to 19)  538 ps      n/a     298 ps
+core_clk, the top's own registers (2,528)                417 ps      299 ps  231 ps
+fab_clk, the register block (146)                        125 ps      88 ps   66 ps
+core_clk, the lanes (chains 0 to 15)                     401-439 ps  n/a     212-232 ps
+core_clk, the staging buffer (``me_``, chains 16 to 19)  441 ps      n/a     241 ps
 =======================================================  ==========  ======  ==========
 
-The top's tree is built to give the partitions' registers the same mean arrival as its
-own. In the flat timing the partitions' means lie within 9.0 ps of the top's at SS and
-within 11.8 ps at FF. The top's port registers of core_clk lie within 25.0 ps of their
-mean at SS, 21.0 ps at TT and 18.7 ps at FF, and those of fab_clk within 4.6 ps. The
-staging buffer's own port registers lie within 49.1 ps of its mean at SS, against the
-50 ps that sign-off allows, and a lane's within 13.7 ps. The ``axi_``, ``rt_``,
-``ahb_`` and irq ports and chains 20 to 23 are served by the top's own registers.
+The top's tree is built for its own registers alone (skew bound 50 ps), and each
+partition's clock pin is fed from the root of that tree through a branch of its own,
+whose delay buffers are set against the partition's insertion delay and set again on
+the routed top. In the flat timing the lanes' means lie 16.8 ps before to 21.4 ps after
+the top's at SS, and the staging buffer's 23.5 ps after it: its branch is at its
+shortest (one buffer beside its pin, fed from the root), so its registers cannot see
+the clock earlier under the pin plan of section 4.1. At FF the spread is 29.5 ps. The
+top's registers of core_clk lie within 14.4 ps of their mean at SS. The staging
+buffer's own port registers lie within 45.0 ps of its mean, against the 50 ps that
+sign-off allows, and a lane's within 13.1 ps. The ``axi_``, ``rt_``, ``ahb_`` and irq
+ports and chains 20 to 23 are served by the top's own registers.
 
-The partitions' insertion delays from their clock pins are 251, 174 and 132 ps for a
-lane and 337, 241 and 186 ps for the staging buffer at SS, TT and FF in their own
-sign-off, where the pin is driven as a port. Behind the top's tree they are 212 to
-214 ps in a lane and 313 ps in the staging buffer at SS, and 115 to 116 ps and 175 ps
-at FF.
+The partitions' insertion delays from their clock pins are 251 ps for a lane and 333 ps
+for the staging buffer at SS in their own sign-off, where the pin is driven as a port.
+Behind the top's branches they are 214 to 216 ps in a lane and 314 ps in the staging
+buffer at SS, and 117 to 118 ps and 174 ps at FF.
 
 4. Pins and port budgets
 ========================
@@ -320,13 +325,13 @@ cell. The measured static drops at the workload are given in the following table
 ===========================  =====  =================  =================  ====
 Level                        Share  VDD                VSS                Run
 ===========================  =====  =================  =================  ====
-wde_top                      2.5%   1.61% (11.3 mV)    1.39% (9.71 mV)    r11
-wde_stage                    0.5%   0.35% (2.45 mV)    0.37% (2.61 mV)    r11
-wde_lane                     0.5%   0.23% (1.58 mV)    0.30% (2.13 mV)    r11
-Top and staging buffer       3%     1.96%              1.76%              r11
+wde_top                      2.5%   1.61% (11.3 mV)    1.38% (9.67 mV)    r14
+wde_stage                    0.5%   0.36% (2.49 mV)    0.38% (2.64 mV)    r14
+wde_lane                     0.5%   0.23% (1.58 mV)    0.30% (2.09 mV)    r14
+Top and staging buffer       3%     1.96%              1.76%              r14
 ===========================  =====  =================  =================  ====
 
-The top's worst point on both rails is the centre of the staging buffer, at
+In run r11 the top's worst point on both rails was the centre of the staging buffer, at
 (399.801, 96.081) um, where the analysis draws that partition's current. The last row
 adds the top's drop to the larger partition drop of each rail (``make check-ir``), which
 leaves 1.04% of the limit on VDD. All these figures are estimates (section 7).
@@ -341,10 +346,10 @@ with the figure of its own run.
 =====================  =========  ==========  ========================  ====
 Level                  Instances  Power each  Of which                  Run
 =====================  =========  ==========  ========================  ====
-wde_lane               4          21.4 mW     16.4 mW in the macros     r11
-wde_stage              1          100.7 mW    93.3 mW in the macros     r11
-wde_top, own cells     1          5.6 mW      none in macros            r11
-Instance               1          191.8 mW    186.3 mW in partitions    r11
+wde_lane               4          21.3 mW     16.4 mW in the macros     r14
+wde_stage              1          100.3 mW    93.3 mW in the macros     r14
+wde_top, own cells     1          5.2 mW      none in macros            r14
+Instance               1          190.7 mW    185.5 mW in partitions    r14
 =====================  =========  ==========  ========================  ====
 
 The chip's two instances draw twice this at their full rate. These figures are

@@ -21,27 +21,27 @@ replace. Figures that rest on the typical-only SRAM models are marked the same w
 ----------
 
 The design has three levels, listed in the following table with the plan's cell count
-and the counts measured in synthesis and in the signed-off layouts (run r11). Module and
+and the counts measured in synthesis and in the signed-off layouts (run r14). Module and
 instance names are fixed.
 
 ==============  =========  ==================  ==================  ===========  ===========  ======================
 Level           Module     Instances           Cells, plan (est.)  Cells,       Cells,       Macros
                                                                    synthesis    placed
 ==============  =========  ==================  ==================  ===========  ===========  ======================
-Top             wde_top    1                   12,000              9,244        15,842       none
-Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each         23,406 each  26,174 each  2 × fakeregfile_128x64
-Staging buffer  wde_stage  u_stage             20,000              8,636        14,717       16 × fakeram_256x64
-All levels                                     120,000             111,504      135,255      24
+Top             wde_top    1                   12,000              9,244        14,011       none
+Decoder lane    wde_lane   u_lane0 to u_lane3  22,000 each         23,406 each  25,161 each  2 × fakeregfile_128x64
+Staging buffer  wde_stage  u_stage             20,000              8,636        13,331       16 × fakeram_256x64
+All levels                                     120,000             111,504      127,986      24
 ==============  =========  ==================  ==================  ===========  ===========  ======================
 
 The lane was planned at 22,000 cells with eight streams. Eight streams synthesized to
 28,398 cells and six to 23,446 in the first synthesis (run r01), the nearest to the plan,
-so the lane has six streams (see below). Its placed count adds 1,159 hold buffers, 1,061
+so the lane has six streams (see below). Its placed count adds 179 hold buffers, 1,027
 repeaters, 274 port buffers and 354 clock buffers to the logic.
 
 The staging buffer was planned at 20,000 cells, but its data is held in the sixteen SRAM
 macros and its crossbar is a column of 4:1 selects for each bank, so it synthesizes to
-8,636 cells. 2,991 of its placed cells are hold buffers, most of them on the ``wr_`` port
+8,636 cells. 1,675 of its placed cells are hold buffers, 693 of them on the ``wr_`` port
 registers, whose minimum input delay, derived from the built top, is 0 ps (Ladysmith-WDE
 Bus Plan, section 4.3).
 
@@ -49,7 +49,7 @@ The top was planned at 12,000 cells with a larger register block and prefetch qu
 were built. It synthesized to 7,982 cells in r01, to 8,530 after the top's RTL fixes, and
 to 9,244 with the check of the word counts against the chunk lengths (section 5.1). Its
 placed count is larger by the buffers of its switching ports (the 512-bit R and me_data
-buses among them), the repeaters of the corridor buses and 2,737 hold buffers, most on
+buses among them), the repeaters of the corridor buses and 996 hold buffers, most on
 the AXI4 read data, whose minimum input delay is the specification's 0 ps.
 
 The lanes and the staging buffer are hardened partitions. SRAMs, clock gates and
@@ -967,12 +967,17 @@ spread over the die. A lane's macros draw 5 mW (2.5 mW each, est.).
 11.5 Clocking
 -------------
 
-core_clk enters at the centre of the south edge. A balanced trunk in the south corridor
-drives each lane's clock pin at the centre of its south edge, the staging buffer's clock
-pin on its west edge within the south corridor's band, and the top's registers in the
-west strip. The top's tree is balanced against each partition's insertion delay, so that
-the port registers of all levels see the same mean clock arrival, from which all port
-budgets count. The partitions' timing views therefore give their clock tree paths as the
-mean arrival at their registers, not the earliest and latest, and the means of all
-levels then lie within 11.3 ps of each other at SS and 19.4 ps at FF (run r11). fab_clk enters at the north edge over the west strip and reaches only the
+core_clk enters at the centre of the south edge. The top's tree is built for the top's
+own registers alone, and each partition's clock pin (each lane's at the centre of its
+south edge, the staging buffer's on its west edge within the south corridor's band) is
+fed from the root of that tree through a branch of its own, whose delay is set against
+the partition's insertion delay, so that the port registers of all levels see nearly
+the same mean clock arrival, from which all port budgets count. The partitions' timing
+views therefore give their clock tree paths as the mean arrival at their registers, not
+the earliest and latest. The staging buffer's branch is at its shortest: its insertion
+delay and the way from the root to its pin put its registers about 24 ps after the
+top's at SS. The means of all levels lie within 40.3 ps of each other at SS (top
+417.3 ps, lanes 400.5 to 438.7 ps, staging buffer 440.8 ps) and 29.5 ps at FF (run
+r14); every port budget holds in the flat timing, with at least 12.5 ps of room (lane
+3's scan outputs at FF). fab_clk enters at the north edge over the west strip and reaches only the
 register block.

@@ -34,6 +34,11 @@ r11   wde_stage  sign-off PASS              +15.2        0         +17.1      0 
 r11   wde_top    sign-off PASS              +72.7        0         +9.2       0         0      90,549 die
 r11   all        flat timing PASS           +32.9        0         +6.8       n/a       n/a    all levels
 r12   all        release 1.0, clean clone   +15.2        0         +6.7       0         0      all levels
+r13   all        hold and power breakdown   n/a          n/a       n/a        n/a       n/a    r11 layouts
+r14   wde_lane   sign-off PASS              +36.1        0         +9.4       0         0      8,529 die
+r14   wde_stage  sign-off PASS              +35.4        0         +16.1      0         0      23,397 die
+r14   wde_top    sign-off PASS              +95.5        0         +7.6       0         0      90,549 die
+r14   all        flat timing PASS           +32.0        0         +6.5       n/a       n/a    all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -43,4 +48,7 @@ r11, at SS (setup) and FF (hold). The r09 row
 is the staging buffer's whole run before its tree's skew bound was cut; its other
 builds are described in its record. Router DRC of r11 counts the router's markers of
 the final routes, and the sign-off DRC passed at every level. The r12 row gives the worst level's slack and
-hold of the release runs (the staging buffer's setup, the lane's hold).
+hold of the release runs (the staging buffer's setup, the lane's hold). Run r13 built
+nothing: it broke the hold buffers and power of release 1.0 down by class. The r14 rows
+are the last build (G) of release 1.1, whose record describes builds A to G of the top;
+its flat row gives the worst group at SS (setup, the lanes) and FF (hold, the top).

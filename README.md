@@ -11,46 +11,51 @@ clock. The design is described in the Ladysmith-WDE Specification and its ports 
 registers in the Ladysmith-WDE Interface, both in `doc/`, beside the integration notes,
 the bus plan and the design review.
 
-![Top level after routing (run r11)](runs/wde_top_final.png)
+![Top level after routing (run r14)](runs/wde_top_final.png)
 
-**Status: signed off.** In run r11 every level gives SIGNOFF PASS (`wde_lane`,
-`wde_stage` and `wde_top`), and the top's sign-off reads both partitions' reports as
-passing.
-The project's own checks pass as well: scan shift through all 24 chains, four-state
-outputs after reset, the SLVT share, the IR-drop split, flat timing across the levels
-and both fixed latencies on the flat netlist of all four lanes. `signoff/pending` is
-empty. Three weaknesses stay open at release, as the design review lists them (rows C7
-to C9): about 3,000 hold buffers on the staging buffer's `wr_` inputs, chunk lengths
-that overstate a tile's data, which the header checks do not catch, and the core-side
-count of dropped scores waiting to cross to the fabric, which saturates at 255.
+**Status: signed off, release 1.1.** In run r14 every level gives SIGNOFF PASS
+(`wde_lane`, `wde_stage` and `wde_top`), and the top's sign-off reads both partitions'
+reports as passing. The project's own checks pass as well: scan shift through all 24
+chains, four-state outputs after reset, the SLVT share, the IR-drop split, flat timing
+across the levels and both fixed latencies on the flat netlist of all four lanes.
+`signoff/pending` is empty. Release 1.1 recovered hold buffers and shortened the top's
+clock tree with no functional change (section Release 1.1). Three weaknesses stay open,
+as the design review lists them (rows C7 to C9): about 1,200 hold buffers that serve
+only budget and derate pessimism on the lanes' `in_data` and the staging buffer's
+`wr_` inputs, chunk lengths that overstate a tile's data, which the header checks do not
+catch, and the core-side count of dropped scores waiting to cross to the fabric, which
+saturates at 255.
 
 ## Targets and results
 
 The following table gives each target of the specification against the measured
-figure and the run that measured it. The figures of run r11 were measured on the design
-of commit 1a2509e; the commits after it change only documents and run records.
+figure and the run that measured it. The figures of run r14 were measured on the design
+of commit c0f9b53 (release 1.1); the commits after it change only documents and run
+records. Run r15 is `make signoff` from a clean clone of that commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +34.5 ps, stage +15.2 ps, top +72.7 ps | r11 sign-off |
-| Hold (FF) | >= 0 | lane +6.7 ps, stage +17.1 ps, top +9.2 ps | r11 sign-off |
-| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +32.9 ps (lanes, SS), hold +6.8 ps (lanes, FF) | r11, `make flat-timing` |
-| Partition port budgets in the flat timing | held at every pin | held, least room 14.0 ps (lane 3 scan_in, FF) | r11, `make flat-timing` |
-| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r11 sign-off bench, test=workload |
+| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +36.1 ps, stage +35.4 ps, top +95.5 ps | r14 sign-off |
+| Hold (FF) | >= 0 | lane +9.4 ps, stage +16.1 ps, top +7.6 ps | r14 sign-off |
+| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +32.0 ps (lanes, SS), hold +6.5 ps (top, FF) | r14, `make flat-timing` |
+| Partition port budgets in the flat timing | held at every pin | held, least room 12.5 ps (lane 3 scan_out, FF) | r14, `make flat-timing` |
+| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r14 sign-off bench, test=workload |
 | Streams per lane | 6 to 8 | 6 (nearest 22,000 cells: 23,446) | r01 |
-| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r11, `make latency-flat` |
-| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r11, `make latency-flat` |
-| Utilization of each partition | 56% at the floorplan | lane 56.44%, stage 56.56% (placed 59.9%, 58.9%) | r11 floorplan and sign-off |
-| SLVT share | <= 25% of cells | 0% at every level | r11, `make check-slvt` |
-| Static IR drop, partitions | 0.5% each | lane 0.30%, stage 0.37% | r11 sign-off |
-| Static IR drop, top | 2.5% | 1.61% VDD, 1.39% VSS | r11 sign-off |
-| Static IR drop, top + partition | 3% per rail | 1.96% VDD, 1.76% VSS | r11, `make check-ir` |
-| Routing layers | partitions M1-M6, top M1-M7 | as required | r11 sign-off routing |
+| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r15, `make latency-flat` |
+| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r15, `make latency-flat` |
+| Utilization of each partition | 56% at the floorplan | lane 56.44%, stage 56.56% | r11 floorplan |
+| SLVT share | <= 25% of cells | 0% at every level | r15, `make check-slvt` |
+| Static IR drop, partitions | 0.5% each | lane 0.30%, stage 0.38% | r14 sign-off |
+| Static IR drop, top | 2.5% | 1.61% (worse rail) | r14 sign-off |
+| Static IR drop, top + partition | 3% per rail | 1.96% VDD, 1.76% VSS | r14, `make check-ir` |
+| Routing layers | partitions M1-M6, top M1-M7 | as required | r14 sign-off routing |
 | Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,406 / 8,636 / 9,244; 111,504 with four lanes | r11 sign-off |
-| Cells, placed | about 120,000 (plan) | 26,174 / 14,717 / 15,842; 135,255 with four lanes | r11, `scripts/cell_breakdown.py` |
-| Power (TT, workload) | none | 191.8 mW an instance (lane 21.4, stage 100.7, top's own cells 5.6) | r11 sign-off |
-| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r11 sign-off |
-| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r11 sign-off |
+| Cells, placed | about 120,000 (plan) | 25,161 / 13,331 / 14,011; 127,986 with four lanes | r14, `scripts/cell_breakdown.py` |
+| Hold buffers, all copies | at most 4,000 (release 1.1) | 3,387 | r14, `scripts/cell_breakdown.py` |
+| Top clock latency at SS | at most 460 ps (release 1.1) | 426.4 ps | r14 sign-off |
+| Power (TT, workload) | none | 190.7 mW an instance (lane 21.3, stage 100.3, top's own cells 5.2) | r14 sign-off |
+| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r14 sign-off |
+| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r14 sign-off |
 | Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r11 sign-off |
 | Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r11 sign-off |
 
@@ -59,6 +64,73 @@ Liberty and on the specification's per-macro power estimates, so they are estima
 This holds for every power and IR-drop figure above. The bus plan gives the routed
 buses, the partitions' port budgets and their check in the flat timing, and the run
 records in `runs/` give the sign-off excerpts of each run.
+
+## Release 1.1
+
+Release 1.1 is commit c0f9b53 (runs r13 to r15); release 1.0 is commit 908cb0d (run
+r12). Release 1.1 changes no RTL, bench, budget, margin, derate or exception. It gives
+the hold repair delay cells, orders each scan chain along the clock tree once the tree
+is built, strengthens the staging buffer's long scan-enable repeaters, and builds the
+top's clock tree for the top's own registers alone, with each partition fed through a
+branch of its own (run r14). The following tables set release 1.0 (run r11) beside
+release 1.1 (run r14).
+
+| Target of release 1.1 | 1.0 (r11) | 1.1 target | 1.1 (r14) |
+|---|---|---|---|
+| Hold buffers, all copies | 10,364 | at most 4,000 | 3,387 |
+| Placed cells, all copies | 135,255 | at most 129,000 | 127,986 |
+| Top clock latency at SS | 535.9 ps | at most 460 ps | 426.4 ps |
+| Power at the workload, whole block | 191.8 mW | below 191.8 mW | 190.7 mW (1.1 mW saved) |
+| Setup at SS / hold at FF, worst level | +15.2 / +6.7 ps | at least +10 / +5 ps | +35.4 / +7.6 ps |
+| Flat timing, SS and FF, func and shift | PASS | PASS, every pin within budget | PASS, least room 12.5 ps |
+| Fixed latencies, flat netlist, four lanes | 3 / 3 cycles | unchanged | 3 / 3 cycles (r15) |
+
+Cells by kind and level (`scripts/cell_breakdown.py`, placed cells leave out taps and
+fill; "all" counts four lanes):
+
+| Level | Logic | Repeaters | Port buffers | Hold buffers | Clock buffers | Placed |
+|---|---|---|---|---|---|---|
+| lane, 1.0 | 23,326 | 1,061 | 274 | 1,159 | 354 | 26,174 |
+| lane, 1.1 | 23,327 | 1,027 | 274 | 179 | 354 | 25,161 |
+| stage, 1.0 | 8,592 | 1,781 | 1,108 | 2,991 | 245 | 14,717 |
+| stage, 1.1 | 8,588 | 1,715 | 1,108 | 1,675 | 245 | 13,331 |
+| top, 1.0 | 9,270 | 2,491 | 1,115 | 2,737 | 229 | 15,842 |
+| top, 1.1 | 9,273 | 2,414 | 1,120 | 996 | 208 | 14,011 |
+| all, 1.0 | | | | 10,364 | | 135,255 |
+| all, 1.1 | | | | 3,387 | | 127,986 |
+
+Timing and clocks (sign-off of each level; flat timing for the partitions behind the
+top):
+
+| Figure | Lane 1.0 / 1.1 | Stage 1.0 / 1.1 | Top 1.0 / 1.1 |
+|---|---|---|---|
+| Setup slack, SS | +34.5 / +36.1 ps | +15.2 / +35.4 ps | +72.7 / +95.5 ps |
+| Hold slack, FF | +6.7 / +9.4 ps | +17.1 / +16.1 ps | +9.2 / +7.6 ps |
+| Clock latency at SS, own sign-off | 250.6 / 251.1 ps | 336.7 / 333.4 ps | 535.9 / 426.4 ps |
+| Insertion behind the top, SS | 212-214 / 214-216 ps | 313 / 314 ps | |
+| Mean clock arrival in the flat timing, SS | 526.9-537.0 / 400.5-438.7 ps | 538.2 / 440.8 ps | 535.9 / 417.3 ps |
+| Flat timing, worst setup (SS) / hold (FF) | | | +32.9 / +6.8 ps (1.0), +32.0 / +6.5 ps (1.1) |
+
+Power at the workload by class (`make power-breakdown`, TT, whole block, mW; the
+macros are sign-off's estimates from the specification):
+
+| Class | 1.0 | 1.1 | Saving |
+|---|---|---|---|
+| Clock tree | 7.79 | 7.72 | 0.06 |
+| Registers | 10.94 | 11.08 | -0.14 |
+| Combinational logic | 7.57 | 7.52 | 0.05 |
+| Hold buffers | 1.34 | 0.36 | 0.98 |
+| Repeaters and port buffers | 5.29 | 5.11 | 0.19 |
+| Macros (estimate) | 158.89 | 158.91 | -0.02 |
+| Whole block | 191.82 | 190.69 | 1.12 |
+
+What release 1.1 leaves open: the lanes' means now spread about 40 ps around the top's
+at SS (11 ps in release 1.0), because each branch lands only to within about 20 ps of
+its target on the routed top, and the staging buffer's branch is at its shortest, 23.5
+ps after the top's registers at SS; every budget still holds in the flat timing. About
+1,200 hold buffers (133 a lane on `in_data`, 693 on the staging buffer's `wr_`) serve
+only budget and derate pessimism: the minimum budgets were not raised, since the final
+clock plan was built once (design review, row C7).
 
 ## Release 1.0
 
