@@ -39,6 +39,7 @@ r14   wde_lane   sign-off PASS              +36.1        0         +9.4       0 
 r14   wde_stage  sign-off PASS              +35.4        0         +16.1      0         0      23,397 die
 r14   wde_top    sign-off PASS              +95.5        0         +7.6       0         0      90,549 die
 r14   all        flat timing PASS           +32.0        0         +6.5       n/a       n/a    all levels
+r15   all        release 1.1, clean clone   +35.4        0         +7.6       0         0      all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -51,4 +52,6 @@ the final routes, and the sign-off DRC passed at every level. The r12 row gives 
 hold of the release runs (the staging buffer's setup, the lane's hold). Run r13 built
 nothing: it broke the hold buffers and power of release 1.0 down by class. The r14 rows
 are the last build (G) of release 1.1, whose record describes builds A to G of the top;
-its flat row gives the worst group at SS (setup, the lanes) and FF (hold, the top).
+its flat row gives the worst group at SS (setup, the lanes) and FF (hold, the top). The
+r15 row gives the worst level's slack and hold of release 1.1's release runs (the
+staging buffer's setup, the top's hold).

@@ -19,7 +19,9 @@ reports as passing. The project's own checks pass as well: scan shift through al
 chains, four-state outputs after reset, the SLVT share, the IR-drop split, flat timing
 across the levels and both fixed latencies on the flat netlist of all four lanes.
 `signoff/pending` is empty. Release 1.1 recovered hold buffers and shortened the top's
-clock tree with no functional change (section Release 1.1). Three weaknesses stay open,
+clock tree with no functional change (section Release 1.1). The hand-off check
+(`make check-handoff`) fails on 2 of 120 paths, by up to 1.2 ps beyond its 10 ps (run
+r15). Three weaknesses stay open,
 as the design review lists them (rows C7 to C9): about 1,200 hold buffers that serve
 only budget and derate pessimism on the lanes' `in_data` and the staging buffer's
 `wr_` inputs, chunk lengths that overstate a tile's data, which the header checks do not
@@ -123,6 +125,14 @@ macros are sign-off's estimates from the specification):
 | Repeaters and port buffers | 5.29 | 5.11 | 0.19 |
 | Macros (estimate) | 158.89 | 158.91 | -0.02 |
 | Whole block | 191.82 | 190.69 | 1.12 |
+
+A fresh clone of commit c0f9b53 with an empty build folder ran `make signoff` (run r15,
+2,529 s): every level gave SIGNOFF PASS, the own checks passed 9 of 9, and the layouts
+were identical to those of run r14. The release runs (`--release`) of the three levels
+gave SIGNOFF PASS at every level. `make check-handoff` FAILED in the same clone: 2 of its 120
+boundary paths, both on the staging buffer's me_data clock-to-output at the slow corner,
+differ from the layout by 10.8 and 11.2 ps against its tolerance of 10 ps (9.6 ps in
+release 1.0); the model is optimistic there, and the cause was not found.
 
 What release 1.1 leaves open: the lanes' means now spread about 40 ps around the top's
 at SS (11 ps in release 1.0), because each branch lands only to within about 20 ps of
