@@ -200,8 +200,24 @@ class Model:
             found.append(timing)
         return found
 
+    def pin_capacitance(self, port, transition):
+        """The output pin's own capacitance for a rising or falling edge (fF).
+
+        A timer counts it into the net that the model's output drives, and
+        the model's load tables begin at it.
+        """
+        pin = self.pins[port]
+        for name in (f"{transition}_capacitance", "capacitance"):
+            if name in pin.attributes:
+                return float(pin.attributes[name])
+        raise ValueError(f"pin {port} has no capacitance")
+
     def value(self, kind, port, clock, conditions):
-        """The model's figure of one kind for one port, or None without an arc."""
+        """The model's figure of one kind for one port, or None without an arc.
+
+        An output's conditions give the external load; the table is read at
+        the whole net's capacitance, the pin's own added, as a timer reads it.
+        """
         if kind in ("setup", "hold"):
             arcs = self.arcs(port, clock, f"{kind}_rising")
             tables = ("rise_constraint", "fall_constraint")
@@ -212,8 +228,17 @@ class Model:
                 arcs = self.arcs(port, clock, "rising_edge", early=False)
             tables = ("cell_rise", "cell_fall")
             pick = max if kind == "late" else min
-        values = [self.table(table, conditions)
-                  for arc in arcs for table in arc.groups if table.kind in tables]
+        values = []
+        for arc in arcs:
+            for table in arc.groups:
+                if table.kind not in tables:
+                    continue
+                table_conditions = dict(conditions)
+                if "external_load" in conditions:
+                    transition = "rise" if table.kind == "cell_rise" else "fall"
+                    table_conditions["total_output_net_capacitance"] = (
+                        conditions["external_load"] + self.pin_capacitance(port, transition))
+                values.append(self.table(table, table_conditions))
         return pick(values) if values else None
 
 
@@ -352,7 +377,7 @@ def compare_timing(level, corner, model_path, out_dir):
                     if port not in loads:
                         problems.append(f"{level} {corner}: no load for {port}")
                         continue
-                    conditions["total_output_net_capacitance"] = loads[port]
+                    conditions["external_load"] = loads[port]
                 try:
                     model_value = model.value(kind, port, clock, conditions)
                 except (KeyError, ValueError, IndexError) as error:
