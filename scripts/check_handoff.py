@@ -664,6 +664,17 @@ def planted_faults(level, corner, modes, folder, dumps, damage):
         path.write_text(lib[:start] + shifted + lib[end:])
         faults.append((f"{kind}_shift", f"{port} {kind} model", {"libs": {corner: path}}))
 
+    # The worst late port's model without its own capacitance, at which its
+    # load tables begin
+    report = sorted((dumps / corner).glob("*_late.json"))[0]
+    port = layout_paths(report, "late")[0][0]
+    start = lib.index(f'pin("{port}")')
+    end = closing_brace(lib, start)
+    bare = re.sub(r"\n\s*(rise_|fall_)?capacitance\s*:[^;]*;", "", lib[start:end])
+    path = damage / "pin_capacitance.lib"
+    path.write_text(lib[:start] + bare + lib[end:])
+    faults.append(("pin_capacitance", f"pin {port} has no capacitance", {"libs": {corner: path}}))
+
     # A dump without one of its reports
     broken = damage / "dumps"
     shutil.copytree(dumps / corner, broken / corner)
