@@ -21,7 +21,7 @@ the write side, all of the staging buffer's control, the core reset, scan and th
 
 The router takes signal wires on M2 to M7 and the clock on M4 to M7, and global routing
 holds back a quarter of the tracks of every layer. The clock's only M2 and M3 are the
-short pieces, up to 4 um on a path, that reach the clock buffers' pins. In the corridors
+short pieces, up to 2 um on a path, that reach the clock buffers' pins. In the corridors
 horizontal wires run on M2, M4 and M6, and vertical wires on M3, M5 and M7. The
 partitions' abstracts block M1 to M6, so over a partition the top has only M7, which
 runs vertically and over the staging buffer also carries a supply strap of each rail
@@ -29,9 +29,9 @@ every 2.7 um. No bus passes through a lane or through the staging buffer, since 
 abstracts have no pins beyond the partitions' own ports. No lane holds a feedthrough,
 and the four lanes stay identical.
 
-The figures in sections 1 to 3 and 5 are measured on the top's routed database of run
-r11 by the bus report (``make bus-report``). It follows every wire from its partition
-pin through buffers and inverters to the register, port or partition pin at the far
+The figures in sections 1 to 3 and 5 are measured on the top's routed database by the
+bus report (``make bus-report``). It follows every wire from its partition pin through
+buffers, inverters and delay cells to the register, port or partition pin at the far
 end, and measures the routed length along the wire from pin to pin, without the
 branches of a shared net. Where the far end is a logic gate, the report follows the gate
 on to the register behind it, and the length ends at the gate. The report fails if a bus
@@ -39,10 +39,12 @@ pin, a net or a routed wire is missing, or if a wire ends anywhere other than th
 that section 2 names. ``make bus-report-self-test`` renames one pin of the read bus and
 must see the report fail.
 
-The top of release 1.1 (run r14) was placed and routed again with the same floorplan,
-pins and repeater settings, a new clock tree and fewer hold buffers. The bus report was
-not run on it, so sections 1 to 3 and 5 give the figures of run r11; section 4 gives
-those of run r14.
+The top of release 1.1 was placed and routed again in run r14 with the same floorplan,
+pins and repeater settings, fewer hold buffers and a new clock tree, in which each
+partition's clock pin hangs on a branch of its own from the root. Sections 1 to 3 and 5
+give the figures of run r16, in which the bus report measured the release 1.1 top
+(byte-identical to the layouts of runs r14 and r15), and section 4 gives those of run
+r14. Where a figure differs materially from release 1.0 (run r11), the text gives both.
 
 2. Long buses
 =============
@@ -53,20 +55,22 @@ table. Each bus is one register-to-register segment of one cycle.
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | Bus                   | Wires | From                        | To                          | Far end placed at             |
 +=======================+=======+=============================+=============================+===============================+
-| read bus, lane k      | 129   | dispatcher output registers | lane k's pins               | west strip and north          |
-| (in_valid, in_data)   |       | (in_valid, g_output word)   |                             | corridor, x = 36 to 151 um,   |
+| read bus, lane k      | 129   | dispatcher output registers | lane k's pins               | west strip, the channel west  |
+| (in_valid, in_data)   |       | (in_valid, g_output word)   |                             | of lane 0 and the north       |
+|                       |       |                             |                             | corridor, x = 36 to 153 um,   |
 |                       |       |                             |                             | for every lane                |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | credit return, lane k | 1     | lane k                      | credit input register,      | the gate in the north         |
-| (in_credit)           |       |                             | behind one gate             | corridor at x = 58.5 um for   |
+| (in_credit)           |       |                             | behind one gate             | corridor at (58.5, 164.3) for |
 |                       |       |                             |                             | lane 0, at the west strip's   |
-|                       |       |                             |                             | east edge (x = 40 to 41 um)   |
-|                       |       |                             |                             | for lanes 1 to 3              |
+|                       |       |                             |                             | north-east corner (x = 39.8   |
+|                       |       |                             |                             | to 41.7 um, y = 158.1 to      |
+|                       |       |                             |                             | 162.1 um) for lanes 1 to 3    |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | lane control and      | 2     | abort control's flush       | lane k (ctl_flush), code    | flush register in the west    |
-| status, lane k        |       | register, lane k            | error register behind two   | strip (32.4, 139.5). Code     |
+| status, lane k        |       | register, lane k            | error register behind two   | strip (33.3, 138.6). Code     |
 | (ctl_flush,           |       | (sts_code_error)            | gates                       | error gate in the north       |
-| sts_code_error)       |       |                             |                             | corridor (175.3, 164.0)       |
+| sts_code_error)       |       |                             |                             | corridor (175.1, 164.0)       |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | write bus, lane k     | 132   | lane k's pins               | staging buffer's ``wr_``    | staging buffer's west edge,   |
 | (out_valid, out_data, |       |                             | pins                        | y = 4.6 to 30.1 um            |
@@ -76,22 +80,22 @@ table. Each bus is one register-to-register segment of one cycle.
 |                       |       |                             |                             | y = 11.0 to 30.2 um           |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | staging tag and abort | 27    | dispatcher and abort        | staging buffer's pins       | tile numbers in the south     |
-| (ctl_tag_valid,       |       | control registers           |                             | corridor, x = 293 to 301 um.  |
+| (ctl_tag_valid,       |       | control registers           |                             | corridor, x = 292 to 298 um.  |
 | ctl_tag_expert,       |       |                             |                             | The other 15 wires at the     |
-| ctl_tag_tile,         |       |                             |                             | west strip, x = 31 to 43 um   |
-| ctl_flush, ctl_abort, |       |                             |                             |                               |
+| ctl_tag_tile,         |       |                             |                             | west strip, x = 31.5 to       |
+| ctl_flush, ctl_abort, |       |                             |                             | 42.6 um                       |
 | ctl_abort_expert)     |       |                             |                             |                               |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | tile done             | 1     | staging buffer              | tile-done register, behind  | the gate in the west strip    |
-| (sts_tile_done)       |       |                             | one gate                    | (41.0, 120.8)                 |
+| (sts_tile_done)       |       |                             | one gate                    | (38.4, 123.5)                 |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
-| core reset, each      | 1     | the reset pipeline's last   | the partition's pin         | south corridor, x = 103, 153, |
-| partition             |       | register for the partition  |                             | 172 and 174 um for lanes 0 to |
-| (core_rst_n)          |       |                             |                             | 3, and 154 um for the staging |
+| core reset, each      | 1     | the reset pipeline's last   | the partition's pin         | south corridor, x = 103, 154, |
+| partition             |       | register for the partition  |                             | 226 and 226 um for lanes 0 to |
+| (core_rst_n)          |       |                             |                             | 3, and 176 um for the staging |
 |                       |       |                             |                             | buffer                        |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | scan and scan_en,     | 9     | scan ports                  | the partition's pins        | ports on the south edge,      |
-| each partition        |       |                             |                             | x = 236 to 262 um             |
+| each partition        |       |                             |                             | x = 236.6 to 261.5 um         |
 +-----------------------+-------+-----------------------------+-----------------------------+-------------------------------+
 | clock, each partition | 1     | core_clk port               | the partition's clock pin   | port on the south edge,       |
 | (core_clk)            |       |                             |                             | x = 233.5 um                  |
@@ -99,74 +103,88 @@ table. Each bus is one register-to-register segment of one cycle.
 
 The routed figures of each bus on each lane are given in the following table. Lengths
 are in um from pin to pin, and the layer columns give each layer's share of the bus's
-routed length in percent. Repeaters are the buffers and inverters on a wire from
-whichever step placed them (placement and timing repair, hold repair, the clock tree),
-and the clock's are clock buffers.
+routed length in percent. Repeaters are the buffers, inverters and delay cells on a wire
+from whichever step placed them (placement and timing repair, hold repair, the clock
+tree), and the clock's are clock buffers.
 
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
 Bus                      Partition  Wires    Min   Mean    Max  M2  M3  M4  M5  M6  M7  Repeaters  Stations
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
-read bus                 lane 0       129    3.5   38.6  118.1  19  24  24  14  14   6  1 to 2     none
-read bus                 lane 1       129   22.2  123.1  213.2  30  11  28   8  18   4  1 to 4     none
-read bus                 lane 2       129   63.3  142.6  233.3  34   6  34   4  20   1  2 to 4     none
-read bus                 lane 3       129  170.2  216.5  300.7  32   4  35   3  25   1  3 to 5     none
-credit return            lane 0         1    3.6    3.6    3.6   0   0  12  88   0   0  0          none
-credit return            lane 1         1  100.4  100.4  100.4  18   7  50   3  22   0  0          none
-credit return            lane 2         1  193.6  193.6  193.6  38   6  26   7  20   4  1          none
-credit return            lane 3         1  248.4  248.4  248.4  43   3  45   2   7   0  2          none
-lane control and status  lane 0         2   49.6   62.4   75.3  25   4  52  18   1   0  0 to 2     none
-lane control and status  lane 1         2    3.6   74.4  145.1   0   4  17  17  49  13  0 to 3     none
-lane control and status  lane 2         2   77.9  149.4  220.8  19   2  22   9  40   7  0 to 4     none
-lane control and status  lane 3         2  149.8  221.4  293.0   1   2  40   6  47   5  1 to 5     none
-write bus                lane 0       132  280.0  295.7  313.8  21   2  42   6  29   0  2 to 3     none
-write bus                lane 1       132  199.8  217.6  236.0  26   3  38   4  27   1  2          none
-write bus                lane 2       132  122.0  138.7  158.0  31   2  33   5  27   2  1          none
-write bus                lane 3       132   42.8   60.0   80.5  24   1  37   6  30   2  0          none
-buf_go                   lane 0         1  307.7  307.7  307.7  29   6  33   1  31   0  3          none
-buf_go                   lane 1         1  229.2  229.2  229.2   1   2  53   4  40   0  2          none
-buf_go                   lane 2         1  150.8  150.8  150.8   0   0  65   5  29   0  1          none
-buf_go                   lane 3         1   72.4   72.4   72.4  96   3   1   0   0   0  0          none
-staging tag and abort    staging       27   40.1  248.2  493.0   9   3  32   8  34  13  1 to 7     none
-tile done                staging        1  392.3  392.3  392.3  40  25  24   0  12   0  4          none
-core reset               lane 0         1   23.5   23.5   23.5  86  13   0   1   0   0  2          none
-core reset               lane 1         1    5.4    5.4    5.4  35  61   0   4   0   0  1          none
-core reset               lane 2         1   58.6   58.6   58.6  89   5   6   0   0   0  1          none
-core reset               lane 3         1  130.1  130.1  130.1  91   3   6   0   0   0  3          none
-core reset               staging        1  204.4  204.4  204.4   2   2  51   8  36   1  3          none
-scan and scan_en         lane 0         9  184.3  190.4  197.5   6   2  26   4  51  10  2 to 3     none
-scan and scan_en         lane 1         9  115.1  120.5  127.2   8  10  29  11  37   6  1 to 2     none
-scan and scan_en         lane 2         9   45.2   60.8  137.9   4  21  17  27  27   5  1 to 2     none
-scan and scan_en         lane 3         9   76.5  102.4  259.3  21   8  27  18  21   5  1 to 6     none
-scan and scan_en         staging        9   80.4  113.8  322.2  29   4  31   4  32   1  1 to 8     none
-clock                    lane 0         1  232.6  232.6  232.6   0   0   5   3  81  11  6          none
-clock                    lane 1         1  233.3  233.3  233.3   0   1   5   2  80  11  6          none
-clock                    lane 2         1  270.9  270.9  270.9   0   1   0   4  86   8  6          none
-clock                    lane 3         1  301.3  301.3  301.3   0   1   0   4  88   7  6          none
-clock                    staging        1  233.8  233.8  233.8   0   0   1   2  85  11  4          none
+read bus                 lane 0       129    3.9   38.0  124.3  21  23  22  11  15   8  1 to 2     none
+read bus                 lane 1       129   21.4  121.7  216.0  23  11  30   8  23   4  1 to 3     none
+read bus                 lane 2       129   65.7  139.7  272.9  32   6  34   4  22   2  2 to 4     none
+read bus                 lane 3       129  159.1  212.7  288.3  34   4  35   3  24   0  3 to 4     none
+credit return            lane 0         1    3.9    3.9    3.9   0   1  11  88   0   0  0          none
+credit return            lane 1         1   92.5   92.5   92.5  60   2  28   2   9   0  0          none
+credit return            lane 2         1  197.8  197.8  197.8   5   9  22   6  57   1  2          none
+credit return            lane 3         1  245.6  245.6  245.6  47   2  14   1  34   1  2          none
+lane control and status  lane 0         2   68.2   71.8   75.4  34   7  27  24   8   0  0 to 3     none
+lane control and status  lane 1         2    3.8   81.1  158.4   0   6  10  27  50   6  0 to 4     none
+lane control and status  lane 2         2   76.4  156.7  237.0  13   4  16  15  48   4  0 to 5     none
+lane control and status  lane 3         2  150.5  229.8  309.0   7   2  17  11  60   2  1 to 6     none
+write bus                lane 0       132  278.5  295.7  314.0  20   2  41   6  30   0  2 to 3     none
+write bus                lane 1       132  199.8  217.8  238.5  28   3  37   5  26   1  2          none
+write bus                lane 2       132  121.3  138.6  157.7  31   1  33   5  28   3  1 to 2     none
+write bus                lane 3       132   42.8   59.9   78.9  23   1  36   7  32   2  0          none
+buf_go                   lane 0         1  309.1  309.1  309.1   7   2  54   5  32   1  3          none
+buf_go                   lane 1         1  229.4  229.4  229.4  63   6  31   0   0   0  2          none
+buf_go                   lane 2         1  151.2  151.2  151.2  62   4   3   1  29   0  1          none
+buf_go                   lane 3         1   72.4   72.4   72.4  80   1  17   2   0   0  0          none
+staging tag and abort    staging       27   42.8  249.2  515.7  23   5  29   8  23  12  1 to 9     none
+tile done                staging        1  398.5  398.5  398.5  38  25  32   0   5   0  4          none
+core reset               lane 0         1   23.4   23.4   23.4  86  13   0   1   0   0  2          none
+core reset               lane 1         1    3.6    3.6    3.6   9  85   1   5   0   0  1          none
+core reset               lane 2         1    4.1    4.1    4.1  14  81   0   5   0   0  1          none
+core reset               lane 3         1   77.0   77.0   77.0  95   5   0   0   0   0  2          none
+core reset               staging        1  178.0  178.0  178.0  72   2  18   8   0   0  3          none
+scan and scan_en         lane 0         9  184.7  197.0  242.7   1   1  32   9  50   6  2 to 4     none
+scan and scan_en         lane 1         9  114.9  126.3  167.4  13   4  29  16  32   5  1 to 3     none
+scan and scan_en         lane 2         9   45.2   55.8   93.2   6  24   9  33  29   0  1 to 2     none
+scan and scan_en         lane 3         9   76.2   91.9  165.5   4   5  46  27  15   3  1 to 6     none
+scan and scan_en         staging        9   80.2  102.9  225.9   4   3  39   6  47   1  1 to 8     none
+clock                    lane 0         1  185.8  185.8  185.8   0   0   3   8  80   9  3          none
+clock                    lane 1         1  113.5  113.5  113.5   0   0   6  12  66  15  3          none
+clock                    lane 2         1   42.1   42.1   42.1   4   0   4  33  18  41  5          none
+clock                    lane 3         1   96.3   96.3   96.3   0   0   3  15  64  18  4          none
+clock                    staging        1  120.8  120.8  120.8   0   0   3   8  83   6  2          none
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
 
 No bus holds a station, so every bus is one cycle on every lane. The longest lane buses
-are lane 0's write bus (up to 314 um), lane 0's buf_go (308 um) and lane 3's read bus (up
-to 301 um). The read wires of lanes 1 to 3 are long because the dispatcher's output
-registers for every lane are placed in the west strip and the north corridor west of
-x = 151 um, above lanes 0 and 1, rather than near their lane. M2 carries 19 to 34% of
-the length of the read and write buses, beside M4 and M6.
+are lane 0's write bus (up to 314 um), lane 0's buf_go (309 um), lane 3's ctl_flush
+(309 um) and lane 3's read bus (up to 288 um). The read wires of lanes 1 to 3 are long
+because the dispatcher's output registers for every lane are placed in the west strip and
+the north corridor west of x = 154 um, above lanes 0 and 1, rather than near their lane.
+M2 carries 20 to 34% of the length of the read and write buses, beside M4 and M6.
 
 The tag and abort wires from the west strip and the tile-done wire are the longest wires
-of the top, 392 to 493 um with 4 to 7 repeaters. Their pins on the staging buffer lie in
-the south corridor's band (y = 30.2 to 31.7 um), so the wires turn down through the west
-strip and run the length of the south corridor. The twelve tile-number wires start in
-the south corridor below lane 3 and are 40 to 48 um long. The staging buffer
-queues the tags in tile order and the abort notices behind the full buffers, as the
-Ladysmith-WDE Specification, section 5.3, states.
+of the top, 393 to 516 um with 4 to 9 repeaters, the longest being the staging buffer's
+ctl_flush (516 um, 9 repeaters). Their pins on the staging buffer lie in the south
+corridor's band (y = 30.2 to 31.7 um), so the wires turn down through the west strip and
+run the length of the south corridor. The twelve tile-number wires start in the south
+corridor below lane 3 and are 43 to 49 um long. The staging buffer queues the tags in
+tile order and the abort notices behind the full buffers, as the Ladysmith-WDE
+Specification, section 5.3, states.
 
-The last reset registers of lanes 0 and 1 are placed within 24 um of their pins. Those of
-lanes 2 and 3 and of the staging buffer are placed below lane 1 (x = 154 to 174 um),
-59, 130 and 204 um from their pins, with up to 3 repeaters. The scan ports lie together
-on the south edge (x = 236 to 262 um), so a partition's scan wires are 45 to 322 um long
-with up to 8 repeaters. The longest are the scan_en wires to lane 3 (259 um, 6
-repeaters) and to the staging buffer (322 um, 8 repeaters). The clock runs 233 to 301 um
-from the core_clk port to the partitions' clock pins through 4 to 6 clock buffers.
+The last reset registers of lanes 0, 1 and 2 are placed within 24 um of their pins.
+That of lane 3 is placed beside lane 2's, below lane 2 (x = 226 um), 77 um from its pin,
+and the staging buffer's below lane 1 (x = 176 um), 178 um from its pin, with up to 3
+repeaters. In run r11 the registers of lanes 2 and 3 and of the staging buffer were all
+placed below lane 1, 59, 130 and 204 um from their pins. The scan ports lie together on
+the south edge (x = 236.6 to 261.5 um), so a partition's scan wires are 45 to 243 um long
+with up to 8 repeaters. The longest are the scan_en wires to lane 0 (243 um, 4
+repeaters) and to the staging buffer (226 um, 8 repeaters). In run r11 the longest were
+those to lane 3 (259 um, now 166 um) and to the staging buffer (322 um), and the bus
+report does not show the cause of the change.
+
+The clock runs 42 to 186 um from the core_clk port to the partitions' clock pins through
+2 to 5 clock buffers, against 233 to 301 um and 4 to 6 buffers in run r11. In release
+1.0 the partitions' clock pins were sinks of the top's one tree and were reached through
+it. In release 1.1 each pin hangs on a branch of its own from the root, which is placed
+10 um from the port, so each lane's clock wire is within 3 um of the Manhattan distance
+from the port to its pin and the staging buffer's is 13 um longer than that distance.
+Lane 2, whose pin lies 8 um west of the port, has the shortest wire (42 um) but the most
+buffers, since its branch holds two extra buffers beside its last one that only add
+delay.
 
 3. Wire counts and track supply
 ===============================
@@ -191,65 +209,71 @@ on each layer.
 ========  ========================  ====  ===  ===  ===  =========  ==========
 Corridor  Cut                       Nets   M2   M4   M6   Lowest y   Highest y
 ========  ========================  ====  ===  ===  ===  =========  ==========
-north     west strip to lane 0       405  149  142  119     160.80      185.95
-north     lane 0 to lane 1           407  142  150  115     160.78      186.44
-north     lane 1 to lane 2           265  104  101   60     160.84      172.30
-north     lane 2 to lane 3           134   42   52   40     160.78      171.60
+north     west strip to lane 0       416  147  152  120     160.80      183.79
+north     lane 0 to lane 1           404  135  155  114     160.78      183.38
+north     lane 1 to lane 2           263  104   97   62     160.84      181.90
+north     lane 2 to lane 3           133   39   58   36     160.86      181.84
 north     lane 3 to staging buffer     0    0    0    0          -           -
-south     west strip to lane 0        31    5   13   13       2.38       32.02
-south     lane 0 to lane 1           176   42   74   60       2.26       31.64
-south     lane 1 to lane 2           321   78  121  122       2.26       32.02
-south     lane 2 to lane 3           439  151  173  115       2.27       32.08
-south     lane 3 to staging buffer   572  155  224  193       2.19       32.08
+south     west strip to lane 0        22    2    9   11       2.26       31.64
+south     lane 0 to lane 1           175   34   79   62       2.19       31.64
+south     lane 1 to lane 2           318   93  112  113       2.19       30.42
+south     lane 2 to lane 3           435  161  156  119       2.27       32.17
+south     lane 3 to staging buffer   572  157  231  184       2.19       32.03
 ========  ========================  ====  ===  ===  ===  =========  ==========
 
-The busiest cuts are the north corridor beside the west strip, with 410 segments of 405
-nets, or 21.8% of its horizontal tracks, and the south corridor beside the staging
+The busiest cuts are the north corridor beside the west strip, with 419 segments of 416
+nets, or 22.3% of its horizontal tracks, and the south corridor beside the staging
 buffer, with 572 segments of 572 nets, or 30.5%. The fullest layer at a cut is M6 beside
-the staging buffer, at 193 of 470 tracks (41.1%). The north corridor's wires keep close
-to the lanes' edge, within 11.5 um of it east of lane 1, 25.7 um between lanes 0 and 1
-and 25.2 um beside the west strip. No wire of the north corridor reaches the staging
-buffer, whose pins all lie in the south corridor's band.
+the staging buffer, at 184 of 470 tracks (39.1%). The north corridor's wires keep within
+23.0 um of the lanes' edge beside the west strip, 22.6 um between lanes 0 and 1 and
+21.1 um east of lane 1, where they kept within 11.5 um in run r11. No wire of the north
+corridor reaches the staging buffer, whose pins all lie in the south corridor's band.
 
 The global route of the final netlist gives the usage of the following table, with the
 route stage's layers and derate, on gcells of 0.57 um. Usage is the tracks that the
 wires take over the tracks left free by blockages and the derate, and the mean is taken
 over the region's gcells. A peak of 100% is a gcell whose free tracks the wires fill
 exactly, which is common where a blockage leaves one or two tracks free. The worst layer
-of a region is the one with the highest peak.
+of a region is the one with the highest peak, and of layers with equal peaks the one with
+the higher mean.
 
 =======================  =====  =====  =======  ================  ================
 Region                   Layer  Mean   Peak     Peak at (um)      Gcells over 100%
 =======================  =====  =====  =======  ================  ================
-north corridor           M2     20.6%   100.0%  (44.2, 161.0)                    0
-north corridor           M3      6.9%   100.0%  (40.8, 161.0)                    0
-north corridor           M4     24.3%   116.7%  (77.8, 166.2)                    2
+north corridor           M2     20.6%   100.0%  (47.6, 161.0)                    0
+north corridor           M3      7.0%   100.0%  (8.3, 161.0)                     0
+north corridor           M4     24.3%   100.0%  (47.6, 161.0)                    0
 north corridor           M5      4.9%   100.0%  (43.6, 161.0)                    0
-north corridor           M6     23.2%   100.0%  (47.0, 161.0)                    0
-north corridor           M7      3.0%   100.0%  (13.4, 161.0)                    0
-south corridor           M2     21.4%   100.0%  (174.7, 25.9)                    0
-south corridor           M3      3.1%    87.5%  (2.6, 3.1)                       0
-south corridor           M4     29.3%   100.0%  (202.1, 10.0)                    0
-south corridor           M5      2.4%   100.0%  (337.7, 2.6)                     0
-south corridor           M6     23.6%   100.0%  (295.5, 27.1)                    0
-south corridor           M7      0.7%    83.3%  (337.7, 28.8)                    0
-west strip, worst layer  M5     19.6%   166.7%  (48.2, 160.5)                    1
-channels, worst layer    M3      0.2%    50.0%  (114.9, 160.5)                   0
-over partitions          M7      0.0%    25.0%  (112.6, 32.8)                    0
+north corridor           M6     23.1%   100.0%  (47.6, 161.0)                    0
+north corridor           M7      2.8%   100.0%  (42.5, 161.0)                    0
+south corridor           M2     21.1%   100.0%  (293.3, 27.1)                    0
+south corridor           M3      3.2%   100.0%  (2.6, 14.0)                      0
+south corridor           M4     29.2%   100.0%  (304.7, 5.4)                     0
+south corridor           M5      2.3%    66.7%  (263.6, 14.5)                    0
+south corridor           M6     23.2%   100.0%  (295.0, 27.6)                    0
+south corridor           M7      0.7%    83.3%  (2.6, 14.5)                      0
+west strip, worst layer  M3     22.2%   100.0%  (2.6, 39.6)                      0
+channels, worst layer    M3      0.8%    50.0%  (114.9, 160.5)                   0
+over partitions          M7      0.0%     0.0%  -                                0
 =======================  =====  =====  =======  ================  ================
 
-Three gcells are over their free tracks, all in the north corridor above lane 0. One
-lies at lane 0's north-west corner, where the read buses of all four lanes turn from
-the west strip into the north corridor, and two lie on M4 at x = 77.8 um. The route
-stage's own global route reported three gcells of the same area over by one or two
-tracks (at x = 48.2 and 56.7 um, y = 160.2 to 165.9 um), each with free physical
-tracks, and the detailed router closed the top with no violation (run r11). Both
-corridors therefore keep their 30 um.
+No gcell is over its free tracks on any layer in any region. Run r11 had three, two on
+M4 in the north corridor above lane 0 and one at 166.7% at lane 0's north-west corner.
+Every layer of the west strip peaks at exactly 100%, so its worst layer is M3 by its
+mean, and the channels' M3 and M6 tie at 50.0% in the same way. The global route puts no
+wire over a partition, so that row has no peak location.
+
+The route stage's own global route of the same layout (runs r14 and r15) reported five
+gcell edges over the derated capacity, by six tracks in all, each with free physical
+tracks. All lie at lane 0's north-west corner and in the north corridor just east of it
+(x = 47.9 to 51.3 um, y = 160.2 to 166.4 um), where the read buses of all four lanes
+turn from the west strip into the north corridor. The detailed router closed the top
+with no violation. Both corridors therefore keep their 30 um.
 
 .. figure:: ../runs/wde_top_congestion.png
    :width: 100%
 
-   Global-route usage of the top, run r11. Each gcell shows the fuller direction over
+   Global-route usage of the top, run r16. Each gcell shows the fuller direction over
    the layers that the top owns there (M7 alone over a partition), from dark blue at 0%
    through green and yellow to red at 100%, and magenta above 100%. The scale below runs
    from 0 to 125% with a tick every 25%, and the partitions' outlines are white.
@@ -310,7 +334,7 @@ A budget splits the 1.0 ns cycle between the partition and the top. An input del
 leaves the partition 1.0 − d − 0.03 ns from its pin to its first register, and an output
 delay d leaves it the same from its last register to its pin. Between two partitions the
 top's wire has d_in + d_out − 1.0 ns, 0.30 ns on the write bus and buf_go, which the
-longest routed wires of run r11 (section 2) meet with the repeaters that the top's
+longest routed wires of runs r11 and r16 (section 2) meet with the repeaters that the top's
 repair placed. The lane's input and the staging buffer's write ports have their first
 register at the pin, and the outputs leave from a register at the pin, so their internal
 share holds only a clock-to-output or setup time and a short wire.
@@ -448,12 +472,13 @@ count of the plan.
 | measured in RTL simulation | 3, 3, 3, 3         | 3, 3, 3, 3         | not measured   |
 +----------------------------+--------------------+--------------------+----------------+
 | measured in simulation of  | 3, 3, 3, 3         | 3, 3, 3, 3         | not measured   |
-| the flat netlist (r11)     |                    |                    |                |
+| the flat netlist (r16)     |                    |                    |                |
 +----------------------------+--------------------+--------------------+----------------+
 
-On the flat netlist every word of the workload has the same latency on its lane, over
-4,253 to 4,258 read words and 6,048 write words a lane. A read word passes the lane's
-``in_`` pins at edge 2 and a write word the staging buffer's ``wr_`` pins at edge 1, on
-every lane, as the stage count places them. ``make selftest-latency`` delays lane 2's
-FIFO pins by one register on the RTL and must see the bench fail with a read latency of
-4 on that lane.
+On the flat netlist of release 1.1 (run r16) every word of the workload has the same
+latency on its lane, over 4,253 to 4,258 read words and 6,048 write words a lane, the
+same counts as in release 1.0 (run r11). A read word passes the lane's ``in_`` pins at
+edge 2 and a write word the staging buffer's ``wr_`` pins at edge 1, on every lane, as
+the stage count places them.
+``make selftest-latency`` delays lane 2's FIFO pins by one register on the RTL and must
+see the bench fail with a read latency of 4 on that lane.

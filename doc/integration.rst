@@ -425,3 +425,20 @@ The top's GDS includes both partitions.
 
 The timing models rest on the typical-only SRAM models (section 7). The bus plan and the
 partition port budgets are handed over with the views, in the Ladysmith-WDE Bus Plan.
+
+Each timing model gives its arcs without derates, so the parent's SDC derates them as it
+does any cell. An output's delay tables are indexed by the whole capacitance of the net
+that the output drives, and their first index is the capacitance that the model gives
+the output pin, which a timer adds to the parent's load. Read at the parent's load
+alone, a model falls below its tables. The hand-off check of run r15 read the models so,
+and took the staging buffer's me_data arcs for 11 ps faster than the layout at SS.
+
+``make check-handoff`` compares every model with its level's own timing of the worst
+input and output path of each interface, at every corner. The check reads the model as
+the parent's timer does, under the level's derates and at the pin's capacitance plus the
+load of the level's SDC, and fails if a path differs by more than 10 ps, the margin that
+the top's repair keeps. It also compares every LEF pin and the outline with the routed
+database. In run r16 the 120 paths of the three levels agreed within 0.8 ps.
+``make check-handoff-selftest`` damages the lane's views in eleven ways (outline, pins,
+obstructions, arcs, an output's capacitance, missing files and reports, swapped modes)
+and must see each one fail.

@@ -40,6 +40,7 @@ r14   wde_stage  sign-off PASS              +35.4        0         +16.1      0 
 r14   wde_top    sign-off PASS              +95.5        0         +7.6       0         0      90,549 die
 r14   all        flat timing PASS           +32.0        0         +6.5       n/a       n/a    all levels
 r15   all        release 1.1, clean clone   +35.4        0         +7.6       0         0      all levels
+r16   all        release 1.1, clean clone   +35.4        0         +7.6       0         0      all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -54,4 +55,6 @@ nothing: it broke the hold buffers and power of release 1.0 down by class. The r
 are the last build (G) of release 1.1, whose record describes builds A to G of the top;
 its flat row gives the worst group at SS (setup, the lanes) and FF (hold, the top). The
 r15 row gives the worst level's slack and hold of release 1.1's release runs (the
-staging buffer's setup, the top's hold).
+staging buffer's setup, the top's hold). Run r16 repeated r15 from a clean clone of the
+commit with the corrected hand-off check, whose check then passed; its layouts and
+figures equal r15's, and it re-measured the bus report and traced the registers' power.

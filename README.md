@@ -13,15 +13,14 @@ the bus plan and the design review.
 
 ![Top level after routing (run r14)](runs/wde_top_final.png)
 
-**Status: signed off, release 1.1.** In run r14 every level gives SIGNOFF PASS
-(`wde_lane`, `wde_stage` and `wde_top`), and the top's sign-off reads both partitions'
-reports as passing. The project's own checks pass as well: scan shift through all 24
-chains, four-state outputs after reset, the SLVT share, the IR-drop split, flat timing
-across the levels and both fixed latencies on the flat netlist of all four lanes.
+**Status: signed off, release 1.1.** In runs r14 and r16 every level gives SIGNOFF
+PASS (`wde_lane`, `wde_stage` and `wde_top`), and the top's sign-off reads both
+partitions' reports as passing. The project's own checks pass as well: scan shift
+through all 24 chains, four-state outputs after reset, the SLVT share, the IR-drop
+split, flat timing across the levels and both fixed latencies on the flat netlist of
+all four lanes. The hand-off views pass their check (`make check-handoff`, run r16).
 `signoff/pending` is empty. Release 1.1 recovered hold buffers and shortened the top's
-clock tree with no functional change (section Release 1.1). The hand-off check
-(`make check-handoff`) fails on 2 of 120 paths, by up to 1.2 ps beyond its 10 ps (run
-r15). Three weaknesses stay open,
+clock tree with no functional change (section Release 1.1). Three weaknesses stay open,
 as the design review lists them (rows C7 to C9): about 1,200 hold buffers that serve
 only budget and derate pessimism on the lanes' `in_data` and the staging buffer's
 `wr_` inputs, chunk lengths that overstate a tile's data, which the header checks do not
@@ -32,8 +31,9 @@ saturates at 255.
 
 The following table gives each target of the specification against the measured
 figure and the run that measured it. The figures of run r14 were measured on the design
-of commit c0f9b53 (release 1.1); the commits after it change only documents and run
-records. Run r15 is `make signoff` from a clean clone of that commit.
+of commit c0f9b53, whose layouts release 1.1 (commit bf7c398) keeps unchanged. Runs r15
+and r16 are `make signoff` from clean clones of those two commits, and gave the same
+layouts and figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,10 +43,10 @@ records. Run r15 is `make signoff` from a clean clone of that commit.
 | Partition port budgets in the flat timing | held at every pin | held, least room 12.5 ps (lane 3 scan_out, FF) | r14, `make flat-timing` |
 | Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r14 sign-off bench, test=workload |
 | Streams per lane | 6 to 8 | 6 (nearest 22,000 cells: 23,446) | r01 |
-| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r15, `make latency-flat` |
-| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r15, `make latency-flat` |
+| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r16, `make latency-flat` |
+| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r16, `make latency-flat` |
 | Utilization of each partition | 56% at the floorplan | lane 56.44%, stage 56.56% | r11 floorplan |
-| SLVT share | <= 25% of cells | 0% at every level | r15, `make check-slvt` |
+| SLVT share | <= 25% of cells | 0% at every level | r16, `make check-slvt` |
 | Static IR drop, partitions | 0.5% each | lane 0.30%, stage 0.38% | r14 sign-off |
 | Static IR drop, top | 2.5% | 1.61% (worse rail) | r14 sign-off |
 | Static IR drop, top + partition | 3% per rail | 1.96% VDD, 1.76% VSS | r14, `make check-ir` |
@@ -69,8 +69,10 @@ records in `runs/` give the sign-off excerpts of each run.
 
 ## Release 1.1
 
-Release 1.1 is commit c0f9b53 (runs r13 to r15); release 1.0 is commit 908cb0d (run
-r12). Release 1.1 changes no RTL, bench, budget, margin, derate or exception. It gives
+Release 1.1 is commit bf7c398 (runs r13 to r16); release 1.0 is commit 908cb0d (run
+r12). Release 1.1 is the design and flow of commit c0f9b53, first recorded in run r15,
+with the hand-off check corrected. It changes no RTL, bench, budget, margin, derate or
+exception. It gives
 the hold repair delay cells, orders each scan chain along the clock tree once the tree
 is built, strengthens the staging buffer's long scan-enable repeaters, and builds the
 top's clock tree for the top's own registers alone, with each partition fed through a
@@ -85,7 +87,7 @@ release 1.1 (run r14).
 | Power at the workload, whole block | 191.8 mW | below 191.8 mW | 190.7 mW (1.1 mW saved) |
 | Setup at SS / hold at FF, worst level | +15.2 / +6.7 ps | at least +10 / +5 ps | +35.4 / +7.6 ps |
 | Flat timing, SS and FF, func and shift | PASS | PASS, every pin within budget | PASS, least room 12.5 ps |
-| Fixed latencies, flat netlist, four lanes | 3 / 3 cycles | unchanged | 3 / 3 cycles (r15) |
+| Fixed latencies, flat netlist, four lanes | 3 / 3 cycles | unchanged | 3 / 3 cycles (r16) |
 
 Cells by kind and level (`scripts/cell_breakdown.py`, placed cells leave out taps and
 fill; "all" counts four lanes):
@@ -128,11 +130,26 @@ macros are sign-off's estimates from the specification):
 
 A fresh clone of commit c0f9b53 with an empty build folder ran `make signoff` (run r15,
 2,529 s): every level gave SIGNOFF PASS, the own checks passed 9 of 9, and the layouts
-were identical to those of run r14. The release runs (`--release`) of the three levels
-gave SIGNOFF PASS at every level. `make check-handoff` FAILED in the same clone: 2 of its 120
-boundary paths, both on the staging buffer's me_data clock-to-output at the slow corner,
-differ from the layout by 10.8 and 11.2 ps against its tolerance of 10 ps (9.6 ps in
-release 1.0); the model is optimistic there, and the cause was not found.
+were identical to those of run r14. There `make check-handoff` failed on two staging
+buffer paths (me_data at SS, 10.8 and 11.2 ps against its 10 ps). The check, not the
+model, was at fault: it read each output's tables at the external load alone, while a
+timer adds the pin's own capacitance, at which the tables begin. With that corrected,
+a fresh clone of commit bf7c398 ran `make signoff` (run r16, 2,475 s) with the same
+verdicts and byte-identical layouts, `make check-handoff` passed all 120 paths within
+0.8 ps, and the release runs (`--release`) gave SIGNOFF PASS at every level.
+
+| Level | `make signoff` (r16) | `--release` (r16) |
+|---|---|---|
+| `wde_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_stage` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_top` | SIGNOFF PASS | SIGNOFF PASS |
+| own checks | 9 passed, 0 failed | |
+| `make check-handoff` | PASS, 120 paths within 0.8 ps | |
+
+The registers' 0.14 mW rise is switching power alone. The scan chains, re-stitched leaf
+by leaf after the clock tree, put 4.99 pF more wire on the registers' outputs over all
+copies, and those toggle in the workload (run r16). The re-stitch removed most of the
+3,841 scan hold buffers of release 1.0.
 
 What release 1.1 leaves open: the lanes' means now spread about 40 ps around the top's
 at SS (11 ps in release 1.0), because each branch lands only to within about 20 ps of
