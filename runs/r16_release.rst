@@ -113,6 +113,14 @@ placement order had. Registers that drove a hold buffer in release 1.0 account f
 little of it. The re-stitch removed most of the 3,841 scan hold buffers, which saved
 more than this. Ordering the registers within each leaf by distance was not tried.
 
+CI
+--
+
+``.ci/run`` (``make ci``) passed on a clean clone of commit 50b13de with an empty HOME,
+in 951 s. The path held only the system's folders, whose Python refuses pip (PEP 668),
+so the entry now takes pytest from the system's packages there. Its first attempt, on
+commit 4138e07, stopped at that install in under a second.
+
 Open at release
 ---------------
 
