@@ -147,7 +147,7 @@ verdicts and byte-identical layouts, `make check-handoff` passed all 120 paths w
 | `make check-handoff` | PASS, 120 paths within 0.8 ps | |
 
 The registers' 0.14 mW rise is switching power alone. The scan chains, re-stitched leaf
-by leaf after the clock tree, put 4.99 pF more wire on the registers' outputs over all
+by leaf after the clock tree, put 4.99 pF more net capacitance on the registers' outputs over all
 copies, and those toggle in the workload (run r16). The re-stitch removed most of the
 3,841 scan hold buffers of release 1.0.
 
