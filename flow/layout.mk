@@ -44,6 +44,13 @@ STREAM_SCRIPT_wde_lane  := flow/stream.py
 STREAM_SCRIPT_wde_stage := flow/stream.py
 STREAM_SCRIPT_wde_top   := flow/wde_top/stream.py
 
+# The spare pictures show the die and the M2 wires, with the islands marked
+# over them.
+SPARE_PICTURE_LAYERS := 235 20
+SPARE_PICTURE_RESOLUTION_wde_lane  := 0.05
+SPARE_PICTURE_RESOLUTION_wde_stage := 0.1
+SPARE_PICTURE_RESOLUTION_wde_top   := 0.4
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -83,6 +90,12 @@ build/layout/$(1)/%.png: build/layout/$(1)/%.odb flow/picture.tcl
 	    DEF=build/layout/$(1)/$$*.def PICTURE=$$@ \
 	    $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > build/layout/$(1)/picture.log 2>&1
 
+build/layout/$(1)/spares.png: build/layout/$(1)/final.gds flow/spare_picture.py
+	$(STREAM_TOOL) -zz -rd gds=build/layout/$(1)/final.gds -rd def_file=build/layout/$(1)/final.def \
+	    -rd lefs="$(KIT_LEFS) $(MACRO_LEFS_$(1))" -rd top=$(1) -rd keep="$(SPARE_PICTURE_LAYERS)" \
+	    -rd resolution=$(SPARE_PICTURE_RESOLUTION_$(1)) -rd out=$$@ -r flow/spare_picture.py \
+	    > build/layout/$(1)/spare_picture.log 2>&1 || { tail -20 build/layout/$(1)/spare_picture.log; exit 1; }
+
 build/layout/$(1)/check_floorplan.log: build/layout/$(1)/place.odb scripts/check_floorplan.tcl
 	@env LEVEL=$(1) FLOORPLAN_DEF=build/layout/$(1)/floorplan.def PLACED_DEF=build/layout/$(1)/place.def \
 	    $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl > $$@.new 2>&1; \
@@ -115,7 +128,7 @@ place-$(call layout_short,$(1)):     build/layout/$(1)/place.odb build/layout/$(
 clock-$(call layout_short,$(1)):     build/layout/$(1)/clock.odb
 route-$(call layout_short,$(1)):     build/layout/$(1)/route.odb
 eco-$(call layout_short,$(1)):       build/layout/$(1)/final.odb
-gds-$(call layout_short,$(1)):       build/layout/$(1)/final.gds build/layout/$(1)/final.png
+gds-$(call layout_short,$(1)):       build/layout/$(1)/final.gds build/layout/$(1)/final.png build/layout/$(1)/spares.png
 check-floorplan-$(call layout_short,$(1)): build/layout/$(1)/check_floorplan.log
 .PHONY: floorplan-$(call layout_short,$(1)) place-$(call layout_short,$(1)) clock-$(call layout_short,$(1)) \
         route-$(call layout_short,$(1)) eco-$(call layout_short,$(1)) gds-$(call layout_short,$(1)) \
@@ -143,6 +156,18 @@ build/layout/%/place.def: build/layout/%/place.odb ;
 build/layout/%/final.def: build/layout/%/final.odb ;
 
 .PHONY: place views layout check-floorplan check-floorplan-selftest
+
+# Digest of every level's routed base and the partitions' views. Two
+# rebuilds of one commit, each in a build folder of its own, must give the
+# same file.
+BASE_FILES := $(foreach level,$(LAYOUT_LEVELS),$(foreach file,final.odb final.def final.v final.spef final.gds,\
+                build/layout/$(level)/$(file))) $(PARTITION_VIEWS)
+
+base-digest: $(BASE_FILES)
+	cd build/layout && sha256sum $(patsubst build/layout/%,%,$(BASE_FILES)) > base.sha256
+	@cat build/layout/base.sha256
+
+.PHONY: base-digest
 
 # The top's bump feed points in its sign-off file follow the M9 straps of
 # its floorplan.

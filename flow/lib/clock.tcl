@@ -258,9 +258,11 @@ proc buffer_in_front {load master name x y} {
 # arrival at the slow corner is aimed at the top registers' late mean less
 # the view's insertion delay (the registers' mean, scaled by the late
 # derate). Where a partition's tree is so long that even a pin fed straight
-# from the root would come late, the top's own tree is first delayed at its
-# root by the shortfall.
-proc attach_partition_clock_branches {branches port_name clock_name derate buffer_master delay_master {offsets {}}} {
+# from the root would come later than the tolerance (ps) allows, the top's
+# own tree is first delayed at its root by the shortfall. Each delay buffer
+# there makes the whole top about 70 ps later, so a pin that comes late by
+# less than the tolerance is left straight from the root.
+proc attach_partition_clock_branches {branches port_name clock_name derate buffer_master delay_master {offsets {}} {tolerance 0.0}} {
   set root [clock_root_net $port_name]
   set root_driver ""
   foreach candidate [$root getITerms] {
@@ -299,7 +301,7 @@ proc attach_partition_clock_branches {branches port_name clock_name derate buffe
     puts [format "clock: %s straight from the root %.1f, target %.1f" [dict get $pin pin] $arrival $target]
   }
   set delays 0
-  if {$shortfall > 0} {
+  if {$shortfall > $tolerance} {
     # The top's own loads of the root move behind a chain of delay buffers.
     set first [new_clock_buffer $delay_master clock_root_delay_0 $root_x $root_y $root]
     set chain_out [[$first findITerm Y] getNet]

@@ -30,6 +30,26 @@ set scan_flop     SDFHx1
 # the tree ends about 80 ps deeper.
 set dont_use      {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx* *_ASAP7_75t_SL}
 
+# One spare island: kind, master and count. The kit has no two-input mux,
+# so an AO22 with one of the island's inverters on its select serves as one.
+# The flop is the design's own scan flop, so that a used spare can join a
+# chain by metal alone.
+set spare_mix {
+  inv    INVx2_ASAP7_75t_R     4
+  buf    BUFx4f_ASAP7_75t_R    2
+  nand2  NAND2x1_ASAP7_75t_R   2
+  nor2   NOR2x1_ASAP7_75t_R    2
+  aoi21  AOI21x1_ASAP7_75t_R   1
+  oai21  OAI21x1_ASAP7_75t_R   1
+  aoi22  AOI22x1_ASAP7_75t_R   1
+  oai22  OAI22x1_ASAP7_75t_R   1
+  xor2   XOR2x1_ASAP7_75t_R    1
+  xnor2  XNOR2x1_ASAP7_75t_R   1
+  mux2   AO22x1_ASAP7_75t_R    2
+  flop   SDFHx1_ASAP7_75t_R    2
+  tie    TIELOx1_ASAP7_75t_R   1
+}
+
 # Corner letters in the kit's Liberty file names
 array set corner_letters {
   slow     SS

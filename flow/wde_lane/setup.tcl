@@ -83,3 +83,20 @@ set first_stage_pattern  ""
 # leaf that sees the clock later is priced as this much more distance, in
 # um a ps.
 set chain_leaf_penalty   2.0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Islands on a grid of this pitch (um, x and y), each in three rows, kept
+# clear of the core's sides where the port buffers stand and of the macros'
+# keep-outs
+set spare_pitch        {20.0 20.0}
+set spare_rows         3
+set spare_edge_margin  6.0
+set spare_keepout      2.0
+
+# A spare flop joins the clock leaf of a register within this reach (um),
+# and is taken out where there is none.
+set spare_clocks       core_clk
+set spare_clock_reach  20.0

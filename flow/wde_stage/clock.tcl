@@ -2,7 +2,7 @@
 # clock.tcl   Staging buffer clock tree and timing repair
 # ============================================================================
 
-foreach library {database reports clock scan} {
+foreach library {database reports clock scan spares} {
   source flow/lib/$library.tcl
 }
 source flow/wde_stage/setup.tcl
@@ -29,6 +29,19 @@ clock_tree_synthesis \
   -max_skew 20
 
 attach_macro_clock_pins $macro_clocks $macro_clock_plan $macro_clock_buffer
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# The islands are laid once the tree is built, so that the tree is the one
+# that the logic alone gives, and the legalizer moves the cells under them
+# aside. Laid before placement, they changed the partitions' trees by a
+# level and moved their latency by up to 60 ps.
+place_spare_islands $spare_mix $spare_rows $spare_pitch $spare_edge_margin $spare_keepout
+attach_spare_flops $spare_clocks $spare_clock_reach
+tie_spare_inputs
+detailed_placement
 
 # Port budgets count from the arrival at the registers, which only exists
 # once the tree is built, so the constraints are read again.

@@ -2,7 +2,7 @@
 # clock.tcl   Top clock tree and timing repair
 # ============================================================================
 
-foreach library {database reports clock scan} {
+foreach library {database reports clock scan spares} {
   source flow/lib/$library.tcl
 }
 source flow/wde_top/setup.tcl
@@ -43,7 +43,20 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 attach_partition_clock_branches $branches core_clk core_clk 1.05 $clock_branch_buffer $clock_branch_delay \
-  $clock_branch_offsets
+  $clock_branch_offsets $clock_branch_tolerance
+
+# ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+# The islands are laid once the tree is built, so that the tree is the one
+# that the logic alone gives, and the legalizer moves the cells under them
+# aside. Laid before placement, they changed the partitions' trees by a
+# level and moved their latency by up to 60 ps.
+place_spare_islands $spare_mix $spare_rows $spare_pitch $spare_edge_margin $spare_keepout
+attach_spare_flops $spare_clocks $spare_clock_reach
+tie_spare_inputs
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -108,7 +108,9 @@ set clock_branch_buffer BUFx8_ASAP7_75t_R
 set clock_branch_delay  BUFx4_ASAP7_75t_R
 
 # On the routed top each branch is timed again when its late arrival at SS
-# lies further than this from its target (ps), with smaller delay buffers
+# lies further than this from its target (ps), with smaller delay buffers.
+# On the placed top a pin that comes late by less than this, fed straight
+# from the root, delays the top's tree no further.
 set clock_branch_tolerance 10
 set clock_branch_retune    BUFx2_ASAP7_75t_R
 
@@ -153,3 +155,39 @@ set first_stage_pattern  {*.meta*}
 # leaf that sees the clock later is priced as this much more distance, in
 # um a ps.
 set chain_leaf_penalty   2.0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Islands on a grid of this pitch (um, x and y), each in three rows, kept
+# clear of the core's sides where the port buffers stand and of the macros'
+# keep-outs
+set spare_pitch        {20.0 37.0}
+set spare_rows         3
+set spare_edge_margin  6.0
+set spare_keepout      2.0
+
+# Each island has a flop on either clock where the fabric registers are
+# within reach (um). A spare flop joins the clock leaf of a register within
+# reach, and is taken out where there is none.
+set spare_clocks       {core_clk fab_clk}
+set spare_clock_reach  20.0
+
+# Fixes here may be larger than in the partitions, so the top's islands
+# carry more gates.
+set spare_mix {
+  inv    INVx2_ASAP7_75t_R     4
+  buf    BUFx4f_ASAP7_75t_R    2
+  nand2  NAND2x1_ASAP7_75t_R   6
+  nor2   NOR2x1_ASAP7_75t_R    4
+  aoi21  AOI21x1_ASAP7_75t_R   2
+  oai21  OAI21x1_ASAP7_75t_R   2
+  aoi22  AOI22x1_ASAP7_75t_R   1
+  oai22  OAI22x1_ASAP7_75t_R   1
+  xor2   XOR2x1_ASAP7_75t_R    1
+  xnor2  XNOR2x1_ASAP7_75t_R   1
+  mux2   AO22x1_ASAP7_75t_R    4
+  flop   SDFHx1_ASAP7_75t_R    2
+  tie    TIELOx1_ASAP7_75t_R   1
+}
