@@ -15,6 +15,7 @@ LEVELS = ("wde_lane", "wde_stage", "wde_top")
 
 # Instance names that the layout steps give the cells they insert
 KINDS = (
+    ("spares",              re.compile(r"spare_\d+_\d+_")),
     ("hold buffers",        re.compile(r"hold\d+$")),
     ("clock buffers",       re.compile(r"(clkbuf_|clkload|clock_macro_buffer|cts_|partition_clock_|clock_root_delay_)")),
     ("port buffers",        re.compile(r"(input|output)\d+$")),
@@ -183,7 +184,7 @@ def main():
             return 1
     chosen = dict(entry.split("=", 1) for entry in args.defs)
     macros = {"fakeram_256x64", "fakeregfile_128x64", "wde_lane", "wde_stage"}
-    columns = ["logic", "repeaters", "port buffers", "hold buffers", "clock buffers", "placed cells", "macros"]
+    columns = ["logic", "repeaters", "port buffers", "hold buffers", "clock buffers", "spares", "placed cells", "macros"]
     print(f"{'level':<10}" + "".join(f"{column:>14}" for column in columns))
     status = 0
     for level in LEVELS:
@@ -195,7 +196,7 @@ def main():
             status = 1
             continue
         print(f"{level:<10}" + "".join(f"{counts[column]:>14,}" for column in columns))
-    print("placed cells leave out taps and fill; macros are SRAMs and partitions")
+    print("placed cells leave out taps and fill, and take in the spares; macros are SRAMs and partitions")
     return status
 
 

@@ -186,9 +186,14 @@ proc check_chains {} {
   global scan_domains first_stage_pattern
   set block [ord::get_db_block]
   set scan_flops {}
+  set spares 0
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-      dict set scan_flops [$inst getName] 0
+      if {[regexp {^spare_\d+_\d+_} [$inst getName]]} {
+        incr spares
+      } else {
+        dict set scan_flops [$inst getName] 0
+      }
     }
   }
 
@@ -240,13 +245,13 @@ proc check_chains {} {
     incr loose [expr {!$used}]
   }
   record chains [expr {$chains == $expected && $loose == 0}] \
-    "$chains of $expected chains complete, [dict size $scan_flops] scan flops, $loose on no chain"
+    "$chains of $expected chains complete, [dict size $scan_flops] scan flops, $loose on no chain, $spares spare flops off the chains"
 
   set enabled 0
   set missing 0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] || [string match ICG* $master]} {
+    if {([string match SDF* $master] && ![regexp {^spare_\d+_\d+_} [$inst getName]]) || [string match ICG* $master]} {
       if {[source_port [$inst findITerm SE]] eq "scan_en"} {
         incr enabled
       } else {

@@ -18,6 +18,13 @@ check-ir:
 	python3 scripts/check_ir_split.py
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+
+check-spares:
+	python3 scripts/check_spares.py
+
+# ----------------------------------------------------------------------------
 # Simulations
 # ----------------------------------------------------------------------------
 
@@ -68,6 +75,9 @@ selftest-slvt:
 selftest-ir:
 	python3 scripts/check_ir_split.py --self-test
 
+selftest-spares:
+	python3 scripts/check_spares.py --self-test
+
 selftest-scan:
 	python3 scripts/run_scan_sim.py --level wde_lane --self-test --simulator "$(CHECK_SIM)" --out $(CHECK_DIR)/scan/selftest
 
@@ -87,8 +97,8 @@ selftest-flat:
 # All
 # ----------------------------------------------------------------------------
 
-OWN_CHECKS    := check-slvt check-ir $(SCAN_TARGETS) xcheck flat-timing latency-rtl latency-flat
-OWN_SELFTESTS := selftest-slvt selftest-ir selftest-scan selftest-xcheck selftest-latency selftest-flat
+OWN_CHECKS    := check-slvt check-ir check-spares $(SCAN_TARGETS) xcheck flat-timing latency-rtl latency-flat
+OWN_SELFTESTS := selftest-slvt selftest-ir selftest-spares selftest-scan selftest-xcheck selftest-latency selftest-flat
 
 # Every target runs, and the closing line counts them.
 run_all = failed=""; \
@@ -106,5 +116,5 @@ own-checks:
 own-checks-selftest:
 	@$(call run_all,$(OWN_SELFTESTS))
 
-.PHONY: check-slvt check-ir $(SCAN_TARGETS) xcheck latency-rtl latency-flat flat-timing \
+.PHONY: check-slvt check-ir check-spares $(SCAN_TARGETS) xcheck latency-rtl latency-flat flat-timing \
         $(OWN_SELFTESTS) own-checks own-checks-selftest

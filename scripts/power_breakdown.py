@@ -7,7 +7,8 @@
 # (power/instances.tsv, at its power corner and with the workload's activity)
 # and the level's figures (report.json), and sums the power of each level by
 # class: clock tree, registers, combinational logic, hold buffers, repeaters
-# and port buffers, and macros. The macro figure is sign-off's own, taken
+# and port buffers, the spare islands, and macros. The spares' clock pins
+# load the tree's leaves, so their clock load counts in the clock tree. The macro figure is sign-off's own, taken
 # from the specification's estimates for the SRAMs; at the top the
 # partitions are macros and are counted by their own levels instead. The
 # whole block is the top's own cells, four lanes and the staging buffer.
@@ -23,10 +24,11 @@ from pathlib import Path
 
 LEVELS = ("wde_lane", "wde_stage", "wde_top")
 COPIES = {"wde_lane": 4, "wde_stage": 1, "wde_top": 1}
-CLASSES = ("clock tree", "registers", "combinational", "hold buffers", "repeaters", "macros")
+CLASSES = ("clock tree", "registers", "combinational", "hold buffers", "repeaters", "spares", "macros")
 
 CLOCK_NAMES = re.compile(r"(clkbuf_|clkload|clock_macro_buffer|partition_clock_|clock_root_delay_|cts_)")
 HOLD_NAMES = re.compile(r"hold\d+$")
+SPARE_NAMES = re.compile(r"spare_\d+_\d+_")
 REPEATER_NAMES = re.compile(r"((input|output)\d+|(rebuffer|split|wire|load_slew|max_cap|max_length|buffer)\d+"
                             r"|scan_enable_buffer_.*)$")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
@@ -38,6 +40,8 @@ def cell_class(name, master):
         return None
     if MACROS.match(master):
         return "macro instance"
+    if SPARE_NAMES.match(name):
+        return "spares"
     if master.startswith("ICG") or CLOCK_NAMES.match(name):
         return "clock tree"
     if HOLD_NAMES.match(name):
@@ -58,11 +62,13 @@ def level_power(folder):
         if key not in figures:
             raise ValueError(f"{folder}/report.json has no figure {key}")
     sums = {name: 0.0 for name in CLASSES}
+    spares = {"cells": 0, "internal": 0.0, "switching": 0.0, "leakage": 0.0}
     with open(folder / "power" / "instances.tsv", newline="") as handle:
         rows = csv.DictReader(handle, delimiter="\t")
         for row in rows:
             try:
                 total = float(row["total_w"]) * 1e3
+                parts = {part: float(row[f"{part}_w"]) * 1e3 for part in ("internal", "switching", "leakage")}
             except (KeyError, TypeError, ValueError):
                 raise ValueError(f"{folder}/power/instances.tsv: a line that cannot be read: {row}")
             kind = cell_class(row["instance"].replace("\\", ""), row["cell"])
@@ -72,8 +78,12 @@ def level_power(folder):
                 # Sign-off's macro figure stands for these.
                 continue
             sums[kind] += total
+            if kind == "spares":
+                spares["cells"] += 1
+                for part, value in parts.items():
+                    spares[part] += value
     sums["macros"] = figures["macro_power_mw"]
-    return sums, figures["power_mw"]
+    return sums, figures["power_mw"], spares
 
 
 def main():
@@ -85,13 +95,14 @@ def main():
         args.signoff = ["now=build/signoff"]
     status = 0
     wholes = {}
+    notes = []
     print(f"{'run':<8} {'level':<10}" + "".join(f"{name:>15}" for name in CLASSES) + f"{'sum':>10}{'sign-off':>10}")
     for entry in args.signoff:
         label, root = entry.split("=", 1)
         whole = {name: 0.0 for name in CLASSES}
         for level in LEVELS:
             try:
-                sums, total = level_power(Path(root) / level)
+                sums, total, spares = level_power(Path(root) / level)
             except (OSError, ValueError, KeyError) as error:
                 print(f"{label:<8} {level:<10} FAIL {error}")
                 status = 1
@@ -108,6 +119,8 @@ def main():
                   + f"{summed:>10.3f}{total:>10.3f}")
             for name in CLASSES:
                 whole[name] += COPIES[level] * sums[name]
+            notes.append(f"{label:<8} {level:<10} {spares['cells']:>5} spare cells: internal {spares['internal'] * 1e3:8.3f} uW, "
+                         f"switching {spares['switching'] * 1e3:8.3f} uW, leakage {spares['leakage'] * 1e3:8.3f} uW")
         wholes[label] = whole
         print(f"{label:<8} {'block':<10}" + "".join(f"{whole[name]:>15.3f}" for name in CLASSES)
               + f"{sum(whole.values()):>10.3f}")
@@ -115,6 +128,8 @@ def main():
         (first, before), (second, after) = wholes.items()
         print(f"{'saving':<8} {first + '-' + second:<10}" + "".join(f"{before[name] - after[name]:>15.3f}" for name in CLASSES)
               + f"{sum(before.values()) - sum(after.values()):>10.3f}")
+    for note in notes:
+        print(note)
     print("mW at sign-off's power corner and workload; the block is the top's own cells, four lanes and the")
     print("staging buffer; macros are sign-off's SRAM estimates (for the top, its partitions count in their levels)")
     return status

@@ -18,6 +18,9 @@ DEFINES = {"wde_lane": "WDE_SCAN_LANE", "wde_stage": "WDE_SCAN_STAGE", "wde_top"
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
 
+# Spare flops of the islands, whose shift inputs are tied until an ECO uses them
+SPARE = re.compile(r"^spare_\d+_\d+_")
+
 # Limits of one search between two chain elements
 MOST_NETS = 20000
 
@@ -159,9 +162,12 @@ class Trace:
             net = instance.pins[SCAN_OUT][position]
 
     def loose_flops(self, module):
+        """Scan flops on no chain, and the spare flops of the islands, which stay off the chains."""
         on_chain = self.members.get(module.name, {})
-        return [instance.name for instance in module.instances
-                if (self.kinds.get(instance.master) or ("",))[0] == "flop" and instance.name not in on_chain]
+        off_chain = [instance.name for instance in module.instances
+                     if (self.kinds.get(instance.master) or ("",))[0] == "flop" and instance.name not in on_chain]
+        spares = [name for name in off_chain if SPARE.match(name)]
+        return [name for name in off_chain if not SPARE.match(name)], spares
 
 
 # ============================================================================
@@ -224,8 +230,8 @@ def main():
     problems = [f"chain {index} ends at {SCAN_OUT}[{end}]" for index, (_, _, end) in enumerate(chains) if end != index]
     problems += [f"chain {index} has no flop" for index, (length, _, _) in enumerate(chains) if length == 0]
     for name in sorted(trace.members):
-        loose = trace.loose_flops(modules[name])
-        print(f"{name}: {len(trace.members[name])} scan flops on chains, {len(loose)} on none")
+        loose, spares = trace.loose_flops(modules[name])
+        print(f"{name}: {len(trace.members[name])} scan flops on chains, {len(loose)} on none, {len(spares)} spare flops off the chains")
         if loose:
             problems.append(f"{name}: {len(loose)} scan flops on no chain, such as {loose[0]}")
 
