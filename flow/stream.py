@@ -52,7 +52,10 @@ def main():
             print(f"stream: ERROR {cell.name} is not placed in {top}")
             errors += 1
 
-    result.write(out)
+    # No timestamps, so that two builds of one commit give the same file
+    save_options = pya.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    result.write(out, save_options)
     print(f"stream: wrote {out} with {result.cells()} cells")
     return 1 if errors else 0
 
