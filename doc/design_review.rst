@@ -10,7 +10,11 @@ that covers it. Rows 1 to 13 come from the first review and rows S1 to S6 from t
 second. Rows C1 to C6 were found after RTL freeze, while the layout and sign-off were
 closed (runs r07 to r11), and rows C7 to C9 are weaknesses that remain at release (row C7
 reduced in release 1.1, runs r13 and r14). An
-open row has no fix in the design, and the reason for none is given instead.
+open row has no fix in the design, and the reason for none is given instead. Release 1.2
+lays islands of spare cells into every level (run r17), so that rows C8 and C9 can be
+fixed later by a change of the metal layers alone. A trial synthesis put the fix of C8
+in the lane (one flop and about 37 gates) and that of C9 in the top (two flops and up
+to 136 gates), and the spares within reach of both are given in the run record.
 
 Bench runs are named by their test argument, in the top-level testbench (top bench) or
 in the testbench of the lane or the staging buffer, and the layout runs by the check

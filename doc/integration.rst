@@ -442,3 +442,135 @@ database. In run r16 the 120 paths of the three levels agreed within 0.8 ps.
 ``make check-handoff-selftest`` damages the lane's views in eleven ways (outline, pins,
 obstructions, arcs, an output's capacitance, missing files and reports, swapped modes)
 and must see each one fail.
+
+9. Spare cells
+==============
+
+Every level carries islands of spare cells in its base layers, so that a fault found
+after the base layers are frozen can be fixed by a change of the metal layers alone.
+Each partition holds its own islands, so the four lanes share one set of spare
+positions, and the top's islands lie in its corridors and west strip.
+
+9.1 Islands
+-----------
+
+The islands stand on a regular grid over each level's core. Each grid point takes the
+nearest free place within half a pitch, on rows that are clear of fixed cells, of the
+macros' keep-outs and pin strips, and of the 6 um along the core's sides where the port
+buffers stand. A grid point over a macro or a partition has no island. The islands are
+laid once the clock tree is built, so the tree is the one that the logic alone gives,
+and the legalizer moves the cells under them aside. Their cells are named
+``spare_<column>_<row>_<kind>_<index>``, and each island's tie net
+``spare_<column>_<row>_tie``. The grid of each level is given in the following table.
+
+=========  ===========  ====  =======  ==========  ================
+Level      Pitch (um)   Rows  Islands  Cells each  Island (um)
+=========  ===========  ====  =======  ==========  ================
+wde_lane   20 x 20      3     18       21          3.40 x 0.81
+wde_stage  20 x 20      6     38       21          1.78 x 1.62
+wde_top    20 x 37      3     40       31          4.64 x 0.81
+=========  ===========  ====  =======  ==========  ================
+
+The staging buffer's islands are six rows high, so that they fit the 4 um that each bank
+channel keeps free between its pin strips. The top's vertical pitch puts one row of
+islands in each corridor and five in the west strip.
+
+One island holds the cells of the following table, all of the kit's RVT flavour, which
+most of the design's logic uses. The kit has no two-input mux, so an AO22 with one of
+the island's inverters on its select serves as one.
+
+======  ===================  ==========  =====
+Kind    Cell                 Partitions  Top
+======  ===================  ==========  =====
+inv     INVx2_ASAP7_75t_R    4           4
+buf     BUFx4f_ASAP7_75t_R   2           2
+nand2   NAND2x1_ASAP7_75t_R  2           6
+nor2    NOR2x1_ASAP7_75t_R   2           4
+aoi21   AOI21x1_ASAP7_75t_R  1           2
+oai21   OAI21x1_ASAP7_75t_R  1           2
+aoi22   AOI22x1_ASAP7_75t_R  1           1
+oai22   OAI22x1_ASAP7_75t_R  1           1
+xor2    XOR2x1_ASAP7_75t_R   1           1
+xnor2   XNOR2x1_ASAP7_75t_R  1           1
+mux2    AO22x1_ASAP7_75t_R   2           4
+flop    SDFHx1_ASAP7_75t_R   2           2
+tie     TIELOx1_ASAP7_75t_R  1           1
+======  ===================  ==========  =====
+
+9.2 Connections
+---------------
+
+Every input of a spare gate is tied to its island's TIELO cell, and every output is left
+open. The gates and tie cells are marked dont_touch, so that no repair sizes, moves or
+removes them.
+
+A spare flop's D, SI and SE pins are tied low with the gates, and its QN is open. Its
+CLK pin is on the ungated clock leaf of the nearest register, so that a used spare
+flop sees the clock of the logic around it without any change of the clock tree, and
+sign-off times it with its neighbours. The flops are not marked dont_touch, since the
+tree builder stops on a clock pin that it may not touch. At the top, the second flop of
+each island takes the fabric clock where a fabric-clock register lies within reach. A
+flop is taken out where no register of its clock lies within 20 um, as along most of the
+top's corridors, because a longer clock wire slowed the edge at its pin past sign-off's
+slew limit and delayed the registers of its leaf. SE is tied rather than joined to the
+scan enable, because the spares' load on the top's enable nets slowed two scan flops'
+enable edges past the slew limit.
+
+9.3 Reach and area
+------------------
+
+The following table gives the spares of each level (``make check-spares``, run r17).
+Distances are Manhattan, from each standard cell's centre to the nearest spare of a
+kind. The area counts the spare cells over each level's core.
+
+=========  =======  ===========  ==========  =================  ================  ===============
+Level      Islands  Flops kept   Spare area  Utilization        Farthest cell to  Farthest cell to
+                                 (um2, %)    without / with     a spare gate      a spare flop
+=========  =======  ===========  ==========  =================  ================  ===============
+wde_lane   18       32 of 36     47.6, 0.59  59.08 / 59.66 %    21.9 um           40.2 um
+wde_stage  38       54 of 76     95.6, 0.42  58.31 / 58.73 %    21.0 um           42.1 um
+wde_top    40       26 of 80     130.2, 0.15 68.02 / 68.17 %    213.5 um          379.5 um
+=========  =======  ===========  ==========  =================  ================  ===============
+
+At the top, every cell lies within 40 um of a spare gate of each kind but the 542 cells of
+the 2 um east strip (the matrix-engine port buffers and two repeaters), which no island
+fits. The top's utilization counts the partitions as macros. Outlines and the die are
+those of RTL freeze.
+
+9.4 A metal-only change
+-----------------------
+
+A change starts from the routed base of the release and uses the spares nearest to the
+logic that it changes (``scripts/check_spares.py --near LEVEL:X0,Y0,X1,Y1`` lists the
+spares of each kind round a box). For each spare that it uses, the change disconnects
+the inputs from the island's tie net, connects them and the output to the logic's nets,
+and keeps every cell of the base in its place. A NAND2 or NOR2 with its inputs joined
+serves as a further inverter.
+
+A used spare flop keeps its clock. Its D and QN are connected to the logic. To join a
+scan chain, its SE is connected to the enable net of a neighbouring scan flop, and the
+chain is cut between two neighbours on the same clock leaf: the first one's QN drives
+the spare's SI, and the spare's QN drives the second one's SI. SDFHx1 has only the
+inverting output, so each flop added to a chain changes the chain's polarity, which the
+scan shift simulation reads from the netlist.
+
+The nets whose pins changed lose their wires and are routed again from an incremental
+global route, and the change is signed off with a [frozen] table that keeps
+``base_layers`` against the base's database.
+
+9.5 Rebuilding the base
+-----------------------
+
+Each level's routed base is rebuilt from the committed files of the release commit,
+into a build folder of its own:
+
+.. code-block:: sh
+
+   git clone REPOSITORY base && cd base && git checkout RELEASE_COMMIT
+   mkdir -p /path/to/base_build && ln -s /path/to/base_build build
+   make gds-lane gds-stage views gds-top base-digest
+
+``make base-digest`` writes ``build/layout/base.sha256``, the SHA-256 of each level's
+routed database, DEF, netlist, parasitics and GDS and of the partitions' views. The
+layout steps run at a fixed thread count, so two rebuilds of one commit give the same
+digest. The digest of release 1.2 is kept in ``runs/r17_base.sha256``.

@@ -931,6 +931,10 @@ buf_go, clock, reset, scan, ``ctl_`` and ``sts_`` pins lie on the west edge with
 south corridor's band (the ``ctl_`` and ``sts_`` pins at y = 30.2 to 31.7 um of the top),
 and the ``me_`` pins on the east edge.
 
+Every level carries islands of spare gates and scan flops on a regular grid over its
+rows, so that a fault found after the base layers are frozen can be fixed in the metal
+layers alone. They are described in the Ladysmith-WDE Integration Notes, section 9.
+
 11.3 Routing
 ------------
 

@@ -9,8 +9,9 @@ Each run that decided something has a record in this folder (``rNN_*.rst``) and,
 for a sign-off run, an excerpt of its report (``rNN_signoff_*.txt``). Slack is at
 SS for setup and FF for hold; overflow counts global-route edges over the physical
 track supply; DRC counts the router's markers after detailed routing. The pictures
-are written by ``flow/picture.tcl`` from the final DEF and reduced to 900 pixels
-with ImageMagick.
+are written by ``flow/picture.tcl`` from the final DEF, and those of the spare islands
+(``*_spares.png``) by ``flow/spare_picture.py`` from the final GDS and DEF; both are
+reduced to 900 pixels with ImageMagick.
 
 The following table lists the runs.
 
@@ -41,6 +42,10 @@ r14   wde_top    sign-off PASS              +95.5        0         +7.6       0 
 r14   all        flat timing PASS           +32.0        0         +6.5       n/a       n/a    all levels
 r15   all        release 1.1, clean clone   +35.4        0         +7.6       0         0      all levels
 r16   all        release 1.1, clean clone   +35.4        0         +7.6       0         0      all levels
+r17   wde_lane   sign-off PASS, spares      +30.1        0         +9.0       0         0      8,529 die
+r17   wde_stage  sign-off PASS, spares      +31.1        0         +18.7      0         0      23,397 die
+r17   wde_top    sign-off PASS, spares      +53.9        0         +9.3       0         0      90,549 die
+r17   all        flat timing PASS           +28.4        0         +9.0       n/a       n/a    all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -57,4 +62,6 @@ its flat row gives the worst group at SS (setup, the lanes) and FF (hold, the to
 r15 row gives the worst level's slack and hold of release 1.1's release runs (the
 staging buffer's setup, the top's hold). Run r16 repeated r15 from a clean clone of the
 commit with the corrected hand-off check, whose check then passed; its layouts and
-figures equal r15's, and it re-measured the bus report and traced the registers' power.
+figures equal r15's, and it re-measured the bus report and traced the registers' power. The r17 rows are release 1.2,
+whose islands of spare cells were laid into every level; its flat row gives the worst
+group at SS (setup) and FF (hold), both the lanes.

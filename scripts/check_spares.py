@@ -274,14 +274,44 @@ def self_test():
     return 1 if wrong else 0
 
 
+def spares_near(def_path, box, margin):
+    """Spares of each kind within the margin (um) round a box, as an ECO there would find them."""
+    units, _, _, components = read_def(def_path)
+    x0, y0, x1, y1 = box
+    members = {}
+    for name, _, x, y in components:
+        found = SPARE.match(name.replace("\\", ""))
+        if found:
+            members.setdefault(found.group(1, 2), []).append((found.group(3), int(x) / units, int(y) / units))
+    counts = {kind: 0 for kind in KINDS}
+    islands = set()
+    for island, cells in members.items():
+        x = statistics.mean(cell[1] for cell in cells)
+        y = statistics.mean(cell[2] for cell in cells)
+        if x0 - margin <= x <= x1 + margin and y0 - margin <= y <= y1 + margin:
+            islands.add(island)
+            for kind, _, _ in cells:
+                counts[kind] += 1
+    print(f"{def_path}: {len(islands)} islands centred within {margin:g} um of x {x0:g} to {x1:g}, y {y0:g} to {y1:g} um")
+    print("  " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--stage", default="final")
     parser.add_argument("files", nargs="*", metavar="LEVEL=PATH", help="a level's DEF in place of its final one")
+    parser.add_argument("--near", metavar="LEVEL:X0,Y0,X1,Y1",
+                        help="count the spares of a level within --margin um of a box, and check nothing")
+    parser.add_argument("--margin", type=float, default=20.0)
     args = parser.parse_args()
     if args.self_test:
         return self_test()
+    if args.near:
+        level, box = args.near.split(":")
+        return spares_near(Path(f"build/layout/{level}/{args.stage}.def"), [float(value) for value in box.split(",")],
+                           args.margin)
     chosen = dict(entry.split("=", 1) for entry in args.files)
     defs = {level: Path(chosen.get(level, f"build/layout/{level}/{args.stage}.def")) for level in LEVELS}
     return check(defs)

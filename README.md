@@ -11,53 +11,51 @@ clock. The design is described in the Ladysmith-WDE Specification and its ports 
 registers in the Ladysmith-WDE Interface, both in `doc/`, beside the integration notes,
 the bus plan and the design review.
 
-![Top level after routing (run r14)](runs/wde_top_final.png)
+![Top level after routing (run r17)](runs/wde_top_final.png)
 
-**Status: signed off, release 1.1.** In runs r14 and r16 every level gives SIGNOFF
-PASS (`wde_lane`, `wde_stage` and `wde_top`), and the top's sign-off reads both
-partitions' reports as passing. The project's own checks pass as well: scan shift
+**Status: signed off, release 1.2.** In run r17 every level gives SIGNOFF PASS
+(`wde_lane`, `wde_stage` and `wde_top`), and the top's sign-off reads both partitions'
+reports as passing. The project's own checks pass as well (10 of 10): scan shift
 through all 24 chains, four-state outputs after reset, the SLVT share, the IR-drop
-split, flat timing across the levels and both fixed latencies on the flat netlist of
-all four lanes. The hand-off views pass their check (`make check-handoff`, run r16).
-`signoff/pending` is empty. Release 1.1 recovered hold buffers and shortened the top's
-clock tree with no functional change (section Release 1.1). Three weaknesses stay open,
-as the design review lists them (rows C7 to C9): about 1,200 hold buffers that serve
-only budget and derate pessimism on the lanes' `in_data` and the staging buffer's
-`wr_` inputs, chunk lengths that overstate a tile's data, which the header checks do not
-catch, and the core-side count of dropped scores waiting to cross to the fabric, which
-saturates at 255.
+split, the spare islands, flat timing across the levels and both fixed latencies on the
+flat netlist of all four lanes. The hand-off views pass their check (`make
+check-handoff`). `signoff/pending` is empty. Release 1.2 lays islands of spare gates and
+scan flops into the base layers of every level, ready for a metal-only change, with no
+functional change (section Release 1.2). Three weaknesses stay open, as the design
+review lists them (rows C7 to C9): about 1,200 hold buffers that serve only budget and
+derate pessimism on the lanes' `in_data` and the staging buffer's `wr_` inputs, chunk
+lengths that overstate a tile's data, which the header checks do not catch, and the
+core-side count of dropped scores waiting to cross to the fabric, which saturates at
+255. Rows C8 and C9 are left for a metal-only change on the spares of release 1.2.
 
 ## Targets and results
 
 The following table gives each target of the specification against the measured
-figure and the run that measured it. The figures of run r14 were measured on the design
-of commit c0f9b53, whose layouts release 1.1 (commit bf7c398) keeps unchanged. Runs r15
-and r16 are `make signoff` from clean clones of those two commits, and gave the same
-layouts and figures.
+figure and the run that measured it. Run r17 measured the layouts of release 1.2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +36.1 ps, stage +35.4 ps, top +95.5 ps | r14 sign-off |
-| Hold (FF) | >= 0 | lane +9.4 ps, stage +16.1 ps, top +7.6 ps | r14 sign-off |
-| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +32.0 ps (lanes, SS), hold +6.5 ps (top, FF) | r14, `make flat-timing` |
-| Partition port budgets in the flat timing | held at every pin | held, least room 12.5 ps (lane 3 scan_out, FF) | r14, `make flat-timing` |
-| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r14 sign-off bench, test=workload |
+| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +30.1 ps, stage +31.1 ps, top +53.9 ps | r17 sign-off |
+| Hold (FF) | >= 0 | lane +9.0 ps, stage +18.7 ps, top +9.3 ps | r17 sign-off |
+| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +28.4 ps (lanes, SS), hold +9.0 ps (lanes, FF) | r17, `make flat-timing` |
+| Partition port budgets in the flat timing | held at every pin | held, least room 12.8 ps (lane 0 in_credit, FF) | r17, `make flat-timing` |
+| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r17 sign-off bench, test=workload |
 | Streams per lane | 6 to 8 | 6 (nearest 22,000 cells: 23,446) | r01 |
-| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r16, `make latency-flat` |
-| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r16, `make latency-flat` |
+| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r17, `make latency-flat` |
+| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r17, `make latency-flat` |
 | Utilization of each partition | 56% at the floorplan | lane 56.44%, stage 56.56% | r11 floorplan |
-| SLVT share | <= 25% of cells | 0% at every level | r16, `make check-slvt` |
-| Static IR drop, partitions | 0.5% each | lane 0.30%, stage 0.38% | r14 sign-off |
-| Static IR drop, top | 2.5% | 1.61% (worse rail) | r14 sign-off |
-| Static IR drop, top + partition | 3% per rail | 1.96% VDD, 1.76% VSS | r14, `make check-ir` |
-| Routing layers | partitions M1-M6, top M1-M7 | as required | r14 sign-off routing |
+| SLVT share | <= 25% of cells | 0% at every level | r17, `make check-slvt` |
+| Static IR drop, partitions | 0.5% each | lane 0.24%, stage 0.34% (worse rail) | r17 sign-off |
+| Static IR drop, top | 2.5% | 1.61% (worse rail) | r17 sign-off |
+| Static IR drop, top + partition | 3% per rail | 1.94% VDD, 1.73% VSS | r17, `make check-ir` |
+| Routing layers | partitions M1-M6, top M1-M7 | as required | r17 sign-off routing |
 | Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,406 / 8,636 / 9,244; 111,504 with four lanes | r11 sign-off |
-| Cells, placed | about 120,000 (plan) | 25,161 / 13,331 / 14,011; 127,986 with four lanes | r14, `scripts/cell_breakdown.py` |
-| Hold buffers, all copies | at most 4,000 (release 1.1) | 3,387 | r14, `scripts/cell_breakdown.py` |
-| Top clock latency at SS | at most 460 ps (release 1.1) | 426.4 ps | r14 sign-off |
-| Power (TT, workload) | none | 190.7 mW an instance (lane 21.3, stage 100.3, top's own cells 5.2) | r14 sign-off |
-| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r14 sign-off |
-| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r14 sign-off |
+| Cells, placed | about 120,000 (plan) | 25,575 / 14,110 / 15,394; 131,804 with four lanes, 3,458 of them spares | r17, `scripts/cell_breakdown.py` |
+| Spare area | at most 2% of each core (release 1.2) | lane 0.59%, stage 0.42%, top 0.15% | r17, `make check-spares` |
+| Hold buffers, all copies | at most 4,000 | 3,636 | r17, `scripts/cell_breakdown.py` |
+| Power (TT, workload) | none | 191.2 mW an instance (lane 21.4, stage 100.4, top's own cells 5.2) | r17 sign-off |
+| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r17 sign-off |
+| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r17 sign-off |
 | Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r11 sign-off |
 | Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r11 sign-off |
 
@@ -66,6 +64,73 @@ Liberty and on the specification's per-macro power estimates, so they are estima
 This holds for every power and IR-drop figure above. The bus plan gives the routed
 buses, the partitions' port budgets and their check in the flat timing, and the run
 records in `runs/` give the sign-off excerpts of each run.
+
+## Release 1.2
+
+Release 1.2 (run r17) lays islands of spare cells into the base layers of every level:
+the lane (one layout for all four copies), the staging buffer and the top's corridors
+and west strip. It changes no RTL, bench, budget, margin, derate or exception. Each
+island holds inverters, buffers, NAND2, NOR2, AOI, OAI, XOR, XNOR, an AO22 that serves
+as a mux, two of the design's scan flops and a tie cell, with every input tied and
+every output open. The islands are laid once the clock tree is built, so that the
+placement and the tree are those that the logic alone gives, and a spare flop hangs on
+the clock leaf of a register within 20 um. The mix follows a trial synthesis of the
+fixes of rows C8 and C9. The islands, their connections and a metal-only change on them
+are described in the Ladysmith-WDE Integration Notes, section 9, and the run record
+`runs/r17_spare_islands.rst` gives the trials behind these choices.
+
+| Figure | 1.1 (r16) | 1.2 target | 1.2 (r17) |
+|---|---|---|---|
+| Spares at every level | none | islands in lane, stage and top | 18 / 38 / 40 islands, 374 / 776 / 1,186 cells |
+| Farthest cell from a spare gate of each kind | | stated | lane 21.9 um, stage 21.0 um; top within 40 um but for the 542 cells of its 2 um east strip, 213.5 um there |
+| Farthest cell from a spare flop | | stated | lane 40.2 um, stage 42.1 um, top 379.5 um |
+| Spare area | none | at most 2% of each core | 0.59% / 0.42% / 0.15% |
+| Utilization with spares | | given | lane 59.66% (59.08% without), stage 58.73% (58.31% without) |
+| Setup at SS / hold at FF, each level | +35.4 / +7.6 ps worst | at least +10 / +5 ps | +30.1 / +9.0 ps worst |
+| Flat timing, SS and FF, func and shift | PASS, least room 12.5 ps | PASS, every pin within budget | PASS, least room 12.8 ps |
+| Fixed latencies, flat netlist, four lanes | 3 / 3 cycles | unchanged | 3 / 3 cycles |
+| Scan shift, SLVT share, IR split | pass | pass | pass |
+| Hold buffers, all copies (without spares) | 3,387 | at most 4,000 | 3,636 |
+| Power at the workload, whole block | 190.7 mW | by class | 191.2 mW, spares 0.25 mW |
+
+Each partition's outline and the die are those of RTL freeze. The spare pictures mark
+the islands of each level (`runs/wde_lane_spares.png`, `runs/wde_stage_spares.png` and
+`runs/wde_top_spares.png`, from `make gds-lane gds-stage gds-top`).
+
+Power at the workload by class (`make power-breakdown`, TT, whole block, mW; the
+macros are sign-off's estimates from the specification):
+
+| Class | 1.1 (r16) | 1.2 (r17) | Change |
+|---|---|---|---|
+| Clock tree | 7.72 | 7.84 | +0.12 |
+| Registers | 11.08 | 11.05 | -0.03 |
+| Combinational logic | 7.52 | 7.49 | -0.03 |
+| Hold buffers | 0.36 | 0.38 | +0.02 |
+| Repeaters and port buffers | 5.11 | 5.26 | +0.16 |
+| Spares | | 0.25 | +0.25 |
+| Macros (estimate) | 158.91 | 158.91 | 0.00 |
+| Whole block | 190.69 | 191.18 | +0.49 |
+
+The spares draw 0.25 mW, all of it the internal power of the spare flops, whose clock
+pins switch every cycle. Their leakage is 0.4 uW over all copies. The clock tree draws
+0.12 mW more. In the partitions its cells are those of release 1.1, and its leaves now
+also drive the spare flops' clock pins. Repair added 63 repeaters to a lane after the
+legalizer had moved logic aside for the islands, which gives most of the repeaters'
+0.16 mW.
+
+Cells by kind and level (`scripts/cell_breakdown.py`, placed cells leave out taps and
+fill and take in the spares):
+
+| Level | Logic | Repeaters | Port buffers | Hold buffers | Clock buffers | Spares | Placed |
+|---|---|---|---|---|---|---|---|
+| lane, 1.1 | 23,327 | 1,027 | 274 | 179 | 354 | | 25,161 |
+| lane, 1.2 | 23,282 | 1,090 | 274 | 201 | 354 | 374 | 25,575 |
+| stage, 1.1 | 8,588 | 1,715 | 1,108 | 1,675 | 245 | | 13,331 |
+| stage, 1.2 | 8,596 | 1,709 | 1,108 | 1,676 | 245 | 776 | 14,110 |
+| top, 1.1 | 9,273 | 2,414 | 1,120 | 996 | 208 | | 14,011 |
+| top, 1.2 | 9,281 | 2,450 | 1,118 | 1,156 | 203 | 1,186 | 15,394 |
+| all, 1.1 | | | | 3,387 | | | 127,986 |
+| all, 1.2 | | | | 3,636 | | 3,458 | 131,804 |
 
 ## Release 1.1
 
