@@ -473,7 +473,7 @@ wde_top    20 x 37      3     40       31          4.64 x 0.81
 
 The staging buffer's islands are six rows high, so that they fit the 4 um that each bank
 channel keeps free between its pin strips. The top's vertical pitch puts one row of
-islands in each corridor and five in the west strip.
+islands in each corridor, and the west strip holds two columns of five.
 
 One island holds the cells of the following table, all of the kit's RVT flavour, which
 most of the design's logic uses. The kit has no two-input mux, so an AO22 with one of
@@ -573,4 +573,4 @@ into a build folder of its own:
 ``make base-digest`` writes ``build/layout/base.sha256``, the SHA-256 of each level's
 routed database, DEF, netlist, parasitics and GDS and of the partitions' views. The
 layout steps run at a fixed thread count, so two rebuilds of one commit give the same
-digest. The digest of release 1.2 is kept in ``runs/r17_base.sha256``.
+digest. The digest of release 1.2 is kept in ``runs/r17_base_digest.txt``.

@@ -136,6 +136,22 @@ check-spares`` new among them, and ``make check-handoff`` compared 120 paths wit
     10 passed, 0 failed
     check_handoff: 120 paths compared, tolerance 10 ps, PASS
 
+``make check-spares`` gives, for each level and each kind of spare, the largest and
+the median distance from a standard cell to the nearest spare of that kind. Its output
+is kept in ``r17_check_spares.txt``; the largest distances are given in the following
+table.
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Level      inv    buf    nand2  nor2   aoi21  oai21  aoi22  oai22  xor2   xnor2  mux2   flop   tie
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+wde_lane   21.2   20.9   21.0   21.0   21.2   21.2   21.2   21.2   21.8   21.2   21.0   40.2   21.9
+wde_stage  20.4   20.1   20.5   20.8   20.4   20.5   19.4   19.5   19.6   19.6   19.9   42.1   21.0
+wde_top    209.2  211.3  210.0  209.6  211.0  210.7  212.3  212.3  213.5  212.9  211.6  379.5  209.4
+=========  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+Distances are in um, Manhattan, between cell centres. At the top every cell but the 542
+of the east strip lies within 40 um of a spare gate of each kind.
+
 The main figures of release 1.1 (r16) and release 1.2 (r17) are set side by side in the
 following table.
 
@@ -168,6 +184,24 @@ The spare flops' D and SI are tied, so flat timing counts them among the untimed
 endpoints: 34 in a lane (2 in r16), 54 in the staging buffer (0) and 54 in the top
 (28). The scan shift simulation lists them apart from the chains (32, 54 and 26 spare
 flops off the chains), and counts any other scan flop off a chain as a miss.
+
+Release record
+--------------
+
+A fresh clone of commit e27b653, with an empty build folder, ran ``make signoff`` in
+2,649 s: every level gave SIGNOFF PASS with the figures above, and the own checks passed
+10 of 10. In the same clone ``make check-handoff`` passed (120 paths within 10 ps), and
+the self-tests of the hand-off check and of the own checks passed. The release runs
+(``signoff run signoff/NAME.toml --release``) then gave SIGNOFF PASS at every level,
+with the figures of the sign-off runs (``r17_release_NAME.txt``).
+
+A second fresh clone of the same commit built every level to GDS on its own
+(``make synth gds-lane gds-stage views gds-top base-digest``, 260 s). The digests of
+the two clones and of the build of the sign-off runs above agree in all 23 files: each
+level's routed database, DEF, netlist, parasitics and GDS, and the partitions' LEF and
+Liberty views (``r17_base_digest.txt``). A first pair of rebuilds differed in the GDS
+files alone, whose headers held the time of writing; the GDS is now written without
+timestamps (commit 79aa69b).
 
 What was not done
 -----------------

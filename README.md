@@ -132,6 +132,23 @@ fill and take in the spares):
 | all, 1.1 | | | | 3,387 | | | 127,986 |
 | all, 1.2 | | | | 3,636 | | 3,458 | 131,804 |
 
+A fresh clone of commit e27b653 with an empty build folder ran `make signoff` (run r17,
+2,649 s): every level gave SIGNOFF PASS and the own checks passed 10 of 10, and `make
+check-handoff` passed all 120 paths. A second fresh clone of the same commit rebuilt
+every level, and both clones' routed bases (databases, DEF, netlists, parasitics, GDS
+and the partitions' views) equal those of the sign-off runs byte for byte
+(`make base-digest`, `runs/r17_base_digest.txt`). The next change starts from that base,
+built from the release commit as the integration notes, section 9.5, describe. In the
+same clone the release runs (`--release`) gave SIGNOFF PASS at every level.
+
+| Level | `make signoff` (r17) | `--release` (r17) |
+|---|---|---|
+| `wde_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_stage` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_top` | SIGNOFF PASS | SIGNOFF PASS |
+| own checks | 10 passed, 0 failed | |
+| `make check-handoff` | PASS, 120 paths | |
+
 ## Release 1.1
 
 Release 1.1 is commit bf7c398 (runs r13 to r16); release 1.0 is commit 908cb0d (run
