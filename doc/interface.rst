@@ -315,7 +315,9 @@ does not.
 Core events cross to the fabric by four-phase handshakes, one event of a kind at a time,
 and wait in a core-side count for each kind, of the widths given in the following
 table. An event reaches its register within 5 fab_clk cycles when none of its kind is
-waiting, and events of one kind cross at most 28 ns apart.
+waiting, and events of one kind cross at most 28 ns apart at 400 MHz and 90 ns apart at
+100 MHz. The register block works with fab_clk at any frequency from 100 to 400 MHz,
+with core_clk at 1.0 GHz.
 
 +---------------------------+-------------+---------------------------------------------------+
 | Event                     | Count       | Past the count                                    |
@@ -327,10 +329,12 @@ waiting, and events of one kind cross at most 28 ns apart.
 |                           | events      | sequence takes longer than a crossing, so this    |
 |                           |             | does not occur.                                   |
 +---------------------------+-------------+---------------------------------------------------+
-| dropped score (DROPS,     | 8 bits, 255 | the count saturates, and further drops are not    |
-| ERR.score_dropped)        | events      | counted until it falls. At one message every four |
-|                           |             | cycles, a run of about 300 dropped scores reaches |
-|                           |             | it.                                               |
+| dropped score (DROPS,     | 8 bits, 255 | none is lost. While 129 or more wait, one         |
+| ERR.score_dropped)        | events      | crossing carries 129: DROPS adds one with the     |
+|                           |             | event and 128 a fab_clk cycle later. At one       |
+|                           |             | message every four cycles the count stays below   |
+|                           |             | 180 for a run of any length, so DROPS counts      |
+|                           |             | every dropped score.                              |
 +---------------------------+-------------+---------------------------------------------------+
 | each error kind (ERR bits | 1 bit       | an event that arrives while one of its kind waits |
 | 1 to 4)                   |             | is merged with it, which leaves ERR the same.     |
@@ -436,12 +440,11 @@ message.
 | abort notice and full buffers  | The full buffers are sent first, then me_abort.              |
 | waiting for me_ready           |                                                              |
 +--------------------------------+--------------------------------------------------------------+
-| buffer becoming full in the    | Cannot occur for a tile whose chunk lengths match its data,  |
-| cycle of a flush               | since the abort waits for all tiles forwarded completely     |
-|                                | before the flush. A tile whose chunk lengths overstate its   |
-|                                | data can fill its buffer before its last beat is forwarded.  |
-|                                | If the abort cuts it, the tile is either sent with undefined |
-|                                | weights before me_abort or dropped.                          |
+| buffer becoming full in the    | Cannot occur, since the abort waits for all tiles forwarded  |
+| cycle of a flush               | completely before the flush, and a lane finishes a tile only |
+|                                | once its last word has arrived. A tile whose chunk lengths   |
+|                                | overstate its data is held in its last step until then, so   |
+|                                | an abort that cuts it drops it, and it is never sent.        |
 +--------------------------------+--------------------------------------------------------------+
 
 9. Partition ports

@@ -509,8 +509,10 @@ Each stream's bit-pointer update is a loop of one cycle. The stream keeps its bi
 aligned at bit 0 of its buffer and compares the 12-bit window with the twelve limits.
 The resulting one-hot length, plus 8 after an escape, shifts the buffer and updates its
 fill level. The index add and the table read follow in two later stages, off the loop.
-The lane stalls only when a stream lacks the bits for its next symbol. Each stream
-counts its weights in the tile and holds in the last step once it has none left.
+The lane stalls only when a stream lacks the bits for its next symbol, and in a tile's
+last step until every word of the tile has been written into the FIFO. The second
+stall matters only for chunk lengths that overstate the data (section 9.2). Each
+stream counts its weights in the tile and holds in the last step once it has none left.
 
 The merger emits at most 0.75 words a cycle at 6 streams (0.875 at 7 and one at 8),
 each with the tile's column slot, and out_last marks the tile's last row. A lane writes
@@ -730,12 +732,13 @@ The sequence takes a bounded time. me_abort is pulsed at most 20 core cycles aft
 last beat in flight at the trigger is accepted, or at most 12 cycles after the me_last
 of the last full tile ahead of the notice, whichever is later.
 
-Chunk lengths that overstate a tile's data pass the checks, and the lanes then skip the
-unused words and can fill the tile's buffer before its last beat is forwarded. If the
-abort cuts such a tile, sts_tile_done comes for a tile that was not counted, so the
-count of step 2 is signed and the step ends at zero or below. Such a tile is sent before
-me_abort, with undefined weights, if its buffer is full before the flush, and dropped
-otherwise.
+Chunk lengths that overstate a tile's data pass the checks, and the streams then finish
+the tile without reading its unused words. A lane still holds the tile's last step until
+every word of the tile has been written into its FIFO, so no weight of the tile reaches
+the staging buffer's full buffer before the tile's last beat has been forwarded. An
+abort that cuts such a tile therefore finds it incomplete in every lane. The tile is not
+counted in step 2 and sends no sts_tile_done, the flush drops it, and the matrix engine
+never receives it. The count of step 2 is signed, and it ends at exactly zero.
 
 9.3 Code errors
 ---------------

@@ -102,8 +102,8 @@ def lane_output(tile, slot, shape):
 # Checks against the independent decoder
 # ----------------------------------------------------------------------------
 
-def check_lane(words, tiles, encoded, lane, shape):
-    results = decoder.decode_lane_sequence(words, shape)
+def check_lane(words, tiles, encoded, lane, shape, overstated=False):
+    results = decoder.decode_lane_sequence(words, shape, overstated)
     if len(results) != len(tiles):
         raise AssertionError(f"lane {lane}: {len(results)} tiles decoded, {len(tiles)} written")
     for number, (result, tile, coded) in enumerate(zip(results, tiles, encoded)):
@@ -112,12 +112,12 @@ def check_lane(words, tiles, encoded, lane, shape):
             raise AssertionError(f"lane {lane} tile {number} decodes wrong")
 
 
-def check_memory(memory, fetches, shape):
+def check_memory(memory, fetches, shape, overstated=False):
     """Decode each (expert, base page, pages) from memory; return tiles and errors."""
     tiles = []
     errors = []
     for expert, base_page, pages in fetches:
-        fetch = decoder.fetch_expert(memory, expert, base_page, pages, shape)
+        fetch = decoder.fetch_expert(memory, expert, base_page, pages, shape, overstated)
         tiles += fetch.tiles
         errors.append(fetch.error)
     return tiles, errors
@@ -182,14 +182,17 @@ def all_tiles(experts):
 # Lane cases
 # ----------------------------------------------------------------------------
 
-def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None):
+def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None, overstate=None):
+    """overstate maps a tile number to lane 0's extra words per stream."""
     case = Case(root, name, shape, note)
     rng = random.Random(seed)
     slots = layout.slot_sequence(rng, len(tiles))
+    overstate = overstate or {}
     encoded = []
     words = []
     for number, (tile, tile_slots, last) in enumerate(zip(tiles, slots, lasts)):
-        coded = encoder.encode_tile(tile, shape, tile_slots, last)
+        coded = encoder.encode_tile(tile, shape, tile_slots, last,
+                                    {0: overstate[number]} if number in overstate else None)
         if invalid is not None and number == len(tiles) - 1:
             coded.lanes[0] = encoder.encode_lane(
                 encoder.lane_weights(tile, tile_slots[0]), shape, tile_slots[0], last, invalid)
@@ -201,7 +204,7 @@ def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None):
     for tile, coded in zip(tiles[:good], encoded[:good]):
         outputs += lane_output(tile, coded.lanes[0].slot, shape)
     good_words = sum(len(coded.lanes[0].words) for coded in encoded[:good])
-    check_lane(words[:good_words], tiles[:good], encoded[:good], 0, shape)
+    check_lane(words[:good_words], tiles[:good], encoded[:good], 0, shape, bool(overstate))
 
     if invalid is not None:
         stream, step = invalid
@@ -225,6 +228,9 @@ def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None):
     case.key("in_words", len(words))
     case.key("out_words", len(outputs))
     case.key("slots", " ".join(str(coded.lanes[0].slot) for coded in encoded))
+    if overstate:
+        case.key("overstated_tiles", " ".join(str(number) for number in sorted(overstate)))
+        case.key("unused_words", " ".join(str(coded.lanes[0].unused) for coded in encoded))
     case.finish()
     return case
 
@@ -245,6 +251,14 @@ def lane_escape(root, shape, note):
     ]
     return lane_case(root, "lane_escape", shape, note, tiles,
                      [False, True, False, False, True], seed=2)
+
+
+def lane_overstate(root, shape, note):
+    # A stream one word over reads it as its look-ahead word, and more than
+    # one word over leaves words that no stream reads at the end of the tile.
+    tiles = [trained(shape, 700 + index) for index in range(2)]
+    return lane_case(root, "lane_overstate", shape, note, tiles, [False, True], seed=7,
+                     overstate={1: [3, 1, 0, 2, 0, 5]})
 
 
 def lane_error(root, shape, note):
@@ -456,6 +470,59 @@ def bad_header(root, shape, note):
     return case
 
 
+def overstate(root, shape, note):
+    """Experts whose first tile has chunk lengths that overstate its data.
+
+    In each overstated tile one lane has the most words, and the tile's last
+    beats carry only words of that lane that no stream reads, so an abort
+    can cut the tile after the last word that its lanes decode.
+    """
+    case = Case(root, "overstate", shape, note)
+    plan = [
+        (30, 0x4000, [trained(shape, 7000), trained(shape, 7001)], 2, [4, 0, 3, 0, 5, 2]),
+        (31, 0x3800, [trained(shape, 7010), trained(shape, 7011)], 1, [2, 6, 0, 2, 0, 3]),
+    ]
+    rng = random.Random(70)
+    experts = []
+    previous = None
+    cut_beats = []
+    for number, score, tiles, lane, extra in plan:
+        slots = layout.slot_sequence(rng, len(tiles), previous)
+        previous = tuple(slots[-1])
+        expert = layout.build_expert(number, score, tiles, shape, slots)
+        coded = encoder.encode_tile(tiles[0], shape, slots[0], False, {lane: extra})
+        expert.encoded[0] = coded
+
+        # Final beats that hold only unread words of the overstated lane
+        counts = coded.lane_words
+        others = max(count for index, count in enumerate(counts) if index != lane)
+        beats = min(coded.lanes[lane].unused, counts[lane] - others)
+        if counts[lane] != max(counts) or beats < 6:
+            raise AssertionError(f"expert {number}: {beats} final beats of unread words, {counts}")
+        cut_beats.append(beats)
+        experts.append(expert)
+
+    memory = layout.place(experts)
+    sent = all_tiles(experts)
+    fetches = [(expert.number, expert.base_page, expert.pages) for expert in experts]
+    tiles, errors = check_memory(memory, fetches, shape, overstated=True)
+    if [(tile.expert, tile.number) for tile in tiles] != sent or any(errors):
+        raise AssertionError(f"overstate: decoder sends {[(t.expert, t.number) for t in tiles]}, {errors}")
+    by_number = {expert.number: expert for expert in experts}
+    for tile in tiles:
+        if tile.beats != tile_rows(by_number[tile.expert].tiles[tile.number]):
+            raise AssertionError(f"overstate: expert {tile.expert} tile {tile.number} decodes wrong")
+    write_top(case, memory, experts, sent, score_all(experts))
+
+    case.key("latency", WORKLOAD_LATENCY)
+    case.key("overstated_lanes", " ".join(str(item[3]) for item in plan))
+    case.key("unused_words", " ".join(str(expert.encoded[0].lanes[item[3]].unused)
+                                       for expert, item in zip(experts, plan)))
+    case.key("cut_beats", " ".join(str(beats) for beats in cut_beats))
+    case.finish()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
@@ -470,6 +537,8 @@ GENERATORS = {
     "bad_header": bad_header,
     "lane_escape": lane_escape,
     "lane_error": lane_error,
+    "lane_overstate": lane_overstate,
+    "overstate": overstate,
 }
 
 

@@ -101,14 +101,19 @@ class LaneResult:
     last: bool
     word_count: int
     rows: list              # 128-bit output words, one a row
+    unused: int = 0         # words past the last step's requests
 
 
-def decode_lane_tile(words, shape):
+def decode_lane_tile(words, shape, overstated=False):
     """Decode one tile from a lane's word sequence starting at words[0].
 
     The refill order is found again from the decoded code lengths: before
     step n each consumer takes the next word if its own fill level asks for
     one, so a word stored out of order goes to the wrong consumer.
+
+    With overstated set, chunk lengths may overstate the data, as the lane
+    allows: requests end with the tile's last step, the words left up to N
+    are skipped, and a chunk need not be consumed to its end.
     """
     if len(words) < HEADER_WORDS:
         raise HeaderError("sequence ends inside a header")
@@ -138,7 +143,8 @@ def decode_lane_tile(words, shape):
         next_word += 1
         return word
 
-    for step in range(shape.steps + 2 * max(chunk_words) + shape.plane_words):
+    last_request = shape.steps if overstated else shape.steps + 2 * max(chunk_words) + shape.plane_words
+    for step in range(last_request):
         # Requests from the fill levels before this step
         plane_bytes = min(step * streams, shape.lane_weights)
         if (len(plane) < shape.plane_words * 16
@@ -179,10 +185,10 @@ def decode_lane_tile(words, shape):
         if next_word == header.word_count and step + 1 >= shape.steps:
             break
 
-    if next_word != header.word_count:
+    if next_word != header.word_count and not overstated:
         raise OrderError(f"{header.word_count - next_word} words left over")
     for stream in range(streams):
-        if position[stream] != header.chunk_bits[stream]:
+        if position[stream] != header.chunk_bits[stream] and not overstated:
             raise CodeError("chunk not fully consumed", shape.steps - 1, stream)
     if len(plane) < shape.lane_weights:
         raise OrderError("byte plane short")
@@ -196,15 +202,15 @@ def decode_lane_tile(words, shape):
             weight = ((byte & 0x80) << 8) | (exponents[index] << 7) | (byte & 0x7F)
             word |= weight << (16 * column)
         rows.append(word)
-    return LaneResult(header.slot, header.last, header.word_count, rows)
+    return LaneResult(header.slot, header.last, header.word_count, rows, header.word_count - next_word)
 
 
-def decode_lane_sequence(words, shape):
+def decode_lane_sequence(words, shape, overstated=False):
     """Decode consecutive tiles of one lane until the words run out."""
     results = []
     start = 0
     while start < len(words):
-        result = decode_lane_tile(words[start:], shape)
+        result = decode_lane_tile(words[start:], shape, overstated)
         results.append(result)
         start += result.word_count
     return results
@@ -242,7 +248,7 @@ def lengths_agree(count, lengths, shape):
     return in_range and count == HEADER_WORDS + shape.plane_words + sum(chunks)
 
 
-def fetch_expert(memory, expert, base_page, pages, shape):
+def fetch_expert(memory, expert, base_page, pages, shape, overstated=False):
     """Walk one expert's extent as the dispatcher does and decode its tiles."""
     start = base_page * BEATS_PER_PAGE
     end = start + pages * BEATS_PER_PAGE
@@ -279,7 +285,7 @@ def fetch_expert(memory, expert, base_page, pages, shape):
 
         sequences = [[lane_word(read(beat + offset), lane) for offset in range(counts[lane])]
                      for lane in range(LANES)]
-        lanes = [decode_lane_tile(words, shape) for words in sequences]
+        lanes = [decode_lane_tile(words, shape, overstated) for words in sequences]
         beats = []
         for row in range(shape.rows):
             value = 0

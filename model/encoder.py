@@ -2,6 +2,7 @@
 # encoder.py   Tile encoder and lane refill order
 # ============================================================================
 
+import random
 from dataclasses import dataclass, field
 
 from . import codebook
@@ -25,6 +26,7 @@ class LaneTile:
     symbol_bits: list       # bits of every symbol, per stream
     order: list             # (consumer, word index) after the header
     words: list = field(default_factory=list)
+    unused: int = 0         # words at the end that the lane never requests
 
 
 @dataclass
@@ -98,12 +100,14 @@ def plane_words(weights):
 # Refill order
 # ----------------------------------------------------------------------------
 
-def refill_order(symbol_bits, chunk_words, shape):
+def refill_order(symbol_bits, chunk_words, shape, overstated=False):
     """Word requests of one lane tile, in the order the lane raises them.
 
     Counters start at zero for every tile. At step n every consumer looks at
     what the first n steps consumed and raises at most one request, the byte
-    plane first and then streams 0 upwards.
+    plane first and then streams 0 upwards. With chunk lengths that overstate
+    the data, requests end with the tile's last step and the words past them
+    are never requested.
     """
     consumed = []
     for costs in symbol_bits:
@@ -118,6 +122,8 @@ def refill_order(symbol_bits, chunk_words, shape):
     order = []
     step = 0
     while plane_requested < plane_total or requested != chunk_words:
+        if overstated and step == shape.steps:
+            break
         plane_bytes = min(step * shape.streams, shape.lane_weights)
         if (plane_requested < plane_total
                 and 16 * plane_requested - plane_bytes < PLANE_THRESHOLD_BYTES):
@@ -165,8 +171,20 @@ def header_words(code, chunk_bits, word_count, slot, last):
 # Lane and tile
 # ----------------------------------------------------------------------------
 
-def encode_lane(weights, shape, slot, last, invalid=None):
-    """Encode one lane; invalid = (stream, step) plants an invalid code."""
+def filler_words(stream, count, slot):
+    """Words past a stream's data, random so that a lane that reads them errs."""
+    rng = random.Random(0x5EED + 64 * slot + stream)
+    return [rng.getrandbits(WORD_BITS) for _ in range(count)]
+
+
+def encode_lane(weights, shape, slot, last, invalid=None, overstate=None):
+    """Encode one lane; invalid = (stream, step) plants an invalid code.
+
+    overstate gives words to add to each stream's chunk length. The words
+    that the lane still requests past the data and those it never requests
+    are filled at random, the latter at the end of the tile, and N counts
+    them all, so the header checks pass.
+    """
     exponents = [exponent(weight) for weight in weights]
     code = codebook.build(exponents)
     if invalid is not None:
@@ -185,13 +203,31 @@ def encode_lane(weights, shape, slot, last, invalid=None):
     chunk_words = [-(-bits // WORD_BITS) for bits in chunk_bits]
     stream_words = [split_words(chunk, count) for chunk, count in zip(chunks, chunk_words)]
     plane = plane_words(weights)
-    order = refill_order(symbol_bits, chunk_words, shape)
 
-    word_count = HEADER_WORDS + len(order)
+    # Overstated chunk lengths
+    extra = list(overstate) if overstate is not None else [0] * shape.streams
+    if len(extra) != shape.streams or min(extra) < 0:
+        raise ValueError(f"overstate {overstate} does not give a count for each stream")
+    for stream, count in enumerate(extra):
+        stream_words[stream] += filler_words(stream, count, slot)
+        chunk_bits[stream] += WORD_BITS * count
+        chunk_words[stream] += count
+    order = refill_order(symbol_bits, chunk_words, shape, overstated=any(extra))
+
+    requested = [0] * shape.streams
+    for consumer, index in order:
+        if consumer != PLANE:
+            requested[consumer] += 1
+    unused = [word for stream in range(shape.streams)
+              for word in stream_words[stream][requested[stream]:]]
+
+    word_count = HEADER_WORDS + len(order) + len(unused)
     lane = LaneTile(slot, last, code, chunk_bits, symbol_bits, order)
     lane.words = header_words(code, chunk_bits, word_count, slot, last)
     for consumer, index in order:
         lane.words.append(plane[index] if consumer == PLANE else stream_words[consumer][index])
+    lane.words += unused
+    lane.unused = len(unused)
     return lane
 
 
@@ -207,9 +243,14 @@ def tile_beats(lane_sequences):
     return beats
 
 
-def encode_tile(tile, shape, slots, last):
-    """Encode a tile; slots[k] is the column slot of physical lane k."""
+def encode_tile(tile, shape, slots, last, overstate=None):
+    """Encode a tile; slots[k] is the column slot of physical lane k.
+
+    overstate maps a physical lane to its extra words per stream.
+    """
     if sorted(slots) != list(range(LANES)):
         raise ValueError(f"slots {slots} are not a permutation")
-    lanes = [encode_lane(lane_weights(tile, slot), shape, slot, last) for slot in slots]
+    overstate = overstate or {}
+    lanes = [encode_lane(lane_weights(tile, slot), shape, slot, last, overstate=overstate.get(lane))
+             for lane, slot in enumerate(slots)]
     return EncodedTile(lanes, tile_beats([lane.words for lane in lanes]))

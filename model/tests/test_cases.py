@@ -11,8 +11,8 @@ from model import cases, decoder, hexfile
 from model.params import BEATS_PER_PAGE, LANES, Shape
 
 ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
-TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header"]
-LANE_CASES = ["lane_stream", "lane_escape", "lane_error"]
+TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header", "overstate"]
+LANE_CASES = ["lane_stream", "lane_escape", "lane_error", "lane_overstate"]
 
 
 def settings(name):
@@ -30,11 +30,11 @@ def read(name, file_name):
     return hexfile.read(os.path.join(ROOT, name, file_name))
 
 
-def check_lane_files(name, lane, shape, tiles=None):
+def check_lane_files(name, lane, shape, tiles=None, overstated=False):
     words = read(name, f"lane{lane}_in.hex")
     expected = read(name, f"lane{lane}_out.hex")
     if tiles is None:
-        results = decoder.decode_lane_sequence(words, shape)
+        results = decoder.decode_lane_sequence(words, shape, overstated)
     else:
         results = []
         start = 0
@@ -52,6 +52,7 @@ def check_lane_files(name, lane, shape, tiles=None):
 def test_top_case_decodes(name):
     values = settings(name)
     shape = Shape(int(values["streams"]))
+    overstated = "unused_words" in values
     memory = hexfile.read_memory(os.path.join(ROOT, name, "mem.hex"))
     experts = {}
     for line in read(name, "experts.hex"):
@@ -66,7 +67,7 @@ def test_top_case_decodes(name):
         expert, tile = tag >> 12, tag & 0xFFF
         base_page, pages, _ = experts[expert]
         if expert not in fetched:
-            fetched[expert] = decoder.fetch_expert(memory, expert, base_page, pages, shape)
+            fetched[expert] = decoder.fetch_expert(memory, expert, base_page, pages, shape, overstated)
         beats = fetched[expert].tiles[tile].beats
         assert beats == expect[index * shape.rows:(index + 1) * shape.rows]
 
@@ -100,9 +101,27 @@ def test_workload_files():
         check_lane_files("workload", lane, shape)
 
 
-@pytest.mark.parametrize("name", ["lane_stream", "lane_escape"])
+@pytest.mark.parametrize("name", ["lane_stream", "lane_escape", "lane_overstate"])
 def test_lane_case_decodes(name):
-    check_lane_files(name, 0, Shape(int(settings(name)["streams"])))
+    values = settings(name)
+    check_lane_files(name, 0, Shape(int(values["streams"])), overstated="unused_words" in values)
+
+
+def test_overstate_cases_end_in_unread_words():
+    lane_values = settings("lane_overstate")
+    assert [int(value) for value in lane_values["unused_words"].split()][-1] > 0
+    values = settings("overstate")
+    unused = [int(value) for value in values["unused_words"].split()]
+    cut = [int(value) for value in values["cut_beats"].split()]
+    assert all(beats >= 6 for beats in cut) and cut == unused
+
+    # The strict decoder refuses the overstated tiles
+    shape = Shape(int(values["streams"]))
+    memory = hexfile.read_memory(os.path.join(ROOT, "overstate", "mem.hex"))
+    for line in read("overstate", "experts.hex"):
+        expert, base_page, pages = line >> 80, (line >> 32) & 0xFFFFFFFF, (line >> 16) & 0xFFFF
+        with pytest.raises(decoder.DecodeError):
+            decoder.fetch_expert(memory, expert, base_page, pages, shape)
 
 
 def test_lane_error_case():

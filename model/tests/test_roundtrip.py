@@ -114,3 +114,68 @@ def test_word_count_against_chunk_lengths(streams, change):
     fetch = decoder.fetch_expert(memory, expert.number, expert.base_page, expert.pages, shape)
     assert "disagree with the chunk lengths" in fetch.error
     assert [tile.beats for tile in fetch.tiles] == [layout.tile_rows(expert.tiles[0])]
+
+
+# ----------------------------------------------------------------------------
+# Chunk lengths that overstate the data
+# ----------------------------------------------------------------------------
+
+def lane_rows(tile, slot, shape):
+    weights_of_lane = encoder.lane_weights(tile, slot)
+    return [sum(weights_of_lane[8 * row + column] << (16 * column) for column in range(8))
+            for row in range(shape.rows)]
+
+
+@pytest.mark.parametrize("streams", [6, 7, 8])
+@pytest.mark.parametrize("extra", [1, 2, 5])
+def test_overstated_lane_decodes(streams, extra):
+    shape = Shape(streams)
+    tile = weights.make_tile(130 + streams, shape, "trained")
+    overstate = [extra * (stream % 2) for stream in range(streams)]
+    plain = encoder.encode_lane(encoder.lane_weights(tile, 1), shape, 1, False)
+    lane = encoder.encode_lane(encoder.lane_weights(tile, 1), shape, 1, False, overstate=overstate)
+
+    header = decoder.parse_header(lane.words, shape)
+    assert header.word_count == len(lane.words) == len(plain.words) + sum(overstate)
+    assert header.chunk_bits == [bits + 128 * count for bits, count in zip(plain.chunk_bits, overstate)]
+    assert decoder.lengths_agree(header.word_count, lane.words[1], shape)
+
+    # A stream one word over reads it ahead, more leave words unread
+    assert lane.unused == sum(max(count - 1, 0) for count in overstate)
+    result = decoder.decode_lane_tile(lane.words, shape, overstated=True)
+    assert result.rows == lane_rows(tile, 1, shape)
+    assert result.unused == lane.unused
+    with pytest.raises(decoder.DecodeError):
+        decoder.decode_lane_tile(lane.words, shape)
+
+
+def test_overstated_requests_end_with_the_last_step():
+    shape = Shape(6)
+    tile = weights.make_tile(140, shape, "trained")
+    plain = encoder.encode_lane(encoder.lane_weights(tile, 0), shape, 0, False)
+    lane = encoder.encode_lane(encoder.lane_weights(tile, 0), shape, 0, False, overstate=[3] * 6)
+
+    # The data's requests keep their order, each stream adds one word read ahead
+    ahead = [entry for entry in lane.order if entry not in plain.order]
+    assert [entry for entry in lane.order if entry in plain.order] == plain.order
+    assert sorted(ahead) == [(stream, -(-plain.chunk_bits[stream] // 128)) for stream in range(6)]
+    assert lane.unused == 12
+    assert lane.words[-lane.unused:] == [word for stream in range(6)
+                                         for word in encoder.filler_words(stream, 3, 0)[1:]]
+
+
+def test_overstated_sequence_decodes_the_next_tile():
+    shape = Shape(6)
+    tiles = [weights.make_tile(150 + index, shape, "trained") for index in range(2)]
+    first = encoder.encode_lane(encoder.lane_weights(tiles[0], 2), shape, 2, False, overstate=[0, 4, 0, 0, 2, 0])
+    second = encoder.encode_lane(encoder.lane_weights(tiles[1], 3), shape, 3, True)
+    results = decoder.decode_lane_sequence(first.words + second.words, shape, overstated=True)
+    assert [result.rows for result in results] == [lane_rows(tiles[0], 2, shape), lane_rows(tiles[1], 3, shape)]
+    assert [result.unused for result in results] == [4, 0]
+
+
+def test_overstate_needs_a_count_for_each_stream():
+    shape = Shape(6)
+    tile = weights.make_tile(160, shape, "trained")
+    with pytest.raises(ValueError):
+        encoder.encode_lane(encoder.lane_weights(tile, 0), shape, 0, False, overstate=[1, 1])
