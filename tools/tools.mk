@@ -42,22 +42,37 @@ SYNTH_BLACKBOXES_wde_top := wde_lane wde_stage
 SYNTH_NETLISTS := $(foreach level,$(LEVELS),build/synth/$(level)/$(level).v)
 
 # The stamp changes only when an input's content or a setting changes.
+# synth_stamp and synth_run take the level and its source list.
+synth_stamp = @mkdir -p $(@D); \
+	{ sha256sum $(2) flow/sdc/$(1).sdc tools/synth.tcl tools/gate_scan_enable.py; \
+	  echo "$(SYNTH_VT_$(1)) $(SYNTH_EFFORT) $(SYNTH_MARGIN) $(SYNTH_MACROS_$(1)) $(SYNTH_BLACKBOXES_$(1))"; \
+	} > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+synth_run = env SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN=$(SYNTH_MARGIN) \
+	    SYNTH_VT="$(SYNTH_VT_$(1))" SYNTH_MACROS="$(SYNTH_MACROS_$(1))" \
+	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_SDC=flow/sdc/$(1).sdc \
+	    SYNTH_SOURCES="$(2)" \
+	    $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	grep -h "FLOW-040\|FLOW-046\|SEQ-011" $(@D)/synth.log >> $(@D)/summary.txt; \
+	python3 tools/gate_scan_enable.py $(@D)/$(1).mapped.v $@; \
+	cat $(@D)/summary.txt
+
 $(SYNTH_NETLISTS:.v=.inputs): build/synth/%.inputs: FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(RTL_$(notdir $*)) flow/sdc/$(notdir $*).sdc tools/synth.tcl tools/gate_scan_enable.py; \
-	   echo "$(SYNTH_VT_$(notdir $*)) $(SYNTH_EFFORT) $(SYNTH_MARGIN) $(SYNTH_MACROS_$(notdir $*)) $(SYNTH_BLACKBOXES_$(notdir $*))"; \
-	 } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(call synth_stamp,$(notdir $*),$(RTL_$(notdir $*)))
 
 $(SYNTH_NETLISTS): build/synth/%.v: build/synth/%.inputs
-	env SYNTH_TOP=$(notdir $*) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_MARGIN=$(SYNTH_MARGIN) \
-	    SYNTH_VT="$(SYNTH_VT_$(notdir $*))" SYNTH_MACROS="$(SYNTH_MACROS_$(notdir $*))" \
-	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(notdir $*))" SYNTH_SDC=flow/sdc/$(notdir $*).sdc \
-	    SYNTH_SOURCES="$(RTL_$(notdir $*))" \
-	    $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-046\|SEQ-011" $(@D)/synth.log >> $(@D)/summary.txt
-	python3 tools/gate_scan_enable.py $(@D)/$(notdir $*).mapped.v $@
-	@cat $(@D)/summary.txt
+	$(call synth_run,$(notdir $*),$(RTL_$(notdir $*)))
+
+# The ECO's levels from its patched copy of the RTL, with the same script
+# and settings
+ECO_SYNTH_NETLISTS := $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/synth/$(level)/$(level).v)
+
+$(ECO_SYNTH_NETLISTS:.v=.inputs): $(ECO_DIR)/synth/%.inputs: FORCE $(ECO_SOURCES)
+	$(call synth_stamp,$(notdir $*),$(ECO_RTL_$(notdir $*)))
+
+$(ECO_SYNTH_NETLISTS): $(ECO_DIR)/synth/%.v: $(ECO_DIR)/synth/%.inputs
+	$(call synth_run,$(notdir $*),$(ECO_RTL_$(notdir $*)))
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -115,3 +130,13 @@ simulate:
 
 .PHONY: simulate FORCE
 FORCE:
+
+# ----------------------------------------------------------------------------
+# ECO patches
+# ----------------------------------------------------------------------------
+
+# A patch written against a base's nets, mapped onto the spare kinds alone
+$(ECO_DIR)/patch/%.v: eco/%_patch.sv tools/patch_synth.tcl
+	mkdir -p $(@D)
+	env PATCH_OUT=$@ PATCH_TOP=$*_patch PATCH_SOURCE=$< PATCH_CELLS="$(SPARE_GATES)" \
+	    $(GATESYN) tools/patch_synth.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
