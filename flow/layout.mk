@@ -10,6 +10,10 @@ PICTURE_TOOL   ?= openroad
 LAYOUT_THREADS := 8
 
 LAYOUT_LEVELS := wde_lane wde_stage wde_top
+
+# Release 1.2's layout is the base of the metal-only change of release 1.3,
+# and is rebuilt here from the unchanged RTL and scripts.
+BASE_DIR := build/base
 LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
 
 LAYOUT_NETLIST_wde_lane  ?= build/synth/wde_lane/wde_lane.v
@@ -20,8 +24,8 @@ LAYOUT_NETLIST_wde_top   ?= build/synth/wde_top/wde_top.v
 # their views, one Liberty file a corner.
 PARTITIONS      := wde_lane wde_stage
 VIEW_CORNERS    := slow typical fast
-PARTITION_LEFS  := $(foreach level,$(PARTITIONS),build/layout/$(level)/$(level).lef)
-PARTITION_LIBS  := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),build/layout/$(level)/$(level)_$(corner).lib))
+PARTITION_LEFS  := $(foreach level,$(PARTITIONS),$(BASE_DIR)/$(level)/$(level).lef)
+PARTITION_LIBS  := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BASE_DIR)/$(level)/$(level)_$(corner).lib))
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_LIBS)
 
 # GDS of the kit's cells, and the LEF files that the DEF is read with
@@ -33,7 +37,7 @@ STREAM_TOOL  ?= klayout
 MACRO_LEFS_wde_lane  := $(KIT_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_wde_stage := $(KIT_DIR)/lef/fakeram_256x64.lef
 MACRO_LEFS_wde_top   := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEFS)
-MACRO_GDS_wde_top    := $(foreach level,$(PARTITIONS),build/layout/$(level)/final.gds)
+MACRO_GDS_wde_top    := $(foreach level,$(PARTITIONS),$(BASE_DIR)/$(level)/final.gds)
 
 # The kit's macros have no layout and stay empty cells of the GDS.
 EMPTY_CELLS := fake.*
@@ -57,47 +61,47 @@ SPARE_PICTURE_RESOLUTION_wde_top   := 0.4
 
 # One stage of one level: its script reads the database of the stage before
 # and writes its own, so a changed script restarts the flow from its stage.
-run_layout = mkdir -p build/layout/$(1) && \
-	env LAYOUT_DIR=build/layout/$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=flow/sdc/$(1).sdc \
+run_layout = mkdir -p $(BASE_DIR)/$(1) && \
+	env LAYOUT_DIR=$(BASE_DIR)/$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=flow/sdc/$(1).sdc \
 	$(LAYOUT_TOOL) -no_init -exit -threads $(LAYOUT_THREADS) flow/$(1)/$(2).tcl \
-	> build/layout/$(1)/$(2).log 2>&1 || { tail -30 build/layout/$(1)/$(2).log; exit 1; }
+	> $(BASE_DIR)/$(1)/$(2).log 2>&1 || { tail -30 $(BASE_DIR)/$(1)/$(2).log; exit 1; }
 
 define layout_level
-build/layout/$(1)/floorplan.odb: $(LAYOUT_NETLIST_$(1)) flow/sdc/$(1).sdc flow/$(1)/setup.tcl \
+$(BASE_DIR)/$(1)/floorplan.odb: $(LAYOUT_NETLIST_$(1)) flow/sdc/$(1).sdc flow/$(1)/setup.tcl \
 		flow/$(1)/floorplan.tcl $(LAYOUT_LIBRARY) $(if $(filter wde_top,$(1)),$(PARTITION_VIEWS))
 	$$(call run_layout,$(1),floorplan)
 
-build/layout/$(1)/place.odb: build/layout/$(1)/floorplan.odb flow/$(1)/place.tcl $(LAYOUT_LIBRARY)
+$(BASE_DIR)/$(1)/place.odb: $(BASE_DIR)/$(1)/floorplan.odb flow/$(1)/place.tcl $(LAYOUT_LIBRARY)
 	$$(call run_layout,$(1),place)
 
-build/layout/$(1)/clock.odb: build/layout/$(1)/place.odb flow/$(1)/clock.tcl $(LAYOUT_LIBRARY)
+$(BASE_DIR)/$(1)/clock.odb: $(BASE_DIR)/$(1)/place.odb flow/$(1)/clock.tcl $(LAYOUT_LIBRARY)
 	$$(call run_layout,$(1),clock)
 
-build/layout/$(1)/route.odb: build/layout/$(1)/clock.odb flow/$(1)/route.tcl $(LAYOUT_LIBRARY)
+$(BASE_DIR)/$(1)/route.odb: $(BASE_DIR)/$(1)/clock.odb flow/$(1)/route.tcl $(LAYOUT_LIBRARY)
 	$$(call run_layout,$(1),route)
 
-build/layout/$(1)/final.odb: build/layout/$(1)/route.odb flow/$(1)/eco.tcl $(LAYOUT_LIBRARY)
+$(BASE_DIR)/$(1)/final.odb: $(BASE_DIR)/$(1)/route.odb flow/$(1)/eco.tcl $(LAYOUT_LIBRARY)
 	$$(call run_layout,$(1),eco)
 
-build/layout/$(1)/final.gds: build/layout/$(1)/final.odb $(STREAM_SCRIPT_$(1)) $(MACRO_GDS_$(1))
+$(BASE_DIR)/$(1)/final.gds: $(BASE_DIR)/$(1)/final.odb $(STREAM_SCRIPT_$(1)) $(MACRO_GDS_$(1))
 	$(STREAM_TOOL) -zz -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(KIT_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=build/layout/$(1)/final.def \
+	    -rd lefs="$(KIT_LEFS) $(MACRO_LEFS_$(1))" -rd def_file=$(BASE_DIR)/$(1)/final.def \
 	    -rd gds="$(KIT_GDS) $(MACRO_GDS_$(1))" -rd top=$(1) -rd empty='$(EMPTY_CELLS)' -rd out=$$@ \
-	    -r $(STREAM_SCRIPT_$(1)) > build/layout/$(1)/stream.log 2>&1 || { tail -20 build/layout/$(1)/stream.log; exit 1; }
+	    -r $(STREAM_SCRIPT_$(1)) > $(BASE_DIR)/$(1)/stream.log 2>&1 || { tail -20 $(BASE_DIR)/$(1)/stream.log; exit 1; }
 
-build/layout/$(1)/%.png: build/layout/$(1)/%.odb flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LAYOUT_DIR=build/layout/$(1) \
-	    DEF=build/layout/$(1)/$$*.def PICTURE=$$@ \
-	    $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > build/layout/$(1)/picture.log 2>&1
+$(BASE_DIR)/$(1)/%.png: $(BASE_DIR)/$(1)/%.odb flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LEVEL=$(1) LAYOUT_DIR=$(BASE_DIR)/$(1) \
+	    DEF=$(BASE_DIR)/$(1)/$$*.def PICTURE=$$@ \
+	    $(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(BASE_DIR)/$(1)/picture.log 2>&1
 
-build/layout/$(1)/spares.png: build/layout/$(1)/final.gds flow/spare_picture.py
-	$(STREAM_TOOL) -zz -rd gds=build/layout/$(1)/final.gds -rd def_file=build/layout/$(1)/final.def \
+$(BASE_DIR)/$(1)/spares.png: $(BASE_DIR)/$(1)/final.gds flow/spare_picture.py
+	$(STREAM_TOOL) -zz -rd gds=$(BASE_DIR)/$(1)/final.gds -rd def_file=$(BASE_DIR)/$(1)/final.def \
 	    -rd lefs="$(KIT_LEFS) $(MACRO_LEFS_$(1))" -rd top=$(1) -rd keep="$(SPARE_PICTURE_LAYERS)" \
 	    -rd resolution=$(SPARE_PICTURE_RESOLUTION_$(1)) -rd out=$$@ -r flow/spare_picture.py \
-	    > build/layout/$(1)/spare_picture.log 2>&1 || { tail -20 build/layout/$(1)/spare_picture.log; exit 1; }
+	    > $(BASE_DIR)/$(1)/spare_picture.log 2>&1 || { tail -20 $(BASE_DIR)/$(1)/spare_picture.log; exit 1; }
 
-build/layout/$(1)/check_floorplan.log: build/layout/$(1)/place.odb scripts/check_floorplan.tcl
-	@env LEVEL=$(1) FLOORPLAN_DEF=build/layout/$(1)/floorplan.def PLACED_DEF=build/layout/$(1)/place.def \
+$(BASE_DIR)/$(1)/check_floorplan.log: $(BASE_DIR)/$(1)/place.odb scripts/check_floorplan.tcl
+	@env LEVEL=$(1) FLOORPLAN_DEF=$(BASE_DIR)/$(1)/floorplan.def PLACED_DEF=$(BASE_DIR)/$(1)/place.def \
 	    $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl > $$@.new 2>&1; \
 	    status=$$$$?; grep -E "^(ok|FAIL) |check_floorplan" $$@.new; mv $$@.new $$@; exit $$$$status
 endef
@@ -106,12 +110,12 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Views of a routed partition, each corner in a session of its own
 define partition_views
-build/layout/$(1)/$(1)_%.lib: build/layout/$(1)/final.odb flow/views.tcl
-	env LAYOUT_DIR=build/layout/$(1) LEVEL=$(1) CORNER=$$* SDC=flow/sdc/$(1).sdc \
+$(BASE_DIR)/$(1)/$(1)_%.lib: $(BASE_DIR)/$(1)/final.odb flow/views.tcl
+	env LAYOUT_DIR=$(BASE_DIR)/$(1) LEVEL=$(1) CORNER=$$* SDC=flow/sdc/$(1).sdc \
 	    $(LAYOUT_TOOL) -no_init -exit -threads $(LAYOUT_THREADS) flow/views.tcl \
-	    > build/layout/$(1)/views_$$*.log 2>&1 || { tail -30 build/layout/$(1)/views_$$*.log; exit 1; }
+	    > $(BASE_DIR)/$(1)/views_$$*.log 2>&1 || { tail -30 $(BASE_DIR)/$(1)/views_$$*.log; exit 1; }
 
-build/layout/$(1)/$(1).lef: build/layout/$(1)/$(1)_slow.lib ;
+$(BASE_DIR)/$(1)/$(1).lef: $(BASE_DIR)/$(1)/$(1)_slow.lib ;
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
@@ -123,13 +127,13 @@ $(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
 layout_short = $(patsubst wde_%,%,$(1))
 
 define layout_targets
-floorplan-$(call layout_short,$(1)): build/layout/$(1)/floorplan.odb
-place-$(call layout_short,$(1)):     build/layout/$(1)/place.odb build/layout/$(1)/place.png
-clock-$(call layout_short,$(1)):     build/layout/$(1)/clock.odb
-route-$(call layout_short,$(1)):     build/layout/$(1)/route.odb
-eco-$(call layout_short,$(1)):       build/layout/$(1)/final.odb
-gds-$(call layout_short,$(1)):       build/layout/$(1)/final.gds build/layout/$(1)/final.png build/layout/$(1)/spares.png
-check-floorplan-$(call layout_short,$(1)): build/layout/$(1)/check_floorplan.log
+floorplan-$(call layout_short,$(1)): $(BASE_DIR)/$(1)/floorplan.odb
+place-$(call layout_short,$(1)):     $(BASE_DIR)/$(1)/place.odb $(BASE_DIR)/$(1)/place.png
+clock-$(call layout_short,$(1)):     $(BASE_DIR)/$(1)/clock.odb
+route-$(call layout_short,$(1)):     $(BASE_DIR)/$(1)/route.odb
+eco-$(call layout_short,$(1)):       $(BASE_DIR)/$(1)/final.odb
+gds-$(call layout_short,$(1)):       $(BASE_DIR)/$(1)/final.gds $(BASE_DIR)/$(1)/final.png $(BASE_DIR)/$(1)/spares.png
+check-floorplan-$(call layout_short,$(1)): $(BASE_DIR)/$(1)/check_floorplan.log
 .PHONY: floorplan-$(call layout_short,$(1)) place-$(call layout_short,$(1)) clock-$(call layout_short,$(1)) \
         route-$(call layout_short,$(1)) eco-$(call layout_short,$(1)) gds-$(call layout_short,$(1)) \
         check-floorplan-$(call layout_short,$(1))
@@ -138,10 +142,10 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
 
 # The checker must fail on a damaged copy of the placed lane.
-check-floorplan-selftest: build/layout/wde_lane/place.odb scripts/check_floorplan.tcl
-	@env SELF_TEST=1 LEVEL=wde_lane PLACED_DEF=build/layout/wde_lane/place.def \
-	    $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl > build/layout/wde_lane/check_selftest.log 2>&1; \
-	    status=$$?; grep -E "^(ok|FAIL) |self-test|Damaged" build/layout/wde_lane/check_selftest.log; exit $$status
+check-floorplan-selftest: $(BASE_DIR)/wde_lane/place.odb scripts/check_floorplan.tcl
+	@env SELF_TEST=1 LEVEL=wde_lane PLACED_DEF=$(BASE_DIR)/wde_lane/place.def \
+	    $(PICTURE_TOOL) -no_init -exit scripts/check_floorplan.tcl > $(BASE_DIR)/wde_lane/check_selftest.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL) |self-test|Damaged" $(BASE_DIR)/wde_lane/check_selftest.log; exit $$status
 
 place: place-lane place-stage place-top
 views: $(PARTITION_VIEWS)
@@ -149,11 +153,11 @@ layout: gds-lane gds-stage $(PARTITION_VIEWS) place-top
 check-floorplan: check-floorplan-lane check-floorplan-stage check-floorplan-top check-floorplan-selftest
 
 # Early sign-off reads the placed DEF of each partition.
-EARLY_INPUT_wde_lane  := build/layout/wde_lane/place.def
-EARLY_INPUT_wde_stage := build/layout/wde_stage/place.def
+EARLY_INPUT_wde_lane  := $(BASE_DIR)/wde_lane/place.def
+EARLY_INPUT_wde_stage := $(BASE_DIR)/wde_stage/place.def
 
-build/layout/%/place.def: build/layout/%/place.odb ;
-build/layout/%/final.def: build/layout/%/final.odb ;
+$(BASE_DIR)/%/place.def: $(BASE_DIR)/%/place.odb ;
+$(BASE_DIR)/%/final.def: $(BASE_DIR)/%/final.odb ;
 
 .PHONY: place views layout check-floorplan check-floorplan-selftest
 
@@ -161,17 +165,17 @@ build/layout/%/final.def: build/layout/%/final.odb ;
 # rebuilds of one commit, each in a build folder of its own, must give the
 # same file.
 BASE_FILES := $(foreach level,$(LAYOUT_LEVELS),$(foreach file,final.odb final.def final.v final.spef final.gds,\
-                build/layout/$(level)/$(file))) $(PARTITION_VIEWS)
+                $(BASE_DIR)/$(level)/$(file))) $(PARTITION_VIEWS)
 
 base-digest: $(BASE_FILES)
-	cd build/layout && sha256sum $(patsubst build/layout/%,%,$(BASE_FILES)) > base.sha256
-	@cat build/layout/base.sha256
+	cd $(BASE_DIR) && sha256sum $(patsubst $(BASE_DIR)/%,%,$(BASE_FILES)) > base.sha256
+	@cat $(BASE_DIR)/base.sha256
 
 .PHONY: base-digest
 
 # The top's bump feed points in its sign-off file follow the M9 straps of
 # its floorplan.
-bumps: build/layout/wde_top/floorplan.odb scripts/layout_bumps.py
-	python3 scripts/layout_bumps.py build/layout/wde_top/floorplan.def --update signoff/wde_top.toml > /dev/null
+bumps: $(BASE_DIR)/wde_top/floorplan.odb scripts/layout_bumps.py
+	python3 scripts/layout_bumps.py $(BASE_DIR)/wde_top/floorplan.def --update signoff/wde_top.toml > /dev/null
 
 .PHONY: bumps

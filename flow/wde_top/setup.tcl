@@ -7,12 +7,16 @@ set macro_masters     {}
 set partition_masters {wde_lane wde_stage}
 
 # Abstracts of the routed partitions, and their timing views, one Liberty
-# file a corner
-set partition_lefs [lmap master $partition_masters {string cat build/layout/$master/$master.lef}]
+# file a corner. They lie beside the top's own layout folder.
+set partition_dir  build/layout
+if {[info exists ::env(LAYOUT_DIR)]} {
+  set partition_dir [file dirname $::env(LAYOUT_DIR)]
+}
+set partition_lefs [lmap master $partition_masters {string cat $partition_dir/$master/$master.lef}]
 set partition_libs {}
 foreach corner {slow fast} {
   dict set partition_libs $corner \
-    [lmap master $partition_masters {string cat build/layout/$master/${master}_$corner.lib}]
+    [lmap master $partition_masters {string cat $partition_dir/$master/${master}_$corner.lib}]
 }
 
 # ----------------------------------------------------------------------------
