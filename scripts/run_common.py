@@ -39,7 +39,16 @@ def synthesized_netlist(level):
     return path if path.is_file() else None
 
 
+# Folders searched first for a design description, such as a release's
+# changed RTL beside the frozen one
+DESCRIPTION_DIRS = [Path(folder) for folder in os.environ.get("DESIGN_DIRS", "").split()]
+
+
 def design_description(path="design.json"):
+    for folder in DESCRIPTION_DIRS:
+        if (folder / path).is_file():
+            path = folder / path
+            break
     with open(path) as handle:
         return json.load(handle)
 

@@ -9,6 +9,11 @@ synth = "build/synth/wde_stage/wde_stage.v"
 def   = "build/layout/wde_stage/final.def"
 gds   = "build/layout/wde_stage/final.gds"
 
+# Release 1.3 leaves the staging buffer as release 1.2 laid it
+[frozen]
+start = "build/base/wde_stage/final.def"
+keep  = ["netlist", "base_layers", "pins", "outline"]
+
 # Modes
 [[mode]]
 name = "func"
