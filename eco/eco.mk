@@ -59,6 +59,12 @@ STAGE_FILES := final.odb final.def final.v final.spef final.gds wde_stage.lef \
 $(addprefix build/layout/wde_stage/,$(STAGE_FILES)): build/layout/wde_stage/%: $(BASE_DIR)/wde_stage/%
 	mkdir -p $(@D) && cp $< $@
 
+# The start of the staging buffer's [frozen] check
+$(BASE_DIR)/wde_stage/frozen_start.odb: $(BASE_DIR)/wde_stage/final.odb flow/base_database.tcl
+	env MACRO_LEFS="$(MACRO_LEFS_wde_stage)" BASE_DEF=$(BASE_DIR)/wde_stage/final.def OUT_DB=$@ \
+	    $(PICTURE_TOOL) -no_init -exit flow/base_database.tcl > $(BASE_DIR)/wde_stage/base_database.log 2>&1 \
+	    || { tail -20 $(BASE_DIR)/wde_stage/base_database.log; exit 1; }
+
 ECO_VIEWS := $(foreach corner,$(VIEW_CORNERS),build/layout/wde_lane/wde_lane_$(corner).lib) \
              build/layout/wde_lane/wde_lane.lef \
              $(addprefix build/layout/wde_stage/,$(STAGE_FILES))
@@ -106,7 +112,7 @@ endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_gds,$(level))))
 
 eco-lane: build/layout/wde_lane/final.gds build/layout/wde_lane/final.png build/layout/wde_lane/spares.png $(ECO_VIEWS)
-eco-stage: $(addprefix build/layout/wde_stage/,$(STAGE_FILES))
+eco-stage: $(addprefix build/layout/wde_stage/,$(STAGE_FILES)) $(BASE_DIR)/wde_stage/frozen_start.odb
 eco-top: build/layout/wde_top/final.gds build/layout/wde_top/final.png build/layout/wde_top/spares.png
 
 # Release 1.3: the base, then the change of each level

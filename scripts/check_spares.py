@@ -76,7 +76,12 @@ def read_def(path):
                             section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise Miss(f"{path}: COMPONENTS gives {section.group(1)}, {len(components)} placed ones were read")
-    return units, tuple(int(value) for value in die.groups()), rows, components
+    # A spare whose output is on a net has been taken into use
+    nets = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        raise Miss(f"{path}: no NETS")
+    used = set(re.findall(r"\(\s*(spare_\d+_\d+_[a-z0-9]+_\d+)\s+(?:Y|QN)\s*\)", nets.group(2)))
+    return units, tuple(int(value) for value in die.groups()), rows, components, used
 
 
 def core_box(rows, units):
@@ -90,7 +95,7 @@ def core_box(rows, units):
 
 def judge(level, def_path, sizes):
     """Figures of one level, and the misses that fail it."""
-    units, die, rows, components = read_def(def_path)
+    units, die, rows, components, used = read_def(def_path)
     misses = []
     if level in FROZEN_DIE and die != FROZEN_DIE[level]:
         misses.append(f"die {die} differs from the frozen {FROZEN_DIE[level]}")
@@ -98,6 +103,7 @@ def judge(level, def_path, sizes):
     core_area = (cx1 - cx0) * (cy1 - cy0)
 
     spares = {kind: [] for kind in KINDS}
+    taken = {}
     islands = {}
     cells = []
     cell_area = 0.0
@@ -117,7 +123,10 @@ def judge(level, def_path, sizes):
             if kind not in spares:
                 misses.append(f"spare {name} of unknown kind {kind}")
                 continue
-            spares[kind].append(center)
+            if name in used:
+                taken[kind] = taken.get(kind, 0) + 1
+            else:
+                spares[kind].append(center)
             islands.setdefault(found.group(1, 2), set()).add(kind)
             spare_area += area
         elif TAP.match(master):
@@ -158,7 +167,8 @@ def judge(level, def_path, sizes):
                 inner.append(distance)
             if distance > worst[0]:
                 worst = (distance, cell)
-        reach[kind] = (len(places), max(distances), max(inner), statistics.median(distances), worst[1])
+        reach[kind] = (len(places) + taken.get(kind, 0), taken.get(kind, 0), max(distances), max(inner),
+                       statistics.median(distances), worst[1])
         if kind != "flop":
             for cell, distance in zip(cells, distances):
                 if distance > FAR_UM:
@@ -170,7 +180,8 @@ def judge(level, def_path, sizes):
     figures = {
         "islands": len(islands),
         "islands without flops": flopless,
-        "spare cells": sum(len(places) for places in spares.values()),
+        "spare cells": sum(len(places) for places in spares.values()) + sum(taken.values()),
+        "used": sum(taken.values()),
         "spare area": spare_area,
         "core area": core_area,
         "share": share,
@@ -188,9 +199,11 @@ def report(level, path, figures, misses):
           f"{figures['spare area']:.1f} um2 of {figures['core area']:.1f} um2 core ({figures['share']:.2f} %), "
           f"utilization {figures['utilization']:.2f} % with spares and {figures['utilization without spares']:.2f} % "
           f"without  ({path})")
-    print(f"  {'kind':<6} {'spares':>6} {'farthest cell':>14} {'port buffers aside':>19} {'median':>8}   farthest at")
-    for kind, (count, farthest, inner, median, cell) in figures["reach"].items():
-        print(f"  {kind:<6} {count:>6} {farthest:>11.1f} um {inner:>16.1f} um {median:>5.1f} um   "
+    print(f"  {figures['used']} spares in use; distances are to the nearest spare left free")
+    print(f"  {'kind':<6} {'spares':>6} {'used':>5} {'farthest cell':>14} {'port buffers aside':>19} {'median':>8}"
+          f"   farthest at")
+    for kind, (count, used, farthest, inner, median, cell) in figures["reach"].items():
+        print(f"  {kind:<6} {count:>6} {used:>5} {farthest:>11.1f} um {inner:>16.1f} um {median:>5.1f} um   "
               f"({cell[0]:.1f}, {cell[1]:.1f})")
     far = figures["far"]
     if far:
@@ -243,7 +256,8 @@ def synthetic_def(islands, lacking="", spare_width=0.0):
             components.append(f"- spare_{index:02d}_00_{kind}_0 {master} + FIXED ( {x} {y} ) N ;")
     if spare_width:
         components.append(f"- spare_00_00_buf_9 WIDE + FIXED ( 0 0 ) N ;")
-    return "\n".join(lines + [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS", "END DESIGN"]) + "\n"
+    return "\n".join(lines + [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS", "NETS 0 ;",
+                                                                                    "END NETS", "END DESIGN"]) + "\n"
 
 
 def self_test():
@@ -276,13 +290,14 @@ def self_test():
 
 def spares_near(def_path, box, margin):
     """Spares of each kind within the margin (um) round a box, as an ECO there would find them."""
-    units, _, _, components = read_def(def_path)
+    units, _, _, components, used = read_def(def_path)
     x0, y0, x1, y1 = box
     members = {}
     for name, _, x, y in components:
         found = SPARE.match(name.replace("\\", ""))
         if found:
-            members.setdefault(found.group(1, 2), []).append((found.group(3), int(x) / units, int(y) / units))
+            free = name.replace("\\", "") not in used
+            members.setdefault(found.group(1, 2), []).append((found.group(3), int(x) / units, int(y) / units, free))
     counts = {kind: 0 for kind in KINDS}
     islands = set()
     for island, cells in members.items():
@@ -290,9 +305,10 @@ def spares_near(def_path, box, margin):
         y = statistics.mean(cell[2] for cell in cells)
         if x0 - margin <= x <= x1 + margin and y0 - margin <= y <= y1 + margin:
             islands.add(island)
-            for kind, _, _ in cells:
-                counts[kind] += 1
-    print(f"{def_path}: {len(islands)} islands centred within {margin:g} um of x {x0:g} to {x1:g}, y {y0:g} to {y1:g} um")
+            for kind, _, _, free in cells:
+                counts[kind] += free
+    print(f"{def_path}: {len(islands)} islands centred within {margin:g} um of x {x0:g} to {x1:g}, y {y0:g} to {y1:g} um,"
+          " free spares")
     print("  " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
     return 0
 
