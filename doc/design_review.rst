@@ -8,19 +8,19 @@ in the same way. Each fault found is listed in the following table with its fail
 case, its severity, the fix in the design, its state at release and the test or run
 that covers it. Rows 1 to 13 come from the first review and rows S1 to S6 from the
 second. Rows C1 to C6 were found after RTL freeze, while the layout and sign-off were
-closed (runs r07 to r11), and rows C7 to C9 are weaknesses that remain at release (row C7
-reduced in release 1.1, runs r13 and r14). An
-open row has no fix in the design, and the reason for none is given instead. Release 1.2
-lays islands of spare cells into every level (run r17), so that rows C8 and C9 can be
-fixed later by a change of the metal layers alone. A trial synthesis put the fix of C8
-in the lane (one flop and about 37 gates) and that of C9 in the top (two flops and up
-to 136 gates), and the spares within reach of both are given in the run record.
+closed (runs r07 to r11). Rows C7 to C12 are weaknesses found later: row C7 was reduced
+in release 1.1 (runs r13 and r14), row C10 gives the reach of release 1.2's spare cells
+(run r17), and release 1.3 fixes rows C8 and C9 by a change of the metal layers alone
+on those spares (run r18). Rows C11 and C12 were found by the bench of release 1.3. An
+open row has no fix in the design, or a fix in part, and its Fix column gives the
+reason.
 
 Bench runs are named by their test argument, in the top-level testbench (top bench) or
 in the testbench of the lane or the staging buffer, and the layout runs by the check
 that they feed. Every bench run, sign-off check and own check that the table names
-passed in run r11, the final sign-off of every level, and the reference model's tests
-pass. The CI floorplan check runs on every landing and was not run again for r11.
+passed in run r11, the final sign-off of every level, or in the later run that its row
+names, and the reference model's tests pass. The CI floorplan check runs on every
+landing and was not run again for r11.
 
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | No.  | Failing case                                 | Severity  | Fix                                  | State  | Covered by               |
@@ -219,18 +219,69 @@ pass. The CI floorplan check runs on every landing and was not run again for r11
 |      | the timer. The lanes' ``in_data`` registers  |           |                                      |        |                          |
 |      | are the same case.                           |           |                                      |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C8   | Chunk lengths that overstate a tile's data   | minor     | None. The abort's signed count still | open   | no test                  |
-|      | pass the header checks. The lanes skip the   |           | ends the sequence, and the behaviour |        |                          |
-|      | unused words and can fill the tile's buffer  |           | is stated in the Ladysmith-WDE       |        |                          |
-|      | before its last beat is forwarded, so an     |           | Specification, section 9.2.          |        |                          |
-|      | abort that cuts such a tile sends it before  |           |                                      |        |                          |
-|      | me_abort with undefined weights, or drops    |           |                                      |        |                          |
-|      | it.                                          |           |                                      |        |                          |
+| C8   | Chunk lengths that overstate a tile's data   | minor     | Release 1.3. A lane holds a tile's   | fixed  | lane bench run           |
+|      | pass the header checks. The lanes skip the   |           | last step until the prefix has moved |        | test=overstate, top      |
+|      | unused words and could fill the tile's       |           | past the tile and the write position |        | bench run                |
+|      | buffer before its last beat was forwarded,   |           | has reached the next tile's base, so |        | test=bad_header (eleven  |
+|      | so an abort that cut such a tile sent it     |           | no tile completes before its last    |        | aborts round an          |
+|      | before me_abort with undefined weights, or   |           | beat is forwarded. An abort that     |        | overstated tile's last   |
+|      | dropped it, and the abort's signed count of  |           | cuts the tile drops it, and the      |        | beat). Both fail on the  |
+|      | sts_tile_done ended below zero.              |           | count ends at zero. The fix is a     |        | RTL of release 1.2 (run  |
+|      |                                              |           | spare flop and three spare gates of  |        | r18).                    |
+|      |                                              |           | the lane (run r18).                  |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C9   | The core-side count of dropped scores        | minor     | None. The limit is stated in the     | open   | no test of the           |
-|      | waiting to cross to the fabric has 8 bits. A |           | Ladysmith-WDE Interface, section 7.  |        | saturation. Top bench    |
-|      | run of about 300 dropped scores at one       |           |                                      |        | run test=queue counts 4  |
-|      | message every four cycles saturates it, and  |           |                                      |        | drops                    |
-|      | further drops are not counted until it       |           |                                      |        |                          |
-|      | falls.                                       |           |                                      |        |                          |
+| C9   | The core-side count of dropped scores        | minor     | Release 1.3. While 129 or more wait, | fixed  | top bench run            |
+|      | waiting to cross to the fabric has 8 bits. A |           | one crossing carries 129, and DROPS  |        | test=queue, 1,200 drops  |
+|      | run of about 300 dropped scores at one       |           | adds one with the event and 128 a    |        | at one message every     |
+|      | message every four cycles saturated it, and  |           | fab_clk cycle later. The count stays |        | four cycles with fab_clk |
+|      | further drops were not counted until it      |           | below 180 with fab_clk from 100 to   |        | at 400 and at 100 MHz,   |
+|      | fell.                                        |           | 400 MHz. The batch flag crosses by   |        | DROPS compared exactly.  |
+|      |                                              |           | scheme qualified: it holds from the  |        | It fails on the RTL of   |
+|      |                                              |           | send until the request falls, and    |        | release 1.2 (run r18).   |
+|      |                                              |           | the fabric's register takes it only  |        | Sign-off's crossings     |
+|      |                                              |           | with the drop event, which follows   |        | check at the top.        |
+|      |                                              |           | from the request's synchronizer. The |        |                          |
+|      |                                              |           | fix is two spare flops and 30 spare  |        |                          |
+|      |                                              |           | gates of the top (run r18).          |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C10  | A fault found after the base layers are      | minor     | In part. Release 1.2 lays islands of | open   | ``make check-spares``    |
+|      | frozen needs gates or flops where no spare   |           | spare cells into the base layers of  |        | (run r17), which gives   |
+|      | lies in reach of its logic. The top's 2 um   |           | every level, so that a change of the |        | the distance from every  |
+|      | east strip, which holds the matrix-engine    |           | metal layers alone can use the       |        | cell to the nearest      |
+|      | port buffers, has no island, and its 542     |           | spares within reach of its logic. An |        | spare of each kind, and  |
+|      | cells lie up to 213.5 um from a spare gate.  |           | island holds 18 gates in a partition |        | the Ladysmith-WDE        |
+|      | Of the top's 40 islands, 26 have no flop,    |           | and 28 at the top, and two scan      |        | Integration Notes,       |
+|      | most of them in the corridors, and a cell of |           | flops, which are kept only where a   |        | section 9. C8 used 4     |
+|      | the top lies up to 379.5 um from a spare     |           | register of their clock lies within  |        | spares of the lane's     |
+|      | flop (271.0 um leaving the port buffers      |           | 20 um. In a lane every cell lies     |        | island 01_04, and C9 32  |
+|      | aside). A fix there needs new cells in the   |           | within 21.9 um of a spare gate of    |        | spares of the top's      |
+|      | base layers or wires of that length.         |           | each kind and 40.2 um of a spare     |        | islands 00_04 and 01_04  |
+|      |                                              |           | flop, and in the staging buffer      |        | (run r18).               |
+|      |                                              |           | within 21.0 and 42.1 um. At the top  |        |                          |
+|      |                                              |           | every cell but those of the east     |        |                          |
+|      |                                              |           | strip lies within 40 um of a spare   |        |                          |
+|      |                                              |           | gate of each kind. No island fits    |        |                          |
+|      |                                              |           | the east strip, and a longer clock   |        |                          |
+|      |                                              |           | wire to a spare flop broke           |        |                          |
+|      |                                              |           | sign-off's slew limit.               |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C11  | A stream whose chunk length overstates its   | minor     | None. It lies in each stream's word  | open   | lane bench               |
+|      | data by two words or more reads one word     |           | buffer, and a fix there takes more   |        | test=overstate_next,     |
+|      | past its data ahead. The tile's last step    |           | logic than the lane's spares near    |        | which fails in both      |
+|      | drops the look-ahead word only when it is    |           | the streams carry. Releases 1.2 and  |        | releases and is kept out |
+|      | the chunk's last, so the word stays in the   |           | 1.3 behave alike. An encoder must    |        | of the sign-off runs     |
+|      | stream's buffer and starts the lane's next   |           | state chunk lengths exactly          |        | (run r18)                |
+|      | tile, whose weights are then wrong with no   |           | (Ladysmith-WDE Specification,        |        |                          |
+|      | error, unless a flush comes between (as      |           | section 9.2).                        |        |                          |
+|      | after an abort).                             |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| C12  | Words that no stream reads keep their FIFO   | minor     | None. The header checks admit up to  | open   | no test in the sign-off  |
+|      | credits until the next tile's prefix is      |           | 53 words over a stream at six        |        | runs                     |
+|      | read. A tile whose chunk lengths overstate   |           | streams. A lane bench case with 114  |        |                          |
+|      | its data by more than about 110 words in one |           | unread words finished in both        |        |                          |
+|      | lane leaves too few credits for its own last |           | releases, and one with 132 stopped   |        |                          |
+|      | words, and release 1.3's hold of the last    |           | (run r18, scratch cases not kept).   |        |                          |
+|      | step then waits for them for ever. Release   |           |                                      |        |                          |
+|      | 1.2 finished such a tile and stopped at the  |           |                                      |        |                          |
+|      | next one, with 0 of 128 credits.             |           |                                      |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+

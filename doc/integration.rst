@@ -561,16 +561,97 @@ global route, and the change is signed off with a [frozen] table that keeps
 9.5 Rebuilding the base
 -----------------------
 
-Each level's routed base is rebuilt from the committed files of the release commit,
-into a build folder of its own:
+Release 1.3 keeps the RTL, scripts and settings of release 1.2 and holds its own changes
+as patches (section 10), so the checkout of release 1.3 rebuilds the routed base of
+release 1.2:
 
 .. code-block:: sh
 
-   git clone REPOSITORY base && cd base && git checkout RELEASE_COMMIT
-   mkdir -p /path/to/base_build && ln -s /path/to/base_build build
+   mkdir -p /path/to/build && ln -s /path/to/build build
    make gds-lane gds-stage views gds-top base-digest
 
-``make base-digest`` writes ``build/layout/base.sha256``, the SHA-256 of each level's
-routed database, DEF, netlist, parasitics and GDS and of the partitions' views. The
-layout steps run at a fixed thread count, so two rebuilds of one commit give the same
-digest. The digest of release 1.2 is kept in ``runs/r17_base_digest.txt``.
+The base is built under ``build/base/``. ``make base-digest`` writes
+``build/base/base.sha256``, the SHA-256 of each level's routed database, DEF, netlist,
+parasitics and GDS and of the partitions' views. The layout steps run at a fixed thread
+count, so every rebuild gives the digest of release 1.2, which is kept in
+``runs/r17_base_digest.txt``. Run r18 rebuilt the base and found it equal.
+
+10. Release 1.3 change
+======================
+
+Release 1.3 fixes rows C8 and C9 of the Ladysmith-WDE Design Review by a change of the
+metal layers alone on the routed base of release 1.2 (section 9.4). Every cell of the
+base keeps its place and master, and no cell is added or removed. The RTL and bench
+changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a
+copy of ``rtl/`` and ``tb/`` in ``build/eco/src``. ``make signoff`` builds the base,
+synthesizes the patched RTL with the base's script and settings (the netlist that
+sign-off proves the layout equal to), and runs the metal-only stage of each level
+(``make eco-layout``). The results lie in ``build/layout/`` as before, so hand-off,
+sign-off and the own checks read the layouts of release 1.3.
+
+10.1 The change
+---------------
+
+Each patch is written against the nets of its level's base (``eco/LEVEL_patch.sv``,
+with ``eco/LEVEL_patch.map`` naming the nets), mapped onto the gate kinds of the spare
+islands, and laid on the nearest free spares by ``flow/spare_patch.py``. The generated
+connections (``eco/LEVEL_spares.tcl``) and a listing of each used spare with the net
+that it drives (``eco/LEVEL_spares.txt``) are committed with the patch. The following
+table gives the change at each level.
+
++-----------+-------------------------------------+-----------------------------------------+
+| Level     | Fix                                 | Spares used                             |
++===========+=====================================+=========================================+
+| wde_lane  | C8: a tile's last step waits until  | 2 NAND2, 1 NOR2 and 1 SDFHx1, all in    |
+|           | the tile's last word is in the FIFO | island 01_04                            |
++-----------+-------------------------------------+-----------------------------------------+
+| wde_stage | none                                | none                                    |
++-----------+-------------------------------------+-----------------------------------------+
+| wde_top   | C9: a crossing carries 129 dropped  | 8 INV, 8 NAND2, 4 NOR2, 7 AO22, 1       |
+|           | scores while 129 or more wait       | AOI21, 1 OAI21, 1 OAI22 and 2 SDFHx1 in |
+|           |                                     | islands 00_04 and 01_04                 |
++-----------+-------------------------------------+-----------------------------------------+
+
+At the top, the clock pin of the drop count's top bit (``u_drop_event.pending[7]``)
+moves from its clock gate's output to the free-running leaf that feeds the gate, so
+that a batch can clear the bit in any cycle. It is the only change of a clock tree. The
+three used spare flops join the scan chains of their clock (section 9.4).
+
+10.2 Changed views
+------------------
+
+The views of release 1.3 are given in the following table.
+
++---------------+-------------------------------+------------+-------------------------------+
+| View          | wde_lane                      | wde_stage  | wde_top                       |
++===============+===============================+============+===============================+
+| GDS           | M1 to M6 and V1 to V5 changed | unchanged  | M1 to M7 and V1 to V6         |
+|               |                               |            | changed, with the new lane    |
++---------------+-------------------------------+------------+-------------------------------+
+| LEF           | unchanged, byte for byte      | unchanged  | outline and pins unchanged    |
++---------------+-------------------------------+------------+-------------------------------+
+| Timing models | new                           | unchanged  | new                           |
++---------------+-------------------------------+------------+-------------------------------+
+| Netlist       | new                           | unchanged  | new                           |
++---------------+-------------------------------+------------+-------------------------------+
+| Parasitics    | new                           | unchanged  | new                           |
++---------------+-------------------------------+------------+-------------------------------+
+| SDC           | unchanged                     | unchanged  | unchanged                     |
++---------------+-------------------------------+------------+-------------------------------+
+
+The wells, fins, gates, active, selects, local interconnect and V0 of every level are
+those of release 1.2, and so are the top's M8, M9, V7 and V8, which carry only the power
+grid (run r18). The build compares the lane's LEF with the base's and fails if
+they differ, and the staging buffer's files are copies of the base's.
+
+10.3 Taking the change
+----------------------
+
+An integrator of release 1.2 keeps the chip's floorplan, the partitions' abstracts and
+the top's outline and pins, since none of them changes. The new GDS of each level
+replaces the old at the same origin, and a chip whose base layers are made takes the
+new metal and via masks from M1 up. The chip's timing is run again with the new timing
+models, netlists and parasitics, and test patterns are generated again from the new
+netlists, whose chains hold the used spare flops. DROPS now counts every dropped score.
+A batch of 129 shows in DROPS in two steps one fab_clk cycle apart (Ladysmith-WDE
+Interface, section 7), and ERR.score_dropped is set as before.

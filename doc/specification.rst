@@ -740,6 +740,13 @@ abort that cuts such a tile therefore finds it incomplete in every lane. The til
 counted in step 2 and sends no sts_tile_done, the flush drops it, and the matrix engine
 never receives it. The count of step 2 is signed, and it ends at exactly zero.
 
+Overstated chunk lengths still harm the lane in two ways, so an encoder must state them
+exactly. A stream whose chunk length overstates its data by two words or more carries
+a word into the lane's next tile, whose weights are then wrong unless a flush comes
+between. More than about 110 unread words in one lane leave too few credits for the
+tile's last words, and the lane stops. The Ladysmith-WDE Design Review, rows C11 and
+C12, gives both cases.
+
 9.3 Code errors
 ---------------
 

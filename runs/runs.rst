@@ -46,6 +46,10 @@ r17   wde_lane   sign-off PASS, spares      +30.1        0         +9.0       0 
 r17   wde_stage  sign-off PASS, spares      +31.1        0         +18.7      0         0      23,397 die
 r17   wde_top    sign-off PASS, spares      +53.9        0         +9.3       0         0      90,549 die
 r17   all        flat timing PASS           +28.4        0         +9.0       n/a       n/a    all levels
+r18   wde_lane   sign-off PASS, metal ECO   +30.1        0         +9.1       0         0      8,529 die
+r18   wde_stage  sign-off PASS, unchanged   +31.1        0         +18.7      0         0      23,397 die
+r18   wde_top    sign-off PASS, metal ECO   +53.9        0         +9.2       0         0      90,549 die
+r18   all        flat timing PASS           +28.3        0         +9.1       n/a       n/a    all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -64,4 +68,7 @@ staging buffer's setup, the top's hold). Run r16 repeated r15 from a clean clone
 commit with the corrected hand-off check, whose check then passed; its layouts and
 figures equal r15's, and it re-measured the bus report and traced the registers' power. The r17 rows are release 1.2,
 whose islands of spare cells were laid into every level; its flat row gives the worst
-group at SS (setup) and FF (hold), both the lanes.
+group at SS (setup) and FF (hold), both the lanes. The r18 rows are release 1.3, the
+metal-only change of rows C8 and C9 on release 1.2's base; the staging buffer is that
+base unchanged. Its top row is the whole run that passed all but the record check
+before the new crossing's endpoints were recorded.

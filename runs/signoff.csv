@@ -40,7 +40,7 @@ wde_top,bench_weights_per_cycle_latency200,22.997
 wde_top,cell_area_um2,2151.25
 wde_top,core_area_um2,87707.4
 wde_top,die_area_um2,90548.9
-wde_top,excepted_endpoints,100
+wde_top,excepted_endpoints,104
 wde_top,exceptions,7
 wde_top,hold_slack_ns,0.00925
 wde_top,max_delays_ns,1

@@ -239,7 +239,7 @@ def check(defs):
 # Self-test
 # ----------------------------------------------------------------------------
 
-def synthetic_def(islands, lacking="", spare_width=0.0):
+def synthetic_def(islands, lacking="", spare_width=0.0, used=()):
     """A 100 by 100 um block with standard cells on a 10 um grid and islands at the given places."""
     lines = ["UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 100000 100000 ) ;"]
     for row in range(370):
@@ -256,8 +256,9 @@ def synthetic_def(islands, lacking="", spare_width=0.0):
             components.append(f"- spare_{index:02d}_00_{kind}_0 {master} + FIXED ( {x} {y} ) N ;")
     if spare_width:
         components.append(f"- spare_00_00_buf_9 WIDE + FIXED ( 0 0 ) N ;")
-    return "\n".join(lines + [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS", "NETS 0 ;",
-                                                                                    "END NETS", "END DESIGN"]) + "\n"
+    nets = [f"- net_{name} ( {name} Y ) ;" for name in used]
+    return "\n".join(lines + [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS", f"NETS {len(nets)} ;"]
+                     + nets + ["END NETS", "END DESIGN"]) + "\n"
 
 
 def self_test():
@@ -265,6 +266,7 @@ def self_test():
     grid = [(x, y) for x in (25000, 75000) for y in (25000, 75000)]
     cases = {
         "good": (synthetic_def(grid), True),
+        "one in use": (synthetic_def(grid, used=["spare_00_00_inv_0"]), True),
         "kind missing": (synthetic_def(grid, lacking="xor2"), False),
         "area over": (synthetic_def(grid, spare_width=900.0), False),
         "no island": (synthetic_def([]), False),
@@ -279,8 +281,11 @@ def self_test():
                 figures, misses = judge("test", path, sizes)
                 passed = not misses
                 if name == "good" and passed:
-                    farthest = figures["reach"]["inv"][1]
-                    passed = abs(farthest - 40.0) < 1.0
+                    farthest = figures["reach"]["inv"][2]
+                    passed = abs(farthest - 40.0) < 1.0 and figures["used"] == 0
+                if name == "one in use" and passed:
+                    count, used, farthest = figures["reach"]["inv"][:3]
+                    passed = (count, used) == (4, 1) and figures["used"] == 1 and farthest > 41.0
             except Miss:
                 passed = False
             wrong += passed != expected

@@ -13,57 +13,106 @@ the bus plan and the design review.
 
 ![Top level after routing (run r17)](runs/wde_top_final.png)
 
-**Status: signed off, release 1.2.** In run r17 every level gives SIGNOFF PASS
-(`wde_lane`, `wde_stage` and `wde_top`), and the top's sign-off reads both partitions'
-reports as passing. The project's own checks pass as well (10 of 10): scan shift
-through all 24 chains, four-state outputs after reset, the SLVT share, the IR-drop
-split, the spare islands, flat timing across the levels and both fixed latencies on the
-flat netlist of all four lanes. The hand-off views pass their check (`make
-check-handoff`). `signoff/pending` is empty. Release 1.2 lays islands of spare gates and
-scan flops into the base layers of every level, ready for a metal-only change, with no
-functional change (section Release 1.2). Three weaknesses stay open, as the design
-review lists them (rows C7 to C9): about 1,200 hold buffers that serve only budget and
-derate pessimism on the lanes' `in_data` and the staging buffer's `wr_` inputs, chunk
-lengths that overstate a tile's data, which the header checks do not catch, and the
-core-side count of dropped scores waiting to cross to the fabric, which saturates at
-255. Rows C8 and C9 are left for a metal-only change on the spares of release 1.2.
+**Status: signed off, release 1.3.** Release 1.3 fixes the design review's rows C8
+and C9 by a change of the metal layers alone on the spare cells of release 1.2, and in
+run r18 every level gives SIGNOFF PASS, with sign-off's frozen check against the
+routed base of release 1.2 (`wde_lane` and `wde_top`: base layers, pins and outline;
+`wde_stage`: its netlist too). No cell was added, removed, resized or moved. A lane now
+holds a tile's last step until every word of the tile is in its FIFO, so an abort that
+cuts a tile with overstated chunk lengths drops it, and the count of dropped scores
+crosses to the fabric in batches of 129 while 129 or more wait, so DROPS counts every
+drop with fab_clk from 100 to 400 MHz (section Release 1.3). The project's own checks pass (10 of 10), with the used spare
+flops on the scan chains. `signoff/pending`
+is empty. Four weaknesses stay open, as the design review lists them: about 1,200 hold
+buffers that serve only budget and derate pessimism (row C7), the reach of the spares
+(row C10), a stream two words or more over its data that carries a word into the lane's
+next tile (row C11, bench test overstate_next, a listed miss kept out of the sign-off
+runs) and more than about 110 unread words in a lane, which stop it (row C12).
 
 ## Targets and results
 
 The following table gives each target of the specification against the measured
-figure and the run that measured it. Run r17 measured the layouts of release 1.2.
+figure and the run that measured it. Run r18 measured the layouts of release 1.3, and
+a figure that the change leaves as it was names the run that last measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +30.1 ps, stage +31.1 ps, top +53.9 ps | r17 sign-off |
-| Hold (FF) | >= 0 | lane +9.0 ps, stage +18.7 ps, top +9.3 ps | r17 sign-off |
-| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +28.4 ps (lanes, SS), hold +9.0 ps (lanes, FF) | r17, `make flat-timing` |
-| Partition port budgets in the flat timing | held at every pin | held, least room 12.8 ps (lane 0 in_credit, FF) | r17, `make flat-timing` |
-| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r17 sign-off bench, test=workload |
+| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +30.1 ps, stage +31.1 ps, top +53.9 ps | r18 sign-off |
+| Hold (FF) | >= 0 | lane +9.1 ps, stage +18.7 ps, top +9.2 ps | r18 sign-off |
+| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +28.3 ps (lanes, SS), hold +9.1 ps (lanes, FF) | r18, `make flat-timing` |
+| Partition port budgets in the flat timing | held at every pin | held, least room 13.0 ps (lane 0 in_credit, FF) | r18, `make flat-timing` |
+| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r18 sign-off bench, test=workload |
 | Streams per lane | 6 to 8 | 6 (nearest 22,000 cells: 23,446) | r01 |
-| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r17, `make latency-flat` |
-| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r17, `make latency-flat` |
+| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r18, `make latency-flat` |
+| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r18, `make latency-flat` |
 | Utilization of each partition | 56% at the floorplan | lane 56.44%, stage 56.56% | r11 floorplan |
-| SLVT share | <= 25% of cells | 0% at every level | r17, `make check-slvt` |
-| Static IR drop, partitions | 0.5% each | lane 0.24%, stage 0.34% (worse rail) | r17 sign-off |
-| Static IR drop, top | 2.5% | 1.61% (worse rail) | r17 sign-off |
-| Static IR drop, top + partition | 3% per rail | 1.94% VDD, 1.73% VSS | r17, `make check-ir` |
-| Routing layers | partitions M1-M6, top M1-M7 | as required | r17 sign-off routing |
-| Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,406 / 8,636 / 9,244; 111,504 with four lanes | r11 sign-off |
-| Cells, placed | about 120,000 (plan) | 25,575 / 14,110 / 15,394; 131,804 with four lanes, 3,458 of them spares | r17, `scripts/cell_breakdown.py` |
-| Spare area | at most 2% of each core (release 1.2) | lane 0.59%, stage 0.42%, top 0.15% | r17, `make check-spares` |
-| Hold buffers, all copies | at most 4,000 | 3,636 | r17, `scripts/cell_breakdown.py` |
-| Power (TT, workload) | none | 191.2 mW an instance (lane 21.4, stage 100.4, top's own cells 5.2) | r17 sign-off |
-| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r17 sign-off |
-| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r17 sign-off |
-| Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r11 sign-off |
-| Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r11 sign-off |
+| SLVT share | <= 25% of cells | 0% at every level | r18, `make check-slvt` |
+| Static IR drop, partitions | 0.5% each | lane 0.24%, stage 0.34% (worse rail) | r18 sign-off |
+| Static IR drop, top | 2.5% | 1.61% (worse rail) | r18 sign-off |
+| Static IR drop, top + partition | 3% per rail | 1.94% VDD, 1.73% VSS | r18, `make check-ir` |
+| Routing layers | partitions M1-M6, top M1-M7 | as required | r18 sign-off routing |
+| Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,477 / 8,636 / 9,199 (release 1.3's RTL); 111,743 with four lanes | r18 sign-off |
+| Cells, placed | about 120,000 (plan) | 25,575 / 14,110 / 15,394; 131,804 with four lanes, 3,458 of them spares | r18, `scripts/cell_breakdown.py` |
+| Spare area | at most 2% of each core (release 1.2) | lane 0.59%, stage 0.42%, top 0.15% | r18, `make check-spares` |
+| Change against the 1.2 base (release 1.3) | frozen PASS, no cell added, moved or resized | PASS at every level; 0 cells added, removed, resized and moved | r18 sign-off |
+| Hold buffers, all copies | at most 4,000 | 3,636 | r18, `scripts/cell_breakdown.py` |
+| Power (TT, workload) | none | 191.2 mW an instance (lane 21.4, stage 100.4) | r18 sign-off |
+| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r18 sign-off |
+| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r18 sign-off |
+| Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r18 sign-off |
+| Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r18 sign-off |
 
 Figures that involve the fakeram and fakeregfile macros rest on their typical-only
 Liberty and on the specification's per-macro power estimates, so they are estimates.
 This holds for every power and IR-drop figure above. The bus plan gives the routed
 buses, the partitions' port budgets and their check in the flat timing, and the run
 records in `runs/` give the sign-off excerpts of each run.
+
+## Release 1.3
+
+Release 1.3 (run r18) fixes the design review's rows C8 and C9 by a change of the metal
+layers alone on the routed base of release 1.2. Its RTL and bench changes are patches
+in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which make applies to a copy of `rtl/` and
+`tb/`, so the unchanged sources still build the base. `make signoff` builds the base
+under `build/base/` (its files equal run r17's digest), synthesizes the patched RTL with
+the base's script and settings, and runs the metal-only stage of each level on its
+base, which connects the patch's spares and routes the touched nets again. The change,
+its views and how an integrator of release 1.2 takes it are given in the
+Ladysmith-WDE Integration Notes, section 10, and the run record
+`runs/r18_metal_eco.rst` gives the forms tried and the tests' failing lines on the RTL
+of release 1.2.
+
+| Figure | 1.2 (r17) | 1.3 target | 1.3 (r18) |
+|---|---|---|---|
+| C8, C9 | open, no test | fixed, each test fails on 1.2 and passes on 1.3 | fixed; lane test=overstate, top test=bad_header and test=queue (400 and 100 MHz) fail on the RTL of 1.2 and pass on the RTL, the resynthesized netlist and the final netlist (gatesim) |
+| Change against the 1.2 base, lane and top | n/a | frozen PASS (base layers, pins, outline), no cell added, moved or resized | PASS; 0 added, 0 removed, 0 resized, 0 moved; nets routed again: lane 12, top 69 |
+| Staging buffer | signed off | unchanged, frozen PASS with its netlist, digest of r17 | PASS; files byte-identical to the base, whose digest equals r17's |
+| Spares used | none | by kind and level | lane 4 (2 NAND2, 1 NOR2, 1 flop); top 32 (8 INV, 8 NAND2, 4 NOR2, 7 AO22, 1 AOI21, 1 OAI21, 1 OAI22, 2 flops); stage none |
+| Setup at SS / hold at FF, each level | +30.1 / +9.0 ps worst | at least +10 / +5 ps | +30.1 / +9.1 ps worst |
+| Flat timing, SS and FF, func and shift | PASS, least room 12.8 ps | PASS, every pin within its budget | PASS, least room 13.0 ps |
+| Fixed latencies, flat netlist, four lanes | 3 / 3 cycles | unchanged | 3 / 3 cycles |
+| Scan shift, SLVT share, IR-drop split | pass, spare flops off the chains | pass, every used spare flop on a chain | pass; the lane's spare flop and the top's two on their chains (31 and 24 spare flops left off) |
+| Mutants, coverage | at their bars | at their bars on the new RTL | lane 87% / 85%, top 100% / 95%; 100% lines and branches |
+| Hold buffers, all copies | 3,636 | at most 4,000 | 3,636 |
+| Power at the workload | 191.2 mW | by class | 191.2 mW; clock tree 7.84, registers 11.05, combinational 7.49, hold buffers 0.38, repeaters and port buffers 5.26, spares 0.25, macros 158.91 (estimate) |
+| Top clock latency at SS, own sign-off | 444.1 ps (1.1: 426.4 ps) | given | 444.1 ps, within 1.1's bound of 460 ps |
+
+Spares used and left by kind (`make check-spares` on the new layouts):
+
+| Kind | lane, used of | top, used of |
+|---|---|---|
+| INV | 0 of 72 | 8 of 160 |
+| NAND2 | 2 of 36 | 8 of 240 |
+| NOR2 | 1 of 36 | 4 of 160 |
+| AOI21, OAI21 | 0 of 36 | 2 of 160 |
+| AOI22, OAI22 | 0 of 36 | 1 of 80 |
+| AO22 (mux) | 0 of 36 | 7 of 160 |
+| XOR2, XNOR2, BUF | 0 of 72 | 0 of 160 |
+| Flop | 1 of 32 | 2 of 26 |
+
+The top's remaining spares lie further from its north-west corner, where C9 used most
+of island 00_04, and 1,795 of its cells now lie over 40 um from a free spare of some
+kind (542, all in the east strip, in run r17).
 
 ## Release 1.2
 
@@ -287,8 +336,12 @@ checks on every level, takes the lane through placement, checks the placed datab
 proves the placed netlist equal to the RTL, runs early sign-off on every level and the
 floorplan check. `make signoff` rebuilds every level to GDS and runs the whole sign-off
 of each level, then the project's own checks (`make own-checks`: scan shift through
-every chain, four-state outputs after reset, SLVT share, IR split, flat timing and the
-latencies on the flat netlist).
+every chain, four-state outputs after reset, SLVT share, IR split, the spare islands,
+flat timing and the latencies on the flat netlist). The layouts of release 1.3 are built
+in two parts: the routed base of release 1.2 from the unchanged sources (`make
+gds-lane gds-stage views gds-top`, in `build/base/`), then the metal-only change on it
+(`make eco-src eco-synth eco-layout`, in `build/layout/`). `make eco-patches` maps the
+spare-cell patches again after a change of a patch or its map.
 
 The project needs the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -306,6 +359,7 @@ results go to `build/`, which may be a link to a cache folder.
 | `model/` | Python reference model (encoder, decoder) and its tests |
 | `tests/cases/` | test inputs generated by `python3 -m model.cases tests/cases` |
 | `tests/faults/` | planted faults that sign-off's faults check runs against the assertions |
+| `eco/` | release 1.3's RTL and bench patches, spare-cell patches, their maps and generated connections, design descriptions |
 | `flow/` | layout flow per level, constraints in `flow/sdc/` |
 | `signoff/` | sign-off configurations, locked limits, `signoff/pending` |
 | `scripts/` | the project's own checks |
