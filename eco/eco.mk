@@ -119,3 +119,20 @@ eco-top: build/layout/wde_top/final.gds build/layout/wde_top/final.png build/lay
 eco-layout: eco-lane eco-stage eco-top
 
 .PHONY: eco-lane eco-stage eco-top eco-layout
+
+# Digest of release 1.3's layouts and views, as the base's. The staging
+# buffer's lines must equal the base's.
+ECO_FILES := $(foreach level,$(LAYOUT_LEVELS),$(foreach file,final.odb final.def final.v final.spef final.gds,\
+               build/layout/$(level)/$(file))) \
+             $(foreach level,$(PARTITIONS),build/layout/$(level)/$(level).lef \
+               $(foreach corner,$(VIEW_CORNERS),build/layout/$(level)/$(level)_$(corner).lib))
+
+eco-digest: $(ECO_FILES) base-digest
+	cd build/layout && sha256sum $(patsubst build/layout/%,%,$(ECO_FILES)) > eco.sha256
+	@cat build/layout/eco.sha256
+	@grep wde_stage/ build/layout/eco.sha256 | sort > build/layout/eco_stage.sha256
+	@grep wde_stage/ $(BASE_DIR)/base.sha256 | sort | cmp -s - build/layout/eco_stage.sha256 \
+	    && echo "the staging buffer's files equal the base's" \
+	    || { echo "the staging buffer's files differ from the base's"; exit 1; }
+
+.PHONY: eco-digest
