@@ -149,8 +149,8 @@ the scratch cases were not kept).
 Bench changes
 -------------
 
-The hunks of ``eco/tb.patch`` against the bench of release 1.2 are given in the
-following table.
+The diff of ``tb/`` against release 1.2 is ``eco/tb.patch`` itself (574 lines). Its
+hunks are given, each with its reason, in the following table.
 
 No existing check was removed or loosened. Every hunk adds state, a helper or a
 check. Where an existing line changed (the lane bench's feed condition and the start of
