@@ -121,6 +121,36 @@ was 426.4 ps in release 1.1 (run r14) and 444.1 ps in release 1.2 (run r17's rep
 both lie within release 1.1's bound of 460 ps. Release 1.3 moves one register's clock
 pin to the leaf above its clock gate, and gives 444.1 ps again.
 
+A fresh clone of commit 85cc7f1 with an empty build folder then ran ``make signoff``
+(43 min 25 s): it rebuilt the base, the patched RTL's synthesis and the metal-only
+change of each level, and every level gave SIGNOFF PASS, the top's record check
+included, and the own checks passed 10 of 10. In that clone the base's digest equals run
+r17's, and ``make eco-digest`` gives, for the 23 files of release 1.3's layouts and
+views, the digest of the main build, line for line, with the staging buffer's lines
+equal to the base's. ``make handoff`` and ``make check-handoff`` on the layouts of
+release 1.3 compared 120 paths within 10 ps and every LEF pin with its layout, and
+passed (``runs/r18_check_handoff.txt``).
+
+The release runs first started in that clone were cut off. The lane's passed. The
+staging buffer's failed in its faults check alone, since the disk filled while the
+check copied the project ("No space left on device"), and the machine stopped before
+the top's had ended; their logs went with it. The release record was therefore made
+again from the start, in a fresh clone of commit b439342 (which changes no design file)
+with an empty build folder, on a machine of its own:
+
+- ``make signoff``, 42 min 18 s: SIGNOFF PASS at every level, with the same figures
+  as the main build, and the own checks 10 of 10 (``runs/r18_make_signoff.txt``).
+  That clone lay where no locked limits were beside it, so its lock lines read not
+  applicable.
+- The base's digest equals run r17's, and ``make eco-digest`` gives the same 23 lines
+  as the main build (``runs/r18_eco_digest.txt``).
+- ``make check-handoff``: the same 120 lines as the main build, PASS.
+- ``signoff run signoff/NAME.toml --release -j 8`` for each level, in the same clone
+  moved beside the locked limits: lane SIGNOFF PASS (482 s), staging buffer SIGNOFF
+  PASS with faults 12 of 12 (352 s), top SIGNOFF PASS (1,254 s), each with its lock
+  check passed (``runs/r18_release_wde_lane.txt``, ``runs/r18_release_wde_stage.txt``,
+  ``runs/r18_release_wde_top.txt``).
+
 Spares and layers
 -----------------
 

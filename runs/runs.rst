@@ -71,4 +71,5 @@ whose islands of spare cells were laid into every level; its flat row gives the 
 group at SS (setup) and FF (hold), both the lanes. The r18 rows are release 1.3, the
 metal-only change of rows C8 and C9 on release 1.2's base; the staging buffer is that
 base unchanged. Its top row is the whole run that passed all but the record check
-before the new crossing's endpoints were recorded.
+before the new crossing's endpoints were recorded. The release runs of a fresh clone of commit b439342 gave
+the same figures at every level, each with SIGNOFF PASS (record ``r18_metal_eco.rst``).

@@ -114,6 +114,25 @@ The top's remaining spares lie further from its north-west corner, where C9 used
 of island 00_04, and 1,795 of its cells now lie over 40 um from a free spare of some
 kind (542, all in the east strip, in run r17).
 
+Release 1.3 is the design and flow of commit 85cc7f1. Commit b439342 adds the digest
+target and each used spare's loads to the listings, and changes no design file. A fresh
+clone of commit 85cc7f1 with an empty build folder ran `make signoff` (43 min 25 s), and
+every level gave SIGNOFF PASS. Run r18's release record comes from a fresh clone of
+commit b439342 with an empty build folder, on a machine of its own: `make signoff`
+(42 min 18 s, `runs/r18_make_signoff.txt`), then the release runs (`--release`,
+`runs/r18_release_wde_*.txt`) in the same clone, which also compared the locked limits.
+In every build the base's digest equals run r17's, and the layouts and views of release
+1.3 equal those of the main build byte for byte (`make eco-digest`,
+`runs/r18_eco_digest.txt`).
+
+| Level | `make signoff` (r18) | `--release` (r18) |
+|---|---|---|
+| `wde_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_stage` | SIGNOFF PASS | SIGNOFF PASS, faults 12 of 12 |
+| `wde_top` | SIGNOFF PASS | SIGNOFF PASS |
+| own checks | 10 passed, 0 failed | |
+| `make check-handoff` | PASS, 120 paths | |
+
 ## Release 1.2
 
 Release 1.2 (run r17) lays islands of spare cells into the base layers of every level:
