@@ -133,7 +133,7 @@ index ef9ae26..3a24920 100644
    // Extents
    // ==========================================================================
 diff --git a/tb/wde_lane_tb.sv b/tb/wde_lane_tb.sv
-index 74d30e3..8032438 100644
+index 74d30e3..e3c5132 100644
 --- a/tb/wde_lane_tb.sv
 +++ b/tb/wde_lane_tb.sv
 @@ -385,6 +385,13 @@ module wde_lane_tb;
@@ -181,7 +181,7 @@ index 74d30e3..8032438 100644
          in_tile = 0;
          grant_later(late_grants ? $urandom_range(400) : 0);
        end
-@@ -616,6 +629,119 @@ module wde_lane_tb;
+@@ -616,6 +629,151 @@ module wde_lane_tb;
      core_rst_n = 1'b1;
    endtask
  
@@ -298,10 +298,42 @@ index 74d30e3..8032438 100644
 +    start_lane();
 +  endtask
 +
++  // More unread words than the FIFO can spare (design review, row C12):
++  // the overstated tile must still end with every row, in a bounded time.
++  // A flush then clears the unread words, and the lane goes on with other
++  // tiles. This test is a listed miss of release 1.3, outside the sign-off
++  // runs: the tile's last step waits for ever.
++  localparam int UNREAD_LIMIT = 20000;
++
++  task automatic run_unread();
++    longint start;
++
++    feed_index = 0;
++    want_index = 0;
++    feed_end = overstate_words;
++    note($sformatf("overstated tile with %0d unread words", overstate_unused));
++    start_lane();
++    start = cycle;
++    while (want_index < overstate_rows && cycle - start < UNREAD_LIMIT && !stop_requested) begin
++      @(posedge core_clk);
++    end
++    if (want_index != overstate_rows) begin
++      mismatch($sformatf("%0d unread words: %0d of %0d output words after %0d cycles", overstate_unused,
++                         want_index, overstate_rows, UNREAD_LIMIT));
++    end
++    flush_lane("the overstated tile");
++
++    // The lane goes on with other tiles
++    feed_index = overstate_words;
++    want_index = overstate_rows;
++    feed_end = -1;
++    start_lane();
++  endtask
++
    initial begin
      bit loaded;
      core_rst_n = 1'b0;
-@@ -642,6 +768,13 @@ module wde_lane_tb;
+@@ -642,6 +800,20 @@ module wde_lane_tb;
                   && append_encoded(2, 1, 1, 12, 1, 1'b1);
        end
        "code_error": loaded = append_case("lane_error") && append_case("lane_stream");
@@ -312,16 +344,25 @@ index 74d30e3..8032438 100644
 +        overstate_unused = loaded ? case_unused_words[1] : 0;
 +        loaded = loaded && append_case("lane_stream");
 +      end
++      "unread": begin
++        loaded = append_case("lane_unread") && case_unused_words.size() == 2;
++        overstate_words = feed.size();
++        overstate_rows = want_data.size();
++        overstate_unused = loaded ? case_unused_words[1] : 0;
++        loaded = loaded && append_case("lane_stream");
++      end
        default: begin
          mismatch($sformatf("unknown test %s", test));
          loaded = 0;
-@@ -655,7 +788,11 @@ module wde_lane_tb;
+@@ -655,7 +827,13 @@ module wde_lane_tb;
        core_rst_n = 1'b1;
        judge = 1;
        wait_cycles(4);
 -      start_lane();
 +      if (test == "overstate") begin
 +        run_overstate();
++      end else if (test == "unread") begin
++        run_unread();
 +      end else begin
 +        start_lane();
 +      end

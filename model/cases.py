@@ -261,6 +261,15 @@ def lane_overstate(root, shape, note):
                      overstate={1: [3, 1, 0, 2, 0, 5]})
 
 
+def lane_unread(root, shape, note):
+    # Every stream 23 words over: 138 words past the data, of which the
+    # streams read 6 as look-ahead words and leave 132 unread in the FIFO.
+    # The header checks admit up to 53 words over a stream.
+    tiles = [trained(shape, 750 + index) for index in range(2)]
+    return lane_case(root, "lane_unread", shape, note, tiles, [False, True], seed=8,
+                     overstate={1: [23] * shape.streams})
+
+
 def lane_error(root, shape, note):
     tiles = [trained(shape, 300 + index) for index in range(3)]
     return lane_case(root, "lane_error", shape, note, tiles,
@@ -538,6 +547,7 @@ GENERATORS = {
     "lane_escape": lane_escape,
     "lane_error": lane_error,
     "lane_overstate": lane_overstate,
+    "lane_unread": lane_unread,
     "overstate": overstate,
 }
 

@@ -12,7 +12,7 @@ from model.params import BEATS_PER_PAGE, LANES, Shape
 
 ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
 TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header", "overstate"]
-LANE_CASES = ["lane_stream", "lane_escape", "lane_error", "lane_overstate"]
+LANE_CASES = ["lane_stream", "lane_escape", "lane_error", "lane_overstate", "lane_unread"]
 
 
 def settings(name):
@@ -101,7 +101,7 @@ def test_workload_files():
         check_lane_files("workload", lane, shape)
 
 
-@pytest.mark.parametrize("name", ["lane_stream", "lane_escape", "lane_overstate"])
+@pytest.mark.parametrize("name", ["lane_stream", "lane_escape", "lane_overstate", "lane_unread"])
 def test_lane_case_decodes(name):
     values = settings(name)
     check_lane_files(name, 0, Shape(int(values["streams"])), overstated="unused_words" in values)
@@ -122,6 +122,12 @@ def test_overstate_cases_end_in_unread_words():
         expert, base_page, pages = line >> 80, (line >> 32) & 0xFFFFFFFF, (line >> 16) & 0xFFFF
         with pytest.raises(decoder.DecodeError):
             decoder.fetch_expert(memory, expert, base_page, pages, shape)
+
+
+def test_unread_case_leaves_over_110_words():
+    # Review row C12: more unread words than the lane's FIFO can spare
+    values = settings("lane_unread")
+    assert [int(value) for value in values["unused_words"].split()] == [0, 132]
 
 
 def test_lane_error_case():
