@@ -128,7 +128,15 @@ SIM_DESIGNS ?= $(wildcard designs/*.json design.json)
 simulate:
 	python3 tools/sim.py --simulator $(POPPY) --threads $(THREADS) --out build/sim $(SIM_DESIGNS)
 
-.PHONY: simulate FORCE
+# The bench tests that fail on release 1.3, the design review's listed misses
+# (rows C11 and C12), run outside the sign-off runs. This target fails for as
+# long as any of them does.
+MISS_DESIGNS := eco/misses/wde_lane.json
+
+listed-misses: $(ECO_SRC)/stamp
+	python3 tools/sim.py --simulator $(POPPY) --threads $(THREADS) --out build/sim/misses $(MISS_DESIGNS)
+
+.PHONY: simulate listed-misses FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
