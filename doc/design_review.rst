@@ -20,7 +20,8 @@ in the testbench of the lane or the staging buffer, and the layout runs by the c
 that they feed. Every bench run, sign-off check and own check that the table names
 passed in run r11, the final sign-off of every level, or in the later run that its row
 names, and the reference model's tests pass. The CI floorplan check runs on every
-landing and was not run again for r11.
+landing and was not run again for r11. The bench tests of rows C11 and C12 are listed misses:
+they fail, as those rows state, and stay out of the sign-off runs.
 
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | No.  | Failing case                                 | Severity  | Fix                                  | State  | Covered by               |
@@ -268,20 +269,23 @@ landing and was not run again for r11.
 | C11  | A stream whose chunk length overstates its   | minor     | None. It lies in each stream's word  | open   | lane bench               |
 |      | data by two words or more reads one word     |           | buffer, and a fix there takes more   |        | test=overstate_next,     |
 |      | past its data ahead. The tile's last step    |           | logic than the lane's spares near    |        | which fails in both      |
-|      | drops the look-ahead word only when it is    |           | the streams carry. Releases 1.2 and  |        | releases and is kept out |
-|      | the chunk's last, so the word stays in the   |           | 1.3 behave alike. An encoder must    |        | of the sign-off runs     |
-|      | stream's buffer and starts the lane's next   |           | state chunk lengths exactly          |        | (run r18)                |
-|      | tile, whose weights are then wrong with no   |           | (Ladysmith-WDE Specification,        |        |                          |
+|      | drops the look-ahead word only when it is    |           | the streams carry. Releases 1.2 and  |        | releases; a listed miss, |
+|      | the chunk's last, so the word stays in the   |           | 1.3 behave alike. An encoder must    |        | kept out of the sign-off |
+|      | stream's buffer and starts the lane's next   |           | state chunk lengths exactly          |        | runs and run by make     |
+|      | tile, whose weights are then wrong with no   |           | (Ladysmith-WDE Specification,        |        | listed-misses (run r18)  |
 |      | error, unless a flush comes between (as      |           | section 9.2).                        |        |                          |
 |      | after an abort).                             |           |                                      |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C12  | Words that no stream reads keep their FIFO   | minor     | None. The header checks admit up to  | open   | no test in the sign-off  |
-|      | credits until the next tile's prefix is      |           | 53 words over a stream at six        |        | runs                     |
-|      | read. A tile whose chunk lengths overstate   |           | streams. A lane bench case with 114  |        |                          |
-|      | its data by more than about 110 words in one |           | unread words finished in both        |        |                          |
-|      | lane leaves too few credits for its own last |           | releases, and one with 132 stopped   |        |                          |
-|      | words, and release 1.3's hold of the last    |           | (run r18, scratch cases not kept).   |        |                          |
-|      | step then waits for them for ever. Release   |           |                                      |        |                          |
-|      | 1.2 finished such a tile and stopped at the  |           |                                      |        |                          |
-|      | next one, with 0 of 128 credits.             |           |                                      |        |                          |
+| C12  | Words that no stream reads keep their FIFO   | minor     | None. The header checks admit up to  | open   | lane bench test=unread   |
+|      | credits until the next tile's prefix is      |           | 53 words over a stream at six        |        | (132 unread words, then  |
+|      | read. A tile whose chunk lengths overstate   |           | streams. A scratch case with 114     |        | a flush and more tiles), |
+|      | its data by more than about 110 words in one |           | unread words ended in both releases. |        | which fails on release   |
+|      | lane leaves too few credits for its own last |           | An encoder must state chunk lengths  |        | 1.3, where the tile's    |
+|      | words, and release 1.3's hold of the last    |           | exactly (Ladysmith-WDE               |        | last row never leaves,   |
+|      | step then waits for them for ever, until a   |           | Specification, section 9.2).         |        | and passes on the RTL of |
+|      | flush, as in an abort. Release 1.2 finished  |           |                                      |        | release 1.2; a listed    |
+|      | such a tile and stopped at the next one,     |           |                                      |        | miss, kept out of the    |
+|      | with 0 of 128 credits.                       |           |                                      |        | sign-off runs and run by |
+|      |                                              |           |                                      |        | make listed-misses (run  |
+|      |                                              |           |                                      |        | r18)                     |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+

@@ -151,6 +151,19 @@ with an empty build folder, on a machine of its own:
   check passed (``runs/r18_release_wde_lane.txt``, ``runs/r18_release_wde_stage.txt``,
   ``runs/r18_release_wde_top.txt``).
 
+Release runs after the listed misses
+------------------------------------
+
+Commits fe02314 and d6d4243 then added the lane bench's listed miss test=unread with its
+case and the target ``make listed-misses`` (section Found and left open). They change
+the lane bench's source and no design file, layout or other bench, so the same clone
+was pulled to commit d6d4243: the patched sources were made again, the synthesis and
+the metal-only stages found their inputs unchanged and ran nothing, and ``make
+eco-digest`` gave the same 23 lines. The lane's release run was then made again and
+gave SIGNOFF PASS with the same figures (426 s, bench 9 of 9, coverage and mutants at
+their bars; ``runs/r18_release_wde_lane.txt``). The release runs of the staging buffer
+and the top stand from commit b439342, since none of their inputs changed.
+
 Spares and layers
 -----------------
 
@@ -172,14 +185,23 @@ Two weaknesses of overstated chunk lengths were found by the bench and stay open
 the design review's rows C11 and C12 give. A stream that is two words or more over its
 data carries a look-ahead word into the lane's next tile (bench test overstate_next,
 which fails on both releases and stays out of the sign-off runs as a listed miss). More
-than about 110 unread words in one lane leave too few credits for the tile's last words
-(a scratch case with 114 unread words finished, one with 132 stopped, in both releases;
-the scratch cases were not kept).
+than about 110 unread words in one lane leave too few credits for the tile's last words:
+scratch cases with 114 unread words finished and with 132 stopped in both releases when
+no flush followed. The 132-word case was then kept, after the release runs, as the
+reference model's case lane_unread and the lane bench's test=unread, a listed miss
+beside overstate_next: with a flush after the overstated tile and more tiles behind it,
+it fails on release 1.3 ("132 unread words: 503 of 504 output words after 20000
+cycles", the flush then frees the lane and the later tiles pass) and passes on the RTL
+of release 1.2, whose tile ends before the flush. The same test with the case drawn at
+114 unread words passed on release 1.3 (a scratch copy of the model). ``make
+listed-misses`` runs both listed misses in the simulator; it fails, 2 of 2, while they
+stand. The lane's release run was made again with the new bench (section Release runs
+after the listed misses).
 
 Bench changes
 -------------
 
-The diff of ``tb/`` against release 1.2 is ``eco/tb.patch`` itself (574 lines). Its
+The diff of ``tb/`` against release 1.2 is ``eco/tb.patch`` itself (615 lines). Its
 hunks are given, each with its reason, in the following table.
 
 No existing check was removed or loosened. Every hunk adds state, a helper or a
@@ -218,11 +240,15 @@ the first line of the hunk in the release 1.2 file.
 |                    |        | checks (every row but the last leaves, the last only 2 to 12 cycles    |
 |                    |        | after the tile's last word, model weights, flush, then lane_stream)    |
 +--------------------+--------+------------------------------------------------------------------------+
-| wde_lane_tb.sv     | 642    | new tests overstate (sign-off run) and overstate_next (listed miss,    |
-|                    |        | not a sign-off run) load lane_overstate then lane_stream               |
+| wde_lane_tb.sv     | 616    | new task run_unread (C12, listed miss): the overstated tile must end   |
+|                    |        | within 20,000 cycles, then a flush, then lane_stream                   |
 +--------------------+--------+------------------------------------------------------------------------+
-| wde_lane_tb.sv     | 655    | test overstate starts through run_overstate; every other test starts   |
-|                    |        | the lane as before                                                     |
+| wde_lane_tb.sv     | 642    | new tests overstate (sign-off run) and overstate_next (listed miss,    |
+|                    |        | not a sign-off run) load lane_overstate then lane_stream; new test     |
+|                    |        | unread (listed miss) loads lane_unread then lane_stream                |
++--------------------+--------+------------------------------------------------------------------------+
+| wde_lane_tb.sv     | 655    | test overstate starts through run_overstate and test unread through    |
+|                    |        | run_unread; every other test starts the lane as before                 |
 +--------------------+--------+------------------------------------------------------------------------+
 | wde_noc_model.sv   | 49     | new list of beats to hold back and the cycle until which one is held   |
 +--------------------+--------+------------------------------------------------------------------------+

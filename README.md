@@ -27,7 +27,9 @@ is empty. Four weaknesses stay open, as the design review lists them: about 1,20
 buffers that serve only budget and derate pessimism (row C7), the reach of the spares
 (row C10), a stream two words or more over its data that carries a word into the lane's
 next tile (row C11, bench test overstate_next, a listed miss kept out of the sign-off
-runs) and more than about 110 unread words in a lane, which stop it (row C12).
+runs) and more than about 110 unread words in a lane, which stop it until a flush (row
+C12, bench test unread, a listed miss too). `make listed-misses` runs both tests, and
+fails while they do.
 
 ## Targets and results
 
@@ -123,7 +125,11 @@ commit b439342 with an empty build folder, on a machine of its own: `make signof
 `runs/r18_release_wde_*.txt`) in the same clone, which also compared the locked limits.
 In every build the base's digest equals run r17's, and the layouts and views of release
 1.3 equal those of the main build byte for byte (`make eco-digest`,
-`runs/r18_eco_digest.txt`).
+`runs/r18_eco_digest.txt`). Commit d6d4243 adds the lane bench's listed miss test=unread
+(row C12) and `make listed-misses`, and changes no design file; the lane's release run
+was made again on it in the same clone and passed with the same figures. The
+staging buffer's and the top's release runs stand from commit b439342, since none of
+their inputs changed.
 
 | Level | `make signoff` (r18) | `--release` (r18) |
 |---|---|---|
