@@ -7,6 +7,11 @@ SHELL := /bin/bash
 
 LEVELS := wde_lane wde_stage wde_top
 
+# The kit's platform files lie under the flow scripts' folder, which the
+# machine's environment names; a bare environment gets the usual place.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
