@@ -164,6 +164,10 @@ gave SIGNOFF PASS with the same figures (426 s, bench 9 of 9, coverage and mutan
 their bars; ``runs/r18_release_wde_lane.txt``). The release runs of the staging buffer
 and the top stand from commit b439342, since none of their inputs changed.
 
+CI (``.ci/run``) on a fresh clone of the tree of commit 0c44ccd, with only PATH in the
+environment and an empty HOME, passed in 927 s. A first try without the Makefile's
+default for FLOW_HOME stopped in synthesis, which reads the platform's folder from it.
+
 Spares and layers
 -----------------
 

@@ -116,7 +116,8 @@ The top's remaining spares lie further from its north-west corner, where C9 used
 of island 00_04, and 1,795 of its cells now lie over 40 um from a free spare of some
 kind (542, all in the east strip, in run r17).
 
-Release 1.3 is the design and flow of commit 85cc7f1. Commit b439342 adds the digest
+Release 1.3 is the design and flow of commit 85cc7f1, released as commit 0c44ccd with
+its record and the listed misses. Commit b439342 adds the digest
 target and each used spare's loads to the listings, and changes no design file. A fresh
 clone of commit 85cc7f1 with an empty build folder ran `make signoff` (43 min 25 s), and
 every level gave SIGNOFF PASS. Run r18's release record comes from a fresh clone of
@@ -366,11 +367,13 @@ flat timing and the latencies on the flat netlist). The layouts of release 1.3 a
 in two parts: the routed base of release 1.2 from the unchanged sources (`make
 gds-lane gds-stage views gds-top`, in `build/base/`), then the metal-only change on it
 (`make eco-src eco-synth eco-layout`, in `build/layout/`). `make eco-patches` maps the
-spare-cell patches again after a change of a patch or its map.
+spare-cell patches again after a change of a patch or its map. `make listed-misses` runs the bench's
+listed misses (rows C11 and C12 of the design review) and fails while they do.
 
 The project needs the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME`, KLayout,
+`tools/README.rst`, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME` (by default
+`/opt/orfs/flow`), KLayout,
 Verilator and Python 3.11 with pytest. Every tool-specific command and option is in
 `tools/`, whose README gives each tool's version and the steps that it runs. Build
 results go to `build/`, which may be a link to a cache folder.
