@@ -121,6 +121,23 @@ was 426.4 ps in release 1.1 (run r14) and 444.1 ps in release 1.2 (run r17's rep
 both lie within release 1.1's bound of 460 ps. Release 1.3 moves one register's clock
 pin to the leaf above its clock gate, and gives 444.1 ps again.
 
+The partitions' timing views were read again against sign-off's notes on closing as
+corrected after release 1.2 (section "asap7, at 20,000 cells and more"), which say that
+a block's view written with several corners loaded takes the slow clock-to-output at
+the fast corner and hides hold misses at the top, and that a driving cell on the clock
+port counts into every arc. The flow writes each view of the lane and the staging
+buffer in a session of its own, with one corner's libraries and parasitics loaded, from
+a copy of the constraints without ``set_driving_cell`` (``flow/views.tcl``; the logs
+``views_fast.log``, ``views_typical.log`` and ``views_slow.log`` of each level). The
+check-handoff lines of this run show each corner's view agreeing with its layout at that
+corner: the lane's worst early output path, to ``out_data[34]``, arrives at 169.7 ps in the fast
+view, 227.2 ps in the typical and 328.3 ps in the slow, each within 0.1 ps of the
+layout's own timing, and the staging buffer's ``buf_go[1]`` is 218.2, 290.0 and
+415.3 ps, within 0.3 ps (``runs/r18_check_handoff.txt``). No view carries another
+corner's delays, so the top's own hold at FF (+9.2 ps) rests on fast-corner views.
+Flat timing, which reads the partitions' netlists and parasitics in place of their
+views, gives +9.1 ps at FF.
+
 A fresh clone of commit 85cc7f1 with an empty build folder then ran ``make signoff``
 (43 min 25 s): it rebuilt the base, the patched RTL's synthesis and the metal-only
 change of each level, and every level gave SIGNOFF PASS, the top's record check
