@@ -24,13 +24,14 @@ RTL_wde_lane  := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv)))
 RTL_wde_stage := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/stage/*.sv)))
 RTL_wde_top   := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/stage/*.sv rtl/top/*.sv)))
 
-# Release 1.3 is a metal-only ECO on release 1.2's layout. Its RTL and bench
-# changes are patches in eco/, applied to a copy of rtl/ and tb/, so that the
-# frozen sources above still rebuild the base.
+# A metal-only change on the routed layout (eco/eco.mk) takes its RTL and
+# bench changes as patches in eco/, applied to a copy of rtl/ and tb/, so
+# that the sources above still rebuild its base. It is not part of make
+# signoff; it was last run for release 1.3.
 ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_LEVELS  := wde_lane wde_top
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_SOURCES := $(ECO_SRC)/stamp
 
 ECO_RTL_wde_lane := $(addprefix $(ECO_SRC)/,$(RTL_wde_lane))
@@ -107,7 +108,7 @@ $(EARLY_TARGETS): early-%: $$(EARLY_INPUT_$$*)
 
 CHECK_TARGETS := $(addprefix check-,$(LEVELS))
 
-$(CHECK_TARGETS): check-%: $(ECO_SOURCES)
+$(CHECK_TARGETS): check-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out build/check/$*
 
 # The lane is the main partition: CI takes it through placement, proves its
@@ -132,14 +133,12 @@ ci:
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level from the checkout to GDS: release 1.2's base from the frozen
-# sources, then the metal-only change of release 1.3 on it. Then one whole
-# sign-off run at a time (partitions first, since the top's levels check
-# reads their reports), then the project's own checks. Each step runs even when an earlier one fails, and
+# Every level from the checkout to GDS, then one whole sign-off run at a time
+# (partitions first, since the top's levels check reads their reports), then
+# the project's own checks. Each step runs even when an earlier one fails, and
 # the target fails if any did.
 signoff:
 	@$(MAKE) --no-print-directory gds-lane gds-stage views gds-top
-	@$(MAKE) --no-print-directory eco-src eco-synth eco-layout
 	@failed=""; \
 	for level in wde_lane wde_stage wde_top; do \
 	  signoff run signoff/$$level.toml -j 8 || failed="$$failed $$level"; \

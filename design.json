@@ -82,7 +82,8 @@
       "tests/cases/queue",
       "tests/cases/errors",
       "tests/cases/order",
-      "tests/cases/bad_header"
+      "tests/cases/bad_header",
+      "tests/cases/overstate"
     ],
     "seconds": 20,
     "plusargs": [

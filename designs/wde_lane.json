@@ -42,7 +42,8 @@
     "data": [
       "tests/cases/lane_stream",
       "tests/cases/lane_escape",
-      "tests/cases/lane_error"
+      "tests/cases/lane_error",
+      "tests/cases/lane_overstate"
     ],
     "seconds": 10,
     "plusargs": [
@@ -50,7 +51,8 @@
       "+test=stall +seed=1",
       "+test=escape",
       "+test=flush",
-      "+test=code_error"
+      "+test=code_error",
+      "+test=overstate"
     ]
   },
   "spec": null,

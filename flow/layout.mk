@@ -11,9 +11,9 @@ LAYOUT_THREADS := 8
 
 LAYOUT_LEVELS := wde_lane wde_stage wde_top
 
-# Release 1.2's layout is the base of the metal-only change of release 1.3,
-# and is rebuilt here from the unchanged RTL and scripts.
-BASE_DIR := build/base
+# Every level is laid out from the sources in rtl/. This layout is also the
+# base that a later metal-only change (eco/eco.mk) starts from.
+BASE_DIR := build/layout
 LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
 
 LAYOUT_NETLIST_wde_lane  ?= build/synth/wde_lane/wde_lane.v

@@ -7,9 +7,6 @@ CHECK_DIR    := build/checks
 CHECK_SIM    ?= python3 tools/checks_sim.py
 CHECK_TIMER  ?= $(LAYOUT_TOOL)
 
-# Release 1.3's design descriptions, with the ECO's patched RTL and bench
-export DESIGN_DIRS := eco
-
 # ----------------------------------------------------------------------------
 # SLVT share and IR drop split
 # ----------------------------------------------------------------------------

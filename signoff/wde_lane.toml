@@ -2,17 +2,12 @@
 # wde_lane.toml   Sign-off configuration of the decoder lane
 # ============================================================================
 include = "signoff/wde_lane.limits.toml"
-design = "eco/designs/wde_lane.json"
+design = "designs/wde_lane.json"
 
 [files]
-synth = "build/eco/synth/wde_lane/wde_lane.v"
+synth = "build/synth/wde_lane/wde_lane.v"
 def   = "build/layout/wde_lane/final.def"
 gds   = "build/layout/wde_lane/final.gds"
-
-# Release 1.3 is a metal-only change on release 1.2's routed lane
-[frozen]
-start = "build/base/wde_lane/final.def"
-keep  = ["base_layers", "pins", "outline"]
 
 # Modes
 [[mode]]

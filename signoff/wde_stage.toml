@@ -9,13 +9,6 @@ synth = "build/synth/wde_stage/wde_stage.v"
 def   = "build/layout/wde_stage/final.def"
 gds   = "build/layout/wde_stage/final.gds"
 
-# Release 1.3 leaves the staging buffer as release 1.2 laid it. Sign-off
-# refuses a start that is the final layout's own file, so the start is the
-# base's DEF read into a database of its own (flow/base_database.tcl).
-[frozen]
-start = "build/base/wde_stage/frozen_start.odb"
-keep  = ["netlist", "base_layers", "pins", "outline"]
-
 # Modes
 [[mode]]
 name = "func"

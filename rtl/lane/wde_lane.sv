@@ -257,6 +257,7 @@ module wde_lane #(
   logic [STREAMS-1:0]     pointer_zero;
   logic [8*STREAMS-1:0]   exponents;
   logic [STREAMS-1:0]     errors;
+  logic                   tile_arrived;
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     logic [12:1] symbol_length;
@@ -305,7 +306,7 @@ module wde_lane #(
     );
   end
 
-  assign streams_ready = &ready;
+  assign streams_ready = &ready & (~last_step | tile_arrived);
 
   // --------------------------------------------------------------------------
   // Refill requests
@@ -381,7 +382,8 @@ module wde_lane #(
     .word_count     (word_count),
     .prefix_tile    (prefix_tile),
     .prefix_done    (prefix_done),
-    .tile_base      (tile_base)
+    .tile_base      (tile_base),
+    .tile_arrived   (tile_arrived)
   );
 
   // --------------------------------------------------------------------------

@@ -28,7 +28,8 @@ module wde_lane_prefix #(
   input  logic [10:0]         word_count,
   output logic [1:0]          prefix_tile,
   output logic                prefix_done,
-  output logic [21:0]         tile_base
+  output logic [21:0]         tile_base,
+  output logic                tile_arrived
 );
 
   // Word positions within a tile are H0 to H3, then step 0 (P, S0, S1 and
@@ -86,6 +87,21 @@ module wde_lane_prefix #(
       stream_eligible[stream] = (stream_count[stream] < 2'd2) & present(available, stream_offset[stream])
                               & room[stream + 1] & previous_done[stream + 1];
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Decoding tile written
+  // --------------------------------------------------------------------------
+
+  // A tile whose chunk lengths overstate its data ends with words that no
+  // stream reads. Its last step waits for them, so that the tile never
+  // completes before its last beat has been forwarded. The decoding tile
+  // has arrived once the prefix has moved on to the next tile and the write
+  // position has reached that tile's base. The flag is a cycle late, which
+  // is safe because a written word stays written and a tile has more than
+  // two steps.
+  always_ff @(posedge clk) begin
+    tile_arrived <= (prefix_tile != decode_tile) & ~available[10];
   end
 
   // --------------------------------------------------------------------------

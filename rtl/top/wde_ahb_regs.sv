@@ -25,6 +25,7 @@ module wde_ahb_regs (
   input  logic        tile_event,
   input  logic        abort_event,
   input  logic        drop_event,
+  input  logic        drop_batch,
   input  logic        response_event,
   input  logic        header_event,
   input  logic        code_event,
@@ -67,6 +68,7 @@ module wde_ahb_regs (
   logic [31:0] tiles;
   logic [31:0] aborts;
   logic [31:0] drops;
+  logic        batch_pending;
   logic [2:0]  counter_clk;
   logic [31:0] read_data;
 
@@ -165,9 +167,16 @@ module wde_ahb_regs (
     .gated_clk (counter_clk[1])
   );
 
+  // A batch of dropped scores counts its first with the event and the other
+  // 128 in the next cycle, from a register that takes the core's flag only
+  // with the event.
+  always_ff @(posedge clk) begin
+    batch_pending <= drop_event & drop_batch;
+  end
+
   wde_clock_gate u_drops_gate (
     .clk       (clk),
-    .enable    (drop_event | ~rst_n),
+    .enable    (drop_event | batch_pending | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (counter_clk[2])
   );
@@ -192,7 +201,7 @@ module wde_ahb_regs (
     if (!rst_n) begin
       drops <= '0;
     end else begin
-      drops <= drops + 32'd1;
+      drops <= drops + (batch_pending ? 32'd128 : 32'd1);
     end
   end
 

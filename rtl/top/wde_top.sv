@@ -126,6 +126,7 @@ module wde_top (
   logic             tile_event;
   logic             abort_event;
   logic             drop_event;
+  logic             drop_batch;
   logic             response_event;
   logic             header_event;
   logic             code_event;
@@ -504,7 +505,8 @@ module wde_top (
     .event_in     (tile_sent_q),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
-    .event_out    (tile_event)
+    .event_out    (tile_event),
+    .event_batch  ()
   );
 
   wde_event_cross #(.COUNT_BITS(3)) u_abort_event (
@@ -513,16 +515,18 @@ module wde_top (
     .event_in     (ctl_abort),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
-    .event_out    (abort_event)
+    .event_out    (abort_event),
+    .event_batch  ()
   );
 
-  wde_event_cross #(.COUNT_BITS(8)) u_drop_event (
+  wde_event_cross #(.COUNT_BITS(8), .BATCH(1'b1)) u_drop_event (
     .core_clk     (core_clk),
     .core_clear_n (core_clear_n),
     .event_in     (score_drop),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
-    .event_out    (drop_event)
+    .event_out    (drop_event),
+    .event_batch  (drop_batch)
   );
 
   // Sticky error kinds need no count
@@ -532,7 +536,8 @@ module wde_top (
     .event_in     (event_response),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
-    .event_out    (response_event)
+    .event_out    (response_event),
+    .event_batch  ()
   );
 
   wde_event_cross #(.COUNT_BITS(1)) u_header_event (
@@ -541,7 +546,8 @@ module wde_top (
     .event_in     (event_header),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
-    .event_out    (header_event)
+    .event_out    (header_event),
+    .event_batch  ()
   );
 
   wde_event_cross #(.COUNT_BITS(1)) u_code_event (
@@ -550,7 +556,8 @@ module wde_top (
     .event_in     (code_error_q),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
-    .event_out    (code_event)
+    .event_out    (code_event),
+    .event_batch  ()
   );
 
   wde_event_cross #(.COUNT_BITS(1)) u_request_event (
@@ -559,7 +566,8 @@ module wde_top (
     .event_in     (event_request),
     .fab_clk      (fab_clk),
     .fab_clear_n  (fab_clear_n),
-    .event_out    (request_event)
+    .event_out    (request_event),
+    .event_batch  ()
   );
 
   wde_ahb_regs u_regs (
@@ -585,6 +593,7 @@ module wde_top (
     .tile_event     (tile_event),
     .abort_event    (abort_event),
     .drop_event     (drop_event),
+    .drop_batch     (drop_batch),
     .response_event (response_event),
     .header_event   (header_event),
     .code_event     (code_event),
