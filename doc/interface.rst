@@ -284,7 +284,9 @@ writes.
 |          |         |               |       | chunk lengths or a truncated extent aborted a      |
 |          |         |               |       | fetch                                              |
 +----------+---------+---------------+-------+----------------------------------------------------+
-| ERR      | 3       | code_error    | 0     | a lane found an invalid code or a chunk overrun    |
+| ERR      | 3       | code_error    | 0     | a lane found an invalid code or a chunk overrun.   |
+|          |         |               |       | Chunk lengths that overstate the data set no ERR   |
+|          |         |               |       | bit (Ladysmith-WDE Specification, section 4.4).    |
 +----------+---------+---------------+-------+----------------------------------------------------+
 | ERR      | 4       | abort_request | 0     | a retire or CMD.abort aborted a fetch              |
 +----------+---------+---------------+-------+----------------------------------------------------+
@@ -429,6 +431,10 @@ message.
 | credit return and burst issue  | Both are counted.                                            |
 | for one lane in the same cycle |                                                              |
 +--------------------------------+--------------------------------------------------------------+
+| in_credit pulse in flight at a | Not counted. The top holds each lane's credit count at 128   |
+| flush                          | for 8 cycles from the flush pulse, so a pulse sent before    |
+|                                | the lane took the flush is dropped.                          |
++--------------------------------+--------------------------------------------------------------+
 | in_credit pulse and pad drop   | Both are counted.                                            |
 | for one lane in the same cycle |                                                              |
 +--------------------------------+--------------------------------------------------------------+
@@ -443,8 +449,9 @@ message.
 | buffer becoming full in the    | Cannot occur, since the abort waits for all tiles forwarded  |
 | cycle of a flush               | completely before the flush, and a lane finishes a tile only |
 |                                | once its last word has arrived. A tile whose chunk lengths   |
-|                                | overstate its data is held in its last step until then, so   |
-|                                | an abort that cuts it drops it, and it is never sent.        |
+|                                | overstate its data keeps its last row in the lane until      |
+|                                | then, so an abort that cuts it drops it, and it is never     |
+|                                | sent.                                                        |
 +--------------------------------+--------------------------------------------------------------+
 
 9. Partition ports
@@ -484,7 +491,18 @@ sts_code_error  out        1      pulse, a step with a code error
 counted from the last reset or flush less the in_credit pulses since. All outputs are
 register outputs. The lane keeps up to two buf_go grants, and a pulse in cycle G lets
 the tile's first row reach ``out_`` in cycle G + 2 at the earliest. Once a tile has
-started, its rows leave as fast as they are decoded, at most 0.75 a cycle at 6 streams.
+started, its rows leave as fast as they are decoded, at most 0.75 a cycle at 6 streams,
+and only its last row may wait for the tile's last word.
+
+A tile whose chunk lengths overstate its data (Ladysmith-WDE Specification, section
+4.4) is not an error: it sets no ERR bit, sts_code_error does not pulse for it, its
+weights are those of its symbols, it takes exactly its N words, and the tiles after it
+decode correctly without a flush. Its last row waits until the tile's last word has
+been written into the FIFO. With that word at in_valid in cycle c, the last row is at
+out_valid in cycle c + 4 if the tile's last step was taken by cycle c + 1, and by cycle
+c + steps + 271 (c + 607 at 6 streams) in every case. Every credit of the tile's words
+has been sent by 256 cycles after its last row. Unread words that arrive before the
+tile's last step hold their places until then.
 
 A ctl_flush pulse in cycle F has the following effect at the pins:
 

@@ -145,7 +145,7 @@ Weights per lane and tile          2,016              2,016       2,048
 Steps per tile                     336                288         256
 Plane words per lane and tile, PW  126                126         128
 Wmax = ceil(20 × steps / 128)      53                 45          40
-Words of a lane per tile, N        136 to 448         137 to 445  140 to 452
+Words of a lane per tile, N        148 to 448         151 to 445  148 to 452
 =================================  =================  ==========  ==========
 
 3.2 Canonical code
@@ -201,7 +201,9 @@ H3    8(i − 16) + 7 to 8(i − 16)     table[i], i = 16 to 31
 Stream j's chunk is the bit string b0, b1, ... of its symbols in decode order, each code
 most significant bit first, len_j bits long. Each symbol takes 1 to 20 bits, so len_j
 lies between steps and 20 × steps. Chunk word m of the stream holds bit b(128m + k) at
-word bit k, and the bits beyond len_j in its last word are zero. The stream has W_j =
+word bit k, and the bits beyond len_j in its last word are zero. Where len_j overstates
+the bits that the symbols take, the bits between are never decoded (section 4.4), and
+their value has no effect. The stream has W_j =
 ceil(len_j / 128) chunk words. Plane word m, for m = 0 to PW − 1, holds the raw byte of
 weight 16m + b at bits 8b + 7 to 8b. A lane's word count is N = 4 + PW + W_0 + ... +
 W_(STREAMS−1).
@@ -262,6 +264,13 @@ The steps end when all consumers have asked for all their words, which happens b
 bytes in one step. The lane's sequence for the tile is H0, H1, H2 and H3, followed by
 the requests in the order raised. The next tile's sequence follows at once.
 
+The rule is evaluated for n = 0 to steps − 1 only. With exact chunk lengths every word
+has been requested by then, because each chunk word holds bits that a step takes and the
+plane's last request comes at step 326 at 6 streams. With chunk lengths that overstate
+the data (section 4.4), the chunk words that the rule has not requested by then are the
+tile's unread words. They follow the requests, stream 0's first and each stream's in
+increasing index, so N still counts every word.
+
 For example, a tile at 6 streams begins H0 to H3, then P and S0 to S5 for step 0, P and
 S0 to S5 for step 1, and P alone at steps 2, 3, 4 and 6. From step 7 on, P asks at three
 steps in every eight, and a stream asks once it has taken more than 128 × (req_j − 1)
@@ -294,7 +303,8 @@ independently. The parts are given in the following table.
 | Early reads    | the header and the words of steps 0 to 6, read by address as soon as    |
 |                | they are in the FIFO, while the previous tile still decodes             |
 +----------------+-------------------------------------------------------------------------+
-| Release point  | advances over the read places in sequence order. in_credit pulses once  |
+| Release point  | advances over the read places in sequence order, and over a tile's      |
+|                | unread words as they are written (section 4.4). in_credit pulses once   |
 |                | for each place that it passes, at most once a cycle.                    |
 +----------------+-------------------------------------------------------------------------+
 | Buffers        | 3 words for each stream and 6 words for the plane                       |
@@ -305,8 +315,10 @@ word before step 7, because a step takes at most 20 bits, and the plane's first 
 depend on the step count alone. At 6 streams they are 22 words: H0 to H3, P and S0 to S5
 of steps 0 and 1, and P of steps 2, 3, 4 and 6. They are read header first, then each
 stream's first word, the first two plane words, each stream's second word and the rest
-of the plane. A consumer takes its early words only after its last word of the previous
-tile has been read, and the tile's request counts start past them.
+of the plane. A consumer takes its early words of a tile only after it has no request
+of the previous tile left unread, and either it has requested every word of the previous
+tile or the previous tile's last step has been taken. The tile's request counts start
+past the early words.
 
 Because words are read out of sequence order, a credit returns only when its word and
 every word before it in the sequence have been read. The release point jumps over a
@@ -314,7 +326,8 @@ tile's early words once all of them have been read. A stream word leaves its buf
 the step that takes its last bit. A plane word stays until its second row has been
 merged, at the end of the second cycle after the step that completes that row. A stream
 that reaches the end of its chunk drops the rest of that word and starts the next tile
-at bit 0 of its first chunk word.
+at bit 0 of its first chunk word. In a tile's last step a stream drops every word of the
+tile that it holds or has requested (section 4.4).
 
 The buffer sizes follow from the request rule, so that no queue head waits for room in
 normal operation:
@@ -357,6 +370,83 @@ first. The stored tile matches only one of the two, and in the other case the st
 receive each other's words and decode wrong weights without an error. The counters
 therefore start at zero for each tile, and the buffers of section 4.2 have room for the
 words of both tiles at a boundary.
+
+4.4 Chunk lengths that overstate the data
+-----------------------------------------
+
+The header checks of section 5.1 bound each W_j to ceil(steps / 128) to Wmax words and
+tie N to the chunk lengths, but they cannot see how many bits stream j's symbols take.
+A chunk length may therefore state more words than the symbols touch, in any stream and
+in every stream of a lane at once, up to Wmax words (53 at 6 streams, so 50 words over a
+stream whose symbols take 3 words). The lane decodes such a tile with the weights of its
+symbols. For every chunk layout that the checks admit:
+
+- the tile's weights are those of its symbols, as the reference model decodes them;
+- the tile takes exactly its N words, and the tiles after it decode correctly with no
+  flush between;
+- the lane never waits for a flush, and the tile's last row and credits meet the bounds
+  given below.
+
+Overstated chunk lengths are not an error. They set no ERR bit, and sts_code_error
+does not pulse for them, because a stream never reaches the end of its chunk. They differ
+from exact ones only in the words that the lane reads and in the timing at the tile's
+end.
+
+Let stream j's symbols take bits of its first D_j chunk words, with D_j < W_j. The request
+rule of section 4.1 asks for word m + 1 once the stream has taken a bit of word m, so by
+step steps − 1 it has usually asked for word D_j, the look-ahead word, but for no later
+word. Whether the look-ahead word is asked for depends on the step in which the stream
+first takes a bit of word D_j − 1. If that is one of the last two steps, the request
+comes in the last step itself, or not at all. The words that are never requested are
+the unread words, and they take the last places of the tile (section 4.1). The lane
+treats the tile's end as follows.
+
+- **Stream at the tile's end.** In its last step a stream holds or awaits at most two
+  words of the tile: its current word, and the word after it if that has been requested,
+  in the last step or before. The last step drops both, so a look-ahead word never starts
+  the next tile. A dropped word that has not yet arrived in the stream's buffer, because
+  it is still in the FIFO, in the stream's queue or not yet written, is dropped when it
+  arrives.
+- **Early reads of the next tile.** A stream takes its early words of the next tile only
+  when no request of the tile is left unread and either it has requested all W_j words
+  or the tile's last step has been taken (section 4.2). An overstated stream never
+  requests all its words, so its early reads wait for the last step, and the dropped
+  look-ahead word always arrives before them.
+- **Release point.** The lane knows the tile's last request only at its last step. From
+  then on, the release point passes each unread word as soon as it has been written into
+  the FIFO, and its credit returns, so any number of unread words passes through the 128
+  places. Unread words that arrive before the last step keep their places until then, up
+  to all 128 of them. No burst can be issued while a lane has fewer than 16 free places,
+  so this stalls the reads for all four lanes until the last step. It costs rate and
+  never deadlocks, because every requested word comes before the unread words in the
+  sequence.
+- **Last row.** The tile's last row waits in the merger until every one of the tile's N
+  words has been written into the FIFO, so no tile is complete at the staging buffer
+  before its last word has reached the lane (section 9.2). The other rows leave as
+  usual, and the wait holds the steps of the next tile behind the row.
+
+The bounds are the following, at the lane's pins, for a tile whose first row has been
+granted by buf_go, with the tile's last word at in_valid in cycle c.
+
+- If the tile's last step has been taken by cycle c + 1, its last row is at out_valid,
+  with out_last, in cycle c + 4. The word is in the input register in cycle c + 1 and
+  written into the FIFO at the end of that cycle, and the registered flag that all N
+  words are written releases the row in cycle c + 3.
+- In every case the last row is at out_valid by cycle c + steps + 271, which is c + 607
+  at 6 streams. From cycle c + 2 all words of the tile and of the tile before are in the
+  FIFO, and at most 128 of them are not yet read. The tile before has at most 10 steps
+  left, because the tile's early words were read after the tile before's last plane
+  request, at step 326. Each cycle until the tile's last step either takes a step, issues
+  a read or receives one, so the last step comes by c + 2 + 10 + steps + 2 × 128, and the
+  row reaches out_valid 3 cycles later.
+- Every credit of the tile's N words has been sent by 256 cycles after its last row
+  leaves. By then every requested word of the tile has been read, and the release point
+  passes the at most 128 remaining places, one a cycle, while the credit counter sends
+  one credit a cycle.
+
+Each unread word also takes a beat of the tile's extent. An encoder should state chunk
+lengths exactly, and the reference model does so unless it is told otherwise. The model
+fills the unread words with random data, which the lane never decodes.
 
 5. Units and pipeline
 =====================
@@ -450,9 +540,9 @@ At the tile's second beat it reads each lane's H1 and checks that:
   Wmax, which is 257 ≤ len_j ≤ 6,784 bits at 6 streams,
 - N = 4 + PW + W_0 + ... + W_(STREAMS−1) in each lane.
 
-A lane places each tile in its word sequence by N but takes the tile's words by the
-chunk lengths, so a word count that disagrees with them would make the lane end the tile
-early or wait for words that never come. A failed check of H0 or H1 is a bad header.
+A lane places each tile in its word sequence by N and requests words by the chunk
+lengths, so the check keeps every request of a tile within its N words. A failed check
+of H0 or H1 is a bad header.
 
 The tile is L = max N beats long. Beat n goes to lane k if n < N_k and is dropped
 otherwise, which returns a credit. After the tile with the last-tile flag, the remaining
@@ -509,16 +599,18 @@ Each stream's bit-pointer update is a loop of one cycle. The stream keeps its bi
 aligned at bit 0 of its buffer and compares the 12-bit window with the twelve limits.
 The resulting one-hot length, plus 8 after an escape, shifts the buffer and updates its
 fill level. The index add and the table read follow in two later stages, off the loop.
-The lane stalls only when a stream lacks the bits for its next symbol, and in a tile's
-last step until every word of the tile has been written into the FIFO. The second
-stall matters only for chunk lengths that overstate the data (section 9.2). Each
-stream counts its weights in the tile and holds in the last step once it has none left.
+The lane stalls only when a stream lacks the bits for its next symbol, and while a
+tile's last row waits in the merger until every word of the tile has been written into
+the FIFO. The second stall matters only for chunk lengths that overstate the data
+(section 4.4). Each stream counts its weights in the tile and holds in the last step
+once it has none left.
 
 The merger emits at most 0.75 words a cycle at 6 streams (0.875 at 7 and one at 8),
 each with the tile's column slot, and out_last marks the tile's last row. A lane writes
 the first word of a tile only after a buf_go pulse has granted it the buffer, and it
 keeps up to two grants. Once a tile has started, the lane pauses only when it lacks
-data, since the staging buffer applies no backpressure. The lane sends one in_credit
+data, or when its last row waits for the tile's last words (section 4.4), since the
+staging buffer applies no backpressure. The lane sends one in_credit
 pulse for each FIFO place that its release point passes (section 4.2). A ctl_flush
 pulse returns the lane to its reset state with an empty FIFO. The timing of buf_go and
 ctl_flush at the lane's pins is given in the Ladysmith-WDE Interface, section 9.
@@ -571,8 +663,10 @@ longer delay, or a lane that runs dry, costs rate.
 with each tile's first beat, and wait in a queue of eight entries. The tag at the head
 labels the next tile to be sent, and me_expert and me_tile carry it through the send.
 ctl_flush drops the partly written buffer, its row counts and the tags of tiles not yet
-full, and keeps the full buffers that wait for me_ready. Its timing at the pins is given
-in the Ladysmith-WDE Interface, section 9. ctl_abort enters an abort notice behind the
+full, and keeps the full buffers that wait for me_ready. Every lane's write position
+returns to the first row of the buffer to be filled next, which is the dropped buffer,
+also for a lane that had already written all its rows of the cut tile. Its timing at the
+pins is given in the Ladysmith-WDE Interface, section 9. ctl_abort enters an abort notice behind the
 tags of the full buffers. When the notice reaches the head and no send is in progress,
 the staging buffer pulses me_abort with me_abort_expert, without waiting for me_ready.
 me_abort and me_valid are never high in the same cycle.
@@ -715,7 +809,9 @@ sets the ERR bit given.
    its N and finish it from the words already forwarded.
 #. ctl_flush is pulsed to the four lanes and the staging buffer. The lanes drop the
    aborted expert's words, the staging buffer drops its partly written buffer and the
-   tags of tiles not yet full, and the credit counters return to 128.
+   tags of tiles not yet full, and the credit counters return to 128. They are held at
+   128 for the 8 cycles that follow, which covers every in_credit pulse that the lanes
+   sent before the flush reached them.
 #. After 8 more cycles, ctl_abort is pulsed with the expert number. The staging buffer
    pulses me_abort after the full tiles ahead of the notice have been sent. The expert's
    entry has been removed, and ABORTS counts one.
@@ -733,19 +829,15 @@ last beat in flight at the trigger is accepted, or at most 12 cycles after the m
 of the last full tile ahead of the notice, whichever is later.
 
 Chunk lengths that overstate a tile's data pass the checks, and the streams then finish
-the tile without reading its unused words. A lane still holds the tile's last step until
-every word of the tile has been written into its FIFO, so no weight of the tile reaches
-the staging buffer's full buffer before the tile's last beat has been forwarded. An
-abort that cuts such a tile therefore finds it incomplete in every lane. The tile is not
-counted in step 2 and sends no sts_tile_done, the flush drops it, and the matrix engine
-never receives it. The count of step 2 is signed, and it ends at exactly zero.
-
-Overstated chunk lengths still harm the lane in two ways, so an encoder must state them
-exactly. A stream whose chunk length overstates its data by two words or more carries
-a word into the lane's next tile, whose weights are then wrong unless a flush comes
-between. More than about 110 unread words in one lane leave too few credits for the
-tile's last words, and the lane stops. The Ladysmith-WDE Design Review, rows C11 and
-C12, gives both cases.
+the tile without reading its unused words (section 4.4). The tile's last row still
+waits in the lane until every word of the tile has been written into its FIFO, so the
+staging buffer's full buffer never holds the tile before its last beat has been
+forwarded. An abort that cuts such a tile therefore finds it incomplete in every lane.
+The tile is not counted in step 2 and sends no sts_tile_done, the flush drops it, and
+the matrix engine never receives it. The count of step 2 ends at exactly zero and never
+falls below it. The top still takes a negative count as drained, a guard from release
+1.2, in which such a cut left the count below zero. Without an abort, an overstated tile costs exactly its N words: the tiles
+after it decode correctly with no flush between, and no ERR bit is set.
 
 9.3 Code errors
 ---------------
