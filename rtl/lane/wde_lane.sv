@@ -257,7 +257,7 @@ module wde_lane #(
   logic [STREAMS-1:0]     pointer_zero;
   logic [8*STREAMS-1:0]   exponents;
   logic [STREAMS-1:0]     errors;
-  logic                   tile_arrived;
+  logic [STREAMS-1:0]     tile_pair;
 
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     logic [12:1] symbol_length;
@@ -276,6 +276,7 @@ module wde_lane #(
       .chunk_words    (chunk_words[7 * stream +: 7]),
       .step           (step),
       .last_step      (last_step),
+      .tile_pair      (tile_pair[stream]),
       .arrive         (arrive & (arrive_consumer == 4'(stream + 1))),
       .arrive_data    (arrive_data),
       .room           (room[stream + 1]),
@@ -306,7 +307,7 @@ module wde_lane #(
     );
   end
 
-  assign streams_ready = &ready & (~last_step | tile_arrived);
+  assign streams_ready = &ready;
 
   // --------------------------------------------------------------------------
   // Refill requests
@@ -319,6 +320,7 @@ module wde_lane #(
   logic [STREAMS:0]   pending_previous;
   logic               prefix_done;
   logic [21:0]        tile_base;
+  logic               previous_written;
 
   wde_lane_request #(
     .STREAMS       (STREAMS),
@@ -336,7 +338,8 @@ module wde_lane #(
     .push         (push),
     .push_mask    (push_mask),
     .push_end     (push_end),
-    .complete     (complete)
+    .complete     (complete),
+    .tile_pair    (tile_pair)
   );
 
   wde_lane_queue #(
@@ -382,8 +385,8 @@ module wde_lane #(
     .word_count     (word_count),
     .prefix_tile    (prefix_tile),
     .prefix_done    (prefix_done),
-    .tile_base      (tile_base),
-    .tile_arrived   (tile_arrived)
+    .tile_base        (tile_base),
+    .previous_written (previous_written)
   );
 
   // --------------------------------------------------------------------------
@@ -392,6 +395,14 @@ module wde_lane #(
 
   logic [63:0] row_bytes;
   logic        row_done;
+  logic        tile_written;
+
+  // A tile's last row leaves only once all its words are in the FIFO. The
+  // flag is a cycle late, which is safe because the row's tile is the one
+  // before the prefix tile for the whole of its last rows.
+  always_ff @(posedge core_clk) begin
+    tile_written <= (prefix_tile[0] != table_bank) & previous_written;
+  end
 
   wde_lane_plane #(
     .WORDS (PLANE_BUFFER)
@@ -421,6 +432,7 @@ module wde_lane #(
     .row_bytes   (row_bytes),
     .slot        (slot),
     .buffer_go   (go),
+    .tile_written (tile_written),
     .hold        (hold),
     .row_done    (row_done),
     .out_valid   (out_valid),

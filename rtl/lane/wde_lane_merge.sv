@@ -18,8 +18,9 @@ module wde_lane_merge #(
   input  logic [63:0]           row_bytes,
   input  logic [1:0]            slot,
 
-  // Buffer permission
+  // Buffer permission and the tile's last words
   input  logic                  buffer_go,
+  input  logic                  tile_written,
   output logic                  hold,
   output logic                  row_done,
 
@@ -109,8 +110,10 @@ module wde_lane_merge #(
 
   // A tile's first row waits here until a grant is held or arrives. A grant
   // from the registered pin lets the row leave in the same cycle, two
-  // cycles after buf_go.
-  assign hold     = row_complete & row_first & (grants == 2'd0) & ~buffer_go;
+  // cycles after buf_go. Its last row waits until all the tile's words have
+  // been written, which matters only for chunk lengths that overstate the
+  // data.
+  assign hold     = row_complete & ((row_first & (grants == 2'd0) & ~buffer_go) | (table_last & ~tile_written));
   assign take     = row_complete & row_first & ~hold;
   assign row_done = row_complete & ~hold;
 

@@ -29,7 +29,7 @@ module wde_lane_prefix #(
   output logic [1:0]          prefix_tile,
   output logic                prefix_done,
   output logic [21:0]         tile_base,
-  output logic                tile_arrived
+  output logic                previous_written
 );
 
   // Word positions within a tile are H0 to H3, then step 0 (P, S0, S1 and
@@ -89,20 +89,8 @@ module wde_lane_prefix #(
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Decoding tile written
-  // --------------------------------------------------------------------------
-
-  // A tile whose chunk lengths overstate its data ends with words that no
-  // stream reads. Its last step waits for them, so that the tile never
-  // completes before its last beat has been forwarded. The decoding tile
-  // has arrived once the prefix has moved on to the next tile and the write
-  // position has reached that tile's base. The flag is a cycle late, which
-  // is safe because a written word stays written and a tile has more than
-  // two steps.
-  always_ff @(posedge clk) begin
-    tile_arrived <= (prefix_tile != decode_tile) & ~available[10];
-  end
+  // Every word before the prefix tile's base is in the FIFO
+  assign previous_written = ~available[10];
 
   // --------------------------------------------------------------------------
   // Choice of the next word

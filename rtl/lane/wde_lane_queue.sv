@@ -197,8 +197,9 @@ module wde_lane_queue #(
 
   // Words are read out of order across consumers, so each read sets a flag
   // and the release point walks over the flags in sequence order. At the end
-  // of a tile's requests it jumps over the next tile's prefix once those
-  // words have been read. The credits follow the release point.
+  // of a tile's requests it passes the tile's unread words as they are
+  // written, and it jumps over the next tile's prefix once those words have
+  // been read. The credits follow the release point.
   logic [63:0] done;
   logic [1:0]  release_tile;
   logic [10:0] region_end;
@@ -206,6 +207,7 @@ module wde_lane_queue #(
   logic        at_end;
   logic        jump;
   logic        walk;
+  logic        skip;
   logic [10:0] jump_base;
 
   assign at_end    = ~region_open & (release_position == region_end);
@@ -213,6 +215,11 @@ module wde_lane_queue #(
                              | (prefix_tile == release_tile + 2'd2));
   assign walk      = ~at_end & done[release_position[5:0]];
   assign jump_base = release_tile[0] ? tile_base[10:0] : tile_base[21:11];
+
+  // Words past a tile's last request and before the next tile's base are
+  // never read. The next tile's base is known once the prefix has moved on.
+  assign skip      = at_end & ~jump & (prefix_tile != release_tile) & (release_position != jump_base)
+                   & (fill != 8'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -224,7 +231,7 @@ module wde_lane_queue #(
       if (jump) begin
         release_position <= jump_base + 11'(PREFIX_LENGTH);
         release_tile     <= release_tile + 2'd1;
-      end else if (walk) begin
+      end else if (walk | skip) begin
         release_position <= release_position + 11'd1;
       end
       if (drain & step_end) begin
@@ -232,6 +239,8 @@ module wde_lane_queue #(
         region_open <= 1'b0;
       end else if (jump) begin
         region_open <= 1'b1;
+      end else if (skip) begin
+        region_end  <= region_end + 11'd1;
       end
     end
   end

@@ -22,7 +22,8 @@ module wde_lane_request #(
   output logic                    push,
   output logic [STREAMS:0]        push_mask,
   output logic                    push_end,
-  output logic [STREAMS:0]        complete
+  output logic [STREAMS:0]        complete,
+  output logic [STREAMS-1:0]      tile_pair
 );
 
   localparam int THRESHOLD_BYTES = 48;
@@ -76,6 +77,14 @@ module wde_lane_request #(
       end else if (step) begin
         stream_requested[stream] <= stream_requested[stream] + {6'd0, push_mask[stream + 1]};
       end
+    end
+  end
+
+  // A stream has the word after its current one requested, or requests it
+  // in this step. Its last step then ends two words of the tile.
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      tile_pair[stream] = (stream_requested[stream] == word_index[7 * stream +: 7] + 7'd2) | push_mask[stream + 1];
     end
   end
 

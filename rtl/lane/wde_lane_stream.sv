@@ -17,6 +17,7 @@ module wde_lane_stream (
   // Step control
   input  logic          step,
   input  logic          last_step,
+  input  logic          tile_pair,
 
   // Refill
   input  logic          arrive,
@@ -88,8 +89,10 @@ module wde_lane_stream (
 
   logic [7:0] pointer_sum;
   logic       last_word;
+  logic [1:0] total;
   logic       last_pair;
   logic       drop_two;
+  logic       drop_late;
   logic       advance;
   logic [6:0] pointer_next;
 
@@ -104,11 +107,13 @@ module wde_lane_stream (
 
   // The pointer never leaves the chunk's last word inside a tile, so an
   // overrun cannot reach the next tile's first word. A tile's last step
-  // always drops the current word, and also the chunk's last word when the
-  // final symbol started in the word before it.
+  // drops the current word, and also the next one when it was requested,
+  // which a chunk length that overstates the data allows. A requested word
+  // not yet here is dropped when it arrives.
   assign last_word    = (word_index + 7'd1) == chunk_words;
-  assign last_pair    = last_step & ((word_index + 7'd2) == chunk_words);
-  assign drop_two     = step & last_pair;
+  assign last_pair    = last_step & tile_pair;
+  assign drop_two     = step & last_pair & (total >= 2'd2);
+  assign drop_late    = step & last_pair & (total == 2'd1);
   assign advance      = step & (last_step | (pointer_sum[7] & ~last_word));
   assign pointer_next = last_step ? 7'd0 : pointer_sum[6:0];
 
@@ -142,6 +147,8 @@ module wde_lane_stream (
   logic [127:0] current_source;
   logic [127:0] next_source;
   logic [1:0]   dropped;
+  logic         discard;
+  logic         keep;
   logic         current_clk;
   logic         next_clk;
   logic         spare_clk;
@@ -159,10 +166,21 @@ module wde_lane_stream (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      discard <= 1'b0;
+    end else if (drop_late) begin
+      discard <= 1'b1;
+    end else if (arrive) begin
+      discard <= 1'b0;
+    end
+  end
+
+  assign keep         = arrive & ~discard;
   assign dropped      = {drop_two, advance & ~drop_two};
-  assign current_load = advance | (arrive & (held == 2'd0));
-  assign next_load    = advance | (arrive & (held == 2'd1));
-  assign spare_load   = arrive & ~advance & (held == 2'd2);
+  assign current_load = advance | (keep & (held == 2'd0));
+  assign next_load    = advance | (keep & (held == 2'd1));
+  assign spare_load   = keep & ~advance & (held == 2'd2);
 
   wde_clock_gate u_current_gate (
     .clk       (clk),
@@ -201,7 +219,7 @@ module wde_lane_stream (
     if (rst) begin
       held <= 2'd0;
     end else begin
-      held <= held + {1'b0, arrive} - dropped;
+      held <= held + {1'b0, keep} - dropped;
     end
   end
 
@@ -209,13 +227,12 @@ module wde_lane_stream (
   // Fill state
   // --------------------------------------------------------------------------
 
-  logic [1:0] total;
   logic       all_present;
   logic       ready_hold;
   logic       ready_step;
   logic       ready_last;
 
-  assign total       = held + {1'b0, arrive};
+  assign total       = held + {1'b0, keep};
   assign all_present = (word_index + {5'd0, total}) >= chunk_words;
 
   // A step may take up to 20 bits, so a stream that steps now must hold 40
