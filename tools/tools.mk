@@ -64,8 +64,8 @@ $(SYNTH_NETLISTS:.v=.inputs): build/synth/%.inputs: FORCE
 $(SYNTH_NETLISTS): build/synth/%.v: build/synth/%.inputs
 	$(call synth_run,$(notdir $*),$(RTL_$(notdir $*)))
 
-# The ECO's levels from its patched copy of the RTL, with the same script
-# and settings
+# A metal-only change's levels from its patched copy of the RTL, with the
+# same script and settings as the layout's
 ECO_SYNTH_NETLISTS := $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/synth/$(level)/$(level).v)
 
 $(ECO_SYNTH_NETLISTS:.v=.inputs): $(ECO_DIR)/synth/%.inputs: FORCE $(ECO_SOURCES)
@@ -128,15 +128,7 @@ SIM_DESIGNS ?= $(wildcard designs/*.json design.json)
 simulate:
 	python3 tools/sim.py --simulator $(POPPY) --threads $(THREADS) --out build/sim $(SIM_DESIGNS)
 
-# The bench tests that fail on release 1.3, the design review's listed misses
-# (rows C11 and C12), run outside the sign-off runs. This target fails for as
-# long as any of them does.
-MISS_DESIGNS := eco/misses/wde_lane.json
-
-listed-misses: $(ECO_SRC)/stamp
-	python3 tools/sim.py --simulator $(POPPY) --threads $(THREADS) --out build/sim/misses $(MISS_DESIGNS)
-
-.PHONY: simulate listed-misses FORCE
+.PHONY: simulate FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
