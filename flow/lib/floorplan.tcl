@@ -40,10 +40,11 @@ proc scan_swap_area {flop_prefix scan_prefix} {
   return [list $flops $added]
 }
 
-# Die and core of a partition whose core height is fixed. The width follows
-# from the outline rule, in whole sites, and the rows come in pairs so that
-# both edges carry the same rail.
-proc partition_outline {utilization height margin flop_prefix scan_prefix} {
+# Die and core of a partition whose core height is fixed. The width is the
+# given number of sites, the outline of RTL freeze, and the outline rule's
+# width is reported beside it. The rows come in pairs so that both edges
+# carry the same rail.
+proc partition_outline {utilization height margin flop_prefix scan_prefix sites} {
   global site_name report_dir
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
@@ -63,10 +64,10 @@ proc partition_outline {utilization height margin flop_prefix scan_prefix} {
   lassign [scan_swap_area $flop_prefix $scan_prefix] flops added
   set core_area [expr {($cells + $added + $macros) / $utilization}]
 
-  set rows   [expr {2 * int($height / $row_h / 2 + 1e-6)}]
-  set core_h [expr {$rows * $row_h}]
-  set sites  [expr {int(ceil($core_area / $core_h / $site_w))}]
-  set core_w [expr {$sites * $site_w}]
+  set rows       [expr {2 * int($height / $row_h / 2 + 1e-6)}]
+  set core_h     [expr {$rows * $row_h}]
+  set rule_sites [expr {int(ceil($core_area / $core_h / $site_w))}]
+  set core_w     [expr {$sites * $site_w}]
 
   set lines {}
   lappend lines [format "%-28s %10.1f um2" "synthesized cell area" $cells]
@@ -75,6 +76,10 @@ proc partition_outline {utilization height margin flop_prefix scan_prefix} {
   lappend lines [format "%-28s %10.1f um2" "sum" [expr {$cells + $added + $macros}]]
   lappend lines [format "%-28s %10.2f" "target utilization" $utilization]
   lappend lines [format "%-28s %10.1f um2" "core area, sum / target" $core_area]
+  lappend lines [format "%-28s %10.3f x %.3f um (%d rows, %d sites)" "core by the rule" \
+    [expr {$rule_sites * $site_w}] $core_h $rows $rule_sites]
+  lappend lines [format "%-28s %10.2f %%" "utilization at the outline" \
+    [expr {100.0 * ($cells + $added + $macros) / ($core_w * $core_h)}]]
   lappend lines [format "%-28s %10.3f x %.3f um (%d rows, %d sites)" "core" $core_w $core_h $rows $sites]
   lappend lines [format "%-28s %10.3f x %.3f um" "die" [expr {$core_w + 2 * $margin}] [expr {$core_h + 2 * $margin}]]
   set text [join $lines \n]

@@ -12,12 +12,16 @@ set macro_masters {fakeregfile_128x64}
 # The height is set by the die's aspect ratio. Four lanes in a row between
 # the 30 um corridors, the 40 um west strip, the staging buffer at full
 # height and 6 um channels make a die of about 2.4 to 1 when each lane's
-# core is 468 rows (126.36 um) high. The width then follows from the outline
-# rule at the target utilization.
+# core is 468 rows (126.36 um) high. The width of RTL freeze followed from
+# the outline rule at the target utilization.
 set target_utilization  0.56
 set utilization_margin  1.0
 set core_height         126.36
 set core_margin         1.08
+
+# Core width of RTL freeze, in sites. The outline and pins are kept for
+# every later release, and the outline rule's width is only reported.
+set core_sites          1189
 
 # Keep-out around each macro, and a strip of half density along its pin
 # edge for the hold buffers that the macro inputs need later

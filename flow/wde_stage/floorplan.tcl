@@ -14,7 +14,7 @@ load_netlist $::env(NETLIST) $design_name $::env(SDC)
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-partition_outline $target_utilization $core_height $core_margin $plain_flop $scan_flop
+partition_outline $target_utilization $core_height $core_margin $plain_flop $scan_flop $core_sites
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

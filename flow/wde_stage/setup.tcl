@@ -16,6 +16,10 @@ set utilization_margin  1.0
 set core_height         186.30
 set core_margin         1.08
 
+# Core width of RTL freeze, in sites. The outline and pins are kept for
+# every later release, and the outline rule's width is only reported.
+set core_sites          2259
+
 set macro_halo          1.0
 set pin_strip_width     4.0
 set pin_strip_density   50
