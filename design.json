@@ -83,7 +83,9 @@
       "tests/cases/errors",
       "tests/cases/order",
       "tests/cases/bad_header",
-      "tests/cases/overstate"
+      "tests/cases/overstate",
+      "tests/cases/overstate_traffic",
+      "tests/cases/flush_unread"
     ],
     "seconds": 20,
     "plusargs": [

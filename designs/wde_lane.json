@@ -43,7 +43,11 @@
       "tests/cases/lane_stream",
       "tests/cases/lane_escape",
       "tests/cases/lane_error",
-      "tests/cases/lane_overstate"
+      "tests/cases/lane_overstate",
+      "tests/cases/lane_unread",
+      "tests/cases/lane_overstate_one",
+      "tests/cases/lane_overstate_two",
+      "tests/cases/lane_overstate_max"
     ],
     "seconds": 10,
     "plusargs": [
@@ -52,7 +56,13 @@
       "+test=escape",
       "+test=flush",
       "+test=code_error",
-      "+test=overstate"
+      "+test=overstate",
+      "+test=overstate_next",
+      "+test=unread",
+      "+test=overstate_one",
+      "+test=overstate_two",
+      "+test=overstate_max",
+      "+test=overstate_late"
     ]
   },
   "spec": null,

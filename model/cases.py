@@ -10,7 +10,7 @@ import sys
 from . import decoder, encoder, hexfile, layout, weights
 from .layout import (expert_line, retire_message, router_line, score_message,
                      tag_line, tile_rows)
-from .params import BEATS_PER_PAGE, BUILT_STREAMS, LANES, Shape
+from .params import BEATS_PER_PAGE, BUILT_STREAMS, LANES, WORD_BITS, Shape
 
 WORKLOAD_LATENCY = 100
 
@@ -182,7 +182,7 @@ def all_tiles(experts):
 # Lane cases
 # ----------------------------------------------------------------------------
 
-def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None, overstate=None):
+def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None, overstate=None, keys=()):
     """overstate maps a tile number to lane 0's extra words per stream."""
     case = Case(root, name, shape, note)
     rng = random.Random(seed)
@@ -231,6 +231,8 @@ def lane_case(root, name, shape, note, tiles, lasts, seed, invalid=None, oversta
     if overstate:
         case.key("overstated_tiles", " ".join(str(number) for number in sorted(overstate)))
         case.key("unused_words", " ".join(str(coded.lanes[0].unused) for coded in encoded))
+    for key, value in keys:
+        case.key(key, value)
     case.finish()
     return case
 
@@ -268,6 +270,58 @@ def lane_unread(root, shape, note):
     tiles = [trained(shape, 750 + index) for index in range(2)]
     return lane_case(root, "lane_unread", shape, note, tiles, [False, True], seed=8,
                      overstate={1: [23] * shape.streams})
+
+
+def exact_lane(tile, number, count, seed, shape):
+    """Lane 0 of tile number as lane_case lays it out, with exact chunk lengths."""
+    slot = layout.slot_sequence(random.Random(seed), count)[number][0]
+    return encoder.encode_lane(encoder.lane_weights(tile, slot), shape, slot, False)
+
+
+def straddling_streams(lane):
+    """Streams whose last symbol starts in an earlier chunk word than it ends in."""
+    found = []
+    for stream, costs in enumerate(lane.symbol_bits):
+        end = sum(costs)
+        if (end - costs[-1]) // WORD_BITS != (end - 1) // WORD_BITS:
+            found.append(stream)
+    return found
+
+
+def lane_overstate_words(root, name, shape, note, first, seed, extra):
+    # Tile 1 is overstated by extra words in every stream, between two exact
+    # tiles. The tiles are searched from seed first on, so that the last
+    # symbol of some streams straddles a word boundary. Such a stream takes
+    # its first bit of its last data word in the tile's last step, so it never
+    # asks for the word after it, while the other streams do.
+    for start in range(first, first + 1000):
+        tiles = [trained(shape, start + index) for index in range(3)]
+        straddling = straddling_streams(exact_lane(tiles[1], 1, len(tiles), seed, shape))
+        if 0 < len(straddling) < shape.streams:
+            break
+    else:
+        raise AssertionError(f"{name}: no tile near seed {first} ends in a straddling symbol")
+    return lane_case(root, name, shape, note, tiles, [False, False, True], seed,
+                     overstate={1: [extra] * shape.streams},
+                     keys=[("straddling_streams", " ".join(str(stream) for stream in straddling))])
+
+
+def lane_overstate_one(root, shape, note):
+    return lane_overstate_words(root, "lane_overstate_one", shape, note, 830, 11, 1)
+
+
+def lane_overstate_two(root, shape, note):
+    return lane_overstate_words(root, "lane_overstate_two", shape, note, 1073, 12, 2)
+
+
+def lane_overstate_max(root, shape, note):
+    # Tile 1 states Wmax chunk words in every stream, the most that the
+    # header checks admit, so its N is the largest tile's.
+    tiles = [trained(shape, 780 + index) for index in range(3)]
+    exact = exact_lane(tiles[1], 1, len(tiles), 9, shape)
+    extra = [shape.max_stream_words - -(-bits // WORD_BITS) for bits in exact.chunk_bits]
+    return lane_case(root, "lane_overstate_max", shape, note, tiles, [False, False, True], seed=9,
+                     overstate={1: extra})
 
 
 def lane_error(root, shape, note):
@@ -532,6 +586,183 @@ def overstate(root, shape, note):
     return case
 
 
+# Overstatement of each physical lane in the overstated tiles of the traffic
+# case: a word over in every stream, two words over, a mix, or every stream
+# at Wmax words with len_j at 20 bits a symbol ("most") or at 128 x Wmax bits,
+# the largest length that the header checks admit ("limit").
+TRAFFIC_TILES = [
+    ("one", "two", "mix", None),
+    ("two", "mix", None, "one"),
+    ("mix", None, "one", "two"),
+    (None, "one", "two", "mix"),
+    ("most", "one", "two", "mix"),
+    ("mix", "most", "one", "two"),
+    ("two", "mix", "most", "one"),
+    ("one", "two", "mix", "most"),
+    ("limit", "limit", "limit", "limit"),
+]
+
+# Experts as lists of TRAFFIC_TILES rows, None for a tile with exact lengths
+TRAFFIC_EXPERTS = [
+    (40, 0x7800, [0, None, 1, None]),
+    (41, 0x7000, [2, 3, None]),
+    (42, 0x6800, [None, 4]),
+    (43, 0x6000, [5, None, 6, None]),
+    (44, 0x5800, [7, None, 8]),
+]
+
+MIX_WORDS = [0, 1, 2, 3, 5, 8, 2, 1]
+
+
+def overstated_lane(tile, shape, slot, kind):
+    """Extra words for each stream and the chunk length of a full stream, or None."""
+    if kind is None:
+        return None, None
+    if kind == "one":
+        return [1] * shape.streams, None
+    if kind == "two":
+        return [2] * shape.streams, None
+    if kind == "mix":
+        return MIX_WORDS[:shape.streams], None
+    exact = encoder.encode_lane(encoder.lane_weights(tile, slot), shape, slot, False)
+    extra = [shape.max_stream_words - -(-bits // WORD_BITS) for bits in exact.chunk_bits]
+    bits = 20 * shape.steps if kind == "most" else WORD_BITS * shape.max_stream_words
+    return extra, bits
+
+
+def set_chunk_lengths(lane, bits):
+    """Chunk lengths of every stream set to bits, within the same word counts."""
+    lengths = 0
+    for stream in range(len(lane.chunk_bits)):
+        if -(-bits // WORD_BITS) != -(-lane.chunk_bits[stream] // WORD_BITS):
+            raise AssertionError(f"{bits} bits change stream {stream}'s word count")
+        lane.chunk_bits[stream] = bits
+        lengths |= bits << (16 * stream)
+    lane.words[1] = lengths
+
+
+def overstate_traffic(root, shape, note):
+    """Experts that mix tiles with overstated chunk lengths among exact ones.
+
+    Every lane gets each kind of TRAFFIC_TILES, and every overstated tile but
+    the last is followed by another tile with no flush between.
+    """
+    case = Case(root, "overstate_traffic", shape, note)
+    rng = random.Random(80)
+    experts = []
+    previous = None
+    seed = 8000
+    for number, score, rows in TRAFFIC_EXPERTS:
+        tiles = [trained(shape, seed + index) for index in range(len(rows))]
+        seed += 16
+        slots = layout.slot_sequence(rng, len(tiles), previous)
+        previous = tuple(slots[-1])
+        expert = layout.build_expert(number, score, tiles, shape, slots)
+        for index, row in enumerate(rows):
+            if row is None:
+                continue
+            plan = [overstated_lane(tiles[index], shape, slots[index][lane], kind)
+                    for lane, kind in enumerate(TRAFFIC_TILES[row])]
+            extra = {lane: words for lane, (words, _) in enumerate(plan) if words is not None}
+            coded = encoder.encode_tile(tiles[index], shape, slots[index], index == len(rows) - 1, extra)
+            for lane, (_, bits) in enumerate(plan):
+                if bits is not None:
+                    set_chunk_lengths(coded.lanes[lane], bits)
+            coded.beats = encoder.tile_beats([lane.words for lane in coded.lanes])
+            expert.encoded[index] = coded
+        experts.append(expert)
+
+    memory = layout.place(experts)
+    sent = all_tiles(experts)
+    fetches = [(expert.number, expert.base_page, expert.pages) for expert in experts]
+    tiles, errors = check_memory(memory, fetches, shape, overstated=True)
+    if [(tile.expert, tile.number) for tile in tiles] != sent or any(errors):
+        raise AssertionError(f"overstate_traffic: decoder sends {[(t.expert, t.number) for t in tiles]}, {errors}")
+    by_number = {expert.number: expert for expert in experts}
+    for tile in tiles:
+        if tile.beats != tile_rows(by_number[tile.expert].tiles[tile.number]):
+            raise AssertionError(f"overstate_traffic: expert {tile.expert} tile {tile.number} decodes wrong")
+
+    # Each lane's words of all tiles in a row, as the lane takes them
+    coded = [by_number[number].encoded[tile] for number, tile in sent]
+    sources = [by_number[number].tiles[tile] for number, tile in sent]
+    for lane in range(LANES):
+        words = [word for tile in coded for word in tile.lanes[lane].words]
+        check_lane(words, sources, coded, lane, shape, overstated=True)
+    write_top(case, memory, experts, sent, score_all(experts))
+
+    # Final beats of a tile that carry no word that any lane requests
+    unread_beats = []
+    for tile in coded:
+        needed = max(len(lane.words) - lane.unused for lane in tile.lanes)
+        unread_beats.append(len(tile.beats) - needed)
+    rows = [row for _, _, expert_rows in TRAFFIC_EXPERTS for row in expert_rows]
+    overstated = [line for line, row in enumerate(rows) if row is not None]
+    case.key("latency", WORKLOAD_LATENCY)
+    case.key("overstated_tiles", " ".join(str(line) for line in overstated))
+    case.key("unused_words", " ".join(str(lane.unused) for tile in coded for lane in tile.lanes))
+    case.key("unread_beats", " ".join(str(beats) for beats in unread_beats))
+    case.finish()
+    return case
+
+
+# Beats of the first tile of the expert after the cut. With the 22 early words
+# of its second tile, 128 + 201 + 22 credits leave 15 once the lanes stall in
+# that tile, so a single extra credit adds a burst.
+FLUSH_FIRST_BEATS = 201
+
+
+def flush_unread(root, shape, note):
+    """Two experts that end in a tile with unread words, and the expert that
+    follows their aborts.
+
+    In expert 50's last tile lane 3 alone states Wmax words in every stream,
+    and lanes 0 to 2 are exact, so they write every row of the tile long
+    before lane 3's last row. In expert 52's last tile every lane does so.
+    """
+    case = Case(root, "flush_unread", shape, note)
+    plan = [
+        (50, 0x7000, [trained(shape, 9000), trained(shape, 9001)]),
+        (51, 0x6000, [sized_tile(shape, FLUSH_FIRST_BEATS, 9100), trained(shape, 9002)]),
+        (52, 0x5000, [trained(shape, 9003), trained(shape, 9004)]),
+    ]
+    experts = make_experts(shape, plan, seed=90)
+    unread_beats = []
+    for cut, lanes in ((experts[0], [3]), (experts[2], list(range(LANES)))):
+        slots = [lane.slot for lane in cut.encoded[1].lanes]
+        overstated = {lane: overstated_lane(cut.tiles[1], shape, slots[lane], "most") for lane in lanes}
+        coded = encoder.encode_tile(cut.tiles[1], shape, slots, True,
+                                    {lane: extra for lane, (extra, _) in overstated.items()})
+        for lane, (_, bits) in overstated.items():
+            set_chunk_lengths(coded.lanes[lane], bits)
+        coded.beats = encoder.tile_beats([lane.words for lane in coded.lanes])
+        cut.encoded[1] = coded
+        unread_beats.append(len(coded.beats) - max(len(lane.words) - lane.unused for lane in coded.lanes))
+
+    memory = layout.place(experts)
+    sent = all_tiles(experts)
+    fetches = [(expert.number, expert.base_page, expert.pages) for expert in experts]
+    tiles, errors = check_memory(memory, fetches, shape, overstated=True)
+    if [(tile.expert, tile.number) for tile in tiles] != sent or any(errors):
+        raise AssertionError(f"flush_unread: decoder sends {[(t.expert, t.number) for t in tiles]}, {errors}")
+    by_number = {expert.number: expert for expert in experts}
+    for tile in tiles:
+        if tile.beats != tile_rows(by_number[tile.expert].tiles[tile.number]):
+            raise AssertionError(f"flush_unread: expert {tile.expert} tile {tile.number} decodes wrong")
+    if len(experts[1].encoded[0].beats) != FLUSH_FIRST_BEATS:
+        raise AssertionError("flush_unread: first tile after the cut has the wrong length")
+    write_top(case, memory, experts, sent, score_all(experts))
+
+    case.key("latency", WORKLOAD_LATENCY)
+    for expert in (experts[0], experts[2]):
+        lanes = expert.encoded[1].lanes
+        case.key(f"lane_words_{expert.number}", " ".join(str(len(lane.words)) for lane in lanes))
+        case.key(f"needed_words_{expert.number}", " ".join(str(len(lane.words) - lane.unused) for lane in lanes))
+    case.key("unread_beats", " ".join(str(beats) for beats in unread_beats))
+    case.finish()
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
@@ -548,7 +779,12 @@ GENERATORS = {
     "lane_error": lane_error,
     "lane_overstate": lane_overstate,
     "lane_unread": lane_unread,
+    "lane_overstate_one": lane_overstate_one,
+    "lane_overstate_two": lane_overstate_two,
+    "lane_overstate_max": lane_overstate_max,
     "overstate": overstate,
+    "overstate_traffic": overstate_traffic,
+    "flush_unread": flush_unread,
 }
 
 

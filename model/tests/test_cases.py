@@ -11,7 +11,7 @@ from model import cases, decoder, hexfile
 from model.params import BEATS_PER_PAGE, LANES, Shape
 
 ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
-TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header", "overstate"]
+TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header", "overstate", "overstate_traffic"]
 LANE_CASES = ["lane_stream", "lane_escape", "lane_error", "lane_overstate", "lane_unread"]
 
 
