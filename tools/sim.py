@@ -39,8 +39,10 @@ def main():
             print(f"{path}: no bench")
             continue
 
-        # Sources: RTL, macro models, then the bench
-        models = [f"rtl/macros/{name}.sv" for name in design.get("macros") or []]
+        # Sources: RTL, macro models, then the bench. The top lists its
+        # partitions as macros too, and their RTL is among its files.
+        modules = {os.path.splitext(os.path.basename(path))[0] for path in design["files"]}
+        models = [f"rtl/macros/{name}.sv" for name in design.get("macros") or [] if name not in modules]
         models = [model for model in models if model not in design["files"]]
         files = design["files"] + models + bench["files"]
         includes = [f"+incdir+{folder}" for folder in design.get("inc", []) + bench.get("inc", [])]
