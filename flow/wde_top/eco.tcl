@@ -2,7 +2,7 @@
 # eco.tcl   Top timing repair on the routed database
 # ============================================================================
 
-foreach library {database reports clock eco} {
+foreach library {database reports clock scan eco} {
   source flow/lib/$library.tcl
 }
 source flow/wde_top/setup.tcl
@@ -27,15 +27,21 @@ foreach corner $timing_corners {
 # The same round times the partitions' clock branches again on the
 # extracted wires (flow/lib/clock.tcl), and runs also when a branch lies
 # further than its tolerance from its target.
+#
+# It also strengthens the enable repeaters that drive long nets. On release
+# 2.0's placement a BUFx2 of the enable tree drove 19 flops over 124 um, and
+# sign-off read 443 ps of slew at SS on their SE pins, against 320 ps.
+set long_repeaters [long_enable_repeaters scan_en $enable_long_span $enable_strong_buffer]
 set branches {}
 foreach {inst_name pin_name} $partition_clock_branches {
   set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
   lappend branches $inst_name [lsearch -inline -glob [dict get $partition_libs slow] */${master}_slow.lib]
 }
 set off_target [branches_off_target $branches core_clk 1.05 $clock_branch_tolerance $clock_branch_offsets]
-if {$off_target || ![timing_met 5 $hold_margin]} {
-  eco_repair_round 10 $hold_margin $top_layer $fill_cells \
-    [list retune_partition_clock_branches $branches core_clk 1.05 $clock_branch_retune $clock_branch_offsets]
+if {$off_target || [llength $long_repeaters] || ![timing_met 5 $hold_margin]} {
+  eco_repair_round 10 $hold_margin $top_layer $fill_cells [join [list \
+    [list retune_partition_clock_branches $branches core_clk 1.05 $clock_branch_retune $clock_branch_offsets] \
+    [list strengthen_enable_repeaters $long_repeaters $enable_strong_buffer]] \n]
 }
 
 # ----------------------------------------------------------------------------

@@ -160,6 +160,11 @@ set first_stage_pattern  {*.meta*}
 # um a ps.
 set chain_leaf_penalty   2.0
 
+# Enable repeaters whose net spans more than this (um) take the stronger
+# cell on the routed database
+set enable_long_span     80.0
+set enable_strong_buffer BUFx6f_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
