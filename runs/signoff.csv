@@ -2,18 +2,18 @@ name,figure,value
 wde_lane,bench_cycles,2660
 wde_lane,bench_lane_output_cycles,2015
 wde_lane,bench_lane_output_words,1512
-wde_lane,cell_area_um2,4239.72
+wde_lane,cell_area_um2,4287.32
 wde_lane,core_area_um2,8113.07
 wde_lane,die_area_um2,8529.36
 wde_lane,excepted_endpoints,0
 wde_lane,exceptions,1
-wde_lane,hold_slack_ns,0.00899
+wde_lane,hold_slack_ns,0.008637
 wde_lane,period_ns,1
-wde_lane,power_mw,21.3958
-wde_lane,setup_slack_ns,0.030084
-wde_lane,synth_cells,23406
-wde_lane,timed_endpoints,24114
-wde_lane,wire_length_um,167352
+wde_lane,power_mw,21.4318
+wde_lane,setup_slack_ns,0.044156
+wde_lane,synth_cells,23604
+wde_lane,timed_endpoints,24142
+wde_lane,wire_length_um,161566
 wde_stage,bench_cycles,5161
 wde_stage,bench_stage_send_cycles,4289
 wde_stage,bench_stage_tiles_sent,14
@@ -37,17 +37,17 @@ wde_top,bench_streams_per_lane,6
 wde_top,bench_weights_per_cycle,24
 wde_top,bench_weights_per_cycle_bound200,22.435
 wde_top,bench_weights_per_cycle_latency200,22.997
-wde_top,cell_area_um2,2151.25
+wde_top,cell_area_um2,2172.58
 wde_top,core_area_um2,87707.4
 wde_top,die_area_um2,90548.9
 wde_top,excepted_endpoints,104
 wde_top,exceptions,7
-wde_top,hold_slack_ns,0.00925
+wde_top,hold_slack_ns,0.009259
 wde_top,max_delays_ns,1
 wde_top,period_ns,1
-wde_top,power_mw,191.181
-wde_top,setup_slack_ns,0.053858
+wde_top,power_mw,191.471
+wde_top,setup_slack_ns,0.07247
 wde_top,sustained_rate,1
-wde_top,synth_cells,9244
-wde_top,timed_endpoints,14426
-wde_top,wire_length_um,308755
+wde_top,synth_cells,9199
+wde_top,timed_endpoints,14430
+wde_top,wire_length_um,313479
