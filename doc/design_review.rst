@@ -11,17 +11,19 @@ second. Rows C1 to C6 were found after RTL freeze, while the layout and sign-off
 closed (runs r07 to r11). Rows C7 to C12 are weaknesses found later: row C7 was reduced
 in release 1.1 (runs r13 and r14), row C10 gives the reach of release 1.2's spare cells
 (run r17), and release 1.3 fixes rows C8 and C9 by a change of the metal layers alone
-on those spares (run r18). Rows C11 and C12 were found by the bench of release 1.3. An
-open row has no fix in the design, or a fix in part, and its Fix column gives the
-reason.
+on those spares (run r18). Rows C11 and C12 were found by the bench of release 1.3 and
+are fixed in the RTL of release 2.0, which also carries the fixes of rows C8 and C9 in
+its RTL (run r19). Rows R1 to R9 come from a review of release 2.0's specification
+change, made before its RTL by working the overstated cases, resets and aborts amid
+unread words and the credit counts through the specification alone. An open row has no
+fix in the design, or a fix in part, and its Fix column gives the reason.
 
 Bench runs are named by their test argument, in the top-level testbench (top bench) or
 in the testbench of the lane or the staging buffer, and the layout runs by the check
 that they feed. Every bench run, sign-off check and own check that the table names
 passed in run r11, the final sign-off of every level, or in the later run that its row
 names, and the reference model's tests pass. The CI floorplan check runs on every
-landing and was not run again for r11. The bench tests of rows C11 and C12 are listed misses:
-they fail, as those rows state, and stay out of the sign-off runs.
+landing and was not run again for r11.
 
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | No.  | Failing case                                 | Severity  | Fix                                  | State  | Covered by               |
@@ -208,28 +210,31 @@ they fail, as those rows state, and stay out of the sign-off runs.
 |      |                                              |           |                                      |        | buffer)                  |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | C7   | The staging buffer's hold buffers on its     | minor     | In part. Release 1.1 gives hold      | open   | ``make hold-breakdown``  |
-|      | ``wr_`` port registers are budget and derate |           | repair delay cells, which cut the    |        | (runs r13 and r14)       |
-|      | pessimism: the same ends hold by 18.5 ps and |           | staging buffer's hold buffers from   |        |                          |
+|      | ``wr_`` port registers are budget and derate |           | repair delay cells, which cut the    |        | (runs r13 and r14), cell |
+|      | pessimism: the same ends hold by 18.5 ps and |           | staging buffer's hold buffers from   |        | breakdown (run r19)      |
 |      | more before repair in the flat timing (run   |           | 2,991 to 1,675 (693 on ``wr_``) and  |        |                          |
 |      | r14). The lane register that launches the    |           | a lane's from 1,159 to 179 (133 on   |        |                          |
 |      | shortest path sees the clock before the      |           | ``in_data``). The minimum budgets    |        |                          |
 |      | staging buffer's mean, and the 5% derates    |           | stay: the final clock plan was built |        |                          |
 |      | add about 19 ps at FF to every such check,   |           | once, and build C of run r14 left a  |        |                          |
 |      | because the budget's reference and the       |           | lane's shortest arrival only 9.4 ps  |        |                          |
-|      | capturing register share no clock path in    |           | above its budget.                    |        |                          |
-|      | the timer. The lanes' ``in_data`` registers  |           |                                      |        |                          |
-|      | are the same case.                           |           |                                      |        |                          |
+|      | capturing register share no clock path in    |           | above its budget. Release 2.0 keeps  |        |                          |
+|      | the timer. The lanes' ``in_data`` registers  |           | the staging buffer's 1,676; a lane   |        |                          |
+|      | are the same case.                           |           | now has 254 and the top 1,298, 3,990 |        |                          |
+|      |                                              |           | over all copies (run r19).           |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C8   | Chunk lengths that overstate a tile's data   | minor     | Release 1.3. A lane holds a tile's   | fixed  | lane bench run           |
-|      | pass the header checks. The lanes skip the   |           | last step until the prefix has moved |        | test=overstate, top      |
-|      | unused words and could fill the tile's       |           | past the tile and the write position |        | bench run                |
-|      | buffer before its last beat was forwarded,   |           | has reached the next tile's base, so |        | test=bad_header (eleven  |
-|      | so an abort that cut such a tile sent it     |           | no tile completes before its last    |        | aborts round an          |
-|      | before me_abort with undefined weights, or   |           | beat is forwarded. An abort that     |        | overstated tile's last   |
-|      | dropped it, and the abort's signed count of  |           | cuts the tile drops it, and the      |        | beat). Both fail on the  |
-|      | sts_tile_done ended below zero.              |           | count ends at zero. The fix is a     |        | RTL of release 1.2 (run  |
-|      |                                              |           | spare flop and three spare gates of  |        | r18).                    |
-|      |                                              |           | the lane (run r18).                  |        |                          |
+| C8   | Chunk lengths that overstate a tile's data   | minor     | Release 1.3 held a tile's last step, | fixed  | lane bench run           |
+|      | pass the header checks. The lanes skip the   |           | by a spare flop and three spare      |        | test=overstate, top      |
+|      | unused words and could fill the tile's       |           | gates of the lane (run r18). Release |        | bench run                |
+|      | buffer before its last beat was forwarded,   |           | 2.0 holds the tile's last row in the |        | test=bad_header (eleven  |
+|      | so an abort that cut such a tile sent it     |           | merger until all N words of the tile |        | aborts round an          |
+|      | before me_abort with undefined weights, or   |           | are written, so no tile completes    |        | overstated tile's last   |
+|      | dropped it, and the abort's count of         |           | before its last beat is forwarded.   |        | beat). Both fail on the  |
+|      | sts_tile_done ended below zero.              |           | An abort that cuts the tile drops    |        | RTL of release 1.2 (run  |
+|      |                                              |           | it, and the count ends at zero (run  |        | r18) and pass on the RTL |
+|      |                                              |           | r19).                                |        | and the final netlists   |
+|      |                                              |           |                                      |        | of release 2.0 (run      |
+|      |                                              |           |                                      |        | r19).                    |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | C9   | The core-side count of dropped scores        | minor     | Release 1.3. While 129 or more wait, | fixed  | top bench run            |
 |      | waiting to cross to the fabric has 8 bits. A |           | one crossing carries 129, and DROPS  |        | test=queue, 1,200 drops  |
@@ -241,51 +246,142 @@ they fail, as those rows state, and stay out of the sign-off runs.
 |      |                                              |           | send until the request falls, and    |        | release 1.2 (run r18).   |
 |      |                                              |           | the fabric's register takes it only  |        | Sign-off's crossings     |
 |      |                                              |           | with the drop event, which follows   |        | check at the top.        |
-|      |                                              |           | from the request's synchronizer. The |        |                          |
-|      |                                              |           | fix is two spare flops and 30 spare  |        |                          |
-|      |                                              |           | gates of the top (run r18).          |        |                          |
+|      |                                              |           | from the request's synchronizer.     |        |                          |
+|      |                                              |           | Release 1.3 built it from two spare  |        |                          |
+|      |                                              |           | flops and 30 spare gates of the top  |        |                          |
+|      |                                              |           | (run r18), and release 2.0 has the   |        |                          |
+|      |                                              |           | same logic in the RTL (run r19).     |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C10  | A fault found after the base layers are      | minor     | In part. Release 1.2 lays islands of | open   | ``make check-spares``    |
-|      | frozen needs gates or flops where no spare   |           | spare cells into the base layers of  |        | (run r17), which gives   |
-|      | lies in reach of its logic. The top's 2 um   |           | every level, so that a change of the |        | the distance from every  |
-|      | east strip, which holds the matrix-engine    |           | metal layers alone can use the       |        | cell to the nearest      |
-|      | port buffers, has no island, and its 542     |           | spares within reach of its logic. An |        | spare of each kind, and  |
-|      | cells lie up to 213.5 um from a spare gate.  |           | island holds 18 gates in a partition |        | the Ladysmith-WDE        |
-|      | Of the top's 40 islands, 26 have no flop,    |           | and 28 at the top, and two scan      |        | Integration Notes,       |
-|      | most of them in the corridors, and a cell of |           | flops, which are kept only where a   |        | section 9. C8 used 4     |
-|      | the top lies up to 379.5 um from a spare     |           | register of their clock lies within  |        | spares of the lane's     |
-|      | flop (271.0 um leaving the port buffers      |           | 20 um. In a lane every cell lies     |        | island 01_04, and C9 32  |
-|      | aside). A fix there needs new cells in the   |           | within 21.9 um of a spare gate of    |        | spares of the top's      |
-|      | base layers or wires of that length.         |           | each kind and 40.2 um of a spare     |        | islands 00_04 and 01_04  |
-|      |                                              |           | flop, and in the staging buffer      |        | (run r18).               |
-|      |                                              |           | within 21.0 and 42.1 um. At the top  |        |                          |
-|      |                                              |           | every cell but those of the east     |        |                          |
-|      |                                              |           | strip lies within 40 um of a spare   |        |                          |
-|      |                                              |           | gate of each kind. No island fits    |        |                          |
-|      |                                              |           | the east strip, and a longer clock   |        |                          |
-|      |                                              |           | wire to a spare flop broke           |        |                          |
-|      |                                              |           | sign-off's slew limit.               |        |                          |
+| C10  | A fault found after the base layers are      | minor     | In part. Islands of spare cells lie  | open   | ``make check-spares``    |
+|      | frozen needs gates or flops where no spare   |           | in the base layers of every level,   |        | (runs r17 and r19),      |
+|      | lies in reach of its logic. The top's 2 um   |           | laid again on release 2.0's          |        | which gives the distance |
+|      | east strip, which holds the matrix-engine    |           | placement. An island holds 18 gates  |        | from every cell to the   |
+|      | port buffers, has no island, and its 542     |           | in a partition and 28 at the top,    |        | nearest spare of each    |
+|      | cells lie up to 213.5 um from a spare gate.  |           | and two scan flops, which are kept   |        | kind, and the Ladysmith- |
+|      | Of the top's 40 islands, 27 have no flop in  |           | only where a register of their clock |        | WDE Integration Notes,   |
+|      | release 2.0, most of them in the corridors,  |           | lies within 20 um. In a lane every   |        | section 9.               |
+|      | and a cell of the top lies up to 348.8 um    |           | cell lies within 22.0 um of a spare  |        |                          |
+|      | from a spare flop (250.7 um leaving the port |           | gate of each kind and 40.3 um of a   |        |                          |
+|      | buffers aside). A fix there needs new cells  |           | spare flop, and in the staging       |        |                          |
+|      | in the base layers or wires of that length.  |           | buffer within 21.0 and 42.1 um. At   |        |                          |
+|      |                                              |           | the top every cell but those of the  |        |                          |
+|      |                                              |           | east strip lies within 40 um of a    |        |                          |
+|      |                                              |           | spare gate of each kind. A trial for |        |                          |
+|      |                                              |           | release 2.0 put five gate islands in |        |                          |
+|      |                                              |           | the east strip and fed the corridor  |        |                          |
+|      |                                              |           | islands' flops through clock         |        |                          |
+|      |                                              |           | buffers: every top cell came within  |        |                          |
+|      |                                              |           | 33 um of a spare gate and all 80     |        |                          |
+|      |                                              |           | flops were kept, but the top lost    |        |                          |
+|      |                                              |           | 16.5 ps of setup slack in the        |        |                          |
+|      |                                              |           | layout's report, the port budgets'   |        |                          |
+|      |                                              |           | clock reference moved by 3.5 ps and  |        |                          |
+|      |                                              |           | spare flops were clocked up to 290   |        |                          |
+|      |                                              |           | ps late, so it was not taken (run    |        |                          |
+|      |                                              |           | r19).                                |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C11  | A stream whose chunk length overstates its   | minor     | None. It lies in each stream's word  | open   | lane bench               |
-|      | data by two words or more reads one word     |           | buffer, and a fix there takes more   |        | test=overstate_next,     |
-|      | past its data ahead. The tile's last step    |           | logic than the lane's spares near    |        | which fails in both      |
-|      | drops the look-ahead word only when it is    |           | the streams carry. Releases 1.2 and  |        | releases; a listed miss, |
-|      | the chunk's last, so the word stays in the   |           | 1.3 behave alike. An encoder must    |        | kept out of the sign-off |
-|      | stream's buffer and starts the lane's next   |           | state chunk lengths exactly          |        | runs and run by make     |
-|      | tile, whose weights are then wrong with no   |           | (Ladysmith-WDE Specification,        |        | listed-misses (run r18)  |
-|      | error, unless a flush comes between (as      |           | section 9.2).                        |        |                          |
-|      | after an abort).                             |           |                                      |        |                          |
+| C11  | A stream whose chunk length overstates its   | minor     | Release 2.0. In its last step a      | fixed  | lane bench runs          |
+|      | data carries a word into the lane's next     |           | stream drops the look-ahead word     |        | test=overstate_next,     |
+|      | tile, whose weights are then wrong with no   |           | whenever it was requested, judged by |        | overstate_one,           |
+|      | error, unless a flush comes between. At two  |           | the request counts, and drops one    |        | overstate_two and        |
+|      | words over or more the look-ahead word stays |           | not yet arrived when it arrives      |        | overstate_late, top      |
+|      | in the stream's buffer, and at one word over |           | (Ladysmith-WDE Specification,        |        | bench run test=gaps      |
+|      | a stream that first takes a bit of its last  |           | section 4.4).                        |        | (overstated tiles in     |
+|      | data word in the tile's last step keeps that |           |                                      |        | every lane, each         |
+|      | word.                                        |           |                                      |        | followed by exact ones). |
+|      |                                              |           |                                      |        | Each fails on the RTL of |
+|      |                                              |           |                                      |        | release 1.3 and passes   |
+|      |                                              |           |                                      |        | in run r19.              |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| C12  | Words that no stream reads keep their FIFO   | minor     | None. The header checks admit up to  | open   | lane bench test=unread   |
-|      | credits until the next tile's prefix is      |           | 53 words over a stream at six        |        | (132 unread words, then  |
-|      | read. A tile whose chunk lengths overstate   |           | streams. A scratch case with 114     |        | a flush and more tiles), |
-|      | its data by more than about 110 words in one |           | unread words ended in both releases. |        | which fails on release   |
-|      | lane leaves too few credits for its own last |           | An encoder must state chunk lengths  |        | 1.3, where the tile's    |
-|      | words, and release 1.3's hold of the last    |           | exactly (Ladysmith-WDE               |        | last row never leaves,   |
-|      | step then waits for them for ever, until a   |           | Specification, section 9.2).         |        | and passes on the RTL of |
-|      | flush, as in an abort. Release 1.2 finished  |           |                                      |        | release 1.2; a listed    |
-|      | such a tile and stopped at the next one,     |           |                                      |        | miss, kept out of the    |
-|      | with 0 of 128 credits.                       |           |                                      |        | sign-off runs and run by |
-|      |                                              |           |                                      |        | make listed-misses (run  |
-|      |                                              |           |                                      |        | r18)                     |
+| C12  | Words that no stream reads kept their FIFO   | minor     | Release 2.0. From a tile's last step | fixed  | lane bench runs          |
+|      | credits until the next tile's prefix was     |           | the release point passes its unread  |        | test=unread (132 unread  |
+|      | read. More than about 110 unread words in    |           | words as they are written, and the   |        | words) and               |
+|      | one lane left too few credits for the tile's |           | last row, not the last step, waits   |        | test=overstate_max (264  |
+|      | own last words, and release 1.3's hold of    |           | for all N words. Any number of       |        | unread words, no flush), |
+|      | the last step then waited for them until a   |           | unread words, up to the 294 that the |        | top bench runs           |
+|      | flush. Release 1.2 finished such a tile and  |           | checks admit in a lane, passes       |        | test=errors and          |
+|      | stopped at the next one, with 0 of 128       |           | through the FIFO (Ladysmith-WDE      |        | test=core_reset (an      |
+|      | credits.                                     |           | Specification, section 4.4).         |        | abort and a core reset   |
+|      |                                              |           |                                      |        | amid unread words). Each |
+|      |                                              |           |                                      |        | fails on the RTL of      |
+|      |                                              |           |                                      |        | release 1.3 and passes   |
+|      |                                              |           |                                      |        | in run r19.              |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R1   | The specification counted a stream's unread  | serious   | Section 4.1 evaluates the request    | fixed  | lane bench runs          |
+|      | words as W − D − 1 and dropped only the      |           | rule up to step steps − 1, and       |        | test=overstate_one and   |
+|      | words that a stream holds in the tile's last |           | section 4.4 calls every word never   |        | overstate_two, whose     |
+|      | step. The look-ahead word is requested in    |           | requested an unread word and drops a |        | cases hold streams of    |
+|      | the last step when the stream first takes a  |           | requested word that arrives after    |        | both kinds; the drop on  |
+|      | bit of word D − 1 in one of the last two     |           | the last step. The RTL judges the    |        | arrival is reached       |
+|      | steps, or not at all when it does so in the  |           | pair of words by the request counts  |        | (sign-off coverage of    |
+|      | last step. In the first case the word        |           | and drops a late word on arrival.    |        | the lane, 100% of lines  |
+|      | arrives after the drop and starts the next   |           |                                      |        | and branches, and its    |
+|      | tile, in the second the unread count is one  |           |                                      |        | mutants caught by        |
+|      | higher.                                      |           |                                      |        | test=overstate_max, run  |
+|      |                                              |           |                                      |        | r19).                    |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R2   | For an overstated stream the condition for   | serious   | Sections 4.2 and 4.4 state the gate: | fixed  | lane bench runs          |
+|      | the next tile's early reads, the last word   |           | no request of the tile left unread,  |        | test=overstate_two and   |
+|      | of the tile read, never held, and the text   |           | and either every word of the tile    |        | overstate_next (short    |
+|      | that replaced it could hold in mid-tile. A   |           | requested or the tile's last step    |        | tails, fed as fast as    |
+|      | next-tile word read then would be decoded as |           | taken. The RTL has had this gate     |        | the credits allow, exact |
+|      | the tile's data, or take the slot of a word  |           | since release 1.0.                   |        | tiles behind with no     |
+|      | that the tile still needs, and the lane      |           |                                      |        | flush), run r19.         |
+|      | would stop.                                  |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R3   | The specification did not say how in_credit  | serious   | Section 9.2 and the interface's      | fixed  | top bench run            |
+|      | pulses in flight at a flush are counted.     |           | table of events that meet state that |        | test=errors: 46 aborts   |
+|      | After an overstated tile's last step a lane  |           | the top holds each count at 128 for  |        | whose flush reaches the  |
+|      | returns a train of credits, and a flush in   |           | the 8 cycles after the flush pulse,  |        | lanes from 6 cycles      |
+|      | the train could leave the top's count above  |           | which covers the pulses in flight.   |        | before to 16 cycles      |
+|      | the lane's free places, so a later burst     |           | The RTL has done so since release    |        | after the start of a     |
+|      | would overwrite unread FIFO words.           |           | 1.0.                                 |        | credit train, with the   |
+|      |                                              |           |                                      |        | next expert's bursts     |
+|      |                                              |           |                                      |        | counted while its lanes  |
+|      |                                              |           |                                      |        | are stalled. Seen to     |
+|      |                                              |           |                                      |        | fail with the hold cut   |
+|      |                                              |           |                                      |        | to one cycle (run r19).  |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R4   | The specification did not say where a lane   | serious   | Section 5.3 states that a flush      | fixed  | top bench run            |
+|      | writes after a flush if it had already       |           | returns every lane's write position  |        | test=errors: the same    |
+|      | written all rows of the cut tile while       |           | to the first row of the dropped      |        | aborts with me_ready     |
+|      | another lane waited for its tail. Three      |           | buffer. The RTL has done so since    |        | held low, lanes 0 to 2   |
+|      | lanes left in the other buffer would         |           | release 1.0.                         |        | done with the cut tile   |
+|      | overwrite a full buffer that waits for       |           |                                      |        | and lane 3 in its unread |
+|      | me_ready.                                    |           |                                      |        | words; the full buffer   |
+|      |                                              |           |                                      |        | and the next expert are  |
+|      |                                              |           |                                      |        | compared exactly. Seen   |
+|      |                                              |           |                                      |        | to fail with the reset   |
+|      |                                              |           |                                      |        | of the write position    |
+|      |                                              |           |                                      |        | removed (run r19).       |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R5   | Section 4.4 said that unread words hold only | minor     | Section 4.4 gives this cost. It      | fixed  | lane bench run           |
+|      | the places that they are written into.       |           | costs rate and never deadlocks,      |        | test=overstate_max (264  |
+|      | Before the tile's last step the lane cannot  |           | because every requested word comes   |        | unread words, last row,  |
+|      | know them, so up to 128 of them keep their   |           | before the unread ones.              |        | credits and the next     |
+|      | places until then and stop the bursts of all |           |                                      |        | tiles checked), top      |
+|      | four lanes.                                  |           |                                      |        | bench run test=gaps, run |
+|      |                                              |           |                                      |        | r19.                     |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R6   | The bound of c + steps + 136 cycles for the  | minor     | Section 4.4 gives the bound with its | fixed  | every overstated lane    |
+|      | last row left out the tile before's last     |           | terms, c + steps + 271 cycles.       |        | bench run checks it; the |
+|      | steps and the read latency.                  |           |                                      |        | largest figure was 256   |
+|      |                                              |           |                                      |        | cycles (run r19).        |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R7   | Sections 3.4 and 4.1 did not give the order  | minor     | Section 4.1 places them after the    | fixed  | the reference model's    |
+|      | or the content of the unread words.          |           | requests, stream 0's first and each  |        | tests and every          |
+|      |                                              |           | stream's in increasing index, and    |        | overstated case, whose   |
+|      |                                              |           | section 3.4 states that they are     |        | unread words are random  |
+|      |                                              |           | never decoded. The model fills them  |        | (run r19).               |
+|      |                                              |           | at random.                           |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R8   | The admitted ranges were misstated: the      | editorial | Sections 3.1 and 4.4 corrected.      | fixed  | top bench run test=gaps  |
+|      | checks bound W_j, so len_j up to 6,784 bits  |           |                                      |        | holds a tile at 6,784    |
+|      | passes, and N is at least 148, not 136.      |           |                                      |        | bits in every stream of  |
+|      |                                              |           |                                      |        | every lane (run r19).    |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| R9   | Statements left stale by the change: the     | editorial | Sections 4.4, 5.1, 5.2 and 9.2 and   | fixed  | none, a text change.     |
+|      | lane pauses only for data, the reason for    |           | the interface, section 9.1,          |        |                          |
+|      | the N check, the signed abort count, arrival |           | corrected.                           |        |                          |
+|      | against write.                               |           |                                      |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+

@@ -519,23 +519,25 @@ enable edges past the slew limit.
 9.3 Reach and area
 ------------------
 
-The following table gives the spares of each level (``make check-spares``, run r17).
-Distances are Manhattan, from each standard cell's centre to the nearest spare of a
-kind. The area counts the spare cells over each level's core.
+The following table gives the spares of each level in release 2.0 (``make
+check-spares``, run r19). Distances are Manhattan, from each standard cell's centre to
+the nearest spare of a kind. The area counts the spare cells over each level's core.
 
-=========  =======  ===========  ==========  =================  ================  ===============
-Level      Islands  Flops kept   Spare area  Utilization        Farthest cell to  Farthest cell to
-                                 (um2, %)    without / with     a spare gate      a spare flop
-=========  =======  ===========  ==========  =================  ================  ===============
-wde_lane   18       32 of 36     47.6, 0.59  59.08 / 59.66 %    21.9 um           40.2 um
-wde_stage  38       54 of 76     95.6, 0.42  58.31 / 58.73 %    21.0 um           42.1 um
-wde_top    40       26 of 80     130.2, 0.15 68.02 / 68.17 %    213.5 um          379.5 um
-=========  =======  ===========  ==========  =================  ================  ===============
+=========  =======  ===========  ===========  =================  ================  ===============
+Level      Islands  Flops kept   Spare area   Utilization        Farthest cell to  Farthest cell to
+                                 (um2, %)     without / with     a spare gate      a spare flop
+=========  =======  ===========  ===========  =================  ================  ===============
+wde_lane   18       30 of 36     46.9, 0.58   59.67 / 60.25 %    22.0 um           40.3 um
+wde_stage  38       54 of 76     95.6, 0.42   58.31 / 58.73 %    21.0 um           42.1 um
+wde_top    40       25 of 80     129.8, 0.15  68.05 / 68.20 %    213.5 um          348.8 um
+=========  =======  ===========  ===========  =================  ================  ===============
 
 At the top, every cell lies within 40 um of a spare gate of each kind but the 542 cells of
 the 2 um east strip (the matrix-engine port buffers and two repeaters), which no island
 fits. The top's utilization counts the partitions as macros. Outlines and the die are
-those of RTL freeze.
+those of RTL freeze. In release 1.2 (run r17) the lane's figures were 32 flops kept,
+21.9 um and 40.2 um, and the top's 26 flops kept and 379.5 um, with the islands on the
+same grid.
 
 9.4 A metal-only change
 -----------------------
@@ -558,36 +560,44 @@ The nets whose pins changed lose their wires and are routed again from an increm
 global route, and the change is signed off with a [frozen] table that keeps
 ``base_layers`` against the base's database.
 
+The stage is outside ``make signoff``. Its make targets (``metal-lane``, ``metal-stage``,
+``metal-top``, ``metal-layout``) read the base from ``build/layout/`` and write the
+changed levels to ``build/eco/layout/``, and its synthesis of the patched RTL writes
+``build/eco/synth/``. It was last run for release 1.3, on release 1.2's base. A change
+on release 2.0's base writes its own ``eco/rtl.patch``, ``eco/tb.patch`` and
+``eco/LEVEL_patch.sv`` with its map, and points the sign-off configurations at the
+changed files with a [frozen] table, as release 1.3 did (its commit holds the example).
+
 9.5 Rebuilding the base
 -----------------------
 
-Release 1.3 keeps the RTL, scripts and settings of release 1.2 and holds its own changes
-as patches (section 10), so the checkout of release 1.3 rebuilds the routed base of
-release 1.2:
+The base of a metal-only change is the routed layout of its release, rebuilt from the
+release's commit:
 
 .. code-block:: sh
 
    mkdir -p /path/to/build && ln -s /path/to/build build
    make gds-lane gds-stage views gds-top base-digest
 
-The base is built under ``build/base/``. ``make base-digest`` writes
-``build/base/base.sha256``, the SHA-256 of each level's routed database, DEF, netlist,
-parasitics and GDS and of the partitions' views. The layout steps run at a fixed thread
-count, so every rebuild gives the digest of release 1.2, which is kept in
-``runs/r17_base_digest.txt``. Run r18 rebuilt the base and found it equal.
+The layout is built under ``build/layout/``. ``make base-digest`` writes
+``build/layout/base.sha256``, the SHA-256 of each level's routed database, DEF,
+netlist, parasitics and GDS and of the partitions' views. The layout steps run at a
+fixed thread count, so every rebuild gives the release's digest. Release 2.0's digest is
+kept in ``runs/r19_base_digest.txt``, and release 1.2's, the base of release 1.3, in
+``runs/r17_base_digest.txt``. Release 1.3 itself is built from its own commit (0c44ccd),
+whose ``make signoff`` builds release 1.2's base under ``build/base/`` and the change on
+it.
 
 10. Release 1.3 change
 ======================
 
 Release 1.3 fixes rows C8 and C9 of the Ladysmith-WDE Design Review by a change of the
 metal layers alone on the routed base of release 1.2 (section 9.4). Every cell of the
-base keeps its place and master, and no cell is added or removed. The RTL and bench
-changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a
-copy of ``rtl/`` and ``tb/`` in ``build/eco/src``. ``make signoff`` builds the base,
-synthesizes the patched RTL with the base's script and settings (the netlist that
-sign-off proves the layout equal to), and runs the metal-only stage of each level
-(``make eco-layout``). The results lie in ``build/layout/`` as before, so hand-off,
-sign-off and the own checks read the layouts of release 1.3.
+base keeps its place and master, and no cell is added or removed. In release 1.3 the
+RTL and bench changes were the patches ``eco/rtl.patch`` and ``eco/tb.patch``, applied
+to a copy of ``rtl/`` and ``tb/``, and ``make signoff`` built the base, synthesized the
+patched RTL and ran the metal-only stage of each level. Release 2.0 folds these changes
+into the sources (section 11), and release 1.3 is built from its own commit.
 
 10.1 The change
 ---------------
@@ -655,3 +665,52 @@ models, netlists and parasitics, and test patterns are generated again from the 
 netlists, whose chains hold the used spare flops. DROPS now counts every dropped score.
 A batch of 129 shows in DROPS in two steps one fab_clk cycle apart (Ladysmith-WDE
 Interface, section 7), and ERR.score_dropped is set as before.
+
+11. Release 2.0 change
+======================
+
+Release 2.0 is a new layout of every level, on all layers, from sources that carry the
+fixes of rows C8 and C9 of the Ladysmith-WDE Design Review in the RTL and fix rows C11
+and C12: a tile whose chunk lengths overstate its data costs exactly its N words, and
+the tiles after it decode correctly with no flush between (Ladysmith-WDE Specification,
+section 4.4). The staging buffer's RTL did not change, and its layout is that of
+release 1.2 and 1.3 byte for byte. The floorplan, pin plan, power grid and clock plan
+are those of release 1.3, and each partition's core width is now fixed at its outline
+of RTL freeze. The spare islands are laid again on the new placement.
+
+11.1 Changed views
+------------------
+
+The views of release 2.0 are given in the following table (run r19).
+
++---------------+-------------------------------+---------------------+-------------------------------+
+| View          | wde_lane                      | wde_stage           | wde_top                       |
++===============+===============================+=====================+===============================+
+| GDS           | all layers changed            | unchanged           | all layers changed, with the  |
+|               |                               |                     | new lane                      |
++---------------+-------------------------------+---------------------+-------------------------------+
+| LEF           | unchanged, byte for byte      | unchanged           | outline and pins unchanged    |
++---------------+-------------------------------+---------------------+-------------------------------+
+| Timing models | new                           | unchanged           | new                           |
++---------------+-------------------------------+---------------------+-------------------------------+
+| Netlist       | new                           | unchanged           | new                           |
++---------------+-------------------------------+---------------------+-------------------------------+
+| Parasitics    | new                           | unchanged           | new                           |
++---------------+-------------------------------+---------------------+-------------------------------+
+| SDC           | unchanged                     | unchanged           | unchanged                     |
++---------------+-------------------------------+---------------------+-------------------------------+
+
+11.2 Taking the change
+----------------------
+
+An integrator of release 1.3 keeps the chip's floorplan, the partitions' abstracts and
+the top's outline and pins, since none of them changes, and the fixed latencies and
+the sustained rate are those of release 1.3. The new GDS of the lane and the top
+replace the old at the same origin, and every mask of those levels is new. The chip's
+timing is run again with the new timing models, netlists and parasitics, and test
+patterns are generated again from the new netlists. The spare islands of release 1.3
+are gone with its base: a later metal-only change starts from release 2.0's islands,
+whose reach ``make check-spares`` gives (run r19). An encoder may now state chunk
+lengths that overstate the data without harm to later tiles, though each unread word
+still costs a beat of the extent.
+

@@ -50,6 +50,11 @@ r18   wde_lane   sign-off PASS, metal ECO   +30.1        0         +9.1       0 
 r18   wde_stage  sign-off PASS, unchanged   +31.1        0         +18.7      0         0      23,397 die
 r18   wde_top    sign-off PASS, metal ECO   +53.9        0         +9.2       0         0      90,549 die
 r18   all        flat timing PASS           +28.3        0         +9.1       n/a       n/a    all levels
+r19   wde_lane   sign-off PASS, new base    +44.2        0         +8.6       0         0      8,529 die
+r19   wde_stage  sign-off PASS, unchanged   +31.1        0         +18.7      0         0      23,397 die
+r19   wde_top    sign-off (electrical)      +74.7        0         +9.3       0         0      90,549 die
+r19   wde_top    sign-off PASS, new base    +72.5        0         +9.3       0         0      90,549 die
+r19   all        flat timing PASS           +41.7        0         +8.7       n/a       n/a    all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -72,4 +77,9 @@ group at SS (setup) and FF (hold), both the lanes. The r18 rows are release 1.3,
 metal-only change of rows C8 and C9 on release 1.2's base; the staging buffer is that
 base unchanged. Its top row is the whole run that passed all but the record check
 before the new crossing's endpoints were recorded. The release runs of a fresh clone of commit b439342 gave
-the same figures at every level, each with SIGNOFF PASS (record ``r18_metal_eco.rst``).
+the same figures at every level, each with SIGNOFF PASS (record ``r18_metal_eco.rst``). The r19 rows are release 2.0, a
+new layout of every level from sources that fold release 1.3's patches and fix rows C11
+and C12; the staging buffer's layout equals release 1.2's. Its first top row is the
+whole run that failed only the electrical check, on 49 scan-enable pins, before the
+closure stage strengthened the long enable repeaters; its flat row gives the worst group
+at SS (setup, lane 0) and FF (hold, the lanes) (record ``r19_release_2_0.rst``).
