@@ -11,58 +11,51 @@ clock. The design is described in the Ladysmith-WDE Specification and its ports 
 registers in the Ladysmith-WDE Interface, both in `doc/`, beside the integration notes,
 the bus plan and the design review.
 
-![Top level after routing (run r17)](runs/wde_top_final.png)
+![Top level after routing (run r19)](runs/wde_top_final.png)
 
-**Status: signed off, release 1.3.** Release 1.3 fixes the design review's rows C8
-and C9 by a change of the metal layers alone on the spare cells of release 1.2, and in
-run r18 every level gives SIGNOFF PASS, with sign-off's frozen check against the
-routed base of release 1.2 (`wde_lane` and `wde_top`: base layers, pins and outline;
-`wde_stage`: its netlist too). No cell was added, removed, resized or moved. A lane now
-holds a tile's last step until every word of the tile is in its FIFO, so an abort that
-cuts a tile with overstated chunk lengths drops it, and the count of dropped scores
-crosses to the fabric in batches of 129 while 129 or more wait, so DROPS counts every
-drop with fab_clk from 100 to 400 MHz (section Release 1.3). The project's own checks pass (10 of 10), with the used spare
-flops on the scan chains. `signoff/pending`
-is empty. Four weaknesses stay open, as the design review lists them: about 1,200 hold
-buffers that serve only budget and derate pessimism (row C7), the reach of the spares
-(row C10), a stream two words or more over its data that carries a word into the lane's
-next tile (row C11, bench test overstate_next, a listed miss kept out of the sign-off
-runs) and more than about 110 unread words in a lane, which stop it until a flush (row
-C12, bench test unread, a listed miss too). `make listed-misses` runs both tests, and
-fails while they do.
+**Status: signed off, release 2.0.** Release 2.0 folds release 1.3's fixes of the design
+review's rows C8 and C9 into the RTL, fixes rows C11 and C12 in the lane's RTL, and lays
+out every level again on all layers from the sources (section Release 2.0). A tile whose
+chunk lengths overstate its data now costs exactly its N words, in any layout that the
+header checks admit, and the tiles after it decode correctly with no flush between. In
+run r19 every level gives SIGNOFF PASS, and the project's own checks pass (10 of 10).
+The outline and pins of every level, the fixed latencies (3 / 3 cycles on every lane)
+and the sustained rate (24.0 weights a cycle) are those of release 1.3. `signoff/pending`
+is empty. Open, as the design review lists them: about 1,200 hold buffers that serve only
+budget and derate pessimism (row C7), and the reach of the spares (row C10), which is
+that of release 1.2 but for a few tenths of a um in the lane.
 
 ## Targets and results
 
 The following table gives each target of the specification against the measured
-figure and the run that measured it. Run r18 measured the layouts of release 1.3, and
+figure and the run that measured it. Run r19 measured the layouts of release 2.0, and
 a figure that the change leaves as it was names the run that last measured it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +30.1 ps, stage +31.1 ps, top +53.9 ps | r18 sign-off |
-| Hold (FF) | >= 0 | lane +9.1 ps, stage +18.7 ps, top +9.2 ps | r18 sign-off |
-| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +28.3 ps (lanes, SS), hold +9.1 ps (lanes, FF) | r18, `make flat-timing` |
-| Partition port budgets in the flat timing | held at every pin | held, least room 13.0 ps (lane 0 in_credit, FF) | r18, `make flat-timing` |
-| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r18 sign-off bench, test=workload |
+| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +44.2 ps, stage +31.1 ps, top +72.5 ps | r19 sign-off |
+| Hold (FF) | >= 0 | lane +8.6 ps, stage +18.7 ps, top +9.3 ps | r19 sign-off |
+| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +41.7 ps (lane 0, SS), hold +8.7 ps (lanes, FF) | r19, `make flat-timing` |
+| Partition port budgets in the flat timing | held at every pin | held, least room 6.2 ps (lane 3 scan_out, FF) | r19, `make flat-timing` |
+| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r19 sign-off bench, test=workload |
 | Streams per lane | 6 to 8 | 6 (nearest 22,000 cells: 23,446) | r01 |
-| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r18, `make latency-flat` |
-| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r18, `make latency-flat` |
-| Utilization of each partition | 56% at the floorplan | lane 56.44%, stage 56.56% | r11 floorplan |
-| SLVT share | <= 25% of cells | 0% at every level | r18, `make check-slvt` |
-| Static IR drop, partitions | 0.5% each | lane 0.24%, stage 0.34% (worse rail) | r18 sign-off |
-| Static IR drop, top | 2.5% | 1.61% (worse rail) | r18 sign-off |
-| Static IR drop, top + partition | 3% per rail | 1.94% VDD, 1.73% VSS | r18, `make check-ir` |
-| Routing layers | partitions M1-M6, top M1-M7 | as required | r18 sign-off routing |
-| Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,477 / 8,636 / 9,199 (release 1.3's RTL); 111,743 with four lanes | r18 sign-off |
-| Cells, placed | about 120,000 (plan) | 25,575 / 14,110 / 15,394; 131,804 with four lanes, 3,458 of them spares | r18, `scripts/cell_breakdown.py` |
-| Spare area | at most 2% of each core (release 1.2) | lane 0.59%, stage 0.42%, top 0.15% | r18, `make check-spares` |
-| Change against the 1.2 base (release 1.3) | frozen PASS, no cell added, moved or resized | PASS at every level; 0 cells added, removed, resized and moved | r18 sign-off |
-| Hold buffers, all copies | at most 4,000 | 3,636 | r18, `scripts/cell_breakdown.py` |
-| Power (TT, workload) | none | 191.2 mW an instance (lane 21.4, stage 100.4) | r18 sign-off |
-| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r18 sign-off |
-| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r18 sign-off |
-| Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r18 sign-off |
-| Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r18 sign-off |
+| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r19, `make latency-flat` |
+| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r19, `make latency-flat` |
+| Utilization of each partition | 56% at the floorplan | lane 56.68%, stage 56.56%, in the outline of RTL freeze | r19 floorplan |
+| SLVT share | <= 25% of cells | 0% at every level | r19, `make check-slvt` |
+| Static IR drop, partitions | 0.5% each | lane 0.24%, stage 0.34% (worse rail) | r19 sign-off |
+| Static IR drop, top | 2.5% | 1.61% (worse rail) | r19 sign-off |
+| Static IR drop, top + partition | 3% per rail | 1.94% VDD, 1.73% VSS | r19, `make check-ir` |
+| Routing layers | partitions M1-M6, top M1-M7 | as required | r19 sign-off routing |
+| Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,604 / 8,636 / 9,199; 112,251 with four lanes | r19 sign-off |
+| Cells, placed | about 120,000 (plan) | 26,020 / 14,110 / 15,569; 133,759 with four lanes, 3,449 of them spares | r19, `scripts/cell_breakdown.py` |
+| Spare area | at most 2% of each core (release 1.2) | lane 0.58%, stage 0.42%, top 0.15% | r19, `make check-spares` |
+| Hold buffers, all copies | at most 4,000 | 3,990 | r19, `scripts/cell_breakdown.py` |
+| Power (TT, workload) | none | 191.5 mW an instance (lane 21.4, stage 100.4) | r19 sign-off |
+| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r19 sign-off |
+| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r19 sign-off |
+| Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r19 sign-off |
+| Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r19 sign-off |
 
 Figures that involve the fakeram and fakeregfile macros rest on their typical-only
 Liberty and on the specification's per-macro power estimates, so they are estimates.
@@ -70,16 +63,85 @@ This holds for every power and IR-drop figure above. The bus plan gives the rout
 buses, the partitions' port budgets and their check in the flat timing, and the run
 records in `runs/` give the sign-off excerpts of each run.
 
+## Release 2.0
+
+Release 2.0 (run r19) is a new layout of every level on all layers. Release 1.3's RTL
+and bench patches are folded into `rtl/` and `tb/`, and the lane's RTL fixes the design
+review's rows C11 and C12: a stream's last step also drops a requested look-ahead word,
+arriving or not, the release point passes a tile's unread words as they are written
+once its last step is taken, and the tile's last row, not its last step, waits until
+all N words are written (Ladysmith-WDE Specification, section 4.4). The specification
+change was reviewed before the RTL, and its nine findings are rows R1 to R9 of the
+design review. `make signoff` builds every level from the sources. The change, its
+views and how an integrator of release 1.3 takes it are given in the Ladysmith-WDE
+Integration Notes, section 11, and the run record `runs/r19_release_2_0.rst` gives the
+tests' failing lines on release 1.3's RTL and the comparison with release 1.3.
+
+| Figure | 1.3 (r18) | 2.0 target | 2.0 (r19) |
+|---|---|---|---|
+| C11, C12 | open, listed misses | fixed; their tests fail on 1.3's RTL and pass on the RTL and the final netlist | fixed; lane test=overstate_next, unread, overstate_one, overstate_two, overstate_max and overstate_late and top test=gaps, errors and core_reset fail on 1.3's RTL and pass on the RTL and in gate-level simulation of the final netlists |
+| C8, C9 | fixed by spares | in the RTL; every 1.3 test passes | in the RTL; every 1.3 run passes unchanged |
+| Setup at SS / hold at FF, each level | lane +30.1 / +9.1, stage +31.1 / +18.7, top +53.9 / +9.2 ps | SIGNOFF PASS with at least +10 / +5 ps | lane +44.2 / +8.6, stage +31.1 / +18.7, top +72.5 / +9.3 ps |
+| Flat timing, SS and FF, func and shift | PASS, least room 13.0 ps | PASS, every pin within its budget | PASS, least room 6.2 ps (lane 3 scan_out, FF) |
+| Fixed latencies, flat netlist, four lanes | 3 / 3 cycles | 3 / 3 cycles | 3 / 3 cycles |
+| Sustained rate, workload | 24.0 weights a cycle | 24.0 | 24.0 |
+| Outline and pins, every level | as 1.3 | unchanged | unchanged; the lane's and the staging buffer's LEF are byte-identical to 1.3's, the top's die is 469.044 x 193.050 um |
+| Utilization, partitions | lane 56.44%, stage 56.56% at the floorplan | given, within the outline | lane 56.68%, stage 56.56% at the floorplan |
+| Scan shift, SLVT share, IR-drop split | pass | pass | pass; SLVT 0%, IR 1.94% VDD, 1.73% VSS |
+| Mutants, coverage | at their bars | at their bars | lane 87% / 85%, stage 97% / 90%, top 100% / 95%; 100% lines and branches at every level |
+| Hold buffers, all copies | 3,636 | at most 4,000 | 3,990 (lane 254, stage 1,676, top 1,298) |
+| Spares | 0.59 / 0.42 / 0.15% of core | at most 2% of each core; reach no worse than run r17's | 0.58 / 0.42 / 0.15%; reach equal to r17's at the stage, better for the top's flops (348.8 against 379.5 um) and 0.1 to 0.4 um worse in the lane (missed, see below) |
+| Top clock latency at SS, own sign-off | 444.1 ps | at most 460 ps | 457.3 ps |
+| Power at the workload | 191.2 mW | given by class | 191.5 mW; clock tree 7.76, registers 11.14, combinational 7.52, hold buffers 0.44, repeaters and port buffers 5.56, spares 0.24, macros 158.81 (estimate) |
+
+Two changes of the flow came from the new layout's reports. The lane's outline was
+computed from its synthesized area, which the new RTL raised by 20 um2, so the rule
+widened it by five sites; each partition's core width is now fixed at its outline of
+RTL freeze. The top's first sign-off failed its electrical check on 49 scan-enable pins
+(443 ps of slew at SS against 320 ps), and the top's closure stage now strengthens long
+enable repeaters as the staging buffer's does.
+
+The spares' reach in the lane misses run r17's by 0.1 to 0.4 um (farthest cell 21.0 to
+22.0 um from a spare gate of each kind, against 20.9 to 21.8 um, and 40.3 um from a spare
+flop, against 40.2 um). The islands lie where they did, on the same grid. The farthest
+cells, at the core's edges, moved with the new placement, and one island lost its two
+flops because no register of its clock lies within 20 um of it. The east strip of the
+top still has no island (row C10). A trial of five gate islands in the strip and
+buffered clocks for the corridor islands' flops brought every top cell within 33 um of a
+spare gate and kept all 80 flops, but it cost 16.5 ps of the top's setup slack in the
+layout's own report, moved the port budgets' clock reference by 3.5 ps and clocked spare
+flops up to 290 ps late, so it was not taken.
+
+Release 2.0 is the design and flow of commit f575ad1. A fresh clone of it with an empty
+build folder ran `make signoff` (52 min, with other runs on the machine,
+`runs/r19_make_signoff.txt`): every level gave SIGNOFF PASS and the own checks passed
+10 of 10. In a checkout of the same commit beside the locked limits, with that build,
+the release runs (`--release`) gave SIGNOFF PASS at every level with the lock compared
+(`runs/r19_release_wde_*.txt`), and `make handoff check-handoff` passed all 120 paths. The
+main build, that clone and a second fresh clone of the commit gave the same digest of
+every routed layout and view (`make base-digest`, `runs/r19_base_digest.txt`); the
+staging buffer's lines equal run r17's.
+
+| Level | `make signoff` (r19) | `--release` (r19) |
+|---|---|---|
+| `wde_lane` | SIGNOFF PASS | SIGNOFF PASS |
+| `wde_stage` | SIGNOFF PASS | SIGNOFF PASS, faults 12 of 12 |
+| `wde_top` | SIGNOFF PASS | SIGNOFF PASS |
+| own checks | 10 passed, 0 failed | |
+| `make check-handoff` | PASS, 120 paths | |
+
 ## Release 1.3
 
 Release 1.3 (run r18) fixes the design review's rows C8 and C9 by a change of the metal
-layers alone on the routed base of release 1.2. Its RTL and bench changes are patches
-in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which make applies to a copy of `rtl/` and
-`tb/`, so the unchanged sources still build the base. `make signoff` builds the base
-under `build/base/` (its files equal run r17's digest), synthesizes the patched RTL with
-the base's script and settings, and runs the metal-only stage of each level on its
-base, which connects the patch's spares and routes the touched nets again. The change,
-its views and how an integrator of release 1.2 takes it are given in the
+layers alone on the routed base of release 1.2. In its commit, the RTL and bench changes
+are patches in `eco/` (`eco/rtl.patch`, `eco/tb.patch`), which make applies to a copy
+of `rtl/` and `tb/`, so that the unchanged sources still build the base. Its `make
+signoff` builds the base under `build/base/` (its files equal run r17's digest),
+synthesizes the patched RTL with the base's script and settings, and runs the
+metal-only stage of each level on its base, which connects the patch's spares and
+routes the touched nets again. Release 1.3 is built from its own commit (`git checkout
+0c44ccd`, then `make signoff`); release 2.0 folds its patches into the sources. The
+change, its views and how an integrator of release 1.2 takes it are given in the
 Ladysmith-WDE Integration Notes, section 10, and the run record
 `runs/r18_metal_eco.rst` gives the forms tried and the tests' failing lines on the RTL
 of release 1.2.
@@ -363,12 +425,12 @@ proves the placed netlist equal to the RTL, runs early sign-off on every level a
 floorplan check. `make signoff` rebuilds every level to GDS and runs the whole sign-off
 of each level, then the project's own checks (`make own-checks`: scan shift through
 every chain, four-state outputs after reset, SLVT share, IR split, the spare islands,
-flat timing and the latencies on the flat netlist). The layouts of release 1.3 are built
-in two parts: the routed base of release 1.2 from the unchanged sources (`make
-gds-lane gds-stage views gds-top`, in `build/base/`), then the metal-only change on it
-(`make eco-src eco-synth eco-layout`, in `build/layout/`). `make eco-patches` maps the
-spare-cell patches again after a change of a patch or its map. `make listed-misses` runs the bench's
-listed misses (rows C11 and C12 of the design review) and fails while they do.
+flat timing and the latencies on the flat netlist). The layouts are built from the
+sources in `build/layout/` (`make gds-lane gds-stage views gds-top`), and `make
+base-digest` gives their SHA-256. A later change of the metal layers alone on this
+layout runs the stage of `eco/eco.mk` (`make eco-src eco-synth eco-patches
+metal-layout`, in `build/eco/`), which is outside `make signoff` and was last run for
+release 1.3 (Ladysmith-WDE Integration Notes, section 9.4).
 
 The project needs the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
@@ -387,7 +449,7 @@ results go to `build/`, which may be a link to a cache folder.
 | `model/` | Python reference model (encoder, decoder) and its tests |
 | `tests/cases/` | test inputs generated by `python3 -m model.cases tests/cases` |
 | `tests/faults/` | planted faults that sign-off's faults check runs against the assertions |
-| `eco/` | release 1.3's RTL and bench patches, spare-cell patches, their maps and generated connections, design descriptions |
+| `eco/` | the make include of a metal-only change on the spare cells; a later change puts its patches and maps here |
 | `flow/` | layout flow per level, constraints in `flow/sdc/` |
 | `signoff/` | sign-off configurations, locked limits, `signoff/pending` |
 | `scripts/` | the project's own checks |
