@@ -118,9 +118,11 @@ CI_LANE_DIR := $(BASE_DIR)/wde_lane
 check-placed-lane: $(CI_LANE_DIR)/place.odb scripts/check_placed.tcl
 	env PLACED_ODB=$(CI_LANE_DIR)/place.odb $(LAYOUT_TOOL) -no_init -exit scripts/check_placed.tcl
 
+# The three levels' checks run side by side, four threads each, since the
+# top's mutants alone take most of the time.
 ci:
 	$(MAKE) model-test
-	$(MAKE) $(CHECK_TARGETS)
+	$(MAKE) -j 3 --output-sync=target $(CHECK_TARGETS)
 	$(MAKE) place-lane
 	$(MAKE) check-placed-lane
 	$(MAKE) eq-lane EQ_NETLIST_wde_lane=$(CI_LANE_DIR)/place.v
