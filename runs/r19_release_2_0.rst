@@ -251,6 +251,11 @@ wde_top    SIGNOFF PASS         SIGNOFF PASS                1,585 s
 second fresh clone of the commit, which built the layouts alone in 284 s
 (``r19_base_digest.txt``). The staging buffer's lines equal run r17's.
 
+CI on a fresh clone of the record's commit, 99a55e8, in a bare environment with an
+empty HOME, passed in 22 min 10 s, most of it the top's mutants (818 s) with the three
+levels' checks in series. Commit 7191f0e runs them side by side, and CI on a fresh clone
+of it passed in 15 min 45 s.
+
 Open
 ----
 

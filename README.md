@@ -112,7 +112,11 @@ spare gate and kept all 80 flops, but it cost 16.5 ps of the top's setup slack i
 layout's own report, moved the port budgets' clock reference by 3.5 ps and clocked spare
 flops up to 290 ps late, so it was not taken.
 
-Release 2.0 is the design and flow of commit f575ad1. A fresh clone of it with an empty
+Release 2.0 is the design and flow of commit f575ad1, released as commit 99a55e8 with
+its record. Commit 7191f0e runs CI's three sign-off checks side by side and changes no
+design file; CI on a fresh clone of it, in a bare environment with an empty HOME, passed
+in 15 min 45 s (22 min 10 s with the checks in series, on 99a55e8). A fresh clone of
+commit f575ad1 with an empty
 build folder ran `make signoff` (52 min, with other runs on the machine,
 `runs/r19_make_signoff.txt`): every level gave SIGNOFF PASS and the own checks passed
 10 of 10. In a checkout of the same commit beside the locked limits, with that build,
