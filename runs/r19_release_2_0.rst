@@ -85,10 +85,12 @@ after the start of a credit train, with me_ready held low and three lanes done w
 cut tile (rows R3 and R4). Its checks were seen to fail on scratch copies of the RTL
 with the top's credit hold cut to one cycle and with the staging buffer's reset of a
 lane's write position removed. Model tests went from 131 to 158, and every earlier case
-regenerates byte-identical. Sign-off's mutants drew five changes of the new lane logic
-(the drop on arrival, the word pair's request term and the stream's buffer loads), and
-every one was caught, by test=overstate_max; no mutant of the new logic survived, and the
-lane's lines and branches are covered in full.
+regenerates byte-identical. Sign-off's mutants drew four changes of the new lane logic
+(the drop on arrival, the word pair's request term and two of the stream's buffer
+loads), and every one was caught, first by test=overstate_two in the release build's
+run; no mutant of the new logic survived. None fell in the release point's pass over
+unread words or the last row's hold, whose lines and branches are covered with the
+rest of the lane's.
 
 The bench's diff against release 1.3's patched bench adds 711 lines and removes 9. The
 removed lines are six comment lines made stale by the change (the last-step hold and
