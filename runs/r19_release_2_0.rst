@@ -87,7 +87,7 @@ with the top's credit hold cut to one cycle and with the staging buffer's reset 
 lane's write position removed. Model tests went from 131 to 158, and every earlier case
 regenerates byte-identical. Sign-off's mutants drew four changes of the new lane logic
 (the drop on arrival, the word pair's request term and two of the stream's buffer
-loads), and every one was caught, first by test=overstate_two in the release build's
+loads), and every one was caught, first by test=overstate_two in the main build's
 run; no mutant of the new logic survived. None fell in the release point's pass over
 unread words or the last row's hold, whose lines and branches are covered with the
 rest of the lane's.
