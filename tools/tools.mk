@@ -32,12 +32,17 @@ SYNTH_MARGIN ?= 0.05
 SYNTH_VT_wde_lane  ?= LVT RVT
 SYNTH_VT_wde_stage ?= LVT RVT
 SYNTH_VT_wde_top   ?= LVT RVT
+SYNTH_VT_wde8_lane ?= LVT RVT
+SYNTH_VT_wde8_top  ?= LVT RVT
 
 SYNTH_MACROS_wde_lane  := fakeregfile_128x64
 SYNTH_MACROS_wde_stage := fakeram_256x64
 SYNTH_MACROS_wde_top   :=
+SYNTH_MACROS_wde8_lane := fakeregfile_128x64
+SYNTH_MACROS_wde8_top  :=
 
-SYNTH_BLACKBOXES_wde_top := wde_lane wde_stage
+SYNTH_BLACKBOXES_wde_top  := wde_lane wde_stage
+SYNTH_BLACKBOXES_wde8_top := wde8_lane wde_stage
 
 SYNTH_NETLISTS := $(foreach level,$(LEVELS),build/synth/$(level)/$(level).v)
 
@@ -85,9 +90,13 @@ EQ_ROOT = $(realpath build)/eq
 EQ_CLOCKS_wde_lane  := core_clk
 EQ_CLOCKS_wde_stage := core_clk
 EQ_CLOCKS_wde_top   := core_clk fab_clk
+EQ_CLOCKS_wde8_lane := core_clk
+EQ_CLOCKS_wde8_top  := core_clk fab_clk
 EQ_RESETS_wde_lane  := core_rst_n=0
 EQ_RESETS_wde_stage := core_rst_n=0
 EQ_RESETS_wde_top   := core_rst_n=0 fab_rst_n=0
+EQ_RESETS_wde8_lane := core_rst_n=0
+EQ_RESETS_wde8_top  := core_rst_n=0 fab_rst_n=0
 
 # The newest of the synthesized netlist and the layout's netlists
 eq_netlist = $(or $(EQ_NETLIST_$(1)),$(firstword $(shell ls -t build/synth/$(1)/$(1).v $(wildcard build/layout/$(1)/*.v) 2>/dev/null)))
