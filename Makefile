@@ -5,7 +5,10 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-LEVELS := wde_lane wde_stage wde_top
+# Release 2.0's levels, then the eight-stream derivative's, which reuses
+# release 2.0's staging buffer.
+LEVELS      := wde_lane wde_stage wde_top wde8_lane wde8_top
+WDE8_LEVELS := wde8_lane wde8_top
 
 # The kit's platform files lie under the flow scripts' folder, which the
 # machine's environment names; a bare environment gets the usual place.
@@ -23,6 +26,14 @@ RTL_COMMON    := $(sort $(wildcard rtl/common/*.sv))
 RTL_wde_lane  := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv)))
 RTL_wde_stage := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/stage/*.sv)))
 RTL_wde_top   := $(call ordered,$(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/stage/*.sv rtl/top/*.sv)))
+
+# The derivative's lane and top are derived from release 2.0's (make
+# derive-wde8) and take the same units.
+RTL_LANE_UNITS := $(filter-out rtl/lane/wde_lane.sv,$(sort $(wildcard rtl/lane/*.sv)))
+RTL_TOP_UNITS  := $(filter-out rtl/top/wde_top.sv,$(sort $(wildcard rtl/top/*.sv)))
+RTL_wde8_lane  := $(call ordered,$(RTL_COMMON) rtl/wde8/wde8_lane.sv $(RTL_LANE_UNITS))
+RTL_wde8_top   := $(call ordered,$(RTL_COMMON) rtl/wde8/wde8_lane.sv $(RTL_LANE_UNITS) \
+                    $(sort $(wildcard rtl/stage/*.sv)) $(RTL_TOP_UNITS) rtl/wde8/wde8_top.sv)
 
 # A metal-only change on the routed layout (eco/eco.mk) takes its RTL and
 # bench changes as patches in eco/, applied to a copy of rtl/ and tb/, so
@@ -74,7 +85,16 @@ sim: simulate
 synth-lane:  build/synth/wde_lane/wde_lane.v
 synth-stage: build/synth/wde_stage/wde_stage.v
 synth-top:   build/synth/wde_top/wde_top.v
+synth-lane8:  build/synth/wde8_lane/wde8_lane.v
+synth-top8:   build/synth/wde8_top/wde8_top.v
 synth: synth-lane synth-stage synth-top
+
+# The derivative's sources from release 2.0's
+derive-wde8:
+	python3 scripts/derive_wde8.py
+
+check-derived:
+	python3 scripts/derive_wde8.py --check
 
 # ----------------------------------------------------------------------------
 # Equivalence

@@ -11,6 +11,10 @@ LAYOUT_THREADS := 8
 
 LAYOUT_LEVELS := wde_lane wde_stage wde_top
 
+# The eight-stream derivative: its own lane and top, on release 2.0's
+# staging buffer
+WDE8_LAYOUT_LEVELS := wde8_lane wde8_top
+
 # Every level is laid out from the sources in rtl/. This layout is also the
 # base that a later metal-only change (eco/eco.mk) starts from.
 BASE_DIR := build/layout
@@ -19,6 +23,8 @@ LAYOUT_LIBRARY := $(wildcard flow/lib/*.tcl) $(LAYOUT_HOOKS)
 LAYOUT_NETLIST_wde_lane  ?= build/synth/wde_lane/wde_lane.v
 LAYOUT_NETLIST_wde_stage ?= build/synth/wde_stage/wde_stage.v
 LAYOUT_NETLIST_wde_top   ?= build/synth/wde_top/wde_top.v
+LAYOUT_NETLIST_wde8_lane ?= build/synth/wde8_lane/wde8_lane.v
+LAYOUT_NETLIST_wde8_top  ?= build/synth/wde8_top/wde8_top.v
 
 # The top is placed on the abstracts of its routed partitions and timed with
 # their views, one Liberty file a corner.
@@ -27,6 +33,12 @@ VIEW_CORNERS    := slow typical fast
 PARTITION_LEFS  := $(foreach level,$(PARTITIONS),$(BASE_DIR)/$(level)/$(level).lef)
 PARTITION_LIBS  := $(foreach level,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),$(BASE_DIR)/$(level)/$(level)_$(corner).lib))
 PARTITION_VIEWS := $(PARTITION_LEFS) $(PARTITION_LIBS)
+
+WDE8_PARTITIONS := wde8_lane wde_stage
+WDE8_PARTITION_VIEWS := $(foreach level,$(WDE8_PARTITIONS),$(BASE_DIR)/$(level)/$(level).lef \
+                          $(foreach corner,$(VIEW_CORNERS),$(BASE_DIR)/$(level)/$(level)_$(corner).lib))
+PARTITION_VIEWS_wde_top  := $(PARTITION_VIEWS)
+PARTITION_VIEWS_wde8_top := $(WDE8_PARTITION_VIEWS)
 
 # GDS of the kit's cells, and the LEF files that the DEF is read with
 KIT_DIR      := $(FLOW_HOME)/platforms/asap7
@@ -38,6 +50,9 @@ MACRO_LEFS_wde_lane  := $(KIT_DIR)/lef/fakeregfile_128x64.lef
 MACRO_LEFS_wde_stage := $(KIT_DIR)/lef/fakeram_256x64.lef
 MACRO_LEFS_wde_top   := $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeram_256x64.lef $(PARTITION_LEFS)
 MACRO_GDS_wde_top    := $(foreach level,$(PARTITIONS),$(BASE_DIR)/$(level)/final.gds)
+MACRO_LEFS_wde8_lane := $(MACRO_LEFS_wde_lane)
+MACRO_LEFS_wde8_top  := $(MACRO_LEFS_wde_top:$(BASE_DIR)/wde_lane/wde_lane.lef=$(BASE_DIR)/wde8_lane/wde8_lane.lef)
+MACRO_GDS_wde8_top   := $(foreach level,$(WDE8_PARTITIONS),$(BASE_DIR)/$(level)/final.gds)
 
 # The kit's macros have no layout and stay empty cells of the GDS.
 EMPTY_CELLS := fake.*
@@ -47,6 +62,8 @@ EMPTY_CELLS := fake.*
 STREAM_SCRIPT_wde_lane  := flow/stream.py
 STREAM_SCRIPT_wde_stage := flow/stream.py
 STREAM_SCRIPT_wde_top   := flow/wde_top/stream.py
+STREAM_SCRIPT_wde8_lane := flow/stream.py
+STREAM_SCRIPT_wde8_top  := flow/wde_top/stream.py
 
 # The spare pictures show the die and the M2 wires, with the islands marked
 # over them.
@@ -54,6 +71,8 @@ SPARE_PICTURE_LAYERS := 235 20
 SPARE_PICTURE_RESOLUTION_wde_lane  := 0.05
 SPARE_PICTURE_RESOLUTION_wde_stage := 0.1
 SPARE_PICTURE_RESOLUTION_wde_top   := 0.4
+SPARE_PICTURE_RESOLUTION_wde8_lane := 0.05
+SPARE_PICTURE_RESOLUTION_wde8_top  := 0.4
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -68,7 +87,7 @@ run_layout = mkdir -p $(BASE_DIR)/$(1) && \
 
 define layout_level
 $(BASE_DIR)/$(1)/floorplan.odb: $(LAYOUT_NETLIST_$(1)) flow/sdc/$(1).sdc flow/$(1)/setup.tcl \
-		flow/$(1)/floorplan.tcl $(LAYOUT_LIBRARY) $(if $(filter wde_top,$(1)),$(PARTITION_VIEWS))
+		flow/$(1)/floorplan.tcl $(LAYOUT_LIBRARY) $(PARTITION_VIEWS_$(1))
 	$$(call run_layout,$(1),floorplan)
 
 $(BASE_DIR)/$(1)/place.odb: $(BASE_DIR)/$(1)/floorplan.odb flow/$(1)/place.tcl $(LAYOUT_LIBRARY)
@@ -106,7 +125,7 @@ $(BASE_DIR)/$(1)/check_floorplan.log: $(BASE_DIR)/$(1)/place.odb scripts/check_f
 	    status=$$$$?; grep -E "^(ok|FAIL) |check_floorplan" $$@.new; mv $$@.new $$@; exit $$$$status
 endef
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+$(foreach level,$(LAYOUT_LEVELS) $(WDE8_LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 
 # Views of a routed partition, each corner in a session of its own
 define partition_views
@@ -118,13 +137,13 @@ $(BASE_DIR)/$(1)/$(1)_%.lib: $(BASE_DIR)/$(1)/final.odb flow/views.tcl
 $(BASE_DIR)/$(1)/$(1).lef: $(BASE_DIR)/$(1)/$(1)_slow.lib ;
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call partition_views,$(level))))
+$(foreach level,$(PARTITIONS) wde8_lane,$(eval $(call partition_views,$(level))))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-layout_short = $(patsubst wde_%,%,$(1))
+layout_short = $(patsubst wde8_%,%8,$(patsubst wde_%,%,$(1)))
 
 define layout_targets
 floorplan-$(call layout_short,$(1)): $(BASE_DIR)/$(1)/floorplan.odb
@@ -139,7 +158,7 @@ check-floorplan-$(call layout_short,$(1)): $(BASE_DIR)/$(1)/check_floorplan.log
         check-floorplan-$(call layout_short,$(1))
 endef
 
-$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
+$(foreach level,$(LAYOUT_LEVELS) $(WDE8_LAYOUT_LEVELS),$(eval $(call layout_targets,$(level))))
 
 # The checker must fail on a damaged copy of the placed lane.
 check-floorplan-selftest: $(BASE_DIR)/wde_lane/place.odb scripts/check_floorplan.tcl
@@ -178,4 +197,7 @@ base-digest: $(BASE_FILES)
 bumps: $(BASE_DIR)/wde_top/floorplan.odb scripts/layout_bumps.py
 	python3 scripts/layout_bumps.py $(BASE_DIR)/wde_top/floorplan.def --update signoff/wde_top.toml > /dev/null
 
-.PHONY: bumps
+bumps-top8: $(BASE_DIR)/wde8_top/floorplan.odb scripts/layout_bumps.py
+	python3 scripts/layout_bumps.py $(BASE_DIR)/wde8_top/floorplan.def --update signoff/wde8_top.toml > /dev/null
+
+.PHONY: bumps bumps-top8

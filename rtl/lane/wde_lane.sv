@@ -32,7 +32,8 @@ module wde_lane #(
   // Tile shape
   // --------------------------------------------------------------------------
 
-  localparam int ROWS        = (STREAMS == 8) ? 256 : 252;
+  // 252 rows at every stream count: 252 divides among 6, 7 and 8 streams.
+  localparam int ROWS        = 252;
   localparam int WEIGHTS     = 8 * ROWS;
   localparam int STEPS       = WEIGHTS / STREAMS;
   localparam int PLANE_WORDS = WEIGHTS / 16;

@@ -15,7 +15,8 @@ module wde_header_check #(
 );
 
   // Lane word count limits
-  localparam int ROWS         = (STREAMS == 8) ? 256 : 252;
+  // 252 rows at every stream count
+  localparam int ROWS         = 252;
   localparam int PLANE_WORDS  = ROWS * 8 / 16;
   localparam int STEPS        = (ROWS * 8 + STREAMS - 1) / STREAMS;
   localparam int STREAM_WORDS = (STEPS * 20 + 127) / 128;

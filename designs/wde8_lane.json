@@ -1,0 +1,88 @@
+{
+  "top": "wde8_lane",
+  "files": [
+    "rtl/common/wde_bank_ram.sv",
+    "rtl/common/wde_clock_gate.sv",
+    "rtl/common/wde_fifo_ram.sv",
+    "rtl/common/wde_sync.sv",
+    "rtl/wde8/wde8_lane.sv",
+    "rtl/lane/wde_lane_code_bank.sv",
+    "rtl/lane/wde_lane_codebook.sv",
+    "rtl/lane/wde_lane_control.sv",
+    "rtl/lane/wde_lane_fifo.sv",
+    "rtl/lane/wde_lane_merge.sv",
+    "rtl/lane/wde_lane_plane.sv",
+    "rtl/lane/wde_lane_prefix.sv",
+    "rtl/lane/wde_lane_queue.sv",
+    "rtl/lane/wde_lane_request.sv",
+    "rtl/lane/wde_lane_stream.sv",
+    "rtl/lane/wde_lane_symbol.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "wde8_lane_tb",
+    "files": [
+      "tb/wde8/wde8_tb_pkg.sv",
+      "tb/wde_case_pkg.sv",
+      "tb/wde8/wde8_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases8/lane_stream",
+      "tests/cases8/lane_escape",
+      "tests/cases8/lane_error",
+      "tests/cases8/lane_overstate",
+      "tests/cases8/lane_unread",
+      "tests/cases8/lane_overstate_one",
+      "tests/cases8/lane_overstate_two",
+      "tests/cases8/lane_overstate_max"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=stream",
+      "+test=stall +seed=1",
+      "+test=escape",
+      "+test=flush",
+      "+test=code_error",
+      "+test=overstate",
+      "+test=overstate_next",
+      "+test=unread",
+      "+test=overstate_one",
+      "+test=overstate_two",
+      "+test=overstate_max",
+      "+test=overstate_late"
+    ]
+  },
+  "spec": null,
+  "model": null,
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "flow/sdc/wde8_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
