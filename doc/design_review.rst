@@ -15,15 +15,20 @@ on those spares (run r18). Rows C11 and C12 were found by the bench of release 1
 are fixed in the RTL of release 2.0, which also carries the fixes of rows C8 and C9 in
 its RTL (run r19). Rows R1 to R9 come from a review of release 2.0's specification
 change, made before its RTL by working the overstated cases, resets and aborts amid
-unread words and the credit counts through the specification alone. An open row has no
-fix in the design, or a fix in part, and its Fix column gives the reason.
+unread words and the credit counts through the specification alone. Rows D1 to D5 come
+from the review of the derivative wde8 (Architecture Plan, section 9), made before its
+design work by working its cases through the plan, the released specification,
+interface and bus plan, and the staging buffer's RTL. An open row has no fix in the
+design, or a fix in part, and its Fix column gives the reason. A row of the derivative
+also stays open until the runs that cover it have passed.
 
 Bench runs are named by their test argument, in the top-level testbench (top bench) or
 in the testbench of the lane or the staging buffer, and the layout runs by the check
 that they feed. Every bench run, sign-off check and own check that the table names
 passed in run r11, the final sign-off of every level, or in the later run that its row
 names, and the reference model's tests pass. The CI floorplan check runs on every
-landing and was not run again for r11.
+landing and was not run again for r11. The runs that rows D1 to D5 name are the
+derivative's (r20), and of these only the placed trial of row D3 has been run.
 
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | No.  | Failing case                                 | Severity  | Fix                                  | State  | Covered by               |
@@ -139,8 +144,8 @@ landing and was not run again for r11.
 |      | met by any implementation. A 256-row tile    | at 6 or 7 | streams, since 2,016 weights divide  |        | 6, 7 and 8 streams, top  |
 |      | takes 342 steps at 6 streams, 23.95 weights  | streams   | by 6, 7 and 8. The fix is in use,    |        | bench run test=workload  |
 |      | a cycle against 24, and 293 at 7, 27.96      | only      | because the design is built with 6   |        | (rate at least 24),      |
-|      | against 28.                                  |           | streams and 252 rows.                |        | stage bench run          |
-|      |                                              |           |                                      |        | test=fill                |
+|      | against 28.                                  |           | streams and 252 rows. Row D2 takes   |        | stage bench run          |
+|      |                                              |           | 252 rows to 8 streams too.           |        | test=fill                |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | S4   | Resident experts used up the eight entries.  | serious   | Residency is one bit per expert      | fixed  | top bench run test=queue |
 |      | With eight experts fetched and in use,       |           | outside the entries, and an entry is |        |                          |
@@ -384,4 +389,54 @@ landing and was not run again for r11.
 |      | lane pauses only for data, the reason for    |           | the interface, section 9.1,          |        |                          |
 |      | the N check, the signed abort count, arrival |           | corrected.                           |        |                          |
 |      | against write.                               |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| D1   | The derivative's die came out at 2.67 to 1.  | serious   | The lanes grow in height too, with   | open   | sign-off's aspect goal   |
+|      | The hard staging buffer fixes the die at     |           | cores of 69.444 × 138.240 um (1,286  |        | at wde8_top, the CI      |
+|      | 193.05 um high and the lane cores at 126.36  |           | sites by 512 rows) at 56%. The die   |        | floorplan check of the   |
+|      | um between the corridors, so an 8-stream     |           | is about 490 × 204 um (2.4 to 1),    |        | derivative, the flat     |
+|      | lane of about 9,580 um2 of core at 56% is    |           | with the staging buffer at the south |        | timing of lane 0's write |
+|      | about 75.8 um wide and the die about 515 um  |           | end of the east column and its       |        | bus (run r20)            |
+|      | wide (run r02 measured 2.67 to 1), against   |           | ``wr_`` pins on the south corridor's |        |                          |
+|      | the aspect goal of 2.3 to 2.5.               |           | band (Ladysmith-WDE Specification,   |        |                          |
+|      |                                              |           | section 12.4).                       |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| D2   | ROWS followed STREAMS in the released        | serious   | ROWS is 252 at every stream count in | open   | the lane and top benches |
+|      | sources. The lane, the header checks, the    |           | the lane, the header checks, the     |        | at 8 streams against the |
+|      | reference model, the bench package and       |           | reference model, the bench package   |        | model, sign-off's rate   |
+|      | specification sections 3.1 and 6 set 256     |           | and the specification (sections 3.1  |        | goal of 32.0 at          |
+|      | rows at 8 streams. Such a lane decodes 256   |           | and 6). At 6 streams nothing         |        | wde8_top, release 2.0's  |
+|      | rows into a staging buffer that sends 252    |           | changes, and release 2.0's           |        | base digest equal to run |
+|      | and grants at row 248, so every tile loses   |           | synthesized netlists are             |        | r19's (run r20)          |
+|      | rows 252 to 255 and a fill takes 256 cycles  |           | byte-identical after the change.     |        |                          |
+|      | against a send of 252 (at most 31.5 weights  |           |                                      |        |                          |
+|      | a cycle). A top built the same way rejects   |           |                                      |        |                          |
+|      | the word count of every 252-row tile.        |           |                                      |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| D3   | The 8-stream stream loop was not shown to    | serious   | A placed trial of wde8_lane at its   | open   | the placed trial (run    |
+|      | close. The only placed 8-stream lane (run    |           | 56% outline came before the outline  |        | r20), sign-off of        |
+|      | r02, at 65%) missed setup by 34 ps on        |           | was fixed. Its worst setup slack at  |        | wde8_lane                |
+|      | g_stream[6].u_stream.pointer. At 6 streams   |           | SS is +59.5 ps with an ideal clock   |        |                          |
+|      | the worst path already runs through the step |           | and with scan flops, clock gates,    |        |                          |
+|      | enable into the pointer, and at 8 streams    |           | derates and 30 ps of uncertainty in, |        |                          |
+|      | that enable drives eight loops.              |           | on the loop from                     |        |                          |
+|      |                                              |           | g_stream[6].u_stream.pointer[6] to   |        |                          |
+|      |                                              |           | pointer[5] (run r20), so no RTL      |        |                          |
+|      |                                              |           | change was needed.                   |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| D4   | The hard staging buffer's IR drop at the     | minor     | None in the design. The staging      | open   | the IR split check at    |
+|      | full rate was not shown. It was signed off   |           | buffer's drop, and the top's drop    |        | the derivative's         |
+|      | with its banks busy in 75% of cycles, and at |           | added to the larger partition drop,  |        | workload (run r20)       |
+|      | 8 streams they are busy in every cycle,      |           | are measured at the derivative's     |        |                          |
+|      | which gives about 0.44% (est.) against its   |           | workload (Ladysmith-WDE              |        |                          |
+|      | 0.5% share.                                  |           | Specification, section 12.6).        |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| D5   | One row a cycle across a tile boundary was   | minor     | None. The reads at a tile boundary   | open   | a lane bench run at 8    |
+|      | not shown at 8 streams. The next tile's      |           | are not derived at 8 streams         |        | streams whose tiles      |
+|      | plane words 4 and 5 rank behind the eight    |           | (Ladysmith-WDE Specification,        |        | place every stream's     |
+|      | streams' second words among its early reads, |           | section 4.2), so the bench decides.  |        | second word as late as   |
+|      | so step 8 has one read to spare, and every   |           |                                      |        | the format admits,       |
+|      | stream's second word placed late would stall |           |                                      |        | checked for no lost      |
+|      | a step.                                      |           |                                      |        | cycle, and the top       |
+|      |                                              |           |                                      |        | bench's workload rate of |
+|      |                                              |           |                                      |        | 32.0 (run r20)           |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+

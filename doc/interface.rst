@@ -38,6 +38,10 @@ The behaviour of the ports during and after a reset of either domain is given in
 Ladysmith-WDE Specification, section 10. The ports of the two partitions are given in
 section 9.
 
+The derivative's top, wde8_top, has the ports, edges, budgets, resets, scan chains and
+registers of wde_top that this document gives. It differs at its ports only in its rate
+(section 5), and its lane, wde8_lane, in the figures of section 9.3.
+
 2. Clocks, resets and scan
 ==========================
 
@@ -173,8 +177,11 @@ me_ready high in the cycle 4 cycles before me_last therefore receives a full til
 waits in the cycle after me_last, with no idle cycle.
 
 At the full rate of 6 streams a tile is full every 336 cycles, so a matrix engine that
-holds me_ready high receives 252 beats and then 84 idle cycles for each tile. Tiles are
-sent in fetch order and, within an expert, in tile order.
+holds me_ready high receives 252 beats and then 84 idle cycles for each tile. In
+wde8_top a tile is full every 252 cycles at the full rate, so a matrix engine that holds
+me_ready high receives the tiles back to back with no idle cycle, and a cycle in which a
+send waits for me_ready is lost to the rate. Tiles are sent in fetch order and, within
+an expert, in tile order.
 
 me_abort pulses for one cycle in which me_valid is low. It follows the last beat of all
 tiles that were full when the abort reached the staging buffer, and it does not wait for
@@ -560,3 +567,37 @@ A ctl_flush pulse in cycle F has the following effect at the pins:
 - buf_go is low in cycles F + 1 and F + 2,
 - each empty buffer is granted in cycle F + 3 or F + 4, the buffer to be filled next
   first, and a full buffer that waits for me_ready is kept and sent.
+
+9.3 Eight-stream lane
+---------------------
+
+The derivative's lane, wde8_lane, has the ports, widths, pin edges and port budgets of
+wde_lane (section 9.1), and its rules for ``in_``, buf_go and ctl_flush are the same. The
+figures that follow from its 8 streams are given in the following table beside those of
+wde_lane. A tile has 252 rows in both, so it takes 336 steps at 6 streams and 252 at 8.
+
++--------------------------------------------------+--------------------+--------------------+
+| Figure                                           | wde_lane,          | wde8_lane,         |
+|                                                  | 6 streams          | 8 streams          |
++==================================================+====================+====================+
+| output rows a cycle, at most                     | 0.75               | 1                  |
++--------------------------------------------------+--------------------+--------------------+
+| words of the lane's sequence per tile, N         | 148 to 448         | 146 to 450         |
++--------------------------------------------------+--------------------+--------------------+
+| last row of a tile whose last word is at         | c + 4              | c + 4              |
+| in_valid in cycle c, if its last step was taken  |                    |                    |
+| by cycle c + 1                                   |                    |                    |
++--------------------------------------------------+--------------------+--------------------+
+| last row of such a tile in every case, by cycle  | c + 607            | c + 523            |
+| c + steps + 271                                  |                    |                    |
++--------------------------------------------------+--------------------+--------------------+
+| every credit of the tile sent, after its last    | 256 cycles         | 256 cycles         |
+| row                                              |                    |                    |
++--------------------------------------------------+--------------------+--------------------+
+
+At the full rate a lane of wde8_top emits a row in every cycle, from a tile's first row
+through the tiles that follow, and the staging buffer's grant 5 cycles before a send's
+me_last (section 9.2) leaves it no spare cycle (Ladysmith-WDE Specification, section
+12.3). The sender's limit of 128 outstanding words, the two grants that the lane keeps,
+the earliest first row in cycle G + 2 after a buf_go pulse in cycle G, and the effect
+of a ctl_flush pulse are those of section 9.1.

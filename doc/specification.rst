@@ -11,8 +11,10 @@ routed experts from LPDDR over an AXI4 read port, decodes them in four decoder l
 writes the weights into a double-buffered staging buffer, which the matrix engine reads.
 A router link tells the block which experts to fetch, by score, and a 32-bit AHB-Lite
 slave holds its registers. The block sustains 4 × STREAMS weights a cycle, which is 24
-weights or 48 GB/s at 1.0 GHz with the built value of 6 streams. It is built in ASAP7,
-and the chip carries two instances, one for each matrix engine.
+weights or 48 GB/s at 1.0 GHz with release 2.0's value of 6 streams. The derivative wde8
+builds the same block with 8 streams a lane and sustains 32 weights or 64 GB/s (section
+12). It is built in ASAP7, and the chip carries two instances, one for each matrix
+engine.
 
 Figures marked (est.) are plan estimates, which trial synthesis and the layout runs
 replace. Figures that rest on the typical-only SRAM models are marked the same way.
@@ -68,9 +70,10 @@ STREAMS  Lane cells
 8        28,398
 =======  ==========
 
-STREAMS is therefore 6 in this design. It is set by its default value in the lane, never
-by an override at the instance, and the defaults of the staging buffer's ROWS and of the
-top's stream count match it.
+STREAMS is therefore 6 in release 2.0. It is set by its default value in the lane, never
+by an override at the instance, and the top's stream count matches it. The staging
+buffer's ROWS is 252 at every stream count (section 6). The derivative's lane, wde8_lane,
+is a module of its own whose default is 8 (section 12).
 
 1.2 Data flow
 -------------
@@ -123,30 +126,32 @@ scan_in and scan_out bits  Chains of
 3.1 Tile
 --------
 
-A tile holds ROWS rows of 32 BF16 weights and fills one staging buffer. ROWS is 252 in
-this design (section 6), so a tile holds 8,064 weights, 15.75 KB decoded. A weight is
-{sign, exponent[7:0], mantissa[6:0]}. The exponent is Huffman coded, and the raw byte
-{sign, mantissa[6:0]} travels in a byte plane.
+A tile holds ROWS rows of 32 BF16 weights and fills one staging buffer. ROWS is 252 at
+every stream count (section 6), so a tile holds 8,064 weights, 15.75 KB decoded. A
+weight is {sign, exponent[7:0], mantissa[6:0]}. The exponent is Huffman coded, and the
+raw byte {sign, mantissa[6:0]} travels in a byte plane.
 
 The lane whose column slot is s decodes columns 8s to 8s + 7 of each row. Within the
 lane, weight i = 8r + c is the weight of row r and column 8s + c, for i = 0 to 8 × ROWS
 − 1. Stream j decodes the weights with i mod STREAMS = j in increasing order, so step n
 of the tile decodes weights n × STREAMS to n × STREAMS + STREAMS − 1, one for each
-stream. At 6 streams, four steps decode three rows.
+stream. At 6 streams four steps decode three rows, and at 8 streams each step decodes
+one row.
 
 The quantities that follow from STREAMS are given in the following table. Wmax is the
 largest chunk of one stream in words, at 20 bits a symbol.
 
-=================================  =================  ==========  ==========
-Quantity                           6 streams (built)  7 streams   8 streams
-=================================  =================  ==========  ==========
-ROWS                               252                252         256
-Weights per lane and tile          2,016              2,016       2,048
-Steps per tile                     336                288         256
-Plane words per lane and tile, PW  126                126         128
-Wmax = ceil(20 × steps / 128)      53                 45          40
-Words of a lane per tile, N        148 to 448         151 to 445  148 to 452
-=================================  =================  ==========  ==========
+=================================  ==========  ==========  ===========
+Quantity                           6 streams   7 streams   8 streams
+                                   (wde_lane)              (wde8_lane)
+=================================  ==========  ==========  ===========
+ROWS                               252         252         252
+Weights per lane and tile          2,016       2,016       2,016
+Steps per tile                     336         288         252
+Plane words per lane and tile, PW  126         126         126
+Wmax = ceil(20 × steps / 128)      53          45          40
+Words of a lane per tile, N        148 to 448  151 to 445  146 to 450
+=================================  ==========  ==========  ===========
 
 3.2 Canonical code
 ------------------
@@ -266,9 +271,9 @@ the requests in the order raised. The next tile's sequence follows at once.
 
 The rule is evaluated for n = 0 to steps − 1 only. With exact chunk lengths every word
 has been requested by then, because each chunk word holds bits that a step takes and the
-plane's last request comes at step 326 at 6 streams. With chunk lengths that overstate
-the data (section 4.4), the chunk words that the rule has not requested by then are the
-tile's unread words. They follow the requests, stream 0's first and each stream's in
+plane's last request comes at step 326 at 6 streams and at step 245 at 8. With chunk
+lengths that overstate the data (section 4.4), the chunk words that the rule has not
+requested by then are the tile's unread words. They follow the requests, stream 0's first and each stream's in
 increasing index, so N still counts every word.
 
 For example, a tile at 6 streams begins H0 to H3, then P and S0 to S5 for step 0, P and
@@ -313,9 +318,10 @@ independently. The parts are given in the following table.
 The words of steps 0 to 6 need no decoded data to place. No stream can ask for a third
 word before step 7, because a step takes at most 20 bits, and the plane's first requests
 depend on the step count alone. At 6 streams they are 22 words: H0 to H3, P and S0 to S5
-of steps 0 and 1, and P of steps 2, 3, 4 and 6. They are read header first, then each
-stream's first word, the first two plane words, each stream's second word and the rest
-of the plane. A consumer takes its early words of a tile only after it has no request
+of steps 0 and 1, and P of steps 2, 3, 4 and 6. At 8 streams they are 26 words: H0 to
+H3, P and S0 to S7 of steps 0 and 1, and P of steps 2 to 5. They are read header first,
+then each stream's first word, the first two plane words, each stream's second word and
+the rest of the plane. A consumer takes its early words of a tile only after it has no request
 of the previous tile left unread, and either it has requested every word of the previous
 tile or the previous tile's last step has been taken. The tile's request counts start
 past the early words.
@@ -355,7 +361,10 @@ and four plane words requested and untaken. These bounds show that the buffers n
 hold back a read. That the reads keep pace with the steps at the full rate is not
 derived here. It rests on the lane testbench's stream run, which checks 0.75 output
 words a cycle over six tiles fed as fast as the credits allow, and on the sustained
-workload's rate (section 8).
+workload's rate (section 8). The plane figures above are given at 6 streams. At 8
+streams a step takes 8 bytes, and the tile's last plane request comes at step 245, seven
+steps before its end. There the reads at a tile boundary rest on the derivative's lane
+and top testbenches (section 12.3).
 
 4.3 Why the order is per tile
 -----------------------------
@@ -378,8 +387,8 @@ The header checks of section 5.1 bound each W_j to ceil(steps / 128) to Wmax wor
 tie N to the chunk lengths, but they cannot see how many bits stream j's symbols take.
 A chunk length may therefore state more words than the symbols touch, in any stream and
 in every stream of a lane at once, up to Wmax words (53 at 6 streams, so 50 words over a
-stream whose symbols take 3 words). The lane decodes such a tile with the weights of its
-symbols. For every chunk layout that the checks admit:
+stream whose symbols take 3 words, and 40 at 8 streams). The lane decodes such a tile
+with the weights of its symbols. For every chunk layout that the checks admit:
 
 - the tile's weights are those of its symbols, as the reference model decodes them;
 - the tile takes exactly its N words, and the tiles after it decode correctly with no
@@ -433,12 +442,13 @@ granted by buf_go, with the tile's last word at in_valid in cycle c.
   written into the FIFO at the end of that cycle, and the registered flag that all N
   words are written releases the row in cycle c + 3.
 - In every case the last row is at out_valid by cycle c + steps + 271, which is c + 607
-  at 6 streams. From cycle c + 2 all words of the tile and of the tile before are in the
-  FIFO, and at most 128 of them are not yet read. The tile before has at most 10 steps
-  left, because the tile's early words were read after the tile before's last plane
-  request, at step 326. Each cycle until the tile's last step either takes a step, issues
-  a read or receives one, so the last step comes by c + 2 + 10 + steps + 2 × 128, and the
-  row reaches out_valid 3 cycles later.
+  at 6 streams and c + 523 at 8. From cycle c + 2 all words of the tile and of the tile
+  before are in the FIFO, and at most 128 of them are not yet read. The tile before has
+  at most 10 steps left, because the tile's early words were read after the tile
+  before's last plane request, at step 326 (at 8 streams 7 steps, after the request at
+  step 245). Each cycle until the tile's last step either takes a step, issues a read or
+  receives one, so the last step comes by c + 2 + 10 + steps + 2 × 128, and the row
+  reaches out_valid 3 cycles later.
 - Every credit of the tile's N words has been sent by 256 cycles after its last row
   leaves. By then every requested word of the tile has been read, and the release point
   passes the at most 128 remaining places, one a cycle, while the credit counter sends
@@ -532,17 +542,20 @@ that:
 - the four slots form a permutation of 0 to 3,
 - the four last-tile flags are equal,
 - 4 + PW + STREAMS ≤ N ≤ 4 + PW + STREAMS × Wmax in each lane, which is 4 + 126 + 6 =
-  136 ≤ N ≤ 4 + 126 + 6 × 53 = 448 at 6 streams.
+  136 ≤ N ≤ 4 + 126 + 6 × 53 = 448 at 6 streams and 4 + 126 + 8 = 138 ≤ N ≤ 4 + 126 +
+  8 × 40 = 450 at 8.
 
 At the tile's second beat it reads each lane's H1 and checks that:
 
 - each stream's chunk of W_j = ceil(len_j / 128) words has ceil(steps / 128) ≤ W_j ≤
-  Wmax, which is 257 ≤ len_j ≤ 6,784 bits at 6 streams,
+  Wmax, which is 257 ≤ len_j ≤ 6,784 bits at 6 streams and 129 ≤ len_j ≤ 5,120 bits at
+  8,
 - N = 4 + PW + W_0 + ... + W_(STREAMS−1) in each lane.
 
 A lane places each tile in its word sequence by N and requests words by the chunk
-lengths, so the check keeps every request of a tile within its N words. A failed check
-of H0 or H1 is a bad header.
+lengths, so the check keeps every request of a tile within its N words. Together the
+checks admit the word counts of section 3.1 (146 to 450 at 8 streams, since each chunk
+then has at least 2 words). A failed check of H0 or H1 is a bad header.
 
 The tile is L = max N beats long. Beat n goes to lane k if n < N_k and is dropped
 otherwise, which returns a credit. After the tile with the last-tile flag, the remaining
@@ -639,12 +652,13 @@ is in its last read. The timing at the ``me_`` pins is given in the Ladysmith-WD
 Interface, section 5.
 
 At 6 streams the lanes fill a buffer in 336 cycles and a send takes 252, so at the full
-rate the port is idle for 84 cycles between tiles. Sends follow each other without an
-idle cycle only when both buffers are full, which happens after the matrix engine has
-held me_ready low.
+rate the port is idle for 84 cycles between tiles. Sends then follow each other without
+an idle cycle only when both buffers are full, which happens after the matrix engine has
+held me_ready low. At 8 streams both take 252 cycles, and at the full rate the sends
+follow each other with no idle cycle (section 12.3).
 
 **Scheduled flip and buf_go.** At 8 streams each bank is busy in each cycle at the full
-rate, with 256 writes and 256 reads per buffer in each pair of tiles, so the flip is
+rate, with 252 writes and 252 reads per buffer in each pair of tiles, so the flip is
 scheduled instead of handshaken, and 6 streams use the same schedule. buf_go for a
 buffer is loaded at the edge at which the bank register takes read row ROWS − 4 (row
 248) of that buffer's send. The last row is read 4 edges later, and the next tile's
@@ -657,7 +671,8 @@ granted once.
 At 6 streams a send that starts as soon as its buffer is full grants that buffer again
 about 80 cycles before the lanes finish the tile that they are writing into the other
 buffer. A matrix engine that delays a send by less than that costs no rate. Only a
-longer delay, or a lane that runs dry, costs rate.
+longer delay, or a lane that runs dry, costs rate. At 8 streams there is no such margin
+(section 12.3).
 
 **Tags and abort notices.** Tags arrive on the ``ctl_tag_`` ports in tile order, one
 with each tile's first beat, and wait in a queue of eight entries. The tag at the head
@@ -687,16 +702,18 @@ STREAMS  ROWS  Weights per lane     Steps  Weights a cycle      Of 4 × STREAMS
 7        256   2,048 = 7 × 292 + 4  293    8,192 / 293 = 27.96  0.9985
 6        252   2,016 = 6 × 336      336    8,064 / 336 = 24.00  1.0
 7        252   2,016 = 7 × 288      288    8,064 / 288 = 28.00  1.0
-8        256   2,048 = 8 × 256      256    8,192 / 256 = 32.00  1.0
+8        252   2,016 = 8 × 252      252    8,064 / 252 = 32.00  1.0
 =======  ====  ===================  =====  ===================  ==============
 
 The partial last step of a 256-row tile cannot be recovered by any implementation, and
-the rate limit is a minimum of 4 × STREAMS. ROWS is therefore 252 for 6 or 7 streams and
-256 for 8, since 2,016 divides by 6, 7 and 8. The plane word count, the dispatcher's
-limits on N, the staging buffer's row counts, the send length and the row at which
-buf_go is loaded all follow ROWS. The design is built with 6 streams and 252 rows. 8
-streams with 256 rows remain a legal setting of the format, and the reference model
-supports all three values.
+the rate limit is a minimum of 4 × STREAMS. ROWS is therefore 252 at every stream count,
+since 2,016 divides by 6, 7 and 8. At 8 streams 256 rows would also divide evenly, but
+one tile size keeps the staging buffer, which depends on ROWS alone, and the tile that
+the matrix engine sees the same in release 2.0 and in the derivative. The plane word
+count, the dispatcher's limits on N, the staging buffer's row counts, the send length
+and the row at which buf_go is loaded all follow ROWS. wde_top is built with 6 streams
+and wde8_top with 8, both with 252 rows, and the reference model supports 6, 7 and 8
+streams.
 
 7. Fixed latencies
 ==================
@@ -732,8 +749,9 @@ Plan, section 5.
 
 The sustained rate is measured as the weights written into the staging buffer from its
 first write to its last in the sustained workload, over the cycles spanned, and it must
-be at least 4 × STREAMS, 24 weights a cycle. The lanes emit at most this rate, so tile
-boundaries and buffer flips must cost no cycle.
+be at least 4 × STREAMS, 24 weights a cycle in wde_top and 32 in wde8_top. The lanes emit
+at most this rate, so tile boundaries and buffer flips must cost no cycle. The figures
+below are those of wde_top, and section 12.3 gives the derivative's.
 
 At the sustained workload's mean of 11.3 bits a weight (its 24 tiles take 4,275 beats),
 a tile takes about B = 178 beats for 336 cycles of decoding. Its longest lane then holds
@@ -966,8 +984,9 @@ the clocks.
 11. Floorplan and clocking
 ==========================
 
-The sizes below are those of the layout at RTL freeze (runs r05 to r07); the plan's
-estimates are given beside them. The outline is fixed at RTL freeze.
+The sizes below are those of wde_top's layout at RTL freeze (runs r05 to r07); the plan's
+estimates are given beside them. The outline is fixed at RTL freeze. The derivative's
+outline is given in section 12.4.
 
 11.1 Outline
 ------------
@@ -1087,3 +1106,148 @@ top's at SS. The means of all levels lie within 40.3 ps of each other at SS (top
 r14); every port budget holds in the flat timing, with at least 12.5 ps of room (lane
 3's scan outputs at FF). fab_clk enters at the north edge over the west strip and reaches only the
 register block.
+
+12. Derivative wde8
+===================
+
+12.1 Levels
+-----------
+
+The derivative wde8 is the block of sections 1 to 11 built with 8 streams a lane, so it
+sustains 32 weights a cycle, 64 GB/s at 1.0 GHz. It has a lane and a top of its own and
+reuses release 2.0's hardened staging buffer, whose RTL, netlist, layout and views are
+unchanged. Release 2.0's three levels are built beside it as before. The levels are
+listed in the following table with the plan's cell counts, the first synthesis of the
+lane and the top (run r20, the staging buffer's from section 1.1) and the cell cap of
+each level's sign-off limits.
+
+==============  =========  ==================  ==================  ===========  ======  ======================
+Level           Module     Instances           Cells, plan (est.)  Cells,       Cell    Macros
+                                                                   synthesis    cap
+==============  =========  ==================  ==================  ===========  ======  ======================
+Top             wde8_top   1                   10,000              9,362        24,000  none
+Decoder lane    wde8_lane  u_lane0 to u_lane3  29,000 each         28,787 each  44,000  2 × fakeregfile_128x64
+Staging buffer  wde_stage  u_stage             20,000              8,636        40,000  16 × fakeram_256x64
+==============  =========  ==================  ==================  ===========  ======  ======================
+
+The caps of the lane and the top are twice the statement of work's estimates of 22,000
+and 12,000 cells. The lane's 28,787 cells include 6,803 registers and its two FIFO
+macros, in an area of 4,867.1 um2 with the macros.
+
+12.2 Configuration
+------------------
+
+wde8_lane is wde_lane with a STREAMS default of 8, and wde8_top is wde_top with a stream
+count of 8, built on wde8_lane. Neither level takes a parameter override at an instance.
+ROWS is 252, so a lane decodes 2,016 weights a tile in 252 steps of one row, and the
+quantities are those of the 8-stream column of section 3.1. The header checks take the
+8-stream ranges of section 5.1, and the dispatcher and the read credits follow STREAMS.
+The refill rule, the FIFO of 128 words, the stream and plane buffers, the fixed
+latencies of section 7 and the tiles seen at the ``me_`` port are those of release 2.0.
+
+The ports, prefixes, edges, clocks, modes, resets and their minimum length, I/O budgets,
+24 scan chains (section 2) and register map of wde8_top are those of wde_top, as the
+Ladysmith-WDE Interface gives them, so a chip takes either product on the same pins.
+wde8_lane has the ports of wde_lane, and the Ladysmith-WDE Interface, section 9.3, gives
+the figures at its pins that change.
+
+12.3 Rate and buffer flip
+-------------------------
+
+At the full rate each lane of wde8_top emits one row a cycle, so a tile of 8,064 weights
+takes 252 cycles, which is 32.0 weights a cycle. The lanes fill a buffer in 252 cycles
+and a send takes 252, so every bank of the staging buffer is busy in every cycle, and the
+scheduled flip of section 5.3 has no spare cycle. buf_go is loaded at read row 248 of a
+send, the next tile's first row is written in the cycle after the send's last read, and
+the lanes must finish the other buffer in time for its send to follow me_last without a
+gap. A lane never emits more than one row a cycle, so a cycle lost to a tile boundary, a
+header, a late grant, a lane that runs dry or a matrix engine that holds me_ready low is
+not made up later.
+
+Sign-off holds wde8_top to the limit of section 8 by its goals of a
+bench_weights_per_cycle of at least 32 with bench_streams_per_lane equal to 8, and a
+sustained_rate of at least 1.0. The reads at a tile boundary are not derived at 8 streams
+(section 4.2). They rest on a lane testbench run at 8 streams whose tiles place every
+stream's second word as late as the format admits and which allows no lost cycle
+(Ladysmith-WDE Design Review, row D5), and on the top testbench's sustained workload.
+
+At a mean of about 11.3 bits a weight a tile takes about 180 beats (est.) for 252 cycles
+of decoding, so the AXI port runs at about 71% of its peak, and the longest lane
+releases about r = 0.71 words a cycle. By the derivation of section 8 the full rate holds
+up to a NoC read latency of
+
+::
+
+   T = (128 - 16) / 0.71 - 8 - 3 ≈ 147 cycles (est.)
+
+The testbench's NoC model keeps T = 100.
+
+12.4 Floorplan
+--------------
+
+The derivative keeps the arrangement of section 11.1: the west strip, four lanes in a row
+between two corridors of 30 um, channels of 6 um where at most 12 um are allowed, and the
+staging buffer at the east end. An 8-stream lane needs about 9,600 um2 of core. At
+release 2.0's lane height it would be about 75.8 um wide and the die about 515 x 193 um,
+2.67 to 1 as run r02 measured, outside the top's aspect goal of 2.3 to 2.5. The
+lanes therefore grow in height as well as width.
+
+The lane's outline follows the rule of section 11.1, as the following table gives
+(synthesis and floorplan of run r20).
+
++----------------+------------+------------+------------+-------------------+-------------------+
+| Partition      | Cells      | Scan growth| Macros     | Core (W x H)      | Die (W x H)       |
+|                | (um2)      | (um2)      | (um2)      | (um)              | (um)              |
++================+============+============+============+===================+===================+
+| wde8_lane      | 4,316.7    | 495.9      | 561.8      | 69.444 x 138.240  | 71.604 x 140.400  |
++----------------+------------+------------+------------+-------------------+-------------------+
+
+The sum of 5,374.5 um2 over 0.56 is 9,597.3 um2. The core is 512 rows (138.240 um) high,
+the height that gives the die its aspect, and 1,286 sites (69.444 um) wide, the
+narrowest that holds that area, so the lane is at 55.98% at its outline. The die adds
+the ring of 1.08 um of section 11.1. The outline is fixed at the derivative's RTL freeze,
+and the macros and pins are placed as in section 11.2.
+
+A placed trial of wde8_lane at this outline met setup at SS with 59.5 ps to spare, with
+an ideal clock and with the scan flops, clock gates, derates and 30 ps of uncertainty in
+(run r20). Its worst path is the stream loop, from g_stream[6].u_stream.pointer[6] to
+pointer[5], so the lane needs no RTL change for timing. Run r02 had missed setup by
+34 ps on the same loop at 65%.
+
+In wde8_top the staging buffer (124.146 x 188.460 um) sits at the south end of the east
+column, with its ``wr_``, buf_go, clock, reset and scan pins on its west edge within the
+south corridor's band, as in section 11.2. The strip above it belongs to the top, and
+the east strip of 2 um for the ``me_`` port buffers is kept. The die is about 490 x
+204 um (est.), 2.4 to 1, within the aspect goal of 2.3 to 2.5. The power grid, the clock
+plan and the routing layers are those of section 11.
+
+12.5 Write bus and buf_go
+-------------------------
+
+The staging buffer is hardened with buf_go loaded at read row ROWS − 4 = 248, which
+counts the 5 edges of section 5.3 with no station on the write bus or on buf_go. A
+station would move the grant row, which is a change to the staging buffer. Each lane's
+write bus and buf_go in wde8_top therefore have no station and must close in one cycle
+within the staging buffer's ``wr_`` and buf_go budgets (Ladysmith-WDE Bus Plan, section
+4), and the write latency stays 3 cycles on every lane (section 7). The longest of these
+wires is lane 0's write bus, up to 314 um in release 2.0 (run r11), which the wider
+lanes lengthen by about 20 um (est.). It is checked by the flat timing of wde8_top. The
+read bus may take stations, the same number on every lane, within the read latency limit
+of 6 cycles.
+
+12.6 IR drop
+------------
+
+The staging buffer was signed off at release 2.0's rate, at which its banks are busy in
+75% of cycles. In wde8_top they are busy in every cycle, which raises its static drop to
+about 0.44% (est.) against its 0.5% share. The project's IR split check measures the
+staging buffer's drop, and the top's drop added to the larger partition drop of each
+rail, at the derivative's workload. The results are given in the following table, and
+release 2.0's in the Ladysmith-WDE Integration Notes, section 5.3.
+
+=================================  =====  =================  =================  ====
+Level                              Share  VDD                VSS                Run
+=================================  =====  =================  =================  ====
+wde_stage at 32 weights a cycle    0.5%   not yet measured   not yet measured   r20
+wde8_top and larger partition      3%     not yet measured   not yet measured   r20
+=================================  =====  =================  =================  ====
