@@ -11,7 +11,13 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-LEVELS = ("wde_lane", "wde_stage", "wde_top")
+# Levels of each product, lane, staging buffer and top; both share the
+# staging buffer
+PRODUCTS = {
+    "wde":  ("wde_lane", "wde_stage", "wde_top"),
+    "wde8": ("wde8_lane", "wde_stage", "wde8_top"),
+}
+LEVELS = PRODUCTS["wde"]
 
 # Instance names that the layout steps give the cells they insert
 KINDS = (
@@ -77,7 +83,7 @@ def hold_class(level, row):
     start, end = row["start"], row["end"]
     start_kind, end_kind = row["start_kind"], row["end_kind"]
     shift = "scan shift (SI)" if end.endswith("/SI") else "register to register"
-    if level == "wde_top":
+    if level == LEVELS[2]:
         start_part = start_kind == "macro" and PARTITION.match(start)
         end_part = end_kind == "macro" and PARTITION.match(end)
         if start_kind == "port":
@@ -114,8 +120,8 @@ def read_hold_rows(path):
 def level_of(flat_name):
     match = PARTITION.match(flat_name)
     if not match:
-        return "wde_top", flat_name
-    return ("wde_stage" if match.group(1) == "u_stage" else "wde_lane"), flat_name[match.end():]
+        return LEVELS[2], flat_name
+    return (LEVELS[1] if match.group(1) == "u_stage" else LEVELS[0]), flat_name[match.end():]
 
 
 def spread(values):
@@ -169,13 +175,16 @@ def hold_report(level_files, flat_file):
 
 
 def main():
+    global LEVELS
     parser = argparse.ArgumentParser()
+    parser.add_argument("--product", choices=sorted(PRODUCTS), default="wde")
     parser.add_argument("--def", dest="defs", action="append", default=[], metavar="LEVEL=PATH")
     parser.add_argument("--stage", default="final")
     parser.add_argument("--hold", action="append", default=[], metavar="LEVEL=CSV",
                         help="hold paths of a level (scripts/hold_level.tcl); gives the hold report instead")
     parser.add_argument("--flat-hold", metavar="CSV", help="hold paths of the flat netlist (scripts/flat_timing.tcl)")
     args = parser.parse_args()
+    LEVELS = PRODUCTS[args.product]
     if args.hold:
         try:
             return hold_report(dict(entry.split("=", 1) for entry in args.hold), args.flat_hold)
@@ -183,7 +192,7 @@ def main():
             print(f"FAIL {error}")
             return 1
     chosen = dict(entry.split("=", 1) for entry in args.defs)
-    macros = {"fakeram_256x64", "fakeregfile_128x64", "wde_lane", "wde_stage"}
+    macros = {"fakeram_256x64", "fakeregfile_128x64", LEVELS[0], LEVELS[1]}
     columns = ["logic", "repeaters", "port buffers", "hold buffers", "clock buffers", "spares", "placed cells", "macros"]
     print(f"{'level':<10}" + "".join(f"{column:>14}" for column in columns))
     status = 0

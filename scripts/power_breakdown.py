@@ -22,8 +22,12 @@ import re
 import sys
 from pathlib import Path
 
-LEVELS = ("wde_lane", "wde_stage", "wde_top")
-COPIES = {"wde_lane": 4, "wde_stage": 1, "wde_top": 1}
+# Lane, staging buffer and top of each product; both share the staging buffer
+PRODUCTS = {
+    "wde":  ("wde_lane", "wde_stage", "wde_top"),
+    "wde8": ("wde8_lane", "wde_stage", "wde8_top"),
+}
+COPIES = (4, 1, 1)
 CLASSES = ("clock tree", "registers", "combinational", "hold buffers", "repeaters", "spares", "macros")
 
 CLOCK_NAMES = re.compile(r"(clkbuf_|clkload|clock_macro_buffer|partition_clock_|clock_root_delay_|cts_)")
@@ -32,7 +36,7 @@ SPARE_NAMES = re.compile(r"spare_\d+_\d+_")
 REPEATER_NAMES = re.compile(r"((input|output)\d+|(rebuffer|split|wire|load_slew|max_cap|max_length|buffer)\d+"
                             r"|scan_enable_buffer_.*)$")
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
-MACROS = re.compile(r"^(fakeram|fakeregfile|wde_lane$|wde_stage$)")
+MACROS = re.compile(r"^(fakeram|fakeregfile|wde8?_lane$|wde_stage$)")
 
 
 def cell_class(name, master):
@@ -89,8 +93,10 @@ def level_power(folder):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", action="append", default=[], metavar="LABEL=FOLDER",
-                        help="folder that holds sign-off's wde_lane, wde_stage and wde_top outputs")
+                        help="folder that holds sign-off's outputs of the product's three levels")
+    parser.add_argument("--product", choices=sorted(PRODUCTS), default="wde")
     args = parser.parse_args()
+    levels = PRODUCTS[args.product]
     if not args.signoff:
         args.signoff = ["now=build/signoff"]
     status = 0
@@ -100,14 +106,14 @@ def main():
     for entry in args.signoff:
         label, root = entry.split("=", 1)
         whole = {name: 0.0 for name in CLASSES}
-        for level in LEVELS:
+        for copies, level in zip(COPIES, levels):
             try:
                 sums, total, spares = level_power(Path(root) / level)
             except (OSError, ValueError, KeyError) as error:
                 print(f"{label:<8} {level:<10} FAIL {error}")
                 status = 1
                 continue
-            if level == "wde_top":
+            if level == levels[2]:
                 # The partitions are macros of the top: their power is in their own levels.
                 sums["macros"] = 0.0
                 total = sum(sums.values())
@@ -118,7 +124,7 @@ def main():
             print(f"{label:<8} {level:<10}" + "".join(f"{sums[name]:>15.3f}" for name in CLASSES)
                   + f"{summed:>10.3f}{total:>10.3f}")
             for name in CLASSES:
-                whole[name] += COPIES[level] * sums[name]
+                whole[name] += copies * sums[name]
             notes.append(f"{label:<8} {level:<10} {spares['cells']:>5} spare cells: internal {spares['internal'] * 1e3:8.3f} uW, "
                          f"switching {spares['switching'] * 1e3:8.3f} uW, leakage {spares['leakage'] * 1e3:8.3f} uW")
         wholes[label] = whole
