@@ -7,10 +7,11 @@ import os
 import random
 import sys
 
-from . import decoder, encoder, hexfile, layout, weights
+from . import codebook, decoder, encoder, hexfile, layout, weights
 from .layout import (expert_line, retire_message, router_line, score_message,
                      tag_line, tile_rows)
-from .params import BEATS_PER_PAGE, BUILT_STREAMS, LANES, WORD_BITS, Shape
+from .params import (BEATS_PER_PAGE, BUILT_STREAMS, ESCAPE_BITS, LANE_COLUMNS, LANES,
+                     WORD_BITS, Shape)
 
 WORKLOAD_LATENCY = 100
 
@@ -255,18 +256,22 @@ def lane_escape(root, shape, note):
                      [False, True, False, False, True], seed=2)
 
 
+# Extra words of each stream in lane_overstate, cut to the stream count
+LANE_OVERSTATE_WORDS = [3, 1, 0, 2, 0, 5, 1, 4]
+
+
 def lane_overstate(root, shape, note):
     # A stream one word over reads it as its look-ahead word, and more than
     # one word over leaves words that no stream reads at the end of the tile.
     tiles = [trained(shape, 700 + index) for index in range(2)]
     return lane_case(root, "lane_overstate", shape, note, tiles, [False, True], seed=7,
-                     overstate={1: [3, 1, 0, 2, 0, 5]})
+                     overstate={1: LANE_OVERSTATE_WORDS[:shape.streams]})
 
 
 def lane_unread(root, shape, note):
-    # Every stream 23 words over: 138 words past the data, of which the
-    # streams read 6 as look-ahead words and leave 132 unread in the FIFO.
-    # The header checks admit up to 53 words over a stream.
+    # Every stream 23 words over. At 6 streams that is 138 words past the
+    # data, of which the streams read 6 as look-ahead words and leave 132
+    # unread in the FIFO, and at 8 streams 176 stay unread.
     tiles = [trained(shape, 750 + index) for index in range(2)]
     return lane_case(root, "lane_unread", shape, note, tiles, [False, True], seed=8,
                      overstate={1: [23] * shape.streams})
@@ -328,6 +333,208 @@ def lane_error(root, shape, note):
     tiles = [trained(shape, 300 + index) for index in range(3)]
     return lane_case(root, "lane_error", shape, note, tiles,
                      [False, True, True], seed=3, invalid=(3, 100))
+
+
+# ----------------------------------------------------------------------------
+# Tile boundaries and the last-row bound
+# ----------------------------------------------------------------------------
+
+# A tile's last row is at out_valid by cycle c + steps + 271, with the tile's
+# last word at in_valid in cycle c (Ladysmith-WDE Specification, section 4.4).
+LAST_ROW_MARGIN = 271
+
+
+def symbol_cost(code, value):
+    if value in code.codes:
+        return code.lengths[value]
+    return code.lengths[codebook.ESCAPE] + ESCAPE_BITS
+
+
+def set_lane_weights(tile, slot, values):
+    first = slot * LANE_COLUMNS
+    for index, value in enumerate(values):
+        tile[index // LANE_COLUMNS][first + index % LANE_COLUMNS] = value
+
+
+def straddles(total, last):
+    """A stream of total bits whose last symbol of last bits crosses a word boundary."""
+    return 1 <= total % WORD_BITS <= last - 1
+
+
+def nearest_straddle(total, last):
+    """The bit count nearest total at which a last symbol of last bits straddles."""
+    candidates = [base * WORD_BITS + offset
+                  for base in range(total // WORD_BITS - 1, total // WORD_BITS + 2)
+                  for offset in range(1, last)]
+    return min(candidates, key=lambda value: (abs(value - total), value))
+
+
+def straddling_lane(values, shape, seed):
+    """The lane's weights moved among its positions so that every stream's
+    last symbol crosses a word boundary, or None if the lane's bit count
+    allows no such layout.
+
+    The longest symbols go last, and swaps of weights between each stream
+    and the last stream set every stream's bit count. Moving weights within
+    the lane keeps its histogram, so the code and the lane's bit count stay
+    the same.
+    """
+    rng = random.Random(seed)
+    values = list(values)
+    code = codebook.build([weights.exponent(value) for value in values])
+    streams = shape.streams
+    count = len(values)
+    lasts = list(range(count - streams, count))
+
+    def cost(position):
+        return symbol_cost(code, weights.exponent(values[position]))
+
+    # Longest symbols at the streams' last places
+    longest = sorted(range(count), key=lambda position: (-cost(position), position))[:streams]
+    moving = [position for position in longest if position not in lasts]
+    free = [position for position in lasts if position not in longest]
+    for position, place in zip(moving, free):
+        values[position], values[place] = values[place], values[position]
+    ends = [cost(position) for position in lasts]
+
+    totals = [0] * streams
+    places = [{} for _ in range(streams)]
+    for position in range(count):
+        totals[position % streams] += cost(position)
+        if position < count - streams:
+            places[position % streams].setdefault(cost(position), []).append(position)
+
+    # Targets of the first streams, within the straddling range nearest
+    # each, and with a sum that lets the last stream straddle too
+    sink = streams - 1
+    ranges = []
+    for stream in range(sink):
+        nearest = nearest_straddle(totals[stream], ends[stream])
+        low = nearest - nearest % WORD_BITS + 1
+        ranges.append((low, low + ends[stream] - 2))
+    whole = sum(totals)
+    least = sum(low for low, _ in ranges)
+    most = sum(high for _, high in ranges)
+    rests = [rest for rest in range(whole - most, whole - least + 1) if straddles(rest, ends[sink])]
+    if not rests:
+        return None
+    rest = min(rests, key=lambda value: (abs(value - totals[sink]), value))
+    targets = []
+    left = whole - rest - least
+    for low, high in ranges:
+        step = min(left, high - low)
+        targets.append(low + step)
+        left -= step
+
+    # Swaps with the last stream
+    for stream in range(sink):
+        while totals[stream] != targets[stream]:
+            need = targets[stream] - totals[stream]
+            sign = 1 if need > 0 else -1
+            moves = [(mine, theirs) for mine in places[stream] for theirs in places[sink]
+                     if 0 < (theirs - mine) * sign <= abs(need)]
+            if not moves:
+                raise AssertionError(f"stream {stream} cannot move {need} bits")
+            mine, theirs = max(moves, key=lambda move: (abs(move[1] - move[0]), move))
+            first = rng.choice(places[stream][mine])
+            second = rng.choice(places[sink][theirs])
+            values[first], values[second] = values[second], values[first]
+            places[stream][mine].remove(first)
+            places[sink][theirs].remove(second)
+            places[stream].setdefault(theirs, []).append(first)
+            places[sink].setdefault(mine, []).append(second)
+            for table in (places[stream], places[sink]):
+                for bits in [bits for bits, found in table.items() if not found]:
+                    del table[bits]
+            totals[stream] += theirs - mine
+            totals[sink] -= theirs - mine
+
+    if not all(straddles(total, end) for total, end in zip(totals, ends)):
+        raise AssertionError("a stream's last symbol does not straddle")
+    return values
+
+
+BOUNDARY_TILES = 6
+BOUNDARY_SEED = 13
+
+
+def boundary_tiles(shape):
+    """Tiles of lane_boundary, lane 0's group of each made to straddle."""
+    count = BOUNDARY_TILES
+    slots = layout.slot_sequence(random.Random(BOUNDARY_SEED), count)
+    tiles = []
+    for number in range(count):
+        slot = slots[number][0]
+        for start in range(1300 + 100 * number, 1400 + 100 * number):
+            tile = trained(shape, start)
+            values = straddling_lane(encoder.lane_weights(tile, slot), shape, start)
+            if values is not None:
+                break
+        else:
+            raise AssertionError(f"lane_boundary: no tile {number} lets every stream straddle")
+        set_lane_weights(tile, slot, values)
+        tiles.append(tile)
+    return tiles
+
+
+def lane_boundary(root, shape, note):
+    """Tiles in which every stream's last symbol crosses a word boundary.
+
+    Each stream then holds two words of the tile up to its last step, with
+    the next tile's first word in its third slot, so no stream can take the
+    next tile's second word before that step. The tiles follow each other,
+    so every boundary of the case is crossed that way.
+    """
+    tiles = boundary_tiles(shape)
+    count = len(tiles)
+    late = [0] + [len(straddling_streams(exact_lane(tile, number, count, BOUNDARY_SEED, shape)))
+                  for number, tile in enumerate(tiles[:-1])]
+    return lane_case(root, "lane_boundary", shape, note, tiles, [False] * (count - 1) + [True],
+                     BOUNDARY_SEED,
+                     keys=[("tile_cycles", shape.steps),
+                           ("late_second_words", " ".join(str(streams) for streams in late))])
+
+
+BOUND_TILES = 4
+BOUND_SEED = 14
+
+
+def least_tile(shape, seed):
+    """A tile whose lanes state the fewest chunk words that the header checks admit.
+
+    Every lane codes one exponent in 1 bit and three weights of each stream
+    in 2 bits, away from the stream's last symbol, so no last symbol crosses
+    a word boundary.
+    """
+    rng = random.Random(seed)
+    spare = WORD_BITS * shape.min_stream_words - shape.steps
+    longer = min(3, spare)
+    tile = [[0] * (LANES * LANE_COLUMNS) for _ in range(shape.rows)]
+    for slot in range(LANES):
+        common = rng.randrange(112, 128)
+        values = [weights.join(common, rng.getrandbits(8)) for _ in range(shape.lane_weights)]
+        for stream in range(shape.streams):
+            for position in rng.sample(range(shape.stream_weights(stream) - 1), longer):
+                index = position * shape.streams + stream
+                values[index] = weights.join(common - 1, weights.raw_byte(values[index]))
+        set_lane_weights(tile, slot, values)
+    return tile
+
+
+def lane_bound(root, shape, note):
+    """Tiles of the fewest words, for the last-row bound of section 4.4.
+
+    A tile's words past its early words fit the FIFO at once, so its last
+    word needs the fewest credits once the lane has passed its early words,
+    and nearly every step of the tile lies between that word and the tile's
+    last row. No stream's last symbol straddles, so the early words of the
+    next tile are never held back to the last step.
+    """
+    count = BOUND_TILES
+    tiles = [least_tile(shape, 1400 + number) for number in range(count)]
+    return lane_case(root, "lane_bound", shape, note, tiles, [False] * (count - 1) + [True], BOUND_SEED,
+                     keys=[("last_row_bound", shape.steps + LAST_ROW_MARGIN),
+                           ("bound_tiles", " ".join(str(number) for number in range(1, count)))])
 
 
 # ----------------------------------------------------------------------------
@@ -542,8 +749,8 @@ def overstate(root, shape, note):
     """
     case = Case(root, "overstate", shape, note)
     plan = [
-        (30, 0x4000, [trained(shape, 7000), trained(shape, 7001)], 2, [4, 0, 3, 0, 5, 2]),
-        (31, 0x3800, [trained(shape, 7010), trained(shape, 7011)], 1, [2, 6, 0, 2, 0, 3]),
+        (30, 0x4000, [trained(shape, 7000), trained(shape, 7001)], 2, [4, 0, 3, 0, 5, 2, 1, 3]),
+        (31, 0x3800, [trained(shape, 7010), trained(shape, 7011)], 1, [2, 6, 0, 2, 0, 3, 4, 0]),
     ]
     rng = random.Random(70)
     experts = []
@@ -553,7 +760,7 @@ def overstate(root, shape, note):
         slots = layout.slot_sequence(rng, len(tiles), previous)
         previous = tuple(slots[-1])
         expert = layout.build_expert(number, score, tiles, shape, slots)
-        coded = encoder.encode_tile(tiles[0], shape, slots[0], False, {lane: extra})
+        coded = encoder.encode_tile(tiles[0], shape, slots[0], False, {lane: extra[:shape.streams]})
         expert.encoded[0] = coded
 
         # Final beats that hold only unread words of the overstated lane
@@ -706,10 +913,15 @@ def overstate_traffic(root, shape, note):
     return case
 
 
-# Beats of the first tile of the expert after the cut. With the 22 early words
-# of its second tile, 128 + 201 + 22 credits leave 15 once the lanes stall in
-# that tile, so a single extra credit adds a burst.
-FLUSH_FIRST_BEATS = 201
+# Credits once the lanes stall in the second tile of the expert after the
+# cut: 128, the first tile's beats and the second tile's early words. They
+# leave 15 over whole bursts, so a single extra credit adds a burst. At 6
+# streams the first tile has 201 beats and the second 22 early words.
+FLUSH_CREDITS = 351
+
+
+def flush_first_beats(shape):
+    return FLUSH_CREDITS - 128 - shape.early_words
 
 
 def flush_unread(root, shape, note):
@@ -723,7 +935,7 @@ def flush_unread(root, shape, note):
     case = Case(root, "flush_unread", shape, note)
     plan = [
         (50, 0x7000, [trained(shape, 9000), trained(shape, 9001)]),
-        (51, 0x6000, [sized_tile(shape, FLUSH_FIRST_BEATS, 9100), trained(shape, 9002)]),
+        (51, 0x6000, [sized_tile(shape, flush_first_beats(shape), 9100), trained(shape, 9002)]),
         (52, 0x5000, [trained(shape, 9003), trained(shape, 9004)]),
     ]
     experts = make_experts(shape, plan, seed=90)
@@ -749,7 +961,7 @@ def flush_unread(root, shape, note):
     for tile in tiles:
         if tile.beats != tile_rows(by_number[tile.expert].tiles[tile.number]):
             raise AssertionError(f"flush_unread: expert {tile.expert} tile {tile.number} decodes wrong")
-    if len(experts[1].encoded[0].beats) != FLUSH_FIRST_BEATS:
+    if len(experts[1].encoded[0].beats) != flush_first_beats(shape):
         raise AssertionError("flush_unread: first tile after the cut has the wrong length")
     write_top(case, memory, experts, sent, score_all(experts))
 
@@ -785,6 +997,8 @@ GENERATORS = {
     "overstate": overstate,
     "overstate_traffic": overstate_traffic,
     "flush_unread": flush_unread,
+    "lane_boundary": lane_boundary,
+    "lane_bound": lane_bound,
 }
 
 
@@ -800,7 +1014,7 @@ def main(arguments=None):
     shape = Shape(options.streams)
     command = "python3 -m model.cases tests/cases"
     if options.streams != BUILT_STREAMS:
-        command += f" --streams {options.streams}"
+        command += f"{options.streams} --streams {options.streams}"
     note = f"Generated by '{command}' (model/cases.py). Do not edit."
 
     for name in options.only or GENERATORS:

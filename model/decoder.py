@@ -102,6 +102,7 @@ class LaneResult:
     word_count: int
     rows: list              # 128-bit output words, one a row
     unused: int = 0         # words past the last step's requests
+    last_symbols: list = None   # first and end bit of each stream's last symbol
 
 
 def decode_lane_tile(words, shape, overstated=False):
@@ -133,6 +134,7 @@ def decode_lane_tile(words, shape, overstated=False):
     position = [0] * streams
     plane = []
     exponents = [0] * shape.lane_weights
+    last_symbols = [None] * streams
     next_word = HEADER_WORDS
 
     def take():
@@ -181,6 +183,8 @@ def decode_lane_tile(words, shape, overstated=False):
                 raise OrderError(f"stream {stream} lacks bits at step {step}")
             exponents[weight] = value
             position[stream] = end
+            if weight + streams >= shape.lane_weights:
+                last_symbols[stream] = (start, end)
 
         if next_word == header.word_count and step + 1 >= shape.steps:
             break
@@ -202,7 +206,8 @@ def decode_lane_tile(words, shape, overstated=False):
             weight = ((byte & 0x80) << 8) | (exponents[index] << 7) | (byte & 0x7F)
             word |= weight << (16 * column)
         rows.append(word)
-    return LaneResult(header.slot, header.last, header.word_count, rows, header.word_count - next_word)
+    return LaneResult(header.slot, header.last, header.word_count, rows, header.word_count - next_word,
+                      last_symbols)
 
 
 def decode_lane_sequence(words, shape, overstated=False):

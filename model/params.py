@@ -37,8 +37,8 @@ class Shape:
 
     @property
     def rows(self):
-        # 252 rows divide evenly among 6, 7 and 8 streams
-        return 256 if self.streams == 8 else 252
+        # 252 rows at every stream count, since 252 divides among 6, 7 and 8
+        return 252
 
     @property
     def lane_weights(self):
@@ -75,3 +75,17 @@ class Shape:
     @property
     def max_lane_words(self):
         return HEADER_WORDS + self.plane_words + self.streams * self.max_stream_words
+
+    @property
+    def early_plane_words(self):
+        # Plane requests of steps 0 to 6, which depend on the step count alone
+        requested = 0
+        for step in range(7):
+            if 16 * requested - step * self.streams < PLANE_THRESHOLD_BYTES:
+                requested += 1
+        return requested
+
+    @property
+    def early_words(self):
+        # Header, the plane's early words and two words of every stream
+        return HEADER_WORDS + self.early_plane_words + 2 * self.streams

@@ -10,14 +10,22 @@ import pytest
 from model import cases, decoder, hexfile
 from model.params import BEATS_PER_PAGE, LANES, Shape
 
-ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
-TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header", "overstate", "overstate_traffic"]
-LANE_CASES = ["lane_stream", "lane_escape", "lane_error", "lane_overstate", "lane_unread"]
+TESTS = os.path.join(os.path.dirname(__file__), "..", "..", "tests")
+FOLDERS = {6: "cases", 8: "cases8"}
+TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header", "overstate",
+             "overstate_traffic", "flush_unread"]
+LANE_CASES = ["lane_stream", "lane_escape", "lane_error", "lane_overstate", "lane_unread",
+              "lane_overstate_one", "lane_overstate_two", "lane_overstate_max", "lane_boundary",
+              "lane_bound"]
 
 
-def settings(name):
+def folder(streams, name):
+    return os.path.join(TESTS, FOLDERS[streams], name)
+
+
+def settings(streams, name):
     values = {}
-    with open(os.path.join(ROOT, name, "case.txt")) as handle:
+    with open(os.path.join(folder(streams, name), "case.txt")) as handle:
         for line in handle:
             if line.startswith("#") or "=" not in line:
                 continue
@@ -26,13 +34,14 @@ def settings(name):
     return values
 
 
-def read(name, file_name):
-    return hexfile.read(os.path.join(ROOT, name, file_name))
+def read(streams, name, file_name):
+    return hexfile.read(os.path.join(folder(streams, name), file_name))
 
 
-def check_lane_files(name, lane, shape, tiles=None, overstated=False):
-    words = read(name, f"lane{lane}_in.hex")
-    expected = read(name, f"lane{lane}_out.hex")
+def check_lane_files(streams, name, lane, tiles=None, overstated=False):
+    shape = Shape(streams)
+    words = read(streams, name, f"lane{lane}_in.hex")
+    expected = read(streams, name, f"lane{lane}_out.hex")
     if tiles is None:
         results = decoder.decode_lane_sequence(words, shape, overstated)
     else:
@@ -48,17 +57,26 @@ def check_lane_files(name, lane, shape, tiles=None, overstated=False):
     assert lines == expected
 
 
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+@pytest.mark.parametrize("name", TOP_CASES + LANE_CASES)
+def test_case_shape(streams, name):
+    values = settings(streams, name)
+    assert (int(values["streams"]), int(values["rows"])) == (streams, 252)
+    assert values["case"] == name
+
+
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
 @pytest.mark.parametrize("name", TOP_CASES)
-def test_top_case_decodes(name):
-    values = settings(name)
-    shape = Shape(int(values["streams"]))
-    overstated = "unused_words" in values
-    memory = hexfile.read_memory(os.path.join(ROOT, name, "mem.hex"))
+def test_top_case_decodes(streams, name):
+    shape = Shape(streams)
+    values = settings(streams, name)
+    overstated = "unused_words" in values or "unread_beats" in values
+    memory = hexfile.read_memory(os.path.join(folder(streams, name), "mem.hex"))
     experts = {}
-    for line in read(name, "experts.hex"):
+    for line in read(streams, name, "experts.hex"):
         experts[line >> 80] = ((line >> 32) & 0xFFFFFFFF, (line >> 16) & 0xFFFF, line & 0xFFFF)
-    expect = read(name, "expect.hex")
-    tags = read(name, "tiles.hex")
+    expect = read(streams, name, "expect.hex")
+    tags = read(streams, name, "tiles.hex")
     assert len(tags) == int(values["tiles"])
     assert len(expect) == len(tags) * shape.rows == int(values["beats"])
 
@@ -72,10 +90,11 @@ def test_top_case_decodes(name):
         assert beats == expect[index * shape.rows:(index + 1) * shape.rows]
 
 
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
 @pytest.mark.parametrize("name", TOP_CASES)
-def test_router_messages_match_experts(name):
-    experts = {line >> 80: line for line in read(name, "experts.hex")}
-    for line in read(name, "router.hex"):
+def test_router_messages_match_experts(streams, name):
+    experts = {line >> 80: line for line in read(streams, name, "experts.hex")}
+    for line in read(streams, name, "router.hex"):
         message = line & ((1 << 64) - 1)
         op, expert = message >> 62, (message >> 56) & 0x3F
         assert op in (1, 2)
@@ -85,57 +104,67 @@ def test_router_messages_match_experts(name):
             assert 0 < message & 0xFFF <= (experts[expert] >> 16) & 0xFFFF
 
 
-def test_padding_case_has_zero_one_and_many_pad_beats():
-    pads = [int(value) for value in settings("padding")["pad_beats"].split()]
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_padding_case_has_zero_one_and_many_pad_beats(streams):
+    pads = [int(value) for value in settings(streams, "padding")["pad_beats"].split()]
     assert 0 in pads and 1 in pads and max(pads) > BEATS_PER_PAGE
 
 
-def test_workload_files():
-    values = settings("workload")
-    shape = Shape(int(values["streams"]))
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_workload_files(streams):
+    values = settings(streams, "workload")
     assert int(values["latency"]) == 100
     assert int(values["experts"]) == 8
-    scores = [(line >> 40) & 0xFFFF for line in read("workload", "router.hex")]
+    scores = [(line >> 40) & 0xFFFF for line in read(streams, "workload", "router.hex")]
     assert scores == sorted(scores, reverse=True) and len(set(scores)) == len(scores)
     for lane in range(LANES):
-        check_lane_files("workload", lane, shape)
+        check_lane_files(streams, "workload", lane)
 
 
-@pytest.mark.parametrize("name", ["lane_stream", "lane_escape", "lane_overstate", "lane_unread"])
-def test_lane_case_decodes(name):
-    values = settings(name)
-    check_lane_files(name, 0, Shape(int(values["streams"])), overstated="unused_words" in values)
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+@pytest.mark.parametrize("name", [name for name in LANE_CASES if name != "lane_error"])
+def test_lane_case_decodes(streams, name):
+    values = settings(streams, name)
+    check_lane_files(streams, name, 0, overstated="unused_words" in values)
+    words = read(streams, name, "lane0_in.hex")
+    assert len(words) == int(values["in_words"])
+    assert len(read(streams, name, "lane0_out.hex")) == int(values["out_words"]) == int(values["tiles"]) * 252
 
 
-def test_overstate_cases_end_in_unread_words():
-    lane_values = settings("lane_overstate")
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_overstate_cases_end_in_unread_words(streams):
+    lane_values = settings(streams, "lane_overstate")
     assert [int(value) for value in lane_values["unused_words"].split()][-1] > 0
-    values = settings("overstate")
+    values = settings(streams, "overstate")
     unused = [int(value) for value in values["unused_words"].split()]
     cut = [int(value) for value in values["cut_beats"].split()]
     assert all(beats >= 6 for beats in cut) and cut == unused
 
     # The strict decoder refuses the overstated tiles
-    shape = Shape(int(values["streams"]))
-    memory = hexfile.read_memory(os.path.join(ROOT, "overstate", "mem.hex"))
-    for line in read("overstate", "experts.hex"):
+    shape = Shape(streams)
+    memory = hexfile.read_memory(os.path.join(folder(streams, "overstate"), "mem.hex"))
+    for line in read(streams, "overstate", "experts.hex"):
         expert, base_page, pages = line >> 80, (line >> 32) & 0xFFFFFFFF, (line >> 16) & 0xFFFF
         with pytest.raises(decoder.DecodeError):
             decoder.fetch_expert(memory, expert, base_page, pages, shape)
 
 
-def test_unread_case_leaves_over_110_words():
-    # Review row C12: more unread words than the lane's FIFO can spare
-    values = settings("lane_unread")
-    assert [int(value) for value in values["unused_words"].split()] == [0, 132]
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_unread_case_leaves_over_110_words(streams):
+    # Review row C12: more unread words than the lane's FIFO can spare. Each
+    # stream is 23 words over and reads one of them ahead.
+    values = settings(streams, "lane_unread")
+    unused = [int(value) for value in values["unused_words"].split()]
+    assert unused == [0, 22 * streams] and unused[1] > 110
 
 
-def test_lane_error_case():
-    values = settings("lane_error")
-    shape = Shape(int(values["streams"]))
-    words = read("lane_error", "lane0_in.hex")
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_lane_error_case(streams):
+    shape = Shape(streams)
+    values = settings(streams, "lane_error")
+    words = read(streams, "lane_error", "lane0_in.hex")
     good = int(values["error_tile"])
-    check_lane_files("lane_error", 0, shape, tiles=good)
+    check_lane_files(streams, "lane_error", 0, tiles=good)
 
     start = 0
     for _ in range(good):
@@ -146,13 +175,18 @@ def test_lane_error_case():
     assert error.value.stream == int(values["error_stream"])
 
 
-def test_cases_are_current(tmp_path):
-    streams = settings("workload")["streams"]
-    arguments = [str(tmp_path)] + ([] if streams == "8" else ["--streams", streams])
-    cases.main(arguments)
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_folder_holds_every_case(streams):
+    assert sorted(os.listdir(os.path.join(TESTS, FOLDERS[streams]))) == sorted(TOP_CASES + LANE_CASES)
+    assert sorted(cases.GENERATORS) == sorted(TOP_CASES + LANE_CASES)
+
+
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_cases_are_current(streams, tmp_path):
+    cases.main([str(tmp_path), "--streams", str(streams)])
     for name in TOP_CASES + LANE_CASES:
-        committed = sorted(os.listdir(os.path.join(ROOT, name)))
+        committed = sorted(os.listdir(folder(streams, name)))
         assert sorted(os.listdir(tmp_path / name)) == committed
-        match, mismatch, errors = filecmp.cmpfiles(os.path.join(ROOT, name), tmp_path / name,
+        match, mismatch, errors = filecmp.cmpfiles(folder(streams, name), tmp_path / name,
                                                    committed, shallow=False)
         assert not mismatch and not errors, f"{name}: {mismatch} {errors}"

@@ -10,13 +10,19 @@ import pytest
 from model import cases, decoder, hexfile
 from model.params import WORD_BITS, Shape
 
-ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases")
+TESTS = os.path.join(os.path.dirname(__file__), "..", "..", "tests")
+FOLDERS = {6: "cases", 8: "cases8"}
 LIMIT_CASES = ["lane_overstate_one", "lane_overstate_two", "lane_overstate_max"]
+STREAMS = sorted(FOLDERS)
 
 
-def settings(name):
+def folder(streams, name):
+    return os.path.join(TESTS, FOLDERS[streams], name)
+
+
+def settings(streams, name):
     values = {}
-    with open(os.path.join(ROOT, name, "case.txt")) as handle:
+    with open(os.path.join(folder(streams, name), "case.txt")) as handle:
         for line in handle:
             if line.startswith("#") or "=" not in line:
                 continue
@@ -29,10 +35,10 @@ def numbers(text):
     return [int(value) for value in text.split()]
 
 
-def lane_tiles(name):
+def lane_tiles(streams, name):
     """Committed words of lane 0 split into tiles, with the case's shape."""
-    shape = Shape(int(settings(name)["streams"]))
-    words = hexfile.read(os.path.join(ROOT, name, "lane0_in.hex"))
+    shape = Shape(int(settings(streams, name)["streams"]))
+    words = hexfile.read(os.path.join(folder(streams, name), "lane0_in.hex"))
     tiles = []
     start = 0
     while start < len(words):
@@ -51,10 +57,11 @@ def chunk_words(tile, shape):
 # Decoding
 # ----------------------------------------------------------------------------
 
+@pytest.mark.parametrize("streams", STREAMS)
 @pytest.mark.parametrize("name", LIMIT_CASES)
-def test_limit_case_decodes(name):
-    shape, tiles = lane_tiles(name)
-    expected = hexfile.read(os.path.join(ROOT, name, "lane0_out.hex"))
+def test_limit_case_decodes(streams, name):
+    shape, tiles = lane_tiles(streams, name)
+    expected = hexfile.read(os.path.join(folder(streams, name), "lane0_out.hex"))
     lines = []
     for tile in tiles:
         result = decoder.decode_lane_tile(tile, shape, overstated=True)
@@ -63,10 +70,11 @@ def test_limit_case_decodes(name):
     assert lines == expected
 
 
+@pytest.mark.parametrize("streams", STREAMS)
 @pytest.mark.parametrize("name", LIMIT_CASES)
-def test_only_the_middle_tile_is_overstated(name):
-    values = settings(name)
-    shape, tiles = lane_tiles(name)
+def test_only_the_middle_tile_is_overstated(streams, name):
+    values = settings(streams, name)
+    shape, tiles = lane_tiles(streams, name)
     assert numbers(values["overstated_tiles"]) == [1]
     for number in (0, 2):
         decoder.decode_lane_tile(tiles[number], shape)
@@ -74,11 +82,12 @@ def test_only_the_middle_tile_is_overstated(name):
         decoder.decode_lane_tile(tiles[1], shape)
 
 
+@pytest.mark.parametrize("streams", STREAMS)
 @pytest.mark.parametrize("name", LIMIT_CASES)
-def test_overstated_tile_ends_in_an_unread_word(name):
+def test_overstated_tile_ends_in_an_unread_word(streams, name):
     # The lane bench holds this word back until the tile stands at its last row
-    unused = numbers(settings(name)["unused_words"])
-    shape, tiles = lane_tiles(name)
+    unused = numbers(settings(streams, name)["unused_words"])
+    shape, tiles = lane_tiles(streams, name)
     assert unused[0] == unused[2] == 0 and unused[1] > 0
     assert decoder.decode_lane_tile(tiles[1], shape, overstated=True).unused == unused[1]
 
@@ -90,9 +99,9 @@ def test_overstated_tile_ends_in_an_unread_word(name):
 GENERATORS = {"lane_overstate_one": (830, 11), "lane_overstate_two": (1073, 12), "lane_overstate_max": (780, 9)}
 
 
-def exact_tile(name):
+def exact_tile(streams, name):
     """Lane 0 of the overstated tile with exact chunk lengths, found as the generator finds it."""
-    shape = Shape(int(settings(name)["streams"]))
+    shape = Shape(int(settings(streams, name)["streams"]))
     first, seed = GENERATORS[name]
     for start in range(first, first + 1000):
         lane = cases.exact_lane(cases.trained(shape, start + 1), 1, 3, seed, shape)
@@ -112,23 +121,25 @@ def unread_words(lane, counts):
     return unread
 
 
+@pytest.mark.parametrize("streams", STREAMS)
 @pytest.mark.parametrize("name, extra", [("lane_overstate_one", 1), ("lane_overstate_two", 2)])
-def test_small_overstatement(name, extra):
-    shape, lane = exact_tile(name)
-    _, tiles = lane_tiles(name)
+def test_small_overstatement(streams, name, extra):
+    shape, lane = exact_tile(streams, name)
+    _, tiles = lane_tiles(streams, name)
     counts = chunk_words(tiles[1], shape)
     assert counts == [-(-bits // WORD_BITS) + extra for bits in lane.chunk_bits]
 
     straddling = cases.straddling_streams(lane)
-    assert numbers(settings(name)["straddling_streams"]) == straddling
+    assert numbers(settings(streams, name)["straddling_streams"]) == straddling
     assert 0 < len(straddling) < shape.streams
-    assert numbers(settings(name)["unused_words"])[1] == unread_words(lane, counts)
+    assert numbers(settings(streams, name)["unused_words"])[1] == unread_words(lane, counts)
     assert unread_words(lane, counts) >= (extra - 1) * shape.streams + len(straddling)
 
 
-def test_largest_overstatement():
-    shape, lane = exact_tile("lane_overstate_max")
-    _, tiles = lane_tiles("lane_overstate_max")
+@pytest.mark.parametrize("streams", STREAMS)
+def test_largest_overstatement(streams):
+    shape, lane = exact_tile(streams, "lane_overstate_max")
+    _, tiles = lane_tiles(streams, "lane_overstate_max")
     counts = chunk_words(tiles[1], shape)
     assert counts == [shape.max_stream_words] * shape.streams
     assert len(tiles[1]) == shape.max_lane_words
@@ -137,16 +148,16 @@ def test_largest_overstatement():
     assert decoder.lengths_agree(len(tiles[1]), tiles[1][1], shape)
 
     # More unread words than the lane's FIFO has places
-    unused = numbers(settings("lane_overstate_max")["unused_words"])[1]
+    unused = numbers(settings(streams, "lane_overstate_max")["unused_words"])[1]
     assert unused == unread_words(lane, counts) > 128
 
 
-def test_limit_cases_are_current(tmp_path):
-    streams = settings("lane_stream")["streams"]
-    cases.main([str(tmp_path), "--streams", streams, "--only", *LIMIT_CASES])
+@pytest.mark.parametrize("streams", STREAMS)
+def test_limit_cases_are_current(streams, tmp_path):
+    cases.main([str(tmp_path), "--streams", str(streams), "--only", *LIMIT_CASES])
     for name in LIMIT_CASES:
-        committed = sorted(os.listdir(os.path.join(ROOT, name)))
+        committed = sorted(os.listdir(folder(streams, name)))
         assert sorted(os.listdir(tmp_path / name)) == committed
-        match, mismatch, errors = filecmp.cmpfiles(os.path.join(ROOT, name), tmp_path / name, committed,
+        match, mismatch, errors = filecmp.cmpfiles(folder(streams, name), tmp_path / name, committed,
                                                    shallow=False)
         assert not mismatch and not errors, f"{name}: {mismatch} {errors}"

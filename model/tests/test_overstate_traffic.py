@@ -9,12 +9,17 @@ import pytest
 from model import cases, decoder, hexfile
 from model.params import LANES, WORD_BITS, Shape
 
-ROOT = os.path.join(os.path.dirname(__file__), "..", "..", "tests", "cases", "overstate_traffic")
+TESTS = os.path.join(os.path.dirname(__file__), "..", "..", "tests")
+FOLDERS = {6: "cases", 8: "cases8"}
 
 
-def settings():
+def folder(streams):
+    return os.path.join(TESTS, FOLDERS[streams], "overstate_traffic")
+
+
+def settings(streams):
     values = {}
-    with open(os.path.join(ROOT, "case.txt")) as handle:
+    with open(os.path.join(folder(streams), "case.txt")) as handle:
         for line in handle:
             if line.startswith("#") or "=" not in line:
                 continue
@@ -27,14 +32,14 @@ def numbers(values, key):
     return [int(value) for value in values[key].split()]
 
 
-@pytest.fixture(scope="module")
-def fetched():
+@pytest.fixture(scope="module", params=sorted(FOLDERS))
+def fetched(request):
     """Decoded tiles of every expert, in send order."""
-    values = settings()
+    values = settings(request.param)
     shape = Shape(int(values["streams"]))
-    memory = hexfile.read_memory(os.path.join(ROOT, "mem.hex"))
+    memory = hexfile.read_memory(os.path.join(folder(request.param), "mem.hex"))
     tiles = []
-    for line in hexfile.read(os.path.join(ROOT, "experts.hex")):
+    for line in hexfile.read(os.path.join(folder(request.param), "experts.hex")):
         expert, base_page, pages = line >> 80, (line >> 32) & 0xFFFFFFFF, (line >> 16) & 0xFFFF
         fetch = decoder.fetch_expert(memory, expert, base_page, pages, shape, overstated=True)
         assert not fetch.error
@@ -53,10 +58,11 @@ def test_plan_gives_every_lane_every_kind():
         assert {"one", "two", "mix", "most", "limit"} <= kinds
 
 
-def test_overstated_tiles_are_followed_by_tiles():
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_overstated_tiles_are_followed_by_tiles(streams):
     rows = [row for _, _, tiles in cases.TRAFFIC_EXPERTS for row in tiles]
     overstated = [index for index, row in enumerate(rows) if row is not None]
-    assert overstated == numbers(settings(), "overstated_tiles")
+    assert overstated == numbers(settings(streams), "overstated_tiles")
     assert all(index + 1 < len(rows) for index in overstated[:-1])
 
 
@@ -93,7 +99,7 @@ def test_unread_counts(fetched):
 
 def test_lanes_decode_without_a_flush(fetched):
     shape, _, tiles = fetched
-    expect = hexfile.read(os.path.join(ROOT, "expect.hex"))
+    expect = hexfile.read(os.path.join(folder(shape.streams), "expect.hex"))
     for lane in range(LANES):
         words = [word for tile in tiles for word in tile.words[lane]]
         results = decoder.decode_lane_sequence(words, shape, overstated=True)

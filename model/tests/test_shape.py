@@ -7,10 +7,11 @@ import pytest
 from model.params import Shape
 
 
-@pytest.mark.parametrize("streams", [6, 7])
-def test_252_rows_divide_evenly(streams):
+@pytest.mark.parametrize("streams", [6, 7, 8])
+def test_252_rows_at_every_stream_count(streams):
     shape = Shape(streams)
     assert shape.rows == 252
+    assert (shape.lane_weights, shape.tile_weights, shape.plane_words) == (2016, 8064, 126)
     assert shape.lane_weights % streams == 0
     assert {shape.stream_weights(stream) for stream in range(streams)} == {shape.lane_weights // streams}
 
@@ -22,10 +23,27 @@ def test_rate_is_exactly_four_times_streams(streams):
     assert shape.tile_weights == 4 * streams * shape.steps
 
 
-def test_eight_streams_keep_256_rows():
+def test_eight_stream_quantities():
+    # Architecture Plan, section 9
     shape = Shape(8)
-    assert (shape.rows, shape.plane_words, shape.steps) == (256, 128, 256)
-    assert (shape.min_lane_words, shape.max_lane_words) == (140, 452)
+    assert (shape.rows, shape.steps, shape.plane_words, shape.max_stream_words) == (252, 252, 126, 40)
+    assert (shape.min_lane_words, shape.max_lane_words) == (138, 450)
+    assert shape.tile_weights / shape.steps == 32.0
+
+
+def test_six_stream_quantities():
+    # Release 2.0's tile, unchanged
+    shape = Shape(6)
+    assert (shape.rows, shape.steps, shape.plane_words, shape.max_stream_words) == (252, 336, 126, 53)
+    assert shape.max_lane_words == 448
+
+
+@pytest.mark.parametrize("streams, words", [(6, 22), (7, 24), (8, 26)])
+def test_early_words(streams, words):
+    # Header, six plane words and two words of every stream
+    shape = Shape(streams)
+    assert shape.early_plane_words == 6
+    assert shape.early_words == words
 
 
 def test_other_stream_counts_rejected():
