@@ -68,6 +68,7 @@ include eco/eco.mk
 
 cases:
 	python3 -m model.cases tests/cases
+	python3 -m model.cases tests/cases8 --streams 8
 
 model-test:
 	python3 -m pytest -q model/tests
