@@ -9,7 +9,9 @@ import sys
 import tempfile
 from pathlib import Path
 
-LEVELS = ("wde_lane", "wde_stage", "wde_top")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from run_common import PRODUCTS  # noqa: E402
+
 LIMIT_PCT = 25.0
 
 # Cells that count: the kit's logic cells, without taps, fill and decaps
@@ -105,6 +107,7 @@ def _self_test(folder):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--product", choices=sorted(PRODUCTS), default="wde")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("files", nargs="*", metavar="LEVEL=PATH", help="a level's DEF or netlist in place of the newest")
     args = parser.parse_args()
@@ -112,7 +115,7 @@ def main():
         return self_test()
 
     chosen = dict(entry.split("=", 1) for entry in args.files)
-    results = [judge(level, Path(chosen[level]) if level in chosen else layout_source(level)) for level in LEVELS]
+    results = [judge(level, Path(chosen[level]) if level in chosen else layout_source(level)) for level in PRODUCTS[args.product].levels]
     print(f"SLVT at most {LIMIT_PCT:g} % of the cells at every level: {'PASS' if all(results) else 'FAIL'}")
     return 0 if all(results) else 1
 

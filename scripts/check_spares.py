@@ -11,7 +11,9 @@ import sys
 import tempfile
 from pathlib import Path
 
-LEVELS = ("wde_lane", "wde_stage", "wde_top")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from run_common import PRODUCTS  # noqa: E402
+
 AREA_LIMIT_PCT = 2.0
 
 # Cells further than this from a spare gate of some kind are counted, with
@@ -23,7 +25,8 @@ FAR_UM = 40.0
 KINDS = ("inv", "buf", "nand2", "nor2", "aoi21", "oai21", "aoi22", "oai22",
          "xor2", "xnor2", "mux2", "flop", "tie")
 
-# Die of each level as frozen at RTL freeze (DEF units, 1000 a um)
+# Die of each level as frozen at RTL freeze (DEF units, 1000 a um). The
+# derivative's outlines are not frozen yet, so its dies are only reported.
 FROZEN_DIE = {
     "wde_lane":  (0, 0, 66366, 128520),
     "wde_stage": (0, 0, 124146, 188460),
@@ -38,7 +41,8 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
 KIT_LEFS = [KIT / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
 MACRO_LEFS = [KIT / "fakeregfile_128x64.lef", KIT / "fakeram_256x64.lef",
-              Path("build/layout/wde_lane/wde_lane.lef"), Path("build/layout/wde_stage/wde_stage.lef")]
+              Path("build/layout/wde_lane/wde_lane.lef"), Path("build/layout/wde_stage/wde_stage.lef"),
+              Path("build/layout/wde8_lane/wde8_lane.lef")]
 
 
 class Miss(Exception):
@@ -178,6 +182,7 @@ def judge(level, def_path, sizes):
     if share > AREA_LIMIT_PCT:
         misses.append(f"spares take {share:.2f} % of the core, over {AREA_LIMIT_PCT:g} %")
     figures = {
+        "die": None if level in FROZEN_DIE else die,
         "islands": len(islands),
         "islands without flops": flopless,
         "spare cells": sum(len(places) for places in spares.values()) + sum(taken.values()),
@@ -213,6 +218,8 @@ def report(level, path, figures, misses):
               f"{max(xs):.1f} um and y {min(ys):.1f} to {max(ys):.1f} um")
     else:
         print(f"  every cell lies within {FAR_UM:g} um of a spare gate of each kind")
+    if figures["die"]:
+        print(f"  die {figures['die']} not compared, since the level has no frozen die")
     for miss in misses:
         print(f"  FAIL {miss}")
 
@@ -320,6 +327,7 @@ def spares_near(def_path, box, margin):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--product", choices=sorted(PRODUCTS), default="wde")
     parser.add_argument("--self-test", action="store_true")
     parser.add_argument("--stage", default="final")
     parser.add_argument("files", nargs="*", metavar="LEVEL=PATH", help="a level's DEF in place of its final one")
@@ -334,7 +342,7 @@ def main():
         return spares_near(Path(f"build/layout/{level}/{args.stage}.def"), [float(value) for value in box.split(",")],
                            args.margin)
     chosen = dict(entry.split("=", 1) for entry in args.files)
-    defs = {level: Path(chosen.get(level, f"build/layout/{level}/{args.stage}.def")) for level in LEVELS}
+    defs = {level: Path(chosen.get(level, f"build/layout/{level}/{args.stage}.def")) for level in PRODUCTS[args.product].levels}
     return check(defs)
 
 

@@ -64,6 +64,24 @@ DERIVED = [
          "# wde8_top.sdc  Top-level constraints, eight streams", 1),
         ('error "wde_top.sdc:', 'error "wde8_top.sdc:', 1),
     ]),
+    ("tb/wde8/wde8_scan_tb.sv", "tb/wde_scan_tb.sv", [
+        ("// wde_scan_tb.sv   ", "// wde8_scan_tb.sv  ", 1),
+        ("module wde_scan_tb;", "module wde8_scan_tb;", 1),
+        ("  wde_lane dut (", "  wde8_lane dut (", 1),
+        ("  wde_top dut (", "  wde8_top dut (", 1),
+    ]),
+    ("tb/wde8/wde8_xcheck_tb.sv", "tb/wde_xcheck_tb.sv", [
+        ("// wde_xcheck_tb.sv   ", "// wde8_xcheck_tb.sv  ", 1),
+        ("module wde_xcheck_tb;", "module wde8_xcheck_tb;", 1),
+        ("  wde_lane dut (.*);", "  wde8_lane dut (.*);", 1),
+        ("  wde_top dut (.*);", "  wde8_top dut (.*);", 1),
+        ('"tests/cases/workload/', '"tests/cases8/workload/', 2),
+    ]),
+    ("tb/wde8/wde8_latency_tb.sv", "tb/wde_latency_tb.sv", [
+        ("// wde_latency_tb.sv   ", "// wde8_latency_tb.sv  ", 1),
+        ("module wde_latency_tb;", "module wde8_latency_tb;", 1),
+        ("  wde_top dut (", "  wde8_top dut (", 1),
+    ]),
 ]
 
 

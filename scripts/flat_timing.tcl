@@ -2,18 +2,28 @@
 # flat_timing.tcl   Flat timing of the top and its partitions
 # ============================================================================
 
-set corner $::env(FLAT_CORNER)
-set mode   $::env(FLAT_MODE)
-set plant  [expr {[info exists ::env(FLAT_PLANT)] && $::env(FLAT_PLANT) eq "1"}]
+set corner  $::env(FLAT_CORNER)
+set mode    $::env(FLAT_MODE)
+set plant   [expr {[info exists ::env(FLAT_PLANT)] && $::env(FLAT_PLANT) eq "1"}]
+set product [expr {[info exists ::env(FLAT_PRODUCT)] ? $::env(FLAT_PRODUCT) : "wde"}]
 
-set partitions {u_lane0 wde_lane u_lane1 wde_lane u_lane2 wde_lane u_lane3 wde_lane u_stage wde_stage}
-set levels     {wde_lane wde_stage wde_top}
+# Release 2.0, or the eight-stream derivative on release 2.0's staging buffer
+switch -- $product {
+  wde     { lassign {wde_top wde_lane} top lane }
+  wde8    { lassign {wde8_top wde8_lane} top lane }
+  default {
+    puts "flat: FAIL unknown product $product"
+    exit 1
+  }
+}
+set partitions [list u_lane0 $lane u_lane1 $lane u_lane2 $lane u_lane3 $lane u_stage wde_stage]
+set levels     [list $lane wde_stage $top]
 set missing    {}
 set broken     {}
 set boundary   {}
 set shortest   {}
 
-puts "flat: corner $corner, mode $mode"
+puts "flat: corner $corner, mode $mode[expr {$product eq "wde" ? "" : ", product $product"}]"
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -62,8 +72,8 @@ foreach level $levels {
   read_verilog $netlist
 }
 
-if {[catch {link_design wde_top} message]} {
-  puts "flat: FAIL link_design wde_top: $message"
+if {[catch {link_design $top} message]} {
+  puts "flat: FAIL link_design $top: $message"
   exit 1
 }
 
@@ -88,7 +98,7 @@ proc read_level_spef {file path} {
   return [expr {$failed ? $message : ""}]
 }
 
-set spef_reads [list wde_top {}]
+set spef_reads [list $top {}]
 foreach {instance level} $partitions {
   lappend spef_reads $level $instance
 }
@@ -164,7 +174,7 @@ proc source {args} {
     error "the clock arrival helper has neither of the procs that the flat check narrows"
   }
 }
-read_sdc flow/sdc/wde_top.sdc
+read_sdc flow/sdc/$top.sdc
 rename source {}
 rename flat_source source
 set_propagated_clock [all_clocks]

@@ -12,13 +12,57 @@ import subprocess
 import sys
 from pathlib import Path
 
-LEVELS = ("wde_lane", "wde_stage", "wde_top")
 MACRO_MODELS = {"fakeregfile_128x64": "rtl/macros/fakeregfile_128x64.sv",
                 "fakeram_256x64": "rtl/macros/fakeram_256x64.sv"}
 
 
 class Miss(Exception):
     """An input or result that a check needs and could not get."""
+
+
+# ============================================================================
+# Products
+# ============================================================================
+
+class Product:
+    """Levels, design description and bench names of one product."""
+
+    def __init__(self, name, lane, top, description, bench_dir, bench_prefix, stage="wde_stage"):
+        self.name = name
+        self.lane = lane
+        self.stage = stage
+        self.top = top
+        self.description = description
+        self.bench_dir = bench_dir
+        self.bench_prefix = bench_prefix
+
+    @property
+    def levels(self):
+        return (self.lane, self.stage, self.top)
+
+    def role(self, level):
+        """lane, stage or top, or None for a level of another product."""
+        return {self.lane: "lane", self.stage: "stage", self.top: "top"}.get(level)
+
+    def partitions_of(self, level):
+        """The levels whose netlists a level's simulation needs beside its own."""
+        return [self.lane, self.stage] if level == self.top else []
+
+    def level_description(self, level):
+        return self.description if level == self.top else f"designs/{level}.json"
+
+    def bench(self, check):
+        """(file, module) of a check's own bench."""
+        module = f"{self.bench_prefix}_{check}_tb"
+        return f"{self.bench_dir}/{module}.sv", module
+
+
+# Release 2.0 and the eight-stream derivative, which takes release 2.0's
+# staging buffer as it is. The derivative's benches are derived copies.
+PRODUCTS = {
+    "wde":  Product("wde", "wde_lane", "wde_top", "design.json", "tb", "wde"),
+    "wde8": Product("wde8", "wde8_lane", "wde8_top", "designs/wde8_top.json", "tb/wde8", "wde8"),
+}
 
 
 # ============================================================================

@@ -15,21 +15,17 @@ LIMIT = 6
 LANES = 4
 SIDES = ("read", "write")
 FIELDS = ("words", "latency_min", "latency", "pins_min", "pins")
-BENCH_TOP = "wde_latency_tb"
 TAPS = "wde_latency_taps.svh"
 PERIOD_NS = 1.0
 PLANTED_LANE = 2
 
 # Tapped instances by their RTL names. Synthesis keeps the names, and below a
-# partition it flattens them into escaped identifiers of the same text.
+# partition it flattens them into escaped identifiers of the same text. Both
+# products use the same names.
 LANE_INSTANCES = [f"u_lane{lane}" for lane in range(LANES)]
 STAGE_INSTANCE = "u_stage"
 FIFO_MACROS = ["u_fifo.u_ram.u_low", "u_fifo.u_ram.u_high"]
 BANK_MACROS = [[f"g_bank[{bank}].u_bank.u_ram.u_{half}" for half in ("low", "high")] for bank in range(8)]
-TAPPED = {("wde_top", "wde_lane"): LANE_INSTANCES,
-          ("wde_top", "wde_stage"): [STAGE_INSTANCE],
-          ("wde_lane", "fakeregfile_128x64"): FIFO_MACROS,
-          ("wde_stage", "fakeram_256x64"): [name for pair in BANK_MACROS for name in pair]}
 FIFO_PINS = (("clk", "wclk", 1), ("write", "wen_in", 1), ("addr", "waddr_in", 7), ("data", "wdata_in", 64),
              ("mask", "wmask_in", 64))
 BANK_PINS = (("clk", "clk"), ("enable", "ce_in"), ("write", "we_in"), ("addr", "addr_in"), ("data", "wd_in"))
@@ -39,38 +35,46 @@ BANK_PINS = (("clk", "clk"), ("enable", "ce_in"), ("write", "we_in"), ("addr", "
 # Sources
 # ============================================================================
 
-def bench_files():
+def tapped(product):
+    """Instances that the probes tap, by parent and master."""
+    return {(product.top, product.lane): LANE_INSTANCES,
+            (product.top, product.stage): [STAGE_INSTANCE],
+            (product.lane, "fakeregfile_128x64"): FIFO_MACROS,
+            (product.stage, "fakeram_256x64"): [name for pair in BANK_MACROS for name in pair]}
+
+
+def bench_files(product):
     """The top bench's files without its own top, then the latency bench's."""
-    design = common.design_description()
+    design = common.design_description(product.description)
     bench = design["bench"]
     shared = [name for name in bench["files"] if Path(name).stem != bench["top"]]
-    latency = sorted(str(path) for path in Path("tb").glob("wde_latency_*.sv"))
-    packages = [name for name in latency if name.endswith("_pkg.sv")]
-    top = f"tb/{BENCH_TOP}.sv"
-    if top not in latency:
+    top, _ = product.bench("latency")
+    if not Path(top).is_file():
         raise common.Miss(f"{top} is missing")
+    latency = sorted({str(path) for path in Path("tb").glob("wde_latency_*.sv")} - {"tb/wde_latency_tb.sv"} | {top})
+    packages = [name for name in latency if name.endswith("_pkg.sv")]
     others = [name for name in latency if name not in packages and name != top]
     first = [name for name in shared if name.endswith("_pkg.sv")]
     rest = [name for name in shared if name not in first]
     return first + packages + rest + others + [top]
 
 
-def design_sources(on, folder, chosen):
+def design_sources(product, on, folder, chosen):
     """Cell and macro models and the design, RTL or the three levels' final netlists."""
     if on == "rtl":
-        design = common.design_description()
+        design = common.design_description(product.description)
         cells = common.read_cells({"ICGx1_ASAP7_75t_R"})
         common.write_cell_models({"ICGx1_ASAP7_75t_R"}, folder / "cells.v", cells)
         macros = [common.MACRO_MODELS[name] for name in design["macros"] if name in common.MACRO_MODELS]
         return [str(folder / "cells.v"), *macros, *design["files"]]
     netlists = []
-    for level in ("wde_top", "wde_lane", "wde_stage"):
+    for level in (product.top, product.lane, product.stage):
         path = Path(chosen.get(level, f"build/layout/{level}/final.v"))
         if not path.is_file():
             raise common.Miss(f"{level}: no final netlist {path}")
         netlists.append(path)
     modules, _, sources = common.netlist_sources(netlists, folder)
-    check_netlist_names(modules)
+    check_netlist_names(modules, tapped(product))
     return sources
 
 
@@ -78,9 +82,9 @@ def design_sources(on, folder, chosen):
 # Taps
 # ============================================================================
 
-def check_netlist_names(modules):
+def check_netlist_names(modules, taps):
     """Every tapped instance must exist under its RTL name and master, and no other instance of that master."""
-    for (parent, master), names in TAPPED.items():
+    for (parent, master), names in taps.items():
         if parent not in modules:
             raise common.Miss(f"the netlists define no module {parent}")
         found = {instance.name.lstrip("\\") for instance in modules[parent].instances if instance.master == master}
@@ -177,22 +181,23 @@ def print_table(table):
 # Runs
 # ============================================================================
 
-def measure(on, simulator, folder, chosen, seed, planted_lane=None):
+def measure(product, on, simulator, folder, chosen, seed, planted_lane=None):
     """One bench run. Returns (problems, table, printed lines)."""
     folder.mkdir(parents=True, exist_ok=True)
-    sources = design_sources(on, folder, chosen)
+    sources = design_sources(product, on, folder, chosen)
     write_taps(folder / TAPS, escaped=on == "flat", planted_lane=planted_lane)
     file_list = folder / "sources.f"
-    common.write_file_list(file_list, [*sources, f"+incdir+{folder}", *bench_files()])
+    common.write_file_list(file_list, [*sources, f"+incdir+{folder}", *bench_files(product)])
+    _, bench_top = product.bench("latency")
     started = time.monotonic()
-    code, lines = common.simulate(simulator, BENCH_TOP, file_list, folder / "sim.log",
+    code, lines = common.simulate(simulator, bench_top, file_list, folder / "sim.log",
                                   plusargs=["+test=workload", f"+period_ns={PERIOD_NS}"], seed=seed)
     print(f"simulation: {time.monotonic() - started:.1f} s")
     problems, table = judge(lines, code)
     return problems, table, lines
 
 
-def self_test(simulator, out):
+def self_test(product, simulator, out):
     """The judgement must fail on printed latencies that break each rule, and the bench on a
     lane whose FIFO writes are seen a cycle late."""
     good = [f"FIGURE {side}_{field}_lane{lane} {1000 if field == 'words' else 3}"
@@ -221,7 +226,7 @@ def self_test(simulator, out):
 
     # Planted fault on the RTL
     try:
-        problems, table, _ = measure("rtl", simulator, Path(out) / "planted", {}, 1, planted_lane=PLANTED_LANE)
+        problems, table, _ = measure(product, "rtl", simulator, Path(out) / "planted", {}, 1, planted_lane=PLANTED_LANE)
     except common.Miss as miss:
         common.fail(str(miss))
     print_table(table)
@@ -237,6 +242,7 @@ def self_test(simulator, out):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--product", choices=sorted(common.PRODUCTS), default="wde")
     parser.add_argument("--on", choices=("rtl", "flat"), default="flat")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--out", default="build/checks/latency")
@@ -245,12 +251,13 @@ def main():
                         help="a level's final netlist in place of build/layout/LEVEL/final.v")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
+    product = common.PRODUCTS[args.product]
     if args.self_test:
-        return self_test(args.simulator, args.out)
+        return self_test(product, args.simulator, args.out)
 
     folder = Path(args.out) / args.on
     try:
-        problems, table, lines = measure(args.on, args.simulator, folder,
+        problems, table, lines = measure(product, args.on, args.simulator, folder,
                                          dict(entry.split("=", 1) for entry in args.netlist), args.seed)
     except common.Miss as miss:
         common.fail(str(miss))

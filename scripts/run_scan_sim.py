@@ -13,8 +13,8 @@ import run_common as common  # noqa: E402
 
 # Chains of the scan plan: four a lane, four in the staging buffer, three on
 # the top's core clock and one on its fabric clock.
-CHAINS = {"wde_lane": 4, "wde_stage": 4, "wde_top": 24}
-DEFINES = {"wde_lane": "WDE_SCAN_LANE", "wde_stage": "WDE_SCAN_STAGE", "wde_top": "WDE_SCAN_TOP"}
+CHAINS = {"lane": 4, "stage": 4, "top": 24}
+DEFINES = {"lane": "WDE_SCAN_LANE", "stage": "WDE_SCAN_STAGE", "top": "WDE_SCAN_TOP"}
 SCAN_IN = "scan_in"
 SCAN_OUT = "scan_out"
 
@@ -195,17 +195,23 @@ def plant_fault(netlist, instance_name, folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", required=True, choices=sorted(CHAINS))
+    parser.add_argument("--product", choices=sorted(common.PRODUCTS), default="wde")
+    parser.add_argument("--level", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true", help="tie one chain flop's SE low and expect that chain to fail")
     args = parser.parse_args()
+    product = common.PRODUCTS[args.product]
+    role = product.role(args.level)
+    if role is None:
+        common.fail(f"{args.level} is not a level of {args.product} ({', '.join(product.levels)})")
+    bench, bench_top = product.bench("scan")
     folder = Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)
 
     # Newest stitched netlist of the level and, for the top, of its partitions
-    levels = [args.level] + (["wde_lane", "wde_stage"] if args.level == "wde_top" else [])
+    levels = [args.level] + product.partitions_of(args.level)
     netlists = {}
     for level in levels:
         netlists[level] = common.layout_netlist(level)
@@ -218,8 +224,8 @@ def main():
         trace = Trace(modules, cells)
         top = modules[args.level]
         width = len(top.bits(SCAN_IN))
-        if width != CHAINS[args.level]:
-            common.fail(f"{args.level} has {width} scan inputs, and the scan plan gives {CHAINS[args.level]}")
+        if width != CHAINS[role]:
+            common.fail(f"{args.level} has {width} scan inputs, and the scan plan gives {CHAINS[role]}")
         chains = [trace.chain(top, index) for index in range(width)]
     except common.Miss as miss:
         common.fail(str(miss))
@@ -252,12 +258,12 @@ def main():
         print(f"self-test: SE of {victim} on chain {planted_chain} tied low in {damaged}")
 
     file_list = folder / "sources.f"
-    common.write_file_list(file_list, sources + ["tb/wde_scan_tb.sv"])
+    common.write_file_list(file_list, sources + [bench])
     plusargs = [f"+chains={width}"]
     for index, (length, inverted, _) in enumerate(chains):
         plusargs += [f"+length{index}={length}", f"+invert{index}={int(inverted)}"]
-    code, lines = common.simulate(args.simulator, "wde_scan_tb", file_list, folder / "sim.log",
-                                  defines=[DEFINES[args.level]], plusargs=plusargs, seed=args.seed)
+    code, lines = common.simulate(args.simulator, bench_top, file_list, folder / "sim.log",
+                                  defines=[DEFINES[role]], plusargs=plusargs, seed=args.seed)
     for line in lines:
         if line.startswith("SCAN") or "BENCH" in line:
             print(line)

@@ -10,8 +10,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import run_common as common  # noqa: E402
 
-DEFINES = {"wde_lane": "WDE_XCHECK_LANE", "wde_stage": "WDE_XCHECK_STAGE", "wde_top": "WDE_XCHECK_TOP"}
-BENCH = "tb/wde_xcheck_tb.sv"
+DEFINES = {"lane": "WDE_XCHECK_LANE", "stage": "WDE_XCHECK_STAGE", "top": "WDE_XCHECK_TOP"}
 
 
 def newest_netlist(level):
@@ -28,13 +27,15 @@ def rtl_sources(folder, description):
     return [str(Path(folder) / "cells.v"), *models, *design["files"]]
 
 
-def run(name, level, sources, folder, simulator, seed, plant):
+def run(product, level, sources, folder, simulator, seed, plant):
     folder.mkdir(parents=True, exist_ok=True)
+    bench, bench_top = product.bench("xcheck")
+    role = product.role(level)
     file_list = folder / "sources.f"
-    common.write_file_list(file_list, sources + [BENCH])
+    common.write_file_list(file_list, sources + [bench])
     plusargs = [f"+seed={seed}"] + (["+plant_skip_reset"] if plant else [])
-    code, lines = common.simulate(simulator, "wde_xcheck_tb", file_list, folder / "sim.log",
-                                  defines=[DEFINES[level]], plusargs=plusargs, seed=seed)
+    code, lines = common.simulate(simulator, bench_top, file_list, folder / "sim.log",
+                                  defines=[DEFINES[role]], plusargs=plusargs, seed=seed)
     for line in lines:
         if line.startswith("XCHECK") or "BENCH" in line:
             print(f"  {line}")
@@ -44,21 +45,23 @@ def run(name, level, sources, folder, simulator, seed, plant):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--product", choices=sorted(common.PRODUCTS), default="wde")
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--only", action="append", help="rtl, rtl_wde_lane, rtl_wde_stage, wde_lane, wde_stage or wde_top")
+    parser.add_argument("--only", action="append", help="rtl, rtl_LEVEL for a partition, or a level's netlist by its name")
     parser.add_argument("--self-test", action="store_true", help="hold reset off and expect unknown outputs")
     args = parser.parse_args()
     out = Path(args.out)
+    product = common.PRODUCTS[args.product]
 
     # The partitions' RTL runs tell a fault of the RTL from one of the netlist.
-    runs = [("rtl", "wde_top"), ("rtl_wde_lane", "wde_lane"), ("rtl_wde_stage", "wde_stage")]
-    runs += [(level, level) for level in common.LEVELS]
+    runs = [("rtl", product.top), (f"rtl_{product.lane}", product.lane), (f"rtl_{product.stage}", product.stage)]
+    runs += [(level, level) for level in product.levels]
     if args.only:
         runs = [run_entry for run_entry in runs if run_entry[0] in args.only]
     if args.self_test:
-        runs = [("rtl", "wde_top"), ("wde_lane", "wde_lane")]
+        runs = [("rtl", product.top), (product.lane, product.lane)]
 
     results = []
     for name, level in runs:
@@ -66,9 +69,9 @@ def main():
         print(f"{name}:")
         try:
             if name.startswith("rtl"):
-                sources = rtl_sources(folder, "design.json" if level == "wde_top" else f"designs/{level}.json")
+                sources = rtl_sources(folder, product.level_description(level))
             else:
-                levels = [level] + (["wde_lane", "wde_stage"] if level == "wde_top" else [])
+                levels = [level] + product.partitions_of(level)
                 netlists = [newest_netlist(each) for each in levels]
                 if None in netlists:
                     missing = levels[netlists.index(None)]
@@ -78,7 +81,7 @@ def main():
             print(f"  FAIL {miss}")
             results.append((name, False))
             continue
-        passed, unknown = run(name, level, sources, folder, args.simulator, args.seed, args.self_test)
+        passed, unknown = run(product, level, sources, folder, args.simulator, args.seed, args.self_test)
         if args.self_test:
             caught = unknown and not passed
             print(f"  self-test: outputs left unknown without reset {'caught' if caught else 'MISSED'}")
