@@ -36,6 +36,13 @@ module wde_lane_prefix #(
   // on), step 1 (the same), then the plane words of steps 2 to 6.
   localparam int STEP1_PLANE = 5 + STREAMS;
 
+  // Plane words read ahead of the second stream words: the first two, and
+  // from 7 streams on those that steps 0 to STREAMS need. Where every stream
+  // holds two words up to a tile's last step, the next tile's second words
+  // take the port for STREAMS cycles after that step, and step STREAMS would
+  // otherwise wait a cycle for its plane word.
+  localparam int EARLY_PLANE = (STREAMS > 6) ? (STREAMS * (STREAMS + 1) + 15) / 16 : 2;
+
   function automatic logic [4:0] plane_position(input logic [2:0] word);
     if (word == 3'd0) begin
       return 5'd4;
@@ -111,10 +118,10 @@ module wde_lane_prefix #(
     end
   end
 
-  assign plane_early = plane_eligible & (plane_count < 3'd2);
+  assign plane_early = plane_eligible & (plane_count < 3'(EARLY_PLANE));
 
   // Words go in order of need. The header comes first, then the first word
-  // of every stream (step 0 decodes from it), the first two plane words
+  // of every stream (step 0 decodes from it), the early plane words
   // (merged two cycles after their steps), the second stream words and the
   // rest of the plane.
   always_comb begin
