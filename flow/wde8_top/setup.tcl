@@ -130,7 +130,11 @@ set clock_branch_retune    BUFx2_ASAP7_75t_R
 # staging buffer has none: its branch is at its shortest, and an earlier
 # target put a delay buffer at the root of the top's tree, which made the
 # whole tree 68 ps later.
-set clock_branch_offsets {u_lane0 -20 u_lane1 -20 u_lane2 -5 u_lane3 -20}
+# With release 2.0's offsets, lane 0's in_credit came 23.7 ps under its
+# minimum budget of -20 ps in the flat timing at SS: lane 0 runs 19 ps ahead
+# of the top's registers and its credit flop feeds a top register 77 ps
+# later. Lane 0 therefore has 5 ps, as lane 2 does.
+set clock_branch_offsets {u_lane0 -5 u_lane1 -20 u_lane2 -5 u_lane3 -20}
 
 # ----------------------------------------------------------------------------
 # Timing repair
