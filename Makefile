@@ -114,6 +114,8 @@ eq-top:   build/eq/wde_top/verdict
 EARLY_INPUT_wde_lane  ?= build/synth/wde_lane/wde_lane.v
 EARLY_INPUT_wde_stage ?= build/synth/wde_stage/wde_stage.v
 EARLY_INPUT_wde_top   ?= build/synth/wde_top/wde_top.v
+EARLY_INPUT_wde8_lane ?= build/synth/wde8_lane/wde8_lane.v
+EARLY_INPUT_wde8_top  ?= build/synth/wde8_top/wde8_top.v
 
 EARLY_TARGETS := $(addprefix early-,$(LEVELS))
 
@@ -127,30 +129,36 @@ $(EARLY_TARGETS): early-%: $$(EARLY_INPUT_$$*)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-CHECK_TARGETS := $(addprefix check-,$(LEVELS))
+# The derivative's staging buffer is release 2.0's, checked again with the
+# bench at eight streams.
+CHECK_TARGETS := $(addprefix check-,$(LEVELS) wde8_stage)
 
 $(CHECK_TARGETS): check-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out build/check/$*
 
 # The lane is the main partition: CI takes it through placement, proves its
 # placed netlist equal to the RTL and holds its early sign-off to that DEF.
-CI_LANE_DIR := $(BASE_DIR)/wde_lane
+CI_LANE_DIR  := $(BASE_DIR)/wde_lane
+CI_LANE8_DIR := $(BASE_DIR)/wde8_lane
 
 check-placed-lane: $(CI_LANE_DIR)/place.odb scripts/check_placed.tcl
 	env PLACED_ODB=$(CI_LANE_DIR)/place.odb $(LAYOUT_TOOL) -no_init -exit scripts/check_placed.tcl
 
-# The three levels' checks run side by side, four threads each, since the
-# top's mutants alone take most of the time.
+# Both products' checks run side by side, four threads each, since the
+# tops' mutants alone take most of the time. The derivative's lane is placed
+# too, for its floorplan check.
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j 3 --output-sync=target $(CHECK_TARGETS)
-	$(MAKE) place-lane
+	$(MAKE) check-derived
+	$(MAKE) -j 6 --output-sync=target $(CHECK_TARGETS)
+	$(MAKE) place-lane place-lane8
 	$(MAKE) check-placed-lane
 	$(MAKE) eq-lane EQ_NETLIST_wde_lane=$(CI_LANE_DIR)/place.v
-	$(MAKE) early EARLY_INPUT_wde_lane=$(CI_LANE_DIR)/place.def
+	$(MAKE) early EARLY_INPUT_wde_lane=$(CI_LANE_DIR)/place.def EARLY_INPUT_wde8_lane=$(CI_LANE8_DIR)/place.def
 	$(MAKE) check-floorplan-lane check-floorplan-selftest
+	$(MAKE) check-floorplan-lane8 check-floorplan-selftest-lane8
 
-.PHONY: ci check-placed-lane $(CHECK_TARGETS) $(EARLY_TARGETS)
+.PHONY: ci check-derived derive-wde8 check-placed-lane $(CHECK_TARGETS) $(EARLY_TARGETS)
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -169,7 +177,22 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
 
-.PHONY: signoff
+# The derivative: its lane, release 2.0's staging buffer of the same build
+# at the derivative's full rate (the run that the derivative's top counts),
+# then the top and the derivative's own checks
+WDE8_VIEWS := $(BASE_DIR)/wde8_lane/wde8_lane_slow.lib $(BASE_DIR)/wde8_lane/wde8_lane_typical.lib \
+              $(BASE_DIR)/wde8_lane/wde8_lane_fast.lib
+
+signoff-wde8:
+	@$(MAKE) --no-print-directory gds-lane8 gds-stage $(WDE8_VIEWS) $(PARTITION_VIEWS_wde8_top) gds-top8
+	@failed=""; \
+	for level in wde8_lane wde8_stage wde8_top; do \
+	  signoff run signoff/$$level.toml -j 8 || failed="$$failed $$level"; \
+	done; \
+	$(MAKE) --no-print-directory own-checks-wde8 || failed="$$failed own-checks-wde8"; \
+	test -z "$$failed" || { echo "make signoff-wde8: failed:$$failed"; exit 1; }
+
+.PHONY: signoff signoff-wde8
 
 # ----------------------------------------------------------------------------
 # Help

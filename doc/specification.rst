@@ -320,8 +320,12 @@ word before step 7, because a step takes at most 20 bits, and the plane's first 
 depend on the step count alone. At 6 streams they are 22 words: H0 to H3, P and S0 to S5
 of steps 0 and 1, and P of steps 2, 3, 4 and 6. At 8 streams they are 26 words: H0 to
 H3, P and S0 to S7 of steps 0 and 1, and P of steps 2 to 5. They are read header first,
-then each stream's first word, the first two plane words, each stream's second word and
-the rest of the plane. A consumer takes its early words of a tile only after it has no request
+then each stream's first word, the early plane words, each stream's second word and the
+rest of the plane. The early plane words are the first two at 6 streams, and from 7
+streams on those that steps 0 to STREAMS need (five at 8 streams). Where every stream
+holds two words up to a tile's last step, the next tile's second words can be read only
+after that step, and at 8 streams they would otherwise keep plane word 4 from step 8 for
+a cycle (Ladysmith-WDE Design Review, row D5). A consumer takes its early words of a tile only after it has no request
 of the previous tile left unread, and either it has requested every word of the previous
 tile or the previous tile's last step has been taken. The tile's request counts start
 past the early words.
@@ -1170,6 +1174,8 @@ sustained_rate of at least 1.0. The reads at a tile boundary are not derived at 
 (section 4.2). They rest on a lane testbench run at 8 streams whose tiles place every
 stream's second word as late as the format admits and which allows no lost cycle
 (Ladysmith-WDE Design Review, row D5), and on the top testbench's sustained workload.
+That run lost one cycle at every tile boundary until the early plane words of section
+4.2 were read ahead of the second words at 8 streams (run r20).
 
 At a mean of about 11.3 bits a weight a tile takes about 180 beats (est.) for 252 cycles
 of decoding, so the AXI port runs at about 71% of its peak, and the longest lane
