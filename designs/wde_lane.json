@@ -47,7 +47,9 @@
       "tests/cases/lane_unread",
       "tests/cases/lane_overstate_one",
       "tests/cases/lane_overstate_two",
-      "tests/cases/lane_overstate_max"
+      "tests/cases/lane_overstate_max",
+      "tests/cases/lane_boundary",
+      "tests/cases/lane_bound"
     ],
     "seconds": 10,
     "plusargs": [
@@ -57,12 +59,12 @@
       "+test=flush",
       "+test=code_error",
       "+test=overstate",
-      "+test=overstate_next",
       "+test=unread",
-      "+test=overstate_one",
-      "+test=overstate_two",
-      "+test=overstate_max",
-      "+test=overstate_late"
+      "+test=overstate_words",
+      "+test=overstate_late",
+      "+test=boundary",
+      "+test=bound",
+      "+test=dry"
     ]
   },
   "spec": null,

@@ -96,6 +96,11 @@ module wde8_lane_tb;
   int overstated_last_word [$];
   int overstated_last_row [$];
 
+  // Last word and last row of every tile, and whether it is overstated
+  int tile_last_word [$];
+  int tile_last_row [$];
+  bit tile_overstated [$];
+
   function automatic string case_path(string name);
     return {CASE_ROOT, name};
   endfunction
@@ -136,6 +141,14 @@ module wde8_lane_tb;
       want_slot.push_back(file_out[index][134:133]);
       want_last.push_back(file_out[index][128]);
       want_known.push_back(1'b1);
+    end
+
+    tile_start = feed.size() - in_words;
+    for (int tile = 0; tile < case_tiles && tile != case_error_tile; tile++) begin
+      tile_last_word.push_back(tile_start + int'(feed[tile_start][103:88]) - 1);
+      tile_last_row.push_back(want_data.size() - out_words + (tile + 1) * rows - 1);
+      tile_overstated.push_back(tile inside {case_overstated_tiles});
+      tile_start += int'(feed[tile_start][103:88]);
     end
 
     foreach (case_overstated_tiles[index]) begin
@@ -372,6 +385,9 @@ module wde8_lane_tb;
     foreach (lane_words[index]) begin
       feed.push_back(lane_words[index]);
     end
+    tile_last_word.push_back(feed.size() - 1);
+    tile_last_row.push_back(want_data.size() + rows - 1);
+    tile_overstated.push_back(1'b0);
     for (int row = 0; row < rows; row++) begin
       want_data.push_back(source_rows[source * rows + row]);
       want_slot.push_back(slot[1:0]);
@@ -553,6 +569,9 @@ module wde8_lane_tb;
         first_out_cycle = cycle;
       end
       last_out_cycle = cycle;
+      if (pace_checks) begin
+        check_pace(want_index);
+      end
       check_last_row(want_index);
       words_out++;
       want_index++;
@@ -792,7 +811,7 @@ module wde8_lane_tb;
   endtask
 
   // ==========================================================================
-  // Bounds of overstated tiles
+  // Tile end bounds
   // ==========================================================================
 
   // Cycles from a tile's last word at in_valid to its last row at out_valid,
@@ -805,35 +824,40 @@ module wde8_lane_tb;
   bit     bound_checks = 0;
   bit     late_words = 0;
   int     rows_checked = 0;
+  longint longest_delay = -1;
   longint credit_due [$];
   int     credit_words [$];
 
-  // The last row leaves no sooner than its last word allows and within the
-  // general bound. It leaves exactly LAST_ROW_DELAY cycles after the word
-  // when the tile stood at its last row before the word was sent.
+  // Every tile's last row leaves no sooner than its last word allows and
+  // within the general bound. An overstated tile's last row leaves exactly
+  // LAST_ROW_DELAY cycles after the word when the tile stood at its last row
+  // before the word was sent.
   function automatic void check_last_row(int row);
     longint row_cycle = cycle - 1;
     longint delay;
     int     word;
-    int     steps = (8 * rows + streams - 1) / streams;
+    string  kind;
 
-    foreach (overstated_last_row[index]) begin
-      if (bound_checks && overstated_last_row[index] == row) begin
-        word = overstated_last_word[index];
+    foreach (tile_last_row[index]) begin
+      if (bound_checks && tile_last_row[index] == row) begin
+        word = tile_last_word[index];
+        kind = tile_overstated[index] ? "an overstated tile's" : "a tile's";
         rows_checked++;
         if (!sent_cycle.exists(word)) begin
-          mismatch($sformatf("row %0d, an overstated tile's last, left before the tile's last word %0d was sent",
-                             row, word));
+          mismatch($sformatf("row %0d, %s last, left before the tile's last word %0d was sent", row, kind, word));
           continue;
         end
         delay = row_cycle - sent_cycle[word];
-        note($sformatf("row %0d, an overstated tile's last, %0d cycles after word %0d", row, delay, word));
-        if (late_words && delay != LAST_ROW_DELAY) begin
+        if (delay > longest_delay) begin
+          longest_delay = delay;
+        end
+        note($sformatf("row %0d, %s last, %0d cycles after word %0d", row, kind, delay, word));
+        if (late_words && tile_overstated[index] && delay != LAST_ROW_DELAY) begin
           mismatch($sformatf("row %0d left %0d cycles after the tile's last word, expected %0d", row, delay,
                              LAST_ROW_DELAY));
-        end else if (delay < LAST_ROW_DELAY || delay > steps + LAST_ROW_MARGIN) begin
+        end else if (delay < LAST_ROW_DELAY || delay > tile_steps() + LAST_ROW_MARGIN) begin
           mismatch($sformatf("row %0d left %0d cycles after the tile's last word, expected %0d to %0d", row, delay,
-                             LAST_ROW_DELAY, steps + LAST_ROW_MARGIN));
+                             LAST_ROW_DELAY, tile_steps() + LAST_ROW_MARGIN));
         end
         credit_due.push_back(row_cycle + CREDIT_WINDOW + 1);
         credit_words.push_back(word + 1);
@@ -859,6 +883,64 @@ module wde8_lane_tb;
       void'(credit_words.pop_front());
     end
   endfunction
+
+  // ==========================================================================
+  // One step a cycle across tile boundaries
+  // ==========================================================================
+
+  // With every word sent as soon as a credit allows and a grant always held,
+  // the lane takes one step a cycle from the run's first row to its last.
+  // Row r of the run's tile k is complete in step k x steps + (8r + 7) /
+  // STREAMS, so at 8 streams one row leaves in every cycle. Where each tile
+  // starts behind an idle lane, the count starts again at its first row.
+  bit     pace_checks = 0;
+  bit     dry_tiles = 0;
+  longint pace_origin = -1;
+  longint lost_cycles = 0;
+
+  function automatic longint row_step(int row);
+    return longint'(row / rows) * tile_steps() + (8 * (row % rows) + 7) / streams;
+  endfunction
+
+  function automatic void check_pace(int row);
+    longint due;
+
+    if (pace_origin < 0 || (dry_tiles && row % rows == 0)) begin
+      pace_origin = cycle - row_step(row);
+    end
+    due = pace_origin + row_step(row);
+    if (cycle != due) begin
+      mismatch($sformatf("row %0d (tile %0d, row %0d) left in cycle %0d, due in cycle %0d at one step a cycle", row,
+                         row / rows, row % rows, cycle, due));
+      lost_cycles += cycle - due;
+      pace_origin = cycle - row_step(row);
+    end
+  endfunction
+
+  // Each tile's words are held back until the tile before has left and the
+  // lane has stood idle for a while, and again at word 5 + STREAMS, the
+  // second plane word, after the header and the streams' first words. Every
+  // tile then starts behind an idle merger while its FIFO fills.
+  localparam int DRY_CYCLES = 40;
+
+  task automatic run_dry();
+    longint start;
+
+    hold_word = 5 + streams;
+    start_lane();
+    for (int tile = 0; tile < tile_last_word.size(); tile++) begin
+      if (tile > 0) begin
+        start = cycle;
+        while (want_index <= tile_last_row[tile - 1] && cycle - start < LATE_WORD_LIMIT && !stop_requested) begin
+          @(posedge core_clk);
+        end
+        wait_cycles(DRY_CYCLES);
+        hold_word = tile_last_word[tile - 1] + 6 + streams;
+      end
+      wait_cycles(DRY_CYCLES);
+      hold_word = (tile + 1 < tile_last_word.size()) ? tile_last_word[tile] + 1 : -1;
+    end
+  endtask
 
   // Each overstated tile's last word is held back until the tile stands at
   // its last row. Every earlier word must still go in, because the unread
@@ -899,7 +981,17 @@ module wde8_lane_tb;
     void'($urandom(seed));
 
     case (test)
-      "stream", "flush": loaded = append_case("lane_stream");
+      "stream": begin
+        loaded = append_case("lane_stream");
+        pace_checks = 1;
+      end
+      "dry": begin
+        loaded = append_case("lane_stream");
+        pace_checks = 1;
+        dry_tiles = 1;
+        bound_checks = 1;
+      end
+      "flush": loaded = append_case("lane_stream");
       "stall": begin
         loaded = append_case("lane_stream");
         random_gaps = 1;
@@ -915,29 +1007,23 @@ module wde8_lane_tb;
                  && append_encoded(2, 1, 1, 12, 1, 1'b1);
       end
       "code_error": loaded = append_case("lane_error") && append_case("lane_stream");
-      "overstate", "overstate_next": begin
+      "overstate": begin
         loaded = append_case("lane_overstate") && case_unused_words.size() == 2;
         overstate_words = feed.size();
         overstate_rows = want_data.size();
         overstate_unused = loaded ? case_unused_words[1] : 0;
         loaded = loaded && append_case("lane_stream");
-        bound_checks = (test == "overstate_next");
-      end
-      "overstate_one": begin
-        loaded = append_case("lane_overstate_one") && append_case("lane_stream");
-        bound_checks = 1;
-      end
-      "overstate_two": begin
-        loaded = append_case("lane_overstate_two") && append_case("lane_stream");
-        bound_checks = 1;
-      end
-      "overstate_max": begin
-        loaded = append_case("lane_overstate_max") && append_case("lane_stream");
-        bound_checks = 1;
       end
 
-      // The three limit cases in one sequence, each overstated tile's last
-      // word held back until the tile stands at its last row
+      // The overstated cases in one sequence as fast as the credits allow,
+      // then the three limit cases with each overstated tile's last word held
+      // back until the tile stands at its last row
+      "overstate_words": begin
+        loaded = append_case("lane_overstate") && append_case("lane_overstate_one")
+                 && append_case("lane_overstate_two") && append_case("lane_overstate_max")
+                 && append_case("lane_stream");
+        bound_checks = 1;
+      end
       "overstate_late": begin
         loaded = append_case("lane_overstate_one") && append_case("lane_overstate_two")
                  && append_case("lane_overstate_max") && append_case("lane_stream");
@@ -951,12 +1037,37 @@ module wde8_lane_tb;
         overstate_unused = loaded ? case_unused_words[1] : 0;
         loaded = loaded && append_case("lane_stream");
       end
+
+      // Every stream's last symbol straddles a word boundary, so the next
+      // tile's second words are read as late as the format admits.
+      "boundary": begin
+        loaded = append_case("lane_boundary");
+        if (loaded && (case_tile_cycles != tile_steps() || case_late_second_words.sum() == 0)) begin
+          mismatch($sformatf("lane_boundary has %0d cycles a tile and %0d late second words, expected %0d and some",
+                             case_tile_cycles, case_late_second_words.sum(), tile_steps()));
+          loaded = 0;
+        end
+        pace_checks = 1;
+        bound_checks = 1;
+      end
+
+      // Tiles of the fewest words, whose last word comes nearly a tile ahead
+      // of the last row
+      "bound": begin
+        loaded = append_case("lane_bound");
+        if (loaded && case_last_row_bound != tile_steps() + LAST_ROW_MARGIN) begin
+          mismatch($sformatf("lane_bound states a bound of %0d cycles, expected %0d", case_last_row_bound,
+                             tile_steps() + LAST_ROW_MARGIN));
+          loaded = 0;
+        end
+        bound_checks = 1;
+      end
       default: begin
         mismatch($sformatf("unknown test %s", test));
         loaded = 0;
       end
     endcase
-    if (loaded && bound_checks && overstated_last_word.size() == 0) begin
+    if (loaded && bound_checks && test.substr(0, 8) == "overstate" && overstated_last_word.size() == 0) begin
       mismatch($sformatf("test %s has no overstated tile", test));
       loaded = 0;
     end
@@ -974,6 +1085,8 @@ module wde8_lane_tb;
         run_unread();
       end else if (late_words) begin
         run_late_words();
+      end else if (dry_tiles) begin
+        run_dry();
       end else begin
         start_lane();
       end
@@ -996,17 +1109,18 @@ module wde8_lane_tb;
       end else if (code_errors != 0) begin
         mismatch($sformatf("%0d code error pulses on valid codes", code_errors));
       end
-      if (bound_checks && rows_checked != overstated_last_row.size()) begin
-        mismatch($sformatf("last row checked for %0d of %0d overstated tiles", rows_checked,
-                           overstated_last_row.size()));
+      if (bound_checks && rows_checked != tile_last_row.size()) begin
+        mismatch($sformatf("last row checked for %0d of %0d tiles", rows_checked, tile_last_row.size()));
       end
       if (credit_due.size() > 0) begin
         mismatch($sformatf("%0d credit checks still due at the end", credit_due.size()));
       end
-      // Full rate is STREAMS / 8 words a cycle
-      if (test == "stream" && (last_out_cycle - first_out_cycle + 1) * streams > 8 * words_out) begin
-        mismatch($sformatf("%0d output words took %0d cycles, more than %0d / 8 words a cycle allows", words_out,
-                           last_out_cycle - first_out_cycle + 1, streams));
+      if (pace_checks) begin
+        note($sformatf("%0d rows in %0d cycles, %0d cycles lost", words_out, last_out_cycle - first_out_cycle + 1,
+                       lost_cycles));
+      end
+      if (test == "bound") begin
+        $display("FIGURE lane_last_row_delay %0d", longest_delay);
       end
       $display("FIGURE lane_output_cycles %0d", last_out_cycle - first_out_cycle + 1);
       $display("FIGURE lane_output_words %0d", words_out);
