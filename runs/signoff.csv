@@ -1,5 +1,37 @@
 name,figure,value
+wde8_lane,bench_cycles,2160
+wde8_lane,bench_lane_last_row_delay,230
+wde8_lane,bench_lane_output_cycles,1512
+wde8_lane,bench_lane_output_words,1512
+wde8_lane,cell_area_um2,5152.4
+wde8_lane,core_area_um2,9599.94
+wde8_lane,die_area_um2,10053.2
+wde8_lane,excepted_endpoints,0
+wde8_lane,exceptions,1
+wde8_lane,hold_slack_ns,0.007813
+wde8_lane,period_ns,1
+wde8_lane,power_mw,22.5581
+wde8_lane,setup_slack_ns,0.03439
+wde8_lane,synth_cells,28617
+wde8_lane,timed_endpoints,28202
+wde8_lane,wire_length_um,204865
+wde8_stage,bench_cycles,4657
+wde8_stage,bench_stage_send_cycles,3785
+wde8_stage,bench_stage_tiles_sent,14
+wde8_stage,cell_area_um2,1984.19
+wde8_stage,core_area_um2,22726
+wde8_stage,die_area_um2,23396.6
+wde8_stage,excepted_endpoints,0
+wde8_stage,exceptions,1
+wde8_stage,hold_slack_ns,0.018723
+wde8_stage,period_ns,1
+wde8_stage,power_mw,100.774
+wde8_stage,setup_slack_ns,0.031063
+wde8_stage,synth_cells,8636
+wde8_stage,timed_endpoints,13652
+wde8_stage,wire_length_um,262738
 wde_lane,bench_cycles,2660
+wde_lane,bench_lane_last_row_delay,312
 wde_lane,bench_lane_output_cycles,2015
 wde_lane,bench_lane_output_words,1512
 wde_lane,cell_area_um2,4287.32
