@@ -22,10 +22,11 @@ import re
 import sys
 from pathlib import Path
 
-# Lane, staging buffer and top of each product; both share the staging buffer
+# Sign-off runs of the lane, staging buffer and top of each product. The
+# derivative counts the staging buffer's run at its own full rate.
 PRODUCTS = {
     "wde":  ("wde_lane", "wde_stage", "wde_top"),
-    "wde8": ("wde8_lane", "wde_stage", "wde8_top"),
+    "wde8": ("wde8_lane", "wde8_stage", "wde8_top"),
 }
 COPIES = (4, 1, 1)
 CLASSES = ("clock tree", "registers", "combinational", "hold buffers", "repeaters", "spares", "macros")
