@@ -28,7 +28,10 @@ that they feed. Every bench run, sign-off check and own check that the table nam
 passed in run r11, the final sign-off of every level, or in the later run that its row
 names, and the reference model's tests pass. The CI floorplan check runs on every
 landing and was not run again for r11. The runs that rows D1 to D5 name are the
-derivative's (r20), and of these only the placed trial of row D3 has been run.
+derivative's first layout and sign-off (r20), and all of them passed there. From run
+r20 the lane bench's runs test=overstate_next, test=overstate_one, test=overstate_two
+and test=overstate_max, which earlier rows name, are one run, test=overstate_words,
+which feeds their cases in one sequence from a single reset with the bound checks on.
 
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | No.  | Failing case                                 | Severity  | Fix                                  | State  | Covered by               |
@@ -390,53 +393,57 @@ derivative's (r20), and of these only the placed trial of row D3 has been run.
 |      | the N check, the signed abort count, arrival |           | corrected.                           |        |                          |
 |      | against write.                               |           |                                      |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| D1   | The derivative's die came out at 2.67 to 1.  | serious   | The lanes grow in height too, with   | open   | sign-off's aspect goal   |
-|      | The hard staging buffer fixes the die at     |           | cores of 69.444 × 138.240 um (1,286  |        | at wde8_top, the CI      |
-|      | 193.05 um high and the lane cores at 126.36  |           | sites by 512 rows) at 56%. The die   |        | floorplan check of the   |
-|      | um between the corridors, so an 8-stream     |           | is about 490 × 204 um (2.4 to 1),    |        | derivative, the flat     |
-|      | lane of about 9,580 um2 of core at 56% is    |           | with the staging buffer at the south |        | timing of lane 0's write |
-|      | about 75.8 um wide and the die about 515 um  |           | end of the east column and its       |        | bus (run r20)            |
-|      | wide (run r02 measured 2.67 to 1), against   |           | ``wr_`` pins on the south corridor's |        |                          |
-|      | the aspect goal of 2.3 to 2.5.               |           | band (Ladysmith-WDE Specification,   |        |                          |
+| D1   | The derivative's die came out at 2.67 to 1.  | serious   | The lanes grow in height too, with   | fixed  | sign-off's aspect goal   |
+|      | The hard staging buffer fixes the die at     |           | cores of 69.444 × 138.240 um (1,286  |        | at wde8_top (2.394), the |
+|      | 193.05 um high and the lane cores at 126.36  |           | sites by 512 rows) at 56%. The die   |        | CI floorplan check of    |
+|      | um between the corridors, so an 8-stream     |           | is 490.590 × 204.930 um (2.394 to    |        | the derivative and its   |
+|      | lane of about 9,580 um2 of core at 56% is    |           | 1), with the staging buffer at the   |        | self-test, the flat      |
+|      | about 75.8 um wide and the die about 515 um  |           | south end of the east column and its |        | timing of lane 0's write |
+|      | wide (run r02 measured 2.67 to 1), against   |           | ``wr_`` pins on the south corridor's |        | bus (``wr_`` 494.5 of    |
+|      | the aspect goal of 2.3 to 2.5.               |           | band (Ladysmith-WDE Specification,   |        | 650 ps at SS) (run r20)  |
 |      |                                              |           | section 12.4).                       |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| D2   | ROWS followed STREAMS in the released        | serious   | ROWS is 252 at every stream count in | open   | the lane and top benches |
+| D2   | ROWS followed STREAMS in the released        | serious   | ROWS is 252 at every stream count in | fixed  | the lane and top benches |
 |      | sources. The lane, the header checks, the    |           | the lane, the header checks, the     |        | at 8 streams against the |
 |      | reference model, the bench package and       |           | reference model, the bench package   |        | model, sign-off's rate   |
-|      | specification sections 3.1 and 6 set 256     |           | and the specification (sections 3.1  |        | goal of 32.0 at          |
-|      | rows at 8 streams. Such a lane decodes 256   |           | and 6). At 6 streams nothing         |        | wde8_top, release 2.0's  |
+|      | specification sections 3.1 and 6 set 256     |           | and the specification (sections 3.1  |        | goal of 32.0 at wde8_top |
+|      | rows at 8 streams. Such a lane decodes 256   |           | and 6). At 6 streams nothing         |        | (32.0), release 2.0's    |
 |      | rows into a staging buffer that sends 252    |           | changes, and release 2.0's           |        | base digest equal to run |
-|      | and grants at row 248, so every tile loses   |           | synthesized netlists are             |        | r19's (run r20)          |
-|      | rows 252 to 255 and a fill takes 256 cycles  |           | byte-identical after the change.     |        |                          |
+|      | and grants at row 248, so every tile loses   |           | synthesized netlists are byte-       |        | r19's (run r20)          |
+|      | rows 252 to 255 and a fill takes 256 cycles  |           | identical after the change.          |        |                          |
 |      | against a send of 252 (at most 31.5 weights  |           |                                      |        |                          |
 |      | a cycle). A top built the same way rejects   |           |                                      |        |                          |
 |      | the word count of every 252-row tile.        |           |                                      |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| D3   | The 8-stream stream loop was not shown to    | serious   | A placed trial of wde8_lane at its   | open   | the placed trial (run    |
-|      | close. The only placed 8-stream lane (run    |           | 56% outline came before the outline  |        | r20), sign-off of        |
-|      | r02, at 65%) missed setup by 34 ps on        |           | was fixed. Its worst setup slack at  |        | wde8_lane                |
-|      | g_stream[6].u_stream.pointer. At 6 streams   |           | SS is +59.5 ps with an ideal clock   |        |                          |
+| D3   | The 8-stream stream loop was not shown to    | serious   | A placed trial of wde8_lane at its   | fixed  | the placed trial (run    |
+|      | close. The only placed 8-stream lane (run    |           | 56% outline came before the outline  |        | r20), wde8_lane's sign-  |
+|      | r02, at 65%) missed setup by 34 ps on        |           | was fixed. Its worst setup slack at  |        | off (setup +34.4 ps at   |
+|      | g_stream[6].u_stream.pointer. At 6 streams   |           | SS is +59.5 ps with an ideal clock   |        | SS, run r20)             |
 |      | the worst path already runs through the step |           | and with scan flops, clock gates,    |        |                          |
 |      | enable into the pointer, and at 8 streams    |           | derates and 30 ps of uncertainty in, |        |                          |
 |      | that enable drives eight loops.              |           | on the loop from                     |        |                          |
 |      |                                              |           | g_stream[6].u_stream.pointer[6] to   |        |                          |
 |      |                                              |           | pointer[5] (run r20), so no RTL      |        |                          |
-|      |                                              |           | change was needed.                   |        |                          |
+|      |                                              |           | change was needed for timing. After  |        |                          |
+|      |                                              |           | the change of row D5 it is +57.8 ps. |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| D4   | The hard staging buffer's IR drop at the     | minor     | None in the design. The staging      | open   | the IR split check at    |
-|      | full rate was not shown. It was signed off   |           | buffer's drop, and the top's drop    |        | the derivative's         |
-|      | with its banks busy in 75% of cycles, and at |           | added to the larger partition drop,  |        | workload (run r20)       |
-|      | 8 streams they are busy in every cycle,      |           | are measured at the derivative's     |        |                          |
-|      | which gives about 0.44% (est.) against its   |           | workload (Ladysmith-WDE              |        |                          |
-|      | 0.5% share.                                  |           | Specification, section 12.6).        |        |                          |
+| D4   | The hard staging buffer's IR drop at the     | minor     | A second sign-off configuration runs | fixed  | the staging buffer's     |
+|      | full rate was not shown. It was signed off   |           | the staging buffer's layout and RTL  |        | sign-off at 8 streams    |
+|      | with its banks busy in 75% of cycles, and at |           | with its testbench at 8 streams, and |        | and the IR split check   |
+|      | 8 streams they are busy in every cycle,      |           | wde8_top counts that run. Its drop   |        | at the derivative's      |
+|      | which gives about 0.44% (est.) against its   |           | is 0.372% on VSS (0.344% at 6        |        | workload (top and        |
+|      | 0.5% share.                                  |           | streams), because the SRAMs' power   |        | partition 1.960% on VSS, |
+|      |                                              |           | is a fixed estimate (Ladysmith-WDE   |        | run r20)                 |
+|      |                                              |           | Specification, section 12.6).        |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| D5   | One row a cycle across a tile boundary was   | minor     | None. The reads at a tile boundary   | open   | a lane bench run at 8    |
-|      | not shown at 8 streams. The next tile's      |           | are not derived at 8 streams         |        | streams whose tiles      |
-|      | plane words 4 and 5 rank behind the eight    |           | (Ladysmith-WDE Specification,        |        | place every stream's     |
-|      | streams' second words among its early reads, |           | section 4.2), so the bench decides.  |        | second word as late as   |
-|      | so step 8 has one read to spare, and every   |           |                                      |        | the format admits,       |
-|      | stream's second word placed late would stall |           |                                      |        | checked for no lost      |
-|      | a step.                                      |           |                                      |        | cycle, and the top       |
-|      |                                              |           |                                      |        | bench's workload rate of |
-|      |                                              |           |                                      |        | 32.0 (run r20)           |
+| D5   | One row a cycle across a tile boundary was   | minor     | The bench found the read one short:  | fixed  | lane bench test=boundary |
+|      | not shown at 8 streams. The next tile's      |           | with every stream's second word as   |        | at 8 streams, which      |
+|      | plane words 4 and 5 rank behind the eight    |           | late as the format admits, one cycle |        | allows no lost cycle     |
+|      | streams' second words among its early reads, |           | was lost at every tile boundary      |        | (1,512 rows in 1,512     |
+|      | so step 8 has one read to spare, and every   |           | (1,512 rows in 1,517 cycles). From 7 |        | cycles, and the failing  |
+|      | stream's second word placed late would stall |           | streams on, the prefix reads take    |        | line on the RTL before   |
+|      | a step.                                      |           | the plane words that steps 0 to      |        | the change), and the top |
+|      |                                              |           | STREAMS need ahead of the second     |        | bench's workload rate of |
+|      |                                              |           | words (Ladysmith-WDE Specification,  |        | 32.0 (run r20)           |
+|      |                                              |           | section 4.2).                        |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+

@@ -1121,22 +1121,22 @@ The derivative wde8 is the block of sections 1 to 11 built with 8 streams a lane
 sustains 32 weights a cycle, 64 GB/s at 1.0 GHz. It has a lane and a top of its own and
 reuses release 2.0's hardened staging buffer, whose RTL, netlist, layout and views are
 unchanged. Release 2.0's three levels are built beside it as before. The levels are
-listed in the following table with the plan's cell counts, the first synthesis of the
-lane and the top (run r20, the staging buffer's from section 1.1) and the cell cap of
-each level's sign-off limits.
+listed in the following table with the plan's cell counts, the synthesis of the lane
+and the top at RTL freeze as sign-off counts it (run r20, the staging buffer's from
+section 1.1) and the cell cap of each level's sign-off limits.
 
 ==============  =========  ==================  ==================  ===========  ======  ======================
 Level           Module     Instances           Cells, plan (est.)  Cells,       Cell    Macros
                                                                    synthesis    cap
 ==============  =========  ==================  ==================  ===========  ======  ======================
-Top             wde8_top   1                   10,000              9,362        24,000  none
-Decoder lane    wde8_lane  u_lane0 to u_lane3  29,000 each         28,787 each  44,000  2 × fakeregfile_128x64
+Top             wde8_top   1                   10,000              9,357        24,000  none
+Decoder lane    wde8_lane  u_lane0 to u_lane3  29,000 each         28,617 each  44,000  2 × fakeregfile_128x64
 Staging buffer  wde_stage  u_stage             20,000              8,636        40,000  16 × fakeram_256x64
 ==============  =========  ==================  ==================  ===========  ======  ======================
 
 The caps of the lane and the top are twice the statement of work's estimates of 22,000
-and 12,000 cells. The lane's 28,787 cells include 6,803 registers and its two FIFO
-macros, in an area of 4,867.1 um2 with the macros.
+and 12,000 cells. The lane's first synthesis gave 28,787 cells, 6,803 of them registers,
+and the early plane reads of section 4.2 took it to 28,617.
 
 12.2 Configuration
 ------------------
@@ -1218,14 +1218,32 @@ A placed trial of wde8_lane at this outline met setup at SS with 59.5 ps to spar
 an ideal clock and with the scan flops, clock gates, derates and 30 ps of uncertainty in
 (run r20). Its worst path is the stream loop, from g_stream[6].u_stream.pointer[6] to
 pointer[5], so the lane needs no RTL change for timing. Run r02 had missed setup by
-34 ps on the same loop at 65%.
+34 ps on the same loop at 65%. With the early plane reads of section 4.2 the placed
+lane met setup with 57.8 ps to spare. The outline above was kept, where the rule now
+gives 1,284 sites.
 
 In wde8_top the staging buffer (124.146 x 188.460 um) sits at the south end of the east
 column, with its ``wr_``, buf_go, clock, reset and scan pins on its west edge within the
 south corridor's band, as in section 11.2. The strip above it belongs to the top, and
-the east strip of 2 um for the ``me_`` port buffers is kept. The die is about 490 x
-204 um (est.), 2.4 to 1, within the aspect goal of 2.3 to 2.5. The power grid, the clock
-plan and the routing layers are those of section 11.
+the east strip of 2 um for the ``me_`` port buffers is kept. The die is 490.590 x
+204.930 um, 2.394 to 1, within the aspect goal of 2.3 to 2.5, and the strip above the
+staging buffer is 12.1 um high. The power grid, the clock plan and the routing layers
+are those of section 11, with the bumps placed again every 50 um on the new die.
+
+12.4.1 RTL freeze
+~~~~~~~~~~~~~~~~~
+
+The derivative's RTL is frozen at run r20, with the outlines in the following table.
+The utilization is the layout's own report at the floorplan, with the top's partitions
+counted as macros. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+===========  ==================  ==================  ===========  ===========
+Level        Core (um)           Die (um)            Die (um2)    Utilization
+===========  ==================  ==================  ===========  ===========
+wde8_lane    69.444 x 138.240    71.604 x 140.400    10,053       56.35%
+wde8_top     486.270 x 200.610   490.590 x 204.930   100,537      66.99%
+===========  ==================  ==================  ===========  ===========
 
 12.5 Write bus and buf_go
 -------------------------
@@ -1245,15 +1263,19 @@ of 6 cycles.
 ------------
 
 The staging buffer was signed off at release 2.0's rate, at which its banks are busy in
-75% of cycles. In wde8_top they are busy in every cycle, which raises its static drop to
-about 0.44% (est.) against its 0.5% share. The project's IR split check measures the
-staging buffer's drop, and the top's drop added to the larger partition drop of each
-rail, at the derivative's workload. The results are given in the following table, and
-release 2.0's in the Ladysmith-WDE Integration Notes, section 5.3.
+75% of cycles. In wde8_top they are busy in every cycle, which was estimated to raise
+its static drop to about 0.44% against its 0.5% share. A second sign-off configuration
+of the staging buffer runs its layout and RTL with the testbench built for eight
+streams, and wde8_top counts that run. The project's IR split check measures the
+staging buffer's drop in that run, and the top's drop added to the larger partition
+drop of each rail, at the derivative's workload. The SRAM macros' power is the
+specification's fixed estimate, which does not follow their activity, so the drop rose
+less than estimated. The results are given in the following table, and release 2.0's
+in the Ladysmith-WDE Integration Notes, section 5.3.
 
 =================================  =====  =================  =================  ====
 Level                              Share  VDD                VSS                Run
 =================================  =====  =================  =================  ====
-wde_stage at 32 weights a cycle    0.5%   not yet measured   not yet measured   r20
-wde8_top and larger partition      3%     not yet measured   not yet measured   r20
+wde_stage at 32 weights a cycle    0.5%   0.352%             0.372%             r20
+wde8_top and larger partition      3%     1.802%             1.960%             r20
 =================================  =====  =================  =================  ====

@@ -55,6 +55,11 @@ r19   wde_stage  sign-off PASS, unchanged   +31.1        0         +18.7      0 
 r19   wde_top    sign-off (electrical)      +74.7        0         +9.3       0         0      90,549 die
 r19   wde_top    sign-off PASS, new base    +72.5        0         +9.3       0         0      90,549 die
 r19   all        flat timing PASS           +41.7        0         +8.7       n/a       n/a    all levels
+r20   wde8_lane  placed trial               +59.5        0         n/a        0         n/a    10,053 die
+r20   wde8_lane  sign-off PASS, first       +34.4        0         +7.8       0         0      10,053 die
+r20   wde_stage  sign-off PASS, 8 streams   +31.1        0         +18.7      0         0      23,397 die
+r20   wde8_top   sign-off PASS, first       +58.2        0         +6.5       0         0      100,537 die
+r20   wde8 all   flat timing PASS           +31.2        0         +7.3       n/a       n/a    all levels
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -82,4 +87,9 @@ new layout of every level from sources that fold release 1.3's patches and fix r
 and C12; the staging buffer's layout equals release 1.2's. Its first top row is the
 whole run that failed only the electrical check, on 49 scan-enable pins, before the
 closure stage strengthened the long enable repeaters; its flat row gives the worst group
-at SS (setup, lane 0) and FF (hold, the lanes) (record ``r19_release_2_0.rst``).
+at SS (setup, lane 0) and FF (hold, the lanes) (record ``r19_release_2_0.rst``). The r20
+rows are the derivative wde8 at eight streams: the lane's placed trial (ideal clock),
+the first whole sign-off run of each of its levels, the staging buffer being release
+2.0's with its testbench at eight streams, and its flat timing, whose row gives the
+worst group at SS (setup, the lanes) and FF (hold, the top) (record
+``r20_wde8_first_layout.rst``).

@@ -25,6 +25,10 @@ is empty. Open, as the design review lists them: about 1,200 hold buffers that s
 budget and derate pessimism (row C7), and the reach of the spares (row C10), which is
 that of release 1.2 but for a few tenths of a um in the lane.
 
+The derivative `wde8` (section Derivative wde8) builds the same block at eight streams
+a lane, 32 weights a cycle, on release 2.0's staging buffer. Its RTL is frozen, and its
+first layout gives SIGNOFF PASS at every level (run r20).
+
 ## Targets and results
 
 The following table gives each target of the specification against the measured
@@ -62,6 +66,63 @@ Liberty and on the specification's per-macro power estimates, so they are estima
 This holds for every power and IR-drop figure above. The bus plan gives the routed
 buses, the partitions' port budgets and their check in the flat timing, and the run
 records in `runs/` give the sign-off excerpts of each run.
+
+## Derivative wde8
+
+The derivative `wde8` builds the block at eight streams a lane, so it sustains 32
+weights a cycle (64 GB/s), the statement of work's rate. Its lane `wde8_lane` and top
+`wde8_top` are written from release 2.0's sources by `scripts/derive_wde8.py` (`make
+derive-wde8`), which changes only the module names and the stream count, and it reuses
+release 2.0's hardened staging buffer unchanged. The ports, clocks, modes, budgets, scan
+chains and register map are those of `wde_top`. The Ladysmith-WDE Specification,
+section 12, describes it, and the run record `runs/r20_wde8_first_layout.rst` gives the
+runs.
+
+**Status: first layout of every level, RTL frozen (run r20).** Every level was laid out
+to GDS and gave SIGNOFF PASS in one whole run (the lane's and the top's first), and the
+derivative's own checks pass (10 of 10). Closure and release are not yet done: no `--release` run, hand-off
+views or fresh-clone `make signoff-wde8` was made for the derivative, and its limits
+have no die-area goal yet.
+
+The following table gives the derivative's figures against its targets. Each figure is
+from run r20, on the main build.
+
+| Figure | Target | wde8 (r20) |
+|---|---|---|
+| Cells, synthesis | lane at most 44,000 (plan 22,000 to 29,000), top at most 24,000 | lane 28,617 (28,787 before the change of row D5), top 9,357; 132,461 with four lanes and the staging buffer |
+| Cells, placed | given | lane 31,443, stage 14,110, top 15,319; 155,201 with four lanes |
+| Placed setup at SS, lane trial | within about 5% of the period | +59.5 ps at the first synthesis, +57.8 ps after the change of row D5 (`runs/r20_trial_place_wde8_lane.txt`) |
+| Sign-off, every level | one whole run, failures by class | `wde8_lane` SIGNOFF PASS, staging buffer at eight streams SIGNOFF PASS, `wde8_top` SIGNOFF PASS |
+| Setup at SS / hold at FF | slack >= 0 | lane +34.4 / +7.8 ps, stage +31.1 / +18.7 ps, top +58.2 / +6.5 ps |
+| Flat timing, SS and FF, func and shift | every partition pin within its budget | PASS, setup +31.2 ps (lanes, SS), hold +7.3 ps (top, FF), least room 1.7 ps (lane 2 scan_out, FF); staging buffer's `wr_` 494.5, `ctl_` 512.3 and `buf_go` 369.3 ps against 650, 600 and 650 ps at SS |
+| Fixed latencies, flat netlist | equal on all lanes, at most 6 cycles | read 3, write 3 on all four lanes |
+| Rate, top bench `workload` | 32.0 weights a cycle at 8 streams | 32.0, streams_per_lane 8, sustained_rate 1.0 |
+| Die | about 2.4:1, within 2.3 to 2.5 | 490.590 x 204.930 um, 2.394:1 |
+| Static IR drop, staging buffer at eight streams | 0.5% | 0.352% VDD, 0.372% VSS |
+| Static IR drop, top + partition | 3% per rail | 1.802% VDD, 1.960% VSS (top 1.588%, lane 0.319%, worse rails) |
+| SLVT share | at most 25% | 0% at every level |
+| Spares | at most 2% of each core | lane 0.57%, stage 0.42%, top 0.14% |
+| Hold buffers, all copies | given | 3,415 (lane 219, stage 1,676, top 863) |
+| Top clock latency at SS | given | 448.6 ps |
+| Power at the workload | given by class | 197.5 mW; clock tree 8.92, registers 12.96, combinational 8.91, hold buffers 0.40, repeaters and port buffers 6.74, spares 0.28, macros 159.31 (estimate) |
+| Mutants, coverage | release 2.0's bars | lane 90% / 90%, top 96.7% / 95%; 100% lines and branches |
+| Release 2.0 | unchanged | base digest equal to run r19's (`runs/r20_base_digest.txt`); `make signoff` unchanged |
+
+The staging buffer is counted at the derivative's full rate: `signoff/wde8_stage.toml`
+runs release 2.0's staging buffer, with its layout and RTL, under its testbench built
+for eight streams, and `wde8_top` counts that run (design review row D4). Two changes
+came from the run's reports. The lane bench's boundary case lost one cycle at every tile
+boundary at eight streams (row D5), so the lane's prefix reads now take the plane words
+that the first steps need ahead of the second stream words when there are more than six
+streams. Lane 0's `in_credit` broke its minimum budget by 3.7 ps in the flat timing, so
+lane 0's clock branch target in the top is now 5 ps early instead of 20.
+
+Open on the derivative: the top's mutant score is 96.7% against release 2.0's 100%,
+with one surviving mutant in the lane queue's previous-tile term that is believed
+equivalent (no run makes the mutated term differ) but not proved; the least room to a
+partition budget is 1.7 ps; the top's east strip has no spare island, as in release 2.0
+(row C10, farthest top cell 216.8 um from a spare inverter); and the power and IR
+figures rest on the typical-only SRAM models and the specification's macro estimates.
 
 ## Release 2.0
 
@@ -417,6 +478,16 @@ macros, over 56%:
 | `wde_stage` | 121.986 x 186.300 | 124.146 x 188.460 | 23,397 |
 | `wde_top` (die) | | 469.044 x 193.050 | 90,549 |
 
+The derivative's RTL is frozen at run r20 (commit b95ba33 and the benches after it), on
+the same terms. Its lane's outline was fixed at the placed trial from the rule at 56%,
+and the top's die follows from the partitions and the floorplan of design review row
+D1. Utilization at the floorplan is the layout's own report (`reports/floorplan.utilization.rpt`).
+
+| Level | Core (um) | Outline (um) | Area (um2) | Utilization at the floorplan |
+|---|---|---|---|---|
+| `wde8_lane` | 69.444 x 138.240 | 71.604 x 140.400 | 10,053 | 56.35% |
+| `wde8_top` (die) | 486.270 x 200.610 | 490.590 x 204.930 | 100,537 | 66.99%, partitions counted as macros |
+
 ## Building and testing
 
 The test command, which CI runs from a clean checkout, is
@@ -436,6 +507,15 @@ layout runs the stage of `eco/eco.mk` (`make eco-src eco-synth eco-patches
 metal-layout`, in `build/eco/`), which is outside `make signoff` and was last run for
 release 1.3 (Ladysmith-WDE Integration Notes, section 9.4).
 
+The derivative builds beside release 2.0 in the same `build/` folder. `make
+signoff-wde8` builds `wde8_lane` and `wde8_top` to GDS on release 2.0's staging
+buffer, runs the whole sign-off of `wde8_lane`, of the staging buffer with its bench at
+eight streams (`signoff/wde8_stage.toml`) and of `wde8_top`, then the derivative's own
+checks (`make own-checks-wde8`, or any own check with `PRODUCT=wde8`). `make
+check-derived` fails when a derived source differs from what `scripts/derive_wde8.py`
+writes. CI also runs the sign-off checks of the derivative's levels, places
+`wde8_lane` and runs its floorplan check and self-test.
+
 The project needs the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME` (by default
@@ -448,10 +528,11 @@ results go to `build/`, which may be a link to a cache folder.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of the three levels, the wrappers and the macro models |
-| `tb/` | testbenches (top, lane, staging, latency, scan, four-state) and the staging buffer's bound assertions |
+| `rtl/` | SystemVerilog of the three levels, the wrappers and the macro models; `rtl/wde8/` holds the derivative's lane and top, written by `scripts/derive_wde8.py` |
+| `tb/` | testbenches (top, lane, staging, latency, scan, four-state), the staging buffer's bound assertions and the lane pin bounds of the top bench; `tb/wde8/` holds the derivative's derived bench package and benches |
 | `model/` | Python reference model (encoder, decoder) and its tests |
 | `tests/cases/` | test inputs generated by `python3 -m model.cases tests/cases` |
+| `tests/cases8/` | the same at eight streams, by `python3 -m model.cases tests/cases8 --streams 8` (`make cases` writes both) |
 | `tests/faults/` | planted faults that sign-off's faults check runs against the assertions |
 | `eco/` | the make include of a metal-only change on the spare cells; a later change puts its patches and maps here |
 | `flow/` | layout flow per level, constraints in `flow/sdc/` |
