@@ -22,6 +22,15 @@ lane and top netlists are byte-identical after the change and after the prefix c
 below, and ``make base-digest`` of release 2.0's levels gives the lines of
 ``runs/r19_base_digest.txt`` (``runs/r20_base_digest.txt``).
 
+``make check-derived``, which CI runs, fails when a derived file differs from what
+the script writes. On a copy of the tree with one line added to the derived top it
+gave:
+
+::
+
+   derive_wde8: FAIL rtl/wde8/wde8_top.sv differs from its source with the listed replacements
+   derive_wde8: FAIL 19 of 20 derived files current
+
 Placed trial of the lane (row D3)
 ---------------------------------
 
