@@ -183,6 +183,15 @@ wde_top        24.0 weights a cycle   100% / 100%       100% / 95%    58 s
 Release 2.0's benches pass on release 2.0's RTL, and their recorded figures are
 unchanged but for the lane's new bench_lane_last_row_delay, which was recorded.
 
+Continuous integration
+----------------------
+
+``make ci`` now also checks the derived files, runs the sign-off checks (lock, design,
+bench, coverage, mutants) of ``wde8_lane``, ``wde8_top`` and the eight-stream staging
+buffer beside release 2.0's, six at a time with four threads each, and places
+``wde8_lane`` for its floorplan check and self-test. On a fresh clone of commit 0838f3c,
+in a bare environment with an empty HOME, it passed in 1,084 s (18 min 4 s).
+
 What failed or went unchecked
 -----------------------------
 
