@@ -192,6 +192,16 @@ base-digest: $(BASE_FILES)
 
 .PHONY: base-digest
 
+# The same for the derivative's own levels and the lane's views
+WDE8_FILES := $(foreach level,$(WDE8_LAYOUT_LEVELS),$(foreach file,final.odb final.def final.v final.spef final.gds,\
+                $(BASE_DIR)/$(level)/$(file))) $(filter $(BASE_DIR)/wde8_lane/%,$(WDE8_PARTITION_VIEWS))
+
+wde8-digest: $(WDE8_FILES)
+	cd $(BASE_DIR) && sha256sum $(patsubst $(BASE_DIR)/%,%,$(WDE8_FILES)) > wde8.sha256
+	@cat $(BASE_DIR)/wde8.sha256
+
+.PHONY: wde8-digest
+
 # The top's bump feed points in its sign-off file follow the M9 straps of
 # its floorplan.
 bumps: $(BASE_DIR)/wde_top/floorplan.odb scripts/layout_bumps.py
