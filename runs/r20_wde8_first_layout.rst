@@ -183,6 +183,15 @@ wde_top        24.0 weights a cycle   100% / 100%       100% / 95%    58 s
 Release 2.0's benches pass on release 2.0's RTL, and their recorded figures are
 unchanged but for the lane's new bench_lane_last_row_delay, which was recorded.
 
+Fresh clone
+-----------
+
+A fresh clone of commit d566ddb with an empty build folder ran ``make signoff-wde8`` in
+2,316 s: SIGNOFF PASS for ``wde8_lane``, the staging buffer at eight streams and
+``wde8_top``, with the record compared, and the own checks 10 of 10
+(``runs/r20_make_signoff_wde8.txt``). Its layouts and the lane's views equal the main
+build's byte for byte (``make wde8-digest``, ``runs/r20_wde8_digest.txt``).
+
 Continuous integration
 ----------------------
 
@@ -205,5 +214,5 @@ What failed or went unchecked
 - Power and IR rest on the SRAMs' typical-only models and the specification's fixed
   macro estimates, so the staging buffer's drop at the full rate does not follow its
   activity.
-- Not run for the derivative: the release runs (``--release``), the hand-off views and
-  their check, and ``make signoff-wde8`` on a fresh clone.
+- Not run for the derivative: the release runs (``--release``, which compare the
+  locked limits) and the hand-off views and their check.

@@ -80,9 +80,12 @@ runs.
 
 **Status: first layout of every level, RTL frozen (run r20).** Every level was laid out
 to GDS and gave SIGNOFF PASS in one whole run (the lane's and the top's first), and the
-derivative's own checks pass (10 of 10). Closure and release are not yet done: no `--release` run, hand-off
-views or fresh-clone `make signoff-wde8` was made for the derivative, and its limits
-have no die-area goal yet.
+derivative's own checks pass (10 of 10). A fresh clone of commit d566ddb with an empty build folder ran `make
+signoff-wde8` in 39 min: SIGNOFF PASS at every level with the record compared, own
+checks 10 of 10, and layouts and views byte-identical to the main build's (`make
+wde8-digest`, `runs/r20_wde8_digest.txt`, `runs/r20_make_signoff_wde8.txt`). Closure and
+release are not yet done: no `--release` run or hand-off views were made for the
+derivative, and its limits have no die-area goal yet.
 
 The following table gives the derivative's figures against its targets. Each figure is
 from run r20, on the main build.
