@@ -181,7 +181,10 @@ wde_top        24.0 weights a cycle   100% / 100%       100% / 95%    58 s
 =============  =====================  ================  ============  =========
 
 Release 2.0's benches pass on release 2.0's RTL, and their recorded figures are
-unchanged but for the lane's new bench_lane_last_row_delay, which was recorded.
+unchanged but for the lane's new bench_lane_last_row_delay, which was recorded. With
+the new benches, ``make signoff`` in the main build gave SIGNOFF PASS for ``wde_lane``,
+``wde_stage`` and ``wde_top`` with the lock compared, and the own checks passed 10 of 10
+(2,213 s, ``runs/r20_make_signoff_release_2_0.txt``).
 
 Fresh clone
 -----------

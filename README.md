@@ -109,7 +109,7 @@ from run r20, on the main build.
 | Top clock latency at SS | given | 448.6 ps |
 | Power at the workload | given by class | 197.5 mW; clock tree 8.92, registers 12.96, combinational 8.91, hold buffers 0.40, repeaters and port buffers 6.74, spares 0.28, macros 159.31 (estimate) |
 | Mutants, coverage | release 2.0's bars | lane 90% / 90%, top 96.7% / 95%; 100% lines and branches |
-| Release 2.0 | unchanged | base digest equal to run r19's (`runs/r20_base_digest.txt`); `make signoff` unchanged |
+| Release 2.0 | unchanged | base digest equal to run r19's (`runs/r20_base_digest.txt`); `make signoff` unchanged, and with the new benches it gives SIGNOFF PASS at every level and own checks 10 of 10 (`runs/r20_make_signoff_release_2_0.txt`) |
 
 The staging buffer is counted at the derivative's full rate: `signoff/wde8_stage.toml`
 runs release 2.0's staging buffer, with its layout and RTL, under its testbench built
