@@ -202,7 +202,8 @@ Continuous integration
 bench, coverage, mutants) of ``wde8_lane``, ``wde8_top`` and the eight-stream staging
 buffer beside release 2.0's, six at a time with four threads each, and places
 ``wde8_lane`` for its floorplan check and self-test. On a fresh clone of commit 0838f3c,
-in a bare environment with an empty HOME, it passed in 1,084 s (18 min 4 s).
+in a bare environment with an empty HOME, it passed in 1,084 s (18 min 4 s), and on a
+fresh clone of commit 2c4dfff, the last before this record's final text, in 1,000 s.
 
 What failed or went unchecked
 -----------------------------

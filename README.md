@@ -517,9 +517,9 @@ eight streams (`signoff/wde8_stage.toml`) and of `wde8_top`, then the derivative
 checks (`make own-checks-wde8`, or any own check with `PRODUCT=wde8`). `make
 check-derived` fails when a derived source differs from what `scripts/derive_wde8.py`
 writes. CI also runs the sign-off checks of the derivative's levels, places
-`wde8_lane` and runs its floorplan check and self-test. CI on a fresh clone of commit
-0838f3c, in a bare environment with an empty HOME, passed in 18 min 4 s (run r20), the
-six levels' checks side by side.
+`wde8_lane` and runs its floorplan check and self-test. CI on fresh clones in a bare environment with an empty
+HOME, the six levels' checks side by side, passed in 18 min 4 s on commit 0838f3c and in
+16 min 40 s on commit 2c4dfff (run r20).
 
 The project needs the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
