@@ -468,3 +468,83 @@ proc branches_off_target {branches clock_name derate tolerance {offsets {}}} {
   }
   return $off
 }
+
+# ----------------------------------------------------------------------------
+# Branch trim on the routed top
+# ----------------------------------------------------------------------------
+
+# Buffers of one branch, from the pin's buffer back to the root
+proc branch_buffers {index} {
+  set block [ord::get_db_block]
+  set buffers {}
+  set inst [$block findInst partition_clock_${index}_last]
+  while {$inst ne "NULL" && $inst ne ""} {
+    lappend buffers $inst
+    set net [[$inst findITerm A] getNet]
+    set inst ""
+    foreach candidate [$net getITerms] {
+      set driver [$candidate getInst]
+      if {[$candidate isOutputSignal] && [regexp "^partition_clock_${index}_" [$driver getName]]} {
+        set inst $driver
+      }
+    }
+  }
+  return $buffers
+}
+
+# Whole buffers leave a branch up to half a delay buffer off its target,
+# which the port budgets at the lane edges feel as skew. Each round resizes
+# the one buffer of the branch, among the masters given, that brings the
+# pin's late arrival nearest its target, until it lies within the tolerance
+# or no size helps by a tenth of a picosecond. Returns the number of
+# changes; the caller routes the changed nets.
+proc trim_partition_clock_branches {branches clock_name derate masters tolerance {offsets {}}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set changes 0
+  set index 0
+  foreach {inst_name view} $branches {
+    set pin_name "$inst_name/core_clk"
+    set iterm [[$block findInst $inst_name] findITerm core_clk]
+    set offset [expr {[dict exists $offsets $inst_name] ? [dict get $offsets $inst_name] : 0.0}]
+    set target [branch_target $iterm $view $clock_name $derate $offset]
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set start $arrival
+    set resized 0
+    for {set round 0} {$round < 8 && abs($arrival - $target) > $tolerance} {incr round} {
+      set best ""
+      set best_error [expr {abs($arrival - $target) - 0.1}]
+      foreach buffer [branch_buffers $index] {
+        set original [$buffer getMaster]
+        foreach master_name $masters {
+          set master [$db findMaster $master_name]
+          if {$master eq "NULL"} {
+            error "clock: no master $master_name"
+          }
+          if {$master_name eq [$original getName]} {
+            continue
+          }
+          $buffer swapMaster $master
+          set error [expr {abs([get_property [get_pins $pin_name] arrival_max_rise] - $target)}]
+          $buffer swapMaster $original
+          if {$error < $best_error} {
+            set best [list $buffer $master]
+            set best_error $error
+          }
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      lassign $best buffer master
+      $buffer swapMaster $master
+      set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+      incr resized
+    }
+    puts [format "clock: %s trimmed, late arrival %.1f to %.1f against %.1f, %d buffers resized" \
+      $pin_name $start $arrival $target $resized]
+    incr changes $resized
+    incr index
+  }
+  return $changes
+}

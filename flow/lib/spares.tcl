@@ -239,6 +239,88 @@ proc place_spare_islands {mix rows pitch edge_margin keepout} {
   return $islands
 }
 
+# Islands in a strip along the core's east side, too narrow for the grid's
+# islands: the same mix in more rows, one island to each equal share of the
+# strip's height, each at the free place nearest its share's centre. The
+# islands take the grid column given, after the grid's own. The strip begins
+# at the macros' keep-out, so no further margin is kept from them.
+proc place_strip_spare_islands {mix rows count column} {
+  global spare_fixed_at
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  lassign [spare_island_rows $mix $rows] width members
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set height [expr {$rows * $row_height}]
+  set obstacles [spare_obstacles 0]
+  spare_row_map
+
+  set islands {}
+  for {set j 0} {$j < $count} {incr j} {
+    set center_y [expr {[$core yMin] + round(($j + 0.5) * [$core dy] / $count)}]
+    set chosen ""
+    for {set step 0} {$step < [$core dy] / $row_height && $chosen eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set y0 [expr {[$core yMin] + ($center_y - $height / 2 - [$core yMin]) / $row_height * $row_height \
+          + $sign * $step * $row_height}]
+        if {$y0 < [$core yMin] || $y0 + $height > [$core yMax]} {
+          continue
+        }
+        # West from the core's east side, a site at a time, past the taps
+        for {set shift 0} {$shift < 16 && $chosen eq ""} {incr shift} {
+          set x1 [expr {[$core xMax] - $shift * $site_width}]
+          set x0 [expr {[$core xMin] + ($x1 - $width - [$core xMin]) / $site_width * $site_width}]
+          set box [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+          set clear 1
+          foreach obstacle $obstacles {
+            if {[boxes_overlap $box $obstacle]} {
+              set clear 0
+              break
+            }
+          }
+          set island_rows {}
+          for {set row 0} {$row < $rows && $clear} {incr row} {
+            set found [spare_free_row $x0 [expr {$x0 + $width}] [expr {$y0 + $row * $row_height}]]
+            if {$found eq ""} {
+              set clear 0
+            }
+            lappend island_rows $found
+          }
+          if {$clear} {
+            set chosen [list $x0 $y0 $island_rows]
+          }
+        }
+        if {$chosen ne "" || $step == 0} {
+          break
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      error "spares: no room for strip island $j"
+    }
+    lassign $chosen x0 y0 island_rows
+    set name [format "spare_%02d_%02d" $column $j]
+    for {set row 0} {$row < $rows} {incr row} {
+      set x $x0
+      set y [expr {$y0 + $row * $row_height}]
+      foreach cell [lindex $members $row] {
+        lassign $cell master kind
+        set inst [odb::dbInst_create $block $master "${name}_$kind"]
+        $inst setOrient [[lindex $island_rows $row] getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [$master getWidth]}]
+      }
+      lappend spare_fixed_at($y) [list $x0 $x]
+    }
+    lappend islands [list $name [expr {$x0 + $width / 2}] [expr {$y0 + $height / 2}]]
+  }
+  puts [format "spares: %d strip islands in column %d, %.2f by %.2f um each" \
+    [llength $islands] $column [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+  return $islands
+}
+
 # ----------------------------------------------------------------------------
 # Connections
 # ----------------------------------------------------------------------------
@@ -280,10 +362,12 @@ proc leaf_registers {clock_port} {
 # register within reach (um), and the first clock otherwise. Where no
 # register lies within reach, as along the top's corridors, the flop is
 # taken out: a longer wire slowed the clock edge at its pin past sign-off's
-# limit and delayed the leaf's own registers. The enable pin is tied with
-# the data and shift inputs, since on the top's enable nets the spares'
-# load slowed two scan flops' enable edges past the slew limit.
-proc attach_spare_flops {clock_ports reach} {
+# limit and delayed the leaf's own registers. With feed masters given (tap
+# and island buffer), such a flop stays and hangs on a clock buffer in its
+# island instead (spare_feed_buffer). The enable pin is tied with the data and
+# shift inputs, since on the top's enable nets the spares' load slowed two
+# scan flops' enable edges past the slew limit.
+proc attach_spare_flops {clock_ports reach {feed_master ""}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set reach [expr {$reach * $dbu}]
@@ -311,6 +395,11 @@ proc attach_spare_flops {clock_ports reach} {
       set clock_port [lindex $clock_ports 0]
       lassign [nearest_net [dict get $leaves $clock_port] $x $y] net distance
     }
+    if {$distance > $reach && $feed_master ne ""} {
+      regexp {^(spare_\d+_\d+)_} [$inst getName] -> island
+      dict lappend fed [list $island $clock_port] $inst
+      continue
+    }
     if {$distance > $reach} {
       lappend removed $inst
       continue
@@ -325,6 +414,101 @@ proc attach_spare_flops {clock_ports reach} {
   puts [format "spares: flops %s, the farthest %.1f um from a register of its leaf; %d flops taken out, out of reach" \
     [join [lmap {clock count} $counts {string cat $count " on " $clock}] ", "] [expr {double($farthest) / $dbu}] \
     [llength $removed]]
+  if {[info exists fed]} {
+    dict for {key flops} $fed {
+      lassign $key island clock_port
+      spare_feed_buffer $island $clock_port $flops {*}$feed_master
+    }
+  }
+}
+
+# The flops of one island and clock on a buffer of their own at the island,
+# fed through a tap buffer beside the driver of a tree net, so that the tree
+# carries only a pin and a short stub and the tap buffer drives the long
+# wire. The tap starts on the net that drives the leaf buffer nearest to the
+# island and moves up the tree a level at a time while that brings the
+# flops nearer the mean arrival of the registers.
+proc spare_feed_buffer {island clock_port flops tap_master island_master} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [[lindex $flops 0] getLocation] x y
+  set best ""
+  foreach leaf [buffered_leaf_nets [[$block findBTerm $clock_port] getNet]] {
+    foreach iterm [$leaf getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]] || [is_spare [$driver getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list $driver $distance]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no leaf buffer on $clock_port for island $island"
+  }
+  lassign $best leaf_driver distance
+  set name ${island}_clock_[string map {_clk ""} $clock_port]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set tap [new_clock_buffer $tap_master ${name}_tap {*}[tap_place $parent] $parent]
+  set buffer [new_clock_buffer $island_master $name $x $y [[$tap findITerm Y] getNet]]
+  set net [[$buffer findITerm Y] getNet]
+  foreach flop $flops {
+    [$flop findITerm CLK] connect $net
+  }
+
+  # Each clock has the name of its port.
+  set mean [top_register_late_mean $clock_port]
+  set pin_name [[lindex $flops 0] getName]/CLK
+  set arrival [pin_late_arrival $pin_name]
+  set levels 0
+  while {$arrival > $mean} {
+    set driver [net_driver $parent]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    lassign [$tap getLocation] old_x old_y
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $upper
+    $tap setLocation {*}[tap_place $upper]
+    set moved [pin_late_arrival $pin_name]
+    if {abs($moved - $mean) >= abs($arrival - $mean)} {
+      [$tap findITerm A] disconnect
+      [$tap findITerm A] connect $parent
+      $tap setLocation $old_x $old_y
+      set arrival [pin_late_arrival $pin_name]
+      break
+    }
+    set parent $upper
+    set arrival $moved
+    incr levels
+  }
+  puts [format "spares: %s on %s, %d flops, tap on %s %d levels above the nearest leaf buffer (%.1f um), late arrival %.1f against a mean of %.1f" \
+    $name $clock_port [llength $flops] [$parent getName] $levels [expr {double($distance) / $dbu}] $arrival $mean]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Beside the net's driver
+proc tap_place {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "spares: no driver on [$net getName]"
+  }
+  return [$driver getLocation]
 }
 
 # Every other input of an island goes to the island's tie cell. The gates

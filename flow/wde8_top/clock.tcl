@@ -55,9 +55,13 @@ attach_partition_clock_branches $branches core_clk core_clk 1.05 $clock_branch_b
 # The islands are laid once the tree is built, so that the tree is the one
 # that the logic alone gives, and the legalizer moves the cells under them
 # aside. Laid before placement, they changed the partitions' trees by a
-# level and moved their latency by up to 60 ps.
+# level and moved their latency by up to 60 ps. On the tree, the far
+# islands' flops made the top's registers 150 ps later.
 place_spare_islands $spare_mix $spare_rows $spare_pitch $spare_edge_margin $spare_keepout
-attach_spare_flops $spare_clocks $spare_clock_reach
+if {$spare_strip_islands > 0} {
+  place_strip_spare_islands $spare_mix $spare_strip_rows $spare_strip_islands $spare_strip_column
+}
+attach_spare_flops $spare_clocks $spare_clock_reach $spare_flop_feed
 tie_spare_inputs
 detailed_placement
 

@@ -115,8 +115,19 @@ set clock_branch_delay  BUFx4_ASAP7_75t_R
 # lies further than this from its target (ps), with smaller delay buffers.
 # On the placed top a pin that comes late by less than this, fed straight
 # from the root, delays the top's tree no further.
-set clock_branch_tolerance 10
+set clock_branch_tolerance 3
 set clock_branch_retune    BUFx2_ASAP7_75t_R
+
+# Whole delay buffers left lane 2 13 ps before its target and lanes 0 and 1
+# 16 and 22 ps after theirs on run r20's routed top, and lane 2's scan
+# outputs kept 1.7 ps of their minimum budget at FF. The branch buffers are
+# therefore resized after the retune until each pin lies within the trim
+# tolerance of its target (ps).
+set clock_branch_trim_masters {
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+}
+set clock_branch_trim_tolerance 1.5
 
 # Each lane's target is set this much earlier (ps, late arrival at SS). The
 # timing of the branches on the routed top counts the changed nets without
@@ -181,11 +192,21 @@ set spare_rows         3
 set spare_edge_margin  6.0
 set spare_keepout      2.0
 
-# Each island has a flop on either clock where the fabric registers are
-# within reach (um). A spare flop joins the clock leaf of a register within
-# reach, and is taken out where there is none.
+# Flop k of an island takes clock k of the list where a register of that
+# clock lies within reach (um), and the first clock otherwise.
 set spare_clocks       {core_clk fab_clk}
 set spare_clock_reach  20.0
+
+# Five islands of ten rows stand in the east strip among the matrix-engine
+# port buffers (row C10); they take the column after the grid's 24. A flop
+# with no register of its clock within reach hangs on a clock buffer of its
+# island, fed by a tap buffer on the tree (flow/lib/spares.tcl). On the tree
+# itself the far islands' flops made the top's registers 150 ps later, and
+# without the tap buffer the long wires made them 115 ps later.
+set spare_strip_islands  5
+set spare_strip_rows     10
+set spare_strip_column   24
+set spare_flop_feed      {BUFx12_ASAP7_75t_R BUFx4_ASAP7_75t_R}
 
 # Fixes here may be larger than in the partitions, so the top's islands
 # carry more gates.

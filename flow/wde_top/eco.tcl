@@ -37,11 +37,16 @@ foreach {inst_name pin_name} $partition_clock_branches {
   set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
   lappend branches $inst_name [lsearch -inline -glob [dict get $partition_libs slow] */${master}_slow.lib]
 }
+set edits [list [list retune_partition_clock_branches $branches core_clk 1.05 $clock_branch_retune $clock_branch_offsets]]
+if {[llength $clock_branch_trim_masters]} {
+  lappend edits [list trim_partition_clock_branches $branches core_clk 1.05 $clock_branch_trim_masters \
+    $clock_branch_trim_tolerance $clock_branch_offsets]
+}
+lappend edits [list strengthen_enable_repeaters $long_repeaters $enable_strong_buffer]
+
 set off_target [branches_off_target $branches core_clk 1.05 $clock_branch_tolerance $clock_branch_offsets]
 if {$off_target || [llength $long_repeaters] || ![timing_met 5 $hold_margin]} {
-  eco_repair_round 10 $hold_margin $top_layer $fill_cells [join [list \
-    [list retune_partition_clock_branches $branches core_clk 1.05 $clock_branch_retune $clock_branch_offsets] \
-    [list strengthen_enable_repeaters $long_repeaters $enable_strong_buffer]] \n]
+  eco_repair_round 10 $hold_margin $top_layer $fill_cells [join $edits \n]
 }
 
 # ----------------------------------------------------------------------------

@@ -118,6 +118,10 @@ set clock_branch_delay  BUFx4_ASAP7_75t_R
 set clock_branch_tolerance 10
 set clock_branch_retune    BUFx2_ASAP7_75t_R
 
+# No trim of the branches' buffer sizes after the retune
+set clock_branch_trim_masters   {}
+set clock_branch_trim_tolerance 0.0
+
 # Each lane's target is set this much earlier (ps, late arrival at SS). The
 # timing of the branches on the routed top counts the changed nets without
 # wires, and the target takes the pin's late arrival against the registers'
@@ -182,6 +186,10 @@ set spare_keepout      2.0
 # reach, and is taken out where there is none.
 set spare_clocks       {core_clk fab_clk}
 set spare_clock_reach  20.0
+
+# The east strip has no island, and flops out of reach are taken out.
+set spare_strip_islands  0
+set spare_flop_feed      {}
 
 # Fixes here may be larger than in the partitions, so the top's islands
 # carry more gates.
