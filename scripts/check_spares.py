@@ -25,12 +25,19 @@ FAR_UM = 40.0
 KINDS = ("inv", "buf", "nand2", "nor2", "aoi21", "oai21", "aoi22", "oai22",
          "xor2", "xnor2", "mux2", "flop", "tie")
 
-# Die of each level as frozen at RTL freeze (DEF units, 1000 a um). The
-# derivative's outlines are not frozen yet, so its dies are only reported.
+# Die of each level as frozen at RTL freeze (DEF units, 1000 a um)
 FROZEN_DIE = {
     "wde_lane":  (0, 0, 66366, 128520),
     "wde_stage": (0, 0, 124146, 188460),
     "wde_top":   (0, 0, 469044, 193050),
+    "wde8_lane": (0, 0, 71604, 140400),
+    "wde8_top":  (0, 0, 490590, 204930),
+}
+
+# Farthest cell from a spare gate of each kind and from a spare flop (um),
+# where a level is held to a reach. Release 2.0's top is not (row C10).
+REACH_LIMITS = {
+    "wde8_top": (40.0, 60.0),
 }
 
 SPARE = re.compile(r"^spare_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$")
@@ -97,8 +104,10 @@ def core_box(rows, units):
     return x0 / units, y0 / units, x1 / units, y1 / units
 
 
-def judge(level, def_path, sizes):
+def judge(level, def_path, sizes, reach_limits=None):
     """Figures of one level, and the misses that fail it."""
+    if reach_limits is None:
+        reach_limits = REACH_LIMITS.get(level)
     units, die, rows, components, used = read_def(def_path)
     misses = []
     if level in FROZEN_DIE and die != FROZEN_DIE[level]:
@@ -177,6 +186,16 @@ def judge(level, def_path, sizes):
             for cell, distance in zip(cells, distances):
                 if distance > FAR_UM:
                     far.add(cell[:2])
+
+    if reach_limits:
+        gate_limit, flop_limit = reach_limits
+        for kind, figures in reach.items():
+            limit = flop_limit if kind == "flop" else gate_limit
+            if figures[2] > limit:
+                misses.append(f"a cell lies {figures[2]:.1f} um from a spare {kind}, over {limit:g} um")
+        for kind in KINDS:
+            if kind not in reach and cells:
+                misses.append(f"no spare {kind} left to reach")
 
     share = 100.0 * spare_area / core_area
     if share > AREA_LIMIT_PCT:
@@ -273,6 +292,8 @@ def self_test():
     grid = [(x, y) for x in (25000, 75000) for y in (25000, 75000)]
     cases = {
         "good": (synthetic_def(grid), True),
+        "within reach": (synthetic_def(grid), True),
+        "out of reach": (synthetic_def(grid[:1]), False),
         "one in use": (synthetic_def(grid, used=["spare_00_00_inv_0"]), True),
         "kind missing": (synthetic_def(grid, lacking="xor2"), False),
         "area over": (synthetic_def(grid, spare_width=900.0), False),
@@ -285,7 +306,8 @@ def self_test():
             path = Path(folder) / f"{name.replace(' ', '_')}.def"
             path.write_text(text)
             try:
-                figures, misses = judge("test", path, sizes)
+                limits = (41.0, 60.0) if "reach" in name else None
+                figures, misses = judge("test", path, sizes, limits)
                 passed = not misses
                 if name == "good" and passed:
                     farthest = figures["reach"]["inv"][2]
