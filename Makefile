@@ -200,7 +200,7 @@ signoff-wde8:
 
 help:
 	@echo "cases model-test sim synth-lane synth-stage synth-top eq-lane early ci signoff"
-	@echo "derivative: derive-wde8 check-derived synth-lane8 synth-top8 signoff-wde8 own-checks-wde8"
+	@echo "derivative: derive-wde8 check-derived synth-lane8 synth-top8 signoff-wde8 own-checks-wde8 handoff-wde8 check-handoff-wde8"
 
 .PHONY: cases model-test sim synth synth-lane synth-stage synth-top synth-lane8 synth-top8 eq-lane eq-stage eq-top \
         early $(EARLY_TARGETS) $(CHECK_TARGETS) ci help

@@ -1,9 +1,9 @@
 # ============================================================================
-# handoff_views.tcl   Abstract and timing view of the top
+# handoff_views.tcl   Abstract and timing view of a top
 # ============================================================================
 
 source flow/lib/database.tcl
-source flow/wde_top/setup.tcl
+source flow/$::env(LEVEL)/setup.tcl
 set corner      $::env(CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir    $::env(WORK_DIR)

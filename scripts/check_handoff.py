@@ -22,6 +22,10 @@ INTERFACES = {
     "wde_top":   [("axi_", "axi_*"), ("rt_", "rt_*"), ("me_", "me_*"), ("ahb_", "ahb_*")],
 }
 
+# The eight-stream derivative keeps release 2.0's ports.
+INTERFACES["wde8_lane"] = INTERFACES["wde_lane"]
+INTERFACES["wde8_top"] = INTERFACES["wde_top"]
+
 # A model may differ from the level's own timing of the same path by 10 ps,
 # the margin that the top's repair keeps for setup and for hold, so an error
 # within it cannot turn a path that the top reads as met into a miss.
