@@ -2,8 +2,10 @@
 # bus_report.tcl   Routed buses and corridor congestion of the top
 # ============================================================================
 
+# Release 2.0's top unless BUS_DESIGN names another top, such as wde8_top
+set design [expr {[info exists ::env(BUS_DESIGN)] ? $::env(BUS_DESIGN) : "wde_top"}]
 source flow/lib/database.tcl
-source flow/wde_top/setup.tcl
+source flow/$design/setup.tcl
 
 set database  [expr {[info exists ::env(BUS_DATABASE)] ? $::env(BUS_DATABASE) : "$layout_dir/final.odb"}]
 set out_dir   [expr {[info exists ::env(BUS_OUT)] ? $::env(BUS_OUT) : "build/bus"}]
@@ -68,11 +70,14 @@ set stages {}
 set block_names [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]}
 }]
+lassign $partition_masters lane_master stage_master
 foreach name [lsort -dictionary $block_names] {
   set inst [$block findInst $name]
-  switch [[$inst getMaster] getName] {
-    wde_lane  { lappend lanes $inst }
-    wde_stage { lappend stages $inst }
+  set master [[$inst getMaster] getName]
+  if {$master eq $lane_master} {
+    lappend lanes $inst
+  } elseif {$master eq $stage_master} {
+    lappend stages $inst
   }
 }
 if {[llength $lanes] != $lane_count || [llength $stages] != 1} {
@@ -1183,7 +1188,7 @@ for {set py 0} {$py < $bar_height} {incr py} {
   }
 }
 
-set picture $out_dir/wde_top_congestion.png
+set picture $out_dir/${design_name}_congestion.png
 set handle [open $picture wb]
 puts -nonewline $handle \x89PNG\r\n\x1a\n
 puts -nonewline $handle [png_chunk IHDR [binary format IIccccc $image_width $image_height 8 2 0 0 0]]

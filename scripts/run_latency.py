@@ -30,6 +30,61 @@ FIFO_PINS = (("clk", "wclk", 1), ("write", "wen_in", 1), ("addr", "waddr_in", 7)
              ("mask", "wmask_in", 64))
 BANK_PINS = (("clk", "clk"), ("enable", "ce_in"), ("write", "we_in"), ("addr", "addr_in"), ("data", "wd_in"))
 
+# Long buses of the top, one probe a bus and partition. Each end is a
+# partition pin ("pin") or a register of the top by its RTL name ("register").
+# A bus takes as many cycles as the far end lags the driving register, plus
+# one where the far end is a pin, whose register lies behind it.
+BUS_LAGS = 6
+BUS_WIDTH = 144
+IDLE_BUSES = ("flush", "code_error")
+PLANTED_BUS = "buf_go"
+
+
+def bits(name, width):
+    return [f"{name}[{index}]" for index in range(width)]
+
+
+def bus_probes():
+    """(bus, partition, driving end, far end, far end kind), each end a list of (kind, name) bits."""
+    probes = []
+    for lane, lane_name in enumerate(LANE_INSTANCES):
+        def pins(names, instance=lane_name):
+            return [("pin", f"{instance}.{name}") for name in names]
+
+        def registers(names):
+            return [("register", name) for name in names]
+
+        read_source = registers([f"u_dispatcher.in_valid[{lane}]", *bits(f"u_dispatcher.g_output[{lane}].word", 128)])
+        write_far = pins([f"wr_valid[{lane}]", *[f"wr_data[{128 * lane + index}]" for index in range(128)],
+                          *[f"wr_slot[{2 * lane + index}]" for index in range(2)], f"wr_last[{lane}]"], STAGE_INSTANCE)
+        write_source = pins(["out_valid", *bits("out_data", 128), *bits("out_slot", 2), "out_last"])
+        probes += [
+            ("read", lane_name, read_source, pins(["in_valid", *bits("in_data", 128)]), "pin"),
+            ("credit", lane_name, pins(["in_credit"]), registers([f"u_engine.u_credits.in_credit_q[{lane}]"]), "register"),
+            ("flush", lane_name, registers(["u_abort.flush"]), pins(["ctl_flush"]), "pin"),
+            ("code_error", lane_name, pins(["sts_code_error"]), registers(["code_error_q"]), "register"),
+            ("write", lane_name, write_source, write_far, "pin"),
+            ("buf_go", lane_name, pins([f"buf_go[{lane}]"], STAGE_INSTANCE), pins(["buf_go"]), "pin"),
+            ("reset", lane_name, registers([f"u_reset.lane_rst_n[{lane}]"]), pins(["core_rst_n"]), "pin"),
+        ]
+    stage_pins = ["ctl_tag_valid", *bits("ctl_tag_expert", 6), *bits("ctl_tag_tile", 12), "ctl_flush", "ctl_abort",
+                  *bits("ctl_abort_expert", 6)]
+    tag_sources = ["u_dispatcher.ctl_tag_valid", *bits("u_dispatcher.ctl_tag_expert", 6),
+                   *bits("u_dispatcher.ctl_tag_tile", 12), "u_abort.flush", "u_abort.ctl_abort",
+                   *bits("u_abort.ctl_abort_expert", 6)]
+    probes += [
+        ("tag_abort", STAGE_INSTANCE, [("register", name) for name in tag_sources],
+         [("pin", f"{STAGE_INSTANCE}.{name}") for name in stage_pins], "pin"),
+        ("tile_done", STAGE_INSTANCE, [("pin", f"{STAGE_INSTANCE}.sts_tile_done")], [("register", "tile_done_q")],
+         "register"),
+        ("reset", STAGE_INSTANCE, [("register", "u_reset.stage_rst_n")], [("pin", f"{STAGE_INSTANCE}.core_rst_n")], "pin"),
+    ]
+    return probes
+
+
+def part_name(instance):
+    return instance.replace("u_", "", 1)
+
 
 # ============================================================================
 # Sources
@@ -66,7 +121,7 @@ def design_sources(product, on, folder, chosen):
         cells = common.read_cells({"ICGx1_ASAP7_75t_R"})
         common.write_cell_models({"ICGx1_ASAP7_75t_R"}, folder / "cells.v", cells)
         macros = [common.MACRO_MODELS[name] for name in design["macros"] if name in common.MACRO_MODELS]
-        return [str(folder / "cells.v"), *macros, *design["files"]]
+        return [str(folder / "cells.v"), *macros, *design["files"]], None
     netlists = []
     for level in (product.top, product.lane, product.stage):
         path = Path(chosen.get(level, f"build/layout/{level}/final.v"))
@@ -75,7 +130,7 @@ def design_sources(product, on, folder, chosen):
         netlists.append(path)
     modules, _, sources = common.netlist_sources(netlists, folder)
     check_netlist_names(modules, tapped(product))
-    return sources
+    return sources, modules
 
 
 # ============================================================================
@@ -92,7 +147,7 @@ def check_netlist_names(modules, taps):
             raise common.Miss(f"{parent}: instances of {master} are {sorted(found)}, the probes expect {names}")
 
 
-def write_taps(path, escaped, planted_lane=None):
+def write_taps(path, escaped, planted_lane=None, bus_lines=()):
     """Assignments of the bench's tap arrays from the partition and macro pins. A planted lane has
     its FIFO pins seen through a register, one cycle late, as if its read bus had a station more."""
     def macro(name):
@@ -126,7 +181,122 @@ def write_taps(path, escaped, planted_lane=None):
         for half, name in enumerate(pair):
             pins = f"{stage}.{macro(name)}"
             lines += [f"assign bank_{tap}[{bank}][{half}] = {pins}.{pin};" for tap, pin in BANK_PINS]
+    lines += ["", *bus_lines]
     Path(path).write_text("\n".join(lines) + "\n")
+
+
+def register_refs(modules, top):
+    """A function from a top register's RTL name to its value: the register itself on the RTL, and
+    the inverse of QN, or Q, of the one flop of that name in the netlist."""
+    if modules is None:
+        return lambda name: f"dut.{name}"
+    flops = {}
+    for instance in modules[top].instances:
+        name = instance.name.lstrip("\\")
+        if "$" in name:
+            flops.setdefault(name.split("$", 1)[0], []).append(instance)
+
+    def value(name):
+        found = flops.get(name, [])
+        if len(found) != 1:
+            raise common.Miss(f"{top}: {len(found)} flops named {name}, the bus probes expect one")
+        flop = found[0]
+        if "QN" in flop.pins:
+            return f"~dut.{flop.name} .QN"
+        if "Q" in flop.pins:
+            return f"dut.{flop.name} .Q"
+        raise common.Miss(f"{top}: flop {flop.name} has neither Q nor QN")
+    return value
+
+
+def bus_taps(modules, top, planted_lane=None):
+    """Probes of every long bus: both ends sampled in the middle of each cycle, and the lag of the
+    far end behind the driving end found over the whole run. A planted lane sees its buf_go a cycle
+    late, as if the wire had a station."""
+    register = register_refs(modules, top)
+
+    def vector(ends):
+        refs = [register(name) if kind == "register" else f"dut.{name}" for kind, name in ends]
+        padding = BUS_WIDTH - len(refs)
+        return "{" + (f"{{{padding}{{1'b0}}}}, " if padding else "") + ", ".join(refs) + "}"
+
+    probes = bus_probes()
+    lines = ["// " + "-" * 76, "// Long buses", "// " + "-" * 76, "",
+             f"localparam int BUS_PROBES = {len(probes)};",
+             f"localparam int BUS_LAGS   = {BUS_LAGS};",
+             f"logic [BUS_PROBES-1:0][{BUS_WIDTH - 1}:0] bus_source;",
+             f"logic [BUS_PROBES-1:0][{BUS_WIDTH - 1}:0] bus_far;", ""]
+    planted = LANE_INSTANCES[planted_lane] if planted_lane is not None else None
+    for index, (bus, part, source, far, _) in enumerate(probes):
+        lines += [f"// {bus}, {part}", f"assign bus_source[{index}] = {vector(source)};"]
+        if bus == PLANTED_BUS and part == planted:
+            lines += [f"logic [{BUS_WIDTH - 1}:0] planted_bus;",
+                      f"always @(posedge core_clk) planted_bus <= {vector(far)};",
+                      f"assign bus_far[{index}] = planted_bus;"]
+        else:
+            lines.append(f"assign bus_far[{index}] = {vector(far)};")
+    lines += ["",
+              "// A lag fits while every known bit of the far end equals the same bit of the",
+              "// driving end that many samples back, where that is known too. Registers",
+              "// without a reset stay unknown until their first load.",
+              "for (genvar probe = 0; probe < BUS_PROBES; probe++) begin : g_bus",
+              f"  bit [{BUS_WIDTH - 1}:0] value [BUS_LAGS];",
+              f"  bit [{BUS_WIDTH - 1}:0] known [BUS_LAGS] = '{{default: '0}};",
+              f"  bit [{BUS_WIDTH - 1}:0] far_value;",
+              f"  bit [{BUS_WIDTH - 1}:0] far_known;",
+              f"  bit [{BUS_WIDTH - 1}:0] toggled = '0;",
+              "  bit [BUS_LAGS-1:0] broken = '0;",
+              "  int changes = 0;",
+              "",
+              "  always @(negedge core_clk) begin",
+              "    for (int lag = BUS_LAGS - 1; lag > 0; lag--) begin",
+              "      value[lag] = value[lag - 1];",
+              "      known[lag] = known[lag - 1];",
+              "    end",
+              "    value[0]  = bus_source[probe];",
+              "    known[0]  = ~(bus_source[probe] ^ bus_source[probe]);",
+              "    far_value = bus_far[probe];",
+              "    far_known = ~(bus_far[probe] ^ bus_far[probe]);",
+              "    if (((value[0] ^ value[1]) & known[0] & known[1]) != '0) begin",
+              "      changes++;",
+              "      toggled |= (value[0] ^ value[1]) & known[0] & known[1];",
+              "    end",
+              "    for (int lag = 0; lag < BUS_LAGS; lag++) begin",
+              "      if (((far_value ^ value[lag]) & far_known & known[lag]) != '0) begin",
+              "        broken[lag] = 1'b1;",
+              "      end",
+              "    end",
+              "  end",
+              "end",
+              "",
+              "// Cycles from the driving register to the register at the far end, or -1",
+              "// unless exactly one lag fits",
+              "function automatic void bus_result(string bus, string part, bit [BUS_LAGS-1:0] broken, int changes,",
+              f"                                    bit [{BUS_WIDTH - 1}:0] toggled, int offset);",
+              "  int fits;",
+              "  int first;",
+              "  fits = 0;",
+              "  first = -1;",
+              "  for (int lag = 0; lag < BUS_LAGS; lag++) begin",
+              "    if (!broken[lag]) begin",
+              "      fits++;",
+              "      first = (first < 0) ? lag : first;",
+              "    end",
+              "  end",
+              "  $display(\"FIGURE bus_%s_changes_%s %0d\", bus, part, changes);",
+              "  $display(\"FIGURE bus_%s_wires_changed_%s %0d\", bus, part, $countones(toggled));",
+              "  if (changes > 0) begin",
+              "    $display(\"FIGURE bus_%s_cycles_%s %0d\", bus, part, (fits == 1) ? first + offset : -1);",
+              "  end",
+              "endfunction",
+              "",
+              "// After the verdict, since the run ends right after it",
+              "final begin"]
+    for index, (bus, part, _, _, far_kind) in enumerate(probes):
+        lines.append(f"  bus_result(\"{bus}\", \"{part_name(part)}\", g_bus[{index}].broken, g_bus[{index}].changes, "
+                     f"g_bus[{index}].toggled, {1 if far_kind == 'pin' else 0});")
+    lines.append("end")
+    return lines
 
 
 # ============================================================================
@@ -155,9 +325,55 @@ def judge(lines, code):
                   if named == side and row["words"]}
         if len(values) > 1:
             problems.append(f"the {side} latency differs between lanes: {sorted(values)}")
-    if not common.bench_verdict(code, lines):
+    # The bus figures are printed as the run ends, after the bench's verdict.
+    if not common.bench_verdict(code, [line for line in lines if not line.startswith("FIGURE bus_")]):
         problems.append("the bench did not end with BENCH PASS")
     return problems, table
+
+
+def judge_buses(lines):
+    """Problems with the cycles of the long buses, buses left unmeasured because their driving end
+    never changed, and the table of cycles by (bus, partition)."""
+    found = common.figures(lines)
+    table = {}
+    problems = []
+    idle = []
+    for bus, part, _, _, _ in bus_probes():
+        changes = found.get(f"bus_{bus}_changes_{part_name(part)}")
+        cycles = found.get(f"bus_{bus}_cycles_{part_name(part)}")
+        table[(bus, part)] = None
+        if changes is None:
+            problems.append(f"{bus} bus of {part} was not measured")
+        elif changes == 0:
+            if bus in IDLE_BUSES:
+                idle.append(f"{bus} bus of {part}: its driving end never changed in the run")
+                table[(bus, part)] = "idle"
+            else:
+                problems.append(f"{bus} bus of {part}: its driving end never changed in the run")
+        elif cycles is None or cycles < 1:
+            problems.append(f"{bus} bus of {part}: no single lag of 0 to {BUS_LAGS - 1} cycles fits the run")
+        else:
+            table[(bus, part)] = int(cycles)
+    for bus in dict.fromkeys(bus for bus, _, _, _, _ in bus_probes()):
+        counts = {value for (named, _), value in table.items() if named == bus and isinstance(value, int)}
+        if len(counts) > 1:
+            problems.append(f"the {bus} bus takes {sorted(counts)} cycles on different partitions")
+        if bus in ("write", "buf_go") and counts - {1}:
+            problems.append(f"the {bus} bus takes {sorted(counts)} cycles, and the staging buffer's grant row "
+                            "counts one")
+    return problems, idle, table
+
+
+def print_bus_table(table):
+    """Cycles of each long bus by partition."""
+    parts = list(dict.fromkeys(part for _, part in table))
+    print(f"\n{'bus':<11}" + "".join(f"{part_name(part):>7}" for part in parts))
+    for bus in dict.fromkeys(bus for bus, _ in table):
+        cells = []
+        for part in parts:
+            value = table.get((bus, part), "")
+            cells.append(f"{'-' if value is None else value:>7}")
+        print(f"{bus:<11}" + "".join(cells))
 
 
 def print_table(table):
@@ -184,8 +400,9 @@ def print_table(table):
 def measure(product, on, simulator, folder, chosen, seed, planted_lane=None):
     """One bench run. Returns (problems, table, printed lines)."""
     folder.mkdir(parents=True, exist_ok=True)
-    sources = design_sources(product, on, folder, chosen)
-    write_taps(folder / TAPS, escaped=on == "flat", planted_lane=planted_lane)
+    sources, modules = design_sources(product, on, folder, chosen)
+    write_taps(folder / TAPS, escaped=on == "flat", planted_lane=planted_lane,
+               bus_lines=bus_taps(modules, product.top, planted_lane))
     file_list = folder / "sources.f"
     common.write_file_list(file_list, [*sources, f"+incdir+{folder}", *bench_files(product)])
     _, bench_top = product.bench("latency")
@@ -198,8 +415,8 @@ def measure(product, on, simulator, folder, chosen, seed, planted_lane=None):
 
 
 def self_test(product, simulator, out):
-    """The judgement must fail on printed latencies that break each rule, and the bench on a
-    lane whose FIFO writes are seen a cycle late."""
+    """The judgement must fail on printed latencies and bus cycles that break each rule, and the
+    bench on a lane whose FIFO writes and buf_go are seen a cycle late."""
     good = [f"FIGURE {side}_{field}_lane{lane} {1000 if field == 'words' else 3}"
             for side in SIDES for lane in range(LANES) for field in FIELDS] + ["BENCH PASS"]
 
@@ -224,9 +441,40 @@ def self_test(product, simulator, out):
         print(f"self-test {'ok  ' if judged == expected else 'WRONG'} {name}: {'pass' if judged else problems[0]}")
         wrong += judged != expected
 
+    # Bus cycles
+    good_buses = []
+    for bus, part, _, _, _ in bus_probes():
+        idle = bus in IDLE_BUSES
+        good_buses.append(f"FIGURE bus_{bus}_changes_{part_name(part)} {0 if idle else 100}")
+        if not idle:
+            good_buses.append(f"FIGURE bus_{bus}_cycles_{part_name(part)} 1")
+
+    def bus_changed(**values):
+        return [f"FIGURE {line.split()[1]} {values[line.split()[1]]}" if line.split()[1] in values else line
+                for line in good_buses]
+
+    bus_cases = {
+        "every bus one cycle": (good_buses, True),
+        "every read bus two cycles": (bus_changed(**{f"bus_read_cycles_lane{lane}": 2 for lane in range(LANES)}),
+                                      True),
+        "lane 2's buf_go two cycles": (bus_changed(bus_buf_go_cycles_lane2=2), False),
+        "every write bus two cycles": (bus_changed(**{f"bus_write_cycles_lane{lane}": 2 for lane in range(LANES)}),
+                                       False),
+        "lane 1's write bus fits no lag": (bus_changed(bus_write_cycles_lane1=-1), False),
+        "lane 0's credits never change": (bus_changed(bus_credit_changes_lane0=0), False),
+        "lane 3's read bus not printed": ([line for line in good_buses if "bus_read_" not in line or
+                                           not line.split()[1].endswith("lane3")], False),
+    }
+    for name, (lines, expected) in bus_cases.items():
+        problems, _, _ = judge_buses(lines)
+        judged = not problems
+        print(f"self-test {'ok  ' if judged == expected else 'WRONG'} {name}: {'pass' if judged else problems[0]}")
+        wrong += judged != expected
+
     # Planted fault on the RTL
     try:
-        problems, table, _ = measure(product, "rtl", simulator, Path(out) / "planted", {}, 1, planted_lane=PLANTED_LANE)
+        problems, table, lines = measure(product, "rtl", simulator, Path(out) / "planted", {}, 1,
+                                         planted_lane=PLANTED_LANE)
     except common.Miss as miss:
         common.fail(str(miss))
     print_table(table)
@@ -236,6 +484,15 @@ def self_test(product, simulator, out):
         "the bench did not end with BENCH PASS" in problems
     print(f"self-test {'ok  ' if caught else 'WRONG'} lane {PLANTED_LANE} FIFO pins a cycle late: "
           f"{'; '.join(problems) if problems else 'pass'}")
+    wrong += not caught
+
+    bus_problems, _, bus_table = judge_buses(lines)
+    print_bus_table(bus_table)
+    buf_go = [bus_table[(PLANTED_BUS, instance)] for instance in LANE_INSTANCES]
+    caught = buf_go == [2 if lane == PLANTED_LANE else 1 for lane in range(LANES)] and \
+        any(problem.startswith(f"the {PLANTED_BUS} bus takes [1, 2] cycles") for problem in bus_problems)
+    print(f"self-test {'ok  ' if caught else 'WRONG'} lane {PLANTED_LANE} {PLANTED_BUS} a cycle late: "
+          f"{'; '.join(bus_problems) if bus_problems else 'pass'}")
     wrong += not caught
     return 1 if wrong else 0
 
@@ -263,11 +520,16 @@ def main():
         common.fail(str(miss))
 
     print_table(table)
+    bus_problems, idle, bus_table = judge_buses(lines)
+    print_bus_table(bus_table)
     for line in lines:
         if "BENCH" in line or "mismatch" in line.lower():
             print(line)
+    problems += bus_problems
     for problem in problems:
         print(f"FAIL {problem}")
+    for gap in idle:
+        print(f"not measured: {gap}")
     print(f"latency on the {args.on} design: {'PASS' if not problems else 'FAIL'}, see {folder / 'sim.log'}")
     return 1 if problems else 0
 
