@@ -425,10 +425,10 @@ proc attach_spare_flops {clock_ports reach {feed_master ""}} {
 # The flops of one island and clock on a buffer of their own at the island,
 # fed through a tap buffer beside the driver of a tree net, so that the tree
 # carries only a pin and a short stub and the tap buffer drives the long
-# wire. The tap starts on the net that drives the leaf buffer nearest to the
-# island and moves up the tree a level at a time while that brings the
-# flops nearer the mean arrival of the registers.
-proc spare_feed_buffer {island clock_port flops tap_master island_master} {
+# wire. The tap stands on the net that drives the leaf buffer nearest to the
+# island or on a net above it, whichever brings the flops nearest the mean
+# arrival of the registers.
+proc spare_feed_buffer {island clock_port flops tap_master island_master span} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   lassign [[lindex $flops 0] getLocation] x y
@@ -457,40 +457,89 @@ proc spare_feed_buffer {island clock_port flops tap_master island_master} {
   set parent [[$leaf_driver findITerm A] getNet]
   set tap [new_clock_buffer $tap_master ${name}_tap {*}[tap_place $parent] $parent]
   set buffer [new_clock_buffer $island_master $name $x $y [[$tap findITerm Y] getNet]]
+  spare_feed_repeaters $tap $buffer $tap_master [expr {round($span * $dbu)}]
   set net [[$buffer findITerm Y] getNet]
   foreach flop $flops {
     [$flop findITerm CLK] connect $net
   }
 
-  # Each clock has the name of its port.
+  # Each clock has the name of its port. Every net from the leaf's parent
+  # up to the root is tried, and the tap stays on the one that brings the
+  # flops nearest the registers' mean.
   set mean [top_register_late_mean $clock_port]
   set pin_name [[lindex $flops 0] getName]/CLK
-  set arrival [pin_late_arrival $pin_name]
-  set levels 0
-  while {$arrival > $mean} {
-    set driver [net_driver $parent]
+  set candidates [list $parent]
+  while {1} {
+    set driver [net_driver [lindex $candidates end]]
     if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
     set upper [[$driver findITerm A] getNet]
-    lassign [$tap getLocation] old_x old_y
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $upper
-    $tap setLocation {*}[tap_place $upper]
-    set moved [pin_late_arrival $pin_name]
-    if {abs($moved - $mean) >= abs($arrival - $mean)} {
-      [$tap findITerm A] disconnect
-      [$tap findITerm A] connect $parent
-      $tap setLocation $old_x $old_y
-      set arrival [pin_late_arrival $pin_name]
+    if {[net_driver $upper] eq ""} {
       break
     }
-    set parent $upper
-    set arrival $moved
-    incr levels
+    lappend candidates $upper
   }
+  set best ""
+  set level 0
+  foreach candidate $candidates {
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $candidate
+    $tap setLocation {*}[tap_place $candidate]
+    spare_feed_repeaters $tap $buffer $tap_master [expr {round($span * $dbu)}]
+    set arrival [pin_late_arrival $pin_name]
+    if {$best eq "" || abs($arrival - $mean) < abs([lindex $best 1] - $mean)} {
+      set best [list $candidate $arrival $level]
+    }
+    incr level
+  }
+  lassign $best parent arrival levels
+  [$tap findITerm A] disconnect
+  [$tap findITerm A] connect $parent
+  $tap setLocation {*}[tap_place $parent]
+  spare_feed_repeaters $tap $buffer $tap_master [expr {round($span * $dbu)}]
+  set arrival [pin_late_arrival $pin_name]
   puts [format "spares: %s on %s, %d flops, tap on %s %d levels above the nearest leaf buffer (%.1f um), late arrival %.1f against a mean of %.1f" \
     $name $clock_port [llength $flops] [$parent getName] $levels [expr {double($distance) / $dbu}] $arrival $mean]
+}
+
+# Repeaters between the tap and the island's buffer at most span apart
+# (DEF units) along the path that runs first in x, then in y, so that no
+# wire of the feed is long enough to slow its edge past the slew limit. The
+# legalizer moves a repeater that falls on a macro to the nearest row.
+proc spare_feed_repeaters {tap buffer master span} {
+  set block [ord::get_db_block]
+  set name [$buffer getName]
+  foreach inst [$block getInsts] {
+    if {[string match ${name}_repeater_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  set feed [[$tap findITerm Y] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+
+  lassign [$tap getLocation] x0 y0
+  lassign [$buffer getLocation] x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil(double($length) / $span)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$length * $index / ($count + 1)}]
+    if {$along <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? $along : -$along)}]
+      set y $y0
+    } else {
+      set x $x1
+      set rest [expr {$along - abs($x1 - $x0)}]
+      set y [expr {$y0 + ($y1 > $y0 ? $rest : -$rest)}]
+    }
+    set repeater [new_clock_buffer $master ${name}_repeater_$index $x $y $feed]
+    set feed [[$repeater findITerm Y] getNet]
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
 }
 
 proc net_driver {net} {

@@ -202,11 +202,13 @@ set spare_clock_reach  20.0
 # with no register of its clock within reach hangs on a clock buffer of its
 # island, fed by a tap buffer on the tree (flow/lib/spares.tcl). On the tree
 # itself the far islands' flops made the top's registers 150 ps later, and
-# without the tap buffer the long wires made them 115 ps later.
+# without the tap buffer the long wires made them 115 ps later. A feed
+# longer than the span (um) takes repeaters: unrepeated, the 300 um to the
+# strip's islands slowed the edge to 460 ps at SS, against 320 ps.
 set spare_strip_islands  5
 set spare_strip_rows     10
 set spare_strip_column   24
-set spare_flop_feed      {BUFx12_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set spare_flop_feed      {BUFx12_ASAP7_75t_R BUFx4_ASAP7_75t_R 100.0}
 
 # Fixes here may be larger than in the partitions, so the top's islands
 # carry more gates.
