@@ -167,12 +167,15 @@ ci:
 # Every level from the checkout to GDS, then one whole sign-off run at a time
 # (partitions first, since the top's levels check reads their reports), then
 # the project's own checks. Each step runs even when an earlier one fails, and
-# the target fails if any did.
+# the target fails if any did. SIGNOFF_ARGS=--release applies the release
+# bars, beside the locked limits.
+SIGNOFF_ARGS ?=
+
 signoff:
 	@$(MAKE) --no-print-directory gds-lane gds-stage views gds-top
 	@failed=""; \
 	for level in wde_lane wde_stage wde_top; do \
-	  signoff run signoff/$$level.toml -j 8 || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	test -z "$$failed" || { echo "make signoff: failed:$$failed"; exit 1; }
@@ -187,7 +190,7 @@ signoff-wde8:
 	@$(MAKE) --no-print-directory gds-lane8 gds-stage $(WDE8_VIEWS) $(PARTITION_VIEWS_wde8_top) gds-top8
 	@failed=""; \
 	for level in wde8_lane wde8_stage wde8_top; do \
-	  signoff run signoff/$$level.toml -j 8 || failed="$$failed $$level"; \
+	  signoff run signoff/$$level.toml -j 8 $(SIGNOFF_ARGS) || failed="$$failed $$level"; \
 	done; \
 	$(MAKE) --no-print-directory own-checks-wde8 || failed="$$failed own-checks-wde8"; \
 	test -z "$$failed" || { echo "make signoff-wde8: failed:$$failed"; exit 1; }

@@ -36,7 +36,7 @@ def spare_boxes(def_file, sizes):
             inside = True
         elif line.startswith("END COMPONENTS"):
             break
-        found = re.match(r"\s*-\s+(spare_\d+_\d+)_\S+\s+(\S+)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+        found = re.match(r"\s*-\s+(spare_\d+_\d+)_[a-z0-9]+_\d+\s+(\S+)\s+\+\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
         if inside and found:
             width, height = sizes[found.group(2)]
             x = int(found.group(3)) / units
