@@ -482,3 +482,195 @@ edge 2 and a write word the staging buffer's ``wr_`` pins at edge 1, on every la
 the stage count places them.
 ``make selftest-latency`` delays lane 2's FIFO pins by one register on the RTL and must
 see the bench fail with a read latency of 4 on that lane.
+
+The same check also measures the cycles of each long bus on its own, as section 6.3
+describes. On release 2.0's flat netlist (run r19's layouts) every bus that changes in
+the workload takes one cycle on every lane, and ctl_flush and sts_code_error do not
+change.
+
+6. Derivative wde8
+==================
+
+6.1 Buses
+---------
+
+The derivative wde8_top connects four wde8_lane partitions and release 2.0's staging
+buffer by the buses of section 2, with the same ends, pins and corridors. Its lanes are
+wider and taller (Ladysmith-WDE Specification, section 12.4), so the corridors lie at
+y = 2.16 to 32.26 um (south) and y = 172.66 to 202.77 um (north), and both run from the
+core's west edge to the staging buffer's west edge at x = 359.23 um. No lane holds a
+feedthrough, and no bus passes through a partition.
+
+The figures of this section are measured on wde8_top's routed database of run r21 by
+the same bus report, run as ``make bus-report-wde8``, which writes ``build/bus/wde8/``.
+The report finds the same far ends as in release 2.0 on every bus and partition, and
+``make bus-report-self-test-wde8`` renames one pin of the read bus and must see the
+report fail, as section 1 describes.
+
+The routed figures of each bus are given in the following table, in the form of section
+2. Lengths are in um from pin to pin, and the layer columns give each layer's share of
+the bus's routed length in percent.
+
+=======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
+Bus                      Partition  Wires    Min   Mean    Max  M2  M3  M4  M5  M6  M7  Repeaters  Stations
+=======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
+read bus                 lane 0       129    4.1   40.1  115.9  24  26  22  12  11   5  1 to 2     none
+read bus                 lane 1       129    4.4   80.4  173.8  29  11  33   5  21   1  1 to 3     none
+read bus                 lane 2       129   36.7  120.7  252.4  29   5  34   3  27   2  1 to 4     none
+read bus                 lane 3       129  138.3  210.9  304.7  32   3  36   3  25   1  2 to 6     none
+credit return            lane 0         1   35.4   35.4   35.4   0   0  30  49  22   0  0          none
+credit return            lane 1         1   61.5   61.5   61.5   0   1  58   5  36   0  0          none
+credit return            lane 2         1  209.6  209.6  209.6   8   8  23   9  51   0  2          none
+credit return            lane 3         1  282.9  282.9  282.9  42  10  35   1  11   0  3          none
+lane control and status  lane 0         2   48.3   65.0   81.8  42   3  15  11  21   7  0 to 2     none
+lane control and status  lane 1         2    3.7   71.1  138.5   6   2  27  19  40   7  0 to 4     none
+lane control and status  lane 2         2   81.8  153.4  225.0  10   1  34  10  39   4  0 to 5     none
+lane control and status  lane 3         2  161.3  232.0  302.7  14   1  26   7  50   3  1 to 5     none
+write bus                lane 0       132  296.9  316.1  336.4  25   2  39   5  28   1  3          none
+write bus                lane 1       132  213.8  232.4  252.5  28   3  38   5  26   1  2          none
+write bus                lane 2       132  129.5  148.2  167.9  28   1  38   5  26   2  1 to 2     none
+write bus                lane 3       132   45.6   64.3   84.7  28   1  37   6  26   1  0 to 1     none
+buf_go                   lane 0         1  329.1  329.1  329.1   3   4  49   2  42   0  3          none
+buf_go                   lane 1         1  245.4  245.4  245.4   5   1  30   5  59   0  2          none
+buf_go                   lane 2         1  161.9  161.9  161.9  44   2  38   4  13   0  2          none
+buf_go                   lane 3         1   80.0   80.0   80.0  45   2  41   3   8   0  1          none
+staging tag and abort    staging       27   38.3  267.2  474.0  19   5  37  12  18   9  1 to 6     none
+tile done                staging        1  331.6  331.6  331.6  86   5   8   0   0   0  3          none
+core reset               lane 0         1    4.9    4.9    4.9  20  62  15   3   0   0  1          none
+core reset               lane 1         1    3.8    3.8    3.8   7  80   9   4   0   0  1          none
+core reset               lane 2         1    3.6    3.6    3.6   7  84   4   5   0   0  1          none
+core reset               lane 3         1   69.6   69.6   69.6  90   5   5   0   0   0  2          none
+core reset               staging        1  221.7  221.7  221.7   2   1  17  11  70   0  3          none
+scan and scan_en         lane 0         9  193.1  211.5  307.9  15   3  48  11  21   1  2 to 4     none
+scan and scan_en         lane 1         9  118.0  135.5  225.3  17   6  41  18  18   1  1 to 3     none
+scan and scan_en         lane 2         9   42.4   59.4  143.6   0   3  42  51   4   0  1 to 2     none
+scan and scan_en         lane 3         9   84.1  110.3  269.7  11  10  53  17   6   3  1 to 5     none
+scan and scan_en         staging        9   91.0  123.9  329.4  11   2  42   4  38   2  1 to 6     none
+clock                    lane 0         1  198.4  198.4  198.4   0   0  10   5  72  14  2          none
+clock                    lane 1         1  118.2  118.2  118.2   0   0   4   6  69  21  2          none
+clock                    lane 2         1   38.8   38.8   38.8   0   4  11  23   7  55  3          none
+clock                    lane 3         1  112.7  112.7  112.7   0   3   4   4  68  22  2          none
+clock                    staging        1  125.6  125.6  125.6   0   0   6   3  91   0  3          none
+=======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
+
+No bus holds a station. The longest lane buses are lane 0's write bus (up to 336.4 um),
+lane 0's buf_go (329.1 um), lane 3's read bus (up to 304.7 um) and lane 3's ctl_flush and
+sts_code_error (up to 302.7 um). The same report on release 2.0's top (run r19's layout)
+gives 313.9 um for lane 0's write bus and 308.3 um for its buf_go, so the wider lanes add
+22.5 and 20.8 um, as the specification's estimate of about 20 um expected. The longest
+wire of the top is a staging buffer ``ctl_`` wire of 474.0 um with up to 6 repeaters.
+
+6.2 Corridors
+-------------
+
+The wires across the corridors are counted as in section 3, at the middle of each
+channel, in the following table. The corridors hold the same horizontal tracks as
+release 2.0's (781 on M2, 628 or 627 on M4 and 471 or 470 on M6).
+
+========  ========================  ====  ===  ===  ===
+Corridor  Cut                       Nets   M2   M4   M6
+========  ========================  ====  ===  ===  ===
+north     west strip to lane 0       412  151  144  117
+north     lane 0 to lane 1           412  156  149  110
+north     lane 1 to lane 2           265   99   98   68
+north     lane 2 to lane 3           132   37   49   46
+north     lane 3 to staging buffer     0    0    0    0
+south     west strip to lane 0        32    2   14   16
+south     lane 0 to lane 1           185   46   80   59
+south     lane 1 to lane 2           320   97  130   93
+south     lane 2 to lane 3           449  154  171  124
+south     lane 3 to staging buffer   575  179  223  173
+========  ========================  ====  ===  ===  ===
+
+The busiest cuts take 415 of the north corridor's 1,880 tracks (22.1%) between lanes 0
+and 1, and 575 of the south corridor's 1,878 (30.6%) beside the staging buffer, where M6
+is the fullest layer at 173 of 470 tracks (36.8%). Release 2.0's busiest cuts took 22.3%
+and 30.5% (section 3, run r16). The report's global route of the final netlist puts one
+gcell over its free tracks, on M5 in the west strip at lane 0's north-west corner
+(166.7% at x = 48.2 um, y = 172.4 um), where the read buses of all four lanes turn into
+the north corridor. The same report on release 2.0's top (run r19's layout) finds three
+such gcells at the same corner, with the same peak on M5. The detailed router closed the
+top, and its sign-off passed the routing checks (run r21), so the corridors keep their
+30 um.
+
+6.3 Measured cycles
+-------------------
+
+The latency check (``make latency-flat PRODUCT=wde8``) runs the latency bench of section
+5 on the flat netlist of wde8_top, which is the top's final netlist linked with the final
+netlists of wde8_lane and the staging buffer. It measures the read and write latencies
+of every lane and the edge at which each word passes the partition pins. These give the
+read bus and the write bus only within the whole path, and say nothing of the other
+buses. The check therefore also measures the cycles of every long bus of section 2 on
+every partition, on the RTL and on the flat netlist alike.
+
+Each bus is sampled at both ends in the middle of every cycle of the sustained
+workload. The driving end is the register that drives the bus, found by its RTL name,
+which synthesis keeps, or the driving partition's output pin. The far end is the
+partition pin or the top's register that receives the bus. The check finds the one lag, from 0 to 5 cycles, at which every known bit of the far end equals the
+driving end over the whole run. The bus takes that many cycles, plus one where the far
+end is a pin, since the register behind a partition pin loads one edge later. The check
+fails if a bus that carries traffic in the workload shows no single lag, if a bus takes
+different cycle counts on different lanes, or if a write bus or buf_go takes more than
+one cycle, since the staging buffer's grant row counts one (Ladysmith-WDE Specification,
+section 12.5). ``make selftest-latency PRODUCT=wde8`` sees lane 2's buf_go through one
+more register on the RTL and must see the check fail with 2 cycles on that lane.
+
+The measured cycles of each bus are given in the following table (run r21's netlists).
+The last column gives how many of the bus's wires changed in the workload.
+
+=====================  =========  =========  =========  =========  =======  =================
+Bus                    Lane 0     Lane 1     Lane 2     Lane 3     Staging  Wires changed
+=====================  =========  =========  =========  =========  =======  =================
+read bus               1          1          1          1                   129 of 129
+credit return          1          1          1          1                   1 of 1
+ctl_flush              no change  no change  no change  no change           0 of 1
+sts_code_error         no change  no change  no change  no change           0 of 1
+write bus              1          1          1          1                   127 to 129 of 132
+buf_go                 1          1          1          1                   1 of 1
+staging tag and abort                                              1        9 of 27
+tile done                                                          1        1 of 1
+core reset             1          1          1          1          1        1 of 1
+=====================  =========  =========  =========  =========  =======  =================
+
+Every bus that changes in the workload takes one cycle on every lane, as the stage count
+of section 5 places them. The workload has no abort and no code error, so ctl_flush and
+sts_code_error never change and are not measured, and the staging buffer's
+``ctl_flush``, ``ctl_abort`` and ``ctl_abort_expert`` wires are not among the 9 that
+carry the tag and abort bus's measurement. The scan and clock wires are not cycle
+paths. The scan shift simulation covers the scan wires, and the clock is timed by the
+flat timing.
+
+On the same run, every word has the same latency on its lane, 3 cycles on the read side
+over 4,278 to 4,286 words a lane and 3 cycles on the write side over 6,048 words a lane,
+and a read word passes the lane's ``in_`` pins at edge 2 and a write word the staging
+buffer's ``wr_`` pins at edge 1, on every lane, as in release 2.0.
+
+6.4 Timing of the buses
+-----------------------
+
+The flat timing of run r21 (``make flat-timing PRODUCT=wde8``, with sign-off's netlists
+and extraction) passes at SS and FF in both modes. The worst setup slack of each bus at
+SS in mode func is given in the following table, in ps, from the driving register to
+the first register behind the far pin.
+
+=======================  ======  ======  ======  ======  =======
+Bus                      Lane 0  Lane 1  Lane 2  Lane 3  Staging
+=======================  ======  ======  ======  ======  =======
+read bus                 470.9   314.3   288.1   208.9
+credit return            652.6   570.1   430.0   371.9
+ctl_flush                452.4   259.0   211.8   190.9
+sts_code_error           328.2   391.8   322.1   263.1
+write bus                233.8   357.0   402.0   502.8
+buf_go                   403.9   458.5   488.4   547.6
+staging tag and abort                                    193.3
+tile done                                                411.7
+core reset               400.1   409.4   389.5   291.8   196.6
+=======================  ======  ======  ======  ======  =======
+
+Lane 0's write bus, the longest bus without a possible station, keeps 233.8 ps. The
+staging buffer's pins take their worst arrivals at 504.4 ps on ``wr_``, 522.5 ps on
+``ctl_`` and 371.1 ps on buf_go at SS, against budgets of 650, 600 and 650 ps. The
+derivative's port budgets are release 2.0's (Ladysmith-WDE Specification, section 12.7),
+and the least room to any of them is 8.5 ps, on lane 2's scan outputs at FF (run r21,
+against 1.7 ps in run r20).

@@ -714,3 +714,175 @@ whose reach ``make check-spares`` gives (run r19). An encoder may now state chun
 lengths that overstate the data without harm to later tiles, though each unread word
 still costs a beat of the extent.
 
+
+12. Derivative wde8
+===================
+
+The derivative wde8_top is the block at 8 streams a lane, which sustains 32 weights a
+cycle (Ladysmith-WDE Specification, section 12). It has the ports, prefixes, edges,
+layers, clocks, modes, resets, port budgets, scan chains and register map of wde_top,
+so a chip takes it on the same pins and the same interfaces. It is a new layout of a
+larger die. An integrator of release 2.0 changes the items of this section and keeps
+every rule of sections 1 to 9. Figures are from run r21, the layout of release 3.0,
+unless marked otherwise.
+
+12.1 Outline and pins
+---------------------
+
+The outlines of the two products are given in the following table (the floorplan of
+each top, and the lanes' LEFs).
+
+==============  =====================  =====================  ============
+Level           Release 2.0 (um)       wde8 (um)              Aspect, wde8
+==============  =====================  =====================  ============
+Top             469.044 x 193.050      490.590 x 204.930      2.394 to 1
+Decoder lane    66.366 x 128.520       71.604 x 140.400
+Staging buffer  124.146 x 188.460      124.146 x 188.460
+==============  =====================  =====================  ============
+
+The top is 21.546 um wider and 11.880 um taller. The pin fields keep their edges, layers,
+order and pitch, and move with the die as the following table gives, from the floorplan
+step's log of each top (release 2.0's layout is that of run r19). The spans are those of
+the pin shapes along the edge, from the south-west corner in R0.
+
+==========================================  ====  =====  ======  ====================  ====================
+Ports                                       Pins  Edge   Layers  Release 2.0 (um)      wde8 (um)
+==========================================  ====  =====  ======  ====================  ====================
+``axi_``                                    580   west   M4, M6  y = 3.16 to 189.89    y = 3.16 to 201.77
+``rt_``, ``ahb_``, irq, fab_clk, fab_rst_n  151   north  M5, M7  x = 3.16 to 41.16     x = 3.16 to 41.16
+core_clk, core_rst_n                        2     south  M5      x = 233.52 to 235.52  x = 244.29 to 246.29
+scan_en, ``scan_in``, ``scan_out``          49    south  M5      x = 236.52 to 264.52  x = 247.29 to 275.29
+``me_``                                     540   east   M4, M6  as in section 4.1     as in release 2.0
+==========================================  ====  =====  ======  ====================  ====================
+
+The west field grows upward with the die, the north field stays at the same distance
+from the west edge, and the south ports move east with the centre of the south edge by
+10.77 um. The staging buffer is placed at the same height above the core's south edge in
+both tops, so every ``me_`` pin lies at the height that it has in release 2.0, and a
+matrix engine that abuts release 2.0 abuts the derivative with the same pin heights. The
+orientations of section 1 apply. The die height of 204.930 um is not a multiple of
+0.192 um either, so an MX instance needs the same check of its M4 pins on the west and
+east edges as release 2.0.
+
+The M9 supply straps and the assumed bumps follow the wider die (one VDD and one VSS
+bump every 50 um on each rail, as in section 5.2). The bump feed points are generated
+from the top's floorplan by ``make bumps-top8``, and the chip's bump map must give the
+same density over the new outline.
+
+12.2 Partitions
+---------------
+
+wde8_lane replaces wde_lane at u_lane0 to u_lane3. Its LEF has the same 132 signal pins
+on the north edge and 144 on the south edge, all on M5, but spread over the wider outline
+(pin centres at x = 10.476 to 60.540 um on the north edge and 2.124 to 41.340 um on the
+south edge, against 10.476 to 55.212 um and 2.124 to 38.604 um). Its timing views are
+written from its own layout. The staging buffer is release 2.0's hardened partition, whose
+RTL, netlist, layout, LEF and timing views are byte-identical (``runs/r20_base_digest.txt``
+equals run r19's). A flow that reads the partitions' abstracts takes wde8_lane.lef and
+the wde8_lane timing views in place of wde_lane's, and keeps wde_stage's.
+
+12.3 Clock
+----------
+
+The clock plan is release 2.0's (section 3): the top's tree is built for its own
+registers, and each partition's clock pin hangs on a branch of its own from the root.
+The layout aims each branch at a target for the late clock arrival at the partition's
+registers at SS, and ``clock_branch_offsets`` in the top's layout settings moves each
+lane's target earlier than the top's own registers by the given number of ps. A lane
+clocked earlier gives its outputs more setup room and less hold room at the top's
+registers, and its inputs less setup room and more hold room, so the offsets balance the
+lane's maximum and minimum budgets against each other. The offsets
+of the two products are given in the following table, in ps. The staging buffer has none,
+since its branch is at its shortest.
+
+=============  =======  =======  =======  =======
+Product        u_lane0  u_lane1  u_lane2  u_lane3
+=============  =======  =======  =======  =======
+Release 2.0    −20      −20      −5       −20
+wde8           −5       −20      −5       −20
+=============  =======  =======  =======  =======
+
+With release 2.0's offsets, lane 0 of wde8_top ran 19 ps ahead of the top's registers at
+SS in run r20, and its in_credit broke its minimum budget of −20 ps by 3.7 ps in the flat
+timing. Lane 0's offset is therefore −5 ps in wde8, as lane 2's is. A branch is built of
+whole buffers, and in run r20 this left lane 2 13 ps before its target and lanes 0 and 1
+16 and 22 ps after theirs, so lane 2's scan outputs kept only 1.7 ps of their minimum
+budget at FF. On the routed wde8_top each branch is therefore also trimmed by the size of
+its buffers until its pin lies within 1.5 ps of its target in the layout's own timing.
+The mean clock arrivals from the core_clk port that result are given in the following
+table, from the flat timing (``make flat-timing PRODUCT=wde8``), in ps. Insertion is the
+mean less the arrival at the partition's clock pin.
+
+======================================  =========  =========  ===============
+Registers                               SS         FF         Insertion, SS
+======================================  =========  =========  ===============
+core_clk, the top's own (2,621)         465.9      263.9      465.9
+core_clk, the lanes (6,841 each)        452.1 to   245.4 to   306.1 to 310.3
+                                        470.6      266.4
+core_clk, the staging buffer (2,582)    470.2      256.3      316.6
+======================================  =========  =========  ===============
+
+The lanes' means lie 13.8 ps before to 4.7 ps after the top's at SS, against 17.5 ps
+before to 18.1 ps after in run r20, and the staging buffer's 4.3 ps after it. The top's
+own registers include the 94 spare flops. The chip must bring core_clk to the block's
+port earlier than its own registers by the top's insertion delay, as section 3 requires,
+which is 465.9 ps at SS and 263.9 ps at FF for wde8_top (448.5 and 253.9 ps in run r20,
+before the spare flops' clock taps). The flat timing does not run at TT, so no TT figure
+is given for the derivative.
+
+12.4 Rate, buffer flip and latencies
+------------------------------------
+
+The figures that change for the chip are given in the following table beside release
+2.0's.
+
+===========================================  ===================  ===================
+Figure                                       Release 2.0          wde8
+===========================================  ===================  ===================
+Sustained rate, top testbench workload       24.0 weights a       32.0 weights a
+                                             cycle (r19)          cycle (r20)
+AXI4 port, share of its peak (est.)          about 53%            about 71%
+NoC read latency at which the full rate      about 200 cycles     about 147 cycles
+holds (est.)
+Read latency, flat netlist, four lanes       3 cycles (r19)       3 cycles (r21)
+Write latency, flat netlist, four lanes      3 cycles (r19)       3 cycles (r21)
+Power at the workload (est.)                 191.5 mW (r19)       198.6 mW (r21)
+Static IR drop, top and larger partition     1.94% VDD,           1.802% VDD,
+                                             1.73% VSS (r19)      1.960% VSS (r21)
+===========================================  ===================  ===================
+
+At 8 streams the lanes fill a buffer in 252 cycles and a send takes 252, so every bank
+is busy in every cycle and the scheduled buffer flip has no spare cycle (Ladysmith-WDE
+Specification, section 12.3). The staging buffer grants the buffer being sent 5 cycles
+before that send's me_last, and the next tile's first row is written in the cycle after
+the send's last read. The full rate therefore holds only while the matrix engine keeps
+me_ready high, so that each send follows the previous me_last without a gap, and while
+the NoC returns the reads within the latency above. A cycle that the matrix engine holds
+me_ready low, or that a lane runs dry, is lost and not made up later. In release 2.0 the
+lanes take 336 cycles to fill a buffer that a send empties in 252, so the flip has 84
+spare cycles a tile. The tiles seen at the
+``me_`` port have 252 rows in both products, and the fixed latencies, on which the
+matrix engine's buffer flip and the NoC's read credits count, are unchanged.
+
+12.5 Staging buffer
+-------------------
+
+The staging buffer is unchanged. Its constraints and port budgets are release 2.0's
+(Ladysmith-WDE Specification, section 12.7), and it was signed off a second time with its
+testbench built for eight streams, at which its banks are busy in every cycle
+(``signoff/wde8_stage.toml``, SIGNOFF PASS in run r20). Its static IR drop at that
+activity is 0.352% on VDD and 0.372% on VSS against its 0.5% share. Its write ports and
+buf_go take the longer wires of the wider lanes in one cycle, with the timing given in
+the Ladysmith-WDE Bus Plan, section 6.4.
+
+12.6 Views
+----------
+
+``make handoff-wde8`` builds the derivative's views in ``build/handoff/wde8/`` in the
+form of section 8: for wde8_lane and wde8_top the GDS, LEF, Liberty at the three corners
+(each written in a session of its own), netlist, parasitics and the constraints of each
+mode, and for the staging buffer release 2.0's files, byte for byte. ``make
+check-handoff-wde8`` compares the staging buffer's files with release 2.0's and checks
+every LEF against its routed database and every Liberty model against the level's own
+timing of its interface paths. In run r21 it passed, with 120 paths compared and the
+largest difference 0.8 ps against a tolerance of 10 ps.

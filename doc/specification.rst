@@ -1277,5 +1277,98 @@ in the Ladysmith-WDE Integration Notes, section 5.3.
 Level                              Share  VDD                VSS                Run
 =================================  =====  =================  =================  ====
 wde_stage at 32 weights a cycle    0.5%   0.352%             0.372%             r20
-wde8_top and larger partition      3%     1.802%             1.960%             r20
+wde8_top and larger partition      3%     1.802%             1.960%             r21
 =================================  =====  =================  =================  ====
+
+12.7 Port budgets
+-----------------
+
+The derivative's port budgets are those of release 2.0. The constraints of wde8_lane and
+wde8_top are written from release 2.0's lane and top constraints by the derivation
+script, and differ from them only in the names in their banner and error message and in
+a note that they are generated. No clock, uncertainty, derate, driver, load, delay or
+exception differs. The staging buffer keeps release 2.0's constraints. Every delay counts from the mean clock arrival at the registers of the level
+whose constraints give it, and holds in both modes.
+
+The partition port budgets are given in the following table, in ps, in the form of the
+Ladysmith-WDE Bus Plan, section 4.1, which derives them.
+
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| Partition | Ports                                | Input max | Input min | Output    | Output    |
+|           |                                      |           |           | max       | min       |
++===========+======================================+===========+===========+===========+===========+
+| wde8_lane | in_valid, in_data                    | 600       | 10        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde8_lane | in_credit                            |           |           | 600       | −20       |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde8_lane | out_valid, out_data, out_slot,       |           |           | 650       | 0         |
+|           | out_last                             |           |           |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde8_lane | buf_go                               | 650       | 25        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde8_lane | ctl_flush                            | 600       | 35        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde8_lane | sts_code_error                       |           |           | 600       | 0         |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde8_lane | core_rst_n                           | 400       | 10        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde8_lane | scan_in, scan_out                    | 650       | −20       | 650       | −15       |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | wr_valid, wr_data, wr_slot, wr_last  | 650       | 0         |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | buf_go                               |           |           | 650       | 0         |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | ctl_tag_valid, ctl_tag_expert,       | 600       | 0         |           |           |
+|           | ctl_tag_tile, ctl_flush, ctl_abort,  |           |           |           |           |
+|           | ctl_abort_expert                     |           |           |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | sts_tile_done                        |           |           | 600       | 0         |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | me_ready and the ``me_`` outputs     | 550       | −40       | 600       | −30       |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | core_rst_n                           | 400       | 65        |           |           |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+| wde_stage | scan_in, scan_out                    | 600       | −30       | 600       | −30       |
++-----------+--------------------------------------+-----------+-----------+-----------+-----------+
+
+The budgets of wde8_top's ports are given in the following table. Every minimum delay
+is 0 ps, each input is driven by a BUFx2_ASAP7_75t_R cell, and core_rst_n and fab_rst_n
+have no clocked budget, as in wde_top.
+
+=============================  ========  ===========  ============  ============
+Interface                      Clock     Input delay  Output delay  Output load
+=============================  ========  ===========  ============  ============
+AXI4 read master, ``axi_``     core_clk  550 ps       500 ps        5 fF
+Router link, ``rt_``           core_clk  450 ps       450 ps        5 fF
+Matrix-engine port, ``me_``    core_clk  400 ps       400 ps        3 fF
+AHB-Lite slave and irq         fab_clk   1100 ps      1100 ps       5 fF
+Scan, chains 0 to 22           core_clk  400 ps       400 ps        5 fF
+Scan, chain 23                 fab_clk   400 ps       400 ps        5 fF
+=============================  ========  ===========  ============  ============
+
+The minimum partition budgets were derived from release 2.0's built tops and were not
+derived again from wde8_top. The flat timing of wde8_top (run r21, sign-off's netlists
+and extraction) holds every pin of every instance to them at SS and FF in both modes.
+The following table gives the rows with the least room, in ps, with the worst instance.
+
+==========================  =====  ======  =====  =====  ========
+Row                         Bound  Budget  Flat   Room   Instance
+==========================  =====  ======  =====  =====  ========
+lane scan_out               min    −15     −6.5   8.5    u_lane2
+lane in_valid, in_data      min    10      25.4   15.4   u_lane0
+lane core_rst_n             min    10      30.7   20.7   u_lane0
+stage ``me_`` outputs       min    −30     −8.5   21.5   u_stage
+lane scan_in                min    −20     3.8    23.8   u_lane2
+lane in_valid, in_data      max    600     552.4  47.6   u_lane3
+stage scan_out              max    600     549.7  50.3   u_stage
+lane ctl_flush              max    600     535.8  64.2   u_lane3
+==========================  =====  ======  =====  =====  ========
+
+The minimum rows are taken at FF, but for lane scan_in (SS), and the maximum rows at SS,
+and every row shown is in mode func; mode shift gives the same rows. Run r20's layout
+kept 1.7 ps on lane 2's scan_out and 4.7 ps on lane 1's core_rst_n, because the clock
+branches, built of whole buffers, left lane 2 13 ps before its target and lane 1 22 ps
+after it. Trimmed by buffer size, the branches now land within 1.5 ps of their targets in
+the layout's own timing, and every pin keeps at least 5 ps of room. The staging buffer's
+``wr_``, ``ctl_`` and buf_go pins keep 145.6, 77.5 and 278.9 ps to their maximum budgets
+at SS.
