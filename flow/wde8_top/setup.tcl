@@ -204,11 +204,13 @@ set spare_clock_reach  20.0
 # itself the far islands' flops made the top's registers 150 ps later, and
 # without the tap buffer the long wires made them 115 ps later. A feed
 # longer than the span (um) takes repeaters: unrepeated, the 300 um to the
-# strip's islands slowed the edge to 460 ps at SS, against 320 ps.
+# strip's islands slowed the edge to 460 ps at SS, against 320 ps. With
+# BUFx12 taps the tree's loads made the top's registers 12 ps later and
+# repair added 145 more hold buffers than with BUFx4 taps.
 set spare_strip_islands  5
 set spare_strip_rows     10
 set spare_strip_column   24
-set spare_flop_feed      {BUFx12_ASAP7_75t_R BUFx4_ASAP7_75t_R 100.0}
+set spare_flop_feed      {BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_R 100.0}
 
 # Fixes here may be larger than in the partitions, so the top's islands
 # carry more gates.
