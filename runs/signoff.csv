@@ -38,20 +38,20 @@ wde8_top,bench_streams_per_lane,8
 wde8_top,bench_weights_per_cycle,32
 wde8_top,bench_weights_per_cycle_bound200,22.305
 wde8_top,bench_weights_per_cycle_latency200,23.143
-wde8_top,cell_area_um2,2238.44
+wde8_top,cell_area_um2,2218.97
 wde8_top,core_area_um2,97550.6
 wde8_top,die_area_um2,100537
 wde8_top,excepted_endpoints,104
 wde8_top,exceptions,7
-wde8_top,hold_slack_ns,0.008418
+wde8_top,hold_slack_ns,0.007376
 wde8_top,max_delays_ns,1
 wde8_top,period_ns,1
-wde8_top,power_mw,198.555
-wde8_top,setup_slack_ns,0.065767
+wde8_top,power_mw,198.229
+wde8_top,setup_slack_ns,0.063539
 wde8_top,sustained_rate,1
 wde8_top,synth_cells,9357
 wde8_top,timed_endpoints,14438
-wde8_top,wire_length_um,334660
+wde8_top,wire_length_um,334790
 wde_lane,bench_cycles,2660
 wde_lane,bench_lane_last_row_delay,312
 wde_lane,bench_lane_output_cycles,2015
