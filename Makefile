@@ -61,6 +61,7 @@ include scripts/checks.mk
 include scripts/bus.mk
 include scripts/breakdown.mk
 include eco/eco.mk
+include formal/formal.mk
 
 # ----------------------------------------------------------------------------
 # Model and test cases
@@ -150,6 +151,7 @@ check-placed-lane: $(CI_LANE_DIR)/place.odb scripts/check_placed.tcl
 ci:
 	$(MAKE) model-test
 	$(MAKE) check-derived
+	$(MAKE) prove-mutants prove-mutants-selftest
 	$(MAKE) -j 6 --output-sync=target $(CHECK_TARGETS)
 	$(MAKE) place-lane place-lane8
 	$(MAKE) check-placed-lane
