@@ -514,51 +514,52 @@ the bus's routed length in percent.
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
 Bus                      Partition  Wires    Min   Mean    Max  M2  M3  M4  M5  M6  M7  Repeaters  Stations
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
-read bus                 lane 0       129    4.1   40.1  115.9  24  26  22  12  11   5  1 to 2     none
-read bus                 lane 1       129    4.4   80.4  173.8  29  11  33   5  21   1  1 to 3     none
-read bus                 lane 2       129   36.7  120.7  252.4  29   5  34   3  27   2  1 to 4     none
-read bus                 lane 3       129  138.3  210.9  304.7  32   3  36   3  25   1  2 to 6     none
-credit return            lane 0         1   35.4   35.4   35.4   0   0  30  49  22   0  0          none
-credit return            lane 1         1   61.5   61.5   61.5   0   1  58   5  36   0  0          none
-credit return            lane 2         1  209.6  209.6  209.6   8   8  23   9  51   0  2          none
-credit return            lane 3         1  282.9  282.9  282.9  42  10  35   1  11   0  3          none
-lane control and status  lane 0         2   48.3   65.0   81.8  42   3  15  11  21   7  0 to 2     none
-lane control and status  lane 1         2    3.7   71.1  138.5   6   2  27  19  40   7  0 to 4     none
-lane control and status  lane 2         2   81.8  153.4  225.0  10   1  34  10  39   4  0 to 5     none
-lane control and status  lane 3         2  161.3  232.0  302.7  14   1  26   7  50   3  1 to 5     none
-write bus                lane 0       132  296.9  316.1  336.4  25   2  39   5  28   1  3          none
-write bus                lane 1       132  213.8  232.4  252.5  28   3  38   5  26   1  2          none
-write bus                lane 2       132  129.5  148.2  167.9  28   1  38   5  26   2  1 to 2     none
-write bus                lane 3       132   45.6   64.3   84.7  28   1  37   6  26   1  0 to 1     none
-buf_go                   lane 0         1  329.1  329.1  329.1   3   4  49   2  42   0  3          none
-buf_go                   lane 1         1  245.4  245.4  245.4   5   1  30   5  59   0  2          none
-buf_go                   lane 2         1  161.9  161.9  161.9  44   2  38   4  13   0  2          none
-buf_go                   lane 3         1   80.0   80.0   80.0  45   2  41   3   8   0  1          none
-staging tag and abort    staging       27   38.3  267.2  474.0  19   5  37  12  18   9  1 to 6     none
-tile done                staging        1  331.6  331.6  331.6  86   5   8   0   0   0  3          none
-core reset               lane 0         1    4.9    4.9    4.9  20  62  15   3   0   0  1          none
+read bus                 lane 0       129    4.1   41.0  137.6  23  26  21  12  12   5  1 to 2     none
+read bus                 lane 1       129    4.2   81.4  196.1  27  11  31   5  24   1  1 to 3     none
+read bus                 lane 2       129   36.6  121.2  249.7  32   6  35   3  23   1  1 to 4     none
+read bus                 lane 3       129  138.2  211.8  309.1  31   4  34   3  27   1  2 to 6     none
+credit return            lane 0         1   45.2   45.2   45.2  10   9  17  51  13   0  0          none
+credit return            lane 1         1   79.1   79.1   79.1  28   8   9   7  35  12  0          none
+credit return            lane 2         1  212.3  212.3  212.3  14  11  54   5  15   0  2          none
+credit return            lane 3         1  301.7  301.7  301.7  24  11  30   6  29   0  3          none
+lane control and status  lane 0         2   52.7   66.7   80.6  37   4  17   3  23  17  0 to 2     none
+lane control and status  lane 1         2    3.9   83.4  162.9  11   4  32  14  19  21  0 to 3     none
+lane control and status  lane 2         2   85.6  178.0  270.4  16   4  33  12  24  12  0 to 5     none
+lane control and status  lane 3         2  161.4  255.5  349.5  12   2  23   8  46   9  1 to 5     none
+write bus                lane 0       132  297.4  316.1  335.5  24   2  41   5  27   1  3          none
+write bus                lane 1       132  214.0  232.5  254.6  26   3  38   4  28   1  2          none
+write bus                lane 2       132  129.6  148.2  170.3  30   1  35   4  27   2  1 to 2     none
+write bus                lane 3       132   45.6   64.3   85.4  27   1  35   6  29   2  0 to 1     none
+buf_go                   lane 0         1  329.3  329.3  329.3   4   6  23   0  66   0  3          none
+buf_go                   lane 1         1  245.4  245.4  245.4  16   0  15   6  63   0  2          none
+buf_go                   lane 2         1  161.6  161.6  161.6  57   2  25   4  13   0  2          none
+buf_go                   lane 3         1   80.0   80.0   80.0  16   2  52   3  27   0  1          none
+staging tag and abort    staging       27   38.4  267.2  471.0  22   6  35  15  18   6  1 to 6     none
+tile done                staging        1  330.0  330.0  330.0  64   4  24   1   7   0  3          none
+core reset               lane 0         1    4.9    4.9    4.9   5  61  30   4   0   0  1          none
 core reset               lane 1         1    3.8    3.8    3.8   7  80   9   4   0   0  1          none
-core reset               lane 2         1    3.6    3.6    3.6   7  84   4   5   0   0  1          none
-core reset               lane 3         1   69.6   69.6   69.6  90   5   5   0   0   0  2          none
-core reset               staging        1  221.7  221.7  221.7   2   1  17  11  70   0  3          none
-scan and scan_en         lane 0         9  193.1  211.5  307.9  15   3  48  11  21   1  2 to 4     none
-scan and scan_en         lane 1         9  118.0  135.5  225.3  17   6  41  18  18   1  1 to 3     none
-scan and scan_en         lane 2         9   42.4   59.4  143.6   0   3  42  51   4   0  1 to 2     none
-scan and scan_en         lane 3         9   84.1  110.3  269.7  11  10  53  17   6   3  1 to 5     none
-scan and scan_en         staging        9   91.0  123.9  329.4  11   2  42   4  38   2  1 to 6     none
-clock                    lane 0         1  198.4  198.4  198.4   0   0  10   5  72  14  2          none
-clock                    lane 1         1  118.2  118.2  118.2   0   0   4   6  69  21  2          none
-clock                    lane 2         1   38.8   38.8   38.8   0   4  11  23   7  55  3          none
-clock                    lane 3         1  112.7  112.7  112.7   0   3   4   4  68  22  2          none
-clock                    staging        1  125.6  125.6  125.6   0   0   6   3  91   0  3          none
+core reset               lane 2         1    5.0    5.0    5.0  28  68   0   4   0   0  1          none
+core reset               lane 3         1   70.0   70.0   70.0  21   5  73   1   0   0  2          none
+core reset               staging        1  221.8  221.8  221.8   1   0  59  12  27   0  3          none
+scan and scan_en         lane 0         9  193.3  211.4  308.1  20   5  29   8  35   3  2 to 4     none
+scan and scan_en         lane 1         9  118.1  135.5  226.3  12   8  44  15  20   2  1 to 3     none
+scan and scan_en         lane 2         9   42.6   59.7  142.9   1   5  27  47  19   2  1 to 2     none
+scan and scan_en         lane 3         9   84.5  110.3  268.0   9   5  28  17  33   8  1 to 5     none
+scan and scan_en         staging        9   90.7  123.9  328.6  17   2  26   3  49   4  1 to 6     none
+clock                    lane 0         1  193.4  193.4  193.4   0   0   0   4  83  13  2          none
+clock                    lane 1         1  117.6  117.6  117.6   0   2   1   4  72  21  2          none
+clock                    lane 2         1   38.8   38.8   38.8   0   7   2  17  17  58  3          none
+clock                    lane 3         1  111.4  111.4  111.4   0   3   0   3  71  23  2          none
+clock                    staging        1  124.7  124.7  124.7   0   0   3   2  94   0  2          none
 =======================  =========  =====  =====  =====  =====  ==  ==  ==  ==  ==  ==  =========  ========
 
-No bus holds a station. The longest lane buses are lane 0's write bus (up to 336.4 um),
-lane 0's buf_go (329.1 um), lane 3's read bus (up to 304.7 um) and lane 3's ctl_flush and
-sts_code_error (up to 302.7 um). The same report on release 2.0's top (run r19's layout)
-gives 313.9 um for lane 0's write bus and 308.3 um for its buf_go, so the wider lanes add
-22.5 and 20.8 um, as the specification's estimate of about 20 um expected. The longest
-wire of the top is a staging buffer ``ctl_`` wire of 474.0 um with up to 6 repeaters.
+No bus holds a station. The longest lane buses are lane 3's ctl_flush and
+sts_code_error (up to 349.5 um), lane 0's write bus (up to 335.5 um), lane 0's buf_go
+(329.3 um) and lane 3's read bus (up to 309.1 um). The same report on release 2.0's top
+(run r19's layout) gives 313.9 um for lane 0's write bus and 308.3 um for its buf_go, so
+the wider lanes add 21.6 and 21.0 um, as the specification's estimate of about 20 um
+expected. The longest wire of the top is a staging buffer ``ctl_`` wire of 471.0 um with
+up to 6 repeaters.
 
 6.2 Corridors
 -------------
@@ -570,25 +571,26 @@ release 2.0's (781 on M2, 628 or 627 on M4 and 471 or 470 on M6).
 ========  ========================  ====  ===  ===  ===
 Corridor  Cut                       Nets   M2   M4   M6
 ========  ========================  ====  ===  ===  ===
-north     west strip to lane 0       412  151  144  117
-north     lane 0 to lane 1           412  156  149  110
-north     lane 1 to lane 2           265   99   98   68
-north     lane 2 to lane 3           132   37   49   46
+north     west strip to lane 0       404  139  146  120
+north     lane 0 to lane 1           413  150  153  110
+north     lane 1 to lane 2           263  101   94   68
+north     lane 2 to lane 3           132   43   45   44
 north     lane 3 to staging buffer     0    0    0    0
-south     west strip to lane 0        32    2   14   16
-south     lane 0 to lane 1           185   46   80   59
-south     lane 1 to lane 2           320   97  130   93
-south     lane 2 to lane 3           449  154  171  124
-south     lane 3 to staging buffer   575  179  223  173
+south     west strip to lane 0        24    0   13   11
+south     lane 0 to lane 1           189   55   74   60
+south     lane 1 to lane 2           325   95  131   99
+south     lane 2 to lane 3           447  133  176  138
+south     lane 3 to staging buffer   575  177  220  178
 ========  ========================  ====  ===  ===  ===
 
-The busiest cuts take 415 of the north corridor's 1,880 tracks (22.1%) between lanes 0
+The busiest cuts take 413 of the north corridor's 1,880 tracks (22.0%) between lanes 0
 and 1, and 575 of the south corridor's 1,878 (30.6%) beside the staging buffer, where M6
-is the fullest layer at 173 of 470 tracks (36.8%). Release 2.0's busiest cuts took 22.3%
-and 30.5% (section 3, run r16). The report's global route of the final netlist puts one
-gcell over its free tracks, on M5 in the west strip at lane 0's north-west corner
-(166.7% at x = 48.2 um, y = 172.4 um), where the read buses of all four lanes turn into
-the north corridor. The same report on release 2.0's top (run r19's layout) finds three
+is the fullest layer at 178 of 470 tracks (37.9%). Release 2.0's busiest cuts took 22.3%
+and 30.5% (section 3, run r16). The report's global route of the final netlist puts five
+gcells over their free tracks, one on M4 in the north corridor and two on M3, one on M5
+and one on M7 in the west strip, all at lane 0's north-west corner (x = 44.7 to 48.2 um,
+y = 172.4 to 173.6 um), where the read buses of all four lanes turn into the north
+corridor. The worst is 166.7% on M5 at (48.2, 172.4). The same report on release 2.0's top (run r19's layout) finds three
 such gcells at the same corner, with the same peak on M5. The detailed router closed the
 top, and its sign-off passed the routing checks (run r21), so the corridors keep their
 30 um.
@@ -657,20 +659,20 @@ the first register behind the far pin.
 =======================  ======  ======  ======  ======  =======
 Bus                      Lane 0  Lane 1  Lane 2  Lane 3  Staging
 =======================  ======  ======  ======  ======  =======
-read bus                 470.9   314.3   288.1   208.9
-credit return            652.6   570.1   430.0   371.9
-ctl_flush                452.4   259.0   211.8   190.9
-sts_code_error           328.2   391.8   322.1   263.1
-write bus                233.8   357.0   402.0   502.8
-buf_go                   403.9   458.5   488.4   547.6
-staging tag and abort                                    193.3
-tile done                                                411.7
-core reset               400.1   409.4   389.5   291.8   196.6
+read bus                 474.8   347.4   267.2   258.4
+credit return            644.7   583.5   469.5   368.5
+ctl_flush                453.0   355.6   228.3   209.1
+sts_code_error           349.5   412.2   341.0   275.7
+write bus                250.5   352.4   405.3   491.3
+buf_go                   374.7   463.1   498.5   566.9
+staging tag and abort                                    195.4
+tile done                                                425.8
+core reset               356.7   420.3   408.4   337.0   207.1
 =======================  ======  ======  ======  ======  =======
 
-Lane 0's write bus, the longest bus without a possible station, keeps 233.8 ps. The
-staging buffer's pins take their worst arrivals at 504.4 ps on ``wr_``, 522.5 ps on
-``ctl_`` and 371.1 ps on buf_go at SS, against budgets of 650, 600 and 650 ps. The
+Lane 0's write bus, the longest bus without a possible station, keeps 250.5 ps. The
+staging buffer's pins take their worst arrivals at 494.9 ps on ``wr_``, 492.2 ps on
+``ctl_`` and 398.2 ps on buf_go at SS, against budgets of 650, 600 and 650 ps. The
 derivative's port budgets are release 2.0's (Ladysmith-WDE Specification, section 12.7),
-and the least room to any of them is 8.5 ps, on lane 2's scan outputs at FF (run r21,
+and the least room to any of them is 13.9 ps, on lane 2's scan outputs at FF (run r21,
 against 1.7 ps in run r20).

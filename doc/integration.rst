@@ -816,19 +816,20 @@ mean less the arrival at the partition's clock pin.
 ======================================  =========  =========  ===============
 Registers                               SS         FF         Insertion, SS
 ======================================  =========  =========  ===============
-core_clk, the top's own (2,621)         465.9      263.9      465.9
-core_clk, the lanes (6,841 each)        452.1 to   245.4 to   306.1 to 310.3
-                                        470.6      266.4
-core_clk, the staging buffer (2,582)    470.2      256.3      316.6
+core_clk, the top's own (2,621)         455.9      256.7      455.9
+core_clk, the lanes (6,841 each)        444.2 to   242.0 to   307.4 to 313.4
+                                        462.2      258.1
+core_clk, the staging buffer (2,582)    461.8      253.7      318.7
 ======================================  =========  =========  ===============
 
-The lanes' means lie 13.8 ps before to 4.7 ps after the top's at SS, against 17.5 ps
-before to 18.1 ps after in run r20, and the staging buffer's 4.3 ps after it. The top's
-own registers include the 94 spare flops. The chip must bring core_clk to the block's
-port earlier than its own registers by the top's insertion delay, as section 3 requires,
-which is 465.9 ps at SS and 263.9 ps at FF for wde8_top (448.5 and 253.9 ps in run r20,
-before the spare flops' clock taps). The flat timing does not run at TT, so no TT figure
-is given for the derivative.
+The lanes' means lie 11.7 ps before to 6.3 ps after the top's at SS, against 17.5 ps
+before to 18.1 ps after in run r20, and the staging buffer's 5.9 ps after it. The top's
+own registers include its 94 spare flops, which hang on taps of the tree, and with them
+the top's registers see the clock from 332.5 to 551.5 ps at SS. The chip must bring core_clk
+to the block's port earlier than its own registers by the top's insertion delay, as
+section 3 requires, which is 455.9 ps at SS and 256.7 ps at FF for wde8_top (448.5 and
+253.9 ps in run r20, before the spare flops' taps). The flat timing does not run at TT,
+so no TT figure is given for the derivative.
 
 12.4 Rate, buffer flip and latencies
 ------------------------------------
@@ -846,7 +847,7 @@ NoC read latency at which the full rate      about 200 cycles     about 147 cycl
 holds (est.)
 Read latency, flat netlist, four lanes       3 cycles (r19)       3 cycles (r21)
 Write latency, flat netlist, four lanes      3 cycles (r19)       3 cycles (r21)
-Power at the workload (est.)                 191.5 mW (r19)       198.6 mW (r21)
+Power at the workload (est.)                 191.5 mW (r19)       198.2 mW (r21)
 Static IR drop, top and larger partition     1.94% VDD,           1.802% VDD,
                                              1.73% VSS (r19)      1.960% VSS (r21)
 ===========================================  ===================  ===================
@@ -885,4 +886,4 @@ mode, and for the staging buffer release 2.0's files, byte for byte. ``make
 check-handoff-wde8`` compares the staging buffer's files with release 2.0's and checks
 every LEF against its routed database and every Liberty model against the level's own
 timing of its interface paths. In run r21 it passed, with 120 paths compared and the
-largest difference 0.8 ps against a tolerance of 10 ps.
+largest difference 0.6 ps against a tolerance of 10 ps.

@@ -1351,24 +1351,23 @@ derived again from wde8_top. The flat timing of wde8_top (run r21, sign-off's ne
 and extraction) holds every pin of every instance to them at SS and FF in both modes.
 The following table gives the rows with the least room, in ps, with the worst instance.
 
-==========================  =====  ======  =====  =====  ========
-Row                         Bound  Budget  Flat   Room   Instance
-==========================  =====  ======  =====  =====  ========
-lane scan_out               min    −15     −6.5   8.5    u_lane2
-lane in_valid, in_data      min    10      25.4   15.4   u_lane0
-lane core_rst_n             min    10      30.7   20.7   u_lane0
-stage ``me_`` outputs       min    −30     −8.5   21.5   u_stage
-lane scan_in                min    −20     3.8    23.8   u_lane2
-lane in_valid, in_data      max    600     552.4  47.6   u_lane3
-stage scan_out              max    600     549.7  50.3   u_stage
-lane ctl_flush              max    600     535.8  64.2   u_lane3
-==========================  =====  ======  =====  =====  ========
+==========================  =====  ======  =====  =====  ========  ======
+Row                         Bound  Budget  Flat   Room   Instance  Corner
+==========================  =====  ======  =====  =====  ========  ======
+lane scan_out               min    −15     −1.1   13.9   u_lane2   FF
+lane in_valid, in_data      min    10      26.1   16.1   u_lane0   FF
+lane scan_in                min    −20     −0.2   19.8   u_lane2   SS
+lane core_rst_n             min    10      34.7   24.7   u_lane1   FF
+stage me_ready              min    −40     −13.6  26.4   u_stage   SS
+stage ``wr_``               min    0       29.5   29.5   u_stage   FF
+stage scan_out              max    600     554.4  45.6   u_stage   SS
+lane scan_out               max    650     575.0  75.0   u_lane0   SS
+==========================  =====  ======  =====  =====  ========  ======
 
-The minimum rows are taken at FF, but for lane scan_in (SS), and the maximum rows at SS,
-and every row shown is in mode func; mode shift gives the same rows. Run r20's layout
+Every row shown is in mode func, and mode shift gives the same rows. Run r20's layout
 kept 1.7 ps on lane 2's scan_out and 4.7 ps on lane 1's core_rst_n, because the clock
 branches, built of whole buffers, left lane 2 13 ps before its target and lane 1 22 ps
 after it. Trimmed by buffer size, the branches now land within 1.5 ps of their targets in
-the layout's own timing, and every pin keeps at least 5 ps of room. The staging buffer's
-``wr_``, ``ctl_`` and buf_go pins keep 145.6, 77.5 and 278.9 ps to their maximum budgets
-at SS.
+the layout's own timing, and every pin keeps at least 13.9 ps of room. The staging
+buffer's ``wr_``, ``ctl_`` and buf_go pins keep 155.1, 107.8 and 251.8 ps to their
+maximum budgets at SS.
