@@ -18,7 +18,9 @@ change, made before its RTL by working the overstated cases, resets and aborts a
 unread words and the credit counts through the specification alone. Rows D1 to D5 come
 from the review of the derivative wde8 (Architecture Plan, section 9), made before its
 design work by working its cases through the plan, the released specification,
-interface and bus plan, and the staging buffer's RTL. An open row has no fix in the
+interface and bus plan, and the staging buffer's RTL. Rows E1 to E3 are weaknesses of
+the derivative's first layout (run r20) taken up when it was closed for release 3.0 (run
+r21). An open row has no fix in the
 design, or a fix in part, and its Fix column gives the reason. A row of the derivative
 also stays open until the runs that cover it have passed.
 
@@ -446,4 +448,39 @@ which feeds their cases in one sequence from a single reset with the bound check
 |      |                                              |           | STREAMS need ahead of the second     |        | bench's workload rate of |
 |      |                                              |           | words (Ladysmith-WDE Specification,  |        | 32.0 (run r20)           |
 |      |                                              |           | section 4.2).                        |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| E1   | Sign-off's mutants left seven survivors in   | minor     | No bench or RTL change. Each         | open   | make prove-mutants and   |
+|      | the derivative, five in wde8_lane and two in |           | survivor was worked through its      |        | its self-test, in CI     |
+|      | wde8_top, and run r20 called one of them     |           | unit, and an induction proof         |        | (run r21); sign-off's    |
+|      | equivalent without a proof. None changes an  |           | compares the unit with a copy that   |        | mutants at wde8_lane and |
+|      | output that a bench could see in any run     |           | carries the survivor's term, under   |        | wde8_top (run r21)       |
+|      | made.                                        |           | assumptions that cite the            |        |                          |
+|      |                                              |           | specification. Six are proved (lane  |        |                          |
+|      |                                              |           | 8, 26, 28 and 99, top 2 and 91). The |        |                          |
+|      |                                              |           | proof of lane 95 assumes the very    |        |                          |
+|      |                                              |           | case in which the mutant would       |        |                          |
+|      |                                              |           | differ, so that mutant stays a       |        |                          |
+|      |                                              |           | survivor.                            |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| E2   | The least room to a partition budget in run  | minor     | The routed top's closure trims each  | fixed  | flat timing at SS and FF |
+|      | r20's flat timing was 1.7 ps, on lane 2's    |           | branch by the size of its buffers    |        | in both modes: least     |
+|      | scan_out at FF, and 4.7 ps on lane 1's       |           | until the pin lies within 1.5 ps of  |        | room 13.9 ps (lane 2     |
+|      | core_rst_n. The clock branches, built of     |           | its target (Ladysmith-WDE            |        | scan_out, FF) (run r21)  |
+|      | whole buffers, left lane 2 13 ps before its  |           | Specification, section 12.7). The    |        |                          |
+|      | target and lanes 0 and 1 16 and 22 ps after  |           | branches of run r21 land within 1.5  |        |                          |
+|      | theirs.                                      |           | ps.                                  |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| E3   | Row C10 at the derivative's top. Its east    | minor     | Five islands of ten rows stand in    | fixed  | make check-spares, which |
+|      | strip had no island and 25 of its 42 islands |           | the east strip. Every island keeps   |        | holds wde8_top to 40 um  |
+|      | no flop, so a top cell lay up to 216.8 um    |           | its flops, which hang on a buffer in |        | and 60 um, and its self- |
+|      | from a spare gate and 364.8 um from a spare  |           | the island fed by a tap buffer of    |        | test (run r21)           |
+|      | flop (run r20).                              |           | the tree, with repeaters every 100   |        |                          |
+|      |                                              |           | um. Every top cell lies within 32.1  |        |                          |
+|      |                                              |           | um of a spare gate of each kind and  |        |                          |
+|      |                                              |           | 31.0 um of a spare flop, and spares  |        |                          |
+|      |                                              |           | take 0.18% of the core. The top's    |        |                          |
+|      |                                              |           | spares and their 156 feed buffers    |        |                          |
+|      |                                              |           | draw 0.75 mW, and the spare flops    |        |                          |
+|      |                                              |           | see the clock up to 124 ps from the  |        |                          |
+|      |                                              |           | registers' mean.                     |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
