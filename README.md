@@ -11,25 +11,45 @@ clock. The design is described in the Ladysmith-WDE Specification and its ports 
 registers in the Ladysmith-WDE Interface, both in `doc/`, beside the integration notes,
 the bus plan and the design review.
 
-![Top level after routing (run r19)](runs/wde_top_final.png)
+The repository holds two products built from the same sources. Release 2.0 has six
+streams a lane and sustains 24 weights a cycle. Release 3.0 is the derivative `wde8`,
+with eight streams a lane (`wde8_lane`, `wde8_top`) on release 2.0's staging buffer, and
+sustains 32 weights a cycle, the statement of work's rate.
 
-**Status: signed off, release 2.0.** Release 2.0 folds release 1.3's fixes of the design
-review's rows C8 and C9 into the RTL, fixes rows C11 and C12 in the lane's RTL, and lays
-out every level again on all layers from the sources (section Release 2.0). A tile whose
-chunk lengths overstate its data now costs exactly its N words, in any layout that the
-header checks admit, and the tiles after it decode correctly with no flush between. In
-run r19 every level gives SIGNOFF PASS, and the project's own checks pass (10 of 10).
-The outline and pins of every level, the fixed latencies (3 / 3 cycles on every lane)
-and the sustained rate (24.0 weights a cycle) are those of release 1.3. `signoff/pending`
-is empty. Open, as the design review lists them: about 1,200 hold buffers that serve only
-budget and derate pessimism (row C7), and the reach of the spares (row C10), which is
-that of release 1.2 but for a few tenths of a um in the lane.
+![Release 3.0 top level after routing (run r21)](runs/wde8_top_final.png)
 
-The derivative `wde8` (section Derivative wde8) builds the same block at eight streams
-a lane, 32 weights a cycle, on release 2.0's staging buffer. Its RTL is frozen, and its
-first layout gives SIGNOFF PASS at every level (run r20).
+**Status: signed off, release 3.0 beside release 2.0.** Release 3.0 closes the
+derivative laid out in run r20 (section Release 3.0). Every level gives SIGNOFF PASS with
+the release bars in a fresh clone beside the locked limits, and the own checks pass (run
+r21). Its top now has spare islands within reach of every cell, every partition pin keeps
+at least 13.9 ps to its budget in the flat timing, and six of the seven surviving mutants
+of run r20 are proved equivalent. Release 2.0 is unchanged: its layouts rebuilt with
+release 3.0's flow give run r19's digest, and `make signoff` gives SIGNOFF PASS at every
+level. `signoff/pending` is empty. Open, as the design review lists them: one surviving
+mutant of `wde8_lane` (row E1), about 1,200 hold buffers that serve only budget and
+derate pessimism (row C7), and the reach of release 2.0's spares (row C10).
 
-## Targets and results
+The two releases are compared in the following table. Each figure names its run.
+
+| Figure | Release 2.0 | Release 3.0 |
+|---|---|---|
+| Commit | f575ad1 (design and flow), 99a55e8 (record) | 745b981 (design and flow) |
+| Streams a lane | 6 | 8 |
+| Sustained rate, top bench workload | 24.0 weights a cycle (r19) | 32.0 weights a cycle (r21) |
+| Die | 469.044 x 193.050 um, 2.43:1 (r19) | 490.590 x 204.930 um, 2.394:1 (r21) |
+| Cells, synthesis | 112,251 (r19) | 132,461 (r20, RTL unchanged since) |
+| Cells, placed | 133,759 (r19) | 155,603 (r21) |
+| Setup at SS / hold at FF, lane | +44.2 / +8.6 ps (r19) | +34.4 / +7.8 ps (r21) |
+| Setup at SS / hold at FF, staging buffer | +31.1 / +18.7 ps (r19) | +31.1 / +18.7 ps (r21, bench at 8 streams) |
+| Setup at SS / hold at FF, top | +72.5 / +9.3 ps (r19) | +63.5 / +7.4 ps (r21) |
+| Flat timing, least room to a partition budget | 6.2 ps (r19) | 13.9 ps (r21) |
+| Static IR drop, top + partition (VDD / VSS) | 1.94% / 1.73% (r19) | 1.802% / 1.960% (r21) |
+| Static IR drop, staging buffer | 0.34% (r19) | 0.352% / 0.372% at 8 streams (r21) |
+| Power at the workload | 191.5 mW (r19) | 198.2 mW (r21) |
+| Hold buffers, all copies | 3,990 (r19) | 3,514 (r21) |
+| Top clock latency at SS | 457.3 ps (r19) | 455.9 ps (r21) |
+
+## Targets and results of release 2.0
 
 The following table gives each target of the specification against the measured
 figure and the run that measured it. Run r19 measured the layouts of release 2.0, and
@@ -67,65 +87,67 @@ This holds for every power and IR-drop figure above. The bus plan gives the rout
 buses, the partitions' port budgets and their check in the flat timing, and the run
 records in `runs/` give the sign-off excerpts of each run.
 
-## Derivative wde8
+## Release 3.0
 
-The derivative `wde8` builds the block at eight streams a lane, so it sustains 32
-weights a cycle (64 GB/s), the statement of work's rate. Its lane `wde8_lane` and top
-`wde8_top` are written from release 2.0's sources by `scripts/derive_wde8.py` (`make
-derive-wde8`), which changes only the module names and the stream count, and it reuses
-release 2.0's hardened staging buffer unchanged. The ports, clocks, modes, budgets, scan
-chains and register map are those of `wde_top`. The Ladysmith-WDE Specification,
-section 12, describes it, and the run record `runs/r20_wde8_first_layout.rst` gives the
-runs.
+Release 3.0 is the derivative `wde8`. It builds the block at eight streams a lane, so it
+sustains 32 weights a cycle (64 GB/s). Its lane `wde8_lane` and top `wde8_top` are
+written from release 2.0's sources by `scripts/derive_wde8.py` (`make derive-wde8`),
+which changes only the module names and the stream count, and it reuses release 2.0's
+hardened staging buffer unchanged. The ports, clocks, modes, budgets, scan chains and
+register map are those of `wde_top`. The Ladysmith-WDE Specification, section 12,
+describes it, the Ladysmith-WDE Integration Notes, section 12, say what an integrator of
+release 2.0 changes, and the Ladysmith-WDE Bus Plan, section 6, gives its buses. Run r20
+laid out every level and froze the RTL (`runs/r20_wde8_first_layout.rst`), and run r21
+closed and released it (`runs/r21_release_3_0.rst`). The RTL, the lane's layout and the
+staging buffer are those of run r20. The top was laid out again, and the locked limits
+now hold the freeze outlines as die-area goals.
 
-**Status: first layout of every level, RTL frozen (run r20).** Every level was laid out
-to GDS and gave SIGNOFF PASS in one whole run (the lane's and the top's first), and the
-derivative's own checks pass (10 of 10). A fresh clone of commit d566ddb with an empty build folder ran `make
-signoff-wde8` in 39 min: SIGNOFF PASS at every level with the record compared, own
-checks 10 of 10, and layouts and views byte-identical to the main build's (`make
-wde8-digest`, `runs/r20_wde8_digest.txt`, `runs/r20_make_signoff_wde8.txt`). Closure and
-release are not yet done: no `--release` run or hand-off views were made for the
-derivative, and its limits have no die-area goal yet.
+The following table gives release 3.0's figures against the targets of its closure. Each
+figure is from run r21 unless it names another run.
 
-The following table gives the derivative's figures against its targets. Each figure is
-from run r20, on the main build.
-
-| Figure | Target | wde8 (r20) |
+| Figure | Target | Release 3.0 |
 |---|---|---|
-| Cells, synthesis | lane at most 44,000 (plan 22,000 to 29,000), top at most 24,000 | lane 28,617 (28,787 before the change of row D5), top 9,357; 132,461 with four lanes and the staging buffer |
-| Cells, placed | given | lane 31,443, stage 14,110, top 15,319; 155,201 with four lanes |
-| Placed setup at SS, lane trial | within about 5% of the period | +59.5 ps at the first synthesis, +57.8 ps after the change of row D5 (`runs/r20_trial_place_wde8_lane.txt`) |
-| Sign-off, every level | one whole run, failures by class | `wde8_lane` SIGNOFF PASS, staging buffer at eight streams SIGNOFF PASS, `wde8_top` SIGNOFF PASS |
-| Setup at SS / hold at FF | slack >= 0 | lane +34.4 / +7.8 ps, stage +31.1 / +18.7 ps, top +58.2 / +6.5 ps |
-| Flat timing, SS and FF, func and shift | every partition pin within its budget | PASS, setup +31.2 ps (lanes, SS), hold +7.3 ps (top, FF), least room 1.7 ps (lane 2 scan_out, FF); staging buffer's `wr_` 494.5, `ctl_` 512.3 and `buf_go` 369.3 ps against 650, 600 and 650 ps at SS |
-| Fixed latencies, flat netlist | equal on all lanes, at most 6 cycles | read 3, write 3 on all four lanes |
-| Rate, top bench `workload` | 32.0 weights a cycle at 8 streams | 32.0, streams_per_lane 8, sustained_rate 1.0 |
-| Die | about 2.4:1, within 2.3 to 2.5 | 490.590 x 204.930 um, 2.394:1 |
-| Static IR drop, staging buffer at eight streams | 0.5% | 0.352% VDD, 0.372% VSS |
-| Static IR drop, top + partition | 3% per rail | 1.802% VDD, 1.960% VSS (top 1.588%, lane 0.319%, worse rails) |
-| SLVT share | at most 25% | 0% at every level |
-| Spares | at most 2% of each core | lane 0.57%, stage 0.42%, top 0.14% |
-| Hold buffers, all copies | given | 3,415 (lane 219, stage 1,676, top 863) |
-| Top clock latency at SS | given | 448.6 ps |
-| Power at the workload | given by class | 197.5 mW; clock tree 8.92, registers 12.96, combinational 8.91, hold buffers 0.40, repeaters and port buffers 6.74, spares 0.28, macros 159.31 (estimate) |
-| Mutants, coverage | release 2.0's bars | lane 90% / 90%, top 96.7% / 95%; 100% lines and branches |
-| Release 2.0 | unchanged | base digest equal to run r19's (`runs/r20_base_digest.txt`); `make signoff` unchanged, and with the new benches it gives SIGNOFF PASS at every level and own checks 10 of 10 (`runs/r20_make_signoff_release_2_0.txt`) |
+| `signoff run --release`, each level, fresh clone beside the lock | SIGNOFF PASS, nothing open | SIGNOFF PASS at `wde8_lane`, the staging buffer at eight streams and `wde8_top`, with the lock and the record compared (`runs/r21_release_wde8_*.txt`) |
+| Setup at SS / hold at FF, each level | at least +10 / +5 ps | lane +34.4 / +7.8 ps, staging buffer at 8 streams +31.1 / +18.7 ps, top +63.5 / +7.4 ps |
+| Flat timing, SS and FF, func and shift | PASS, at least 5 ps of room on every partition pin | PASS; setup +31.2 ps, hold +7.6 ps; least room 13.9 ps (lane 2 scan_out, FF), against 1.7 ps in run r20 |
+| Rate, top bench `workload` | 32.0 weights a cycle | 32.0, streams_per_lane 8, sustained_rate 1.0 |
+| Latencies, flat netlist | equal on all four lanes, at most 6 cycles | read 3, write 3 on every lane; every long bus 1 cycle on every lane |
+| Die | lane at most 10,054 um2, top at most 100,537 um2, 2.3 to 2.5:1 | lane 71.604 x 140.400 um (10,053 um2), top 490.590 x 204.930 um (100,537 um2), 2.394:1 |
+| Static IR drop | staging buffer at most 0.5%, top + partition at most 3% per rail | staging buffer 0.352% / 0.372%; top + partition 1.802% / 1.960% |
+| Spares at the top | gates within 40 um, flops within 60 um of every cell, at most 2% of the core | 32.1 um, 31.0 um, 0.18% (`make check-spares`, which now holds the top to these) |
+| Mutants | every survivor killed or proved | six of seven proved by induction (`make prove-mutants`); lane 95 open, its proof resting on an assumption that covers the case in which it would differ; sign-off's scores: lane 90% / 90%, top 96.7% / 95% (all / control), the proofs not counted |
+| Hold buffers, top clock latency | given | 3,514 (lane 219, stage 1,676, top 962); 455.9 ps at SS |
+| Power by class | given | 198.2 mW; clock tree 8.92, registers 12.97, combinational 8.91, hold buffers 0.41, repeaters and port buffers 6.74, spares 0.99, macros 159.31 (estimate) |
+| Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode; staging buffer's byte for byte | `make handoff-wde8`; `make check-handoff-wde8` PASS, 120 paths within 0.6 ps, the staging buffer's 11 files equal to release 2.0's |
+| `make signoff-wde8`, fresh clone, empty build folder and HOME | SIGNOFF PASS at every level, own checks pass | the same run: 37 min, SIGNOFF PASS at every level, own checks 10 of 10 (`runs/r21_make_signoff_wde8.txt`) |
+| `make wde8-digest` over two builds | equal | the main build and that clone equal in every line; the lane's equal to run r20's (`runs/r21_wde8_digest.txt`) |
+| Release 2.0 | base digest of run r19, `make signoff` PASS | equal to run r19's (`runs/r21_base_digest.txt`); SIGNOFF PASS at every level, own checks 10 of 10 (`runs/r21_make_signoff_release_2_0.txt`) |
+| CI | green on both products, about 20 minutes | passed in 17 min 51 s on a fresh clone of commit 4066ab2, empty HOME, with the mutant proofs |
 
-The staging buffer is counted at the derivative's full rate: `signoff/wde8_stage.toml`
-runs release 2.0's staging buffer, with its layout and RTL, under its testbench built
-for eight streams, and `wde8_top` counts that run (design review row D4). Two changes
-came from the run's reports. The lane bench's boundary case lost one cycle at every tile
-boundary at eight streams (row D5), so the lane's prefix reads now take the plane words
-that the first steps need ahead of the second stream words when there are more than six
-streams. Lane 0's `in_credit` broke its minimum budget by 3.7 ps in the flat timing, so
-lane 0's clock branch target in the top is now 5 ps early instead of 20.
+Two changes of the top's flow came from run r20's reports, and release 2.0's top keeps
+its settings. The routed top's closure now trims each partition's clock branch by the
+size of its buffers until the pin lies within 1.5 ps of its target: whole buffers had
+left lane 2 13 ps before its target and lanes 0 and 1 16 and 22 ps after theirs, and
+lane 2's scan outputs kept 1.7 ps of their minimum budget. Five islands of spare cells in
+ten rows now stand in the top's east strip among the matrix-engine port buffers. Every
+island keeps its flops, which hang on a clock buffer in the island fed by a tap of the
+clock tree with repeaters (design review row E3). The spare flops see the clock up to
+124 ps from the registers' mean, which an ECO that uses one must time. The surviving
+mutants were each worked through their unit, and no bench or RTL changed (row E1).
 
-Open on the derivative: the top's mutant score is 96.7% against release 2.0's 100%,
-with one surviving mutant in the lane queue's previous-tile term that is believed
-equivalent (no run makes the mutated term differ) but not proved; the least room to a
-partition budget is 1.7 ps; the top's east strip has no spare island, as in release 2.0
-(row C10, farthest top cell 216.8 um from a spare inverter); and the power and IR
-figures rest on the typical-only SRAM models and the specification's macro estimates.
+Release 3.0 is the design and flow of commit 745b981. A fresh clone of it at a checkout
+beside the locked limits, with an empty build folder and an empty HOME, ran `make
+signoff-wde8 SIGNOFF_ARGS=--release` in 37 min: every level gave SIGNOFF PASS with the
+release bars, the lock and the record compared, and the own checks passed 10 of 10.
+Later commits add the run record and the README and change no design or flow file.
+
+| Level | `--release` (r21) |
+|---|---|
+| `wde8_lane` | SIGNOFF PASS |
+| staging buffer at eight streams (`signoff/wde8_stage.toml`) | SIGNOFF PASS |
+| `wde8_top` | SIGNOFF PASS |
+| own checks | 10 passed, 0 failed |
+| `make check-handoff-wde8` | PASS, 120 paths |
 
 ## Release 2.0
 
@@ -516,16 +538,22 @@ buffer, runs the whole sign-off of `wde8_lane`, of the staging buffer with its b
 eight streams (`signoff/wde8_stage.toml`) and of `wde8_top`, then the derivative's own
 checks (`make own-checks-wde8`, or any own check with `PRODUCT=wde8`). `make
 check-derived` fails when a derived source differs from what `scripts/derive_wde8.py`
-writes. CI also runs the sign-off checks of the derivative's levels, places
-`wde8_lane` and runs its floorplan check and self-test. CI on fresh clones in a bare environment with an empty
-HOME, the six levels' checks side by side, passed in 18 min 4 s on commit 0838f3c and in
-16 min 40 s on commit 2c4dfff (run r20).
+writes. `make handoff-wde8 check-handoff-wde8` builds and checks the derivative's
+hand-off views, `make bus-report-wde8` measures its top's buses, and `make
+prove-mutants` runs the induction proofs of its surviving mutants (`formal/`), each with
+a self-test (`make prove-mutants-selftest`). `make signoff SIGNOFF_ARGS=--release` and
+`make signoff-wde8 SIGNOFF_ARGS=--release` apply the release bars, which compare the
+locked limits. CI also runs the mutant proofs and the sign-off checks of the
+derivative's levels, places `wde8_lane` and runs its floorplan check and self-test.
+CI on a fresh clone of commit 4066ab2 (release 3.0's design and flow with part of its
+record), in a bare environment with an empty HOME, passed in 17 min 51 s (run r21), with
+the mutant proofs and their self-tests and the checks of both products' levels.
 
 The project needs the installed `signoff` command (the project's sign-off), the
 synthesis, place-and-route, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts' ASAP7 platform in `$FLOW_HOME` (by default
-`/opt/orfs/flow`), KLayout,
-Verilator and Python 3.11 with pytest. Every tool-specific command and option is in
+`/opt/orfs/flow`), KLayout, Verilator, Yosys with SymbiYosys and its solvers (Yices,
+ABC) for the mutant proofs, and Python 3.11 with pytest. Every tool-specific command and option is in
 `tools/`, whose README gives each tool's version and the steps that it runs. Build
 results go to `build/`, which may be a link to a cache folder.
 
@@ -540,6 +568,7 @@ results go to `build/`, which may be a link to a cache folder.
 | `tests/cases8/` | the same at eight streams, by `python3 -m model.cases tests/cases8 --streams 8` (`make cases` writes both) |
 | `tests/faults/` | planted faults that sign-off's faults check runs against the assertions |
 | `eco/` | the make include of a metal-only change on the spare cells; a later change puts its patches and maps here |
+| `formal/` | induction proofs of the derivative's surviving mutants, and the script that writes the mutated copies |
 | `flow/` | layout flow per level, constraints in `flow/sdc/` |
 | `signoff/` | sign-off configurations, locked limits, `signoff/pending` |
 | `scripts/` | the project's own checks |
