@@ -206,8 +206,15 @@ proved here for the lane's other units:
   where the original holds base(r+1). The specification does not give the read order at
   a tile's end that would rule this out, so the proof is not counted. In 68 lane runs
   (the twelve bench runs, 40 more seeds and 640 random encoded tiles) a monitor saw 771
-  moves to two tiles ahead, and the release point always led by at least two cycles, so
-  no bench case could be built that makes the mutant differ. It stays a survivor.
+  moves to two tiles ahead, and the release point always led by at least two cycles. A
+  second search of 416 runs with tiles drawn by the model's encoder to starve stream 7's
+  last read at a tile's end (heavy tails, overstated chunks, the stream, dry, stall and
+  flush tests at six seeds) found the same least lead of two cycles, where the mutant
+  needs the release point three cycles later: the words that delay the release point
+  delay the move to two tiles ahead about as much. No bench case was found that makes
+  the mutant differ, and a proof of the release point's timing would need a harness of
+  nearly the whole lane, with the read port's priority, each stream's ready logic and
+  the FIFO's read pipeline. It stays a survivor.
 
 The self-tests and their failing lines (``make prove-mutants-selftest``)::
 
