@@ -49,7 +49,8 @@
       "tests/cases8/lane_overstate_two",
       "tests/cases8/lane_overstate_max",
       "tests/cases8/lane_boundary",
-      "tests/cases8/lane_bound"
+      "tests/cases8/lane_bound",
+      "tests/cases8/lane_port_load"
     ],
     "seconds": 10,
     "plusargs": [

@@ -49,7 +49,8 @@
       "tests/cases/lane_overstate_two",
       "tests/cases/lane_overstate_max",
       "tests/cases/lane_boundary",
-      "tests/cases/lane_bound"
+      "tests/cases/lane_bound",
+      "tests/cases/lane_port_load"
     ],
     "seconds": 10,
     "plusargs": [

@@ -538,6 +538,107 @@ def lane_bound(root, shape, note):
 
 
 # ----------------------------------------------------------------------------
+# Read-port load at a tile's end
+# ----------------------------------------------------------------------------
+
+PORT_LOAD_SEED = 21
+PORT_LOAD_LIGHT = 6          # exponent values of the light symbols
+PORT_LOAD_STAGGER_STEP = 40  # first step of the escapes that stagger the streams
+PORT_LOAD_LAST_FROM = 20     # first step of the last stream's shifting escapes
+
+# (first heavy step, escapes ahead of the heavy steps per stream number) of
+# each loaded tile
+PORT_LOAD_TILES = [(170, 2.0), (185, 2.0), (190, 2.0)]
+
+
+def port_load_values(shape, heavy_from, stagger, shift):
+    """Exponents of one loaded tile's lane group, in lane order.
+
+    PORT_LOAD_LIGHT values share every light place, and the heavy places take
+    the other values in turn, so that most of them escape and the rest get
+    long codes. Every stream
+    but the last is heavy from step heavy_from on; stream j also takes
+    round(stagger * j) escapes from step PORT_LOAD_STAGGER_STEP, so that the
+    streams cross their word boundaries at different steps. The last stream
+    stays light, with shift escapes from step PORT_LOAD_LAST_FROM and an
+    escape in its last step.
+    """
+    rng = random.Random(PORT_LOAD_SEED)
+    values = list(range(1, 255))
+    rng.shuffle(values)
+    light = values[:PORT_LOAD_LIGHT]
+    heavy = values[PORT_LOAD_LIGHT:]
+    last = shape.streams - 1
+    exponents = []
+    light_index = 0
+    heavy_index = 0
+    for step in range(shape.steps):
+        for stream in range(shape.streams):
+            if stream == last:
+                escape = (PORT_LOAD_LAST_FROM <= step < PORT_LOAD_LAST_FROM + shift
+                          or step == shape.steps - 1)
+            else:
+                escape = (step >= heavy_from
+                          or PORT_LOAD_STAGGER_STEP <= step
+                          < PORT_LOAD_STAGGER_STEP + round(stagger * stream))
+            if escape:
+                exponents.append(heavy[heavy_index % len(heavy)])
+                heavy_index += 1
+            else:
+                exponents.append(light[light_index % len(light)])
+                light_index += 1
+    return exponents
+
+
+def port_load_tile(shape, slot, heavy_from, stagger, seed):
+    """A trained tile whose lane group in slot is a loaded tile."""
+    for shift in range(64):
+        exponents = port_load_values(shape, heavy_from, stagger, shift)
+        code = codebook.build(exponents)
+        costs = [symbol_cost(code, value) for value in exponents[shape.streams - 1::shape.streams]]
+        if straddles(sum(costs), costs[-1]):
+            break
+    else:
+        raise AssertionError(f"lane_port_load: no shift lets the last stream's last symbol straddle "
+                             f"(heavy from step {heavy_from})")
+    rng = random.Random(seed)
+    tile = trained(shape, seed)
+    set_lane_weights(tile, slot, [weights.join(value, rng.getrandbits(8)) for value in exponents])
+    return tile
+
+
+def lane_port_load(root, shape, note):
+    """Tiles whose last steps ask for more words than the read port serves.
+
+    From the tile's heavy step on, every stream but the last takes symbols of
+    8 to 10 bits, so that at 8 streams the requests with the plane's come to
+    1.06 words a step, more than the port serves (0.79 at 6 streams, where
+    the port keeps up). The last stream, lowest in the read priority, asks for
+    its last word well before its last step, which alone needs it (its last
+    symbol crosses into that word), and the word waits at the read port while
+    words after it in the sequence are read. The release point therefore walks
+    over those places after the tile's last step, while the next tile's early
+    words are read and the prefix moves on. In the lane at 8 streams this
+    makes the release point leave a loaded tile several cycles after the
+    prefix has moved two tiles on (section 4.2). Each loaded tile follows and
+    precedes a trained one. The case states no timing of its own: the lane
+    testbench checks its rows and credits as for any case.
+    """
+    count = 2 * len(PORT_LOAD_TILES) + 1
+    slots = layout.slot_sequence(random.Random(PORT_LOAD_SEED), count)
+    tiles = []
+    for number in range(count):
+        if number % 2:
+            heavy_from, stagger = PORT_LOAD_TILES[number // 2]
+            tiles.append(port_load_tile(shape, slots[number][0], heavy_from, stagger, 900 + number))
+        else:
+            tiles.append(trained(shape, 900 + number))
+    return lane_case(root, "lane_port_load", shape, note, tiles, [False] * (count - 1) + [True],
+                     PORT_LOAD_SEED,
+                     keys=[("loaded_tiles", " ".join(str(number) for number in range(1, count, 2)))])
+
+
+# ----------------------------------------------------------------------------
 # Top cases
 # ----------------------------------------------------------------------------
 
@@ -999,6 +1100,7 @@ GENERATORS = {
     "flush_unread": flush_unread,
     "lane_boundary": lane_boundary,
     "lane_bound": lane_bound,
+    "lane_port_load": lane_port_load,
 }
 
 

@@ -16,7 +16,7 @@ TOP_CASES = ["workload", "padding", "errors", "queue", "order", "bad_header", "o
              "overstate_traffic", "flush_unread"]
 LANE_CASES = ["lane_stream", "lane_escape", "lane_error", "lane_overstate", "lane_unread",
               "lane_overstate_one", "lane_overstate_two", "lane_overstate_max", "lane_boundary",
-              "lane_bound"]
+              "lane_bound", "lane_port_load"]
 
 
 def folder(streams, name):
@@ -173,6 +173,26 @@ def test_lane_error_case(streams):
         decoder.decode_lane_tile(words[start:], shape)
     assert error.value.step == int(values["error_step"])
     assert error.value.stream == int(values["error_stream"])
+
+
+@pytest.mark.parametrize("streams", sorted(FOLDERS))
+def test_port_load_tiles(streams):
+    """Each loaded tile has more words than the trained tiles beside it, and
+    its last stream's last symbol crosses into a word of its own."""
+    shape = Shape(streams)
+    words = read(streams, "lane_port_load", "lane0_in.hex")
+    loaded = [int(number) for number in settings(streams, "lane_port_load")["loaded_tiles"].split()]
+    assert loaded
+    results = []
+    start = 0
+    for _ in range(int(settings(streams, "lane_port_load")["tiles"])):
+        results.append(decoder.decode_lane_tile(words[start:], shape))
+        start += results[-1].word_count
+    assert start == len(words)
+    for number in loaded:
+        assert results[number].word_count > max(results[number - 1].word_count, results[number + 1].word_count)
+        first, end = results[number].last_symbols[-1]
+        assert first // 128 != (end - 1) // 128
 
 
 @pytest.mark.parametrize("streams", sorted(FOLDERS))

@@ -991,7 +991,13 @@ module wde8_lane_tb;
         dry_tiles = 1;
         bound_checks = 1;
       end
-      "flush": loaded = append_case("lane_stream");
+      // The stream tiles, then tiles whose last steps ask for more words
+      // than the read port serves. The flush and the reset fall in the
+      // stream tiles, and the last replay runs on through the loaded tiles:
+      // there the last stream's last word waits at the port, so the release
+      // point passes a loaded tile's places after the prefix has moved two
+      // tiles on.
+      "flush": loaded = append_case("lane_stream") && append_case("lane_port_load");
       "stall": begin
         loaded = append_case("lane_stream");
         random_gaps = 1;
