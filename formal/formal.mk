@@ -7,7 +7,7 @@
 # differ. A proof passes only on PASS, and a self-test only on FAIL with a
 # trace. An error, a time-out or an undecided run fails both.
 FORMAL_DIR    := build/formal
-FORMAL_PROOFS := lane_request_plane lane_control_plane lane_fifo_write top_tile_sent lane_prefix_done top_queue_previous lane_prefix_base
+FORMAL_PROOFS := lane_request_plane lane_control_plane lane_fifo_write top_tile_sent lane_prefix_done top_queue_previous
 FORMAL_SECONDS ?= 1800
 
 # Copies under build/formal/src

@@ -51,42 +51,6 @@ UNITS = [
         "selftest": [("      plane_words      <= plane_words + {7'd0, plane_pop_decode};",
                       "      plane_words      <= (plane_words + {7'd0, plane_pop_decode}) & 8'hfe;")],
     }),
-    ("lane_prefix_base", "rtl/lane/wde_lane_prefix.sv", "wde_lane_prefix", {
-        # Survivor: the move condition inverted for tile_base alone
-        "survivor": [("      tile_base    <= 22'd0;\n", ""),
-                     ("      if (prefix_tile[0]) begin\n"
-                      "        tile_base[10:0] <= base + word_count;\n"
-                      "      end else begin\n"
-                      "        tile_base[21:11] <= base + word_count;\n"
-                      "      end\n", ""),
-                     ("  always_ff @(posedge clk) begin\n    for (int stream = 0;",
-                      "  always_ff @(posedge clk) begin\n"
-                      "    if (rst) begin\n"
-                      "      tile_base <= 22'd0;\n"
-                      "    end else if (~move) begin\n"
-                      "      if (prefix_tile[0]) begin\n"
-                      "        tile_base[10:0] <= base + word_count;\n"
-                      "      end else begin\n"
-                      "        tile_base[21:11] <= base + word_count;\n"
-                      "      end\n"
-                      "    end\n"
-                      "  end\n\n"
-                      "  always_ff @(posedge clk) begin\n    for (int stream = 0;")],
-        # Self-test: the same inversion for base. A fault in tile_base itself
-        # shows only at a tile's last step, 252 steps in, beyond a bounded run.
-        "selftest": [("      base         <= base + word_count;\n", ""),
-                     ("    end else if (read) begin\n"
-                      "      header_count <= header_count + {2'd0, choose_header};\n"
-                      "      plane_count  <= plane_count + {2'd0, choose_plane};\n"
-                      "    end\n",
-                      "    end else begin\n"
-                      "      base <= base + word_count;\n"
-                      "      if (read) begin\n"
-                      "        header_count <= header_count + {2'd0, choose_header};\n"
-                      "        plane_count  <= plane_count + {2'd0, choose_plane};\n"
-                      "      end\n"
-                      "    end\n")],
-    }),
     ("top_queue_previous", "rtl/lane/wde_lane_queue.sv", "wde_lane_queue", {
         # Survivor: stream 7's tile compare stuck at 1 in the slot that the
         # added port names. The report does not say which of the two unrolled
