@@ -20,7 +20,7 @@ from the review of the derivative wde8 (Architecture Plan, section 9), made befo
 design work by working its cases through the plan, the released specification,
 interface and bus plan, and the staging buffer's RTL. Rows E1 to E3 are weaknesses of
 the derivative's first layout (run r20) taken up when it was closed for release 3.0 (run
-r21). An open row has no fix in the
+r21); row E1 was closed in run r22. An open row has no fix in the
 design, or a fix in part, and its Fix column gives the reason. A row of the derivative
 also stays open until the runs that cover it have passed.
 
@@ -449,18 +449,25 @@ which feeds their cases in one sequence from a single reset with the bound check
 |      |                                              |           | words (Ladysmith-WDE Specification,  |        | 32.0 (run r20)           |
 |      |                                              |           | section 4.2).                        |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
-| E1   | Sign-off's mutants left seven survivors in   | minor     | No bench or RTL change. Each         | open   | make prove-mutants and   |
-|      | the derivative, five in wde8_lane and two in |           | survivor was worked through its      |        | its self-test, in CI     |
-|      | wde8_top, and run r20 called one of them     |           | unit, and an induction proof         |        | (run r21); sign-off's    |
-|      | equivalent without a proof. None changes an  |           | compares the unit with a copy that   |        | mutants at wde8_lane and |
-|      | output that a bench could see in any run     |           | carries the survivor's term, under   |        | wde8_top (run r21)       |
-|      | made.                                        |           | assumptions that cite the            |        |                          |
-|      |                                              |           | specification. Six are proved (lane  |        |                          |
-|      |                                              |           | 8, 26, 28 and 99, top 2 and 91). The |        |                          |
-|      |                                              |           | proof of lane 95 assumes the very    |        |                          |
-|      |                                              |           | case in which the mutant would       |        |                          |
-|      |                                              |           | differ, so that mutant stays a       |        |                          |
-|      |                                              |           | survivor.                            |        |                          |
+| E1   | Sign-off's mutants left seven survivors in   | minor     | No RTL change. Each survivor was     | fixed  | make prove-mutants and   |
+|      | the derivative, five in wde8_lane and two in |           | worked through its unit. Six are     |        | its self-test, in CI     |
+|      | wde8_top, and run r20 called one of them     |           | proved by induction proofs that      |        | (run r21); lane bench    |
+|      | equivalent without a proof. No bench run     |           | compare the unit with a copy         |        | test=flush and sign-     |
+|      | made up to run r21 showed an output that any |           | carrying the survivor's term, under  |        | off's mutants at         |
+|      | of them changes.                             |           | assumptions that cite the            |        | wde8_lane and wde_lane   |
+|      |                                              |           | specification (lane 8, 26, 28 and    |        | (run r22)                |
+|      |                                              |           | 99, top 2 and 91). Lane 95 is killed |        |                          |
+|      |                                              |           | by the lane bench's flush run, whose |        |                          |
+|      |                                              |           | last replay now runs on through      |        |                          |
+|      |                                              |           | tiles that load the read port past   |        |                          |
+|      |                                              |           | one word a step at their end (case   |        |                          |
+|      |                                              |           | lane_port_load): there the release   |        |                          |
+|      |                                              |           | point leaves a tile 6 to 8 cycles    |        |                          |
+|      |                                              |           | after the prefix has moved two tiles |        |                          |
+|      |                                              |           | on, and the mutant's tile base is    |        |                          |
+|      |                                              |           | then wrong. The proof of lane 95     |        |                          |
+|      |                                              |           | assumed that this never happens and  |        |                          |
+|      |                                              |           | is withdrawn.                        |        |                          |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
 | E2   | The least room to a partition budget in run  | minor     | The routed top's closure trims each  | fixed  | flat timing at SS and FF |
 |      | r20's flat timing was 1.7 ps, on lane 2's    |           | branch by the size of its buffers    |        | in both modes: least     |

@@ -332,7 +332,13 @@ past the early words.
 
 Because words are read out of sequence order, a credit returns only when its word and
 every word before it in the sequence have been read. The release point jumps over a
-tile's early words once all of them have been read. A stream word leaves its buffer in
+tile's early words once all of them have been read. It can still be passing a tile's
+places when the prefix reads have moved two tiles on: where a tile's last steps ask for
+more words than the port serves, the last stream's last word waits at the port while
+later places are read, and the release point passes them only after the next tile's
+early words have been read. In the lane testbench's case lane_port_load at 8 streams it
+leaves such a tile 6 to 8 cycles after the prefix's move (run r22). The base of the
+tile after the release point's is therefore held until the prefix moves three tiles on. A stream word leaves its buffer in
 the step that takes its last bit. A plane word stays until its second row has been
 merged, at the end of the second cycle after the step that completes that row. A stream
 that reaches the end of its chunk drops the rest of that word and starts the next tile

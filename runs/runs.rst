@@ -60,6 +60,11 @@ r20   wde8_lane  sign-off PASS, first       +34.4        0         +7.8       0 
 r20   wde_stage  sign-off PASS, 8 streams   +31.1        0         +18.7      0         0      23,397 die
 r20   wde8_top   sign-off PASS, first       +58.2        0         +6.5       0         0      100,537 die
 r20   wde8 all   flat timing PASS           +31.2        0         +7.3       n/a       n/a    all levels
+r21   wde8_lane  sign-off PASS, release     +34.4        0         +7.8       0         0      10,053 die
+r21   wde_stage  sign-off PASS, release     +31.1        0         +18.7      0         0      23,397 die
+r21   wde8_top   sign-off PASS, release     +63.5        0         +7.4       0         0      100,537 die
+r21   wde8 all   flat timing PASS           +31.2        0         +7.6       n/a       n/a    all levels
+r22   wde8_lane  sign-off PASS, new bench   +34.4        0         +7.8       0         0      10,053 die
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -92,4 +97,8 @@ rows are the derivative wde8 at eight streams: the lane's placed trial (ideal cl
 the first whole sign-off run of each of its levels, the staging buffer being release
 2.0's with its testbench at eight streams, and its flat timing, whose row gives the
 worst group at SS (setup, the lanes) and FF (hold, the top) (record
-``r20_wde8_first_layout.rst``).
+``r20_wde8_first_layout.rst``). The r21 rows are release 3.0, the derivative closed: the release runs
+of a fresh clone at each level (the staging buffer at eight streams) and its flat timing,
+whose row gives the worst group at SS and FF (record ``r21_release_3_0.rst``). The r22
+row is the lane's release run with the lane bench that kills the last surviving mutant,
+on release 3.0's unchanged layout (record ``r22_mutant_lane95.rst``).
