@@ -117,6 +117,32 @@ last stream taking no bit of its second word of the prefix tile before its secon
 read, and chunk lengths fixed within a tile. None was broken. This is a check in
 simulation, not a proof.
 
+Release runs from a fresh clone
+-------------------------------
+
+Release 3.0 is commit 0bc425b: the design and flow of commit 745b981 with this bench. A
+fresh clone of it at a checkout beside the locked limits, on a newly installed machine
+(no build of earlier sessions left), with an empty build folder and an empty HOME, ran:
+
+- ``make signoff-wde8 SIGNOFF_ARGS=--release``: 2,606 s, exit 0. SIGNOFF PASS at
+  ``wde8_lane`` (29 checks), the staging buffer at eight streams (30) and ``wde8_top``
+  (30), with the lock and the record compared; own checks 10 of 10. Mutants: lane 27 of
+  30 and 19 of 20 (mutant 95 caught by test=flush), top 29 of 30 and 19 of 20. The
+  survivors are lane 8, 26, 28, 99 and top 2, 91, each one of the six proofs of
+  ``formal/`` (excerpt ``r22_make_signoff_wde8.txt``).
+- ``make wde8-digest``: every line equals run r21's (``r22_wde8_digest.txt``), so the
+  layouts, the lane's LEF and its three Liberty views are those of release 3.0's layout
+  run, rebuilt on another machine.
+- ``make signoff`` of release 2.0, whose lane bench now also runs the case at six
+  streams: 2,692 s, exit 0. SIGNOFF PASS at ``wde_lane``, ``wde_stage`` and ``wde_top``
+  with the lock and the record compared, own checks 10 of 10; lane mutants 27 of 30 and
+  17 of 20, survivors 8, 27, 30, 96, 100 and 108, as in run r21's and the checks above
+  (``r22_make_signoff_release_2_0.txt``). ``make base-digest`` equals run r19's in every
+  line (``r22_base_digest.txt``).
+- CI (``.ci/run``) on a fresh clone of commit 0bc425b, in a bare environment with an
+  empty HOME: passed in 1,302 s, with the mutant proofs and both products' checks. It ran
+  alone on the machine after the runs above.
+
 What failed or went unchecked
 -----------------------------
 

@@ -65,6 +65,9 @@ r21   wde_stage  sign-off PASS, release     +31.1        0         +18.7      0 
 r21   wde8_top   sign-off PASS, release     +63.5        0         +7.4       0         0      100,537 die
 r21   wde8 all   flat timing PASS           +31.2        0         +7.6       n/a       n/a    all levels
 r22   wde8_lane  sign-off PASS, new bench   +34.4        0         +7.8       0         0      10,053 die
+r22   wde8_lane  sign-off PASS, release     +34.4        0         +7.8       0         0      10,053 die
+r22   wde_stage  sign-off PASS, release     +31.1        0         +18.7      0         0      23,397 die
+r22   wde8_top   sign-off PASS, release     +63.5        0         +7.4       0         0      100,537 die
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -100,5 +103,7 @@ worst group at SS (setup, the lanes) and FF (hold, the top) (record
 ``r20_wde8_first_layout.rst``). The r21 rows are release 3.0, the derivative closed: the release runs
 of a fresh clone at each level (the staging buffer at eight streams) and its flat timing,
 whose row gives the worst group at SS and FF (record ``r21_release_3_0.rst``). The r22
-row is the lane's release run with the lane bench that kills the last surviving mutant,
-on release 3.0's unchanged layout (record ``r22_mutant_lane95.rst``).
+rows are the lane's release run in the main build with the lane bench that kills the last
+surviving mutant, on release 3.0's unchanged layout, then the release runs of a fresh clone
+of commit 0bc425b on a newly installed machine, whose layouts equal run r21's (record
+``r22_mutant_lane95.rst``).

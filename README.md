@@ -25,8 +25,11 @@ r21). Its top now has spare islands within reach of every cell, and every partit
 keeps at least 13.9 ps to its budget in the flat timing. Of the seven surviving mutants of
 run r20, six are proved equivalent and the seventh is killed by the lane bench, whose
 flush run now also feeds tiles that load the read port past one word a step (run r22).
+Release 3.0 is commit 0bc425b, release 3.0's design and flow with that bench: a fresh
+clone of it on a newly installed machine gave SIGNOFF PASS with the release bars at every
+level, the own checks passed, and its layouts equal run r21's byte for byte (run r22).
 Release 2.0 is unchanged: its layouts rebuilt with release 3.0's flow give run r19's
-digest, and `make signoff` gives SIGNOFF PASS at every level. `signoff/pending` is empty.
+digest, and `make signoff` gives SIGNOFF PASS at every level (runs r21 and r22). `signoff/pending` is empty.
 Open, as the design review lists them: about 1,200 hold buffers that serve only budget
 and derate pessimism (row C7), and the reach of release 2.0's spares (row C10).
 
@@ -34,7 +37,7 @@ The two releases are compared in the following table. Each figure names its run.
 
 | Figure | Release 2.0 | Release 3.0 |
 |---|---|---|
-| Commit | f575ad1 (design and flow), 99a55e8 (record) | 745b981 (design and flow) |
+| Commit | f575ad1 (design and flow), 99a55e8 (record) | 0bc425b (design and flow of 745b981, lane bench of run r22) |
 | Streams a lane | 6 | 8 |
 | Sustained rate, top bench workload | 24.0 weights a cycle (r19) | 32.0 weights a cycle (r21) |
 | Die | 469.044 x 193.050 um, 2.43:1 (r19) | 490.590 x 204.930 um, 2.394:1 (r21) |
@@ -108,7 +111,7 @@ figure is from run r21 unless it names another run.
 
 | Figure | Target | Release 3.0 |
 |---|---|---|
-| `signoff run --release`, each level, fresh clone beside the lock | SIGNOFF PASS, nothing open | SIGNOFF PASS at `wde8_lane`, the staging buffer at eight streams and `wde8_top`, with the lock and the record compared (`runs/r21_release_wde8_*.txt`) |
+| `signoff run --release`, each level, fresh clone beside the lock | SIGNOFF PASS, nothing open | SIGNOFF PASS at `wde8_lane`, the staging buffer at eight streams and `wde8_top`, with the lock and the record compared (`runs/r21_release_wde8_*.txt`); again in run r22 on commit 0bc425b (`runs/r22_make_signoff_wde8.txt`) |
 | Setup at SS / hold at FF, each level | at least +10 / +5 ps | lane +34.4 / +7.8 ps, staging buffer at 8 streams +31.1 / +18.7 ps, top +63.5 / +7.4 ps |
 | Flat timing, SS and FF, func and shift | PASS, at least 5 ps of room on every partition pin | PASS; setup +31.2 ps, hold +7.6 ps; least room 13.9 ps (lane 2 scan_out, FF), against 1.7 ps in run r20 |
 | Rate, top bench `workload` | 32.0 weights a cycle | 32.0, streams_per_lane 8, sustained_rate 1.0 |
@@ -116,14 +119,14 @@ figure is from run r21 unless it names another run.
 | Die | lane at most 10,054 um2, top at most 100,537 um2, 2.3 to 2.5:1 | lane 71.604 x 140.400 um (10,053 um2), top 490.590 x 204.930 um (100,537 um2), 2.394:1 |
 | Static IR drop | staging buffer at most 0.5%, top + partition at most 3% per rail | staging buffer 0.352% / 0.372%; top + partition 1.802% / 1.960% |
 | Spares at the top | gates within 40 um, flops within 60 um of every cell, at most 2% of the core | 32.1 um, 31.0 um, 0.18% (`make check-spares`, which now holds the top to these) |
-| Mutants | every survivor killed or proved | six of seven proved by induction (`make prove-mutants`), lane 95 killed by the lane bench's test=flush (run r22); sign-off's scores: lane 90% / 95% (27 of 30, 19 of 20, run r22), top 96.7% / 95% (all / control), the proofs not counted |
+| Mutants | every survivor killed or proved | six of seven proved by induction (`make prove-mutants`), lane 95 killed by the lane bench's test=flush (run r22); sign-off's scores in run r22's release runs: lane 90% / 95% (27 of 30, 19 of 20), top 96.7% / 95% (all / control), the proofs not counted; every survivor left (lane 8, 26, 28, 99; top 2, 91) is one of the six proved |
 | Hold buffers, top clock latency | given | 3,514 (lane 219, stage 1,676, top 962); 455.9 ps at SS |
 | Power by class | given | 198.2 mW; clock tree 8.92, registers 12.97, combinational 8.91, hold buffers 0.41, repeaters and port buffers 6.74, spares 0.99, macros 159.31 (estimate) |
 | Hand-off views | GDS, LEF, Liberty at three corners, netlist, SPEF, SDC by mode; staging buffer's byte for byte | `make handoff-wde8`; `make check-handoff-wde8` PASS, 120 paths within 0.6 ps, the staging buffer's 11 files equal to release 2.0's |
-| `make signoff-wde8`, fresh clone, empty build folder and HOME | SIGNOFF PASS at every level, own checks pass | the same run: 37 min, SIGNOFF PASS at every level, own checks 10 of 10 (`runs/r21_make_signoff_wde8.txt`) |
-| `make wde8-digest` over two builds | equal | the main build and that clone equal in every line; the lane's equal to run r20's (`runs/r21_wde8_digest.txt`) |
-| Release 2.0 | base digest of run r19, `make signoff` PASS | equal to run r19's (`runs/r21_base_digest.txt`); SIGNOFF PASS at every level, own checks 10 of 10 (`runs/r21_make_signoff_release_2_0.txt`) |
-| CI | green on both products, about 20 minutes | passed in 17 min 51 s on a fresh clone of commit 4066ab2, empty HOME, with the mutant proofs |
+| `make signoff-wde8`, fresh clone, empty build folder and HOME | SIGNOFF PASS at every level, own checks pass | the same run: 37 min, SIGNOFF PASS at every level, own checks 10 of 10 (`runs/r21_make_signoff_wde8.txt`); run r22 on commit 0bc425b: 43 min, the same (`runs/r22_make_signoff_wde8.txt`) |
+| `make wde8-digest` over two builds | equal | the main build and that clone equal in every line; the lane's equal to run r20's (`runs/r21_wde8_digest.txt`); run r22's clone on a newly installed machine equal to both (`runs/r22_wde8_digest.txt`) |
+| Release 2.0 | base digest of run r19, `make signoff` PASS | equal to run r19's (`runs/r21_base_digest.txt`, and `runs/r22_base_digest.txt` from run r22's clone); SIGNOFF PASS at every level, own checks 10 of 10 (`runs/r21_make_signoff_release_2_0.txt`; again in run r22's clone with the new lane bench, `runs/r22_make_signoff_release_2_0.txt`) |
+| CI | green on both products, about 20 minutes | passed in 17 min 51 s on a fresh clone of commit 4066ab2, empty HOME, with the mutant proofs; 21 min 42 s on a fresh clone of commit 0bc425b (run r22) |
 
 Two changes of the top's flow came from run r20's reports, and release 2.0's top keeps
 its settings. The routed top's closure now trims each partition's clock branch by the
@@ -137,11 +140,13 @@ clock tree with repeaters (design review row E3). The spare flops see the clock 
 mutants were each worked through their unit, and no RTL changed (row E1): six are proved
 equivalent, and run r22 killed the seventh with a bench case.
 
-Release 3.0 is the design and flow of commit 745b981. A fresh clone of it at a checkout
+Release 3.0's design and flow are those of commit 745b981. A fresh clone of it at a checkout
 beside the locked limits, with an empty build folder and an empty HOME, ran `make
 signoff-wde8 SIGNOFF_ARGS=--release` in 37 min: every level gave SIGNOFF PASS with the
 release bars, the lock and the record compared, and the own checks passed 10 of 10.
-Later commits add the run record and the README and change no design or flow file.
+Later commits add the run record, the README, and run r22's lane bench and case; none
+changes a design or flow file. Release 3.0 is commit 0bc425b, the first with that bench
+(section Run r22).
 
 | Level | `--release` (r21) |
 |---|---|
@@ -172,6 +177,18 @@ words a step, the port keeps up, and release 2.0's survivor of the same term sta
 design and flow are unchanged: `signoff run --release` of `wde8_lane` with the new bench
 gives SIGNOFF PASS, 29 checks, with the lock and the record compared
 (`runs/r22_release_wde8_lane.txt`; record `runs/r22_mutant_lane95.rst`).
+
+A fresh clone of commit 0bc425b at a checkout beside the locked limits, on a newly
+installed machine, with an empty build folder and an empty HOME, then ran `make
+signoff-wde8 SIGNOFF_ARGS=--release` in 43 min: SIGNOFF PASS at every level with the
+release bars, the lock and the record compared, and the own checks 10 of 10
+(`runs/r22_make_signoff_wde8.txt`). Its `make wde8-digest` equals run r21's in every line
+(`runs/r22_wde8_digest.txt`). In the same clone, `make signoff` of release 2.0, whose lane
+bench runs the new case at six streams, gave SIGNOFF PASS at every level and the own
+checks 10 of 10 in 45 min, with lane mutants 27 of 30 and 17 of 20, and its base digest
+equals run r19's (`runs/r22_make_signoff_release_2_0.txt`, `runs/r22_base_digest.txt`).
+CI on a fresh clone of commit 0bc425b, in a bare environment with an empty HOME on the
+same machine, passed in 21 min 42 s with the mutant proofs and both products' checks.
 
 ## Release 2.0
 
