@@ -3,7 +3,8 @@
 // ============================================================================
 
 module wde_abort_ctrl #(
-  parameter int GUARD_CYCLES = 8
+  parameter int GUARD_CYCLES = 8,
+  parameter int NOTICE_ROOM  = 4
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -13,6 +14,7 @@ module wde_abort_ctrl #(
   input  logic            tile_done,
   input  logic [3:0]      notice_mask,
   input  logic [3:0][5:0] notice_expert,
+  input  logic            notice_sent,
   output logic            active,
   output logic            flush,
   output logic            credit_restore,
@@ -36,6 +38,10 @@ module wde_abort_ctrl #(
   logic [3:0] outstanding;
   logic [3:0] guard_count;
   logic [1:0] notice;
+  logic       notice_sent_q;
+  logic [2:0] waiting;
+  logic       room;
+  logic       enter;
 
   // Tiles forwarded completely but not yet full in the staging buffer. The
   // count is signed, because chunk lengths that overstate a tile's data let
@@ -46,6 +52,27 @@ module wde_abort_ctrl #(
       outstanding <= '0;
     end else begin
       outstanding <= outstanding + 4'(tile_end) - 4'(tile_done);
+    end
+  end
+
+  // Notices waiting in the staging buffer
+  // The staging buffer keeps tile tags and abort notices in one queue of
+  // eight entries, and at most four tags: two for the buffers, and two for
+  // tiles whose first beat has been forwarded while the lanes' FIFOs, which
+  // hold fewer than a tile's words, wait for a buffer. The notices are kept
+  // to the other four. A notice is counted from the cycle that enters it
+  // until its me_abort has been registered here, so the count is never below
+  // the queue's, and a further notice waits in NOTIFY while four are counted.
+  assign room  = waiting != 3'(NOTICE_ROOM);
+  assign enter = (state == NOTIFY) & notice_mask[notice] & room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_sent_q <= 1'b0;
+      waiting       <= '0;
+    end else begin
+      notice_sent_q <= notice_sent;
+      waiting       <= waiting + 3'(enter) - 3'(notice_sent_q);
     end
   end
 
@@ -88,9 +115,11 @@ module wde_abort_ctrl #(
           end
         end
         NOTIFY: begin
-          notice <= notice + 2'd1;
-          if (notice == 2'd3) begin
-            state <= RELEASE;
+          if (room || !notice_mask[notice]) begin
+            notice <= notice + 2'd1;
+            if (notice == 2'd3) begin
+              state <= RELEASE;
+            end
           end
         end
         default: begin
@@ -111,7 +140,7 @@ module wde_abort_ctrl #(
       ctl_abort <= 1'b0;
     end else begin
       flush     <= state == FLUSH;
-      ctl_abort <= (state == NOTIFY) & notice_mask[notice];
+      ctl_abort <= enter;
     end
   end
 

@@ -85,6 +85,10 @@ module wde_read_engine (
   logic [3:0]      discard_new;
   logic [3:0]      requeue_new;
 
+  // Completion
+  logic            done_hit;
+  logic            done_take;
+
   // ==========================================================================
   // Abort marking
   // ==========================================================================
@@ -161,6 +165,20 @@ module wde_read_engine (
   // Slot table
   // ==========================================================================
 
+  // The dispatcher reports an expert's completion two cycles after its last
+  // beat is accepted, from a beat that a hit in either of those cycles did
+  // not discard in time. Such a completion is dropped: the expert stays
+  // valid and aborted, so it gets its notice, and an abort and a completion
+  // never both take effect.
+  always_comb begin
+    done_hit = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      done_hit = done_hit | ((beat_slot == 2'(s)) & (aborted[s] | hit[s]));
+    end
+  end
+
+  assign done_take = expert_done & ~done_hit;
+
   always_ff @(posedge clk) begin
     if (!rst_n || release_slots) begin
       valid   <= '0;
@@ -173,7 +191,7 @@ module wde_read_engine (
           discard[s] <= 1'b0;
           aborted[s] <= 1'b0;
         end else begin
-          if (expert_done && beat_slot == 2'(s)) begin
+          if (done_take && beat_slot == 2'(s)) begin
             valid[s] <= 1'b0;
           end
           discard[s] <= discard[s] | (discard_new[s] & valid[s]);
@@ -198,7 +216,7 @@ module wde_read_engine (
     end else if (release_slots) begin
       head <= tail;
     end else begin
-      head <= head + 2'(expert_done);
+      head <= head + 2'(done_take);
       tail <= tail + 2'(start_ok);
     end
   end
@@ -307,7 +325,7 @@ module wde_read_engine (
       complete_valid <= 1'b0;
       complete_slot  <= '0;
     end else begin
-      complete_valid <= expert_done;
+      complete_valid <= done_take;
       complete_slot  <= beat_slot;
     end
   end

@@ -335,6 +335,7 @@ module wde8_top (
     .tile_done        (tile_done_q),
     .notice_mask      (notice_mask),
     .notice_expert    (notice_expert),
+    .notice_sent      (me_abort),
     .active           (abort_active),
     .flush            (flush),
     .credit_restore   (credit_restore),
