@@ -35,7 +35,6 @@ proc changed_nets {before} {
 # incremental global routes. All other nets keep their wires. A level may
 # give edits of its own, which run ahead of the repair.
 proc eco_repair_round {setup_margin hold_margin top_layer fill_cells {edits ""}} {
-  global report_dir
   remove_fillers
   set before [placement_snapshot]
 
@@ -45,6 +44,13 @@ proc eco_repair_round {setup_margin hold_margin top_layer fill_cells {edits ""}}
   }
   repair_timing -setup -setup_margin $setup_margin
   repair_hold $hold_margin
+  eco_route_changes $before $top_layer $fill_cells
+}
+
+# Legalizes the cells that an edit added or moved since the snapshot and
+# routes their nets again, inside an incremental global route
+proc eco_route_changes {before top_layer fill_cells} {
+  global report_dir
   detailed_placement
   set nets [changed_nets $before]
   foreach net $nets {

@@ -57,10 +57,46 @@ if {$off_target || [llength $long_repeaters] || ![timing_met 5 $hold_margin]} {
 # ----------------------------------------------------------------------------
 # Cells added after the power grid (macro clock buffers, repair and hold
 # buffers) get their supply pins here.
-global_connect
-save_stage final
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*} $layout_dir/final.v
-extract_routed_parasitics $layout_dir/final.spef
+proc write_final {} {
+  global layout_dir
+  global_connect
+  save_stage final
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_* FILLER*} $layout_dir/final.v
+  extract_routed_parasitics $layout_dir/final.spef
+}
+
+write_final
+
+# ----------------------------------------------------------------------------
+# Hold at partition outputs
+# ----------------------------------------------------------------------------
+
+# A path from a partition's output starts on the partition's short clock
+# branch and shares little of the top's deeper tree, which sign-off's
+# extraction reads slower than the flow's, so such a path loses more hold in
+# sign-off than the others. On the extracted wires, each endpoint fed by a
+# partition output that keeps less than the margin and the extra gets one
+# buffer in front of it, and the final database is written again.
+set pad_target  [expr {$hold_margin + $partition_hold_extra}]
+set outputs     [get_pins -of_objects [get_cells -filter "ref_name =~ wde*"] -filter "direction == output"]
+set short_paths [find_timing_paths -path_delay min -through $outputs -group_path_count 1000 \
+  -endpoint_path_count 1 -slack_max $pad_target]
+puts "eco: [llength $short_paths] endpoints fed by partitions under $pad_target ps of hold"
+
+if {[llength $short_paths]} {
+  remove_fillers
+  set before [placement_snapshot]
+  global_route -start_incremental
+  foreach path $short_paths {
+    set endpoint [get_property $path endpoint]
+    puts [format "eco: hold pad before %s at %.1f ps" [get_full_name $endpoint] [get_property $path slack]]
+    insert_buffer -buffer_cell $partition_hold_cell -load_pins $endpoint \
+      -buffer_name partition_hold -net_name partition_hold
+  }
+  eco_route_changes $before $top_layer $fill_cells
+  write_final
+}
+
 report_utilization final
 report_stage_timing final
 timing_met 5 [expr {$hold_margin / 2.0}]

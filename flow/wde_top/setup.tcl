@@ -141,6 +141,11 @@ set clock_branch_offsets {u_lane0 -20 u_lane1 -20 u_lane2 -5 u_lane3 -20}
 # ----------------------------------------------------------------------------
 set hold_margin 10
 
+# Sign-off read a path from a partition's output 5.6 ps under the flow at FF
+# in run r23, and the other paths about 3 ps under it.
+set partition_hold_extra 6
+set partition_hold_cell  BUFx2_ASAP7_75t_R
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
