@@ -145,7 +145,10 @@ set clock_branch_trim_tolerance 1.5
 # minimum budget of -20 ps in the flat timing at SS: lane 0 runs 19 ps ahead
 # of the top's registers and its credit flop feeds a top register 77 ps
 # later. Lane 0 therefore has 5 ps, as lane 2 does.
-set clock_branch_offsets {u_lane0 -5 u_lane1 -20 u_lane2 -5 u_lane3 -20}
+# On run r23's first top, whose credit register of lane 1 stands beside the
+# lane's pin, lane 1's in_credit came 13.8 ps under the same budget at FF.
+# Lane 1 therefore has no offset, which left it 10.0 ps of room.
+set clock_branch_offsets {u_lane0 -5 u_lane1 0 u_lane2 -5 u_lane3 -20}
 
 # ----------------------------------------------------------------------------
 # Timing repair

@@ -118,9 +118,14 @@ set clock_branch_delay  BUFx4_ASAP7_75t_R
 set clock_branch_tolerance 10
 set clock_branch_retune    BUFx2_ASAP7_75t_R
 
-# No trim of the branches' buffer sizes after the retune
-set clock_branch_trim_masters   {}
-set clock_branch_trim_tolerance 0.0
+# The branch buffers are resized after the retune until each pin lies
+# within the trim tolerance of its target (ps), as in wde8_top. The retune's
+# whole buffers left lane 0 12.5 ps after its target on run r23's first top.
+set clock_branch_trim_masters {
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+}
+set clock_branch_trim_tolerance 1.5
 
 # Each lane's target is set this much earlier (ps, late arrival at SS). The
 # timing of the branches on the routed top counts the changed nets without
@@ -134,7 +139,12 @@ set clock_branch_trim_tolerance 0.0
 # staging buffer has none: its branch is at its shortest, and an earlier
 # target put a delay buffer at the root of the top's tree, which made the
 # whole tree 68 ps later.
-set clock_branch_offsets {u_lane0 -20 u_lane1 -20 u_lane2 -5 u_lane3 -20}
+# On run r23's first top, whose credit register of lane 0 stands beside the
+# lane's pin on a late leaf of the top's tree, lane 0's in_credit came 40 ps
+# under its minimum budget of -20 ps in the flat timing at SS, and its
+# scan_in[0] 11.3 ps over its maximum budget. Lane 0's target is therefore
+# 25 ps after the top's registers.
+set clock_branch_offsets {u_lane0 25 u_lane1 -20 u_lane2 -5 u_lane3 -20}
 
 # ----------------------------------------------------------------------------
 # Timing repair
