@@ -674,5 +674,5 @@ Lane 0's write bus, the longest bus without a possible station, keeps 250.5 ps. 
 staging buffer's pins take their worst arrivals at 494.9 ps on ``wr_``, 492.2 ps on
 ``ctl_`` and 398.2 ps on buf_go at SS, against budgets of 650, 600 and 650 ps. The
 derivative's port budgets are release 2.0's (Ladysmith-WDE Specification, section 12.7),
-and the least room to any of them is 13.9 ps, on lane 2's scan outputs at FF (run r21,
-against 1.7 ps in run r20).
+and the least room to any of them is 5.6 ps, on lane 2's scan inputs at SS (run r23;
+13.9 ps in run r21).

@@ -20,7 +20,9 @@ from the review of the derivative wde8 (Architecture Plan, section 9), made befo
 design work by working its cases through the plan, the released specification,
 interface and bus plan, and the staging buffer's RTL. Rows E1 to E3 are weaknesses of
 the derivative's first layout (run r20) taken up when it was closed for release 3.0 (run
-r21); row E1 was closed in run r22. An open row has no fix in the
+r21); row E1 was closed in run r22. Rows F1 and F2 are faults of the abort sequence
+found at the ports of both products after release 3.0, and they are fixed in the RTL and
+laid out again in run r23. An open row has no fix in the
 design, or a fix in part, and its Fix column gives the reason. A row of the derivative
 also stays open until the runs that cover it have passed.
 
@@ -490,4 +492,28 @@ which feeds their cases in one sequence from a single reset with the bound check
 |      |                                              |           | draw 0.75 mW, and the spare flops    |        |                          |
 |      |                                              |           | see the clock up to 124 ps from the  |        |                          |
 |      |                                              |           | registers' mean.                     |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| F1   | A retire or a CMD.abort that reached the     | serious   | The read engine drops an expert's    | fixed  | top bench test=abort_    |
+|      | read engine while the expert's last beat was |           | completion when the abort reached    |        | window, inside           |
+|      | in the dispatcher's input register, or in    |           | its slot in either of those cycles,  |        | test=order, at 6 and 8   |
+|      | the cycle after, aborted the expert and let  |           | so the expert stays aborted and gets |        | streams: a retire and a  |
+|      | it complete too. The completion cleared the  |           | its notice, and a later trigger      |        | CMD write swept across   |
+|      | slot before the notice was taken, so no      |           | finds it complete. An expert is in   |        | A's last beats with B    |
+|      | me_abort followed, ABORTS stayed, and yet    |           | flight until the read engine records |        | selected; it fails on    |
+|      | ERR.abort_request was set and the next       |           | its completion, 2 cycles after its   |        | the RTL of run r22 and   |
+|      | expert B was discarded and fetched again.    |           | last beat is accepted (Ladysmith-WDE |        | passes (run r23)         |
+|      |                                              |           | Interface, sections 7 and 8).        |        |                          |
++------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+
+| F2   | With me_ready low behind full buffers, the   | serious   | The top counts each notice from its  | fixed  | top bench                |
+|      | seventh abort notice (the eighth behind one  |           | ctl_abort until its me_abort and     |        | test=abort_notices,      |
+|      | full buffer) overwrote the head of the       |           | lets four wait. The queue holds at   |        | inside test=registers,   |
+|      | staging buffer's queue of tags and notices:  |           | most four tags (Ladysmith-WDE        |        | at 6 and 8 streams: 7    |
+|      | me_abort pulsed at once, before the full     |           | Specification, section 5.3). A       |        | and 10 aborts behind one |
+|      | tiles, notices repeated, and the full tiles  |           | further abort holds before its       |        | and two full buffers; in |
+|      | were never sent.                             |           | notice until a me_abort has been     |        | the second bench the     |
+|      |                                              |           | sent, with no fetch in between       |        | staging buffer's queue   |
+|      |                                              |           | (section 9.2). The staging buffer is |        | check fires there too.   |
+|      |                                              |           | unchanged.                           |        | Both fail on the RTL of  |
+|      |                                              |           |                                      |        | run r22 and pass (run    |
+|      |                                              |           |                                      |        | r23)                     |
 +------+----------------------------------------------+-----------+--------------------------------------+--------+--------------------------+

@@ -141,29 +141,24 @@ registers. The chip's clock tree must therefore reach the block's clock port ear
 than its own registers of each interface by the block's insertion delay, at every
 corner, since the budgets hold no term for a mismatch. The insertion delays are given
 in the following table, as the mean arrival from the clock port over all registers of
-each group in run r14, the same in both modes. The top's own figures at SS, TT and FF
-are read from its final database with its own extraction, and the partitions' from the
-flat timing, which runs at SS and FF only.
+each group of release 2.1's flat timing in run r23, the same in both modes. The flat
+timing runs at SS and FF only.
 
-=======================================================  ==========  ======  ==========
-Registers                                                SS          TT      FF
-=======================================================  ==========  ======  ==========
-core_clk, the top's own registers (2,528)                417 ps      299 ps  231 ps
-fab_clk, the register block (146)                        125 ps      88 ps   66 ps
-core_clk, the lanes (chains 0 to 15)                     401-439 ps  n/a     212-232 ps
-core_clk, the staging buffer (``me_``, chains 16 to 19)  441 ps      n/a     241 ps
-=======================================================  ==========  ======  ==========
+=======================================================  ==========  ==========
+Registers                                                SS          FF
+=======================================================  ==========  ==========
+core_clk, the top's own registers (2,561)                436 ps      243 ps
+core_clk, the lanes (chains 0 to 15)                     425-465 ps  222-249 ps
+core_clk, the staging buffer (``me_``, chains 16 to 19)  421 ps      232 ps
+=======================================================  ==========  ==========
 
 The top's tree is built for its own registers alone (skew bound 50 ps), and each
 partition's clock pin is fed from the root of that tree through a branch of its own,
-whose delay buffers are set against the partition's insertion delay and set again on
-the routed top. In the flat timing the lanes' means lie 16.8 ps before to 21.4 ps after
-the top's at SS, and the staging buffer's 23.5 ps after it: its branch is at its
-shortest (one buffer beside its pin, fed from the root), so its registers cannot see
-the clock earlier under the pin plan of section 4.1. At FF the spread is 29.5 ps. The
-top's registers of core_clk lie within 14.4 ps of their mean at SS. The staging
-buffer's own port registers lie within 45.0 ps of its mean, against the 50 ps that
-sign-off allows, and a lane's within 13.1 ps. The ``axi_``, ``rt_``, ``ahb_`` and irq
+whose delay buffers are set against the partition's insertion delay, set again on the
+routed top and trimmed by buffer size to within 1.5 ps of their targets. In the flat
+timing of run r23 the lanes' means lie 11.7 ps before to 28.8 ps after the top's at SS
+(lane 0 is aimed 25 ps after it, section 12.3), and the staging buffer's 15.4 ps before
+it. At FF the spread is 27.3 ps. The ``axi_``, ``rt_``, ``ahb_`` and irq
 ports and chains 20 to 23 are served by the top's own registers.
 
 The partitions' insertion delays from their clock pins are 251 ps for a lane and 333 ps
@@ -266,9 +261,9 @@ are not ports of the block (lock, cache, protection, QoS, region and user fields
 tied at integration to the NoC's values for a normal data read. The NoC must return the
 beats of each burst in order, with axi_rlast on the 16th beat. At its full rate of 24
 weights a cycle (48 GB/s), an instance reads about 53% of the port's peak (est.), and it
-sustains that rate up to a read latency of about 200 core cycles from AR to the first
-beat (est.). Both figures depend on the compression and are derived in the
-Ladysmith-WDE Specification, section 8.
+sustains that rate on the sustained workload up to a read latency of 170 core cycles
+from AR to the first beat (simulation, run r23). Both figures depend on the compression
+and are given in the Ladysmith-WDE Specification, section 8.
 
 5. Power grid and bumps
 =======================
@@ -798,8 +793,8 @@ since its branch is at its shortest.
 =============  =======  =======  =======  =======
 Product        u_lane0  u_lane1  u_lane2  u_lane3
 =============  =======  =======  =======  =======
-Release 2.0    −20      −20      −5       −20
-wde8           −5       −20      −5       −20
+Release 2.1    +25      −20      −5       −20
+wde8           −5       0        −5       −20
 =============  =======  =======  =======  =======
 
 With release 2.0's offsets, lane 0 of wde8_top ran 19 ps ahead of the top's registers at
@@ -808,7 +803,11 @@ timing. Lane 0's offset is therefore −5 ps in wde8, as lane 2's is. A branch i
 whole buffers, and in run r20 this left lane 2 13 ps before its target and lanes 0 and 1
 16 and 22 ps after theirs, so lane 2's scan outputs kept only 1.7 ps of their minimum
 budget at FF. On the routed wde8_top each branch is therefore also trimmed by the size of
-its buffers until its pin lies within 1.5 ps of its target in the layout's own timing.
+its buffers until its pin lies within 1.5 ps of its target in the layout's own timing,
+and release 2.1's top does the same. In run r23 a credit register of each new top stood
+beside a lane's in_credit pin, and that pin broke its minimum budget: lane 0 of wde_top
+by 40 ps at SS and lane 1 of wde8_top by 13.8 ps at FF. Lane 0 of release 2.1 is
+therefore aimed 25 ps after the top's registers, and lane 1 of wde8 has no offset.
 The mean clock arrivals from the core_clk port that result are given in the following
 table, from the flat timing (``make flat-timing PRODUCT=wde8``), in ps. Insertion is the
 mean less the arrival at the partition's clock pin.
@@ -816,19 +815,18 @@ mean less the arrival at the partition's clock pin.
 ======================================  =========  =========  ===============
 Registers                               SS         FF         Insertion, SS
 ======================================  =========  =========  ===============
-core_clk, the top's own (2,621)         455.9      256.7      455.9
-core_clk, the lanes (6,841 each)        444.2 to   242.0 to   307.4 to 313.4
-                                        462.2      258.1
-core_clk, the staging buffer (2,582)    461.8      253.7      318.7
+core_clk, the top's own (2,623)         469.6      266.7      469.6
+core_clk, the lanes (6,841 each)        461.2 to   252.4 to   304.6 to 309.2
+                                        486.9      261.2
+core_clk, the staging buffer (2,582)    487.9      261.3      314.6
 ======================================  =========  =========  ===============
 
-The lanes' means lie 11.7 ps before to 6.3 ps after the top's at SS, against 17.5 ps
-before to 18.1 ps after in run r20, and the staging buffer's 5.9 ps after it. The top's
-own registers include its 94 spare flops, which hang on taps of the tree, and with them
-the top's registers see the clock from 332.5 to 551.5 ps at SS. The chip must bring core_clk
-to the block's port earlier than its own registers by the top's insertion delay, as
-section 3 requires, which is 455.9 ps at SS and 256.7 ps at FF for wde8_top (448.5 and
-253.9 ps in run r20, before the spare flops' taps). The flat timing does not run at TT,
+The lanes' means lie 8.4 ps before to 17.3 ps after the top's at SS in run r23, and the
+staging buffer's 18.3 ps after it. The top's own registers include its 94 spare flops,
+which hang on taps of the tree, and with them the top's registers see the clock from
+332.6 to 565.0 ps at SS. The chip must bring core_clk to the block's port earlier than
+its own registers by the top's insertion delay, as section 3 requires, which is 469.6 ps
+at SS and 266.7 ps at FF for wde8_top. The flat timing does not run at TT,
 so no TT figure is given for the derivative.
 
 12.4 Rate, buffer flip and latencies
@@ -843,8 +841,8 @@ Figure                                       Release 2.0          wde8
 Sustained rate, top testbench workload       24.0 weights a       32.0 weights a
                                              cycle (r19)          cycle (r20)
 AXI4 port, share of its peak (est.)          about 53%            about 71%
-NoC read latency at which the full rate      about 200 cycles     about 147 cycles
-holds (est.)
+NoC read latency at which the full rate      170 cycles (r23)     115 cycles (r23)
+holds, sustained workload
 Read latency, flat netlist, four lanes       3 cycles (r19)       3 cycles (r21)
 Write latency, flat netlist, four lanes      3 cycles (r19)       3 cycles (r21)
 Power at the workload (est.)                 191.5 mW (r19)       198.2 mW (r21)
@@ -887,3 +885,50 @@ check-handoff-wde8`` compares the staging buffer's files with release 2.0's and 
 every LEF against its routed database and every Liberty model against the level's own
 timing of its interface paths. In run r21 it passed, with 120 paths compared and the
 largest difference 0.6 ps against a tolerance of 10 ps.
+
+
+13. Abort repair
+================
+
+Releases 2.1 and 3.1 repair two faults of the abort sequence in the top's RTL, in
+wde_top and wde8_top alike (Ladysmith-WDE Design Review, rows F1 and F2). A retire or
+CMD.abort that reaches the read engine while an expert is still in flight now aborts it
+with its me_abort, and one that comes later finds it complete. At most four abort
+notices wait in the staging buffer, and a further abort holds before its notice until a
+me_abort has been sent (Ladysmith-WDE Specification, section 9.2). The lanes, the
+staging buffer and their layouts are those of releases 2.0 and 3.0 byte for byte. Each
+top was laid out again from the floorplan on, with the floorplan, pin plan, power grid
+and clock plan of its release.
+
+13.1 Changed views
+------------------
+
+The views that change are given in the following table (run r23).
+
++---------------+-------------------------------------+-------------------------------------+
+| View          | wde_lane, wde8_lane, wde_stage      | wde_top, wde8_top                   |
++===============+=====================================+=====================================+
+| GDS           | unchanged                           | changed, outline unchanged          |
++---------------+-------------------------------------+-------------------------------------+
+| LEF           | unchanged                           | outline and pins unchanged          |
++---------------+-------------------------------------+-------------------------------------+
+| Timing models | unchanged                           | new                                 |
++---------------+-------------------------------------+-------------------------------------+
+| Netlist       | unchanged                           | new                                 |
++---------------+-------------------------------------+-------------------------------------+
+| Parasitics    | unchanged                           | new                                 |
++---------------+-------------------------------------+-------------------------------------+
+| SDC           | unchanged                           | unchanged                           |
++---------------+-------------------------------------+-------------------------------------+
+
+13.2 Taking the change
+----------------------
+
+An integrator of release 2.0 or 3.0 keeps the chip's floorplan, the partitions'
+abstracts and the top's outline and pins. The new top GDS replaces the old at the same
+origin, the chip's timing is run again with the top's new timing models, netlist and
+parasitics, and test patterns are generated again from the new netlist. The matrix
+engine sees one change in normal use: after four aborts whose notices wait behind full
+tiles while it holds me_ready low, no fetch starts until it raises me_ready. The router
+and the register block see no change, but that a retire or CMD.abort at the very end of
+a fetch now has one of the two outcomes of the Ladysmith-WDE Interface, section 8.

@@ -73,12 +73,21 @@ rt_ready  out        1      the block takes the message
 rt_data   in         64     message
 ========  =========  =====  ===========================
 
-A message is transferred in a cycle in which rt_valid and rt_ready are both high.
-rt_ready is a register output, independent of rt_valid and rt_data in the same cycle. It
-is low while the two-entry skid buffer is full and while the core is in reset. The
-prefetch queue takes at most one message every four cycles, so rt_ready falls when
-messages come faster, but it never waits on the state of the queue, and every message is
-accepted in time. The fields of a message are given in the following table.
+A message is transferred in a cycle in which rt_valid and rt_ready are both high. rt_ready
+is a register output, independent of rt_valid and rt_data in the same cycle. It is low
+while the two-entry skid buffer is full and while the core is in reset. The prefetch
+queue takes the message at the head of the skid buffer in the first cycle in which it is
+idle, no read-engine event waits and no fetch selection is due (Ladysmith-WDE
+Specification, section 5.1). A message then occupies the queue for 4 cycles, and each
+event or selection for 3. The message takes effect in the next cycle, and a retire
+reaches the read engine one cycle later, 3 cycles after its transfer at the earliest.
+Completions come at least 16 cycles apart, since an expert takes at least one burst, and
+each lets one more fetch be selected. Without an abort, a message therefore waits at most
+34 cycles at the head of the skid buffer (derived), and a message offered 4 or more
+cycles after the one before finds rt_ready low for at most as long. Each abort adds up to
+15 cycles, for its event and the selections that follow its end. rt_ready never waits on
+the queue's entries, so every message is accepted. The fields of a message are given in
+the following table.
 
 ========  =================================================================
 Bits      Field
@@ -121,15 +130,18 @@ axi_rid      in         4      any value but 0 is an error response
 Each read is a 1 KB burst aligned to 1 KB, so no burst crosses a 4 KB boundary. An
 expert's bursts are issued in address order from the start of its extent. Once the
 block has read the last tile's header, it issues no burst of the expert beyond the one
-that holds the tile's final beat, so an extent of p pages is read by that many bursts at
-least and by 4p at most (Ladysmith-WDE Specification, section 5.1). The next expert's
+that holds the tile's final beat, and no AR of a later burst rises more than 4 cycles
+after that header beat is accepted. An extent of p pages is therefore read by that many
+bursts at least and by 4p at most (Ladysmith-WDE Specification, section 5.1). The next expert's
 bursts follow its last one. The NoC must return the beats in order. At
 most eight bursts (128 beats) are outstanding, since a burst needs 16 free words in the
 128-word FIFO of each lane. axi_arvalid stays high until axi_arready except in a core
 reset, when axi_arvalid and axi_rready fall in the cycle in which core_rst_n is
 asserted. A beat with an error response, including one whose axi_rlast does not match
 its position in the burst, aborts its expert, and a beat that arrives with no burst
-outstanding is dropped. A tile header that fails the checks of the Ladysmith-WDE
+outstanding is dropped. This holds also for a beat after the expert's last tile: all of
+the expert's tiles are sent, then me_abort, ERR.read_error is set and the expert is not
+resident. A tile header that fails the checks of the Ladysmith-WDE
 Specification, section 5.1, aborts its expert too. A word count that disagrees with the
 chunk lengths is found at the tile's second beat, and the expert is aborted 4 core
 cycles after that beat is accepted, with no further burst of it issued.
@@ -186,7 +198,9 @@ an expert, in tile order.
 me_abort pulses for one cycle in which me_valid is low. It follows the last beat of all
 tiles that were full when the abort reached the staging buffer, and it does not wait for
 me_ready. The tiles of the named expert sent before it are correct, and no further tile
-of that fetch follows. A send cut by a core reset ends without me_last.
+of that fetch follows. At most four abort notices wait in the staging buffer, and a
+further abort waits for room (section 8), so after four aborts behind full tiles that
+wait for me_ready, no fetch starts until the matrix engine raises me_ready. A send cut by a core reset ends without me_last.
 
 6. AHB-Lite slave and interrupt
 ===============================
@@ -312,11 +326,16 @@ writes.
 | DROPS    | 31 to 0 | count         | 0     | one for each dropped score, wraps                  |
 +----------+---------+---------------+-------+----------------------------------------------------+
 
-An ERR bit is set when its event reaches the fabric and stays set until a write of 1 to
-it clears it. A write of 0 leaves a bit unchanged.
+An expert is in flight, for STATUS.fetch_active and CMD.abort, from its fetch selection
+until the read engine records its completion, 2 core cycles after the last beat of its
+last burst is accepted. An ERR bit is set when its event reaches the fabric and stays set
+until a write of 1 to it clears it. A write of 0 leaves a bit unchanged.
 
-A CMD write of 1 starts a four-phase handshake into the core. Until it has ended, a
-further CMD write gets ERROR. The handshake takes more than 4 and less than 11 fab_clk
+A CMD write of 1 starts a four-phase handshake into the core. The command reaches the
+read engine through the request's two-flop synchronizer, in the second or third core
+cycle after the fab_clk edge that ends the write's data phase, and aborts the oldest
+expert in flight in that cycle. Until the handshake has ended, a further CMD write gets
+ERROR. The handshake takes more than 4 and less than 11 fab_clk
 cycles, so a CMD write whose address phase falls in the data phase of the previous
 accepted one or in the 4 cycles after it gets ERROR, and one 11 or more cycles after it
 does not.
@@ -325,8 +344,10 @@ Core events cross to the fabric by four-phase handshakes, one event of a kind at
 and wait in a core-side count for each kind, of the widths given in the following
 table. An event reaches its register within 5 fab_clk cycles when none of its kind is
 waiting, and events of one kind cross at most 28 ns apart at 400 MHz and 90 ns apart at
-100 MHz. The register block works with fab_clk at any frequency from 100 to 400 MHz,
-with core_clk at 1.0 GHz.
+100 MHz, since a crossing takes up to 8 cycles of each clock. The register block works
+with fab_clk at any frequency from 100 to 400 MHz, with core_clk at 1.0 GHz. Below
+250 MHz, ABORTS can miss aborts that follow each other faster than a crossing, as the
+following table gives.
 
 +---------------------------+-------------+---------------------------------------------------+
 | Event                     | Count       | Past the count                                    |
@@ -334,9 +355,14 @@ with core_clk at 1.0 GHz.
 | tile sent (TILES)         | 3 bits, 7   | further events are not counted. me_last pulses at |
 |                           | events      | least 252 cycles apart, so this does not occur.   |
 +---------------------------+-------------+---------------------------------------------------+
-| abort notice (ABORTS)     | 3 bits, 7   | further events are not counted. Each abort        |
-|                           | events      | sequence takes longer than a crossing, so this    |
-|                           |             | does not occur.                                   |
+| abort notice (ABORTS)     | 3 bits, 7   | further events are not counted. Consecutive       |
+|                           | events      | notices of single aborts can be 41 core cycles    |
+|                           |             | apart, when each fetch is retired at its          |
+|                           |             | first AR and the reads return within 2 cycles.    |
+|                           |             | With fab_clk at 250 MHz or faster a crossing      |
+|                           |             | takes at most 40 ns, so every abort is counted    |
+|                           |             | (est.). Below that, aborts that follow each other |
+|                           |             | faster than a crossing can go uncounted.          |
 +---------------------------+-------------+---------------------------------------------------+
 | dropped score (DROPS,     | 8 bits, 255 | none is lost. While 129 or more wait, one         |
 | ERR.score_dropped)        | events      | crossing carries 129: DROPS adds one with the     |
@@ -375,15 +401,19 @@ message.
 +--------------------------------+--------------------------------------------------------------+
 | retire, then score of the same | The retire removes the entry or clears the residency bit,    |
 | expert                         | and the score then inserts the expert as pending, so it is   |
-|                                | fetched again.                                               |
+|                                | fetched again, after the abort if the retire aborted its     |
+|                                | fetch.                                                       |
 +--------------------------------+--------------------------------------------------------------+
 | two scores for one expert      | While the expert is pending, the later score, base page and  |
 |                                | length replace the earlier ones. If its fetch has started in |
 |                                | between, the later score is ignored.                         |
 +--------------------------------+--------------------------------------------------------------+
 | score for an expert that is    | Ignored, and not counted as a drop.                          |
-| resident, fetching or being    |                                                              |
-| aborted                        |                                                              |
+| resident or fetching           |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| score for an expert that is    | Ignored until the abort frees the expert's entry, within 8   |
+| being aborted                  | core cycles of the trigger. Then inserted as pending, and    |
+|                                | fetched after the abort.                                     |
 +--------------------------------+--------------------------------------------------------------+
 | score when no entry is free    | It replaces the lowest-ranked pending entry if it ranks      |
 |                                | above it by score, then by the lower expert number. Either   |
@@ -394,13 +424,22 @@ message.
 | retire of the expert being     | The entry is removed and the fetch aborted (Ladysmith-WDE    |
 | fetched                        | Specification, section 9).                                   |
 +--------------------------------+--------------------------------------------------------------+
-| retire of an expert at the end | Order free. If the retire reaches the read engine before the |
-| of its fetch                   | expert's last beat, the fetch is aborted as for any retire   |
-|                                | of a fetching expert. Otherwise nothing is reported. Either  |
-|                                | way the expert is not resident afterwards.                   |
+| retire of an expert at the end | Order free. If the retire reaches the read engine while the  |
+| of its fetch                   | expert is in flight (section 7), the fetch is aborted as for |
+|                                | any retire of a fetching expert: its tiles forwarded in full |
+|                                | are sent, then me_abort, ABORTS counts one,                  |
+|                                | ERR.abort_request is set, and later experts are discarded    |
+|                                | and fetched again. Otherwise nothing is reported and later   |
+|                                | experts go on. Either way the expert is not resident         |
+|                                | afterwards.                                                  |
++--------------------------------+--------------------------------------------------------------+
+| CMD.abort at the end of a      | Order free. If the command reaches the read engine while the |
+| fetch                          | expert is in flight, that expert is aborted. Otherwise the   |
+|                                | next expert in flight is aborted, or, with none, nothing is  |
+|                                | aborted and no ERR bit is set.                               |
 +--------------------------------+--------------------------------------------------------------+
 | retire of an expert during its | The entry is removed at once. The abort goes on, and         |
-| abort                          | me_abort is sent once.                                       |
+| abort                          | me_abort is sent once. The retire sets no ERR bit.           |
 +--------------------------------+--------------------------------------------------------------+
 | retire and CMD.abort for the   | One abort, one me_abort, ABORTS counts one,                  |
 | same expert                    | ERR.abort_request set.                                       |
@@ -452,6 +491,11 @@ message.
 +--------------------------------+--------------------------------------------------------------+
 | abort notice and full buffers  | The full buffers are sent first, then me_abort.              |
 | waiting for me_ready           |                                                              |
++--------------------------------+--------------------------------------------------------------+
+| abort while four notices wait  | The abort holds before its notice until a me_abort has been  |
+| in the staging buffer          | sent, and ABORTS counts it then. Until then no fetch starts, |
+|                                | a selection returns to pending, and STATUS.fetch_active      |
+|                                | reads 1. Every tile and notice is sent once, in order.       |
 +--------------------------------+--------------------------------------------------------------+
 | buffer becoming full in the    | Cannot occur, since the abort waits for all tiles forwarded  |
 | cycle of a flush               | completely before the flush, and a lane finishes a tile only |

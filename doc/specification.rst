@@ -225,8 +225,10 @@ without a gap.
 
 An expert is a run of tiles of which the last carries the last-tile flag. Its extent is
 padded to whole 4 KB pages of 64 beats. The read engine stops short of most of this
-padding (section 5.1), and the beats after the last tile that it does read are dropped
-without an error.
+padding (section 5.1), and the beats after the last tile that it does read are not read
+as tiles. A beat among them with an error response aborts the expert like any other
+(section 9): all of the expert's tiles are sent, then me_abort, ERR.read_error is set,
+and the expert is not resident.
 
 3.6 Output words
 ----------------
@@ -480,9 +482,10 @@ Every message is accepted. A message scores an expert (number, score, base page 
 length in pages) or retires it, in the format of the Ladysmith-WDE Interface, section 3.
 The queue has eight entries, each pending or fetching. Residency is kept outside the
 entries as one bit for each of the 64 expert numbers. It is set when the expert's fetch
-completes, that is when the last beat of its last burst is accepted with OKAY after a
-well-formed last tile, and it is cleared by a retire. An entry is freed when its fetch
-completes or is aborted, so resident experts take no entry.
+completes, that is when the read engine records the completion, 2 cycles after the last
+beat of its last burst is accepted with OKAY after a well-formed last tile. A retire
+clears it. An entry is freed when its fetch completes, or when its abort starts, within
+8 core cycles of the trigger, so resident experts take no entry.
 
 Messages take effect in arrival order, as given in the following table. Entries and
 scores are ranked by score and then by the lower expert number.
@@ -493,6 +496,10 @@ scores are ranked by score and then by the lower expert number.
 | score                | pending                | score, base page and length replaced         |
 +----------------------+------------------------+----------------------------------------------+
 | score                | fetching or resident   | ignored                                      |
++----------------------+------------------------+----------------------------------------------+
+| score                | being aborted          | ignored until the abort frees the entry,     |
+|                      |                        | then inserted as pending and fetched after   |
+|                      |                        | the abort                                    |
 +----------------------+------------------------+----------------------------------------------+
 | score                | unknown, an entry free | inserted as pending                          |
 +----------------------+------------------------+----------------------------------------------+
@@ -685,7 +692,12 @@ longer delay, or a lane that runs dry, costs rate. At 8 streams there is no such
 (section 12.3).
 
 **Tags and abort notices.** Tags arrive on the ``ctl_tag_`` ports in tile order, one
-with each tile's first beat, and wait in a queue of eight entries. The tag at the head
+with each tile's first beat, and wait in a queue of eight entries. The queue never holds
+more than four tags: one for each buffer, and two for tiles whose first beat has been
+forwarded while the lanes wait for a buffer. A third such tile cannot start, because a
+tile has more words in each lane (N ≥ 136) than the lane's FIFO holds, and its words
+stay in the FIFO until the lane has written the tile before it. The top keeps the other
+four places for abort notices (section 9.2). The tag at the head
 labels the next tile to be sent, and me_expert and me_tile carry it through the send.
 ctl_flush drops the partly written buffer, its row counts and the tags of tiles not yet
 full, and keeps the full buffers that wait for me_ready. Every lane's write position
@@ -781,7 +793,11 @@ issued. The full rate therefore holds up to
 
    T = (128 - 16) / 0.53 - 8 - 3 ≈ 200 cycles (est.)
 
-The testbench's NoC model uses T = 100, which leaves about 100 cycles of margin.
+The estimate is high. In simulation of the sustained workload (test=long_latency with
+the NoC model's latency set, run r23), wde_top keeps 24.0 weights a cycle up to T = 170,
+and gives 23.97 at 175, 23.90 at 180 and 23.00 at 200. The full rate is claimed for the
+sustained workload up to T = 170. The testbench's NoC model uses T = 100, which leaves
+70 cycles of margin.
 
 Above that latency the credits set the rate. A burst's credits return about T + 26
 cycles after it is issued (T, 15 more beats, 3 cycles of read latency and about 8 of
@@ -826,8 +842,10 @@ sets the ERR bit given.
 9.2 Abort sequence
 ------------------
 
-#. The read engine issues no further burst. Beats of experts fetched before the aborted
-   one are forwarded as usual. Beats of the aborted expert and of any expert fetched
+#. The read engine issues no further burst. An AR can still rise up to 2 cycles after
+   the beat that triggers the abort is accepted. Such a burst is read in full and counts
+   as in flight for the bound below. Beats of experts fetched before the aborted one are
+   forwarded as usual. Beats of the aborted expert and of any expert fetched
    after it are discarded with axi_rready high, and those later experts return to pending
    with their scores.
 #. When no burst is in flight, the top waits until every tile that was forwarded
@@ -840,9 +858,13 @@ sets the ERR bit given.
    tags of tiles not yet full, and the credit counters return to 128. They are held at
    128 for the 8 cycles that follow, which covers every in_credit pulse that the lanes
    sent before the flush reached them.
-#. After 8 more cycles, ctl_abort is pulsed with the expert number. The staging buffer
-   pulses me_abort after the full tiles ahead of the notice have been sent. The expert's
-   entry has been removed, and ABORTS counts one.
+#. After 8 more cycles, ctl_abort is pulsed with the expert number, and ABORTS counts
+   one. The staging buffer pulses me_abort after the full tiles ahead of the notice have
+   been sent. The top counts each notice from its ctl_abort until its me_abort and lets
+   at most four wait. With four waiting, the sequence holds here until a me_abort has
+   been sent, and the abort is in progress until then. The expert's entry was freed when
+   the abort started, within 8 core cycles of the trigger, so a later score inserts the
+   expert as pending, and it is fetched after the abort.
 
 Earlier experts lose no tile, and full buffers that wait for me_ready are kept. Tiles of
 the aborted expert that were forwarded completely before the trigger are still sent, so
@@ -854,7 +876,11 @@ the abort has ended.
 
 The sequence takes a bounded time. me_abort is pulsed at most 20 core cycles after the
 last beat in flight at the trigger is accepted, or at most 12 cycles after the me_last
-of the last full tile ahead of the notice, whichever is later.
+of the last full tile ahead of the notice, whichever is later. With no beat in flight at
+the trigger, the 20 cycles count from the trigger. The bound holds for the first
+me_abort of a sequence, and each further one follows the one before within 3 cycles. A
+notice that held for room in step 4 is sent at most 8 cycles after the me_abort that
+made the room.
 
 Chunk lengths that overstate a tile's data pass the checks, and the streams then finish
 the tile without reading its unused words (section 4.4). The tile's last row still
@@ -939,7 +965,7 @@ register. A reset of both domains does both.
 | DROPS                  | are lost                           | events raised during the reset,    |
 |                        |                                    | are lost.                          |
 +------------------------+------------------------------------+------------------------------------+
-| STATUS                 | core_ready and fetch_active read 0 | follows the core again within 3    |
+| STATUS                 | core_ready and fetch_active read 0 | follows the core again within 5    |
 |                        | until the core leaves reset        | fab_clk cycles                     |
 +------------------------+------------------------------------+------------------------------------+
 | CMD handshake          | cleared, and a pending command is  | cleared, and a pending command is  |
@@ -1109,12 +1135,10 @@ fed from the root of that tree through a branch of its own, whose delay is set a
 the partition's insertion delay, so that the port registers of all levels see nearly
 the same mean clock arrival, from which all port budgets count. The partitions' timing
 views therefore give their clock tree paths as the mean arrival at their registers, not
-the earliest and latest. The staging buffer's branch is at its shortest: its insertion
-delay and the way from the root to its pin put its registers about 24 ps after the
-top's at SS. The means of all levels lie within 40.3 ps of each other at SS (top
-417.3 ps, lanes 400.5 to 438.7 ps, staging buffer 440.8 ps) and 29.5 ps at FF (run
-r14); every port budget holds in the flat timing, with at least 12.5 ps of room (lane
-3's scan outputs at FF). fab_clk enters at the north edge over the west strip and reaches only the
+the earliest and latest. The means of all levels lie within 44.2 ps of each other at SS
+(top 436.2 ps, lanes 424.5 to 465.0 ps, staging buffer 420.8 ps) and 27.3 ps at FF in
+release 2.1 (run r23), and every port budget holds in the flat timing with at least
+14.4 ps of room (lane 0's core_rst_n at FF). fab_clk enters at the north edge over the west strip and reaches only the
 register block.
 
 12. Derivative wde8
@@ -1192,7 +1216,11 @@ up to a NoC read latency of
 
    T = (128 - 16) / 0.71 - 8 - 3 ≈ 147 cycles (est.)
 
-The testbench's NoC model keeps T = 100.
+In simulation of the sustained workload (run r23), wde8_top keeps 32.0 weights a cycle
+up to T = 115, and gives 31.99 at 120, 31.64 at 130, 30.46 at 140 and 27.75 at 160. The
+full rate is claimed for the sustained workload up to T = 115. The testbench's NoC model
+keeps T = 100, which leaves only 15 cycles of margin, so a workload with longer tiles or
+an expert switch at every tile can lose cycles at T = 100.
 
 12.4 Floorplan
 --------------
@@ -1353,27 +1381,27 @@ Scan, chain 23                 fab_clk   400 ps       400 ps        5 fF
 =============================  ========  ===========  ============  ============
 
 The minimum partition budgets were derived from release 2.0's built tops and were not
-derived again from wde8_top. The flat timing of wde8_top (run r21, sign-off's netlists
+derived again from wde8_top. The flat timing of wde8_top (run r23, sign-off's netlists
 and extraction) holds every pin of every instance to them at SS and FF in both modes.
 The following table gives the rows with the least room, in ps, with the worst instance.
 
 ==========================  =====  ======  =====  =====  ========  ======
 Row                         Bound  Budget  Flat   Room   Instance  Corner
 ==========================  =====  ======  =====  =====  ========  ======
-lane scan_out               min    −15     −1.1   13.9   u_lane2   FF
-lane in_valid, in_data      min    10      26.1   16.1   u_lane0   FF
-lane scan_in                min    −20     −0.2   19.8   u_lane2   SS
-lane core_rst_n             min    10      34.7   24.7   u_lane1   FF
-stage me_ready              min    −40     −13.6  26.4   u_stage   SS
-stage ``wr_``               min    0       29.5   29.5   u_stage   FF
-stage scan_out              max    600     554.4  45.6   u_stage   SS
-lane scan_out               max    650     575.0  75.0   u_lane0   SS
+lane scan_in                min    −20     −14.4  5.6    u_lane2   SS
+lane in_credit              min    −20     −10.0  10.0   u_lane1   FF
+stage me_ready              min    −40     −28.7  11.3   u_stage   SS
+lane scan_out               min    −15     4.2    19.2   u_lane2   FF
+lane ctl_flush              min    35      56.3   21.3   u_lane0   FF
+stage core_rst_n            min    65      87.1   22.1   u_stage   FF
+lane core_rst_n             min    10      36.1   26.1   u_lane1   FF
+lane in_valid, in_data      min    10      39.3   29.3   u_lane0   FF
 ==========================  =====  ======  =====  =====  ========  ======
 
 Every row shown is in mode func, and mode shift gives the same rows. Run r20's layout
 kept 1.7 ps on lane 2's scan_out and 4.7 ps on lane 1's core_rst_n, because the clock
 branches, built of whole buffers, left lane 2 13 ps before its target and lane 1 22 ps
 after it. Trimmed by buffer size, the branches now land within 1.5 ps of their targets in
-the layout's own timing, and every pin keeps at least 13.9 ps of room. The staging
-buffer's ``wr_``, ``ctl_`` and buf_go pins keep 155.1, 107.8 and 251.8 ps to their
+the layout's own timing, and every pin keeps at least 5.6 ps of room. The staging
+buffer's ``wr_``, ``ctl_`` and buf_go pins keep 193.0, 59.7 and 223.4 ps to their
 maximum budgets at SS.
