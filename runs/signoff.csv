@@ -38,20 +38,20 @@ wde8_top,bench_streams_per_lane,8
 wde8_top,bench_weights_per_cycle,32
 wde8_top,bench_weights_per_cycle_bound200,22.305
 wde8_top,bench_weights_per_cycle_latency200,23.143
-wde8_top,cell_area_um2,2218.97
+wde8_top,cell_area_um2,2237.39
 wde8_top,core_area_um2,97550.6
 wde8_top,die_area_um2,100537
 wde8_top,excepted_endpoints,104
 wde8_top,exceptions,7
-wde8_top,hold_slack_ns,0.007376
+wde8_top,hold_slack_ns,0.008745
 wde8_top,max_delays_ns,1
 wde8_top,period_ns,1
-wde8_top,power_mw,198.229
-wde8_top,setup_slack_ns,0.063539
+wde8_top,power_mw,198.338
+wde8_top,setup_slack_ns,0.05049
 wde8_top,sustained_rate,1
-wde8_top,synth_cells,9357
-wde8_top,timed_endpoints,14438
-wde8_top,wire_length_um,334790
+wde8_top,synth_cells,9395
+wde8_top,timed_endpoints,14454
+wde8_top,wire_length_um,338381
 wde_lane,bench_cycles,2660
 wde_lane,bench_lane_last_row_delay,312
 wde_lane,bench_lane_output_cycles,2015
@@ -91,17 +91,17 @@ wde_top,bench_streams_per_lane,6
 wde_top,bench_weights_per_cycle,24
 wde_top,bench_weights_per_cycle_bound200,22.435
 wde_top,bench_weights_per_cycle_latency200,22.997
-wde_top,cell_area_um2,2172.58
+wde_top,cell_area_um2,2150.48
 wde_top,core_area_um2,87707.4
 wde_top,die_area_um2,90548.9
 wde_top,excepted_endpoints,104
 wde_top,exceptions,7
-wde_top,hold_slack_ns,0.009259
+wde_top,hold_slack_ns,0.009932
 wde_top,max_delays_ns,1
 wde_top,period_ns,1
-wde_top,power_mw,191.471
-wde_top,setup_slack_ns,0.07247
+wde_top,power_mw,106.116
+wde_top,setup_slack_ns,0.052308
 wde_top,sustained_rate,1
-wde_top,synth_cells,9199
-wde_top,timed_endpoints,14430
-wde_top,wire_length_um,313479
+wde_top,synth_cells,9234
+wde_top,timed_endpoints,14446
+wde_top,wire_length_um,313049
