@@ -99,7 +99,7 @@ wde_top,exceptions,7
 wde_top,hold_slack_ns,0.009932
 wde_top,max_delays_ns,1
 wde_top,period_ns,1
-wde_top,power_mw,106.116
+wde_top,power_mw,191.443
 wde_top,setup_slack_ns,0.052308
 wde_top,sustained_rate,1
 wde_top,synth_cells,9234
