@@ -142,12 +142,15 @@ than its own registers of each interface by the block's insertion delay, at ever
 corner, since the budgets hold no term for a mismatch. The insertion delays are given
 in the following table, as the mean arrival from the clock port over all registers of
 each group of release 2.1's flat timing in run r23, the same in both modes. The flat
-timing runs at SS and FF only.
+timing runs at SS and FF only, and the fab_clk row is sign-off's mean over the port
+registers. At TT sign-off reads the top's port registers at 313 ps on core_clk and 98 ps
+on fab_clk.
 
 =======================================================  ==========  ==========
 Registers                                                SS          FF
 =======================================================  ==========  ==========
 core_clk, the top's own registers (2,561)                436 ps      243 ps
+fab_clk, the register block's port registers (121)       140 ps      73 ps
 core_clk, the lanes (chains 0 to 15)                     425-465 ps  222-249 ps
 core_clk, the staging buffer (``me_``, chains 16 to 19)  421 ps      232 ps
 =======================================================  ==========  ==========
@@ -833,21 +836,21 @@ so no TT figure is given for the derivative.
 ------------------------------------
 
 The figures that change for the chip are given in the following table beside release
-2.0's.
+2.1's.
 
 ===========================================  ===================  ===================
-Figure                                       Release 2.0          wde8
+Figure                                       Release 2.1          wde8
 ===========================================  ===================  ===================
 Sustained rate, top testbench workload       24.0 weights a       32.0 weights a
                                              cycle (r19)          cycle (r20)
 AXI4 port, share of its peak (est.)          about 53%            about 71%
 NoC read latency at which the full rate      170 cycles (r23)     115 cycles (r23)
 holds, sustained workload
-Read latency, flat netlist, four lanes       3 cycles (r19)       3 cycles (r21)
-Write latency, flat netlist, four lanes      3 cycles (r19)       3 cycles (r21)
-Power at the workload (est.)                 191.5 mW (r19)       198.2 mW (r21)
-Static IR drop, top and larger partition     1.94% VDD,           1.802% VDD,
-                                             1.73% VSS (r19)      1.960% VSS (r21)
+Read latency, flat netlist, four lanes       3 cycles (r23)       3 cycles (r23)
+Write latency, flat netlist, four lanes      3 cycles (r23)       3 cycles (r23)
+Power at the workload (est.)                 191.4 mW (r23)       198.3 mW (r23)
+Static IR drop, top and larger partition     1.944% VDD,          1.802% VDD,
+                                             1.728% VSS (r23)     1.960% VSS (r23)
 ===========================================  ===================  ===================
 
 At 8 streams the lanes fill a buffer in 252 cycles and a send takes 252, so every bank

@@ -68,6 +68,14 @@ r22   wde8_lane  sign-off PASS, new bench   +34.4        0         +7.8       0 
 r22   wde8_lane  sign-off PASS, release     +34.4        0         +7.8       0         0      10,053 die
 r22   wde_stage  sign-off PASS, release     +31.1        0         +18.7      0         0      23,397 die
 r22   wde8_top   sign-off PASS, release     +63.5        0         +7.4       0         0      100,537 die
+r23   wde_top    sign-off (slack, first)    +56.1        0         +2.6       0         0      90,549 die
+r23   wde_top    sign-off, record           +52.3        0         +9.9       0         0      90,549 die
+r23   wde all    flat timing PASS           +41.7        0         +8.7       n/a       n/a    all levels
+r23   wde8_top   sign-off PASS, record      +50.5        0         +8.7       0         0      100,537 die
+r23   wde8 all   flat timing PASS           +31.2        0         +7.8       n/a       n/a    all levels
+r23   wde8_lane  sign-off PASS, release     +34.4        0         +7.8       0         0      10,053 die
+r23   wde_stage  sign-off PASS, release     +31.1        0         +18.7      0         0      23,397 die
+r23   wde8_top   sign-off PASS, release     +50.5        0         +8.7       0         0      100,537 die
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -106,4 +114,8 @@ whose row gives the worst group at SS and FF (record ``r21_release_3_0.rst``). T
 rows are the lane's release run in the main build with the lane bench that kills the last
 surviving mutant, on release 3.0's unchanged layout, then the release runs of a fresh clone
 of commit 0bc425b on a newly installed machine, whose layouts equal run r21's (record
-``r22_mutant_lane95.rst``).
+``r22_mutant_lane95.rst``). The r23 rows are the abort repair of releases 2.1 and 3.1: the
+first new wde_top's slack run, whose hold of 2.6 ps led to the pad at partition outputs,
+the recorded runs of the final tops in the main build, their flat timing (the worst group
+at SS and FF, the lanes), and the release runs of a fresh clone of the derivative
+(record ``r23_abort_repair.rst``).

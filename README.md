@@ -11,85 +11,158 @@ clock. The design is described in the Ladysmith-WDE Specification and its ports 
 registers in the Ladysmith-WDE Interface, both in `doc/`, beside the integration notes,
 the bus plan and the design review.
 
-The repository holds two products built from the same sources. Release 2.0 has six
-streams a lane and sustains 24 weights a cycle. Release 3.0 is the derivative `wde8`,
-with eight streams a lane (`wde8_lane`, `wde8_top`) on release 2.0's staging buffer, and
+The repository holds two products built from the same sources. Release 2.1 has six
+streams a lane and sustains 24 weights a cycle. Release 3.1 is the derivative `wde8`,
+with eight streams a lane (`wde8_lane`, `wde8_top`) on release 2.1's staging buffer, and
 sustains 32 weights a cycle, the statement of work's rate.
 
-![Release 3.0 top level after routing (run r21)](runs/wde8_top_final.png)
+![Release 3.1 top level after routing (run r23)](runs/wde8_top_final.png)
 
-**Status: signed off, release 3.0 beside release 2.0.** Release 3.0 closes the
-derivative laid out in run r20 (section Release 3.0). Every level gives SIGNOFF PASS with
-the release bars in a fresh clone beside the locked limits, and the own checks pass (run
-r21). Its top now has spare islands within reach of every cell, and every partition pin
-keeps at least 13.9 ps to its budget in the flat timing. Of the seven surviving mutants of
-run r20, six are proved equivalent and the seventh is killed by the lane bench, whose
-flush run now also feeds tiles that load the read port past one word a step (run r22).
-Release 3.0 is commit 0bc425b, release 3.0's design and flow with that bench: a fresh
-clone of it on a newly installed machine gave SIGNOFF PASS with the release bars at every
-level, the own checks passed, and its layouts equal run r21's byte for byte (run r22).
-Release 2.0 is unchanged: its layouts rebuilt with release 3.0's flow give run r19's
-digest, and `make signoff` gives SIGNOFF PASS at every level (runs r21 and r22). `signoff/pending` is empty.
-Open, as the design review lists them: about 1,200 hold buffers that serve only budget
-and derate pessimism (row C7), and the reach of release 2.0's spares (row C10).
+**Status: signed off, release 3.1 beside release 2.1.** Releases 2.1 and 3.1 repair two
+faults of the abort sequence at the ports of both products (design review rows F1 and
+F2, run r23): a retire or CMD.abort that met an expert's last beat left it both aborted
+and complete, and abort notices behind full buffers overflowed the staging buffer's
+queue. The repair is in the top's RTL. Both tops were laid out again, and the lanes and
+the staging buffer are those of releases 2.0 and 3.0 byte for byte. A fresh clone beside
+the locked limits, with an empty build folder and HOME, gave SIGNOFF PASS with the
+release bars at every level of both products, with the lock and the record compared, and
+the own checks passed 10 of 10 for each (run r23). Releases 2.1 and 3.1 are commit
+dd77155, the design and flow of commit 7b3e1dc with the record of run r23.
+`signoff/pending` is empty. Open, as the design review lists them: about 1,200 hold
+buffers that serve only budget and derate pessimism (row C7), and the reach of release
+2.1's spares (row C10).
 
 The two releases are compared in the following table. Each figure names its run.
 
-| Figure | Release 2.0 | Release 3.0 |
+| Figure | Release 2.1 | Release 3.1 |
 |---|---|---|
-| Commit | f575ad1 (design and flow), 99a55e8 (record) | 0bc425b (design and flow of 745b981, lane bench of run r22) |
+| Commit | dd77155 (design and flow of 7b3e1dc) | dd77155 (design and flow of 7b3e1dc) |
 | Streams a lane | 6 | 8 |
-| Sustained rate, top bench workload | 24.0 weights a cycle (r19) | 32.0 weights a cycle (r21) |
+| Sustained rate, top bench workload | 24.0 weights a cycle (r23) | 32.0 weights a cycle (r23) |
+| NoC read latency that keeps the full rate, sustained workload | up to 170 cycles (r23) | up to 115 cycles (r23) |
 | Die | 469.044 x 193.050 um, 2.43:1 (r19) | 490.590 x 204.930 um, 2.394:1 (r21) |
-| Cells, synthesis | 112,251 (r19) | 132,461 (r20, RTL unchanged since) |
-| Cells, placed | 133,759 (r19) | 155,603 (r21) |
+| Cells, synthesis | 112,286 (r23) | 132,499 (r23) |
+| Cells, placed | 133,444 (r23) | 155,876 (r23) |
 | Setup at SS / hold at FF, lane | +44.2 / +8.6 ps (r19) | +34.4 / +7.8 ps (r21) |
 | Setup at SS / hold at FF, staging buffer | +31.1 / +18.7 ps (r19) | +31.1 / +18.7 ps (r21, bench at 8 streams) |
-| Setup at SS / hold at FF, top | +72.5 / +9.3 ps (r19) | +63.5 / +7.4 ps (r21) |
-| Flat timing, least room to a partition budget | 6.2 ps (r19) | 13.9 ps (r21) |
-| Static IR drop, top + partition (VDD / VSS) | 1.94% / 1.73% (r19) | 1.802% / 1.960% (r21) |
+| Setup at SS / hold at FF, top | +52.3 / +9.9 ps (r23) | +50.5 / +8.7 ps (r23) |
+| Flat timing, least room to a partition budget | 14.4 ps (r23) | 5.6 ps (r23) |
+| Static IR drop, top + partition (VDD / VSS) | 1.944% / 1.728% (r23) | 1.802% / 1.960% (r23) |
 | Static IR drop, staging buffer | 0.34% (r19) | 0.352% / 0.372% at 8 streams (r21) |
-| Power at the workload | 191.5 mW (r19) | 198.2 mW (r21) |
-| Hold buffers, all copies | 3,990 (r19) | 3,514 (r21) |
-| Top clock latency at SS | 457.3 ps (r19) | 455.9 ps (r21) |
+| Power at the workload | 191.4 mW (r23) | 198.3 mW (r23) |
+| Hold buffers, all copies | 3,758 (r23) | 3,699 (r23) |
+| Top clock latency at SS | 436.2 ps (r23) | 469.5 ps (r23) |
 
-## Targets and results of release 2.0
+## Targets and results of release 2.1
 
 The following table gives each target of the specification against the measured
-figure and the run that measured it. Run r19 measured the layouts of release 2.0, and
-a figure that the change leaves as it was names the run that last measured it.
+figure and the run that measured it. Run r23 measured the new top of release 2.1 and
+the whole block, and a figure that the change leaves as it was names the run that last
+measured it (the lanes and the staging buffer are release 2.0's layouts, run r19).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +44.2 ps, stage +31.1 ps, top +72.5 ps | r19 sign-off |
-| Hold (FF) | >= 0 | lane +8.6 ps, stage +18.7 ps, top +9.3 ps | r19 sign-off |
-| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +41.7 ps (lane 0, SS), hold +8.7 ps (lanes, FF) | r19, `make flat-timing` |
-| Partition port budgets in the flat timing | held at every pin | held, least room 6.2 ps (lane 3 scan_out, FF) | r19, `make flat-timing` |
-| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r19 sign-off bench, test=workload |
+| Clock, core (SS 0.63 V 100 C, 5% OCV), setup | 1.0 GHz, slack >= 0 | lane +44.2 ps, stage +31.1 ps, top +52.3 ps | r19, r23 sign-off |
+| Hold (FF) | >= 0 | lane +8.6 ps, stage +18.7 ps, top +9.9 ps | r19, r23 sign-off |
+| Flat timing across the levels (SS, FF, both modes) | >= 0 | setup +41.7 ps (lanes, SS), hold +8.7 ps (lanes, FF) | r23, `make flat-timing` |
+| Partition port budgets in the flat timing | held at every pin | held, least room 14.4 ps (lane 0 core_rst_n, FF) | r23, `make flat-timing` |
+| Sustained rate | 4 x STREAMS = 24 weights a cycle | 24.0 weights a cycle | r23 sign-off bench, test=workload |
 | Streams per lane | 6 to 8 | 6 (nearest 22,000 cells: 23,446) | r01 |
-| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r19, `make latency-flat` |
-| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r19, `make latency-flat` |
+| Read-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r23, `make latency-flat` |
+| Write-side latency, flat netlist | <= 6 cycles, equal on all lanes | 3, 3, 3, 3 | r23, `make latency-flat` |
 | Utilization of each partition | 56% at the floorplan | lane 56.68%, stage 56.56%, in the outline of RTL freeze | r19 floorplan |
-| SLVT share | <= 25% of cells | 0% at every level | r19, `make check-slvt` |
+| SLVT share | <= 25% of cells | 0% at every level | r23, `make check-slvt` |
 | Static IR drop, partitions | 0.5% each | lane 0.24%, stage 0.34% (worse rail) | r19 sign-off |
-| Static IR drop, top | 2.5% | 1.61% (worse rail) | r19 sign-off |
-| Static IR drop, top + partition | 3% per rail | 1.94% VDD, 1.73% VSS | r19, `make check-ir` |
-| Routing layers | partitions M1-M6, top M1-M7 | as required | r19 sign-off routing |
-| Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,604 / 8,636 / 9,199; 112,251 with four lanes | r19 sign-off |
-| Cells, placed | about 120,000 (plan) | 26,020 / 14,110 / 15,569; 133,759 with four lanes, 3,449 of them spares | r19, `scripts/cell_breakdown.py` |
-| Spare area | at most 2% of each core (release 1.2) | lane 0.58%, stage 0.42%, top 0.15% | r19, `make check-spares` |
-| Hold buffers, all copies | at most 4,000 | 3,990 | r19, `scripts/cell_breakdown.py` |
-| Power (TT, workload) | none | 191.5 mW an instance (lane 21.4, stage 100.4) | r19 sign-off |
-| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r19 sign-off |
-| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r19 sign-off |
-| Mutants caught (all / control) | 85% / 70% | lane 87% / 85%, stage 97% / 90%, top 100% / 95% | r19 sign-off |
-| Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r19 sign-off |
+| Static IR drop, top + partition | 3% per rail | 1.944% / 1.728% | r23, `make check-ir` |
+| Routing layers | partitions M1-M6, top M1-M7 | as required | r23 sign-off routing |
+| Cells, synthesis | lane 22,000, stage 20,000, top 12,000 (plan) | 23,604 / 8,636 / 9,234; 112,286 with four lanes | r19, r23 sign-off |
+| Cells, placed | about 120,000 (plan) | 26,020 / 14,110 / 15,254; 133,444 with four lanes, 3,454 of them spares | r23, `scripts/cell_breakdown.py` |
+| Spare area | at most 2% of each core (release 1.2) | lane 0.58%, stage 0.42%, top 0.15% | r23, `make check-spares` |
+| Hold buffers, all copies | at most 4,000 | 3,758 | r23, `scripts/cell_breakdown.py` |
+| Power (TT, workload) | none | 191.4 mW an instance (lane 21.4, stage 100.4) | r23 sign-off |
+| Die | about 2.4:1 (goal 2.3 to 2.5) | 469.044 x 193.050 um, 2.43:1 | r23 sign-off |
+| Die area | at most the outline of RTL freeze | lane 8,529, stage 23,397, top 90,549 um2 | r23 sign-off |
+| Mutants caught (all / control) | 85% / 70% | lane 90% / 85%, stage 96.7% / 90%, top 100% / 95% | r23 sign-off |
+| Coverage (lines / branches) | 90% / 90% | 100% / 100% at every level | r23 sign-off |
+
 
 Figures that involve the fakeram and fakeregfile macros rest on their typical-only
 Liberty and on the specification's per-macro power estimates, so they are estimates.
 This holds for every power and IR-drop figure above. The bus plan gives the routed
 buses, the partitions' port budgets and their check in the flat timing, and the run
 records in `runs/` give the sign-off excerpts of each run.
+
+## Releases 2.1 and 3.1
+
+Releases 2.1 and 3.1 are releases 2.0 and 3.0 with two faults of the abort sequence
+repaired in the top's RTL, in `wde_top` and `wde8_top` alike (run r23, record
+`runs/r23_abort_repair.rst`).
+
+- A retire or CMD.abort that reached the read engine while an expert's last beat was in
+  the dispatcher's input register, or in the cycle after, aborted the expert and let it
+  complete as well: no me_abort, ABORTS unchanged, ERR.abort_request set, and the next
+  expert fetched twice (design review row F1). The read engine now drops a completion
+  whose slot the abort reached in either cycle, so an expert is in flight until the read
+  engine records its completion, 2 cycles after its last beat is accepted.
+- The staging buffer keeps tags and abort notices in one queue of eight entries. With
+  me_ready held low behind full buffers, the seventh notice overwrote the head, sent
+  me_abort before the full tiles and lost them (row F2). The queue holds at most four
+  tags, so the top now lets at most four notices wait and holds a further abort before
+  its notice until a me_abort has been sent. The staging buffer and its pins are
+  unchanged.
+
+The top bench has two new tests, run at both stream counts inside the sign-off runs
+test=order and test=registers: test=abort_window sweeps a retire and a CMD write across
+an expert's last beats while the next expert is being fetched, and test=abort_notices
+sends 7 and 10 aborts behind one and two full buffers with me_ready low. Both fail on
+release 3.0's RTL (the retire sweep reads `AAAAAAxx-----`, the notices come before the
+full tiles, and the staging buffer's queue check fires) and pass on the new RTL. The
+Ladysmith-WDE Interface (sections 3, 4, 5, 7 and 8), Specification (sections 3.5, 5.1,
+5.3, 8, 9.2, 10.2 and 12.3) and Integration Notes (section 13) state the repaired
+behaviour and settle the timing of messages, commands, bursts and notices that they
+had left open.
+
+Both tops were laid out again from their floorplans, with the floorplan, pins, power
+grid and clock plan of their releases. Three closure changes came from the new
+layouts' reports. The closure stage now pads an endpoint fed by a partition output that
+keeps less than 16 ps of hold on the extracted wires, because sign-off read such a path
+6 ps under the flow (the final tops need no pad). The flat timing of the first tops broke
+two minimum budgets where a credit register now stands beside a lane's in_credit pin, so
+`wde_top` trims its clock branches to their targets as `wde8_top` does, with lane 0's
+target 25 ps after the top's registers, and `wde8_top`'s lane 1 has no offset. The
+metal-only change of `eco/` and `flow/*/metal.tcl` is not needed by these layouts and
+stays outside `make signoff` and CI. It runs at commit 0c44ccd (release 1.3).
+
+The following table gives the figures of both releases against their targets. Each
+figure is from run r23 unless it names another run.
+
+| Figure | Target | Release 2.1 | Release 3.1 |
+|---|---|---|---|
+| Rows F1 and F2 | fixed, each test fails on the old RTL and passes | test=abort_window and test=abort_notices pass, fail on release 2.0's RTL | the same at 8 streams, fail on release 3.0's RTL |
+| `signoff run`, every level | SIGNOFF PASS | SIGNOFF PASS with the release bars at `wde_lane`, `wde_stage` and `wde_top` (`runs/r23_make_signoff_release_2_1.txt`) | SIGNOFF PASS with the release bars at `wde8_lane`, the staging buffer at eight streams and `wde8_top` (`runs/r23_make_signoff_wde8.txt`) |
+| Setup at SS / hold at FF, top | at least +10 / +5 ps | +52.3 / +9.9 ps | +50.5 / +8.7 ps |
+| Lanes and staging buffer | unchanged, byte for byte | equal to run r19's digest | equal to run r21's digest |
+| Flat timing, SS and FF, func and shift | PASS, at least 5 ps of room on every partition pin | PASS; setup +41.7 ps, hold +8.7 ps; least room 14.4 ps (lane 0 core_rst_n, FF) | PASS; setup +31.2 ps, hold +7.8 ps; least room 5.6 ps (lane 2 scan_in, SS) |
+| Top outline and pins | unchanged | unchanged | unchanged |
+| Mutants at the top | at their bars, survivors proved | 100% / 95.0%; survivor 91, proved | 96.7% / 95.0% (all / control); survivors 2 and 91, both proved (`make prove-mutants`) |
+| Hold buffers, all copies | at most 4,000 | 3,758 (top 1,066) | 3,699 (top 1,147) |
+| Spares at the top | given; 40 um gates, 60 um flops at `wde8_top` | 0.15% of the core; 544 cells of the east strip over 40 um from a spare gate and 359.3 um from a flop (row C10, open) | 32.9 um, 32.0 um, 0.18% |
+| Power at the workload | given | 191.4 mW | 198.3 mW (198.2 in run r21) |
+| Top clock latency at SS | at most 460 ps (release 1.1's bound, for `wde_top`) | 436.2 ps | 469.5 ps (455.9 in run r21) |
+| Hand-off views | check passes | `make check-handoff` PASS, 120 paths within 0.8 ps | `make check-handoff-wde8` PASS, 120 paths within 0.7 ps, the staging buffer's 11 files equal to release 2.1's |
+
+A fresh clone of commit 7b3e1dc at a checkout beside the locked limits, with an empty
+build folder and an empty HOME, ran `make signoff-wde8 SIGNOFF_ARGS=--release` in 46
+min: every level gave SIGNOFF PASS with the release bars, the lock and the record
+compared, and the own checks passed 10 of 10 (`runs/r23_make_signoff_wde8.txt`). The
+same clone, brought to commit dd77155, whose only change is the record of `wde_top`'s
+power with its lanes' own runs, then ran `make signoff SIGNOFF_ARGS=--release` in 46 min
+with the same outcome (`runs/r23_make_signoff_release_2_1.txt`). Its `make wde8-digest`
+and `make base-digest` equal the main build's in every line, and the lanes' and the
+staging buffer's lines equal run r22's (`runs/r23_wde8_digest.txt`,
+`runs/r23_base_digest.txt`). CI on a fresh clone of commit dd77155, in a bare
+environment with an empty HOME, passed in 25 min 18 s with the mutant proofs and both
+products' checks. The commit after it changes only the README and `runs/`.
 
 ## Release 3.0
 
