@@ -931,7 +931,7 @@ An integrator of release 2.0 or 3.0 keeps the chip's floorplan, the partitions'
 abstracts and the top's outline and pins. The new top GDS replaces the old at the same
 origin, the chip's timing is run again with the top's new timing models, netlist and
 parasitics, and test patterns are generated again from the new netlist. The matrix
-engine sees one change in normal use: after four aborts whose notices wait behind full
+engine sees one change in normal use: after a fifth abort whose notice waits behind full
 tiles while it holds me_ready low, no fetch starts until it raises me_ready. The router
 and the register block see no change, but that a retire or CMD.abort at the very end of
 a fetch now has one of the two outcomes of the Ladysmith-WDE Interface, section 8.

@@ -199,8 +199,9 @@ me_abort pulses for one cycle in which me_valid is low. It follows the last beat
 tiles that were full when the abort reached the staging buffer, and it does not wait for
 me_ready. The tiles of the named expert sent before it are correct, and no further tile
 of that fetch follows. At most four abort notices wait in the staging buffer, and a
-further abort waits for room (section 8), so after four aborts behind full tiles that
-wait for me_ready, no fetch starts until the matrix engine raises me_ready. A send cut by a core reset ends without me_last.
+further abort waits for room (section 8), so after a fifth abort behind full tiles that
+wait for me_ready, no fetch starts until the matrix engine raises me_ready. A send cut
+by a core reset ends without me_last.
 
 6. AHB-Lite slave and interrupt
 ===============================

@@ -878,9 +878,9 @@ The sequence takes a bounded time. me_abort is pulsed at most 20 core cycles aft
 last beat in flight at the trigger is accepted, or at most 12 cycles after the me_last
 of the last full tile ahead of the notice, whichever is later. With no beat in flight at
 the trigger, the 20 cycles count from the trigger. The bound holds for the first
-me_abort of a sequence, and each further one follows the one before within 3 cycles. A
-notice that held for room in step 4 is sent at most 8 cycles after the me_abort that
-made the room.
+me_abort of a sequence, and each further one follows the one before within 3 cycles,
+unless it held for room. A notice that held for room in step 4 is sent at most 8 cycles
+after the me_abort that made the room.
 
 Chunk lengths that overstate a tile's data pass the checks, and the streams then finish
 the tile without reading its unused words (section 4.4). The tile's last row still
