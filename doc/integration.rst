@@ -264,9 +264,9 @@ are not ports of the block (lock, cache, protection, QoS, region and user fields
 tied at integration to the NoC's values for a normal data read. The NoC must return the
 beats of each burst in order, with axi_rlast on the 16th beat. At its full rate of 24
 weights a cycle (48 GB/s), an instance reads about 53% of the port's peak (est.), and it
-sustains that rate on the sustained workload up to a read latency of 170 core cycles
-from AR to the first beat (simulation, run r23). Both figures depend on the compression
-and are given in the Ladysmith-WDE Specification, section 8.
+sustains that rate on the sustained workload up to a read latency of 165 core cycles
+from AR to the first beat (simulation of 80 data sets, run r24). Both figures depend on
+the compression and are given in the Ladysmith-WDE Specification, section 8.
 
 5. Power grid and bumps
 =======================
@@ -844,7 +844,7 @@ Figure                                       Release 2.1          wde8
 Sustained rate, top testbench workload       24.0 weights a       32.0 weights a
                                              cycle (r19)          cycle (r20)
 AXI4 port, share of its peak (est.)          about 53%            about 71%
-NoC read latency at which the full rate      170 cycles (r23)     115 cycles (r23)
+NoC read latency at which the full rate      165 cycles (r24)     100 cycles (r24)
 holds, sustained workload
 Read latency, flat netlist, four lanes       3 cycles (r23)       3 cycles (r23)
 Write latency, flat netlist, four lanes      3 cycles (r23)       3 cycles (r23)

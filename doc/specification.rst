@@ -793,14 +793,17 @@ issued. The full rate therefore holds up to
 
    T = (128 - 16) / 0.53 - 8 - 3 ≈ 200 cycles (est.)
 
-The estimate is high. In simulation of the sustained workload (test=long_latency with
-the NoC model's latency set, run r23), wde_top keeps 24.0 weights a cycle up to T = 170,
-and gives 23.97 at 175, 23.90 at 180 and 23.00 at 200. The full rate is claimed for the
-sustained workload up to T = 170. The testbench's NoC model uses T = 100, which leaves
-70 cycles of margin.
+The estimate is high. On 80 data sets of the sustained workload's size (24 tiles of
+4,269 to 4,284 beats, with the workload's eight experts or with six experts of four
+tiles), simulated with test=long_latency and the NoC model's latency set (run r24),
+every data set keeps 24.0 weights a cycle at T = 165 and 169, and two of the 32 run at
+170 lose cycles. The first lost cycle moves with the data, so the full rate is claimed
+up to T = 165, the measured figure rounded down to 5 cycles. The testbench's NoC model
+uses T = 100, which leaves 65 cycles of margin. The testbench's data set gives 23.97
+weights a cycle at T = 175, 23.90 at 180 and 23.00 at 200 (run r23).
 
-Above that latency the credits set the rate. A burst's credits return about T + 26
-cycles after it is issued (T, 15 more beats, 3 cycles of read latency and about 8 of
+Above the claimed latency the credits set the rate. A burst's credits return about T +
+26 cycles after it is issued (T, 15 more beats, 3 cycles of read latency and about 8 of
 credit loop), and between 112 and 128 words of credit circulate in each lane. A lane
 then receives between 112 / (T + 26) and 128 / (T + 26) words a cycle, and the rate in
 weights a cycle is that figure times 32 × ROWS / B, but no more than 4 × STREAMS. At T =
@@ -1216,11 +1219,13 @@ up to a NoC read latency of
 
    T = (128 - 16) / 0.71 - 8 - 3 ≈ 147 cycles (est.)
 
-In simulation of the sustained workload (run r23), wde8_top keeps 32.0 weights a cycle
-up to T = 115, and gives 31.99 at 120, 31.64 at 130, 30.46 at 140 and 27.75 at 160. The
-full rate is claimed for the sustained workload up to T = 115. The testbench's NoC model
-keeps T = 100, which leaves only 15 cycles of margin, so a workload with longer tiles or
-an expert switch at every tile can lose cycles at T = 100.
+On 80 data sets of the same size at 8 streams (4,293 to 4,309 beats, run r24), every
+data set keeps 32.0 weights a cycle at T = 100 and 104, and one of the 32 run at 105
+loses cycles. Rounded down as in section 8, the full rate is claimed up to T = 100. That
+is the testbench's own NoC latency, so the margin is only the 4 cycles measured, and a
+workload with longer tiles or an expert switch at every tile can lose cycles there. The
+testbench's data set keeps 32.0 up to T = 115 and gives 31.99 at 120, 31.64 at 130,
+30.46 at 140 and 27.75 at 160 (run r23).
 
 12.4 Floorplan
 --------------

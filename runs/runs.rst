@@ -76,6 +76,7 @@ r23   wde8 all   flat timing PASS           +31.2        0         +7.8       n/
 r23   wde8_lane  sign-off PASS, release     +34.4        0         +7.8       0         0      10,053 die
 r23   wde_stage  sign-off PASS, release     +31.1        0         +18.7      0         0      23,397 die
 r23   wde8_top   sign-off PASS, release     +50.5        0         +8.7       0         0      100,537 die
+r24   both tops  RTL simulation, latency    n/a          n/a       n/a        n/a       n/a    80 data sets
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -118,4 +119,6 @@ of commit 0bc425b on a newly installed machine, whose layouts equal run r21's (r
 first new wde_top's slack run, whose hold of 2.6 ps led to the pad at partition outputs,
 the recorded runs of the final tops in the main build, their flat timing (the worst group
 at SS and FF, the lanes), and the release runs of a fresh clone of the derivative
-(record ``r23_abort_repair.rst``).
+(record ``r23_abort_repair.rst``). The r24 row is the NoC read latency up to which
+the full rate holds, simulated on 80 data sets of the sustained workload's size at each
+stream count (record ``r24_latency_sets.rst``).
