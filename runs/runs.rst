@@ -77,6 +77,7 @@ r23   wde8_lane  sign-off PASS, release     +34.4        0         +7.8       0 
 r23   wde_stage  sign-off PASS, release     +31.1        0         +18.7      0         0      23,397 die
 r23   wde8_top   sign-off PASS, release     +50.5        0         +8.7       0         0      100,537 die
 r24   both tops  RTL simulation, latency    n/a          n/a       n/a        n/a       n/a    80 data sets
+r25   both tops  RTL simulation, latency    n/a          n/a       n/a        n/a       n/a    1,000 data sets
 ====  =========  =========================  ===========  ========  =========  ========  =====  ==============
 
 The synthesis area of r01 is the lane's cell area at six streams. Slack and hold of
@@ -121,4 +122,7 @@ the recorded runs of the final tops in the main build, their flat timing (the wo
 at SS and FF, the lanes), and the release runs of a fresh clone of the derivative
 (record ``r23_abort_repair.rst``). The r24 row is the NoC read latency up to which
 the full rate holds, simulated on 80 data sets of the sustained workload's size at each
-stream count (record ``r24_latency_sets.rst``).
+stream count (record ``r24_latency_sets.rst``). The r25 row is the same latency on 1,000 data
+sets at each stream count, with traces of the lost cycles and data sets with more
+outliers that show the lane's read port stall at 8 streams (record
+``r25_latency_sets.rst``).
