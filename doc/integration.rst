@@ -264,9 +264,9 @@ are not ports of the block (lock, cache, protection, QoS, region and user fields
 tied at integration to the NoC's values for a normal data read. The NoC must return the
 beats of each burst in order, with axi_rlast on the 16th beat. At its full rate of 24
 weights a cycle (48 GB/s), an instance reads about 53% of the port's peak (est.), and it
-sustains that rate on the sustained workload up to a read latency of 165 core cycles
-from AR to the first beat (simulation of 80 data sets, run r24). Both figures depend on
-the compression and are given in the Ladysmith-WDE Specification, section 8.
+sustains that rate on the sustained workload up to a read latency of 160 core cycles
+from AR to the first beat (simulation of 1,000 data sets, run r25). Both figures depend
+on the compression and are given in the Ladysmith-WDE Specification, section 8.
 
 5. Power grid and bumps
 =======================
@@ -844,7 +844,7 @@ Figure                                       Release 2.1          wde8
 Sustained rate, top testbench workload       24.0 weights a       32.0 weights a
                                              cycle (r19)          cycle (r20)
 AXI4 port, share of its peak (est.)          about 53%            about 71%
-NoC read latency at which the full rate      165 cycles (r24)     100 cycles (r24)
+NoC read latency at which the full rate      160 cycles (r25)     90 cycles (r25)
 holds, sustained workload
 Read latency, flat netlist, four lanes       3 cycles (r23)       3 cycles (r23)
 Write latency, flat netlist, four lanes      3 cycles (r23)       3 cycles (r23)
@@ -860,7 +860,10 @@ before that send's me_last, and the next tile's first row is written in the cycl
 the send's last read. The full rate therefore holds only while the matrix engine keeps
 me_ready high, so that each send follows the previous me_last without a gap, and while
 the NoC returns the reads within the latency above. A cycle that the matrix engine holds
-me_ready low, or that a lane runs dry, is lost and not made up later. In release 2.0 the
+me_ready low, or that a lane runs dry, is lost and not made up later. At 8 streams a lane
+can also run dry at any NoC latency, where a stream's word waits at the lane's FIFO read
+port; data like the workload's did not in run r25, and data with more outliers can
+(Ladysmith-WDE Specification, section 12.3). In release 2.0 the
 lanes take 336 cycles to fill a buffer that a send empties in 252, so the flip has 84
 spare cycles a tile. The tiles seen at the
 ``me_`` port have 252 rows in both products, and the fixed latencies, on which the

@@ -376,7 +376,8 @@ words a cycle over six tiles fed as fast as the credits allow, and on the sustai
 workload's rate (section 8). The plane figures above are given at 6 streams. At 8
 streams a step takes 8 bytes, and the tile's last plane request comes at step 245, seven
 steps before its end. There the reads at a tile boundary rest on the derivative's lane
-and top testbenches (section 12.3).
+and top testbenches, and within a tile the reads do not always keep pace: a stream's
+word can wait at the read port until the stream has run out of bits (section 12.3).
 
 4.3 Why the order is per tile
 -----------------------------
@@ -793,14 +794,16 @@ issued. The full rate therefore holds up to
 
    T = (128 - 16) / 0.53 - 8 - 3 ≈ 200 cycles (est.)
 
-The estimate is high. On 80 data sets of the sustained workload's size (24 tiles of
-4,269 to 4,284 beats, with the workload's eight experts or with six experts of four
-tiles), simulated with test=long_latency and the NoC model's latency set (run r24),
-every data set keeps 24.0 weights a cycle at T = 165 and 169, and two of the 32 run at
-170 lose cycles. The first lost cycle moves with the data, so the full rate is claimed
-up to T = 165, the measured figure rounded down to 5 cycles. The testbench's NoC model
-uses T = 100, which leaves 65 cycles of margin. The testbench's data set gives 23.97
-weights a cycle at T = 175, 23.90 at 180 and 23.00 at 200 (run r23).
+The estimate is high. Run r25 simulated 1,000 data sets of the sustained workload's
+size with test=long_latency and the NoC model's latency set: 24 tiles of 4,269 to 4,288
+beats each, 200 with the workload's eight experts and 800 with six experts of four
+tiles. Every data set keeps 24.0 weights a cycle at T = 160 and 165, as do the 400 run at
+T = 30, 60, 100, 140 and 150, and 3 of the 400 run at T = 169 lose cycles. The first lost
+cycle moves with the data and comes within 4 cycles of the highest latency that every
+data set held, so the full rate is claimed 5 cycles below that latency, up to T = 160.
+The testbench's NoC model uses T = 100, which leaves 60 cycles of margin. The
+testbench's data set gives 23.97 weights a cycle at T = 175, 23.90 at 180 and 23.00 at
+200 (run r23).
 
 Above the claimed latency the credits set the rate. A burst's credits return about T +
 26 cycles after it is issued (T, 15 more beats, 3 cycles of read latency and about 8 of
@@ -1219,13 +1222,32 @@ up to a NoC read latency of
 
    T = (128 - 16) / 0.71 - 8 - 3 ≈ 147 cycles (est.)
 
-On 80 data sets of the same size at 8 streams (4,293 to 4,309 beats, run r24), every
-data set keeps 32.0 weights a cycle at T = 100 and 104, and one of the 32 run at 105
-loses cycles. Rounded down as in section 8, the full rate is claimed up to T = 100. That
-is the testbench's own NoC latency, so the margin is only the 4 cycles measured, and a
-workload with longer tiles or an expert switch at every tile can lose cycles there. The
-testbench's data set keeps 32.0 up to T = 115 and gives 31.99 at 120, 31.64 at 130,
-30.46 at 140 and 27.75 at 160 (run r23).
+On 1,000 data sets of the same kind at 8 streams (4,290 to 4,312 beats, run r25), every
+data set keeps 32.0 weights a cycle at T = 30, 90 and 95, as do the 400 run at T = 60
+and 80. At T = 100 one of the 1,000 loses a cycle, and at T = 104 one of 400. In both,
+the four lanes wait in the same cycle at step 10 of a tile for a plane word that has not
+yet reached their FIFOs, which is the credit limit of section 8. By the rule of section 8
+the full rate is claimed up to T = 90. That is below the testbench's own NoC latency of
+100 cycles, at which the testbench's data set keeps 32.0 and one data set in 1,000 does
+not. The testbench's data set keeps 32.0 up to T = 115 and gives 31.99 at 120, 31.64 at
+130, 30.46 at 140 and 27.75 at 160 (run r23).
+
+At 8 streams a lane can also lose cycles at any NoC latency, because one read a cycle
+does not always keep every stream fed. At the full rate the plane takes every other
+read, and the cycles between go to the lowest consumer first (section 4.2). A stream's
+next word can therefore wait behind the plane and lower-numbered streams until the
+stream has used the bits that it holds, and the lane then waits (section 5.2). The other
+lanes hold for as many cycles early in a later tile, and the rate loses them. None of
+the 1,000 data sets above lost a cycle in this way. With five times the workload's
+share of outliers (6%, 4,450 to 4,470 beats), 2 of 100 data sets lose a cycle at T = 30
+(run r25). In one of them, stream 7 of lane 1 raises its request together with the
+plane, and the port reads the plane in every other cycle and streams 0, 1, 3, 2, 4 and 6
+in the cycles between. Stream 7's word is read 15 cycles after the request and reaches
+the stream in the cycle in which the stream has run out of bits, so the lane waits one
+cycle. No data set lost a cycle in this way with 3% outliers at 8 streams, nor with 6%
+at 6 streams (100 data sets each, T = 30). The full rate at 8 streams is therefore
+claimed for data like the workload's, and data with more outliers can lose cycles
+at any NoC latency.
 
 12.4 Floorplan
 --------------

@@ -39,7 +39,7 @@ The two releases are compared in the following table. Each figure names its run.
 | Commit | dd77155 (design and flow of 7b3e1dc) | dd77155 (design and flow of 7b3e1dc) |
 | Streams a lane | 6 | 8 |
 | Sustained rate, top bench workload | 24.0 weights a cycle (r23) | 32.0 weights a cycle (r23) |
-| NoC read latency that keeps the full rate, sustained workload | up to 165 cycles (r24) | up to 100 cycles (r24) |
+| NoC read latency that keeps the full rate, sustained workload | up to 160 cycles (r25) | up to 90 cycles (r25); data with more outliers can lose cycles at any latency (Ladysmith-WDE Specification, section 12.3) |
 | Die | 469.044 x 193.050 um, 2.43:1 (r19) | 490.590 x 204.930 um, 2.394:1 (r21) |
 | Cells, synthesis | 112,286 (r23) | 132,499 (r23) |
 | Cells, placed | 133,444 (r23) | 155,876 (r23) |
